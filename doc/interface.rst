@@ -1,0 +1,180 @@
+Aedicule-DEMOD interface
+========================
+
+This is what is seen at the ports and registers of ``demod``. The arithmetic
+behind the soft symbols is in *Aedicule-DEMOD specification*, section *Signal
+processing*. Figures here are at ``N_MULT = 12`` (six channels).
+
+Ports
+-----
+
+Every synchronous port belongs to one clock. Inputs are expected to be driven by
+an ``sg13g2_buf_2`` and outputs to see 20 fF.
+
+==============  ===  =====  =========  =====  ==========================================
+Port            Dir  Width  Clock      Edge   Function
+==============  ===  =====  =========  =====  ==========================================
+fe_valid        in   1      clk_fe     west   a sample is present
+fe_tag          in   3      clk_fe     west   channel of the sample
+fe_data         in   24     clk_fe     west   ``{Q, I}``, signed 12 bits each
+sym_valid       out  1      clk_core   east   a soft symbol is present
+sym_ready       in   1      clk_core   east   the decoder takes the symbol
+sym_tag         out  3      clk_core   east   channel of the symbol
+sym_i, sym_q    out  10     clk_core   east   soft symbol, level a at 32 a
+paddr           in   12     pclk       south  byte address, bits 1:0 ignored
+psel            in   1      pclk       south  APB3 select
+penable         in   1      pclk       south  APB3 access phase
+pwrite          in   1      pclk       south  write
+pwdata          in   32     pclk       south  write data
+prdata          out  32     pclk       south  read data, zero when not reading
+pready          out  1      pclk       south  transfer ends
+pslverr         out  1      pclk       south  transfer failed, with pready
+irq             out  1      pclk       south  interrupt, active high, level
+clk_core        in   1                 south  137.5 MHz core clock
+clk_fe          in   1                 south  102.4 MHz front-end word clock
+pclk            in   1                 south  50 MHz APB clock
+scan_clk        in   1                 south  tester clock, shift only
+core_rst_n      in   1      async      south  core reset, active low
+fe_rst_n        in   1      async      south  front-end reset, active low
+presetn         in   1      async      south  APB reset, active low
+test_mode       in   1      static     south  1 in both test modes
+scan_en         in   1      static     south  1 in shift mode
+occ_core_en     in   1      static     south  clk_core OCC gives capture pulses
+occ_fe_en       in   1      static     south  clk_fe OCC gives capture pulses
+scan_in         in   8      scan_clk   south  scan chain inputs
+scan_out        out  8      scan_clk   south  scan chain outputs
+==============  ===  =====  =========  =====  ==========================================
+
+In functional mode ``test_mode``, ``scan_en``, ``occ_core_en`` and ``occ_fe_en``
+are low and ``scan_in`` is ignored.
+
+Sample input
+------------
+
+A sample is taken on each rising clk_fe edge with ``fe_valid`` high. There is no
+back-pressure, and one sample can arrive in every cycle, including back-to-back
+samples of one channel. A sample is dropped when:
+
+* its tag is 6 or 7: ``BAD_TAG_COUNT`` counts it and ``BAD_TAG`` is set;
+* its channel is not active in the front end (``ACTIVE_FE`` clear);
+* its channel's ring holds 256 unread samples: ``OVERFLOW`` of that channel is set;
+* the front end or the core is in reset, or has not yet taken its configuration
+  after a reset (``ACTIVE_FE`` is then clear for every channel).
+
+Soft-symbol output
+------------------
+
+A symbol transfers on a rising clk_core edge with ``sym_valid`` and ``sym_ready``
+both high. ``sym_tag``, ``sym_i`` and ``sym_q`` hold still while ``sym_valid`` is
+high and ``sym_ready`` low. Each channel's symbols leave in order. The engine
+delivers 64 symbols of a channel per visit, one per four cycles, and a gap of at
+most 16 cycles between visits when the next channel is ready and ``sym_ready``
+is high.
+
+``sym_ready`` may stay low for any time. The output FIFO holds eight symbols.
+Once it holds six, the core pipeline stops, with all its state, and it goes on
+from the same point when the FIFO holds fewer than six. Meanwhile the rings fill
+and can overflow. The symbols of a channel are unchanged by such a stop.
+
+APB3 transfers
+--------------
+
+The slave decodes ``paddr[11:2]``. A transfer ends in the first access cycle
+(``pready`` high) unless this table says otherwise.
+
+=====================================  =========================================================
+Transfer                               Outcome
+=====================================  =========================================================
+read of a register                     ``prdata`` holds the value, ``pslverr`` low
+read of ``BAD_TAG_COUNT``              waits for the front end's answer (about 6 pclk cycles)
+write to a configuration register      waits while the previous update of a domain that the
+                                       register feeds has not been taken, then takes the value
+write to ``CLEAR``                     waits like a configuration write
+write to a read-only register          no effect, ``pslverr`` high
+read or write of an unmapped address   no effect, reads zero, ``pslverr`` high
+transfer in progress at reset release  ends with ``pslverr`` high and has no effect
+=====================================  =========================================================
+
+A configuration register reads back what software wrote, which may not yet be in
+effect. Each domain takes the whole configuration at once, never part of a
+write.
+
+Registers
+---------
+
+=======  ===================  ====  ============  ==========================================
+Offset   Name                 Type  Reset         Fields
+=======  ===================  ====  ============  ==========================================
+0x000    ID                   RO    0x444D0001    engine identifier
+0x004    FE_CTRL              RW    0x00000008    [3:0] DC_SHIFT
+0x008    LOOP                 RW    see below     [3:0] KP_T, [7:4] KI_T, [11:8] KP_C,
+                                                  [15:12] KI_C, [19:16] MU_F, [21:20] MU_D
+0x00C    IRQ_EN               RW    0x00000000    [0] OVERFLOW, [1] BAD_TAG
+0x010    CH_CFG0 to CH_CFG5   RW    0x01000000    [0] ENABLE, [1] QAM256, [25:16] GAIN
+         (0x010 + 4 ch)
+0x040    STATUS               RO    0x00000000    [5:0] ACTIVE_CORE, [13:8] ACTIVE_FE,
+                                                  [21:16] OVERFLOW, [24] BAD_TAG
+0x044    CLEAR                WO                  [21:16] clear OVERFLOW, [24] clear BAD_TAG
+                                                  and BAD_TAG_COUNT
+0x048    BAD_TAG_COUNT        RO    0x00000000    [15:0] samples dropped for their tag,
+                                                  saturating
+=======  ===================  ====  ============  ==========================================
+
+Unlisted bits read zero and are ignored on write. ``LOOP`` resets to the loop
+gains of the specification's reference settings (``KP_T`` 6, ``KI_T`` 12,
+``KP_C`` 2, ``KI_C`` 10, ``MU_F`` 10, ``MU_D`` 0, so 0x0000A2C6). ``DC_SHIFT``
+goes to the front end, ``LOOP`` and ``QAM256`` to the core, ``GAIN`` to the front
+end and ``ENABLE`` to both.
+
+``STATUS`` is read from synchronized copies and can lag an event by up to four
+pclk cycles. ``ACTIVE_CORE`` and ``ACTIVE_FE`` show each domain's copy of
+``ENABLE``, and are clear while that domain is in reset or waits for its
+configuration. ``OVERFLOW`` and ``BAD_TAG`` are sticky until cleared through
+``CLEAR``. An event that meets a clear of its own flag either stays set or is
+cleared (the order is free).
+
+``irq`` is high while ``OVERFLOW & {6{IRQ_EN[0]}}`` or ``BAD_TAG & IRQ_EN[1]`` is
+non-zero.
+
+Channel enable
+--------------
+
+Setting ``ENABLE`` marks the channel's context invalid, so its next visit starts
+from the initial context, and empties its ring. Samples of the channel that
+arrive before both ``ACTIVE_CORE`` and ``ACTIVE_FE`` read 1 may be kept or
+dropped (the order is free). Every sample that arrives after both read 1 is
+kept, up to overflow. The first visit starts when the ring holds 133 samples.
+
+Clearing ``ENABLE`` ends the channel's visit, if one is running, after at most
+one more symbol, and the front end stops writing its ring. Symbols already
+computed are delivered. A later enable starts again from the initial context,
+whatever write-back or prefetch of the old context was in progress.
+
+Changes to ``GAIN``, ``QAM256``, ``DC_SHIFT`` or ``LOOP`` of a running channel take
+effect between two samples (front end) or two symbols (core). Which sample or
+symbol is free.
+
+Resets
+------
+
+Each reset is active low and must stay low for at least 200 ns with every clock
+running. While a domain is in reset, and until it has taken its configuration
+afterwards, its port takes nothing: samples are dropped, ``sym_valid`` is low,
+and APB transfers get no answer (``pready`` low) until ``presetn`` has been
+released for two pclk cycles.
+
+===========  ======================================================================
+Reset        Effect
+===========  ======================================================================
+core_rst_n   Pipeline, scheduler and output FIFO cleared; every context invalid;
+             every ring emptied. ``sym_valid`` falls within three clk_core cycles.
+fe_rst_n     Input conditioner cleared; every ring emptied; every context invalid;
+             the visit in progress ends after the next symbol.
+presetn      Registers to their reset values, so every channel is disabled; the
+             front end and core then take that configuration. Flags and counts
+             in the front end are cleared by the transfer.
+===========  ======================================================================
+
+After ``core_rst_n`` or ``fe_rst_n`` each channel restarts from its initial
+context with an empty ring, so its symbols are those of the specification for
+the samples that arrive after ``ACTIVE_CORE`` and ``ACTIVE_FE`` read 1 again.
