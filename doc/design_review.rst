@@ -1,0 +1,61 @@
+Aedicule-DEMOD design review
+============================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, working concrete cases through it. A second reading
+of the plan added cases C1 to C5. Each row gives the failing case, the fix that
+went into the specification, and the test or run that covers it. Bench runs are
+named by their ``+test`` argument.
+
+======  ========  ===========================================  ===============================================  ==============================
+Case    Severity  Failing case                                 Fix or reason for none                           Test or run
+======  ========  ===========================================  ===============================================  ==============================
+R1      serious   Four channels enabled together on empty      Only the samples beyond what the current visit   ``four``: four channels from
+                  rings: the channel in service counts as      still needs count for the channel in service,    empty rings, every symbol
+                  ready at half-way, is chosen again, and      and the interpolator never reads past the        checked, no overflow
+                  reads past its write pointer                 synchronized write pointer
+R2      serious   Once traffic settles the next channel is     The fullest enabled channel is chosen and        ``workload``: dead cycles
+                  ready only after the half-way point, so no   prefetched at half-way, ready or not, and        measured in every visit,
+                  prefetch happens and a swap costs 14 to 22   starts as soon as it is ready                    fails above 12
+                  cycles
+R3      serious   Root gates closed on channel enables alone   The gate enable also covers busy pipeline,       ``idle``: status read and
+                  hang a status read, lose an enable write     FIFO and write-back and pending crossings; the   enable from idle, last
+                  and freeze sym_valid                         synchronizers and crossing receivers sit on      channel disabled with
+                                                               the ungated branch                               sym_ready low
+R4      serious   A reset of one domain clears its pointer     Either reset clears both pointers of every       ``resets``: each reset alone
+                  alone; the other side computes a fill of     ring, each side synchronously in its own         in mid-traffic, then
+                  320 and reads stale words                    domain, and rings count as empty until both      traffic checked
+                                                               sides are out of reset
+R5      serious   After a one-domain reset the core's copy     Every reset ends with one whole-configuration    ``resets``: each reset after
+                  of the configuration depends on the parity   transfer requested by the domain that was        an even and an odd number
+                  of earlier writes                            reset                                            of writes
+R6      serious   In capture mode a full false path between    Every crossing keeps set_max_delay with          sign-off timing in capture
+                  OCC clocks leaves the crossings unbounded    set_false_path -hold in every mode               mode, both corners
+R7      serious   Back-to-back APB writes change held          A write waits with pready low until each         ``config``: back-to-back GAIN
+                  configuration data while clk_fe captures it  receiving domain has taken the previous update   writes, result checked
+                                                                                                                through the symbols
+R8      minor     A reset in mid-transfer clears sym_valid     Output data registers have no reset              ``resets``
+                  and data at different moments
+R9      minor     OCC control flops cannot be on a chain       They are the only non-scan flops, and listed     scan shift simulation
+R10     minor     53% utilization ignores scan, tree and       53% is measured on the final layout, and the     utilization on the routed
+                  repair growth                                outline is sized with that allowance             design
+R11     minor     Eight rings do not fit one column at 16      Two columns of two pairs at 16 multipliers;      not built (12 multipliers)
+                  multipliers, and the tag limit was fixed     the tag limit is ``N_MULT/2``
+R12     minor     SRAM read delay taken at its best point      5.25 to 5.57 ns used; every SRAM output is       placed and signed-off setup
+                                                               registered at its pins                           on SRAM outputs
+R13     none      The cell ceiling of 64,000 read as a         Kept: it bounds runaway synthesis, and the       cell count in the run records
+                  relaxed target                               design is sized at about 32,000
+C1      serious   A chosen channel that never becomes ready    The choice is made again when the chosen         ``stall``: one channel's feed
+                  stops all six                                channel is disabled, or stays unready 64         stops, the rest go on
+                                                               cycles after the visit while another is ready
+C2      serious   Nothing initializes a context after          A context is invalid after each reset and on     ``reenable``: a re-enabled
+                  power-up, reset or re-enable                 enable, and its next visit starts from the       channel repeats its first
+                                                               initial context                                  symbols
+C3      serious   A context restore brings back a ring read    The read pointer is not in the context; each     ``resets``: front-end reset
+                  pointer from before a reset                  ring reset clears its only copy                  while a channel waits
+C4      serious   A one-domain reset changes pointers and      Ring pointers and sym_valid are cleared by       ``resets``: sym_valid falls
+                  sym_valid asynchronously under running       resets asserted on the reader's clock            on a clock edge, whole
+                  logic                                                                                         symbols only
+C5      serious   No minimum reset length, so a short core     Each reset lasts at least 200 ns                 ``resets``: every reset at
+                  reset can lose the configuration                                                              200 ns, alone and together
+======  ========  ===========================================  ===============================================  ==============================

@@ -1,0 +1,34 @@
+include = "signoff/demod.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/demod/synth/demod.v"
+def = "build/demod/final/demod.def"
+gds = "build/demod/final/demod.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by the layout flow after the floorplan"
+
+[power]
+workload = "test=workload"
