@@ -1,0 +1,49 @@
+// Count of samples dropped for their tag, on the ungated clk_fe branch
+module tag_monitor #(
+  parameter int N_CH = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        fe_valid,
+  input  logic [2:0]  fe_tag,
+  input  logic        clear,
+  output logic [15:0] count,
+  output logic        flag
+);
+
+  logic in_valid;
+  logic [2:0] in_tag;
+  logic bad;
+
+  // Sampled apart from the conditioner, whose clock stops while every channel is off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_tag <= '0;
+    end else begin
+      in_valid <= fe_valid;
+      in_tag <= fe_tag;
+    end
+  end
+
+  assign bad = in_valid && in_tag >= 3'(N_CH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      flag <= 1'b0;
+    end else begin
+      if (bad) begin
+        flag <= 1'b1;
+      end else if (clear) begin
+        flag <= 1'b0;
+      end
+      if (clear) begin
+        count <= bad ? 16'd1 : 16'd0;
+      end else if (bad && count != 16'hFFFF) begin
+        count <= count + 16'd1;
+      end
+    end
+  end
+
+endmodule
