@@ -1,0 +1,97 @@
+// Front-end copy of the configuration, and the answer to count requests.
+// The copy is taken like the core's, from held data qualified by a synchronized
+// update toggle, and carries the CLEAR bits as one-cycle pulses. A count request
+// is a toggle too: the count is copied to a held register and the toggle is
+// returned once the copy is stable.
+module fe_cfg_rx #(
+  parameter int N_CH = 6
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 update,
+  input  logic [3:0]           dc_shift_in,
+  input  logic [N_CH-1:0]      enable_in,
+  input  logic [N_CH-1:0][9:0] gain_in,
+  input  logic [N_CH:0]        clear_in,
+  output logic                 taken,
+  output logic                 request,
+
+  input  logic                 count_request,
+  input  logic [15:0]          count,
+  output logic                 count_answer,
+  output logic [15:0]          count_held,
+
+  input  logic                 ring_hold,
+  output logic [3:0]           dc_shift,
+  output logic [N_CH-1:0][9:0] gain,
+  output logic [N_CH-1:0]      active,
+  output logic [N_CH-1:0]      clear_overflow,
+  output logic                 clear_bad_tag,
+  output logic                 pending,
+  output logic                 count_pending,
+  output logic                 any_enabled
+);
+
+  logic update_seen;
+  logic count_request_seen;
+  logic valid;
+  logic [N_CH-1:0] enable;
+
+  // Configuration
+  sync_2ff u_update_sync (
+    .clk (clk),
+    .d   (update),
+    .q   (update_seen)
+  );
+
+  assign pending = update_seen != taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+      request <= 1'b1;
+      valid <= 1'b0;
+      dc_shift <= '0;
+      enable <= '0;
+      gain <= '0;
+      clear_overflow <= '0;
+      clear_bad_tag <= 1'b0;
+      active <= '0;
+    end else begin
+      if (pending) begin
+        taken <= update_seen;
+        request <= 1'b0;
+        valid <= 1'b1;
+        dc_shift <= dc_shift_in;
+        enable <= enable_in;
+        gain <= gain_in;
+      end
+      clear_overflow <= pending ? clear_in[N_CH-1:0] : '0;
+      clear_bad_tag <= pending && clear_in[N_CH];
+      active <= enable & {N_CH{valid && !ring_hold}};
+    end
+  end
+
+  assign any_enabled = |(enable & {N_CH{valid}});
+
+  // Count requests
+  sync_2ff u_count_sync (
+    .clk (clk),
+    .d   (count_request),
+    .q   (count_request_seen)
+  );
+
+  assign count_pending = count_request_seen != count_answer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_answer <= 1'b0;
+      count_held <= '0;
+    end else if (count_pending) begin
+      count_answer <= count_request_seen;
+      count_held <= count;
+    end
+  end
+
+endmodule
