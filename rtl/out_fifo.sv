@@ -30,17 +30,26 @@ module out_fifo (
   logic [3:0] count;
   logic accept;
   logic take;
-  logic [3:0] count_next;
-  logic [3:0] remaining;
-  logic [2:0] head_index;
-  logic load;
+  logic [22:0] push_word;
+  logic [22:0] head_word;
+  logic [22:0] next_word;
+  logic [22:0] hold_word;
+  logic [22:0] take_word;
+  logic [3:0] count_hold;
+  logic [3:0] count_take;
 
   assign accept = push && tick;
   assign take = sym_valid && sym_ready;
-  assign remaining = count - 4'(take);
-  assign count_next = remaining + 4'(accept);
-  assign head_index = read_index + 3'(take);
-  assign load = take || !sym_valid;
+  assign push_word = {push_tag, push_q, push_i};
+  assign head_word = {sym_tag, sym_q, sym_i};
+
+  // Both outcomes of the handshake are prepared, so that sym_ready, which
+  // arrives late in the cycle, only selects between them.
+  assign next_word = entry[read_index + 3'd1];
+  assign hold_word = sym_valid ? head_word : push_word;
+  assign take_word = count >= 4'd2 ? next_word : push_word;
+  assign count_hold = count + 4'(accept);
+  assign count_take = count_hold - 4'd1;
 
   // Control
   always_ff @(posedge clk) begin
@@ -53,24 +62,23 @@ module out_fifo (
       if (accept) begin
         write_index <= write_index + 3'd1;
       end
-      read_index <= head_index;
-      count <= count_next;
-      sym_valid <= count_next != 4'd0;
+      if (take) begin
+        read_index <= read_index + 3'd1;
+        count <= count_take;
+        sym_valid <= count_take != 4'd0;
+      end else begin
+        count <= count_hold;
+        sym_valid <= count_hold != 4'd0;
+      end
     end
   end
 
   // Storage and head
   always_ff @(posedge clk) begin
     if (accept) begin
-      entry[write_index] <= {push_tag, push_q, push_i};
+      entry[write_index] <= push_word;
     end
-    if (load) begin
-      if (remaining != 4'd0) begin
-        {sym_tag, sym_q, sym_i} <= entry[head_index];
-      end else if (accept) begin
-        {sym_tag, sym_q, sym_i} <= {push_tag, push_q, push_i};
-      end
-    end
+    {sym_tag, sym_q, sym_i} <= take ? take_word : hold_word;
   end
 
   assign not_empty = count != 4'd0;
