@@ -1,0 +1,250 @@
+// Decision-feedback taps, slicer and soft-symbol quantizer.
+// Taps b2..b8 are multiplied with the older decisions two at a time in the
+// cycles of the FFE sum and subtracted from the rounded FFE output. The b1
+// term of the decision just before is the one-cycle loop: its odd multiples
+// are ready in registers, so the slicer cycle holds an 8:1 mux, a negation,
+// a three-input add and the slicer. Decisions are kept as 5-bit a, which is
+// odd but for the zero history of the initial context.
+module dfe (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic [19:0]         stage,
+  input  logic                back_swap,
+  input  logic                qam256,
+  input  logic [255:0]        taps_shadow,
+  input  logic [79:0]         decisions_shadow,
+  output logic [255:0]        taps_context,
+  output logic [79:0]         decisions_context,
+  input  logic signed [31:0]  acc_i,
+  input  logic signed [31:0]  acc_q,
+  input  logic [255:0]        taps_next,
+  output logic [255:0]        taps,
+  output logic [7:0][9:0]     history,
+  output logic [9:0]          decision,
+  output logic                error_i_positive,
+  output logic                error_q_positive,
+  output logic signed [15:0]  slicer_i,
+  output logic signed [15:0]  slicer_q,
+  output logic                sym_push,
+  output logic [9:0]          soft_i,
+  output logic [9:0]          soft_q
+);
+
+  // Decision a(n-1) and the history a(n-2)..a(n-9), {Q, I}
+  // The history takes a(n-1) at stage 12 of symbol n rather than when it is
+  // made, so symbol n finds the same history whether or not symbol n-1 was
+  // in the same visit.
+  assign taps_context = taps;
+  assign decisions_context = {history[6:0], decision};
+
+  // Feedback sum of b2..b8
+  logic [1:0] cycle;
+  logic [1:0][31:0] tap_operand;
+  logic [1:0][9:0]  decision_operand;
+
+  always_comb begin
+    cycle = stage[10] ? 2'd1 : stage[11] ? 2'd2 : stage[12] ? 2'd3 : 2'd0;
+    case (cycle)
+      2'd0: begin
+        tap_operand = {taps[95:64], taps[63:32]};
+        decision_operand = {history[1], history[0]};
+      end
+      2'd1: begin
+        tap_operand = {taps[159:128], taps[127:96]};
+        decision_operand = {history[3], history[2]};
+      end
+      2'd2: begin
+        tap_operand = {taps[223:192], taps[191:160]};
+        decision_operand = {history[5], history[4]};
+      end
+      default: begin
+        tap_operand = {32'd0, taps[255:224]};
+        decision_operand = {10'd0, history[6]};
+      end
+    endcase
+  end
+
+  logic signed [20:0] product_ii [2];
+  logic signed [20:0] product_qq [2];
+  logic signed [20:0] product_iq [2];
+  logic signed [20:0] product_qi [2];
+
+  for (genvar u = 0; u < 2; u++) begin : g_unit
+    logic signed [15:0] b_i;
+    logic signed [15:0] b_q;
+    logic signed [4:0]  a_i;
+    logic signed [4:0]  a_q;
+
+    assign b_i = tap_operand[u][15:0];
+    assign b_q = tap_operand[u][31:16];
+    assign a_i = decision_operand[u][4:0];
+    assign a_q = decision_operand[u][9:5];
+
+    always_ff @(posedge clk) begin
+      product_ii[u] <= b_i * a_i;
+      product_qq[u] <= b_q * a_q;
+      product_iq[u] <= b_i * a_q;
+      product_qi[u] <= b_q * a_i;
+    end
+  end
+
+  logic signed [23:0] feedback_i;
+  logic signed [23:0] feedback_q;
+
+  always_ff @(posedge clk) begin
+    if (stage[10]) begin
+      feedback_i <= 24'(product_ii[0]) - 24'(product_qq[0]) + 24'(product_ii[1]) - 24'(product_qq[1]);
+      feedback_q <= 24'(product_iq[0]) + 24'(product_qi[0]) + 24'(product_iq[1]) + 24'(product_qi[1]);
+    end else if (stage[11] || stage[12] || stage[13]) begin
+      feedback_i <= feedback_i + 24'(product_ii[0]) - 24'(product_qq[0]) + 24'(product_ii[1]) - 24'(product_qq[1]);
+      feedback_q <= feedback_q + 24'(product_iq[0]) + 24'(product_qi[0]) + 24'(product_iq[1]) + 24'(product_qi[1]);
+    end
+  end
+
+  // Odd multiples of b1
+  logic signed [15:0] b1_i;
+  logic signed [15:0] b1_q;
+  logic signed [7:0][19:0] multiple_i;
+  logic signed [7:0][19:0] multiple_q;
+
+  assign b1_i = taps[15:0];
+  assign b1_q = taps[31:16];
+
+  always_ff @(posedge clk) begin
+    if (stage[12]) begin
+      for (int k = 0; k < 8; k++) begin
+        multiple_i[k] <= 20'(b1_i) * 20'(2 * k + 1);
+        multiple_q[k] <= 20'(b1_q) * 20'(2 * k + 1);
+      end
+    end
+  end
+
+  // Rounded FFE output less the later taps
+  logic signed [20:0] ffe_i;
+  logic signed [20:0] ffe_q;
+  logic signed [15:0] y_i;
+  logic signed [15:0] y_q;
+  logic signed [25:0] partial_i;
+  logic signed [25:0] partial_q;
+
+  assign ffe_i = 21'(acc_i >>> 11);
+  assign ffe_q = 21'(acc_q >>> 11);
+  assign y_i = ffe_i > 21'sd32767 ? 16'sd32767 : ffe_i < -21'sd32768 ? -16'sd32768 : 16'(ffe_i);
+  assign y_q = ffe_q > 21'sd32767 ? 16'sd32767 : ffe_q < -21'sd32768 ? -16'sd32768 : 16'(ffe_q);
+
+  always_ff @(posedge clk) begin
+    if (stage[14]) begin
+      partial_i <= (qam256 ? 26'(y_i) <<< 5 : 26'(y_i) <<< 4) - 26'(feedback_i);
+      partial_q <= (qam256 ? 26'(y_q) <<< 5 : 26'(y_q) <<< 4) - 26'(feedback_q);
+    end
+  end
+
+  // Slicer
+  function automatic logic signed [19:0] b1_term(
+    input logic signed [7:0][19:0] multiple,
+    input logic [4:0] a
+  );
+    logic [2:0] index;
+    logic signed [19:0] chosen;
+    index = a[3:1] ^ {3{a[4]}};
+    chosen = multiple[index];
+    if (!a[0]) begin
+      return '0;
+    end
+    return a[4] ? -chosen : chosen;
+  endfunction
+
+  // The decision needs only S >>> 14, whatever G is, and the sign of the
+  // error is bit 13 of S unless the level was clamped.
+  function automatic logic [5:0] slice(
+    input logic signed [25:0] sum,
+    input logic               wide
+  );
+    logic signed [11:0] q;
+    logic signed [3:0]  level;
+    logic               positive;
+    q = 12'(sum >>> 14);
+    if (q > (wide ? 12'sd7 : 12'sd3)) begin
+      level = wide ? 4'sd7 : 4'sd3;
+      positive = 1'b1;
+    end else if (q < (wide ? -12'sd8 : -12'sd4)) begin
+      level = wide ? -4'sd8 : -4'sd4;
+      positive = 1'b0;
+    end else begin
+      level = 4'(q);
+      positive = sum[13];
+    end
+    return {positive, level, 1'b1};
+  endfunction
+
+  logic [4:0] last_i;
+  logic [4:0] last_q;
+  logic signed [25:0] slicer_sum_i;
+  logic signed [25:0] slicer_sum_q;
+  logic [5:0] sliced_i;
+  logic [5:0] sliced_q;
+  logic signed [25:0] sum_i;
+  logic signed [25:0] sum_q;
+
+  assign last_i = decision[4:0];
+  assign last_q = decision[9:5];
+  assign slicer_sum_i = partial_i - 26'(b1_term(multiple_i, last_i)) + 26'(b1_term(multiple_q, last_q));
+  assign slicer_sum_q = partial_q - 26'(b1_term(multiple_i, last_q)) - 26'(b1_term(multiple_q, last_i));
+  assign sliced_i = slice(slicer_sum_i, qam256);
+  assign sliced_q = slice(slicer_sum_q, qam256);
+
+  // Slicer input and soft symbol
+  logic signed [21:0] scaled_i;
+  logic signed [21:0] scaled_q;
+  logic signed [17:0] coarse_i;
+  logic signed [17:0] coarse_q;
+
+  assign scaled_i = qam256 ? 22'(sum_i >>> 5) : 22'(sum_i >>> 4);
+  assign scaled_q = qam256 ? 22'(sum_q >>> 5) : 22'(sum_q >>> 4);
+  assign slicer_i = scaled_i > 22'sd32767 ? 16'sd32767 : scaled_i < -22'sd32768 ? -16'sd32768 : 16'(scaled_i);
+  assign slicer_q = scaled_q > 22'sd32767 ? 16'sd32767 : scaled_q < -22'sd32768 ? -16'sd32768 : 16'(scaled_q);
+
+  // sat(s >>> (G - 5), 10) equals sat(S >>> 8, 10) for both grids
+  assign coarse_i = 18'(sum_i >>> 8);
+  assign coarse_q = 18'(sum_q >>> 8);
+
+  always_ff @(posedge clk) begin
+    if (stage[15]) begin
+      sum_i <= slicer_sum_i;
+      sum_q <= slicer_sum_q;
+    end
+    if (stage[16]) begin
+      soft_i <= coarse_i > 18'sd511 ? 10'h1FF : coarse_i < -18'sd512 ? 10'h200 : 10'(coarse_i);
+      soft_q <= coarse_q > 18'sd511 ? 10'h1FF : coarse_q < -18'sd512 ? 10'h200 : 10'(coarse_q);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_push <= 1'b0;
+    end else begin
+      sym_push <= stage[16];
+    end
+  end
+
+  // Context registers
+  always_ff @(posedge clk) begin
+    if (back_swap) begin
+      taps <= taps_shadow;
+      {history[6:0], decision} <= decisions_shadow;
+    end else begin
+      if (stage[12]) begin
+        history <= {history[6:0], decision};
+      end
+      if (stage[15]) begin
+        decision <= {sliced_q[4:0], sliced_i[4:0]};
+        error_i_positive <= sliced_i[5];
+        error_q_positive <= sliced_q[5];
+      end
+      if (stage[16]) begin
+        taps <= taps_next;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,303 @@
+// Ring reads, cubic interpolator, Gardner detector and timing loop.
+// At the symbol start we step the fraction twice with the timing step W and
+// read the zero to four new samples that the two outputs need, one per cycle.
+// Each output's window is completed from the ring read data as it arrives and
+// goes through a three-stage Horner pipeline, y[2n] four cycles ahead of
+// y[2n+1]. The Gardner detector and loop filter turn y[2n] into the next W
+// by stage 10, so symbol n + 3, which starts at stage 12, is the first to use it.
+module interp #(
+  parameter int N_CH = 6
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic [19:0]                 stage,
+  input  logic                        front_swap,
+  input  logic [2:0]                  channel,
+  input  logic [3:0]                  kp_t,
+  input  logic [3:0]                  ki_t,
+  input  logic [N_CH-1:0][8:0]        ring_fill,
+  input  logic [N_CH-1:0][23:0]       ring_rd_data,
+  input  logic [192:0]                shadow,
+  output logic [192:0]                working,
+  output logic                        ring_rd_en,
+  output logic signed [11:0]          y_i,
+  output logic signed [11:0]          y_q
+);
+
+  // Context
+  logic [15:0]        frac;
+  logic [3:0][23:0]   window;
+  logic [23:0]        y_even;
+  logic [23:0]        y_odd;
+  logic signed [23:0] acc;
+  logic signed [8:0]  step;
+
+  assign working = {step, acc, y_odd, y_even, window, frac};
+
+  // Fraction steps
+  logic [17:0] sum_even;
+  logic [17:0] sum_odd;
+  logic [1:0]  adv_even;
+  logic [1:0]  adv_odd;
+
+  assign sum_even = {2'b00, frac} + 18'h10000 + 18'(step);
+  assign adv_even = sum_even[17:16];
+  assign sum_odd = {2'b00, sum_even[15:0]} + 18'h10000 + 18'(step);
+  assign adv_odd = sum_odd[17:16];
+
+  logic [1:0] adv_even_start;
+  logic [1:0] adv_odd_start;
+  logic [9:0] mu_even_start;
+  logic [9:0] mu_odd_start;
+  logic [1:0] adv_even_late;
+  logic [1:0] adv_odd_late;
+  logic [9:0] mu_odd_late;
+
+  // Ring reads
+  // A read that would pass the write pointer is dropped; readiness rules that
+  // out in a visit, and it protects the pointer when the front end resets.
+  logic [2:0] reads_left;
+  logic [2:0] reads_total;
+  logic [8:0] fill;
+  logic       read_allowed;
+
+  assign reads_total = 3'(adv_even) + 3'(adv_odd);
+  assign fill = ring_fill[channel];
+  assign read_allowed = fill > 9'(ring_rd_en);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reads_left <= '0;
+      ring_rd_en <= 1'b0;
+    end else if (stage[0]) begin
+      reads_left <= reads_total == 3'd0 ? 3'd0 : reads_total - 3'd1;
+      ring_rd_en <= reads_total != 3'd0 && read_allowed;
+    end else if (reads_left != 3'd0) begin
+      reads_left <= reads_left - 3'd1;
+      ring_rd_en <= read_allowed;
+    end else begin
+      ring_rd_en <= 1'b0;
+    end
+  end
+
+  // Read data capture
+  logic [23:0] bus;
+  logic [23:0] data0;
+  logic [23:0] data1;
+  logic [23:0] data2;
+
+  assign bus = ring_rd_data[channel];
+
+  always_ff @(posedge clk) begin
+    if (stage[0]) begin
+      adv_even_start <= adv_even;
+      adv_odd_start <= adv_odd;
+      mu_even_start <= sum_even[15:6];
+      mu_odd_start <= sum_odd[15:6];
+    end
+    if (stage[4]) begin
+      adv_even_late <= adv_even_start;
+      adv_odd_late <= adv_odd_start;
+      mu_odd_late <= mu_odd_start;
+    end
+    if (stage[3]) begin
+      data0 <= bus;
+    end
+    if (stage[4]) begin
+      data1 <= bus;
+    end
+    if (stage[5]) begin
+      data2 <= bus;
+    end
+  end
+
+  // Windows
+  // The even output takes up to two samples, the second still on the read
+  // bus. The odd output takes up to two more, after those of the even one.
+  logic [3:0][23:0] window_even;
+  logic [3:0][23:0] window_odd;
+  logic [23:0]      next_a;
+  logic [23:0]      next_b;
+
+  always_comb begin
+    case (adv_even_start)
+      2'd0: window_even = window;
+      2'd1: window_even = {data0, window[3], window[2], window[1]};
+      default: window_even = {bus, data0, window[3], window[2]};
+    endcase
+
+    case (adv_even_late)
+      2'd0: begin
+        next_a = data0;
+        next_b = data1;
+      end
+      2'd1: begin
+        next_a = data1;
+        next_b = data2;
+      end
+      default: begin
+        next_a = data2;
+        next_b = bus;
+      end
+    endcase
+
+    case (adv_odd_late)
+      2'd0: window_odd = window;
+      2'd1: window_odd = {next_a, window[3], window[2], window[1]};
+      default: window_odd = {next_b, next_a, window[3], window[2]};
+    endcase
+  end
+
+  // Horner pipeline
+  logic [3:0][23:0] window_in;
+  logic [9:0]       mu_in;
+  logic [9:0]       mu_coef;
+  logic [9:0]       mu_first;
+  logic [9:0]       mu_second;
+  logic [1:0][12:0] w1_first;
+  logic [1:0][12:0] w1_second;
+  logic [1:0][12:0] c1_first;
+  logic signed [11:0] y_next [2];
+
+  assign window_in = stage[6] ? window_odd : window_even;
+  assign mu_in = stage[6] ? mu_odd_late : mu_even_start;
+
+  always_ff @(posedge clk) begin
+    mu_coef <= mu_in;
+    mu_first <= mu_coef;
+    mu_second <= mu_first;
+  end
+
+  for (genvar rail = 0; rail < 2; rail++) begin : g_rail
+    logic signed [11:0] w0;
+    logic signed [11:0] w1;
+    logic signed [11:0] w2;
+    logic signed [11:0] w3;
+    logic signed [14:0] c3;
+    logic signed [15:0] c2;
+    logic signed [12:0] c1;
+    logic signed [12:0] w1x2;
+    logic signed [14:0] c3_reg;
+    logic signed [15:0] c2_reg;
+    logic signed [12:0] c1_reg;
+    logic signed [12:0] w1x2_reg;
+    logic signed [24:0] product1;
+    logic signed [26:0] product2;
+    logic signed [26:0] product3;
+    logic signed [16:0] h1;
+    logic signed [16:0] h2;
+    logic signed [16:0] h3;
+    logic signed [16:0] h1_reg;
+    logic signed [16:0] h2_reg;
+    logic signed [15:0] rounded;
+
+    assign w0 = window_in[0][12*rail +: 12];
+    assign w1 = window_in[1][12*rail +: 12];
+    assign w2 = window_in[2][12*rail +: 12];
+    assign w3 = window_in[3][12*rail +: 12];
+
+    // Coefficients, twice the cubic's
+    assign c3 = 15'(w3) - 15'(w0) + 15'(3) * (15'(w1) - 15'(w2));
+    assign c2 = 16'(2) * 16'(w0) - 16'(5) * 16'(w1) + 16'(4) * 16'(w2) - 16'(w3);
+    assign c1 = 13'(w2) - 13'(w0);
+    assign w1x2 = 13'(w1) * 13'(2);
+
+    always_ff @(posedge clk) begin
+      c3_reg <= c3;
+      c2_reg <= c2;
+      c1_reg <= c1;
+      w1x2_reg <= w1x2;
+    end
+
+    assign product1 = c3_reg * $signed({1'b0, mu_coef});
+    assign h1 = 17'(product1 >>> 10) + 17'(c2_reg);
+
+    always_ff @(posedge clk) begin
+      h1_reg <= h1;
+      c1_first[rail] <= c1_reg;
+      w1_first[rail] <= w1x2_reg;
+    end
+
+    assign product2 = h1_reg * $signed({1'b0, mu_first});
+    assign h2 = 17'(product2 >>> 10) + 17'($signed(c1_first[rail]));
+
+    always_ff @(posedge clk) begin
+      h2_reg <= h2;
+      w1_second[rail] <= w1_first[rail];
+    end
+
+    assign product3 = h2_reg * $signed({1'b0, mu_second});
+    assign h3 = 17'(product3 >>> 10) + 17'($signed(w1_second[rail]));
+    assign rounded = 16'((18'(h3) + 18'sd1) >>> 1);
+    assign y_next[rail] = rounded > 16'sd2047 ? 12'sd2047 : rounded < -16'sd2048 ? -12'sd2048 : 12'(rounded);
+  end
+
+  always_ff @(posedge clk) begin
+    y_i <= y_next[0];
+    y_q <= y_next[1];
+  end
+
+  // Gardner detector
+  logic signed [24:0] gardner_i;
+  logic signed [24:0] gardner_q;
+  logic signed [25:0] error_t;
+  logic signed [15:0] error_s;
+  logic signed [15:0] error_s_reg;
+  logic signed [24:0] acc_sum;
+  logic signed [23:0] acc_next;
+  logic signed [23:0] acc_shifted;
+  logic signed [15:0] error_shifted;
+  logic signed [24:0] step_sum;
+  logic signed [8:0]  step_next;
+
+  logic signed [12:0] slope_i;
+  logic signed [12:0] slope_q;
+
+  assign slope_i = 13'($signed(y_even[11:0])) - 13'(y_i);
+  assign slope_q = 13'($signed(y_even[23:12])) - 13'(y_q);
+
+  always_ff @(posedge clk) begin
+    gardner_i <= $signed(y_odd[11:0]) * slope_i;
+    gardner_q <= $signed(y_odd[23:12]) * slope_q;
+  end
+
+  assign error_t = 26'(gardner_i) + 26'(gardner_q);
+  assign error_s = 16'(error_t >>> 10);
+  assign acc_sum = 25'(acc) + 25'(error_s);
+  assign acc_next = acc_sum > 25'sh7FFFFF ? 24'sh7FFFFF : acc_sum < -25'sh800000 ? -24'sh800000 : 24'(acc_sum);
+
+  // Timing loop filter
+  assign acc_shifted = acc >>> ki_t;
+  assign error_shifted = error_s_reg >>> kp_t;
+  assign step_sum = 25'(acc_shifted) + 25'(error_shifted);
+  assign step_next = step_sum > 25'sd160 ? 9'sd160 : step_sum < -25'sd160 ? -9'sd160 : 9'(step_sum);
+
+  // Context registers
+  always_ff @(posedge clk) begin
+    if (front_swap) begin
+      {step, acc, y_odd, y_even, window, frac} <= shadow;
+    end else begin
+      if (stage[0]) begin
+        frac <= sum_odd[15:0];
+      end
+      if (stage[4]) begin
+        window <= window_even;
+      end
+      if (stage[6]) begin
+        window <= window_odd;
+      end
+      if (stage[8]) begin
+        y_even <= {y_q, y_i};
+      end
+      if (stage[9]) begin
+        acc <= acc_next;
+        error_s_reg <= error_s;
+      end
+      if (stage[10]) begin
+        step <= step_next;
+        y_odd <= {y_q, y_i};
+      end
+    end
+  end
+
+endmodule

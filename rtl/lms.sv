@@ -1,0 +1,103 @@
+// Sign-error LMS of the FFE and DFE taps, carrier phase detector and loop filter.
+// The FFE group of the current stage and all eight DFE taps are updated from
+// the error signs that the slicer left in stage 15. The phase error is formed
+// in stage 16 and the loop filter's new F and kick go to the NCO in stage 17.
+module lms #(
+  parameter int N_MULT = 12
+) (
+  input  logic                      clk,
+  input  logic [19:0]               stage,
+  input  logic [3:0]                mu_f,
+  input  logic [1:0]                mu_d,
+  input  logic [3:0]                kp_c,
+  input  logic [3:0]                ki_c,
+  input  logic                      error_i_positive,
+  input  logic                      error_q_positive,
+  input  logic [N_MULT/4-1:0][31:0] ffe_taps,
+  input  logic [N_MULT/4-1:0][23:0] ffe_samples,
+  output logic [N_MULT/4-1:0][31:0] ffe_next,
+  input  logic [255:0]              dfe_taps,
+  input  logic [7:0][9:0]           dfe_history,
+  output logic [255:0]              dfe_next,
+  input  logic signed [15:0]        slicer_i,
+  input  logic signed [15:0]        slicer_q,
+  input  logic [9:0]                decision,
+  input  logic signed [19:0]        freq,
+  output logic                      carrier_update,
+  output logic signed [19:0]        freq_next,
+  output logic [19:0]               kick
+);
+
+  localparam int UNITS = N_MULT / 4;
+
+  function automatic logic signed [15:0] saturate16(input logic signed [17:0] value);
+    return value > 18'sd32767 ? 16'sd32767 : value < -18'sd32768 ? -16'sd32768 : 16'(value);
+  endfunction
+
+  // FFE taps: c -= (g * z) >>> MU_F
+  for (genvar g = 0; g < UNITS; g++) begin : g_ffe
+    logic signed [15:0] c_i;
+    logic signed [15:0] c_q;
+    logic signed [11:0] z_i;
+    logic signed [11:0] z_q;
+    logic signed [13:0] term_i;
+    logic signed [13:0] term_q;
+    logic signed [13:0] step_i;
+    logic signed [13:0] step_q;
+
+    assign c_i = ffe_taps[g][15:0];
+    assign c_q = ffe_taps[g][31:16];
+    assign z_i = ffe_samples[g][11:0];
+    assign z_q = ffe_samples[g][23:12];
+
+    assign term_i = (error_i_positive ? 14'(z_i) : -14'(z_i)) + (error_q_positive ? 14'(z_q) : -14'(z_q));
+    assign term_q = (error_q_positive ? 14'(z_i) : -14'(z_i)) - (error_i_positive ? 14'(z_q) : -14'(z_q));
+    assign step_i = term_i >>> mu_f;
+    assign step_q = term_q >>> mu_f;
+    assign ffe_next[g] = {saturate16(18'(c_q) - 18'(step_q)), saturate16(18'(c_i) - 18'(step_i))};
+  end
+
+  // DFE taps: b += (g * a) << MU_D
+  for (genvar j = 0; j < 8; j++) begin : g_dfe
+    logic signed [15:0] b_i;
+    logic signed [15:0] b_q;
+    logic signed [4:0]  a_i;
+    logic signed [4:0]  a_q;
+    logic signed [9:0]  term_i;
+    logic signed [9:0]  term_q;
+
+    assign b_i = dfe_taps[32*j +: 16];
+    assign b_q = dfe_taps[32*j+16 +: 16];
+    assign a_i = dfe_history[j][4:0];
+    assign a_q = dfe_history[j][9:5];
+
+    assign term_i = ((error_i_positive ? 10'(a_i) : -10'(a_i)) + (error_q_positive ? 10'(a_q) : -10'(a_q))) <<< mu_d;
+    assign term_q = ((error_q_positive ? 10'(a_i) : -10'(a_i)) - (error_i_positive ? 10'(a_q) : -10'(a_q))) <<< mu_d;
+    assign dfe_next[32*j +: 32] = {saturate16(18'(b_q) + 18'(term_q)), saturate16(18'(b_i) + 18'(term_i))};
+  end
+
+  // Phase detector
+  logic signed [4:0]  a_i;
+  logic signed [4:0]  a_q;
+  logic signed [21:0] phase_error;
+
+  assign a_i = decision[4:0];
+  assign a_q = decision[9:5];
+
+  always_ff @(posedge clk) begin
+    if (stage[16]) begin
+      phase_error <= 22'(slicer_q) * 22'(a_i) - 22'(slicer_i) * 22'(a_q);
+    end
+  end
+
+  // Loop filter
+  logic signed [21:0] integral_step;
+  logic signed [22:0] freq_sum;
+
+  assign integral_step = phase_error >>> ki_c;
+  assign freq_sum = 23'(freq) + 23'(integral_step);
+  assign freq_next = freq_sum > 23'sh7FFFF ? 20'sh7FFFF : freq_sum < -23'sh80000 ? -20'sh80000 : 20'(freq_sum);
+  assign kick = 20'(phase_error >>> kp_c);
+  assign carrier_update = stage[17];
+
+endmodule
