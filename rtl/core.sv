@@ -71,6 +71,7 @@ module core #(
     .fe_in_reset        (fe_in_reset),
     .ring_fill          (ring_fill),
     .ring_rd_en         (ring_rd_en),
+    .read_fault         (read_fault),
     .stage              (stage),
     .front_swap         (front_swap),
     .derot_swap         (derot_swap),
@@ -94,6 +95,8 @@ module core #(
     .shadow_word        (shadow_word),
     .busy               (busy)
   );
+
+  logic read_fault;
 
   assign ring_rd_ch = front_channel;
 
@@ -137,11 +140,13 @@ module core #(
     .channel      (front_channel),
     .kp_t         (kp_t),
     .ki_t         (ki_t),
+    .fe_in_reset  (fe_in_reset),
     .ring_fill    (ring_fill),
     .ring_rd_data (ring_rd_data),
     .shadow       (shadow_state[192:0]),
     .working      (work_state[192:0]),
     .ring_rd_en   (ring_rd_en),
+    .read_fault   (read_fault),
     .y_i          (y_i),
     .y_q          (y_q)
   );

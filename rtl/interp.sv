@@ -15,11 +15,13 @@ module interp #(
   input  logic [2:0]                  channel,
   input  logic [3:0]                  kp_t,
   input  logic [3:0]                  ki_t,
+  input  logic                        fe_in_reset,
   input  logic [N_CH-1:0][8:0]        ring_fill,
   input  logic [N_CH-1:0][23:0]       ring_rd_data,
   input  logic [192:0]                shadow,
   output logic [192:0]                working,
   output logic                        ring_rd_en,
+  output logic                        read_fault,
   output logic signed [11:0]          y_i,
   output logic signed [11:0]          y_q
 );
@@ -56,10 +58,14 @@ module interp #(
   // Ring reads
   // A read that would pass the write pointer is dropped; readiness rules that
   // out in a visit, and it protects the pointer when the front end resets.
+  // A symbol that lost a read, or read while the rings were being cleared,
+  // is taken out of the pipeline by the scheduler in stage 5.
   logic [2:0] reads_left;
   logic [2:0] reads_total;
   logic [8:0] fill;
   logic       read_allowed;
+  logic       read_wanted;
+  logic [3:0] read_faults;
 
   assign reads_total = 3'(adv_even) + 3'(adv_odd);
   assign fill = ring_fill[channel];
@@ -68,17 +74,27 @@ module interp #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reads_left <= '0;
+      read_wanted <= 1'b0;
       ring_rd_en <= 1'b0;
-    end else if (stage[0]) begin
-      reads_left <= reads_total == 3'd0 ? 3'd0 : reads_total - 3'd1;
-      ring_rd_en <= reads_total != 3'd0 && read_allowed;
-    end else if (reads_left != 3'd0) begin
-      reads_left <= reads_left - 3'd1;
-      ring_rd_en <= read_allowed;
+      read_faults <= '0;
     end else begin
-      ring_rd_en <= 1'b0;
+      if (stage[0]) begin
+        reads_left <= reads_total == 3'd0 ? 3'd0 : reads_total - 3'd1;
+        read_wanted <= reads_total != 3'd0;
+        ring_rd_en <= reads_total != 3'd0 && read_allowed;
+      end else if (reads_left != 3'd0) begin
+        reads_left <= reads_left - 3'd1;
+        read_wanted <= 1'b1;
+        ring_rd_en <= read_allowed;
+      end else begin
+        read_wanted <= 1'b0;
+        ring_rd_en <= 1'b0;
+      end
+      read_faults <= {read_faults[2:0], read_wanted && (!ring_rd_en || fe_in_reset)};
     end
   end
+
+  assign read_fault = stage[5] && read_faults != 4'd0;
 
   // Read data capture
   logic [23:0] bus;

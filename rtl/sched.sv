@@ -24,6 +24,7 @@ module sched #(
   input  logic                  fe_in_reset,
   input  logic [N_CH-1:0][8:0]  ring_fill,
   input  logic                  ring_rd_en,
+  input  logic                  read_fault,
   output logic [19:0]           stage,
   output logic                  front_swap,
   output logic                  derot_swap,
@@ -83,9 +84,14 @@ module sched #(
   logic [7:0] need;
   logic       symbol_start;
   logic       visit_cut;
+  logic       stop_pending;
+  logic       keep_going;
 
-  assign symbol_start = visit_active && phase == 2'd0 && active[current];
-  assign visit_cut = visit_active && phase == 2'd0 && !active[current];
+  // A disable or front-end reset ends the visit at the next slot boundary,
+  // however short it was.
+  assign keep_going = active[current] && !stop_pending;
+  assign symbol_start = visit_active && phase == 2'd0 && keep_going;
+  assign visit_cut = visit_active && phase == 2'd0 && !keep_going;
   assign in_service = visit_active || since_start <= 7'd4;
 
   // Readiness, with the channel in service counting only what its visit no
@@ -93,13 +99,15 @@ module sched #(
   logic [N_CH-1:0][8:0] effective_fill;
   logic [N_CH-1:0]      ready;
 
+  logic [N_CH-1:0] flush_pending;
+
   always_comb begin
     for (int ch = 0; ch < N_CH; ch++) begin
       effective_fill[ch] = ring_fill[ch];
       if (ch == int'(current) && in_service) begin
         effective_fill[ch] = ring_fill[ch] > 9'(need) ? ring_fill[ch] - 9'(need) : 9'd0;
       end
-      ready[ch] = active[ch] && effective_fill[ch] >= 9'(READY_SAMPLES);
+      ready[ch] = active[ch] && !flush_pending[ch] && effective_fill[ch] >= 9'(READY_SAMPLES);
     end
   end
 
@@ -249,6 +257,9 @@ module sched #(
       swap_age <= '0;
     end else begin
       stage_delay <= stage[18:0];
+      if (read_fault) begin
+        stage_delay[6] <= 1'b0;
+      end
       start_age <= {start_age[8:0], start};
       swap_age <= {swap_age[8:0], start_swap};
     end
@@ -258,6 +269,7 @@ module sched #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       visit_active <= 1'b0;
+      stop_pending <= 1'b0;
       phase <= '0;
       symbol_count <= '0;
       since_start <= '1;
@@ -276,6 +288,12 @@ module sched #(
       mu_d <= '0;
       qam256 <= 1'b0;
     end else begin
+      if (start) begin
+        stop_pending <= 1'b0;
+      end else if (visit_active && !active[current]) begin
+        stop_pending <= 1'b1;
+      end
+
       if (start) begin
         visit_active <= 1'b1;
         phase <= '0;
@@ -364,10 +382,22 @@ module sched #(
     if (!rst_n) begin
       enabled_before <= '0;
       ring_flush <= '0;
+      flush_pending <= '0;
       context_valid <= '0;
     end else begin
+      // The flush of a channel waits for the reads of its last symbol
       enabled_before <= enabled;
-      ring_flush <= enable_rise;
+      for (int ch = 0; ch < N_CH; ch++) begin
+        if (flush_pending[ch] && !(in_service && ch == int'(current))) begin
+          ring_flush[ch] <= 1'b1;
+          flush_pending[ch] <= 1'b0;
+        end else begin
+          ring_flush[ch] <= 1'b0;
+        end
+        if (enable_rise[ch]) begin
+          flush_pending[ch] <= 1'b1;
+        end
+      end
       if (fe_in_reset) begin
         context_valid <= '0;
       end else begin
@@ -481,7 +511,7 @@ module sched #(
   assign shadow_from_ram = !read_fake[1];
   assign shadow_word = read_word[1];
 
-  assign busy = visit_active || since_start < 7'(DRAIN) || start_pending || op_active
+  assign busy = visit_active || flush_pending != '0 || since_start < 7'(DRAIN) || start_pending || op_active
              || reads_pending || writeback_pending;
 
 endmodule
