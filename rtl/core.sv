@@ -200,9 +200,9 @@ module core #(
   );
 
   // Decision-feedback equalizer
-  logic [255:0]       dfe_taps;
-  logic [255:0]       dfe_taps_next;
-  logic [7:0][9:0]    history;
+  logic [1:0][31:0]   dfe_update_taps;
+  logic [1:0][9:0]    dfe_update_decisions;
+  logic [1:0][31:0]   dfe_update_next;
   logic [9:0]         decision;
   logic               error_i_positive;
   logic               error_q_positive;
@@ -221,9 +221,9 @@ module core #(
     .decisions_context (work_state[552:473]),
     .acc_i             (acc_i),
     .acc_q             (acc_q),
-    .taps_next         (dfe_taps_next),
-    .taps              (dfe_taps),
-    .history           (history),
+    .update_taps       (dfe_update_taps),
+    .update_decisions  (dfe_update_decisions),
+    .update_next       (dfe_update_next),
     .decision          (decision),
     .error_i_positive  (error_i_positive),
     .error_q_positive  (error_q_positive),
@@ -247,9 +247,9 @@ module core #(
     .ffe_taps         (ffe_update_taps),
     .ffe_samples      (ffe_update_samples),
     .ffe_next         (ffe_update_next),
-    .dfe_taps         (dfe_taps),
-    .dfe_history      (history),
-    .dfe_next         (dfe_taps_next),
+    .dfe_taps         (dfe_update_taps),
+    .dfe_decisions    (dfe_update_decisions),
+    .dfe_next         (dfe_update_next),
     .slicer_i         (slicer_i),
     .slicer_q         (slicer_q),
     .decision         (decision),

@@ -17,9 +17,9 @@ module dfe (
   output logic [79:0]         decisions_context,
   input  logic signed [31:0]  acc_i,
   input  logic signed [31:0]  acc_q,
-  input  logic [255:0]        taps_next,
-  output logic [255:0]        taps,
-  output logic [7:0][9:0]     history,
+  output logic [1:0][31:0]    update_taps,
+  output logic [1:0][9:0]     update_decisions,
+  input  logic [1:0][31:0]    update_next,
   output logic [9:0]          decision,
   output logic                error_i_positive,
   output logic                error_q_positive,
@@ -30,10 +30,13 @@ module dfe (
   output logic [9:0]          soft_q
 );
 
-  // Decision a(n-1) and the history a(n-2)..a(n-9), {Q, I}
+  // Taps b1..b8 {Q, I}, decision a(n-1) and the history a(n-2)..a(n-10)
   // The history takes a(n-1) at stage 12 of symbol n rather than when it is
   // made, so symbol n finds the same history whether or not symbol n-1 was
   // in the same visit.
+  logic [255:0]    taps;
+  logic [8:0][9:0] history;
+
   assign taps_context = taps;
   assign decisions_context = {history[6:0], decision};
 
@@ -42,8 +45,11 @@ module dfe (
   logic [1:0][31:0] tap_operand;
   logic [1:0][9:0]  decision_operand;
 
+  always_ff @(posedge clk) begin
+    cycle <= stage[9] ? 2'd1 : stage[10] ? 2'd2 : stage[11] ? 2'd3 : 2'd0;
+  end
+
   always_comb begin
-    cycle = stage[10] ? 2'd1 : stage[11] ? 2'd2 : stage[12] ? 2'd3 : 2'd0;
     case (cycle)
       2'd0: begin
         tap_operand = {taps[95:64], taps[63:32]};
@@ -227,6 +233,40 @@ module dfe (
     end
   end
 
+  // Tap update operands
+  // Two taps a cycle from stage 16: b2 b3, b4 b5, b6 b7, b8 b1. From stage 17
+  // on, the history has moved on by a(n) if symbol n+1 exists.
+  logic [1:0] update_cycle;
+  logic       update_follower;
+  logic       update_write;
+
+  always_ff @(posedge clk) begin
+    update_cycle <= stage[16] ? 2'd1 : stage[17] ? 2'd2 : stage[18] ? 2'd3 : 2'd0;
+    update_follower <= |stage[14:11];
+    update_write <= |stage[18:15];
+  end
+
+  always_comb begin
+    case (update_cycle)
+      2'd0: begin
+        update_taps = {taps[95:64], taps[63:32]};
+        update_decisions = {history[2], history[1]};
+      end
+      2'd1: begin
+        update_taps = {taps[159:128], taps[127:96]};
+        update_decisions = update_follower ? {history[5], history[4]} : {history[4], history[3]};
+      end
+      2'd2: begin
+        update_taps = {taps[223:192], taps[191:160]};
+        update_decisions = update_follower ? {history[7], history[6]} : {history[6], history[5]};
+      end
+      default: begin
+        update_taps = {taps[31:0], taps[255:224]};
+        update_decisions = update_follower ? {history[1], history[8]} : {history[0], history[7]};
+      end
+    endcase
+  end
+
   // Context registers
   always_ff @(posedge clk) begin
     if (back_swap) begin
@@ -234,15 +274,20 @@ module dfe (
       {history[6:0], decision} <= decisions_shadow;
     end else begin
       if (stage[12]) begin
-        history <= {history[6:0], decision};
+        history <= {history[7:0], decision};
       end
       if (stage[15]) begin
         decision <= {sliced_q[4:0], sliced_i[4:0]};
         error_i_positive <= sliced_i[5];
         error_q_positive <= sliced_q[5];
       end
-      if (stage[16]) begin
-        taps <= taps_next;
+      if (update_write) begin
+        case (update_cycle)
+          2'd0: {taps[95:64], taps[63:32]} <= update_next;
+          2'd1: {taps[159:128], taps[127:96]} <= update_next;
+          2'd2: {taps[223:192], taps[191:160]} <= update_next;
+          default: {taps[31:0], taps[255:224]} <= update_next;
+        endcase
       end
     end
   end

@@ -43,8 +43,11 @@ module ffe #(
   logic [UNITS-1:0][31:0] tap_operand;
   logic [UNITS-1:0][23:0] sample_operand;
 
+  always_ff @(posedge clk) begin
+    cycle <= stage[9] ? 2'd1 : stage[10] ? 2'd2 : stage[11] ? 2'd3 : 2'd0;
+  end
+
   always_comb begin
-    cycle = stage[10] ? 2'd1 : stage[11] ? 2'd2 : stage[12] ? 2'd3 : 2'd0;
     for (int g = 0; g < UNITS; g++) begin
       case (cycle)
         2'd0: begin
@@ -119,19 +122,29 @@ module ffe #(
   // Group k of symbol n is updated in stage 16 + k. The line has moved on by
   // z[2n+2], z[2n+3] if symbol n+1 exists and, from group 2 on, by z[2n+4] if
   // symbol n+2 exists, which at the end of a visit they do not.
+  // The selects are worked out a cycle ahead from the stage vector.
   logic [1:0] update_group;
-  logic       follower;
-  logic       second_follower;
-  logic [3:0] offset;
+  logic [3:0] update_base;
+  logic       update_write;
+  logic [1:0] group_next;
+  logic       follower_next;
+  logic       second_follower_next;
+
+  assign group_next = stage[16] ? 2'd1 : stage[17] ? 2'd2 : stage[18] ? 2'd3 : 2'd0;
+  assign follower_next = |stage[14:11];
+  assign second_follower_next = |stage[10:7];
+
+  always_ff @(posedge clk) begin
+    update_group <= group_next;
+    update_base <= 4'(9 - 3 * int'(group_next)) + (follower_next ? 4'd2 : 4'd0)
+                 + (group_next[1] && second_follower_next ? 4'd1 : 4'd0);
+    update_write <= |stage[18:15];
+  end
 
   always_comb begin
-    update_group = stage[17] ? 2'd1 : stage[18] ? 2'd2 : stage[19] ? 2'd3 : 2'd0;
-    follower = |stage[15:12];
-    second_follower = |stage[11:8];
-    offset = 4'd2 + (follower ? 4'd2 : 4'd0) + (update_group[1] && second_follower ? 4'd1 : 4'd0);
     for (int g = 0; g < UNITS; g++) begin
       update_taps[g] = taps[9 - 3 * int'(update_group) + g];
-      update_samples[g] = line[7 - 3 * int'(update_group) + g + int'(offset)];
+      update_samples[g] = line[int'(update_base) + g];
     end
   end
 
@@ -144,7 +157,7 @@ module ffe #(
       if (stage[9] || stage[11]) begin
         line <= {line[LINE-2:0], z_q, z_i};
       end
-      if (|stage[19:16]) begin
+      if (update_write) begin
         for (int g = 0; g < UNITS; g++) begin
           taps[9 - 3 * int'(update_group) + g] <= update_next[g];
         end

@@ -37,14 +37,19 @@ module interp #(
   assign working = {step, acc, y_odd, y_even, window, frac};
 
   // Fraction steps
-  logic [17:0] sum_even;
-  logic [17:0] sum_odd;
-  logic [1:0]  adv_even;
-  logic [1:0]  adv_odd;
+  // The first symbol after a swap steps from the shadow's fraction and W.
+  logic [15:0]       frac_now;
+  logic signed [8:0] step_now;
+  logic [17:0]       sum_even;
+  logic [17:0]       sum_odd;
+  logic [1:0]        adv_even;
+  logic [1:0]        adv_odd;
 
-  assign sum_even = {2'b00, frac} + 18'h10000 + 18'(step);
+  assign frac_now = front_swap ? shadow[15:0] : frac;
+  assign step_now = front_swap ? shadow[192:184] : step;
+  assign sum_even = {2'b00, frac_now} + 18'h10000 + 18'(step_now);
   assign adv_even = sum_even[17:16];
-  assign sum_odd = {2'b00, sum_even[15:0]} + 18'h10000 + 18'(step);
+  assign sum_odd = {2'b00, sum_even[15:0]} + 18'h10000 + 18'(step_now);
   assign adv_odd = sum_odd[17:16];
 
   logic [1:0] adv_even_start;
@@ -290,12 +295,15 @@ module interp #(
 
   // Context registers
   always_ff @(posedge clk) begin
+    if (stage[0]) begin
+      frac <= sum_odd[15:0];
+    end else if (front_swap) begin
+      frac <= shadow[15:0];
+    end
+
     if (front_swap) begin
-      {step, acc, y_odd, y_even, window, frac} <= shadow;
+      {step, acc, y_odd, y_even, window} <= shadow[192:16];
     end else begin
-      if (stage[0]) begin
-        frac <= sum_odd[15:0];
-      end
       if (stage[4]) begin
         window <= window_even;
       end

@@ -1,6 +1,6 @@
 // Sign-error LMS of the FFE and DFE taps, carrier phase detector and loop filter.
-// The FFE group of the current stage and all eight DFE taps are updated from
-// the error signs that the slicer left in stage 15. The phase error is formed
+// In stages 16 to 19 one FFE group of three taps and two DFE taps are updated
+// from the error signs that the slicer left in stage 15. The phase error is formed
 // in stage 16 and the loop filter's new F and kick go to the NCO in stage 17.
 module lms #(
   parameter int N_MULT = 12
@@ -16,9 +16,9 @@ module lms #(
   input  logic [N_MULT/4-1:0][31:0] ffe_taps,
   input  logic [N_MULT/4-1:0][23:0] ffe_samples,
   output logic [N_MULT/4-1:0][31:0] ffe_next,
-  input  logic [255:0]              dfe_taps,
-  input  logic [7:0][9:0]           dfe_history,
-  output logic [255:0]              dfe_next,
+  input  logic [1:0][31:0]          dfe_taps,
+  input  logic [1:0][9:0]           dfe_decisions,
+  output logic [1:0][31:0]          dfe_next,
   input  logic signed [15:0]        slicer_i,
   input  logic signed [15:0]        slicer_q,
   input  logic [9:0]                decision,
@@ -58,7 +58,7 @@ module lms #(
   end
 
   // DFE taps: b += (g * a) << MU_D
-  for (genvar j = 0; j < 8; j++) begin : g_dfe
+  for (genvar j = 0; j < 2; j++) begin : g_dfe
     logic signed [15:0] b_i;
     logic signed [15:0] b_q;
     logic signed [4:0]  a_i;
@@ -66,14 +66,14 @@ module lms #(
     logic signed [9:0]  term_i;
     logic signed [9:0]  term_q;
 
-    assign b_i = dfe_taps[32*j +: 16];
-    assign b_q = dfe_taps[32*j+16 +: 16];
-    assign a_i = dfe_history[j][4:0];
-    assign a_q = dfe_history[j][9:5];
+    assign b_i = dfe_taps[j][15:0];
+    assign b_q = dfe_taps[j][31:16];
+    assign a_i = dfe_decisions[j][4:0];
+    assign a_q = dfe_decisions[j][9:5];
 
     assign term_i = ((error_i_positive ? 10'(a_i) : -10'(a_i)) + (error_q_positive ? 10'(a_q) : -10'(a_q))) <<< mu_d;
     assign term_q = ((error_q_positive ? 10'(a_i) : -10'(a_i)) - (error_i_positive ? 10'(a_q) : -10'(a_q))) <<< mu_d;
-    assign dfe_next[32*j +: 32] = {saturate16(18'(b_q) + 18'(term_q)), saturate16(18'(b_i) + 18'(term_i))};
+    assign dfe_next[j] = {saturate16(18'(b_q) + 18'(term_q)), saturate16(18'(b_i) + 18'(term_i))};
   end
 
   // Phase detector

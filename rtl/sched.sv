@@ -3,7 +3,9 @@
 // unit decodes at fixed offsets. The next visit starts no earlier than twelve
 // cycles after the last symbol start, so every loop update of the old visit has
 // landed before its section is exchanged, and each section swaps working and
-// shadow registers as the first new symbol reaches it. Between visits the
+// shadow registers as the first new symbol reaches it. The interpolator swaps
+// at the end of the first symbol's start cycle and steps that symbol from its
+// shadow, which keeps the ring fill out of the swap strobe. Between visits the
 // shadows are written back to the context SRAMs and the chosen channel is
 // prefetched into them, or loaded with the initial context if its copy is not
 // valid.
@@ -241,7 +243,7 @@ module sched #(
                        && !start_pending && !start;
   assign writeback_start = writeback_pending && !op_active && !reads_pending && !start_pending;
 
-  assign front_swap = start_swap;
+  assign front_swap = swap_age[0];
   assign derot_swap = swap_age[DERROT_DELAY - 1];
   assign back_swap = swap_age[BACK_DELAY - 1];
 
