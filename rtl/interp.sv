@@ -169,16 +169,21 @@ module interp #(
     endcase
   end
 
-  // Horner pipeline
+  // Horner pipeline and Gardner products
+  // Two multipliers per rail. The first takes step 1 of an output in one
+  // cycle and step 2 in the next; the second takes step 3, and in stage 8,
+  // where it would idle, the Gardner product of y[2n].
   logic [3:0][23:0] window_in;
   logic [9:0]       mu_in;
   logic [9:0]       mu_coef;
   logic [9:0]       mu_first;
   logic [9:0]       mu_second;
-  logic [1:0][12:0] w1_first;
-  logic [1:0][12:0] w1_second;
-  logic [1:0][12:0] c1_first;
+  logic             first_step;
+  logic             gardner_step;
   logic signed [11:0] y_next [2];
+  logic signed [24:0] gardner_next [2];
+  logic signed [24:0] gardner_i;
+  logic signed [24:0] gardner_q;
 
   assign window_in = stage[6] ? window_odd : window_even;
   assign mu_in = stage[6] ? mu_odd_late : mu_even_start;
@@ -187,6 +192,8 @@ module interp #(
     mu_coef <= mu_in;
     mu_first <= mu_coef;
     mu_second <= mu_first;
+    first_step <= stage[4] || stage[6];
+    gardner_step <= stage[7];
   end
 
   for (genvar rail = 0; rail < 2; rail++) begin : g_rail
@@ -201,16 +208,23 @@ module interp #(
     logic signed [14:0] c3_reg;
     logic signed [15:0] c2_reg;
     logic signed [12:0] c1_reg;
+    logic signed [12:0] c1_first;
     logic signed [12:0] w1x2_reg;
-    logic signed [24:0] product1;
-    logic signed [26:0] product2;
-    logic signed [26:0] product3;
-    logic signed [16:0] h1;
-    logic signed [16:0] h2;
+    logic signed [12:0] w1x2_first;
+    logic signed [12:0] w1x2_second;
+    logic signed [16:0] inner;
+    logic signed [16:0] inner_addend;
+    logic signed [10:0] inner_mu;
+    logic signed [27:0] inner_product;
+    logic signed [16:0] horner;
+    logic signed [16:0] outer;
+    logic signed [12:0] outer_factor;
+    logic signed [29:0] outer_product;
     logic signed [16:0] h3;
-    logic signed [16:0] h1_reg;
-    logic signed [16:0] h2_reg;
     logic signed [15:0] rounded;
+    logic signed [11:0] y_rail;
+    logic signed [11:0] y_earlier;
+    logic signed [11:0] y_middle;
 
     assign w0 = window_in[0][12*rail +: 12];
     assign w1 = window_in[1][12*rail +: 12];
@@ -227,40 +241,44 @@ module interp #(
       c3_reg <= c3;
       c2_reg <= c2;
       c1_reg <= c1;
+      c1_first <= c1_reg;
       w1x2_reg <= w1x2;
+      w1x2_first <= w1x2_reg;
+      w1x2_second <= w1x2_first;
     end
 
-    assign product1 = c3_reg * $signed({1'b0, mu_coef});
-    assign h1 = 17'(product1 >>> 10) + 17'(c2_reg);
+    // Steps 1 and 2
+    assign inner = first_step ? 17'(c3_reg) : horner;
+    assign inner_mu = $signed({1'b0, first_step ? mu_coef : mu_first});
+    assign inner_addend = first_step ? 17'(c2_reg) : 17'(c1_first);
+    assign inner_product = inner * inner_mu;
 
     always_ff @(posedge clk) begin
-      h1_reg <= h1;
-      c1_first[rail] <= c1_reg;
-      w1_first[rail] <= w1x2_reg;
+      horner <= 17'(inner_product >>> 10) + inner_addend;
     end
 
-    assign product2 = h1_reg * $signed({1'b0, mu_first});
-    assign h2 = 17'(product2 >>> 10) + 17'($signed(c1_first[rail]));
+    // Step 3, or the Gardner product y[2n-1] * (y[2n-2] - y[2n])
+    assign y_rail = rail == 0 ? y_i : y_q;
+    assign y_earlier = y_even[12*rail +: 12];
+    assign y_middle = y_odd[12*rail +: 12];
+    assign outer = gardner_step ? 17'(y_middle) : horner;
+    assign outer_factor = gardner_step ? 13'(y_earlier) - 13'(y_rail) : $signed({3'b000, mu_second});
+    assign outer_product = outer * outer_factor;
 
-    always_ff @(posedge clk) begin
-      h2_reg <= h2;
-      w1_second[rail] <= w1_first[rail];
-    end
-
-    assign product3 = h2_reg * $signed({1'b0, mu_second});
-    assign h3 = 17'(product3 >>> 10) + 17'($signed(w1_second[rail]));
+    assign h3 = 17'(outer_product >>> 10) + 17'(w1x2_second);
     assign rounded = 16'((18'(h3) + 18'sd1) >>> 1);
     assign y_next[rail] = rounded > 16'sd2047 ? 12'sd2047 : rounded < -16'sd2048 ? -12'sd2048 : 12'(rounded);
+    assign gardner_next[rail] = 25'(outer_product);
   end
 
   always_ff @(posedge clk) begin
     y_i <= y_next[0];
     y_q <= y_next[1];
+    gardner_i <= gardner_next[0];
+    gardner_q <= gardner_next[1];
   end
 
   // Gardner detector
-  logic signed [24:0] gardner_i;
-  logic signed [24:0] gardner_q;
   logic signed [25:0] error_t;
   logic signed [15:0] error_s;
   logic signed [15:0] error_s_reg;
@@ -270,17 +288,6 @@ module interp #(
   logic signed [15:0] error_shifted;
   logic signed [24:0] step_sum;
   logic signed [8:0]  step_next;
-
-  logic signed [12:0] slope_i;
-  logic signed [12:0] slope_q;
-
-  assign slope_i = 13'($signed(y_even[11:0])) - 13'(y_i);
-  assign slope_q = 13'($signed(y_even[23:12])) - 13'(y_q);
-
-  always_ff @(posedge clk) begin
-    gardner_i <= $signed(y_odd[11:0]) * slope_i;
-    gardner_q <= $signed(y_odd[23:12]) * slope_q;
-  end
 
   assign error_t = 26'(gardner_i) + 26'(gardner_q);
   assign error_s = 16'(error_t >>> 10);
