@@ -98,6 +98,8 @@ module demod #(
   logic bad_tag;
   logic [N_CH-1:0] overflow;
   logic fe_busy;
+  logic sample_valid;
+  logic [2:0] sample_tag;
 
   // rings
   logic [N_CH-1:0] ring_alloc;
@@ -308,8 +310,8 @@ module demod #(
   tag_monitor #(.N_CH(N_CH)) u_tag_monitor (
     .clk      (clk_fe_free),
     .rst_n    (fe_rst_sync_n),
-    .fe_valid (fe_valid),
-    .fe_tag   (fe_tag),
+    .in_valid (sample_valid),
+    .in_tag   (sample_tag),
     .clear    (clear_bad_tag),
     .count    (bad_tag_count),
     .flag     (bad_tag)
@@ -317,11 +319,15 @@ module demod #(
 
   // Input conditioner
   fe_cond #(.N_CH(N_CH)) u_fe_cond (
+    .clk_free       (clk_fe_free),
     .clk            (clk_fe_gated),
     .rst_n          (fe_rst_sync_n),
+    .tick           (fe_gate_enable),
     .fe_valid       (fe_valid),
     .fe_tag         (fe_tag),
     .fe_data        (fe_data),
+    .in_valid       (sample_valid),
+    .in_tag         (sample_tag),
     .dc_shift       (dc_shift),
     .gain           (gain),
     .active         (active_fe),

@@ -5,16 +5,22 @@
 // one cycle for back-to-back samples of one channel, so the channel's
 // accumulators and every term that does not depend on them are prepared a stage
 // ahead, and the loop's own result is taken instead when the same channel
-// follows.
+// follows. The input register and the restart flags run on the ungated clock:
+// a sample never waits while the rest is stopped, and a channel that was
+// inactive, even while the clock was stopped, starts from a zero accumulator.
 module fe_cond #(
   parameter int N_CH = 6
 ) (
+  input  logic                  clk_free,
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  tick,
 
   input  logic                  fe_valid,
   input  logic [2:0]            fe_tag,
   input  logic [23:0]           fe_data,
+  output logic                  in_valid,
+  output logic [2:0]            in_tag,
 
   input  logic [3:0]            dc_shift,
   input  logic [N_CH-1:0][9:0]  gain,
@@ -32,8 +38,6 @@ module fe_cond #(
 );
 
   // input register
-  logic in_valid;
-  logic [2:0] in_tag;
   logic signed [11:0] in_i;
   logic signed [11:0] in_q;
 
@@ -45,6 +49,7 @@ module fe_cond #(
   logic accept;
   logic [N_CH-1:0] overflow_hit;
   logic follows;
+  logic [N_CH-1:0] restart;
   logic signed [23:0] acc_i_stored;
   logic signed [23:0] acc_q_stored;
   logic [9:0] in_gain;
@@ -118,7 +123,7 @@ module fe_cond #(
   endfunction
 
   // Input register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
@@ -126,7 +131,7 @@ module fe_cond #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     in_tag <= fe_tag;
     in_i <= fe_data[11:0];
     in_q <= fe_data[23:12];
@@ -144,8 +149,8 @@ module fe_cond #(
         in_active = active[ch];
         in_full = ring_full[ch];
         in_gain = gain[ch];
-        acc_i_stored = acc_i[ch];
-        acc_q_stored = acc_q[ch];
+        acc_i_stored = restart[ch] ? '0 : acc_i[ch];
+        acc_q_stored = restart[ch] ? '0 : acc_q[ch];
       end
     end
   end
@@ -169,6 +174,16 @@ module fe_cond #(
     end else begin
       s1_valid <= accept;
       overflow <= (overflow & ~clear_overflow) | overflow_hit;
+    end
+  end
+
+  // A channel restarts after any time inactive, cleared by its first sample
+  // taken in a cycle that the gated clock ends.
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= '1;
+    end else begin
+      restart <= ~active | (restart & ~(ring_alloc & {N_CH{tick}}));
     end
   end
 
@@ -206,10 +221,7 @@ module fe_cond #(
       end
     end else begin
       for (int ch = 0; ch < N_CH; ch++) begin
-        if (!active[ch]) begin
-          acc_i[ch] <= '0;
-          acc_q[ch] <= '0;
-        end else if (s1_valid && s1_ch == 3'(ch)) begin
+        if (s1_valid && s1_ch == 3'(ch)) begin
           acc_i[ch] <= acc_i_new;
           acc_q[ch] <= acc_q_new;
         end

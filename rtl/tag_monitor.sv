@@ -4,27 +4,14 @@ module tag_monitor #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        fe_valid,
-  input  logic [2:0]  fe_tag,
+  input  logic        in_valid,
+  input  logic [2:0]  in_tag,
   input  logic        clear,
   output logic [15:0] count,
   output logic        flag
 );
 
-  logic in_valid;
-  logic [2:0] in_tag;
   logic bad;
-
-  // Sampled apart from the conditioner, whose clock stops while every channel is off
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-      in_tag <= '0;
-    end else begin
-      in_valid <= fe_valid;
-      in_tag <= fe_tag;
-    end
-  end
 
   assign bad = in_valid && in_tag >= 3'(N_CH);
 
