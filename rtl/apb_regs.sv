@@ -88,6 +88,8 @@ module apb_regs #(
   logic [31:0] status;
 
   // response
+  logic setup_last;
+  logic start;
   logic respond;
   logic respond_error;
   logic write_strobe;
@@ -167,12 +169,22 @@ module apb_regs #(
   end
 
   // Transfer control
+  // The slave comes out of reset two cycles after presetn rises. A setup phase
+  // in the last of those cycles is still recorded, so its transfer is served
+  // one cycle late. An access phase with no setup before it was in progress when
+  // the reset ended, and ends with an error.
+  always_ff @(posedge clk) begin
+    setup_last <= psel && !penable;
+  end
+
+  assign start = psel && (!penable || setup_last);
+
   always_comb begin
     respond = 1'b0;
     respond_error = 1'b0;
     case (state)
       IDLE: begin
-        if (psel && !penable) begin
+        if (start) begin
           if (pwrite) begin
             respond = write_error || !write_blocked;
             respond_error = write_error;
@@ -181,7 +193,6 @@ module apb_regs #(
             respond_error = read_error;
           end
         end else if (psel && penable) begin
-          // An access phase with no setup seen began before the reset ended.
           respond = 1'b1;
           respond_error = 1'b1;
         end
@@ -218,7 +229,7 @@ module apb_regs #(
         IDLE: begin
           if (respond) begin
             state <= DONE;
-          end else if (psel && !penable) begin
+          end else if (start) begin
             state <= pwrite ? WRITE_WAIT : COUNT_ASK;
           end
         end
