@@ -146,56 +146,76 @@ module dfe (
   end
 
   // Slicer
-  function automatic logic signed [19:0] b1_term(
-    input logic signed [7:0][19:0] multiple,
-    input logic [4:0] a
+  // The loop keeps a(n-1) as its sign and the one-hot index u of |a| = 2u + 1,
+  // all zero for the zero history. Each b1 term is then an AND-OR choice of a
+  // multiple, inverted when it is to be negated, with the ones of the two's
+  // complements as carries into the sum. The decision needs only S >>> 14,
+  // whatever G is, and the error is positive when bit 13 of S is set unless
+  // the level was clamped.
+  logic [1:0]      last_negative;
+  logic [1:0][7:0] last_select;
+
+  function automatic logic [19:0] pick(
+    input logic [7:0][19:0] multiple,
+    input logic [7:0]       select
   );
-    logic [2:0] index;
-    logic signed [19:0] chosen;
-    index = a[3:1] ^ {3{a[4]}};
-    chosen = multiple[index];
-    if (!a[0]) begin
-      return '0;
+    logic [19:0] chosen;
+    chosen = '0;
+    for (int k = 0; k < 8; k++) begin
+      chosen = chosen | (multiple[k] & {20{select[k]}});
     end
-    return a[4] ? -chosen : chosen;
+    return chosen;
   endfunction
 
-  // The decision needs only S >>> 14, whatever G is, and the sign of the
-  // error is bit 13 of S unless the level was clamped.
-  function automatic logic [5:0] slice(
+  function automatic logic [7:0] one_hot(input logic [2:0] index);
+    return 8'b1 << index;
+  endfunction
+
+  // {error positive, a, negative, select}
+  function automatic logic [14:0] slice(
     input logic signed [25:0] sum,
     input logic               wide
   );
-    logic signed [11:0] q;
-    logic signed [3:0]  level;
-    logic               positive;
-    q = 12'(sum >>> 14);
-    if (q > (wide ? 12'sd7 : 12'sd3)) begin
-      level = wide ? 4'sd7 : 4'sd3;
-      positive = 1'b1;
-    end else if (q < (wide ? -12'sd8 : -12'sd4)) begin
-      level = wide ? -4'sd8 : -4'sd4;
-      positive = 1'b0;
+    logic       clamped;
+    logic       negative;
+    logic [3:0] level;
+    logic [2:0] index;
+    logic       positive;
+    clamped = wide ? !(&sum[25:17] || !(|sum[25:17])) : !(&sum[25:16] || !(|sum[25:16]));
+    if (clamped) begin
+      negative = sum[25];
+      index = wide ? 3'd7 : 3'd3;
+      level = wide ? {sum[25], {3{!sum[25]}}} : {sum[25], sum[25], {2{!sum[25]}}};
+      positive = !sum[25];
     end else begin
-      level = 4'(q);
+      negative = wide ? sum[17] : sum[16];
+      index = wide ? sum[16:14] ^ {3{sum[17]}} : {1'b0, sum[15:14] ^ {2{sum[16]}}};
+      level = wide ? sum[17:14] : {sum[16], sum[16:14]};
       positive = sum[13];
     end
-    return {positive, level, 1'b1};
+    return {positive, level, 1'b1, negative, one_hot(index)};
   endfunction
 
-  logic [4:0] last_i;
-  logic [4:0] last_q;
+  logic [19:0] term_ii;
+  logic [19:0] term_qq;
+  logic [19:0] term_iq;
+  logic [19:0] term_qi;
   logic signed [25:0] slicer_sum_i;
   logic signed [25:0] slicer_sum_q;
-  logic [5:0] sliced_i;
-  logic [5:0] sliced_q;
+  logic [14:0] sliced_i;
+  logic [14:0] sliced_q;
   logic signed [25:0] sum_i;
   logic signed [25:0] sum_q;
 
-  assign last_i = decision[4:0];
-  assign last_q = decision[9:5];
-  assign slicer_sum_i = partial_i - 26'(b1_term(multiple_i, last_i)) + 26'(b1_term(multiple_q, last_q));
-  assign slicer_sum_q = partial_q - 26'(b1_term(multiple_i, last_q)) - 26'(b1_term(multiple_q, last_i));
+  // S_I = P_I - b1I aI + b1Q aQ, S_Q = P_Q - b1I aQ - b1Q aI
+  assign term_ii = pick(multiple_i, last_select[0]) ^ {20{!last_negative[0]}};
+  assign term_qq = pick(multiple_q, last_select[1]) ^ {20{last_negative[1]}};
+  assign term_iq = pick(multiple_i, last_select[1]) ^ {20{!last_negative[1]}};
+  assign term_qi = pick(multiple_q, last_select[0]) ^ {20{!last_negative[0]}};
+  assign slicer_sum_i = partial_i + 26'($signed(term_ii)) + 26'($signed(term_qq))
+                      + 26'(!last_negative[0]) + 26'(last_negative[1]);
+  assign slicer_sum_q = partial_q + 26'($signed(term_iq)) + 26'($signed(term_qi))
+                      + 26'(!last_negative[1]) + 26'(!last_negative[0]);
   assign sliced_i = slice(slicer_sum_i, qam256);
   assign sliced_q = slice(slicer_sum_q, qam256);
 
@@ -272,14 +292,20 @@ module dfe (
     if (back_swap) begin
       taps <= taps_shadow;
       {history[6:0], decision} <= decisions_shadow;
+      for (int r = 0; r < 2; r++) begin
+        last_negative[r] <= decisions_shadow[5*r+4];
+        last_select[r] <= decisions_shadow[5*r] ? one_hot(decisions_shadow[5*r+1 +: 3] ^ {3{decisions_shadow[5*r+4]}}) : 8'd0;
+      end
     end else begin
       if (stage[12]) begin
         history <= {history[7:0], decision};
       end
       if (stage[15]) begin
-        decision <= {sliced_q[4:0], sliced_i[4:0]};
-        error_i_positive <= sliced_i[5];
-        error_q_positive <= sliced_q[5];
+        decision <= {sliced_q[13:9], sliced_i[13:9]};
+        last_negative <= {sliced_q[8], sliced_i[8]};
+        last_select <= {sliced_q[7:0], sliced_i[7:0]};
+        error_i_positive <= sliced_i[14];
+        error_q_positive <= sliced_q[14];
       end
       if (update_write) begin
         case (update_cycle)

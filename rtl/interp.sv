@@ -171,19 +171,23 @@ module interp #(
 
   // Horner pipeline and Gardner products
   // Two multipliers per rail. The first takes step 1 of an output in one
-  // cycle and step 2 in the next; the second takes step 3, and in stage 8,
-  // where it would idle, the Gardner product of y[2n].
+  // cycle and step 2 in the next. The second takes step 3 in stages 7 and 9,
+  // and in stages 6 and 8 the two halves of the Gardner term,
+  // y[2n-1] y[2n-2] and y[2n-1] y[2n].
   logic [3:0][23:0] window_in;
   logic [9:0]       mu_in;
   logic [9:0]       mu_coef;
   logic [9:0]       mu_first;
   logic [9:0]       mu_second;
   logic             first_step;
-  logic             gardner_step;
+  logic             third_step;
+  logic             gardner_early;
   logic signed [11:0] y_next [2];
-  logic signed [24:0] gardner_next [2];
-  logic signed [24:0] gardner_i;
-  logic signed [24:0] gardner_q;
+  logic signed [23:0] gardner_next [2];
+  logic signed [23:0] gardner_early_i;
+  logic signed [23:0] gardner_early_q;
+  logic signed [23:0] gardner_late_i;
+  logic signed [23:0] gardner_late_q;
 
   assign window_in = stage[6] ? window_odd : window_even;
   assign mu_in = stage[6] ? mu_odd_late : mu_even_start;
@@ -193,7 +197,8 @@ module interp #(
     mu_first <= mu_coef;
     mu_second <= mu_first;
     first_step <= stage[4] || stage[6];
-    gardner_step <= stage[7];
+    third_step <= stage[6] || stage[8];
+    gardner_early <= stage[5];
   end
 
   for (genvar rail = 0; rail < 2; rail++) begin : g_rail
@@ -218,13 +223,10 @@ module interp #(
     logic signed [27:0] inner_product;
     logic signed [16:0] horner;
     logic signed [16:0] outer;
-    logic signed [12:0] outer_factor;
-    logic signed [29:0] outer_product;
+    logic signed [11:0] outer_factor;
+    logic signed [28:0] outer_product;
     logic signed [16:0] h3;
     logic signed [15:0] rounded;
-    logic signed [11:0] y_rail;
-    logic signed [11:0] y_earlier;
-    logic signed [11:0] y_middle;
 
     assign w0 = window_in[0][12*rail +: 12];
     assign w1 = window_in[1][12*rail +: 12];
@@ -257,25 +259,29 @@ module interp #(
       horner <= 17'(inner_product >>> 10) + inner_addend;
     end
 
-    // Step 3, or the Gardner product y[2n-1] * (y[2n-2] - y[2n])
-    assign y_rail = rail == 0 ? y_i : y_q;
-    assign y_earlier = y_even[12*rail +: 12];
-    assign y_middle = y_odd[12*rail +: 12];
-    assign outer = gardner_step ? 17'(y_middle) : horner;
-    assign outer_factor = gardner_step ? 13'(y_earlier) - 13'(y_rail) : $signed({3'b000, mu_second});
+    // Step 3, or a half of the Gardner term
+    assign outer = third_step ? horner : 17'($signed(y_odd[12*rail +: 12]));
+    assign outer_factor = third_step ? $signed({2'b00, mu_second})
+                        : gardner_early ? $signed(y_even[12*rail +: 12])
+                        : (rail == 0 ? y_i : y_q);
     assign outer_product = outer * outer_factor;
 
-    assign h3 = 17'(outer_product >>> 10) + 17'(w1x2_second);
-    assign rounded = 16'((18'(h3) + 18'sd1) >>> 1);
+    // 2 w1 is even, so its low bit carries the rounding constant
+    assign h3 = 17'(outer_product >>> 10) + 17'($signed({w1x2_second[12:1], 1'b1}));
+    assign rounded = 16'(h3 >>> 1);
     assign y_next[rail] = rounded > 16'sd2047 ? 12'sd2047 : rounded < -16'sd2048 ? -12'sd2048 : 12'(rounded);
-    assign gardner_next[rail] = 25'(outer_product);
+    assign gardner_next[rail] = 24'(outer_product);
   end
 
   always_ff @(posedge clk) begin
     y_i <= y_next[0];
     y_q <= y_next[1];
-    gardner_i <= gardner_next[0];
-    gardner_q <= gardner_next[1];
+    if (gardner_early) begin
+      gardner_early_i <= gardner_next[0];
+      gardner_early_q <= gardner_next[1];
+    end
+    gardner_late_i <= gardner_next[0];
+    gardner_late_q <= gardner_next[1];
   end
 
   // Gardner detector
@@ -289,7 +295,7 @@ module interp #(
   logic signed [24:0] step_sum;
   logic signed [8:0]  step_next;
 
-  assign error_t = 26'(gardner_i) + 26'(gardner_q);
+  assign error_t = 26'(gardner_early_i) - 26'(gardner_late_i) + 26'(gardner_early_q) - 26'(gardner_late_q);
   assign error_s = 16'(error_t >>> 10);
   assign acc_sum = 25'(acc) + 25'(error_s);
   assign acc_next = acc_sum > 25'sh7FFFFF ? 24'sh7FFFFF : acc_sum < -25'sh800000 ? -24'sh800000 : 24'(acc_sum);
@@ -324,9 +330,11 @@ module interp #(
         acc <= acc_next;
         error_s_reg <= error_s;
       end
+      if (stage[9]) begin
+        y_odd <= {y_next[1], y_next[0]};
+      end
       if (stage[10]) begin
         step <= step_next;
-        y_odd <= {y_q, y_i};
       end
     end
   end

@@ -136,15 +136,35 @@ module sched #(
   logic       choice_ready_found;
   logic [2:0] choice_ready;
 
+  // The channel's fill is registered before it is compared.
+  logic       scan_active;
+  logic       scan_ready;
+  logic [2:0] scan_next;
+
   assign scan_sum = 4'(scan_base) + 4'(scan_index) + 4'd1;
-  assign scan_channel = scan_sum >= 4'(N_CH) ? 3'(scan_sum - 4'(N_CH)) : 3'(scan_sum);
-  assign scan_fill = effective_fill[scan_channel];
-  assign scan_first = scan_index == 3'd0;
-  assign scan_last = scan_index == 3'(N_CH - 1);
-  assign scan_take_enabled = active[scan_channel]
+  assign scan_next = scan_sum >= 4'(N_CH) ? 3'(scan_sum - 4'(N_CH)) : 3'(scan_sum);
+  assign scan_take_enabled = scan_active
                            && (scan_first || !best_enabled_found || scan_fill > best_enabled_fill);
-  assign scan_take_ready = ready[scan_channel]
+  assign scan_take_ready = scan_ready
                          && (scan_first || !best_ready_found || scan_fill > best_ready_fill);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_channel <= '0;
+      scan_first <= 1'b0;
+      scan_last <= 1'b0;
+      scan_fill <= '0;
+      scan_active <= 1'b0;
+      scan_ready <= 1'b0;
+    end else begin
+      scan_channel <= scan_next;
+      scan_first <= scan_index == 3'd0;
+      scan_last <= scan_index == 3'(N_CH - 1);
+      scan_fill <= effective_fill[scan_next];
+      scan_active <= active[scan_next];
+      scan_ready <= ready[scan_next];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -176,15 +196,17 @@ module sched #(
         best_ready_found <= 1'b0;
       end
 
-      if (scan_last) begin
+      if (scan_index == 3'(N_CH - 1)) begin
         scan_index <= '0;
         scan_base <= current;
+      end else begin
+        scan_index <= scan_index + 3'd1;
+      end
+      if (scan_last) begin
         choice_enabled_found <= scan_take_enabled || (!scan_first && best_enabled_found);
         choice_enabled <= scan_take_enabled ? scan_channel : best_enabled;
         choice_ready_found <= scan_take_ready || (!scan_first && best_ready_found);
         choice_ready <= scan_take_ready ? scan_channel : best_ready;
-      end else begin
-        scan_index <= scan_index + 3'd1;
       end
     end
   end
