@@ -1,0 +1,1653 @@
+// Self-checking top-level testbench of the demod engine
+`timescale 1ns/1ps
+
+module demod_tb;
+
+  // engine sizes and limits
+  localparam int CHANNELS = 6;
+  localparam int MAX_SAMPLES = 8192;
+  localparam int MAX_SYMBOLS = 4096;
+  localparam int MAX_VISITS = 4096;
+  localparam int VISIT_SYMBOLS = 64;
+  localparam int VISIT_SAMPLES = 128;
+  localparam int READY_FILL = 133;
+  localparam int SLOT_CYCLES = 4;
+  localparam int MAX_DEAD_CYCLES = 12;
+  localparam int STALL_FIFO_LEVEL = 6;
+  localparam real REQUIRED_RATE = 5.361;
+  localparam real NOMINAL_RATE = 10.72e-3;
+  localparam real RESET_NS = 200.0;
+  localparam int APB_TIMEOUT = 4000;
+  localparam int BAD_TAG_COUNT_MAX = 16'hFFFF;
+
+  // register map
+  localparam logic [11:0] ID_ADDR = 12'h000;
+  localparam logic [11:0] FE_CTRL_ADDR = 12'h004;
+  localparam logic [11:0] LOOP_ADDR = 12'h008;
+  localparam logic [11:0] IRQ_EN_ADDR = 12'h00C;
+  localparam logic [11:0] CH_CFG_ADDR = 12'h010;
+  localparam logic [11:0] STATUS_ADDR = 12'h040;
+  localparam logic [11:0] CLEAR_ADDR = 12'h044;
+  localparam logic [11:0] BAD_TAG_COUNT_ADDR = 12'h048;
+
+  localparam logic [31:0] ID_VALUE = 32'h444D_0001;
+  localparam logic [31:0] FE_CTRL_RESET = 32'h0000_0008;
+  localparam logic [31:0] LOOP_RESET = 32'h0000_A2C6;
+  localparam logic [31:0] CH_CFG_RESET = 32'h0100_0000;
+  localparam logic [31:0] FE_CTRL_MASK = 32'h0000_000F;
+  localparam logic [31:0] LOOP_MASK = 32'h003F_FFFF;
+  localparam logic [31:0] IRQ_EN_MASK = 32'h0000_0003;
+  localparam logic [31:0] CH_CFG_MASK = 32'h03FF_0003;
+  localparam logic [31:0] ENABLE_BIT = 32'h0000_0001;
+  localparam logic [31:0] GAIN_FIELD = 32'h03FF_0000;
+
+  // run options
+  string test_name = "workload";
+  string case_root = "tests/cases";
+  int seed = 1;
+  int max_errors = 4;
+  int errors = 0;
+  real watchdog_us = 4000.0;
+
+  // clocks
+  real core_period = 7.272;
+  real fe_period = 9.765;
+  real apb_period = 20.0;
+  real scan_period = 40.0;
+  bit scan_clock_on = 1'b0;
+  realtime last_core_rise = 0.0;
+
+  logic clk_core = 1'b0;
+  logic clk_fe = 1'b0;
+  logic pclk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #(0.37 * core_period);
+    forever begin
+      last_core_rise = $realtime;
+      clk_core = 1'b1;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #(0.61 * fe_period);
+    forever #(fe_period / 2.0) clk_fe = ~clk_fe;
+  end
+
+  initial begin
+    #(0.83 * apb_period);
+    forever #(apb_period / 2.0) pclk = ~pclk;
+  end
+
+  // scan_clk only toggles where a run asks for it, to show that func mode ignores it
+  initial begin
+    #(0.29 * scan_period);
+    forever begin
+      #(scan_period / 2.0);
+      scan_clk = scan_clock_on ? ~scan_clk : 1'b0;
+    end
+  end
+
+  // ports
+  logic core_rst_n = 1'b1;
+  logic fe_rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic fe_valid = 1'b0;
+  logic [2:0] fe_tag = 3'd0;
+  logic [23:0] fe_data = 24'd0;
+  logic sym_ready = 1'b0;
+  logic [11:0] paddr = 12'd0;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [31:0] pwdata = 32'd0;
+
+  wire sym_valid;
+  wire [2:0] sym_tag;
+  wire [9:0] sym_i;
+  wire [9:0] sym_q;
+  wire [31:0] prdata;
+  wire pready;
+  wire pslverr;
+  wire irq;
+  wire [7:0] scan_out;
+
+  demod dut (
+    .clk_core    (clk_core),
+    .clk_fe      (clk_fe),
+    .pclk        (pclk),
+    .scan_clk    (scan_clk),
+    .core_rst_n  (core_rst_n),
+    .fe_rst_n    (fe_rst_n),
+    .presetn     (presetn),
+    .test_mode   (1'b0),
+    .scan_en     (1'b0),
+    .occ_core_en (1'b0),
+    .occ_fe_en   (1'b0),
+    .scan_in     (8'd0),
+    .scan_out    (scan_out),
+    .fe_valid    (fe_valid),
+    .fe_tag      (fe_tag),
+    .fe_data     (fe_data),
+    .sym_valid   (sym_valid),
+    .sym_ready   (sym_ready),
+    .sym_tag     (sym_tag),
+    .sym_i       (sym_i),
+    .sym_q       (sym_q),
+    .paddr       (paddr),
+    .psel        (psel),
+    .penable     (penable),
+    .pwrite      (pwrite),
+    .pwdata      (pwdata),
+    .prdata      (prdata),
+    .pready      (pready),
+    .pslverr     (pslverr),
+    .irq         (irq)
+  );
+
+  // error reporting
+  function automatic void fail(string message);
+    errors++;
+    if (errors > max_errors)
+      return;
+    $display("BENCH ERROR at %0.3f ns: %s", $realtime, message);
+    if (errors == max_errors) begin
+      $display("BENCH FAIL: test %s, %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+    $display("BENCH FAIL: test %s, watchdog", test_name);
+    $finish;
+  end
+
+  // case data
+  logic [31:0] config_words [8];
+  logic [23:0] samples [CHANNELS][MAX_SAMPLES];
+  logic [19:0] symbols [CHANNELS][MAX_SYMBOLS];
+  int sample_count [CHANNELS];
+  int symbol_count [CHANNELS];
+  int full_visits [CHANNELS];
+  bit [5:0] case_mask = 6'd0;
+  logic [32:0] load_buffer [MAX_SAMPLES];
+
+  function automatic int load_hex(string path, int limit, int width);
+    int count;
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return -1;
+    end
+    $fclose(handle);
+    for (int n = 0; n < MAX_SAMPLES; n++)
+      load_buffer[n] = {1'b1, 32'h0};
+    $readmemh(path, load_buffer);
+    count = 0;
+    while (count < MAX_SAMPLES && !load_buffer[count][32]) begin
+      if (load_buffer[count][31:0] >> width != 0)
+        fail($sformatf("%s line %0d: value %h is wider than %0d bits", path, count + 2, load_buffer[count][31:0], width));
+      count++;
+    end
+    if (count > limit)
+      fail($sformatf("%s holds %0d entries, the bench takes %0d", path, count, limit));
+    return count;
+  endfunction
+
+  task automatic load_case(string name);
+    string folder;
+    string line;
+    int handle;
+    int channel;
+    int sample_total;
+    int symbol_total;
+    int visits;
+    int count;
+
+    folder = {case_root, "/", name};
+    case_mask = 6'd0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      sample_count[k] = 0;
+      symbol_count[k] = 0;
+      full_visits[k] = 0;
+    end
+
+    // info.txt
+    handle = $fopen({folder, "/info.txt"}, "r");
+    if (handle == 0) begin
+      fail($sformatf("case %s: cannot open info.txt", folder));
+      return;
+    end
+    while ($fgets(line, handle) > 0) begin
+      if ($sscanf(line, "ch%d samples %d symbols %d full_visits %d", channel, sample_total, symbol_total, visits) != 4)
+        continue;
+      if (channel < 0 || channel >= CHANNELS) begin
+        fail($sformatf("case %s: channel %0d in info.txt", folder, channel));
+        continue;
+      end
+      case_mask[channel] = 1'b1;
+      sample_count[channel] = sample_total;
+      symbol_count[channel] = symbol_total;
+      full_visits[channel] = visits;
+    end
+    $fclose(handle);
+    if (case_mask == 6'd0)
+      fail($sformatf("case %s: info.txt names no channel", folder));
+
+    // registers
+    count = load_hex({folder, "/config.hex"}, 8, 32);
+    if (count != 8)
+      fail($sformatf("case %s: config.hex holds %0d words, expected 8", folder, count));
+    for (int n = 0; n < 8; n++)
+      config_words[n] = load_buffer[n][31:0];
+
+    // streams
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (!case_mask[k])
+        continue;
+      if (config_words[2 + k][0] !== 1'b1)
+        fail($sformatf("case %s: channel %0d is used but CH_CFG%0d has ENABLE clear", folder, k, k));
+      count = load_hex($sformatf("%s/ch%0d_in.hex", folder, k), MAX_SAMPLES, 24);
+      if (count != sample_count[k])
+        fail($sformatf("case %s: ch%0d_in.hex holds %0d samples, info.txt says %0d", folder, k, count, sample_count[k]));
+      for (int n = 0; n < MAX_SAMPLES; n++)
+        samples[k][n] = load_buffer[n][23:0];
+      count = load_hex($sformatf("%s/ch%0d_out.hex", folder, k), MAX_SYMBOLS, 20);
+      if (count != symbol_count[k])
+        fail($sformatf("case %s: ch%0d_out.hex holds %0d symbols, info.txt says %0d", folder, k, count, symbol_count[k]));
+      for (int n = 0; n < MAX_SYMBOLS; n++)
+        symbols[k][n] = load_buffer[n][19:0];
+      if (VISIT_SYMBOLS * full_visits[k] > symbol_count[k] || full_visits[k] < 1)
+        fail($sformatf("case %s: channel %0d has %0d full visits for %0d symbols", folder, k, full_visits[k], symbol_count[k]));
+    end
+    $display("case %s: channels %b", name, case_mask);
+  endtask
+
+  // channel state, counted from each channel's last restart
+  bit feed_on [CHANNELS];
+  int sent [CHANNELS];
+  int sent_limit [CHANNELS];
+  real feed_rate [CHANNELS];
+  real feed_credit [CHANNELS];
+  int ahead_cap = 200;
+  bit check_on [CHANNELS];
+  bit ignore_symbols [CHANNELS];
+  int expected_index [CHANNELS];
+  int received [CHANNELS];
+  int target_symbols [CHANNELS];
+  int total_received [CHANNELS];
+  int ignored_count [CHANNELS];
+  bit cut_allowed [CHANNELS];
+  bit restart_pending [CHANNELS];
+  int sent_at_last_transfer [CHANNELS];
+
+  initial begin
+    for (int k = 0; k < CHANNELS; k++) begin
+      feed_on[k] = 1'b0;
+      sent[k] = 0;
+      sent_limit[k] = MAX_SAMPLES;
+      feed_rate[k] = 0.0;
+      feed_credit[k] = 0.0;
+      check_on[k] = 1'b0;
+      ignore_symbols[k] = 1'b0;
+      expected_index[k] = 0;
+      received[k] = 0;
+      target_symbols[k] = 0;
+      total_received[k] = 0;
+      ignored_count[k] = 0;
+      cut_allowed[k] = 1'b0;
+      restart_pending[k] = 1'b0;
+      sent_at_last_transfer[k] = 0;
+    end
+  end
+
+  // sample driver
+  logic [26:0] inject_queue [$];
+  int inject_spacing = 1;
+  int idle_percent = 0;
+  bit feed_pause = 1'b0;
+  bit garbage_hold = 1'b0;
+  int garbage_cycles = 0;
+  int garbage_tag = 0;
+  int round_robin = 0;
+  longint fe_cycle = 0;
+
+  function automatic bit can_send(int k);
+    if (!feed_on[k] || sent[k] >= sample_count[k] || sent[k] >= sent_limit[k])
+      return 1'b0;
+    if (sent[k] >= 2 * received[k] + ahead_cap)
+      return 1'b0;
+    if (feed_rate[k] > 0.0 && feed_credit[k] < 1.0)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  always begin
+    @(negedge clk_fe);
+    fe_cycle++;
+    fe_valid = 1'b0;
+    fe_tag = 3'($urandom);
+    fe_data = 24'($urandom);
+
+    for (int k = 0; k < CHANNELS; k++)
+      if (feed_on[k] && feed_rate[k] > 0.0 && feed_credit[k] < 2.0)
+        feed_credit[k] += feed_rate[k] * fe_period;
+
+    if (garbage_hold || garbage_cycles > 0) begin
+      // samples during a reset and in the cycles after it must be dropped
+      if (!garbage_hold)
+        garbage_cycles--;
+      fe_valid = 1'b1;
+      fe_tag = 3'(garbage_tag);
+      garbage_tag = (garbage_tag + 1) % CHANNELS;
+    end else if (inject_queue.size() > 0 && fe_cycle % inject_spacing == 0) begin
+      {fe_tag, fe_data} = inject_queue.pop_front();
+      fe_valid = 1'b1;
+    end else if (!feed_pause && $urandom_range(99) >= idle_percent) begin
+      for (int step = 0; step < CHANNELS; step++) begin
+        int k;
+        k = (round_robin + step) % CHANNELS;
+        if (can_send(k)) begin
+          fe_valid = 1'b1;
+          fe_tag = 3'(k);
+          fe_data = samples[k][sent[k]];
+          sent[k]++;
+          if (feed_rate[k] > 0.0)
+            feed_credit[k] -= 1.0;
+          round_robin = (k + 1) % CHANNELS;
+          break;
+        end
+      end
+    end
+  end
+
+  // symbol monitor
+  bit checks_on = 1'b0;
+  int ready_mode = 0;
+  int ready_percent = 100;
+  bit hold_ready_low = 1'b0;
+  longint core_cycle = 0;
+  longint last_transfer_cycle = 0;
+  bit prev_valid = 1'b0;
+  bit prev_ready = 1'b0;
+  logic [22:0] prev_symbol = 23'd0;
+  bit core_disturbed = 1'b0;
+  bit core_reset_low = 1'b0;
+  int samples_since_core_fall = 0;
+  int core_quiet_samples = 0;
+  int burst_length = 0;
+  int burst_max = 0;
+  bit ready_low_seen = 1'b0;
+
+  int visit_count = 0;
+  int visit_tag [MAX_VISITS];
+  longint visit_first [MAX_VISITS];
+  longint visit_last [MAX_VISITS];
+  int visit_length [MAX_VISITS];
+  bit visit_measured [MAX_VISITS];
+  int current_length = 0;
+
+  always @(posedge clk_core)
+    core_cycle++;
+
+  always begin
+    @(negedge clk_core);
+    if (!checks_on)
+      sym_ready = 1'b0;
+    else if (hold_ready_low)
+      sym_ready = 1'b0;
+    else if (ready_mode == 1)
+      sym_ready = ($urandom_range(99) < ready_percent);
+    else
+      sym_ready = 1'b1;
+    #(core_period / 2.0 - 0.02);
+    sample_core_outputs();
+  end
+
+  function automatic void start_visit(int tag, longint cycle);
+    int done_visits;
+    int margin;
+    if (visit_count > 0 && current_length != VISIT_SYMBOLS) begin
+      int last_tag;
+      last_tag = visit_tag[visit_count - 1];
+      if (!cut_allowed[last_tag])
+        fail($sformatf("visit of channel %0d ended after %0d symbols", last_tag, current_length));
+    end
+    if (restart_pending[tag]) begin
+      restart_pending[tag] = 1'b0;
+      cut_allowed[tag] = 1'b0;
+    end
+
+    done_visits = received[tag] / VISIT_SYMBOLS;
+    margin = (done_visits == 0) ? 0 : done_visits + 2;
+    if (check_on[tag] && !ignore_symbols[tag] && sent[tag] < READY_FILL + VISIT_SAMPLES * done_visits - margin)
+      fail($sformatf("channel %0d started visit %0d with only %0d samples sent", tag, done_visits, sent[tag]));
+
+    if (visit_count < MAX_VISITS) begin
+      visit_tag[visit_count] = tag;
+      visit_first[visit_count] = cycle;
+      visit_last[visit_count] = cycle;
+      visit_length[visit_count] = 0;
+      // the gap before this visit is measured only when its channel was surely ready
+      visit_measured[visit_count] = visit_count > 0 && check_on[tag] && !ignore_symbols[tag] && !ready_low_seen
+        && sent_at_last_transfer[tag] - 4 >= READY_FILL + VISIT_SAMPLES * done_visits + done_visits + 2;
+      visit_count++;
+    end
+    current_length = 0;
+  endfunction
+
+  function automatic void take_symbol(int tag, logic [9:0] value_i, logic [9:0] value_q, longint cycle);
+    int index;
+    logic [19:0] expected;
+
+    if (tag >= CHANNELS) begin
+      fail($sformatf("symbol with tag %0d", tag));
+      return;
+    end
+    total_received[tag]++;
+
+    if (visit_count == 0 || visit_tag[visit_count - 1] != tag || current_length >= VISIT_SYMBOLS || restart_pending[tag])
+      start_visit(tag, cycle);
+    current_length++;
+    if (visit_count > 0 && visit_count <= MAX_VISITS) begin
+      visit_last[visit_count - 1] = cycle;
+      visit_length[visit_count - 1] = current_length;
+    end
+    for (int k = 0; k < CHANNELS; k++)
+      sent_at_last_transfer[k] = sent[k];
+    ready_low_seen = 1'b0;
+
+    if (ignore_symbols[tag]) begin
+      ignored_count[tag]++;
+      return;
+    end
+    if (!check_on[tag]) begin
+      fail($sformatf("symbol of channel %0d, which has no stream (i %0d q %0d)", tag, $signed(value_i), $signed(value_q)));
+      return;
+    end
+    index = expected_index[tag];
+    if (index >= symbol_count[tag]) begin
+      fail($sformatf("channel %0d symbol %0d is beyond the %0d symbols of the model", tag, index, symbol_count[tag]));
+    end else begin
+      expected = symbols[tag][index];
+      if ({value_q, value_i} !== expected)
+        fail($sformatf("channel %0d symbol %0d at core cycle %0d: expected i %0d q %0d, received i %0d q %0d",
+                       tag, index, cycle, $signed(expected[9:0]), $signed(expected[19:10]),
+                       $signed(value_i), $signed(value_q)));
+    end
+    expected_index[tag]++;
+    received[tag]++;
+  endfunction
+
+  function automatic void sample_core_outputs();
+    bit transfer;
+    if (!checks_on) begin
+      prev_valid = 1'b0;
+      prev_ready = 1'b0;
+      return;
+    end
+    transfer = sym_valid && sym_ready;
+    if (!sym_ready)
+      ready_low_seen = 1'b1;
+
+    // no X once reset has acted
+    if ($isunknown({sym_valid, sym_tag, sym_i, sym_q}))
+      fail("X on a symbol output");
+
+    // sym_valid falls within three cycles of core_rst_n and stays low until traffic can resume
+    if (core_reset_low) begin
+      samples_since_core_fall++;
+      if (samples_since_core_fall > 3 && sym_valid)
+        fail($sformatf("sym_valid high %0d clk_core edges after core_rst_n fell", samples_since_core_fall));
+    end else if (core_quiet_samples > 0) begin
+      core_quiet_samples--;
+      if (sym_valid)
+        fail("sym_valid high in the first cycles after core_rst_n rose");
+    end
+
+    // hold while stalled
+    if (prev_valid && !prev_ready && !core_disturbed) begin
+      if (!sym_valid)
+        fail("sym_valid fell without a transfer");
+      else if ({sym_tag, sym_i, sym_q} !== prev_symbol)
+        fail($sformatf("symbol changed while sym_ready was low: %h to %h", prev_symbol, {sym_tag, sym_i, sym_q}));
+    end
+
+    if (transfer) begin
+      take_symbol(sym_tag, sym_i, sym_q, core_cycle + 1);
+      last_transfer_cycle = core_cycle + 1;
+      burst_length++;
+      if (burst_length > burst_max)
+        burst_max = burst_length;
+    end else begin
+      burst_length = 0;
+    end
+    prev_valid = sym_valid;
+    prev_ready = sym_ready;
+    prev_symbol = {sym_tag, sym_i, sym_q};
+  endfunction
+
+  // sym_valid may only change on a clk_core edge
+  always @(sym_valid)
+    if (checks_on && $realtime - last_core_rise > 0.001)
+      fail($sformatf("sym_valid changed %0.3f ns after a clk_core edge", $realtime - last_core_rise));
+
+  // APB monitor
+  bit irq_must_be_low = 1'b1;
+  int presetn_high_cycles = 0;
+
+  always begin
+    @(negedge pclk);
+    #(apb_period / 2.0 - 0.02);
+    if (!presetn)
+      presetn_high_cycles = 0;
+    else
+      presetn_high_cycles++;
+    if (checks_on) begin
+      if ($isunknown({pready, pslverr, irq, prdata}))
+        fail("X on an APB output");
+      if (!(psel && !pwrite) && prdata !== 32'h0)
+        fail($sformatf("prdata %h outside a read", prdata));
+      if (irq_must_be_low && irq)
+        fail("irq high with no flag expected");
+      if (psel && penable && pready && presetn_high_cycles <= 2)
+        fail($sformatf("pready high %0d pclk edges after presetn rose", presetn_high_cycles));
+    end
+  end
+
+  // APB master
+  event apb_completed;
+  bit apb_hung = 1'b0;
+
+  always @(negedge pclk)
+    if (!psel) begin
+      paddr = 12'($urandom);
+      pwrite = 1'($urandom);
+      pwdata = $urandom;
+    end
+
+  task automatic apb_run(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit keep_select,
+                         output logic [31:0] rdata, output bit error, output int waits);
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = {address[11:2], 2'($urandom)};
+    pwdata = write ? wdata : $urandom;
+    @(negedge pclk);
+    penable = 1'b1;
+    waits = 0;
+    forever begin
+      #(apb_period / 2.0 - 0.02);
+      if (pready)
+        break;
+      waits++;
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("APB %s of %h gets no pready after %0d cycles", write ? "write" : "read", address, waits));
+        apb_hung = 1'b1;
+        rdata = 32'h0;
+        error = 1'b1;
+        @(negedge pclk);
+        psel = 1'b0;
+        penable = 1'b0;
+        return;
+      end
+      @(negedge pclk);
+    end
+    rdata = prdata;
+    error = pslverr;
+    @(posedge pclk);
+    ->apb_completed;
+    if (!keep_select) begin
+      @(negedge pclk);
+      psel = 1'b0;
+      penable = 1'b0;
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value, input bit expect_error = 1'b0);
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    apb_run(1'b1, address, value, 1'b0, unused, error, waits);
+    if (!apb_hung && error != expect_error)
+      fail($sformatf("write of %h to %h: pslverr %0d, expected %0d", value, address, error, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value, input bit expect_error = 1'b0);
+    bit error;
+    int waits;
+    apb_run(1'b0, address, 32'h0, 1'b0, value, error, waits);
+    if (!apb_hung && error != expect_error)
+      fail($sformatf("read of %h: pslverr %0d, expected %0d", address, error, expect_error));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s reads %h, expected %h", name, value, expected));
+  endtask
+
+  // register shadow
+  logic [31:0] shadow_fe_ctrl;
+  logic [31:0] shadow_loop;
+  logic [31:0] shadow_irq_en;
+  logic [31:0] shadow_ch_cfg [CHANNELS];
+  int config_writes = 0;
+  int core_feed_writes = 0;
+  int fe_feed_writes = 0;
+
+  function automatic void reset_shadow();
+    shadow_fe_ctrl = FE_CTRL_RESET;
+    shadow_loop = LOOP_RESET;
+    shadow_irq_en = 32'h0;
+    for (int k = 0; k < CHANNELS; k++)
+      shadow_ch_cfg[k] = CH_CFG_RESET;
+    config_writes = 0;
+    core_feed_writes = 0;
+    fe_feed_writes = 0;
+  endfunction
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] value);
+    apb_write(address, value);
+    case (address)
+      FE_CTRL_ADDR: shadow_fe_ctrl = value & FE_CTRL_MASK;
+      LOOP_ADDR: shadow_loop = value & LOOP_MASK;
+      IRQ_EN_ADDR: shadow_irq_en = value & IRQ_EN_MASK;
+      default:
+        if (address >= CH_CFG_ADDR && address < CH_CFG_ADDR + 4 * CHANNELS)
+          shadow_ch_cfg[(address - CH_CFG_ADDR) / 4] = value & CH_CFG_MASK;
+    endcase
+    count_write(address);
+  endtask
+
+  function automatic void count_write(logic [11:0] address);
+    if (address == FE_CTRL_ADDR || address >= CH_CFG_ADDR && address < CH_CFG_ADDR + 4 * CHANNELS)
+      fe_feed_writes++;
+    if (address == LOOP_ADDR || address >= CH_CFG_ADDR && address < CH_CFG_ADDR + 4 * CHANNELS)
+      core_feed_writes++;
+    if (address != IRQ_EN_ADDR)
+      config_writes++;
+  endfunction
+
+  function automatic bit [5:0] enabled_mask();
+    bit [5:0] mask;
+    for (int k = 0; k < CHANNELS; k++)
+      mask[k] = shadow_ch_cfg[k][0];
+    return mask;
+  endfunction
+
+  task automatic check_readback();
+    expect_register(ID_ADDR, ID_VALUE, "ID");
+    expect_register(FE_CTRL_ADDR, shadow_fe_ctrl, "FE_CTRL");
+    expect_register(LOOP_ADDR, shadow_loop, "LOOP");
+    expect_register(IRQ_EN_ADDR, shadow_irq_en, "IRQ_EN");
+    for (int k = 0; k < CHANNELS; k++)
+      expect_register(CH_CFG_ADDR + 12'(4 * k), shadow_ch_cfg[k], $sformatf("CH_CFG%0d", k));
+  endtask
+
+  task automatic configure(input bit irq_enable = 1'b1);
+    write_register(FE_CTRL_ADDR, config_words[0]);
+    write_register(LOOP_ADDR, config_words[1]);
+    for (int k = 0; k < CHANNELS; k++)
+      write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k]);
+    if (irq_enable)
+      write_register(IRQ_EN_ADDR, 32'h3);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    apb_read(STATUS_ADDR, status);
+  endtask
+
+  task automatic wait_active(input bit [5:0] mask, input real timeout_us = 60.0);
+    logic [31:0] status;
+    realtime deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    forever begin
+      read_status(status);
+      if (status[5:0] == mask && status[13:8] == mask)
+        break;
+      if ($realtime > deadline || apb_hung) begin
+        fail($sformatf("STATUS %h: ACTIVE_CORE %b and ACTIVE_FE %b never reached %b", status, status[5:0], status[13:8], mask));
+        break;
+      end
+      #(200.0);
+    end
+  endtask
+
+  // streams
+  task automatic start_streams(input bit [5:0] mask, input int limit = MAX_SAMPLES);
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (!mask[k])
+        continue;
+      sent[k] = 0;
+      received[k] = 0;
+      expected_index[k] = 0;
+      feed_credit[k] = 0.0;
+      sent_limit[k] = limit;
+      target_symbols[k] = (limit >= sample_count[k]) ? VISIT_SYMBOLS * full_visits[k] : VISIT_SYMBOLS;
+      check_on[k] = 1'b1;
+      ignore_symbols[k] = 1'b0;
+      restart_pending[k] = 1'b1;
+      feed_on[k] = 1'b1;
+    end
+    core_disturbed = 1'b0;
+  endtask
+
+  task automatic stop_streams(input bit [5:0] mask, input bit cut);
+    for (int k = 0; k < CHANNELS; k++)
+      if (mask[k]) begin
+        feed_on[k] = 1'b0;
+        if (cut)
+          cut_allowed[k] = 1'b1;
+      end
+  endtask
+
+  function automatic int total_symbols(bit [5:0] mask);
+    int total;
+    total = 0;
+    for (int k = 0; k < CHANNELS; k++)
+      if (mask[k])
+        total += received[k];
+    return total;
+  endfunction
+
+  function automatic void print_channels(string label);
+    for (int k = 0; k < CHANNELS; k++)
+      if (check_on[k] || feed_on[k] || ignore_symbols[k])
+        $display("  %s ch%0d: sent %0d of %0d, received %0d, target %0d, feed %0d",
+                 label, k, sent[k], sample_count[k], received[k], target_symbols[k], feed_on[k]);
+  endfunction
+
+  task automatic wait_symbols(input int channel, input int count, input real timeout_us = 200.0);
+    realtime deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    while (received[channel] < count) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("channel %0d stuck at %0d symbols, waiting for %0d", channel, received[channel], count));
+        print_channels("stuck");
+        return;
+      end
+      #(50.0);
+    end
+  endtask
+
+  task automatic wait_quiet(input real quiet_ns);
+    longint mark;
+    forever begin
+      mark = last_transfer_cycle;
+      #(quiet_ns);
+      if (last_transfer_cycle == mark)
+        break;
+    end
+  endtask
+
+  // every stream in mask delivers its whole visits, and nothing more
+  task automatic wait_streams_done(input bit [5:0] mask, input real timeout_us = 400.0);
+    realtime deadline;
+    longint mark;
+    realtime mark_time;
+    bit done;
+    deadline = $realtime + timeout_us * 1000.0;
+    mark = last_transfer_cycle;
+    mark_time = $realtime;
+    forever begin
+      done = 1'b1;
+      for (int k = 0; k < CHANNELS; k++)
+        if (mask[k] && (received[k] < target_symbols[k] || (sent[k] < sample_count[k] && sent[k] < sent_limit[k])))
+          done = 1'b0;
+      if (done)
+        break;
+      if (last_transfer_cycle != mark) begin
+        mark = last_transfer_cycle;
+        mark_time = $realtime;
+      end
+      if ($realtime > deadline || $realtime - mark_time > 40000.0) begin
+        fail($sformatf("streams %b stopped: no symbol for %0.0f ns", mask, $realtime - mark_time));
+        print_channels("stopped");
+        return;
+      end
+      #(100.0);
+    end
+    wait_quiet(3000.0);
+    for (int k = 0; k < CHANNELS; k++)
+      if (mask[k] && received[k] != target_symbols[k])
+        fail($sformatf("channel %0d delivered %0d symbols, expected %0d", k, received[k], target_symbols[k]));
+  endtask
+
+  task automatic check_flags_clear();
+    logic [31:0] status;
+    read_status(status);
+    if (status[21:16] != 6'd0 || status[24])
+      fail($sformatf("STATUS %h: OVERFLOW %b BAD_TAG %0d", status, status[21:16], status[24]));
+  endtask
+
+  // resets
+  int resets_done = 0;
+
+  task automatic pulse_reset(input bit core, input bit fe, input bit apb, input real length = RESET_NS);
+    if (core || fe || apb)
+      for (int k = 0; k < CHANNELS; k++) begin
+        feed_on[k] = 1'b0;
+        if (check_on[k])
+          cut_allowed[k] = 1'b1;
+      end
+    garbage_hold = core || fe;
+    if (core) begin
+      core_disturbed = 1'b1;
+      samples_since_core_fall = 0;
+      core_reset_low = 1'b1;
+      core_rst_n = 1'b0;
+    end
+    if (fe)
+      fe_rst_n = 1'b0;
+    if (apb)
+      presetn = 1'b0;
+    #(length);
+    if (core) begin
+      core_rst_n = 1'b1;
+      core_reset_low = 1'b0;
+      core_quiet_samples = 8;
+    end
+    if (fe)
+      fe_rst_n = 1'b1;
+    if (apb) begin
+      presetn = 1'b1;
+      reset_shadow();
+    end
+    if (core || fe) begin
+      garbage_hold = 1'b0;
+      garbage_cycles = 2;
+    end
+    resets_done++;
+  endtask
+
+  // the APB port answers only from the third pclk edge after presetn rises
+  task automatic settle_apb();
+    while (presetn_high_cycles < 3)
+      @(posedge pclk);
+  endtask
+
+  // all three resets together from whatever state the simulator starts in
+  task automatic bring_up();
+    reset_shadow();
+    #(60.0);
+    pulse_reset(1'b1, 1'b1, 1'b1);
+    repeat (4) @(posedge clk_core);
+    checks_on = 1'b1;
+    settle_apb();
+  endtask
+
+  task automatic restart_after_reset(input bit [5:0] mask);
+    bit [5:0] active;
+    check_readback();
+    active = enabled_mask();
+    if ((active & mask) != mask)
+      fail($sformatf("channels %b are used but read back disabled (%b)", mask, active));
+    wait_active(active);
+    start_streams(mask);
+  endtask
+
+  function automatic real random_ns(real span);
+    return span * real'($urandom_range(1000)) / 1000.0;
+  endfunction
+
+  // visit report of the workload
+  task automatic report_visits();
+    int worst;
+    int measured;
+    int excluded;
+    int over;
+    int rotations;
+    longint span;
+    real rate;
+    worst = 0;
+    measured = 0;
+    excluded = 0;
+    over = 0;
+    for (int v = 1; v < visit_count; v++) begin
+      int dead;
+      dead = int'(visit_first[v] - visit_last[v - 1]) - SLOT_CYCLES;
+      if (!visit_measured[v]) begin
+        excluded++;
+        continue;
+      end
+      measured++;
+      if (dead > worst)
+        worst = dead;
+      if (dead > MAX_DEAD_CYCLES) begin
+        over++;
+        fail($sformatf("visit %0d (channel %0d after channel %0d) follows after %0d dead cycles",
+                       v, visit_tag[v], visit_tag[v - 1], dead));
+      end
+    end
+    $display("visits %0d, gaps measured %0d, not measured %0d (next channel not surely ready)", visit_count, measured, excluded);
+    $display("worst dead cycles per visit %0d", worst);
+    if (measured == 0)
+      fail("no visit gap could be measured");
+
+    rotations = (visit_count - 1) / CHANNELS;
+    if (rotations < 2) begin
+      fail($sformatf("only %0d visits, too few for a rate over whole rotations", visit_count));
+      return;
+    end
+    span = visit_first[CHANNELS * rotations] - visit_first[CHANNELS];
+    rate = 1000.0 * VISIT_SYMBOLS * (rotations - 1) / (real'(span) * core_period);
+    $display("rate over rotations 2 to %0d: %0d cycles", rotations, span);
+    $display("FIGURE channel_msym_per_s %0.4f", rate);
+    if (rate < REQUIRED_RATE)
+      fail($sformatf("channel rate %0.4f Msym/s is below %0.3f", rate, REQUIRED_RATE));
+  endtask
+
+  // runs
+
+  // six channels, rings kept full: throughput and dead cycles
+  task automatic run_workload();
+    load_case("workload");
+    bring_up();
+    configure();
+    wait_active(case_mask);
+    start_streams(case_mask);
+    wait_streams_done(case_mask);
+    report_visits();
+    check_flags_clear();
+  endtask
+
+  // four channels enabled together on empty rings, first at the nominal input rate, then as fast as allowed
+  task automatic run_four();
+    load_case("four");
+    bring_up();
+    configure();
+    wait_active(case_mask);
+    for (int k = 0; k < CHANNELS; k++)
+      feed_rate[k] = NOMINAL_RATE * (1.0 + 0.0004 * (k - 2));
+    start_streams(case_mask);
+    wait_streams_done(case_mask);
+    check_flags_clear();
+
+    for (int k = 0; k < CHANNELS; k++)
+      if (case_mask[k])
+        write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k] & ~ENABLE_BIT);
+    wait_active(6'd0);
+    for (int k = 0; k < CHANNELS; k++) begin
+      feed_rate[k] = 0.0;
+      if (case_mask[k])
+        write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k]);
+    end
+    wait_active(case_mask);
+    start_streams(case_mask);
+    wait_streams_done(case_mask);
+    check_flags_clear();
+  endtask
+
+  // register access and channel enable with the engine idle
+  task automatic register_sweep();
+    logic [31:0] value;
+    expect_register(ID_ADDR, ID_VALUE, "ID");
+    expect_register(FE_CTRL_ADDR, FE_CTRL_RESET, "FE_CTRL after reset");
+    expect_register(LOOP_ADDR, LOOP_RESET, "LOOP after reset");
+    expect_register(IRQ_EN_ADDR, 32'h0, "IRQ_EN after reset");
+    for (int k = 0; k < CHANNELS; k++)
+      expect_register(CH_CFG_ADDR + 12'(4 * k), CH_CFG_RESET, $sformatf("CH_CFG%0d after reset", k));
+    expect_register(STATUS_ADDR, 32'h0, "STATUS after reset");
+    expect_register(BAD_TAG_COUNT_ADDR, 32'h0, "BAD_TAG_COUNT after reset");
+
+    // writable bits
+    foreach (shadow_ch_cfg[k]) begin
+      write_register(CH_CFG_ADDR + 12'(4 * k), 32'hFFFF_FFFE);
+      expect_register(CH_CFG_ADDR + 12'(4 * k), CH_CFG_MASK & 32'hFFFF_FFFE, $sformatf("CH_CFG%0d ones", k));
+    end
+    write_register(FE_CTRL_ADDR, 32'hFFFF_FFFF);
+    write_register(LOOP_ADDR, 32'hFFFF_FFFF);
+    write_register(IRQ_EN_ADDR, 32'hFFFF_FFFF);
+    check_readback();
+    write_register(FE_CTRL_ADDR, 32'h0);
+    write_register(LOOP_ADDR, 32'h0);
+    write_register(IRQ_EN_ADDR, 32'h0);
+    foreach (shadow_ch_cfg[k])
+      write_register(CH_CFG_ADDR + 12'(4 * k), 32'h0);
+    check_readback();
+    write_register(FE_CTRL_ADDR, 32'h5A5A_5A55);
+    write_register(LOOP_ADDR, 32'hA5A5_A5A5);
+    write_register(IRQ_EN_ADDR, 32'h2);
+    foreach (shadow_ch_cfg[k])
+      write_register(CH_CFG_ADDR + 12'(4 * k), 32'h5AA5_0002 ^ (k << 17));
+    check_readback();
+
+    // read-only and unmapped
+    apb_write(ID_ADDR, 32'h0, 1'b1);
+    apb_write(STATUS_ADDR, 32'hFFFF_FFFF, 1'b1);
+    apb_write(BAD_TAG_COUNT_ADDR, 32'hFFFF_FFFF, 1'b1);
+    for (int n = 0; n < 8; n++) begin
+      logic [11:0] address;
+      case (n)
+        0: address = 12'h028;
+        1: address = 12'h03C;
+        2: address = 12'h04C;
+        3: address = 12'h050;
+        4: address = 12'h104;
+        5: address = 12'h808;
+        6: address = 12'h844;
+        default: address = 12'hFFC;
+      endcase
+      apb_read(address, value, 1'b1);
+      if (value !== 32'h0)
+        fail($sformatf("unmapped read of %h gives %h", address, value));
+      apb_write(address, 32'hFFFF_FFFF, 1'b1);
+    end
+    check_readback();
+    expect_register(STATUS_ADDR, 32'h0, "STATUS after read-only writes");
+    expect_register(BAD_TAG_COUNT_ADDR, 32'h0, "BAD_TAG_COUNT after read-only writes");
+    if (irq)
+      fail("irq high with no flag set");
+
+    // back to reset values
+    write_register(FE_CTRL_ADDR, FE_CTRL_RESET);
+    write_register(LOOP_ADDR, LOOP_RESET);
+    write_register(IRQ_EN_ADDR, 32'h0);
+    foreach (shadow_ch_cfg[k])
+      write_register(CH_CFG_ADDR + 12'(4 * k), CH_CFG_RESET);
+    check_readback();
+  endtask
+
+  // idle engine: status, enable from idle, disable of the last channel under back-pressure, re-enable
+  task automatic run_idle();
+    logic [31:0] value;
+    int channel;
+    load_case("single");
+    scan_clock_on = 1'b1;
+    bring_up();
+    #(3000.0);
+    for (int n = 0; n < 4; n++) begin
+      expect_register(STATUS_ADDR, 32'h0, "STATUS while idle");
+      expect_register(BAD_TAG_COUNT_ADDR, 32'h0, "BAD_TAG_COUNT while idle");
+    end
+    register_sweep();
+    #(3000.0);
+
+    // enable from idle
+    configure();
+    wait_active(case_mask);
+    start_streams(case_mask);
+    for (int k = 0; k < CHANNELS; k++)
+      if (case_mask[k])
+        channel = k;
+    wait_symbols(channel, VISIT_SYMBOLS + 20);
+
+    // disable the last channel while sym_ready is low
+    hold_ready_low = 1'b1;
+    #(200.0 * core_period);
+    stop_streams(case_mask, 1'b1);
+    write_register(CH_CFG_ADDR + 12'(4 * channel), config_words[2 + channel] & ~ENABLE_BIT);
+    wait_active(6'd0);
+    #(3000.0);
+    expect_register(STATUS_ADDR, 32'h0, "STATUS after the last disable");
+    if (!sym_valid)
+      fail("symbols computed before the disable were not presented");
+    hold_ready_low = 1'b0;
+    wait_quiet(2000.0);
+    $display("channel %0d delivered %0d symbols before the disable took effect", channel, received[channel]);
+    #(3000.0);
+    if (sym_valid)
+      fail("sym_valid still high with every channel disabled and sym_ready high");
+    expect_register(STATUS_ADDR, 32'h0, "STATUS idle again");
+
+    // a later enable starts from the initial context with an empty ring
+    write_register(CH_CFG_ADDR + 12'(4 * channel), config_words[2 + channel]);
+    wait_active(case_mask);
+    start_streams(case_mask);
+    wait_streams_done(case_mask);
+    check_flags_clear();
+    apb_read(ID_ADDR, value);
+  endtask
+
+  // the domain's update count changes parity from one reset to the next
+  int last_parity = -1;
+
+  task automatic flip_parity(input bit core);
+    int writes;
+    writes = core ? core_feed_writes : fe_feed_writes;
+    write_register(CH_CFG_ADDR + 12'(4 * 1), shadow_ch_cfg[1]);
+    if ((writes + 1) % 2 == last_parity)
+      write_register(CH_CFG_ADDR + 12'(4 * 5), shadow_ch_cfg[5]);
+    writes = core ? core_feed_writes : fe_feed_writes;
+    last_parity = writes % 2;
+    $display("reset after %0d writes into the %s domain", writes, core ? "core" : "fe");
+  endtask
+
+  // one reset alone in mid-traffic and with the channels idle, after odd and even numbers of writes
+  task automatic run_domain_reset(input bit core);
+    logic [31:0] value;
+    bit error;
+    int waits;
+    load_case("four");
+    bring_up();
+    configure();
+    wait_active(case_mask);
+    start_streams(case_mask);
+    last_parity = (core ? core_feed_writes : fe_feed_writes) % 2;
+    $display("reset after %0d writes into the %s domain", core ? core_feed_writes : fe_feed_writes, core ? "core" : "fe");
+    wait_symbols(0, VISIT_SYMBOLS + 16);
+    #(random_ns(VISIT_SYMBOLS * SLOT_CYCLES * core_period));
+    pulse_reset(core, !core, 1'b0);
+
+    // access in the first pclk cycle after the reset ends
+    if (core) begin
+      apb_run(1'b1, CH_CFG_ADDR, shadow_ch_cfg[0], 1'b0, value, error, waits);
+      count_write(CH_CFG_ADDR);
+      if (error)
+        fail("CH_CFG0 write right after core_rst_n rose ends with pslverr");
+      $display("CH_CFG0 write right after core_rst_n: %0d wait cycles", waits);
+    end else begin
+      apb_run(1'b0, BAD_TAG_COUNT_ADDR, 32'h0, 1'b0, value, error, waits);
+      if (error)
+        fail("BAD_TAG_COUNT read right after fe_rst_n rose ends with pslverr");
+      $display("BAD_TAG_COUNT read right after fe_rst_n: %0d wait cycles, value %h", waits, value);
+    end
+    restart_after_reset(case_mask);
+    wait_streams_done(case_mask);
+
+    // channels idle on their leftover samples
+    flip_parity(core);
+    pulse_reset(core, !core, 1'b0);
+    restart_after_reset(case_mask);
+    wait_streams_done(case_mask);
+
+    // mid-traffic again, waiting channels included
+    flip_parity(core);
+    wait_symbols(2, VISIT_SYMBOLS / 2);
+    #(random_ns(4 * VISIT_SYMBOLS * SLOT_CYCLES * core_period));
+    pulse_reset(core, !core, 1'b0);
+    restart_after_reset(case_mask);
+    wait_streams_done(case_mask);
+    check_flags_clear();
+  endtask
+
+  // presetn alone: registers return to reset values and every channel stops
+  task automatic run_apb_reset();
+    logic [31:0] value;
+    bit error;
+    int waits;
+    load_case("four");
+    bring_up();
+    configure();
+    wait_active(case_mask);
+    start_streams(case_mask);
+    wait_symbols(1, VISIT_SYMBOLS + 8);
+    #(random_ns(VISIT_SYMBOLS * SLOT_CYCLES * core_period));
+    pulse_reset(1'b0, 1'b0, 1'b1);
+
+    // a transfer in the first cycle after presetn rises gets pready only after two cycles
+    fork
+      apb_run(1'b1, IRQ_EN_ADDR, 32'h1, 1'b0, value, error, waits);
+    join
+    if (waits < 1)
+      fail($sformatf("write right after presetn rose ended after %0d wait cycles", waits));
+    $display("IRQ_EN write right after presetn: %0d wait cycles, pslverr %0d", waits, error);
+    expect_register(IRQ_EN_ADDR, error ? 32'h0 : 32'h1, "IRQ_EN after the first write");
+    if (!error)
+      write_register(IRQ_EN_ADDR, 32'h0);
+
+    // symbols already computed are delivered, then nothing
+    wait_active(6'd0);
+    wait_quiet(3000.0);
+    for (int k = 0; k < CHANNELS; k++)
+      check_on[k] = 1'b0;
+    #(5000.0);
+    check_readback();
+    expect_register(STATUS_ADDR, 32'h0, "STATUS after presetn");
+    expect_register(BAD_TAG_COUNT_ADDR, 32'h0, "BAD_TAG_COUNT after presetn");
+
+    // a transfer in progress when presetn rises ends with pslverr and no effect
+    begin
+      fork
+        begin
+          #(30.0);
+          pulse_reset(1'b0, 1'b0, 1'b1);
+        end
+        begin
+          #(50.0);
+          apb_run(1'b1, FE_CTRL_ADDR, 32'h3, 1'b0, value, error, waits);
+        end
+      join
+      if (!error)
+        fail("write in progress at presetn release ended without pslverr");
+      expect_register(FE_CTRL_ADDR, FE_CTRL_RESET, "FE_CTRL after the write cut by presetn");
+    end
+
+    // odd number of writes, presetn, then the case again from empty rings
+    write_register(LOOP_ADDR, 32'h0001_2345);
+    pulse_reset(1'b0, 1'b0, 1'b1);
+    settle_apb();
+    check_readback();
+    configure();
+    wait_active(case_mask);
+    start_streams(case_mask);
+    wait_streams_done(case_mask);
+
+    // even number of writes, presetn in mid-traffic of the next round
+    write_register(LOOP_ADDR, shadow_loop);
+    for (int k = 0; k < CHANNELS; k++)
+      if (case_mask[k])
+        write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k] & ~ENABLE_BIT);
+    wait_active(6'd0);
+    for (int k = 0; k < CHANNELS; k++)
+      if (case_mask[k])
+        write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k]);
+    wait_active(case_mask);
+    start_streams(case_mask);
+    wait_symbols(3, VISIT_SYMBOLS + 4);
+    pulse_reset(1'b0, 1'b0, 1'b1);
+    settle_apb();
+    wait_active(6'd0);
+    wait_quiet(3000.0);
+    for (int k = 0; k < CHANNELS; k++)
+      check_on[k] = 1'b0;
+    configure();
+    wait_active(case_mask);
+    start_streams(case_mask);
+    wait_streams_done(case_mask);
+    check_flags_clear();
+  endtask
+
+  // one visit of one channel from its first sample, then the channel is disabled
+  task automatic short_check(input int channel);
+    bit [5:0] mask;
+    mask = 6'd1 << channel;
+    start_streams(mask, READY_FILL + 8);
+    wait_streams_done(mask, 100.0);
+    stop_streams(mask, 1'b0);
+    write_register(CH_CFG_ADDR + 12'(4 * channel), shadow_ch_cfg[channel] & ~ENABLE_BIT);
+    wait_active(6'd0);
+    check_on[channel] = 1'b0;
+  endtask
+
+  // resets at their minimum length, alone and together, and across a configuration transfer
+  task automatic run_reset_sweep();
+    int channel;
+    int steps;
+    real step_ns;
+    real offset;
+    logic [31:0] enable_word;
+    load_case("single");
+    for (int k = 0; k < CHANNELS; k++)
+      if (case_mask[k])
+        channel = k;
+    enable_word = config_words[2 + channel];
+    bring_up();
+    configure();
+    write_register(CH_CFG_ADDR + 12'(4 * channel), enable_word & ~ENABLE_BIT);
+
+    // each combination once, with the channel running
+    for (int combination = 1; combination < 8; combination++) begin
+      bit core;
+      bit fe;
+      bit apb;
+      {apb, fe, core} = 3'(combination);
+      write_register(CH_CFG_ADDR + 12'(4 * channel), enable_word);
+      wait_active(case_mask);
+      start_streams(case_mask);
+      wait_symbols(channel, 8 + $urandom_range(80));
+      pulse_reset(core, fe, apb);
+      settle_apb();
+      if (apb) begin
+        check_readback();
+        wait_active(6'd0);
+        wait_quiet(2000.0);
+        check_on[channel] = 1'b0;
+        configure();
+      end else begin
+        restart_after_reset(case_mask);
+        wait_streams_done(case_mask);
+        stop_streams(case_mask, 1'b0);
+      end
+      write_register(CH_CFG_ADDR + 12'(4 * channel), enable_word & ~ENABLE_BIT);
+      wait_active(6'd0);
+      wait_quiet(2000.0);
+      check_on[channel] = 1'b0;
+      $display("resets core %0d fe %0d apb %0d together: done", core, fe, apb);
+    end
+
+    // reset asserted at each point of the transfer that follows an enabling CH_CFG write
+    steps = 24;
+    step_ns = 7.3;
+    offset = random_ns(step_ns);
+    for (int domain = 0; domain < 3; domain++) begin
+      for (int step = 0; step < steps; step++) begin
+        real delay;
+        int done_before;
+        delay = offset + step * step_ns;
+        done_before = resets_done;
+        fork
+          begin
+            @(apb_completed);
+            #(delay);
+            pulse_reset(domain == 0, domain == 1, domain == 2);
+          end
+        join_none
+        write_register(CH_CFG_ADDR + 12'(4 * channel), enable_word);
+        wait (resets_done != done_before);
+        settle_apb();
+        check_readback();
+        if (domain == 2) begin
+          wait_active(6'd0);
+          configure();
+        end
+        wait_active(case_mask);
+        short_check(channel);
+      end
+      $display("sweep of reset %0d over %0d points: done", domain, steps);
+    end
+  endtask
+
+  // back-to-back writes into the front end, checked through the symbols
+  task automatic run_gain();
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    int worst;
+    load_case("four");
+    bring_up();
+    write_register(LOOP_ADDR, config_words[1]);
+    write_register(IRQ_EN_ADDR, 32'h3);
+
+    // each value held for exactly one transfer, with no idle cycle between writes
+    addresses.push_back(FE_CTRL_ADDR);
+    values.push_back(~config_words[0]);
+    addresses.push_back(FE_CTRL_ADDR);
+    values.push_back(config_words[0]);
+    for (int k = 0; k < CHANNELS; k++) begin
+      logic [31:0] final_word;
+      final_word = config_words[2 + k];
+      addresses.push_back(CH_CFG_ADDR + 12'(4 * k));
+      values.push_back(final_word ^ GAIN_FIELD);
+      addresses.push_back(CH_CFG_ADDR + 12'(4 * k));
+      values.push_back((final_word & ~GAIN_FIELD & ~ENABLE_BIT) | 32'h0155_0000);
+      addresses.push_back(CH_CFG_ADDR + 12'(4 * k));
+      values.push_back((final_word & ~GAIN_FIELD) | 32'h02AA_0000);
+      addresses.push_back(CH_CFG_ADDR + 12'(4 * k));
+      values.push_back(final_word);
+    end
+    worst = 0;
+    for (int n = 0; n < addresses.size(); n++) begin
+      apb_run(1'b1, addresses[n], values[n], n + 1 < addresses.size(), unused, error, waits);
+      if (error)
+        fail($sformatf("back-to-back write %0d ends with pslverr", n));
+      if (waits > worst)
+        worst = waits;
+    end
+    shadow_fe_ctrl = config_words[0] & FE_CTRL_MASK;
+    for (int k = 0; k < CHANNELS; k++)
+      shadow_ch_cfg[k] = config_words[2 + k] & CH_CFG_MASK;
+    $display("back-to-back writes: longest wait %0d cycles", worst);
+    check_readback();
+
+    // one more front-end write, which can only end once the last gain was taken
+    write_register(FE_CTRL_ADDR, config_words[0]);
+    wait_active(case_mask);
+    start_streams(case_mask);
+    wait_streams_done(case_mask);
+    check_flags_clear();
+  endtask
+
+  // back-pressure: random sym_ready and one long stop
+  task automatic run_stall();
+    load_case("four");
+    bring_up();
+    configure();
+    wait_active(case_mask);
+    ready_mode = 1;
+    ready_percent = 55;
+    start_streams(case_mask);
+    wait_symbols(1, VISIT_SYMBOLS + 10);
+
+    hold_ready_low = 1'b1;
+    #(3000.0 * core_period);
+    if (!sym_valid)
+      fail("no symbol presented after 3000 cycles of sym_ready low");
+    burst_max = 0;
+    hold_ready_low = 1'b0;
+    ready_mode = 0;
+    #(40.0 * core_period);
+    if (burst_max < STALL_FIFO_LEVEL)
+      fail($sformatf("after the long stop only %0d symbols left back to back", burst_max));
+    $display("after the long stop %0d symbols left back to back", burst_max);
+
+    ready_mode = 1;
+    ready_percent = 30;
+    wait_symbols(2, 2 * VISIT_SYMBOLS + 10);
+    hold_ready_low = 1'b1;
+    #(700.0 * core_period);
+    hold_ready_low = 1'b0;
+    ready_percent = 80;
+    wait_streams_done(case_mask);
+    check_flags_clear();
+  endtask
+
+  // dropped samples, flags, CLEAR and irq
+  task automatic run_errors();
+    logic [31:0] status;
+    logic [31:0] value;
+    int channel;
+    int flood;
+    int bad_tags;
+    load_case("single");
+    for (int k = 0; k < CHANNELS; k++)
+      if (case_mask[k])
+        channel = k;
+    flood = (channel + 3) % CHANNELS;
+    bring_up();
+    configure(1'b0);
+    wait_active(case_mask);
+    irq_must_be_low = 1'b1;
+    start_streams(case_mask);
+
+    // samples with tags 6 and 7 among the traffic
+    bad_tags = 37;
+    inject_spacing = 5;
+    for (int n = 0; n < bad_tags; n++)
+      inject_queue.push_back({3'(6 + n % 2), 24'($urandom)});
+    wait (inject_queue.size() == 0);
+    #(500.0);
+    expect_register(BAD_TAG_COUNT_ADDR, bad_tags, "BAD_TAG_COUNT");
+    read_status(status);
+    if (!status[24] || status[21:16] != 6'd0)
+      fail($sformatf("STATUS %h after tags 6 and 7: BAD_TAG %0d OVERFLOW %b", status, status[24], status[21:16]));
+    irq_must_be_low = 1'b0;
+    write_register(IRQ_EN_ADDR, 32'h1);
+    #(100.0);
+    if (irq)
+      fail("irq high for BAD_TAG with only IRQ_EN[0] set");
+    write_register(IRQ_EN_ADDR, 32'h2);
+    #(100.0);
+    if (!irq)
+      fail("irq low with BAD_TAG and IRQ_EN[1] set");
+    apb_write(CLEAR_ADDR, 32'h0100_0000);
+    #(200.0);
+    read_status(status);
+    if (status[24])
+      fail($sformatf("STATUS %h: BAD_TAG set after CLEAR", status));
+    expect_register(BAD_TAG_COUNT_ADDR, 32'h0, "BAD_TAG_COUNT after CLEAR");
+    #(100.0);
+    if (irq)
+      fail("irq high after BAD_TAG was cleared");
+    write_register(IRQ_EN_ADDR, 32'h0);
+    irq_must_be_low = 1'b1;
+
+    // a second channel flooded well past its ring while the first is checked
+    ignore_symbols[flood] = 1'b1;
+    write_register(CH_CFG_ADDR + 12'(4 * flood), config_words[2 + channel]);
+    wait_active(case_mask | (6'd1 << flood));
+    inject_spacing = 1;
+    for (int n = 0; n < 700; n++)
+      inject_queue.push_back({3'(flood), 24'($urandom)});
+    wait (inject_queue.size() == 0);
+    #(500.0);
+    read_status(status);
+    if (status[21:16] != (6'd1 << flood) || status[24])
+      fail($sformatf("STATUS %h after the flood of channel %0d: OVERFLOW %b", status, flood, status[21:16]));
+    if (irq)
+      fail("irq high for OVERFLOW with IRQ_EN clear");
+    irq_must_be_low = 1'b0;
+    write_register(IRQ_EN_ADDR, 32'h2);
+    #(100.0);
+    if (irq)
+      fail("irq high for OVERFLOW with only IRQ_EN[1] set");
+    write_register(IRQ_EN_ADDR, 32'h1);
+    #(100.0);
+    if (!irq)
+      fail("irq low with OVERFLOW and IRQ_EN[0] set");
+    cut_allowed[flood] = 1'b1;
+    write_register(CH_CFG_ADDR + 12'(4 * flood), config_words[2 + channel] & ~ENABLE_BIT);
+    wait_active(case_mask);
+    apb_write(CLEAR_ADDR, 32'h003F_0000 & ~(32'h1 << (16 + flood)));
+    #(200.0);
+    read_status(status);
+    if (status[21:16] != (6'd1 << flood))
+      fail($sformatf("STATUS %h: CLEAR of other channels touched OVERFLOW", status));
+    apb_write(CLEAR_ADDR, 32'h1 << (16 + flood));
+    #(200.0);
+    read_status(status);
+    if (status[21:16] != 6'd0)
+      fail($sformatf("STATUS %h: OVERFLOW set after CLEAR", status));
+    #(100.0);
+    if (irq)
+      fail("irq high after OVERFLOW was cleared");
+    write_register(IRQ_EN_ADDR, 32'h3);
+    irq_must_be_low = 1'b1;
+
+    wait_streams_done(case_mask);
+    wait_quiet(2000.0);
+    $display("flooded channel %0d gave %0d unchecked symbols", flood, ignored_count[flood]);
+    check_flags_clear();
+
+    // the count saturates
+    write_register(IRQ_EN_ADDR, 32'h0);
+    irq_must_be_low = 1'b0;
+    inject_spacing = 1;
+    for (int n = 0; n < BAD_TAG_COUNT_MAX + 3; n++)
+      inject_queue.push_back({3'(6 + n % 2), 24'(n)});
+    wait (inject_queue.size() == 0);
+    #(500.0);
+    expect_register(BAD_TAG_COUNT_ADDR, BAD_TAG_COUNT_MAX, "BAD_TAG_COUNT saturated");
+    apb_write(CLEAR_ADDR, 32'h0100_0000);
+    #(200.0);
+    expect_register(BAD_TAG_COUNT_ADDR, 32'h0, "BAD_TAG_COUNT cleared");
+    check_flags_clear();
+    apb_read(ID_ADDR, value);
+  endtask
+
+  // a chosen channel that never becomes ready, or is disabled, must not stop the others
+  task automatic run_starve(input bit disable_chosen);
+    int stuck;
+    int cut;
+    bit [5:0] others;
+    realtime deadline;
+    load_case("workload");
+    stuck = 3;
+    cut = 4;
+    others = case_mask & ~(6'd1 << stuck);
+    bring_up();
+    configure();
+    wait_active(case_mask);
+
+    // channel 3 stops one sample short of ready and is the fullest at the first half-way choice
+    for (int k = 0; k < CHANNELS; k++)
+      feed_rate[k] = (k == stuck || k == 0) ? 0.0 : 0.012;
+    start_streams(case_mask);
+    sent_limit[stuck] = READY_FILL - 1;
+    wait_symbols(0, VISIT_SYMBOLS / 2 + 6);
+    if (disable_chosen) begin
+      stop_streams(6'd1 << stuck, 1'b1);
+      write_register(CH_CFG_ADDR + 12'(4 * stuck), config_words[2 + stuck] & ~ENABLE_BIT);
+    end
+    wait_symbols(0, VISIT_SYMBOLS);
+    for (int k = 0; k < CHANNELS; k++)
+      feed_rate[k] = 0.0;
+    for (int k = 0; k < CHANNELS; k++)
+      if (others[k])
+        wait_symbols(k, VISIT_SYMBOLS);
+    if (received[stuck] != 0)
+      fail($sformatf("channel %0d delivered %0d symbols from %0d samples", stuck, received[stuck], sent[stuck]));
+
+    if (!disable_chosen) begin
+      // the held samples were kept, so the channel goes on from its 133rd sample
+      for (int k = 0; k < CHANNELS; k++)
+        if (others[k])
+          wait_symbols(k, 2 * VISIT_SYMBOLS);
+      sent_limit[stuck] = MAX_SAMPLES;
+      wait_streams_done(case_mask);
+    end else begin
+      // enabled again, it starts from its initial context and first new sample
+      wait_active(others);
+      write_register(CH_CFG_ADDR + 12'(4 * stuck), config_words[2 + stuck]);
+      wait_active(case_mask);
+      start_streams(6'd1 << stuck);
+
+      // another channel disabled in the middle of its visit
+      deadline = $realtime + 200000.0;
+      while (!(visit_count > 0 && visit_tag[visit_count - 1] == cut && current_length > 20 && current_length < 50)) begin
+        if ($realtime > deadline) begin
+          fail($sformatf("channel %0d was never seen in the middle of a visit", cut));
+          break;
+        end
+        @(posedge clk_core);
+      end
+      stop_streams(6'd1 << cut, 1'b1);
+      write_register(CH_CFG_ADDR + 12'(4 * cut), config_words[2 + cut] & ~ENABLE_BIT);
+      wait_active(case_mask & ~(6'd1 << cut));
+      wait_streams_done(case_mask & ~(6'd1 << cut));
+      $display("channel %0d delivered %0d symbols before its disable took effect", cut, received[cut]);
+    end
+    check_flags_clear();
+  endtask
+
+  // run selection
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($urandom(seed));
+    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
+    #1;
+    case (test_name)
+      "workload": run_workload();
+      "four": run_four();
+      "idle": run_idle();
+      "core_reset": run_domain_reset(1'b1);
+      "fe_reset": run_domain_reset(1'b0);
+      "apb_reset": run_apb_reset();
+      "reset_sweep": run_reset_sweep();
+      "gain": run_gain();
+      "stall": run_stall();
+      "errors": run_errors();
+      "starve": run_starve(1'b0);
+      "starve_disable": run_starve(1'b1);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    for (int k = 0; k < CHANNELS; k++)
+      if (total_received[k] > 0)
+        $display("ch%0d: %0d symbols in all, %0d unchecked", k, total_received[k], ignored_count[k]);
+    $display("simulated %0.1f us", $realtime / 1000.0);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: test %s, %0d errors", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule
