@@ -1,0 +1,37 @@
+#!/bin/bash
+# eqcheck of a layout netlist against the RTL: tools/equiv.sh NETLIST OUT_DIR RTL_FILES...
+# eqcheck refuses links in its paths and inputs in its own folder, so it runs in
+# the real output folder with every input copied one folder below.
+set -euo pipefail
+netlist=$1
+out=$(realpath -m "$2")
+shift 2
+stages=$(realpath build/demod/synth/stages)
+
+rm -rf "$out/in"
+mkdir -p "$out/in"
+libs=()
+for lib in $LIB_SLOW $MACRO_LIBS_SLOW; do
+  libs+=(--lib "$lib")
+done
+
+# The reference is the RTL without the scan outputs, which only the layout drives.
+gatesyn ref --top demod "${libs[@]}" --remove-port scan_out -o "$out/in/ref.v" "$@" > "$out/ref.log" 2>&1 \
+  || { tail -20 "$out/ref.log"; exit 1; }
+
+# The netlist keeps scan_out as an inner wire.
+sed -e 's/^\(module demod(.*\)\bscan_out,\s*/\1/' \
+    -e 's/^\(\s*\)scan_out,\s*$//' \
+    -e 's/^\(\s*\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' \
+    "$netlist" > "$out/in/net.v"
+if grep -q "output.*scan_out" "$out/in/net.v" || ! grep -q "wire.*scan_out" "$out/in/net.v"; then
+  echo "equiv: scan_out was not taken off the netlist" >&2
+  exit 1
+fi
+cp -r "$stages" "$out/in/stages"
+
+liberty=$(printf "'%s', " $LIB_SLOW $MACRO_LIBS_SLOW)
+sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$THREADS|" tools/equiv.yaml > "$out/job.yaml"
+cd "$out"
+eqcheck --config job.yaml > run.log 2>&1 || { status=$?; tail -30 run.log; echo "equiv: eqcheck exited with $status" >&2; exit 1; }
+tail -5 run.log

@@ -1,0 +1,12 @@
+# Tool commands for the Makefile. Synthesis is gatesyn, layout is laypnr
+# (OpenROAD's Tcl), equivalence is eqcheck, and pictures are drawn by openroad.
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+DRAW = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
+EQUIVALENCE = tools/equiv.sh
+
+# Versions go into every stage's stamp, so a new tool rebuilds the stages it runs.
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>&1)
+LAYOUT_VERSION := $(shell laypnr --version 2>&1)
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>&1)
