@@ -78,7 +78,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=four",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=fe_reset",
+      "+test=apb_reset",
+      "+test=reset_sweep",
+      "+test=gain",
+      "+test=stall",
+      "+test=errors",
+      "+test=starve",
+      "+test=starve_disable"
     ],
     "timescale": "1ns/1ps"
   },
