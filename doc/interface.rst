@@ -51,13 +51,18 @@ are low and ``scan_in`` is ignored.
 Sample input
 ------------
 
-A sample is taken on each rising clk_fe edge with ``fe_valid`` high. There is no
+A sample is taken on each rising clk_fe edge with ``fe_valid`` high. A
+channel's DC accumulators restart from zero whenever the channel becomes active
+in the front end, so its samples are conditioned as in a fresh run of the
+specification's arithmetic. Bad tags are counted whenever the front end is out
+of reset, also while every channel is disabled. There is no
 back-pressure, and one sample can arrive in every cycle, including back-to-back
 samples of one channel. A sample is dropped when:
 
 * its tag is 6 or 7: ``BAD_TAG_COUNT`` counts it and ``BAD_TAG`` is set;
 * its channel is not active in the front end (``ACTIVE_FE`` clear);
-* its channel's ring holds 256 unread samples: ``OVERFLOW`` of that channel is set;
+* its channel's ring holds 256 unread samples: ``OVERFLOW`` of that channel is set,
+  and the sample does not update the channel's DC loop;
 * the front end or the core is in reset, or has not yet taken its configuration
   after a reset (``ACTIVE_FE`` is then clear for every channel).
 
@@ -122,7 +127,7 @@ Offset   Name                 Type  Reset         Fields
 
 Unlisted bits read zero and are ignored on write. ``LOOP`` resets to the loop
 gains of the specification's reference settings (``KP_T`` 6, ``KI_T`` 12,
-``KP_C`` 2, ``KI_C`` 10, ``MU_F`` 10, ``MU_D`` 0, so 0x0000A2C6). ``DC_SHIFT``
+``KP_C`` 2, ``KI_C`` 10, ``MU_F`` 10, ``MU_D`` 0, so 0x000AA2C6). ``DC_SHIFT``
 goes to the front end, ``LOOP`` and ``QAM256`` to the core, ``GAIN`` to the front
 end and ``ENABLE`` to both.
 
@@ -152,7 +157,9 @@ whatever write-back or prefetch of the old context was in progress.
 
 Changes to ``GAIN``, ``QAM256``, ``DC_SHIFT`` or ``LOOP`` of a running channel take
 effect between two samples (front end) or two symbols (core). Which sample or
-symbol is free.
+symbol is free. This holds for the transfer that follows ``presetn`` too: the
+symbols that a channel still delivers after that transfer disables it may
+already use the reset ``LOOP`` values.
 
 Resets
 ------
@@ -161,7 +168,10 @@ Each reset is active low and must stay low for at least 200 ns with every clock
 running. While a domain is in reset, and until it has taken its configuration
 afterwards, its port takes nothing: samples are dropped, ``sym_valid`` is low,
 and APB transfers get no answer (``pready`` low) until ``presetn`` has been
-released for two pclk cycles.
+released. A transfer whose setup phase is sampled at the first rising pclk edge
+after ``presetn`` rises counts as in progress at the release and ends with
+``pslverr`` high. A transfer whose setup phase comes one cycle later is served
+with one wait state.
 
 ===========  ======================================================================
 Reset        Effect
