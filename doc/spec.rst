@@ -172,7 +172,8 @@ Signal processing
 This section defines the arithmetic exactly. The reference model and the RTL
 follow it bit for bit. Notation: ``>>>`` is an arithmetic right shift (floor),
 ``sat(x, n)`` clamps to a signed n-bit range, ``clamp(x, lo, hi)`` clamps to
-[lo, hi], and ``rnd(x, s) = (x + 2^(s-1)) >>> s`` for s > 0. Every channel has
+[lo, hi], ``rnd(x, s) = (x + 2^(s-1)) >>> s`` for s > 0 and ``rnd(x, 0) = x``.
+Every channel has
 its own copy of each state variable.
 
 Input conditioner
@@ -242,20 +243,22 @@ where ``S`` is built from a 256-entry quarter-wave table
 After each symbol's decision the phase detector and loop filter give::
 
     pe     = sQ * aI - sI * aQ             # slicer input s, decision levels a
-    F      = sat(F + (pe >>> KI_C), 20)
-    kick   = pe >>> KP_C
+    F      = sat(F + rnd(pe, KI_C), 20)
+    kick   = rnd(pe, KP_C)
 
 and the kick is added once to ``theta`` when the update takes effect.
 
 Feedforward equalizer
 ~~~~~~~~~~~~~~~~~~~~~
 
-The FFE holds 12 complex taps ``c0..c11`` (signed 16 bits, 8192 = 1.0). Symbol
-n uses the derotated samples ``z[2n+1-i]`` for tap i, so tap 5 sits on the
-symbol's own sample ``z[2n-4]``::
+The FFE holds 12 complex taps ``c0..c11`` (signed 20 bits, 2^17 = 1.0). The
+products use only the upper 16 bits, ``C = c >>> 4`` (8192 = 1.0), and the four
+guard bits below them let the LMS take steps smaller than one product LSB.
+Symbol n uses the derotated samples ``z[2n+1-i]`` for tap i, so tap 5 sits on
+the symbol's own sample ``z[2n-4]``::
 
-    accI = sum over i of (cI[i] * zI[2n+1-i] - cQ[i] * zQ[2n+1-i])
-    accQ = sum over i of (cI[i] * zQ[2n+1-i] + cQ[i] * zI[2n+1-i])
+    accI = sum over i of (CI[i] * zI[2n+1-i] - CQ[i] * zQ[2n+1-i])
+    accQ = sum over i of (CI[i] * zQ[2n+1-i] + CQ[i] * zI[2n+1-i])
     yI   = sat(rnd(accI, 11), 16), likewise yQ
 
 Decision-feedback equalizer and slicer
@@ -264,10 +267,11 @@ Decision-feedback equalizer and slicer
 A channel is 64-QAM or 256-QAM (``QAM256`` in its configuration). The decision
 grid has levels ``a * 2^G`` for odd a, with G = 9 and ``|a| <= 7`` for 64-QAM and
 G = 8 and ``|a| <= 15`` for 256-QAM. The DFE holds 8 complex taps ``b1..b8``
-(signed 16 bits, 8192 = 1.0) and the decisions ``a[n-1]..a[n-8]``::
+(signed 20 bits, 2^17 = 1.0, used as ``B = b >>> 4``) and the decisions
+``a[n-1]..a[n-8]``::
 
-    TI   = sum over j of (bI[j] * aI[n-j] - bQ[j] * aQ[n-j])
-    TQ   = sum over j of (bI[j] * aQ[n-j] + bQ[j] * aI[n-j])
+    TI   = sum over j of (BI[j] * aI[n-j] - BQ[j] * aQ[n-j])
+    TQ   = sum over j of (BI[j] * aQ[n-j] + BQ[j] * aI[n-j])
     sI   = sat(((yI << (13 - G)) - TI) >>> (13 - G), 16), likewise sQ
     aI   = clamp(2 * (sI >>> (G + 1)) + 1, -M, M)     # M = 7 or 15
     eI   = sI - (aI << G)
@@ -286,12 +290,14 @@ Sign-error LMS
 With ``sgn(v) = +1`` for v >= 0 and -1 otherwise, ``gI = sgn(eI)`` and
 ``gQ = sgn(eQ)``, each symbol updates::
 
-    cI[i] = sat(cI[i] - ((gI * zI[2n+1-i] + gQ * zQ[2n+1-i]) >>> MU_F), 16)
-    cQ[i] = sat(cQ[i] - ((gQ * zI[2n+1-i] - gI * zQ[2n+1-i]) >>> MU_F), 16)
-    bI[j] = sat(bI[j] + ((gI * aI[n-j] + gQ * aQ[n-j]) << MU_D), 16)
-    bQ[j] = sat(bQ[j] + ((gQ * aI[n-j] - gI * aQ[n-j]) << MU_D), 16)
+    cI[i] = sat(cI[i] - rnd(gI * zI[2n+1-i] + gQ * zQ[2n+1-i], MU_F), 20)
+    cQ[i] = sat(cQ[i] - rnd(gQ * zI[2n+1-i] - gI * zQ[2n+1-i], MU_F), 20)
+    bI[j] = sat(bI[j] + ((gI * aI[n-j] + gQ * aQ[n-j]) << MU_D), 20)
+    bQ[j] = sat(bQ[j] + ((gQ * aI[n-j] - gI * aQ[n-j]) << MU_D), 20)
 
-with the samples and decisions that symbol n itself used.
+with the samples and decisions that symbol n itself used. The FFE and carrier
+updates round to nearest because a floor shift adds a bias of half an LSB in
+every symbol, which walks the taps and the carrier frequency away from lock.
 
 Loop latency
 ~~~~~~~~~~~~
@@ -317,7 +323,7 @@ Initial context
 
 A channel's context is invalid after ``core_rst_n``, after ``fe_rst_n``, and when
 its enable is set. Its next visit then starts from the initial context instead of
-the context SRAMs: every tap zero except ``cI[5] = 8192``, every delay line,
+the context SRAMs: every tap zero except ``cI[5] = 2^17``, every delay line,
 window, decision and Gardner sample zero, ``frac``, ``acc``, ``W``, ``theta`` and
 ``F`` zero. Setting the enable also empties the channel's ring. The ring read
 pointer is not part of the context. Each channel's only copy is in ``ring_ptr``,
@@ -341,7 +347,8 @@ it is still not ready 64 cycles after the current visit ended while another
 channel is ready. With the engine idle, the first channel to become ready
 starts.
 
-A channel's context is ten 64-bit words in each context SRAM, at word address
+A channel's context is at most 16 64-bit words in each context SRAM (13 in the
+taps SRAM), at word address
 ``16 * channel + k``. The taps SRAM holds the 12 FFE and 8 DFE taps. The state
 SRAM holds the FFE delay line, the decisions, the interpolator window and
 fraction, the Gardner samples, the timing and carrier loop state. Both SRAMs are
@@ -358,7 +365,9 @@ visit and the first of the next, less the cycles in which the chosen channel was
 not ready. Within a visit the multipliers work in every cycle, so at the output,
 with ``sym_ready`` high, the first symbol of a visit follows the last symbol of
 the previous one after 4 + dead cycles. There are at most 12 dead cycles per
-visit.
+visit. Two kinds of visit are exempt, because their context cannot be prefetched
+in time: a visit that starts from an idle engine, and one whose channel was
+chosen again after the half-way choice failed.
 
 Floorplan
 ---------
