@@ -1,9 +1,9 @@
 // Feedforward equalizer: 12 complex taps on the T/2 delay line.
 // Three complex taps go through the 12 multipliers in each of the four cycles
 // of a slot, oldest samples first, so that z[2n+1] is needed only in the last
-// cycle. Products are registered and summed into the accumulator in the next
-// cycle. The sign-error update of each tap group is written back in the cycle
-// after the next symbol has used that group.
+// cycle, and the registered products are summed in the next cycle. The
+// sign-error update of a tap group is written back after the next symbol has
+// used that group and before the one after does.
 module ffe #(
   parameter int N_MULT = 12
 ) (

@@ -1,10 +1,10 @@
 // Ring reads, cubic interpolator, Gardner detector and timing loop.
-// At the symbol start we step the fraction twice with the timing step W and
-// read the zero to four new samples that the two outputs need, one per cycle.
-// Each output's window is completed from the ring read data as it arrives and
-// goes through a three-stage Horner pipeline, y[2n] four cycles ahead of
-// y[2n+1]. The Gardner detector and loop filter turn y[2n] into the next W
-// by stage 10, so symbol n + 3, which starts at stage 12, is the first to use it.
+// At the symbol start we step the fraction twice by the timing step W and read
+// the zero to four new samples that the two outputs need, one a cycle. Each
+// output's window is completed from the read data as it arrives and goes
+// through the Horner steps, y[2n] two cycles ahead of y[2n+1]. The Gardner
+// detector and loop filter turn y[2n] into the next W in stage 10, so symbol
+// n + 3, which starts at stage 12, is the first to use it.
 module interp #(
   parameter int N_CH = 6
 ) (
@@ -209,14 +209,13 @@ module interp #(
     logic signed [14:0] c3;
     logic signed [15:0] c2;
     logic signed [12:0] c1;
-    logic signed [12:0] w1x2;
     logic signed [14:0] c3_reg;
     logic signed [15:0] c2_reg;
     logic signed [12:0] c1_reg;
     logic signed [12:0] c1_first;
-    logic signed [12:0] w1x2_reg;
-    logic signed [12:0] w1x2_first;
-    logic signed [12:0] w1x2_second;
+    logic signed [11:0] w1_reg;
+    logic signed [11:0] w1_first;
+    logic signed [11:0] w1_second;
     logic signed [16:0] inner;
     logic signed [16:0] inner_addend;
     logic signed [10:0] inner_mu;
@@ -237,16 +236,15 @@ module interp #(
     assign c3 = 15'(w3) - 15'(w0) + 15'(3) * (15'(w1) - 15'(w2));
     assign c2 = 16'(2) * 16'(w0) - 16'(5) * 16'(w1) + 16'(4) * 16'(w2) - 16'(w3);
     assign c1 = 13'(w2) - 13'(w0);
-    assign w1x2 = 13'(w1) * 13'(2);
 
     always_ff @(posedge clk) begin
       c3_reg <= c3;
       c2_reg <= c2;
       c1_reg <= c1;
       c1_first <= c1_reg;
-      w1x2_reg <= w1x2;
-      w1x2_first <= w1x2_reg;
-      w1x2_second <= w1x2_first;
+      w1_reg <= w1;
+      w1_first <= w1_reg;
+      w1_second <= w1_first;
     end
 
     // Steps 1 and 2
@@ -266,8 +264,8 @@ module interp #(
                         : (rail == 0 ? y_i : y_q);
     assign outer_product = outer * outer_factor;
 
-    // 2 w1 is even, so its low bit carries the rounding constant
-    assign h3 = 17'(outer_product >>> 10) + 17'($signed({w1x2_second[12:1], 1'b1}));
+    // The rounding constant rides on the low bit of 2 w1
+    assign h3 = 17'(outer_product >>> 10) + 17'($signed({w1_second, 1'b1}));
     assign rounded = 16'(h3 >>> 1);
     assign y_next[rail] = rounded > 16'sd2047 ? 12'sd2047 : rounded < -16'sd2048 ? -12'sd2048 : 12'(rounded);
     assign gardner_next[rail] = 24'(outer_product);

@@ -1,14 +1,11 @@
-// Channel choice, visit and symbol-slot sequencing, and the context exchange.
-// A visit issues one symbol every four cycles on the stage vector, which every
-// unit decodes at fixed offsets. The next visit starts no earlier than twelve
-// cycles after the last symbol start, so every loop update of the old visit has
-// landed before its section is exchanged, and each section swaps working and
-// shadow registers as the first new symbol reaches it. The interpolator swaps
-// at the end of the first symbol's start cycle and steps that symbol from its
-// shadow, which keeps the ring fill out of the swap strobe. Between visits the
-// shadows are written back to the context SRAMs and the chosen channel is
-// prefetched into them, or loaded with the initial context if its copy is not
-// valid.
+// Channel choice, visit and slot sequencing, and the context exchange.
+// A visit issues one symbol every four cycles on the stage vector, which the
+// units decode at fixed offsets. The next visit starts twelve or more cycles
+// after the last symbol start, so the old visit's loop updates have landed
+// when each section swaps working and shadow registers just ahead of the
+// first new symbol. Between visits the shadows are written back to the
+// context SRAMs and the next channel is prefetched, or given the initial
+// context where its stored copy is not valid.
 module sched #(
   parameter int N_CH = 6
 ) (
@@ -57,11 +54,11 @@ module sched #(
   localparam int VISIT_SAMPLES = 129;
   localparam int CONTEXT_WORDS = 10;
   localparam int STATE_WORDS = 9;
-  // earliest start after the last symbol start, less one for the decision cycle
+  // the start is decided one cycle ahead of the first symbol
   localparam int START_GAP = 11;
   localparam int RECHOICE_WAIT = 4 + 64;
   localparam int DRAIN = 20;
-  localparam int DERROT_DELAY = 7;
+  localparam int DEROT_DELAY = 7;
   localparam int BACK_DELAY = 9;
 
   // Enables and their edges
@@ -100,8 +97,7 @@ module sched #(
   // longer needs
   logic [N_CH-1:0][8:0] effective_fill;
   logic [N_CH-1:0]      ready;
-
-  logic [N_CH-1:0] flush_pending;
+  logic [N_CH-1:0]      flush_pending;
 
   always_comb begin
     for (int ch = 0; ch < N_CH; ch++) begin
@@ -114,8 +110,9 @@ module sched #(
   end
 
   // Choice scan
-  // One channel per cycle, from the one after the channel in service round to
-  // it, so that a later channel wins only with strictly more samples.
+  // One channel a cycle, from the one after the channel in service round to
+  // it, so that a later channel wins only with strictly more samples. Each
+  // fill is registered before it is compared.
   logic [2:0] scan_base;
   logic [2:0] scan_index;
   logic [3:0] scan_sum;
@@ -135,8 +132,6 @@ module sched #(
   logic [2:0] choice_enabled;
   logic       choice_ready_found;
   logic [2:0] choice_ready;
-
-  // The channel's fill is registered before it is compared.
   logic       scan_active;
   logic       scan_ready;
   logic [2:0] scan_next;
@@ -248,6 +243,11 @@ module sched #(
   logic [9:0] swap_age;
   logic       start_pending;
   logic [2:0] start_channel;
+  logic [3:0] start_kp_c;
+  logic [3:0] start_ki_c;
+  logic [3:0] start_mu_f;
+  logic [1:0] start_mu_d;
+  logic       start_qam256;
   logic       prefetch_needed;
   logic       prefetch_start;
   logic       writeback_start;
@@ -266,7 +266,7 @@ module sched #(
   assign writeback_start = writeback_pending && !op_active && !reads_pending && !start_pending;
 
   assign front_swap = swap_age[0];
-  assign derot_swap = swap_age[DERROT_DELAY - 1];
+  assign derot_swap = swap_age[DEROT_DELAY - 1];
   assign back_swap = swap_age[BACK_DELAY - 1];
 
   // Stage vector
@@ -290,6 +290,8 @@ module sched #(
   end
 
   // Visit sequencing
+  // A visit takes the configuration as it stands at its start, and each
+  // section picks its part up when it swaps, so no symbol mixes two settings.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       visit_active <= 1'b0;
@@ -303,6 +305,11 @@ module sched #(
       need <= '0;
       front_channel <= '0;
       start_channel <= '0;
+      start_kp_c <= '0;
+      start_ki_c <= '0;
+      start_mu_f <= '0;
+      start_mu_d <= '0;
+      start_qam256 <= 1'b0;
       back_channel <= '0;
       kp_t <= '0;
       ki_t <= '0;
@@ -329,6 +336,11 @@ module sched #(
         start_channel <= next;
         kp_t <= cfg_kp_t;
         ki_t <= cfg_ki_t;
+        start_kp_c <= cfg_kp_c;
+        start_ki_c <= cfg_ki_c;
+        start_mu_f <= cfg_mu_f;
+        start_mu_d <= cfg_mu_d;
+        start_qam256 <= cfg_qam256[next];
       end else begin
         if (visit_active) begin
           phase <= phase + 2'd1;
@@ -355,15 +367,15 @@ module sched #(
 
       need <= consumed < 8'(VISIT_SAMPLES) ? 8'(VISIT_SAMPLES) - consumed : 8'd0;
 
-      if (start_age[DERROT_DELAY - 1]) begin
-        kp_c <= cfg_kp_c;
-        ki_c <= cfg_ki_c;
+      if (start_age[DEROT_DELAY - 1]) begin
+        kp_c <= start_kp_c;
+        ki_c <= start_ki_c;
       end
       if (start_age[BACK_DELAY - 1]) begin
         back_channel <= start_channel;
-        mu_f <= cfg_mu_f;
-        mu_d <= cfg_mu_d;
-        qam256 <= cfg_qam256[start_channel];
+        mu_f <= start_mu_f;
+        mu_d <= start_mu_d;
+        qam256 <= start_qam256;
       end
     end
   end
@@ -535,7 +547,7 @@ module sched #(
   assign shadow_from_ram = !read_fake[1];
   assign shadow_word = read_word[1];
 
-  assign busy = visit_active || flush_pending != '0 || since_start < 7'(DRAIN) || start_pending || op_active
-             || reads_pending || writeback_pending;
+  assign busy = visit_active || since_start < 7'(DRAIN) || start_pending || flush_pending != '0
+             || op_active || reads_pending || writeback_pending;
 
 endmodule
