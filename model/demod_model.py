@@ -11,7 +11,9 @@ VISIT = 64
 FFE_TAPS = 12
 DFE_TAPS = 8
 MAIN_TAP = 5
-ONE = 8192
+TAP_BITS = 20
+GUARD_BITS = 4
+ONE = 1 << 17
 LATENCY_TIMING = 3
 LATENCY_CARRIER = 3
 LATENCY_TAPS = 2
@@ -31,6 +33,8 @@ def clamp(x, low, high):
 
 
 def rnd(x, shift):
+    if shift == 0:
+        return x
     return (x + (1 << (shift - 1))) >> shift
 
 
@@ -224,11 +228,11 @@ class Channel:
         while self.pending_taps and (visit_start or self.pending_taps[0][0] <= n):
             _, dci, dcq, dbi, dbq = self.pending_taps.popleft()
             for i in range(FFE_TAPS):
-                self.ci[i] = sat(self.ci[i] - dci[i], 16)
-                self.cq[i] = sat(self.cq[i] - dcq[i], 16)
+                self.ci[i] = sat(self.ci[i] - dci[i], TAP_BITS)
+                self.cq[i] = sat(self.cq[i] - dcq[i], TAP_BITS)
             for j in range(DFE_TAPS):
-                self.bi[j] = sat(self.bi[j] + dbi[j], 16)
-                self.bq[j] = sat(self.bq[j] + dbq[j], 16)
+                self.bi[j] = sat(self.bi[j] + dbi[j], TAP_BITS)
+                self.bq[j] = sat(self.bq[j] + dbq[j], TAP_BITS)
 
     def output(self, ring):
         adv, self.frac = self.advance(self.w_eff, self.frac)
@@ -282,8 +286,10 @@ class Channel:
         acc_i = 0
         acc_q = 0
         for i, (zi, zq) in enumerate(self.line):
-            acc_i += self.ci[i] * zi - self.cq[i] * zq
-            acc_q += self.ci[i] * zq + self.cq[i] * zi
+            c_i = self.ci[i] >> GUARD_BITS
+            c_q = self.cq[i] >> GUARD_BITS
+            acc_i += c_i * zi - c_q * zq
+            acc_q += c_i * zq + c_q * zi
         ffe = (sat(rnd(acc_i, 11), 16), sat(rnd(acc_q, 11), 16))
 
         # feedback taps and slicer
@@ -291,8 +297,10 @@ class Channel:
         t_i = 0
         t_q = 0
         for j, (ai, aq) in enumerate(self.decisions):
-            t_i += self.bi[j] * ai - self.bq[j] * aq
-            t_q += self.bi[j] * aq + self.bq[j] * ai
+            b_i = self.bi[j] >> GUARD_BITS
+            b_q = self.bq[j] >> GUARD_BITS
+            t_i += b_i * ai - b_q * aq
+            t_q += b_i * aq + b_q * ai
         s_i = sat(((ffe[0] << (13 - g)) - t_i) >> (13 - g), 16)
         s_q = sat(((ffe[1] << (13 - g)) - t_q) >> (13 - g), 16)
         a_i = clamp(2 * (s_i >> (g + 1)) + 1, -self.m, self.m)
@@ -304,16 +312,16 @@ class Channel:
         # sign-error LMS
         g_i = sign(e_i)
         g_q = sign(e_q)
-        dci = [(g_i * zi + g_q * zq) >> cfg.mu_f for zi, zq in self.line]
-        dcq = [(g_q * zi - g_i * zq) >> cfg.mu_f for zi, zq in self.line]
+        dci = [rnd(g_i * zi + g_q * zq, cfg.mu_f) for zi, zq in self.line]
+        dcq = [rnd(g_q * zi - g_i * zq, cfg.mu_f) for zi, zq in self.line]
         dbi = [(g_i * ai + g_q * aq) << cfg.mu_d for ai, aq in self.decisions]
         dbq = [(g_q * ai - g_i * aq) << cfg.mu_d for ai, aq in self.decisions]
         self.pending_taps.append((n + LATENCY_TAPS, dci, dcq, dbi, dbq))
 
         # carrier phase detector and loop filter
         pe = s_q * a_i - s_i * a_q
-        self.f = sat(self.f + (pe >> cfg.ki_c), 20)
-        kick = pe >> cfg.kp_c
+        self.f = sat(self.f + rnd(pe, cfg.ki_c), 20)
+        kick = rnd(pe, cfg.kp_c)
         self.pending_carrier.append((n + LATENCY_CARRIER, self.f, kick))
         self.pending_timing.append((n + LATENCY_TIMING, self.w))
 

@@ -65,6 +65,12 @@ class Visit:
     fill_at_start: int = 0
     stalls: int = 0
     rechosen: bool = False
+    from_idle: bool = False
+
+    @property
+    def exempt(self):
+        """No prefetch in time: started from an idle engine, or chosen again."""
+        return self.from_idle or self.rechosen
 
 
 @dataclass
@@ -85,7 +91,7 @@ class Result:
         return (len(starts) - 1) * VISIT_SYMBOLS / ((starts[-1] - starts[0]) * CORE_PERIOD)
 
     def max_dead(self):
-        return max((v.dead for v in self.visits if v.dead is not None), default=0)
+        return max((v.dead for v in self.visits if v.dead is not None and not v.exempt), default=0)
 
 
 def simulate(feeds, cycles, effective=True, pipeline_dead=PIPELINE_DEAD):
@@ -118,6 +124,7 @@ def simulate(feeds, cycles, effective=True, pipeline_dead=PIPELINE_DEAD):
     start_at = None
     rechoice_done = False
     chosen_ready = False
+    from_idle = False
 
     def fill(channel):
         return visible[channel] - consumed[channel]
@@ -190,6 +197,7 @@ def simulate(feeds, cycles, effective=True, pipeline_dead=PIPELINE_DEAD):
                 if ready:
                     chosen = choose([readiness(k) for k in range(CHANNELS)], enabled, None, ready)
                     start_at = cycle + PREFETCH + pipeline_dead
+                    from_idle = True
             elif start_at is None:
                 if cycle <= last_product:
                     continue
@@ -205,7 +213,8 @@ def simulate(feeds, cycles, effective=True, pipeline_dead=PIPELINE_DEAD):
                         result.rechoices += 1
                         start_at = cycle + PREFETCH + pipeline_dead
             if start_at is not None and cycle + 1 == start_at:
-                visit = Visit(chosen, start_at, fill_at_start=fill(chosen), rechosen=rechoice_done)
+                visit = Visit(chosen, start_at, fill_at_start=fill(chosen), rechosen=rechoice_done,
+                              from_idle=from_idle)
                 if last_product is not None:
                     visit.dead = start_at - last_product - 1 - not_ready
                 result.visits.append(visit)
@@ -215,6 +224,7 @@ def simulate(feeds, cycles, effective=True, pipeline_dead=PIPELINE_DEAD):
                 chosen = None
                 chosen_ready = False
                 rechoice_done = False
+                from_idle = False
     return result
 
 
@@ -233,12 +243,14 @@ def nominal_feeds(count, rate_ppm=0.0, symbol_ppm=0.0, stagger=True):
 
 def summary(name, result, warmup):
     rates = [result.rate(k, warmup) / 1e6 for k in range(CHANNELS) if result.symbols[k]]
-    deads = [v.dead for v in result.visits if v.dead is not None]
+    deads = [v.dead for v in result.visits if v.dead is not None and not v.exempt]
     fills = [v.fill_at_start for v in result.visits]
     print(f"{name}")
     print(f"  visits {len(result.visits)}, symbols per channel {result.symbols}")
     print(f"  rate per channel after warm-up: min {min(rates):.4f} max {max(rates):.4f} Msym/s")
-    print(f"  dead cycles per visit: min {min(deads)} max {max(deads)}; re-choices {result.rechoices}")
+    exempt = sum(v.exempt for v in result.visits)
+    print(f"  dead cycles per visit: min {min(deads, default=0)} max {max(deads, default=0)}, "
+          f"{exempt} exempt visits; re-choices {result.rechoices}")
     print(f"  fill at visit start: min {min(fills)} max {max(fills)}; highest ring fill {max(result.max_fill)}")
     print(f"  interpolator stalls {result.stalls}; overflows {sum(result.overflows)}")
     return min(rates)
