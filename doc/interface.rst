@@ -111,7 +111,7 @@ Registers
 Offset   Name                 Type  Reset         Fields
 =======  ===================  ====  ============  ==========================================
 0x000    ID                   RO    0x444D0001    engine identifier
-0x004    FE_CTRL              RW    0x00000008    [3:0] DC_SHIFT
+0x004    FE_CTRL              RW    0x0000000C    [3:0] DC_SHIFT
 0x008    LOOP                 RW    see below     [3:0] KP_T, [7:4] KI_T, [11:8] KP_C,
                                                   [15:12] KI_C, [19:16] MU_F, [21:20] MU_D
 0x00C    IRQ_EN               RW    0x00000000    [0] OVERFLOW, [1] BAD_TAG
@@ -125,9 +125,10 @@ Offset   Name                 Type  Reset         Fields
                                                   saturating
 =======  ===================  ====  ============  ==========================================
 
-Unlisted bits read zero and are ignored on write. ``LOOP`` resets to the loop
-gains of the specification's reference settings (``KP_T`` 6, ``KI_T`` 12,
-``KP_C`` 2, ``KI_C`` 10, ``MU_F`` 10, ``MU_D`` 0, so 0x000AA2C6). ``DC_SHIFT``
+Unlisted bits read zero and are ignored on write. ``LOOP`` resets to ``KP_T`` 1,
+``KI_T`` 11, ``KP_C`` 1, ``KI_C`` 10, ``MU_F`` 10 and ``MU_D`` 0 (0x000AA1B1), with
+which the reference model locks 64-QAM from a cold start at 250 ppm, 3 kHz and
+a 0.37-symbol timing offset, and ``DC_SHIFT`` resets to 12. ``DC_SHIFT``
 goes to the front end, ``LOOP`` and ``QAM256`` to the core, ``GAIN`` to the front
 end and ``ENABLE`` to both.
 

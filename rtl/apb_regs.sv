@@ -52,8 +52,8 @@ module apb_regs #(
 );
 
   localparam logic [31:0] ID_VALUE = 32'h444D_0001;
-  localparam logic [3:0] DC_SHIFT_RESET = 4'd8;
-  localparam logic [21:0] LOOP_RESET = 22'h0A_A2C6;
+  localparam logic [3:0] DC_SHIFT_RESET = 4'd12;
+  localparam logic [21:0] LOOP_RESET = 22'h0A_A1B1;
   localparam logic [9:0] GAIN_RESET = 10'd256;
 
   typedef enum logic [2:0] {
