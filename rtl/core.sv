@@ -102,10 +102,10 @@ module core #(
 
   // Shadow context
   // State fields: interpolator [192:0], NCO [232:193], delay line [472:233],
-  // decisions [552:473]. Taps: FFE [383:0], DFE [639:384].
-  logic [639:0] shadow_taps;
+  // decisions [552:473]. Taps: FFE [479:0], DFE [799:480].
+  logic [831:0] shadow_taps;
   logic [575:0] shadow_state;
-  logic [639:0] work_taps;
+  logic [799:0] work_taps;
   logic [552:0] work_state;
 
   ctx_shadow u_shadow (
@@ -178,17 +178,17 @@ module core #(
   // Feedforward equalizer
   logic signed [31:0]       acc_i;
   logic signed [31:0]       acc_q;
-  logic [UNITS-1:0][31:0]   ffe_update_taps;
+  logic [UNITS-1:0][39:0]   ffe_update_taps;
   logic [UNITS-1:0][23:0]   ffe_update_samples;
-  logic [UNITS-1:0][31:0]   ffe_update_next;
+  logic [UNITS-1:0][39:0]   ffe_update_next;
 
   ffe #(.N_MULT(N_MULT)) u_ffe (
     .clk            (clk),
     .stage          (stage),
     .back_swap      (back_swap),
-    .taps_shadow    (shadow_taps[383:0]),
+    .taps_shadow    (shadow_taps[479:0]),
     .line_shadow    (shadow_state[472:233]),
-    .taps_context   (work_taps[383:0]),
+    .taps_context   (work_taps[479:0]),
     .line_context   (work_state[472:233]),
     .z_i            (z_i),
     .z_q            (z_q),
@@ -200,9 +200,9 @@ module core #(
   );
 
   // Decision-feedback equalizer
-  logic [1:0][31:0]   dfe_update_taps;
+  logic [1:0][39:0]   dfe_update_taps;
   logic [1:0][9:0]    dfe_update_decisions;
-  logic [1:0][31:0]   dfe_update_next;
+  logic [1:0][39:0]   dfe_update_next;
   logic [9:0]         decision;
   logic               error_i_positive;
   logic               error_q_positive;
@@ -215,9 +215,9 @@ module core #(
     .stage             (stage),
     .back_swap         (back_swap),
     .qam256            (qam256),
-    .taps_shadow       (shadow_taps[639:384]),
+    .taps_shadow       (shadow_taps[799:480]),
     .decisions_shadow  (shadow_state[552:473]),
-    .taps_context      (work_taps[639:384]),
+    .taps_context      (work_taps[799:480]),
     .decisions_context (work_state[552:473]),
     .acc_i             (acc_i),
     .acc_q             (acc_q),

@@ -1,8 +1,9 @@
 // Shadow copy of one channel context, a chain of 128-bit words.
 // Write-back shifts the chain out of word 0, prefetch shifts the SRAM words
 // (or the initial context) in at the top, and each pipeline section swaps its
-// fields with the working registers on its own strobe. The state half has
-// nine words, so its tenth SRAM word is written but never read back.
+// fields with the working registers on its own strobe. The taps half has 13
+// words and the state half 9, so state words 9 to 12 are written to the SRAM
+// but never read back.
 module ctx_shadow (
   input  logic         clk,
   input  logic         shift,
@@ -14,28 +15,29 @@ module ctx_shadow (
   input  logic         front_swap,
   input  logic         derot_swap,
   input  logic         back_swap,
-  input  logic [639:0] work_taps,
+  input  logic [799:0] work_taps,
   input  logic [552:0] work_state,
-  output logic [639:0] taps,
+  output logic [831:0] taps,
   output logic [575:0] state
 );
 
+  localparam int TAPS_TOP = 799;
   localparam int FRONT_TOP = 192;
   localparam int DEROT_TOP = 232;
   localparam int BACK_TOP = 552;
 
-  // Initial context: every field zero but cI[5] = 8192, in taps word 2
+  // Initial context: every field zero but cI[5] = 2^17, in taps word 3
   logic [63:0] fill_taps;
   logic [63:0] fill_state;
 
-  assign fill_taps = from_ram ? rdata_taps : (word == 4'd2 ? 64'h0000_2000_0000_0000 : 64'd0);
+  assign fill_taps = from_ram ? rdata_taps : (word == 4'd3 ? 64'h0000_0000_0200_0000 : 64'd0);
   assign fill_state = from_ram ? rdata_state : 64'd0;
 
   always_ff @(posedge clk) begin
     if (shift) begin
-      taps <= {fill_taps, taps[639:64]};
+      taps <= {fill_taps, taps[831:64]};
     end else if (back_swap) begin
-      taps <= work_taps;
+      taps[TAPS_TOP:0] <= work_taps;
     end
 
     if (shift_state) begin

@@ -11,15 +11,15 @@ module dfe (
   input  logic [19:0]         stage,
   input  logic                back_swap,
   input  logic                qam256,
-  input  logic [255:0]        taps_shadow,
+  input  logic [319:0]        taps_shadow,
   input  logic [79:0]         decisions_shadow,
-  output logic [255:0]        taps_context,
+  output logic [319:0]        taps_context,
   output logic [79:0]         decisions_context,
   input  logic signed [31:0]  acc_i,
   input  logic signed [31:0]  acc_q,
-  output logic [1:0][31:0]    update_taps,
+  output logic [1:0][39:0]    update_taps,
   output logic [1:0][9:0]     update_decisions,
-  input  logic [1:0][31:0]    update_next,
+  input  logic [1:0][39:0]    update_next,
   output logic [9:0]          decision,
   output logic                error_i_positive,
   output logic                error_q_positive,
@@ -30,11 +30,12 @@ module dfe (
   output logic [9:0]          soft_q
 );
 
-  // Taps b1..b8 {Q, I}, decision a(n-1) and the history a(n-2)..a(n-10)
+  // Taps b1..b8 {Q, I} of 20 bits, used by their upper 16, decision a(n-1)
+  // and the history a(n-2)..a(n-10)
   // The history takes a(n-1) at stage 12 of symbol n rather than when it is
   // made, so symbol n finds the same history whether or not symbol n-1 was
   // in the same visit.
-  logic [255:0]    taps;
+  logic [7:0][39:0] taps;
   logic [8:0][9:0] history;
 
   assign taps_context = taps;
@@ -42,7 +43,7 @@ module dfe (
 
   // Feedback sum of b2..b8
   logic [1:0] cycle;
-  logic [1:0][31:0] tap_operand;
+  logic [1:0][39:0] tap_operand;
   logic [1:0][9:0]  decision_operand;
 
   always_ff @(posedge clk) begin
@@ -52,19 +53,19 @@ module dfe (
   always_comb begin
     case (cycle)
       2'd0: begin
-        tap_operand = {taps[95:64], taps[63:32]};
+        tap_operand = {taps[2], taps[1]};
         decision_operand = {history[1], history[0]};
       end
       2'd1: begin
-        tap_operand = {taps[159:128], taps[127:96]};
+        tap_operand = {taps[4], taps[3]};
         decision_operand = {history[3], history[2]};
       end
       2'd2: begin
-        tap_operand = {taps[223:192], taps[191:160]};
+        tap_operand = {taps[6], taps[5]};
         decision_operand = {history[5], history[4]};
       end
       default: begin
-        tap_operand = {32'd0, taps[255:224]};
+        tap_operand = {40'd0, taps[7]};
         decision_operand = {10'd0, history[6]};
       end
     endcase
@@ -81,8 +82,8 @@ module dfe (
     logic signed [4:0]  a_i;
     logic signed [4:0]  a_q;
 
-    assign b_i = tap_operand[u][15:0];
-    assign b_q = tap_operand[u][31:16];
+    assign b_i = tap_operand[u][19:4];
+    assign b_q = tap_operand[u][39:24];
     assign a_i = decision_operand[u][4:0];
     assign a_q = decision_operand[u][9:5];
 
@@ -113,8 +114,8 @@ module dfe (
   logic signed [7:0][19:0] multiple_i;
   logic signed [7:0][19:0] multiple_q;
 
-  assign b1_i = taps[15:0];
-  assign b1_q = taps[31:16];
+  assign b1_i = taps[0][19:4];
+  assign b1_q = taps[0][39:24];
 
   always_ff @(posedge clk) begin
     if (stage[12]) begin
@@ -269,19 +270,19 @@ module dfe (
   always_comb begin
     case (update_cycle)
       2'd0: begin
-        update_taps = {taps[95:64], taps[63:32]};
+        update_taps = {taps[2], taps[1]};
         update_decisions = {history[2], history[1]};
       end
       2'd1: begin
-        update_taps = {taps[159:128], taps[127:96]};
+        update_taps = {taps[4], taps[3]};
         update_decisions = update_follower ? {history[5], history[4]} : {history[4], history[3]};
       end
       2'd2: begin
-        update_taps = {taps[223:192], taps[191:160]};
+        update_taps = {taps[6], taps[5]};
         update_decisions = update_follower ? {history[7], history[6]} : {history[6], history[5]};
       end
       default: begin
-        update_taps = {taps[31:0], taps[255:224]};
+        update_taps = {taps[0], taps[7]};
         update_decisions = update_follower ? {history[1], history[8]} : {history[0], history[7]};
       end
     endcase
@@ -309,10 +310,10 @@ module dfe (
       end
       if (update_write) begin
         case (update_cycle)
-          2'd0: {taps[95:64], taps[63:32]} <= update_next;
-          2'd1: {taps[159:128], taps[127:96]} <= update_next;
-          2'd2: {taps[223:192], taps[191:160]} <= update_next;
-          default: {taps[31:0], taps[255:224]} <= update_next;
+          2'd0: {taps[2], taps[1]} <= update_next;
+          2'd1: {taps[4], taps[3]} <= update_next;
+          2'd2: {taps[6], taps[5]} <= update_next;
+          default: {taps[0], taps[7]} <= update_next;
         endcase
       end
     end

@@ -10,17 +10,17 @@ module ffe #(
   input  logic                     clk,
   input  logic [19:0]              stage,
   input  logic                     back_swap,
-  input  logic [383:0]             taps_shadow,
+  input  logic [479:0]             taps_shadow,
   input  logic [239:0]             line_shadow,
-  output logic [383:0]             taps_context,
+  output logic [479:0]             taps_context,
   output logic [239:0]             line_context,
   input  logic signed [11:0]       z_i,
   input  logic signed [11:0]       z_q,
   output logic signed [31:0]       acc_i,
   output logic signed [31:0]       acc_q,
-  output logic [N_MULT/4-1:0][31:0] update_taps,
+  output logic [N_MULT/4-1:0][39:0] update_taps,
   output logic [N_MULT/4-1:0][23:0] update_samples,
-  input  logic [N_MULT/4-1:0][31:0] update_next
+  input  logic [N_MULT/4-1:0][39:0] update_next
 );
 
   localparam int UNITS = N_MULT / 4;
@@ -28,8 +28,9 @@ module ffe #(
   localparam int LINE = 14;
   localparam int SAVED = 10;
 
-  // Taps {Q, I} and the delay line {Q, I}, newest sample first
-  logic [TAPS-1:0][31:0] taps;
+  // Taps {Q, I} of 20 bits, of which the products take the upper 16, and the
+  // delay line {Q, I}, newest sample first
+  logic [TAPS-1:0][39:0] taps;
   logic [LINE-1:0][23:0] line;
 
   assign taps_context = taps;
@@ -40,7 +41,7 @@ module ffe #(
   // after cycle 0 and z[2n+1] after cycle 2, so the tap's sample z[2n+1-i]
   // sits at line[i-2], line[i-1], line[i-1] and line[i] in the four cycles.
   logic [1:0] cycle;
-  logic [UNITS-1:0][31:0] tap_operand;
+  logic [UNITS-1:0][39:0] tap_operand;
   logic [UNITS-1:0][23:0] sample_operand;
 
   always_ff @(posedge clk) begin
@@ -82,8 +83,8 @@ module ffe #(
     logic signed [11:0] s_i;
     logic signed [11:0] s_q;
 
-    assign c_i = tap_operand[g][15:0];
-    assign c_q = tap_operand[g][31:16];
+    assign c_i = tap_operand[g][19:4];
+    assign c_q = tap_operand[g][39:24];
     assign s_i = sample_operand[g][11:0];
     assign s_q = sample_operand[g][23:12];
 

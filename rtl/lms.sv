@@ -13,12 +13,12 @@ module lms #(
   input  logic [3:0]                ki_c,
   input  logic                      error_i_positive,
   input  logic                      error_q_positive,
-  input  logic [N_MULT/4-1:0][31:0] ffe_taps,
+  input  logic [N_MULT/4-1:0][39:0] ffe_taps,
   input  logic [N_MULT/4-1:0][23:0] ffe_samples,
-  output logic [N_MULT/4-1:0][31:0] ffe_next,
-  input  logic [1:0][31:0]          dfe_taps,
+  output logic [N_MULT/4-1:0][39:0] ffe_next,
+  input  logic [1:0][39:0]          dfe_taps,
   input  logic [1:0][9:0]           dfe_decisions,
-  output logic [1:0][31:0]          dfe_next,
+  output logic [1:0][39:0]          dfe_next,
   input  logic signed [15:0]        slicer_i,
   input  logic signed [15:0]        slicer_q,
   input  logic [9:0]                decision,
@@ -30,50 +30,61 @@ module lms #(
 
   localparam int UNITS = N_MULT / 4;
 
-  function automatic logic signed [15:0] saturate16(input logic signed [17:0] value);
-    return value > 18'sd32767 ? 16'sd32767 : value < -18'sd32768 ? -16'sd32768 : 16'(value);
+  function automatic logic signed [19:0] saturate20(input logic signed [21:0] value);
+    return value > 22'sh7FFFF ? 20'sh7FFFF : value < -22'sh80000 ? -20'sh80000 : 20'(value);
   endfunction
 
-  // FFE taps: c -= (g * z) >>> MU_F
+  // Half of the step's LSB for rnd(x, s), none for s = 0
+  function automatic logic [15:0] half(input logic [3:0] shift);
+    return shift == 4'd0 ? 16'd0 : 16'd1 << (shift - 4'd1);
+  endfunction
+
+  // FFE taps: c -= rnd(g * z, MU_F)
+  logic [15:0] ffe_half;
+
+  assign ffe_half = half(mu_f);
+
   for (genvar g = 0; g < UNITS; g++) begin : g_ffe
-    logic signed [15:0] c_i;
-    logic signed [15:0] c_q;
+    logic signed [19:0] c_i;
+    logic signed [19:0] c_q;
     logic signed [11:0] z_i;
     logic signed [11:0] z_q;
-    logic signed [13:0] term_i;
-    logic signed [13:0] term_q;
-    logic signed [13:0] step_i;
-    logic signed [13:0] step_q;
+    logic signed [16:0] term_i;
+    logic signed [16:0] term_q;
+    logic signed [16:0] step_i;
+    logic signed [16:0] step_q;
 
-    assign c_i = ffe_taps[g][15:0];
-    assign c_q = ffe_taps[g][31:16];
+    assign c_i = ffe_taps[g][19:0];
+    assign c_q = ffe_taps[g][39:20];
     assign z_i = ffe_samples[g][11:0];
     assign z_q = ffe_samples[g][23:12];
 
-    assign term_i = (error_i_positive ? 14'(z_i) : -14'(z_i)) + (error_q_positive ? 14'(z_q) : -14'(z_q));
-    assign term_q = (error_q_positive ? 14'(z_i) : -14'(z_i)) - (error_i_positive ? 14'(z_q) : -14'(z_q));
+    assign term_i = (error_i_positive ? 17'(z_i) : -17'(z_i)) + (error_q_positive ? 17'(z_q) : -17'(z_q))
+                  + 17'($signed({1'b0, ffe_half}));
+    assign term_q = (error_q_positive ? 17'(z_i) : -17'(z_i)) - (error_i_positive ? 17'(z_q) : -17'(z_q))
+                  + 17'($signed({1'b0, ffe_half}));
     assign step_i = term_i >>> mu_f;
     assign step_q = term_q >>> mu_f;
-    assign ffe_next[g] = {saturate16(18'(c_q) - 18'(step_q)), saturate16(18'(c_i) - 18'(step_i))};
+    assign ffe_next[g] = {saturate20(22'(c_q) - 22'(step_q)), saturate20(22'(c_i) - 22'(step_i))};
   end
 
   // DFE taps: b += (g * a) << MU_D
   for (genvar j = 0; j < 2; j++) begin : g_dfe
-    logic signed [15:0] b_i;
-    logic signed [15:0] b_q;
+    logic signed [19:0] b_i;
+    logic signed [19:0] b_q;
     logic signed [4:0]  a_i;
     logic signed [4:0]  a_q;
     logic signed [9:0]  term_i;
     logic signed [9:0]  term_q;
 
-    assign b_i = dfe_taps[j][15:0];
-    assign b_q = dfe_taps[j][31:16];
+    assign b_i = dfe_taps[j][19:0];
+    assign b_q = dfe_taps[j][39:20];
     assign a_i = dfe_decisions[j][4:0];
     assign a_q = dfe_decisions[j][9:5];
 
     assign term_i = ((error_i_positive ? 10'(a_i) : -10'(a_i)) + (error_q_positive ? 10'(a_q) : -10'(a_q))) <<< mu_d;
     assign term_q = ((error_q_positive ? 10'(a_i) : -10'(a_i)) - (error_i_positive ? 10'(a_q) : -10'(a_q))) <<< mu_d;
-    assign dfe_next[j] = {saturate16(18'(b_q) + 18'(term_q)), saturate16(18'(b_i) + 18'(term_i))};
+    assign dfe_next[j] = {saturate20(22'(b_q) + 22'(term_q)), saturate20(22'(b_i) + 22'(term_i))};
   end
 
   // Phase detector
@@ -90,14 +101,20 @@ module lms #(
     end
   end
 
-  // Loop filter
-  logic signed [21:0] integral_step;
+  // Loop filter: F = sat(F + rnd(pe, KI_C), 20), kick = rnd(pe, KP_C)
+  logic signed [22:0] integral_sum;
+  logic signed [22:0] integral_step;
+  logic signed [22:0] kick_sum;
+  logic signed [22:0] kick_step;
   logic signed [22:0] freq_sum;
 
-  assign integral_step = phase_error >>> ki_c;
-  assign freq_sum = 23'(freq) + 23'(integral_step);
+  assign integral_sum = 23'(phase_error) + 23'($signed({1'b0, half(ki_c)}));
+  assign integral_step = integral_sum >>> ki_c;
+  assign kick_sum = 23'(phase_error) + 23'($signed({1'b0, half(kp_c)}));
+  assign kick_step = kick_sum >>> kp_c;
+  assign freq_sum = 23'(freq) + integral_step;
   assign freq_next = freq_sum > 23'sh7FFFF ? 20'sh7FFFF : freq_sum < -23'sh80000 ? -20'sh80000 : 20'(freq_sum);
-  assign kick = 20'(phase_error >>> kp_c);
+  assign kick = 20'(kick_step);
   assign carrier_update = stage[17];
 
 endmodule

@@ -52,7 +52,7 @@ module sched #(
   localparam int HALF_WAY = 32;
   localparam int READY_SAMPLES = 133;
   localparam int VISIT_SAMPLES = 129;
-  localparam int CONTEXT_WORDS = 10;
+  localparam int CONTEXT_WORDS = 13;
   localparam int STATE_WORDS = 9;
   // the start is decided one cycle ahead of the first symbol
   localparam int START_GAP = 11;
