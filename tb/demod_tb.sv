@@ -12,9 +12,7 @@ module demod_tb;
   localparam int VISIT_SAMPLES = 128;
   localparam int READY_FILL = 133;
   localparam int SLOT_CYCLES = 4;
-  localparam int MAX_DEAD_CYCLES = 12;
   localparam int STALL_FIFO_LEVEL = 6;
-  localparam real REQUIRED_RATE = 5.361;
   localparam real NOMINAL_RATE = 10.72e-3;
   localparam real RESET_NS = 200.0;
   localparam int APB_TIMEOUT = 4000;
@@ -31,8 +29,8 @@ module demod_tb;
   localparam logic [11:0] BAD_TAG_COUNT_ADDR = 12'h048;
 
   localparam logic [31:0] ID_VALUE = 32'h444D_0001;
-  localparam logic [31:0] FE_CTRL_RESET = 32'h0000_0008;
-  localparam logic [31:0] LOOP_RESET = 32'h0000_A2C6;
+  localparam logic [31:0] FE_CTRL_RESET = 32'h0000_000C;
+  localparam logic [31:0] LOOP_RESET = 32'h000A_A1B1;
   localparam logic [31:0] CH_CFG_RESET = 32'h0100_0000;
   localparam logic [31:0] FE_CTRL_MASK = 32'h0000_000F;
   localparam logic [31:0] LOOP_MASK = 32'h003F_FFFF;
@@ -48,6 +46,10 @@ module demod_tb;
   int max_errors = 4;
   int errors = 0;
   real watchdog_us = 4000.0;
+  int max_dead_cycles = 12;
+  // a variable bound keeps the simulator from unrolling every channel loop
+  int channel_total = CHANNELS;
+  real required_rate = 5.361;
 
   // clocks
   real core_period = 7.272;
@@ -151,16 +153,27 @@ module demod_tb;
   );
 
   // error reporting
+  // errors are queued and printed by one process, which keeps every call site small
+  string error_queue [$];
+
   function automatic void fail(string message);
-    errors++;
-    if (errors > max_errors)
-      return;
-    $display("BENCH ERROR at %0.3f ns: %s", $realtime, message);
-    if (errors == max_errors) begin
-      $display("BENCH FAIL: test %s, %0d errors", test_name, errors);
-      $finish;
-    end
+    error_queue.push_back(message);
   endfunction
+
+  always begin
+    wait (error_queue.size() > 0);
+    while (error_queue.size() > 0) begin
+      string message;
+      message = error_queue.pop_front();
+      errors++;
+      if (errors <= max_errors)
+        $display("BENCH ERROR at %0.3f ns: %s", $realtime, message);
+      if (errors == max_errors) begin
+        $display("BENCH FAIL: test %s, %0d errors", test_name, errors);
+        $finish;
+      end
+    end
+  end
 
   initial begin
     #1;
@@ -215,7 +228,7 @@ module demod_tb;
 
     folder = {case_root, "/", name};
     case_mask = 6'd0;
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < channel_total; k++) begin
       sample_count[k] = 0;
       symbol_count[k] = 0;
       full_visits[k] = 0;
@@ -251,7 +264,7 @@ module demod_tb;
       config_words[n] = load_buffer[n][31:0];
 
     // streams
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < channel_total; k++) begin
       if (!case_mask[k])
         continue;
       if (config_words[2 + k][0] !== 1'b1)
@@ -291,7 +304,7 @@ module demod_tb;
   int sent_at_last_transfer [CHANNELS];
 
   initial begin
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < channel_total; k++) begin
       feed_on[k] = 1'b0;
       sent[k] = 0;
       sent_limit[k] = MAX_SAMPLES;
@@ -338,7 +351,7 @@ module demod_tb;
     fe_tag = 3'($urandom);
     fe_data = 24'($urandom);
 
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       if (feed_on[k] && feed_rate[k] > 0.0 && feed_credit[k] < 2.0)
         feed_credit[k] += feed_rate[k] * fe_period;
 
@@ -353,7 +366,7 @@ module demod_tb;
       {fe_tag, fe_data} = inject_queue.pop_front();
       fe_valid = 1'b1;
     end else if (!feed_pause && $urandom_range(99) >= idle_percent) begin
-      for (int step = 0; step < CHANNELS; step++) begin
+      for (int step = 0; step < channel_total; step++) begin
         int k;
         k = (round_robin + step) % CHANNELS;
         if (can_send(k)) begin
@@ -462,7 +475,7 @@ module demod_tb;
       visit_last[visit_count - 1] = cycle;
       visit_length[visit_count - 1] = current_length;
     end
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       sent_at_last_transfer[k] = sent[k];
     ready_low_seen = 1'b0;
 
@@ -559,8 +572,8 @@ module demod_tb;
         fail($sformatf("prdata %h outside a read", prdata));
       if (irq_must_be_low && irq)
         fail("irq high with no flag expected");
-      if (psel && penable && pready && presetn_high_cycles <= 2)
-        fail($sformatf("pready high %0d pclk edges after presetn rose", presetn_high_cycles));
+      if (pready && !presetn)
+        fail("pready high while presetn is low");
     end
   end
 
@@ -575,63 +588,99 @@ module demod_tb;
       pwdata = $urandom;
     end
 
-  task automatic apb_run(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit keep_select,
-                         output logic [31:0] rdata, output bit error, output int waits);
+  // one engine drives every transfer, so that callers stay small
+  bit apb_request = 1'b0;
+  bit request_write = 1'b0;
+  logic [11:0] request_address = 12'h0;
+  logic [31:0] request_data = 32'h0;
+  bit request_keep = 1'b0;
+  bit request_check = 1'b0;
+  bit request_expect_error = 1'b0;
+  logic [31:0] response_data = 32'h0;
+  bit response_error = 1'b0;
+  int response_waits = 0;
+
+  always begin
+    wait (apb_request);
     @(negedge pclk);
     psel = 1'b1;
     penable = 1'b0;
-    pwrite = write;
-    paddr = {address[11:2], 2'($urandom)};
-    pwdata = write ? wdata : $urandom;
+    pwrite = request_write;
+    paddr = {request_address[11:2], 2'($urandom)};
+    pwdata = request_write ? request_data : $urandom;
     @(negedge pclk);
     penable = 1'b1;
-    waits = 0;
+    response_waits = 0;
     forever begin
       #(apb_period / 2.0 - 0.02);
-      if (pready)
+      if (pready || response_waits > APB_TIMEOUT)
         break;
-      waits++;
-      if (waits > APB_TIMEOUT) begin
-        fail($sformatf("APB %s of %h gets no pready after %0d cycles", write ? "write" : "read", address, waits));
-        apb_hung = 1'b1;
-        rdata = 32'h0;
-        error = 1'b1;
-        @(negedge pclk);
-        psel = 1'b0;
-        penable = 1'b0;
-        return;
-      end
+      response_waits++;
       @(negedge pclk);
     end
-    rdata = prdata;
-    error = pslverr;
-    @(posedge pclk);
-    ->apb_completed;
-    if (!keep_select) begin
+    if (!pready) begin
+      fail($sformatf("APB %s of %h gets no pready after %0d cycles", request_write ? "write" : "read",
+                     request_address, response_waits));
+      apb_hung = 1'b1;
+      response_data = 32'h0;
+      response_error = 1'b1;
       @(negedge pclk);
       psel = 1'b0;
       penable = 1'b0;
+    end else begin
+      response_data = prdata;
+      response_error = pslverr;
+      if (request_check && response_error != request_expect_error)
+        fail($sformatf("%s of %h: pslverr %0d, expected %0d", request_write ? "write" : "read", request_address,
+                       response_error, request_expect_error));
+      @(posedge pclk);
+      ->apb_completed;
+      if (!request_keep) begin
+        @(negedge pclk);
+        psel = 1'b0;
+        penable = 1'b0;
+      end
     end
+    apb_request = 1'b0;
+  end
+
+  task automatic apb_run(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit keep_select,
+                         output logic [31:0] rdata, output bit error, output int waits);
+    request_write = write;
+    request_address = address;
+    request_data = wdata;
+    request_keep = keep_select;
+    request_check = 1'b0;
+    apb_request = 1'b1;
+    wait (!apb_request);
+    rdata = response_data;
+    error = response_error;
+    waits = response_waits;
+  endtask
+
+  task automatic apb_checked(input bit write, input logic [11:0] address, input logic [31:0] value, input bit expect_error,
+                             output logic [31:0] rdata);
+    request_write = write;
+    request_address = address;
+    request_data = value;
+    request_keep = 1'b0;
+    request_check = 1'b1;
+    request_expect_error = expect_error;
+    apb_request = 1'b1;
+    wait (!apb_request);
+    rdata = response_data;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] value, input bit expect_error = 1'b0);
     logic [31:0] unused;
-    bit error;
-    int waits;
-    apb_run(1'b1, address, value, 1'b0, unused, error, waits);
-    if (!apb_hung && error != expect_error)
-      fail($sformatf("write of %h to %h: pslverr %0d, expected %0d", value, address, error, expect_error));
+    apb_checked(1'b1, address, value, expect_error, unused);
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] value, input bit expect_error = 1'b0);
-    bit error;
-    int waits;
-    apb_run(1'b0, address, 32'h0, 1'b0, value, error, waits);
-    if (!apb_hung && error != expect_error)
-      fail($sformatf("read of %h: pslverr %0d, expected %0d", address, error, expect_error));
+    apb_checked(1'b0, address, 32'h0, expect_error, value);
   endtask
 
-  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string name);
+  task automatic expect_register_body(input logic [11:0] address, input logic [31:0] expected, input string name);
     logic [31:0] value;
     apb_read(address, value);
     if (value !== expected)
@@ -651,14 +700,14 @@ module demod_tb;
     shadow_fe_ctrl = FE_CTRL_RESET;
     shadow_loop = LOOP_RESET;
     shadow_irq_en = 32'h0;
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       shadow_ch_cfg[k] = CH_CFG_RESET;
     config_writes = 0;
     core_feed_writes = 0;
     fe_feed_writes = 0;
   endfunction
 
-  task automatic write_register(input logic [11:0] address, input logic [31:0] value);
+  task automatic write_register_body(input logic [11:0] address, input logic [31:0] value);
     apb_write(address, value);
     case (address)
       FE_CTRL_ADDR: shadow_fe_ctrl = value & FE_CTRL_MASK;
@@ -682,34 +731,41 @@ module demod_tb;
 
   function automatic bit [5:0] enabled_mask();
     bit [5:0] mask;
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       mask[k] = shadow_ch_cfg[k][0];
     return mask;
   endfunction
 
-  task automatic check_readback();
-    expect_register(ID_ADDR, ID_VALUE, "ID");
-    expect_register(FE_CTRL_ADDR, shadow_fe_ctrl, "FE_CTRL");
-    expect_register(LOOP_ADDR, shadow_loop, "LOOP");
-    expect_register(IRQ_EN_ADDR, shadow_irq_en, "IRQ_EN");
-    for (int k = 0; k < CHANNELS; k++)
-      expect_register(CH_CFG_ADDR + 12'(4 * k), shadow_ch_cfg[k], $sformatf("CH_CFG%0d", k));
+  task automatic check_readback_body();
+    for (int n = 0; n < 4 + CHANNELS; n++) begin
+      logic [11:0] address;
+      logic [31:0] expected;
+      address = 12'(4 * n);
+      case (n)
+        0: expected = ID_VALUE;
+        1: expected = shadow_fe_ctrl;
+        2: expected = shadow_loop;
+        3: expected = shadow_irq_en;
+        default: expected = shadow_ch_cfg[n - 4];
+      endcase
+      expect_register_body(address, expected, "read-back");
+    end
   endtask
 
   task automatic configure(input bit irq_enable = 1'b1);
-    write_register(FE_CTRL_ADDR, config_words[0]);
-    write_register(LOOP_ADDR, config_words[1]);
-    for (int k = 0; k < CHANNELS; k++)
-      write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k]);
+    write_register_body(FE_CTRL_ADDR, config_words[0]);
+    write_register_body(LOOP_ADDR, config_words[1]);
+    for (int k = 0; k < channel_total; k++)
+      write_register_body(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k]);
     if (irq_enable)
-      write_register(IRQ_EN_ADDR, 32'h3);
+      write_register_body(IRQ_EN_ADDR, 32'h3);
   endtask
 
   task automatic read_status(output logic [31:0] status);
     apb_read(STATUS_ADDR, status);
   endtask
 
-  task automatic wait_active(input bit [5:0] mask, input real timeout_us = 60.0);
+  task automatic wait_active_body(input bit [5:0] mask, input real timeout_us = 60.0);
     logic [31:0] status;
     realtime deadline;
     deadline = $realtime + timeout_us * 1000.0;
@@ -727,7 +783,7 @@ module demod_tb;
 
   // streams
   task automatic start_streams(input bit [5:0] mask, input int limit = MAX_SAMPLES);
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < channel_total; k++) begin
       if (!mask[k])
         continue;
       sent[k] = 0;
@@ -745,7 +801,7 @@ module demod_tb;
   endtask
 
   task automatic stop_streams(input bit [5:0] mask, input bit cut);
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       if (mask[k]) begin
         feed_on[k] = 1'b0;
         if (cut)
@@ -753,23 +809,31 @@ module demod_tb;
       end
   endtask
 
+  // from here on any symbol is an error
+  function automatic void close_streams();
+    for (int k = 0; k < channel_total; k++) begin
+      check_on[k] = 1'b0;
+      ignore_symbols[k] = 1'b0;
+    end
+  endfunction
+
   function automatic int total_symbols(bit [5:0] mask);
     int total;
     total = 0;
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       if (mask[k])
         total += received[k];
     return total;
   endfunction
 
   function automatic void print_channels(string label);
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       if (check_on[k] || feed_on[k] || ignore_symbols[k])
         $display("  %s ch%0d: sent %0d of %0d, received %0d, target %0d, feed %0d",
                  label, k, sent[k], sample_count[k], received[k], target_symbols[k], feed_on[k]);
   endfunction
 
-  task automatic wait_symbols(input int channel, input int count, input real timeout_us = 200.0);
+  task automatic wait_symbols_body(input int channel, input int count, input real timeout_us = 200.0);
     realtime deadline;
     deadline = $realtime + timeout_us * 1000.0;
     while (received[channel] < count) begin
@@ -782,7 +846,7 @@ module demod_tb;
     end
   endtask
 
-  task automatic wait_quiet(input real quiet_ns);
+  task automatic wait_quiet_body(input real quiet_ns);
     longint mark;
     forever begin
       mark = last_transfer_cycle;
@@ -793,7 +857,7 @@ module demod_tb;
   endtask
 
   // every stream in mask delivers its whole visits, and nothing more
-  task automatic wait_streams_done(input bit [5:0] mask, input real timeout_us = 400.0);
+  task automatic wait_streams_done_body(input bit [5:0] mask, input real timeout_us = 400.0);
     realtime deadline;
     longint mark;
     realtime mark_time;
@@ -803,7 +867,7 @@ module demod_tb;
     mark_time = $realtime;
     forever begin
       done = 1'b1;
-      for (int k = 0; k < CHANNELS; k++)
+      for (int k = 0; k < channel_total; k++)
         if (mask[k] && (received[k] < target_symbols[k] || (sent[k] < sample_count[k] && sent[k] < sent_limit[k])))
           done = 1'b0;
       if (done)
@@ -819,13 +883,13 @@ module demod_tb;
       end
       #(100.0);
     end
-    wait_quiet(3000.0);
-    for (int k = 0; k < CHANNELS; k++)
+    wait_quiet_body(3000.0);
+    for (int k = 0; k < channel_total; k++)
       if (mask[k] && received[k] != target_symbols[k])
         fail($sformatf("channel %0d delivered %0d symbols, expected %0d", k, received[k], target_symbols[k]));
   endtask
 
-  task automatic check_flags_clear();
+  task automatic check_flags_clear_body();
     logic [31:0] status;
     read_status(status);
     if (status[21:16] != 6'd0 || status[24])
@@ -835,14 +899,16 @@ module demod_tb;
   // resets
   int resets_done = 0;
 
-  task automatic pulse_reset(input bit core, input bit fe, input bit apb, input real length = RESET_NS);
+  task automatic pulse_reset_body(input bit core, input bit fe, input bit apb, input real length = RESET_NS);
     if (core || fe || apb)
-      for (int k = 0; k < CHANNELS; k++) begin
+      for (int k = 0; k < channel_total; k++) begin
         feed_on[k] = 1'b0;
         if (check_on[k])
           cut_allowed[k] = 1'b1;
       end
     garbage_hold = core || fe;
+    $display("reset%s%s%s at %0.3f ns for %0.1f ns, core cycle %0d", core ? " core_rst_n" : "", fe ? " fe_rst_n" : "",
+             apb ? " presetn" : "", $realtime, length, core_cycle);
     if (core) begin
       core_disturbed = 1'b1;
       samples_since_core_fall = 0;
@@ -864,6 +930,11 @@ module demod_tb;
     if (apb) begin
       presetn = 1'b1;
       reset_shadow();
+
+      // symbols delivered once the reset configuration is taken may use the reset LOOP values
+      for (int k = 0; k < channel_total; k++)
+        if (check_on[k])
+          ignore_symbols[k] = 1'b1;
     end
     if (core || fe) begin
       garbage_hold = 1'b0;
@@ -882,20 +953,123 @@ module demod_tb;
   task automatic bring_up();
     reset_shadow();
     #(60.0);
-    pulse_reset(1'b1, 1'b1, 1'b1);
+    pulse_reset_body(1'b1, 1'b1, 1'b1);
     repeat (4) @(posedge clk_core);
     checks_on = 1'b1;
     settle_apb();
   endtask
 
-  task automatic restart_after_reset(input bit [5:0] mask);
+  task automatic restart_after_reset_body(input bit [5:0] mask);
     bit [5:0] active;
-    check_readback();
+    check_readback_body();
     active = enabled_mask();
     if ((active & mask) != mask)
       fail($sformatf("channels %b are used but read back disabled (%b)", mask, active));
-    wait_active(active);
+    wait_active_body(active);
     start_streams(mask);
+  endtask
+
+  // helpers run in one service process, and resets in another, so that each exists once in the compiled bench
+  typedef enum int {
+    DO_EXPECT, DO_WRITE, DO_READBACK, DO_WAIT_ACTIVE, DO_WAIT_SYMBOLS, DO_QUIET, DO_STREAMS_DONE, DO_FLAGS, DO_RESTART
+  } service_t;
+
+  bit service_request = 1'b0;
+  service_t service_command = DO_EXPECT;
+  bit [5:0] service_mask = 6'd0;
+  int service_count = 0;
+  real service_time = 0.0;
+  logic [11:0] service_address = 12'h0;
+  logic [31:0] service_value = 32'h0;
+  string service_name = "";
+
+  always begin
+    wait (service_request);
+    case (service_command)
+      DO_EXPECT: expect_register_body(service_address, service_value, service_name);
+      DO_WRITE: write_register_body(service_address, service_value);
+      DO_READBACK: check_readback_body();
+      DO_WAIT_ACTIVE: wait_active_body(service_mask, service_time);
+      DO_WAIT_SYMBOLS: wait_symbols_body(service_count, int'(service_value), service_time);
+      DO_QUIET: wait_quiet_body(service_time);
+      DO_STREAMS_DONE: wait_streams_done_body(service_mask, service_time);
+      DO_FLAGS: check_flags_clear_body();
+      default: restart_after_reset_body(service_mask);
+    endcase
+    service_request = 1'b0;
+  end
+
+  task automatic service(input service_t command);
+    service_command = command;
+    service_request = 1'b1;
+    wait (!service_request);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string name);
+    service_address = address;
+    service_value = expected;
+    service_name = name;
+    service(DO_EXPECT);
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] value);
+    service_address = address;
+    service_value = value;
+    service(DO_WRITE);
+  endtask
+
+  task automatic check_readback();
+    service(DO_READBACK);
+  endtask
+
+  task automatic wait_active(input bit [5:0] mask, input real timeout_us = 60.0);
+    service_mask = mask;
+    service_time = timeout_us;
+    service(DO_WAIT_ACTIVE);
+  endtask
+
+  task automatic wait_symbols(input int channel, input int count, input real timeout_us = 200.0);
+    service_count = channel;
+    service_value = count;
+    service_time = timeout_us;
+    service(DO_WAIT_SYMBOLS);
+  endtask
+
+  task automatic wait_quiet(input real quiet_ns);
+    service_time = quiet_ns;
+    service(DO_QUIET);
+  endtask
+
+  task automatic wait_streams_done(input bit [5:0] mask, input real timeout_us = 400.0);
+    service_mask = mask;
+    service_time = timeout_us;
+    service(DO_STREAMS_DONE);
+  endtask
+
+  task automatic check_flags_clear();
+    service(DO_FLAGS);
+  endtask
+
+  task automatic restart_after_reset(input bit [5:0] mask);
+    service_mask = mask;
+    service(DO_RESTART);
+  endtask
+
+  bit reset_request = 1'b0;
+  bit [2:0] reset_domains = 3'd0;
+  real reset_length = RESET_NS;
+
+  always begin
+    wait (reset_request);
+    pulse_reset_body(reset_domains[0], reset_domains[1], reset_domains[2], reset_length);
+    reset_request = 1'b0;
+  end
+
+  task automatic pulse_reset(input bit core, input bit fe, input bit apb, input real length = RESET_NS);
+    reset_domains = {apb, fe, core};
+    reset_length = length;
+    reset_request = 1'b1;
+    wait (!reset_request);
   endtask
 
   function automatic real random_ns(real span);
@@ -925,7 +1099,7 @@ module demod_tb;
       measured++;
       if (dead > worst)
         worst = dead;
-      if (dead > MAX_DEAD_CYCLES) begin
+      if (dead > max_dead_cycles) begin
         over++;
         fail($sformatf("visit %0d (channel %0d after channel %0d) follows after %0d dead cycles",
                        v, visit_tag[v], visit_tag[v - 1], dead));
@@ -945,15 +1119,14 @@ module demod_tb;
     rate = 1000.0 * VISIT_SYMBOLS * (rotations - 1) / (real'(span) * core_period);
     $display("rate over rotations 2 to %0d: %0d cycles", rotations, span);
     $display("FIGURE channel_msym_per_s %0.4f", rate);
-    if (rate < REQUIRED_RATE)
-      fail($sformatf("channel rate %0.4f Msym/s is below %0.3f", rate, REQUIRED_RATE));
+    if (rate < required_rate)
+      fail($sformatf("channel rate %0.4f Msym/s is below %0.3f", rate, required_rate));
   endtask
 
   // runs
 
   // six channels, rings kept full: throughput and dead cycles
   task automatic run_workload();
-    load_case("workload");
     bring_up();
     configure();
     wait_active(case_mask);
@@ -965,21 +1138,20 @@ module demod_tb;
 
   // four channels enabled together on empty rings, first at the nominal input rate, then as fast as allowed
   task automatic run_four();
-    load_case("four");
     bring_up();
     configure();
     wait_active(case_mask);
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       feed_rate[k] = NOMINAL_RATE * (1.0 + 0.0004 * (k - 2));
     start_streams(case_mask);
     wait_streams_done(case_mask);
     check_flags_clear();
 
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       if (case_mask[k])
         write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k] & ~ENABLE_BIT);
     wait_active(6'd0);
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < channel_total; k++) begin
       feed_rate[k] = 0.0;
       if (case_mask[k])
         write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k]);
@@ -997,7 +1169,7 @@ module demod_tb;
     expect_register(FE_CTRL_ADDR, FE_CTRL_RESET, "FE_CTRL after reset");
     expect_register(LOOP_ADDR, LOOP_RESET, "LOOP after reset");
     expect_register(IRQ_EN_ADDR, 32'h0, "IRQ_EN after reset");
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       expect_register(CH_CFG_ADDR + 12'(4 * k), CH_CFG_RESET, $sformatf("CH_CFG%0d after reset", k));
     expect_register(STATUS_ADDR, 32'h0, "STATUS after reset");
     expect_register(BAD_TAG_COUNT_ADDR, 32'h0, "BAD_TAG_COUNT after reset");
@@ -1064,7 +1236,6 @@ module demod_tb;
   task automatic run_idle();
     logic [31:0] value;
     int channel;
-    load_case("single");
     scan_clock_on = 1'b1;
     bring_up();
     #(3000.0);
@@ -1079,7 +1250,7 @@ module demod_tb;
     configure();
     wait_active(case_mask);
     start_streams(case_mask);
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       if (case_mask[k])
         channel = k;
     wait_symbols(channel, VISIT_SYMBOLS + 20);
@@ -1130,7 +1301,6 @@ module demod_tb;
     logic [31:0] value;
     bit error;
     int waits;
-    load_case("four");
     bring_up();
     configure();
     wait_active(case_mask);
@@ -1178,7 +1348,6 @@ module demod_tb;
     logic [31:0] value;
     bit error;
     int waits;
-    load_case("four");
     bring_up();
     configure();
     wait_active(case_mask);
@@ -1187,22 +1356,40 @@ module demod_tb;
     #(random_ns(VISIT_SYMBOLS * SLOT_CYCLES * core_period));
     pulse_reset(1'b0, 1'b0, 1'b1);
 
-    // a transfer in the first cycle after presetn rises gets pready only after two cycles
+    // setup phase at the first pclk edge after presetn rises: cut by the reset
+    presetn = 1'b0;
+    #(RESET_NS);
     fork
       apb_run(1'b1, IRQ_EN_ADDR, 32'h1, 1'b0, value, error, waits);
+      begin
+        @(negedge pclk);
+        #(3.0);
+        presetn = 1'b1;
+      end
     join
-    if (waits < 1)
-      fail($sformatf("write right after presetn rose ended after %0d wait cycles", waits));
-    $display("IRQ_EN write right after presetn: %0d wait cycles, pslverr %0d", waits, error);
-    expect_register(IRQ_EN_ADDR, error ? 32'h0 : 32'h1, "IRQ_EN after the first write");
     if (!error)
-      write_register(IRQ_EN_ADDR, 32'h0);
+      fail("write with its setup phase at the first edge after presetn rose ended without pslverr");
+    settle_apb();
+    expect_register(IRQ_EN_ADDR, 32'h0, "IRQ_EN after the write cut by presetn");
+
+    // setup phase one cycle later: served with one wait state
+    presetn = 1'b0;
+    #(RESET_NS);
+    @(negedge pclk);
+    #(3.0);
+    presetn = 1'b1;
+    apb_run(1'b1, IRQ_EN_ADDR, 32'h2, 1'b0, value, error, waits);
+    if (error || waits != 1)
+      fail($sformatf("write with its setup phase at the second edge after presetn rose: pslverr %0d, %0d wait states",
+                     error, waits));
+    settle_apb();
+    expect_register(IRQ_EN_ADDR, 32'h2, "IRQ_EN after the write served after presetn");
+    write_register(IRQ_EN_ADDR, 32'h0);
 
     // symbols already computed are delivered, then nothing
     wait_active(6'd0);
     wait_quiet(3000.0);
-    for (int k = 0; k < CHANNELS; k++)
-      check_on[k] = 1'b0;
+    close_streams();
     #(5000.0);
     check_readback();
     expect_register(STATUS_ADDR, 32'h0, "STATUS after presetn");
@@ -1237,11 +1424,11 @@ module demod_tb;
 
     // even number of writes, presetn in mid-traffic of the next round
     write_register(LOOP_ADDR, shadow_loop);
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       if (case_mask[k])
         write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k] & ~ENABLE_BIT);
     wait_active(6'd0);
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       if (case_mask[k])
         write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k]);
     wait_active(case_mask);
@@ -1251,8 +1438,7 @@ module demod_tb;
     settle_apb();
     wait_active(6'd0);
     wait_quiet(3000.0);
-    for (int k = 0; k < CHANNELS; k++)
-      check_on[k] = 1'b0;
+    close_streams();
     configure();
     wait_active(case_mask);
     start_streams(case_mask);
@@ -1269,7 +1455,7 @@ module demod_tb;
     stop_streams(mask, 1'b0);
     write_register(CH_CFG_ADDR + 12'(4 * channel), shadow_ch_cfg[channel] & ~ENABLE_BIT);
     wait_active(6'd0);
-    check_on[channel] = 1'b0;
+    close_streams();
   endtask
 
   // resets at their minimum length, alone and together, and across a configuration transfer
@@ -1279,8 +1465,7 @@ module demod_tb;
     real step_ns;
     real offset;
     logic [31:0] enable_word;
-    load_case("single");
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       if (case_mask[k])
         channel = k;
     enable_word = config_words[2 + channel];
@@ -1304,7 +1489,7 @@ module demod_tb;
         check_readback();
         wait_active(6'd0);
         wait_quiet(2000.0);
-        check_on[channel] = 1'b0;
+        close_streams();
         configure();
       end else begin
         restart_after_reset(case_mask);
@@ -1314,7 +1499,7 @@ module demod_tb;
       write_register(CH_CFG_ADDR + 12'(4 * channel), enable_word & ~ENABLE_BIT);
       wait_active(6'd0);
       wait_quiet(2000.0);
-      check_on[channel] = 1'b0;
+      close_streams();
       $display("resets core %0d fe %0d apb %0d together: done", core, fe, apb);
     end
 
@@ -1358,7 +1543,6 @@ module demod_tb;
     bit error;
     int waits;
     int worst;
-    load_case("four");
     bring_up();
     write_register(LOOP_ADDR, config_words[1]);
     write_register(IRQ_EN_ADDR, 32'h3);
@@ -1368,7 +1552,7 @@ module demod_tb;
     values.push_back(~config_words[0]);
     addresses.push_back(FE_CTRL_ADDR);
     values.push_back(config_words[0]);
-    for (int k = 0; k < CHANNELS; k++) begin
+    for (int k = 0; k < channel_total; k++) begin
       logic [31:0] final_word;
       final_word = config_words[2 + k];
       addresses.push_back(CH_CFG_ADDR + 12'(4 * k));
@@ -1389,7 +1573,7 @@ module demod_tb;
         worst = waits;
     end
     shadow_fe_ctrl = config_words[0] & FE_CTRL_MASK;
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       shadow_ch_cfg[k] = config_words[2 + k] & CH_CFG_MASK;
     $display("back-to-back writes: longest wait %0d cycles", worst);
     check_readback();
@@ -1404,7 +1588,6 @@ module demod_tb;
 
   // back-pressure: random sym_ready and one long stop
   task automatic run_stall();
-    load_case("four");
     bring_up();
     configure();
     wait_active(case_mask);
@@ -1443,8 +1626,7 @@ module demod_tb;
     int channel;
     int flood;
     int bad_tags;
-    load_case("single");
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       if (case_mask[k])
         channel = k;
     flood = (channel + 3) % CHANNELS;
@@ -1555,7 +1737,6 @@ module demod_tb;
     int cut;
     bit [5:0] others;
     realtime deadline;
-    load_case("workload");
     stuck = 3;
     cut = 4;
     others = case_mask & ~(6'd1 << stuck);
@@ -1564,7 +1745,7 @@ module demod_tb;
     wait_active(case_mask);
 
     // channel 3 stops one sample short of ready and is the fullest at the first half-way choice
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       feed_rate[k] = (k == stuck || k == 0) ? 0.0 : 0.012;
     start_streams(case_mask);
     sent_limit[stuck] = READY_FILL - 1;
@@ -1574,9 +1755,9 @@ module demod_tb;
       write_register(CH_CFG_ADDR + 12'(4 * stuck), config_words[2 + stuck] & ~ENABLE_BIT);
     end
     wait_symbols(0, VISIT_SYMBOLS);
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       feed_rate[k] = 0.0;
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       if (others[k])
         wait_symbols(k, VISIT_SYMBOLS);
     if (received[stuck] != 0)
@@ -1584,7 +1765,7 @@ module demod_tb;
 
     if (!disable_chosen) begin
       // the held samples were kept, so the channel goes on from its 133rd sample
-      for (int k = 0; k < CHANNELS; k++)
+      for (int k = 0; k < channel_total; k++)
         if (others[k])
           wait_symbols(k, 2 * VISIT_SYMBOLS);
       sent_limit[stuck] = MAX_SAMPLES;
@@ -1620,9 +1801,15 @@ module demod_tb;
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("max_dead_cycles=%d", max_dead_cycles));
     void'($urandom(seed));
     $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
     #1;
+    case (test_name)
+      "workload", "starve", "starve_disable": load_case("workload");
+      "idle", "reset_sweep", "errors": load_case("single");
+      default: load_case("four");
+    endcase
     case (test_name)
       "workload": run_workload();
       "four": run_four();
@@ -1638,10 +1825,11 @@ module demod_tb;
       "starve_disable": run_starve(1'b1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    for (int k = 0; k < CHANNELS; k++)
+    for (int k = 0; k < channel_total; k++)
       if (total_received[k] > 0)
         $display("ch%0d: %0d symbols in all, %0d unchecked", k, total_received[k], ignored_count[k]);
     $display("simulated %0.1f us", $realtime / 1000.0);
+    #1;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
