@@ -16,7 +16,7 @@ module demod_tb;
   localparam real NOMINAL_RATE = 10.72e-3;
   localparam real RESET_NS = 200.0;
   localparam int APB_TIMEOUT = 4000;
-  localparam int BAD_TAG_COUNT_MAX = 16'hFFFF;
+  localparam int BAD_TAG_COUNT_MAX = 65535;
 
   // register map
   localparam logic [11:0] ID_ADDR = 12'h000;
@@ -152,7 +152,6 @@ module demod_tb;
     .irq         (irq)
   );
 
-  // error reporting
   // errors are queued and printed by one process, which keeps every call site small
   string error_queue [$];
 
@@ -362,7 +361,7 @@ module demod_tb;
       fe_valid = 1'b1;
       fe_tag = 3'(garbage_tag);
       garbage_tag = (garbage_tag + 1) % CHANNELS;
-    end else if (inject_queue.size() > 0 && fe_cycle % inject_spacing == 0) begin
+    end else if (inject_queue.size() > 0 && fe_cycle % longint'(inject_spacing) == 0) begin
       {fe_tag, fe_data} = inject_queue.pop_front();
       fe_valid = 1'b1;
     end else if (!feed_pause && $urandom_range(99) >= idle_percent) begin
@@ -536,7 +535,7 @@ module demod_tb;
     end
 
     if (transfer) begin
-      take_symbol(sym_tag, sym_i, sym_q, core_cycle + 1);
+      take_symbol(int'(sym_tag), sym_i, sym_q, core_cycle + 1);
       last_transfer_cycle = core_cycle + 1;
       burst_length++;
       if (burst_length > burst_max)
@@ -714,16 +713,16 @@ module demod_tb;
       LOOP_ADDR: shadow_loop = value & LOOP_MASK;
       IRQ_EN_ADDR: shadow_irq_en = value & IRQ_EN_MASK;
       default:
-        if (address >= CH_CFG_ADDR && address < CH_CFG_ADDR + 4 * CHANNELS)
+        if (address >= CH_CFG_ADDR && address < CH_CFG_ADDR + 12'(4 * CHANNELS))
           shadow_ch_cfg[(address - CH_CFG_ADDR) / 4] = value & CH_CFG_MASK;
     endcase
     count_write(address);
   endtask
 
   function automatic void count_write(logic [11:0] address);
-    if (address == FE_CTRL_ADDR || address >= CH_CFG_ADDR && address < CH_CFG_ADDR + 4 * CHANNELS)
+    if (address == FE_CTRL_ADDR || address >= CH_CFG_ADDR && address < CH_CFG_ADDR + 12'(4 * CHANNELS))
       fe_feed_writes++;
-    if (address == LOOP_ADDR || address >= CH_CFG_ADDR && address < CH_CFG_ADDR + 4 * CHANNELS)
+    if (address == LOOP_ADDR || address >= CH_CFG_ADDR && address < CH_CFG_ADDR + 12'(4 * CHANNELS))
       core_feed_writes++;
     if (address != IRQ_EN_ADDR)
       config_writes++;
@@ -815,15 +814,6 @@ module demod_tb;
       check_on[k] = 1'b0;
       ignore_symbols[k] = 1'b0;
     end
-  endfunction
-
-  function automatic int total_symbols(bit [5:0] mask);
-    int total;
-    total = 0;
-    for (int k = 0; k < channel_total; k++)
-      if (mask[k])
-        total += received[k];
-    return total;
   endfunction
 
   function automatic void print_channels(string label);
@@ -943,7 +933,7 @@ module demod_tb;
     resets_done++;
   endtask
 
-  // the APB port answers only from the third pclk edge after presetn rises
+  // transfers that start within two pclk edges of presetn rising are cut or delayed, so ordinary ones wait
   task automatic settle_apb();
     while (presetn_high_cycles < 3)
       @(posedge pclk);
@@ -1076,19 +1066,23 @@ module demod_tb;
     return span * real'($urandom_range(1000)) / 1000.0;
   endfunction
 
+  function automatic void print_visits(int first, int count);
+    for (int v = first; v < first + count && v < visit_count; v++)
+      $display("  visit %0d: channel %0d, %0d symbols, cycles %0d to %0d, gap %0d", v, visit_tag[v], visit_length[v],
+               visit_first[v], visit_last[v], v > 0 ? visit_first[v] - visit_last[v - 1] : 0);
+  endfunction
+
   // visit report of the workload
   task automatic report_visits();
     int worst;
     int measured;
     int excluded;
-    int over;
     int rotations;
     longint span;
     real rate;
     worst = 0;
     measured = 0;
     excluded = 0;
-    over = 0;
     for (int v = 1; v < visit_count; v++) begin
       int dead;
       dead = int'(visit_first[v] - visit_last[v - 1]) - SLOT_CYCLES;
@@ -1100,11 +1094,11 @@ module demod_tb;
       if (dead > worst)
         worst = dead;
       if (dead > max_dead_cycles) begin
-        over++;
         fail($sformatf("visit %0d (channel %0d after channel %0d) follows after %0d dead cycles",
                        v, visit_tag[v], visit_tag[v - 1], dead));
       end
     end
+    print_visits(0, 8);
     $display("visits %0d, gaps measured %0d, not measured %0d (next channel not surely ready)", visit_count, measured, excluded);
     $display("worst dead cycles per visit %0d", worst);
     if (measured == 0)
@@ -1125,7 +1119,7 @@ module demod_tb;
 
   // runs
 
-  // six channels, rings kept full: throughput and dead cycles
+  // six channels with full rings, for throughput and dead cycles
   task automatic run_workload();
     bring_up();
     configure();
@@ -1136,7 +1130,7 @@ module demod_tb;
     check_flags_clear();
   endtask
 
-  // four channels enabled together on empty rings, first at the nominal input rate, then as fast as allowed
+  // four channels enabled together on empty rings, at the nominal input rate and then as fast as allowed
   task automatic run_four();
     bring_up();
     configure();
@@ -1232,9 +1226,8 @@ module demod_tb;
     check_readback();
   endtask
 
-  // idle engine: status, enable from idle, disable of the last channel under back-pressure, re-enable
+  // status and enables with the engine idle, the last disable under back-pressure, and a re-enable
   task automatic run_idle();
-    logic [31:0] value;
     int channel;
     scan_clock_on = 1'b1;
     bring_up();
@@ -1279,7 +1272,6 @@ module demod_tb;
     start_streams(case_mask);
     wait_streams_done(case_mask);
     check_flags_clear();
-    apb_read(ID_ADDR, value);
   endtask
 
   // the domain's update count changes parity from one reset to the next
@@ -1356,7 +1348,7 @@ module demod_tb;
     #(random_ns(VISIT_SYMBOLS * SLOT_CYCLES * core_period));
     pulse_reset(1'b0, 1'b0, 1'b1);
 
-    // setup phase at the first pclk edge after presetn rises: cut by the reset
+    // setup phase at the first pclk edge after presetn rises is cut by the reset
     presetn = 1'b0;
     #(RESET_NS);
     fork
@@ -1372,7 +1364,7 @@ module demod_tb;
     settle_apb();
     expect_register(IRQ_EN_ADDR, 32'h0, "IRQ_EN after the write cut by presetn");
 
-    // setup phase one cycle later: served with one wait state
+    // setup phase one cycle later gets one wait state
     presetn = 1'b0;
     #(RESET_NS);
     @(negedge pclk);
@@ -1622,7 +1614,6 @@ module demod_tb;
   // dropped samples, flags, CLEAR and irq
   task automatic run_errors();
     logic [31:0] status;
-    logic [31:0] value;
     int channel;
     int flood;
     int bad_tags;
@@ -1728,7 +1719,6 @@ module demod_tb;
     #(200.0);
     expect_register(BAD_TAG_COUNT_ADDR, 32'h0, "BAD_TAG_COUNT cleared");
     check_flags_clear();
-    apb_read(ID_ADDR, value);
   endtask
 
   // a chosen channel that never becomes ready, or is disabled, must not stop the others
@@ -1770,6 +1760,7 @@ module demod_tb;
           wait_symbols(k, 2 * VISIT_SYMBOLS);
       sent_limit[stuck] = MAX_SAMPLES;
       wait_streams_done(case_mask);
+      print_visits(0, 8);
     end else begin
       // enabled again, it starts from its initial context and first new sample
       wait_active(others);
@@ -1790,6 +1781,7 @@ module demod_tb;
       write_register(CH_CFG_ADDR + 12'(4 * cut), config_words[2 + cut] & ~ENABLE_BIT);
       wait_active(case_mask & ~(6'd1 << cut));
       wait_streams_done(case_mask & ~(6'd1 << cut));
+      print_visits(0, 8);
       $display("channel %0d delivered %0d symbols before its disable took effect", cut, received[cut]);
     end
     check_flags_clear();
