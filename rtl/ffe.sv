@@ -120,32 +120,39 @@ module ffe #(
   end
 
   // Tap update operands
-  // Group k of symbol n is updated in stage 16 + k. The line has moved on by
-  // z[2n+2], z[2n+3] if symbol n+1 exists and, from group 2 on, by z[2n+4] if
-  // symbol n+2 exists, which at the end of a visit they do not.
-  // The selects are worked out a cycle ahead from the stage vector.
+  // Group k of symbol n is updated in stage 16 + k from the samples that the
+  // symbol used. They are picked from the line a cycle earlier, into
+  // registers. By then the line has moved on by z[2n+2] if symbol n+1 exists,
+  // and later by z[2n+3] and z[2n+4], which at the end of a visit never come.
+  // The selects themselves are worked out one more cycle ahead.
   logic [1:0] update_group;
-  logic [3:0] update_base;
   logic       update_write;
-  logic [1:0] group_next;
-  logic       follower_next;
-  logic       second_follower_next;
+  logic [3:0] pick_base;
+  logic [1:0] pick_group;
+  logic       follower;
+  logic       second_follower;
 
-  assign group_next = stage[16] ? 2'd1 : stage[17] ? 2'd2 : stage[18] ? 2'd3 : 2'd0;
-  assign follower_next = |stage[14:11];
-  assign second_follower_next = |stage[10:7];
+  assign pick_group = stage[15] ? 2'd1 : stage[16] ? 2'd2 : stage[17] ? 2'd3 : 2'd0;
+  assign follower = |stage[13:10];
+  assign second_follower = |stage[9:6];
 
   always_ff @(posedge clk) begin
-    update_group <= group_next;
-    update_base <= 4'(9 - 3 * int'(group_next)) + (follower_next ? 4'd2 : 4'd0)
-                 + (group_next[1] && second_follower_next ? 4'd1 : 4'd0);
+    update_group <= stage[16] ? 2'd1 : stage[17] ? 2'd2 : stage[18] ? 2'd3 : 2'd0;
     update_write <= |stage[18:15];
+    case (pick_group)
+      2'd0: pick_base <= follower ? 4'd10 : 4'd9;
+      2'd1: pick_base <= follower ? 4'd8 : 4'd6;
+      2'd2: pick_base <= follower ? 4'd5 : 4'd3;
+      default: pick_base <= (follower ? 4'd2 : 4'd0) + (second_follower ? 4'd1 : 4'd0);
+    endcase
+    for (int g = 0; g < UNITS; g++) begin
+      update_samples[g] <= line[int'(pick_base) + g];
+    end
   end
 
   always_comb begin
     for (int g = 0; g < UNITS; g++) begin
       update_taps[g] = taps[9 - 3 * int'(update_group) + g];
-      update_samples[g] = line[int'(update_base) + g];
     end
   end
 

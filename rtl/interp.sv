@@ -170,17 +170,16 @@ module interp #(
   end
 
   // Horner pipeline and Gardner products
-  // Two multipliers per rail. The first takes step 1 of an output in one
-  // cycle and step 2 in the next. The second takes step 3 in stages 7 and 9,
-  // and in stages 6 and 8 the two halves of the Gardner term,
-  // y[2n-1] y[2n-2] and y[2n-1] y[2n].
+  // Three multipliers per rail. The first takes step 1 of an output in one
+  // cycle and step 2 in the next, the second step 3. The third forms the two
+  // halves of the Gardner term, y[2n-1] y[2n-2] in stage 6 and y[2n-1] y[2n]
+  // in stage 8.
   logic [3:0][23:0] window_in;
   logic [9:0]       mu_in;
   logic [9:0]       mu_coef;
   logic [9:0]       mu_first;
   logic [9:0]       mu_second;
   logic             first_step;
-  logic             third_step;
   logic             gardner_early;
   logic signed [11:0] y_next [2];
   logic signed [23:0] gardner_next [2];
@@ -197,7 +196,6 @@ module interp #(
     mu_first <= mu_coef;
     mu_second <= mu_first;
     first_step <= stage[4] || stage[6];
-    third_step <= stage[6] || stage[8];
     gardner_early <= stage[5];
   end
 
@@ -221,9 +219,8 @@ module interp #(
     logic signed [10:0] inner_mu;
     logic signed [27:0] inner_product;
     logic signed [16:0] horner;
-    logic signed [16:0] outer;
-    logic signed [11:0] outer_factor;
-    logic signed [28:0] outer_product;
+    logic signed [27:0] outer_product;
+    logic signed [11:0] gardner_factor;
     logic signed [16:0] h3;
     logic signed [15:0] rounded;
 
@@ -257,18 +254,17 @@ module interp #(
       horner <= 17'(inner_product >>> 10) + inner_addend;
     end
 
-    // Step 3, or a half of the Gardner term
-    assign outer = third_step ? horner : 17'($signed(y_odd[12*rail +: 12]));
-    assign outer_factor = third_step ? $signed({2'b00, mu_second})
-                        : gardner_early ? $signed(y_even[12*rail +: 12])
-                        : (rail == 0 ? y_i : y_q);
-    assign outer_product = outer * outer_factor;
+    // Step 3
+    assign outer_product = horner * $signed({1'b0, mu_second});
 
     // The rounding constant rides on the low bit of 2 w1
     assign h3 = 17'(outer_product >>> 10) + 17'($signed({w1_second, 1'b1}));
     assign rounded = 16'(h3 >>> 1);
     assign y_next[rail] = rounded > 16'sd2047 ? 12'sd2047 : rounded < -16'sd2048 ? -12'sd2048 : 12'(rounded);
-    assign gardner_next[rail] = 24'(outer_product);
+
+    // Gardner term halves
+    assign gardner_factor = gardner_early ? $signed(y_even[12*rail +: 12]) : (rail == 0 ? y_i : y_q);
+    assign gardner_next[rail] = $signed(y_odd[12*rail +: 12]) * gardner_factor;
   end
 
   always_ff @(posedge clk) begin

@@ -238,6 +238,7 @@ module sched #(
 
   // Visit start and the section swaps
   logic       start;
+  logic       start_window;
   logic       start_swap;
   logic [9:0] start_age;
   logic [9:0] swap_age;
@@ -254,8 +255,8 @@ module sched #(
   logic       reads_pending;
 
   assign start_pending = |start_age;
-  assign start = !visit_active && !start_pending && next_valid && next_ready
-              && since_start >= 7'(START_GAP)
+  assign start_window = !visit_active && !start_pending && since_start >= 7'(START_GAP);
+  assign start = start_window && next_valid && next_ready
               && (next_same || (shadow_valid && shadow_channel == next && !op_active));
   assign start_swap = start && !next_same;
 
@@ -332,15 +333,6 @@ module sched #(
         current <= next;
         work_valid <= 1'b1;
         consumed <= '0;
-        front_channel <= next;
-        start_channel <= next;
-        kp_t <= cfg_kp_t;
-        ki_t <= cfg_ki_t;
-        start_kp_c <= cfg_kp_c;
-        start_ki_c <= cfg_ki_c;
-        start_mu_f <= cfg_mu_f;
-        start_mu_d <= cfg_mu_d;
-        start_qam256 <= cfg_qam256[next];
       end else begin
         if (visit_active) begin
           phase <= phase + 2'd1;
@@ -366,6 +358,20 @@ module sched #(
       end
 
       need <= consumed < 8'(VISIT_SAMPLES) ? 8'(VISIT_SAMPLES) - consumed : 8'd0;
+
+      // Latched in every cycle in which a visit may start and then held, so a
+      // visit keeps the values of its start cycle
+      if (start_window) begin
+        front_channel <= next;
+        start_channel <= next;
+        kp_t <= cfg_kp_t;
+        ki_t <= cfg_ki_t;
+        start_kp_c <= cfg_kp_c;
+        start_ki_c <= cfg_ki_c;
+        start_mu_f <= cfg_mu_f;
+        start_mu_d <= cfg_mu_d;
+        start_qam256 <= cfg_qam256[next];
+      end
 
       if (start_age[DEROT_DELAY - 1]) begin
         kp_c <= start_kp_c;
