@@ -1,6 +1,7 @@
 // Core pipeline of the engine on clk_core: scheduler, interpolator,
 // derotator, FFE, DFE and LMS, with the shadow context between them and the
-// context SRAMs.
+// context SRAMs. The channel count follows N_MULT, but the four-cycle slot
+// schedule that every unit decodes is built for N_MULT = 12 alone.
 module core #(
   parameter int N_MULT = 12
 ) (
