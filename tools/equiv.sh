@@ -1,12 +1,12 @@
 #!/bin/bash
-# eqcheck of a layout netlist against the RTL: tools/equiv.sh NETLIST OUT_DIR RTL_FILES...
+# eqcheck of a layout netlist against the RTL: tools/equiv.sh NETLIST STAGES OUT_DIR RTL_FILES...
 # eqcheck refuses links in its paths and inputs in its own folder, so it runs in
 # the real output folder with every input copied one folder below.
 set -euo pipefail
 netlist=$1
-out=$(realpath -m "$2")
-shift 2
-stages=$(realpath build/demod/synth/stages)
+stages=$(realpath "$2")
+out=$(realpath -m "$3")
+shift 3
 
 rm -rf "$out/in"
 mkdir -p "$out/in"
@@ -16,8 +16,16 @@ for lib in $LIB_SLOW $MACRO_LIBS_SLOW; do
 done
 
 # The reference is the RTL without the scan outputs, which only the layout drives.
-gatesyn ref --top demod "${libs[@]}" --remove-port scan_out -o "$out/in/ref.v" "$@" > "$out/ref.log" 2>&1 \
-  || { tail -20 "$out/ref.log"; exit 1; }
+gatesyn ref --top demod "${libs[@]}" --remove-port scan_out --findings "$out/findings.txt" \
+  -o "$out/in/ref.v" "$@" > "$out/ref.log" 2>&1 || { tail -20 "$out/ref.log"; exit 1; }
+
+# Where the RTL leaves a value open (a read past the end of a six-entry array,
+# say), synthesis may pick any value, so an x of the reference matches anything.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$out/findings.txt"; then
+  golden_x=dont_care
+  echo "equiv: the RTL leaves values open ($(grep -cE '^(x|undriven|full_case|parallel_case) ' "$out/findings.txt") findings), so golden_x is dont_care"
+fi
 
 # The netlist keeps scan_out as an inner wire.
 sed -e 's/^\(module demod(.*\)\bscan_out,\s*/\1/' \
@@ -31,7 +39,14 @@ fi
 cp -r "$stages" "$out/in/stages"
 
 liberty=$(printf "'%s', " $LIB_SLOW $MACRO_LIBS_SLOW)
-sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$THREADS|" tools/equiv.yaml > "$out/job.yaml"
+sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$THREADS|" -e "s|@GOLDEN_X@|$golden_x|" \
+  tools/equiv.yaml > "$out/job.yaml"
 cd "$out"
-eqcheck --config job.yaml > run.log 2>&1 || { status=$?; tail -30 run.log; echo "equiv: eqcheck exited with $status" >&2; exit 1; }
-tail -5 run.log
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+grep -h "Verdict" run.log | cut -c1-400
+if [ $status -ne 0 ]; then
+  tail -20 run.log
+  echo "equiv: eqcheck exited with $status; only 0 passes" >&2
+  exit 1
+fi
