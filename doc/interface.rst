@@ -156,9 +156,9 @@ one more symbol, and the front end stops writing its ring. Symbols already
 computed are delivered. A later enable starts again from the initial context,
 whatever write-back or prefetch of the old context was in progress.
 
-Changes to ``GAIN``, ``QAM256``, ``DC_SHIFT`` or ``LOOP`` of a running channel take
-effect between two samples (front end) or two symbols (core). Which sample or
-symbol is free. This holds for the transfer that follows ``presetn`` too: the
+Changes to ``GAIN`` or ``DC_SHIFT`` of a running channel take effect between two
+samples, and changes to ``QAM256`` or ``LOOP`` at the start of the next visit.
+Which sample or visit is free. This holds for the transfer that follows ``presetn`` too: the
 symbols that a channel still delivers after that transfer disables it may
 already use the reset ``LOOP`` values.
 
@@ -180,7 +180,8 @@ Reset        Effect
 core_rst_n   Pipeline, scheduler and output FIFO cleared; every context invalid;
              every ring emptied. ``sym_valid`` falls within three clk_core cycles.
 fe_rst_n     Input conditioner cleared; every ring emptied; every context invalid;
-             the visit in progress ends after the next symbol.
+             the visit in progress ends, and a symbol whose samples were emptied
+             is not delivered.
 presetn      Registers to their reset values, so every channel is disabled; the
              front end and core then take that configuration. Flags and counts
              in the front end are cleared by the transfer.

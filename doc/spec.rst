@@ -81,9 +81,10 @@ Reset of one domain alone
   cycles of ``core_rst_n`` falling, and a symbol whose transfer completes before
   that edge is a whole symbol.
 * ``fe_rst_n`` clears the input conditioner and both pointers of every ring. The
-  core sees the reset through a synchronizer, ends the visit in progress at the
-  next symbol, and marks every context invalid. Symbols already in the pipeline
-  and the output FIFO are delivered.
+  core sees the reset through a synchronizer, ends the visit in progress, and
+  marks every context invalid. A symbol whose ring reads meet the reset is not
+  delivered, because its samples are gone. Symbols already past the
+  interpolator and in the output FIFO are delivered.
 * ``presetn`` returns the register file to its reset values, which disable every
   channel, and then transfers that configuration to both other domains.
 
@@ -365,9 +366,10 @@ visit and the first of the next, less the cycles in which the chosen channel was
 not ready. Within a visit the multipliers work in every cycle, so at the output,
 with ``sym_ready`` high, the first symbol of a visit follows the last symbol of
 the previous one after 4 + dead cycles. There are at most 12 dead cycles per
-visit. Two kinds of visit are exempt, because their context cannot be prefetched
-in time: a visit that starts from an idle engine, and one whose channel was
-chosen again after the half-way choice failed.
+visit. Three kinds of visit are exempt, because their context cannot be
+prefetched in time: a visit that starts from an idle engine, one whose channel
+was chosen again after the half-way choice failed, and one that follows a visit
+cut short by a disable or a front-end reset.
 
 Floorplan
 ---------
