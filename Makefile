@@ -1,0 +1,116 @@
+# Aedicule-DEMOD block flow: synthesis, floorplan, placement and equivalence.
+# Every stage writes under build/demod and reruns only when the content of its
+# inputs changes (the stamp beside each stage holds their hashes).
+
+THREADS := 8
+BUILD := build/demod
+include tools/flow.mk
+
+# Kit
+# The platform's views come first, as sign-off reads them; an SRAM that the
+# platform lacks comes from the PDK itself.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+PDK_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+kit_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(PDK_SRAM)/$(1)/$(2))
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS := $(foreach sram,$(SRAMS),$(call kit_view,lef,$(sram).lef))
+export LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export MACRO_LIBS_SLOW := $(foreach sram,$(SRAMS),$(call kit_view,lib,$(sram)_slow_1p08V_125C.lib))
+export MACRO_LIBS_FAST := $(foreach sram,$(SRAMS),$(call kit_view,lib,$(sram)_fast_1p32V_m55C.lib))
+export PLATFORM_DIR
+export SIGNOFF_SDC_DIR := /opt/signoff
+export THREADS
+export FLOW_DIR := $(CURDIR)/flow
+
+# Design
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(RTL),)
+RTL := $(sort $(wildcard rtl/*.sv))
+endif
+SDC := constraints/func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
+KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
+LAYOUT_LIBRARY := flow/libraries.tcl flow/constraints.tcl flow/checks.tcl flow/scan.tcl $(PLATFORM_DIR)/setRC.tcl
+
+.PHONY: all synth floorplan global place picture equiv clean FORCE
+.DELETE_ON_ERROR:
+
+all: place picture
+
+synth: $(BUILD)/synth/demod.v
+floorplan: $(BUILD)/floorplan/demod.odb
+global: $(BUILD)/global/demod.odb
+place: $(BUILD)/place/demod.odb
+picture: $(BUILD)/place/demod.png
+equiv: $(BUILD)/equiv/passed
+
+# A stamp takes the settings and the hashes of the input files, and is
+# rewritten only when they differ from the last run.
+define stamp
+@mkdir -p $(@D)
+@{ printf '%s\n' $(1); sha256sum $(2); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# A layout stage runs one script of flow/ and keeps its log beside its results.
+layout = $(LAYOUT) flow/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -30 $(@D)/$(1).log; exit 1; }
+
+# Synthesis
+SYNTH_INPUTS := $(RTL) $(SDC_FILES) tools/synth.tcl tools/flow.mk $(KIT_FILES)
+$(BUILD)/synth/inputs.sha256: $(SYNTH_INPUTS) FORCE
+	$(call stamp,'$(SYNTHESIS_VERSION)' $(THREADS),$(SYNTH_INPUTS))
+
+$(BUILD)/synth/demod.v: $(BUILD)/synth/inputs.sha256
+	rm -rf $(@D)/stages
+	$(SYNTHESIZE) $(@D) $(SDC) $(RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "^cells\|^area\|^worst" $(@D)/results.txt
+
+# Floorplan, macros, pins, scan flops and power grid
+FLOORPLAN_INPUTS := $(BUILD)/synth/demod.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl \
+	$(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
+$(BUILD)/floorplan/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(FLOORPLAN_INPUTS))
+
+$(BUILD)/floorplan/demod.odb: $(BUILD)/floorplan/inputs.sha256
+	NETLIST=$(BUILD)/synth/demod.v SDC=$(SDC) OUT_DIR=$(@D) $(call layout,floorplan)
+
+# Global placement and scan stitching
+GLOBAL_INPUTS := $(BUILD)/floorplan/demod.odb flow/global_place.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
+$(BUILD)/global/inputs.sha256: $(GLOBAL_INPUTS) FORCE
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(GLOBAL_INPUTS))
+
+$(BUILD)/global/demod.odb: $(BUILD)/global/inputs.sha256
+	DATABASE=$(BUILD)/floorplan/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,global_place)
+
+# Repair and detailed placement
+PLACE_INPUTS := $(BUILD)/global/demod.odb flow/detail_place.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
+$(BUILD)/place/inputs.sha256: $(PLACE_INPUTS) FORCE
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(PLACE_INPUTS))
+
+$(BUILD)/place/demod.odb: $(BUILD)/place/inputs.sha256
+	DATABASE=$(BUILD)/global/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,detail_place)
+
+$(BUILD)/place/demod.def: $(BUILD)/place/demod.odb
+
+# Picture of the placed layout
+PICTURE_INPUTS := $(BUILD)/place/demod.def flow/picture.tcl
+$(BUILD)/picture/inputs.sha256: $(PICTURE_INPUTS) FORCE
+	$(call stamp,'$(DRAW)',$(PICTURE_INPUTS))
+
+$(BUILD)/place/demod.png: $(BUILD)/picture/inputs.sha256
+	DEF=$(BUILD)/place/demod.def IMAGE=$@ $(DRAW) flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1
+
+# Equivalence of the netlist after global placement with the RTL
+EQUIV_INPUTS := $(BUILD)/global/demod.odb $(BUILD)/synth/demod.v $(RTL) tools/equiv.sh tools/equiv.yaml
+$(BUILD)/equiv/inputs.sha256: $(EQUIV_INPUTS) FORCE
+	$(call stamp,'$(EQUIVALENCE_VERSION)' $(THREADS),$(EQUIV_INPUTS))
+
+$(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha256
+	$(EQUIVALENCE) $(BUILD)/global/demod.v $(BUILD)/synth/stages $(@D) $(RTL)
+	touch $@
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global $(BUILD)/place $(BUILD)/picture $(BUILD)/equiv
