@@ -108,6 +108,10 @@ module demod_tb;
   logic penable = 1'b0;
   logic pwrite = 1'b0;
   logic [31:0] pwdata = 32'd0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic occ_core_en = 1'b0;
+  logic occ_fe_en = 1'b0;
 
   wire sym_valid;
   wire [2:0] sym_tag;
@@ -127,10 +131,10 @@ module demod_tb;
     .core_rst_n  (core_rst_n),
     .fe_rst_n    (fe_rst_n),
     .presetn     (presetn),
-    .test_mode   (1'b0),
-    .scan_en     (1'b0),
-    .occ_core_en (1'b0),
-    .occ_fe_en   (1'b0),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .occ_core_en (occ_core_en),
+    .occ_fe_en   (occ_fe_en),
     .scan_in     (8'd0),
     .scan_out    (scan_out),
     .fe_valid    (fe_valid),
@@ -573,6 +577,10 @@ module demod_tb;
         fail("irq high with no flag expected");
       if (pready && !presetn)
         fail("pready high while presetn is low");
+      if (pready && !(psel && penable))
+        fail($sformatf("pready high outside an access phase (psel %0d penable %0d pslverr %0d)", psel, penable, pslverr));
+      if (pslverr && !pready)
+        fail("pslverr high without pready");
     end
   end
 
@@ -1226,6 +1234,22 @@ module demod_tb;
     check_readback();
   endtask
 
+  // a configuration write with no update in flight ends in its first access cycle
+  task automatic write_unblocked(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    apb_run(1'b1, address, value, 1'b0, unused, error, waits);
+    if (error || waits != 0)
+      fail($sformatf("write of %h with no update pending: pslverr %0d, %0d wait states", address, error, waits));
+    case (address)
+      FE_CTRL_ADDR: shadow_fe_ctrl = value & FE_CTRL_MASK;
+      LOOP_ADDR: shadow_loop = value & LOOP_MASK;
+      default: shadow_ch_cfg[(address - CH_CFG_ADDR) / 4] = value & CH_CFG_MASK;
+    endcase
+    count_write(address);
+  endtask
+
   // status and enables with the engine idle, the last disable under back-pressure, and a re-enable
   task automatic run_idle();
     int channel;
@@ -1238,6 +1262,18 @@ module demod_tb;
     end
     register_sweep();
     #(3000.0);
+
+    // no wait states once every update has landed
+    for (int n = 0; n < 4; n++) begin
+      case (n)
+        0: write_unblocked(FE_CTRL_ADDR, shadow_fe_ctrl);
+        1: write_unblocked(LOOP_ADDR, shadow_loop);
+        2: write_unblocked(CH_CFG_ADDR + 12'(4 * 3), shadow_ch_cfg[3]);
+        default: write_unblocked(FE_CTRL_ADDR, shadow_fe_ctrl);
+      endcase
+      #(1000.0);
+    end
+    check_readback();
 
     // enable from idle
     configure();
@@ -1659,6 +1695,19 @@ module demod_tb;
     write_register(IRQ_EN_ADDR, 32'h0);
     irq_must_be_low = 1'b1;
 
+    // samples of disabled channels are dropped, with no flag
+    inject_spacing = 1;
+    for (int k = 0; k < channel_total; k++)
+      if (!case_mask[k])
+        for (int n = 0; n < 300; n++)
+          inject_queue.push_back({3'(k), 24'($urandom)});
+    wait (inject_queue.size() == 0);
+    #(500.0);
+    read_status(status);
+    if (status[21:16] != 6'd0 || status[13:8] != case_mask)
+      fail($sformatf("STATUS %h after 300 samples of each disabled channel: ACTIVE_FE %b OVERFLOW %b", status,
+                     status[13:8], status[21:16]));
+
     // a second channel flooded well past its ring while the first is checked
     ignore_symbols[flood] = 1'b1;
     write_register(CH_CFG_ADDR + 12'(4 * flood), config_words[2 + channel]);
@@ -1721,32 +1770,128 @@ module demod_tb;
     check_flags_clear();
   endtask
 
+  // one channel's stream and settings played by another channel
+  function automatic void swap_case_channels(int a, int b);
+    logic [31:0] word;
+    int count;
+    for (int n = 0; n < MAX_SAMPLES; n++) begin
+      logic [23:0] sample;
+      sample = samples[a][n];
+      samples[a][n] = samples[b][n];
+      samples[b][n] = sample;
+    end
+    for (int n = 0; n < MAX_SYMBOLS; n++) begin
+      logic [19:0] symbol;
+      symbol = symbols[a][n];
+      symbols[a][n] = symbols[b][n];
+      symbols[b][n] = symbol;
+    end
+    count = sample_count[a];
+    sample_count[a] = sample_count[b];
+    sample_count[b] = count;
+    count = symbol_count[a];
+    symbol_count[a] = symbol_count[b];
+    symbol_count[b] = count;
+    count = full_visits[a];
+    full_visits[a] = full_visits[b];
+    full_visits[b] = count;
+    word = config_words[2 + a];
+    config_words[2 + a] = config_words[2 + b];
+    config_words[2 + b] = word;
+  endfunction
+
+  // feed each channel up to its fill, then wait until the last sample has reached its ring
+  task automatic fill_rings(input int fill [CHANNELS]);
+    realtime deadline;
+    bit done;
+    for (int k = 0; k < channel_total; k++)
+      sent_limit[k] = fill[k];
+    deadline = $realtime + 40000.0;
+    forever begin
+      done = 1'b1;
+      for (int k = 0; k < channel_total; k++)
+        if (case_mask[k] && sent[k] < fill[k])
+          done = 1'b0;
+      if (done)
+        break;
+      if ($realtime > deadline) begin
+        fail("rings never reached their fills");
+        print_channels("fill");
+        break;
+      end
+      #(100.0);
+    end
+    #(1000.0);
+  endtask
+
+  // the channel that the next visit must serve
+  task automatic expect_next_visit(input int first, input int expected, input string rule);
+    realtime deadline;
+    deadline = $realtime + 60000.0;
+    while (visit_count < 2 && $realtime < deadline)
+      #(100.0);
+    if (visit_count < 2)
+      fail($sformatf("no second visit after the visit of channel %0d", first));
+    else if (visit_tag[0] != first || visit_tag[1] != expected) begin
+      fail($sformatf("visits of channels %0d then %0d, expected %0d then %0d (%s)", visit_tag[0], visit_tag[1],
+                     first, expected, rule));
+      print_channels("choice");
+    end
+  endtask
+
   // a chosen channel that never becomes ready, or is disabled, must not stop the others
   task automatic run_starve(input bit disable_chosen);
     int stuck;
     int cut;
+    int fill [CHANNELS];
     bit [5:0] others;
     realtime deadline;
     stuck = 3;
     cut = 4;
     others = case_mask & ~(6'd1 << stuck);
+
+    // channel 1 runs the stream of channel 3, whose gain uses every bit
+    swap_case_channels(1, 3);
     bring_up();
     configure();
     wait_active(case_mask);
-
-    // channel 3 stops one sample short of ready and is the fullest at the first half-way choice
     for (int k = 0; k < channel_total; k++)
-      feed_rate[k] = (k == stuck || k == 0) ? 0.0 : 0.012;
+      feed_rate[k] = 0.0;
+
+    // channel 0 alone becomes ready, and its visit is held by back-pressure well before its half-way point
     start_streams(case_mask);
-    sent_limit[stuck] = READY_FILL - 1;
+    fill = '{200, 0, 0, 0, 0, 0};
+    fill_rings(fill);
+    wait_symbols(0, 4);
+    hold_ready_low = 1'b1;
+    #(100.0 * core_period);
+
+    // channel 3 is the fullest at the half-way choice: one sample short of ready, or ready and then disabled
+    if (disable_chosen)
+      fill = '{200, 150, 180, 199, 160, 180};
+    else
+      fill = '{200, 100, 110, READY_FILL - 1, 120, 90};
+    fill_rings(fill);
+    hold_ready_low = 1'b0;
     wait_symbols(0, VISIT_SYMBOLS / 2 + 6);
+
+    // the choice again among ready channels: the most unread samples, ties to the first after channel 0
     if (disable_chosen) begin
       stop_streams(6'd1 << stuck, 1'b1);
       write_register(CH_CFG_ADDR + 12'(4 * stuck), config_words[2 + stuck] & ~ENABLE_BIT);
+    end else begin
+      hold_ready_low = 1'b1;
+      #(100.0 * core_period);
+      fill = '{200, 150, 180, READY_FILL - 1, 160, 180};
+      fill_rings(fill);
+      hold_ready_low = 1'b0;
     end
-    wait_symbols(0, VISIT_SYMBOLS);
+    expect_next_visit(0, 2, disable_chosen ? "chosen channel disabled" : "chosen channel not ready");
+
     for (int k = 0; k < channel_total; k++)
-      feed_rate[k] = 0.0;
+      if (k != stuck)
+        sent_limit[k] = MAX_SAMPLES;
+    wait_symbols(0, VISIT_SYMBOLS);
     for (int k = 0; k < channel_total; k++)
       if (others[k])
         wait_symbols(k, VISIT_SYMBOLS);

@@ -3,7 +3,7 @@
 # Usage: tb/run.sh [run name ...]   (from the project root; output in build/tb)
 set -e
 cd "$(dirname "$0")/.."
-out=build/tb
+out=${TB_OUT:-build/tb}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $out
