@@ -332,6 +332,7 @@ module demod_tb;
   int idle_percent = 0;
   bit feed_pause = 1'b0;
   bit garbage_hold = 1'b0;
+  bit bad_tag_hold = 1'b0;
   int garbage_cycles = 0;
   int garbage_tag = 0;
   int round_robin = 0;
@@ -358,7 +359,10 @@ module demod_tb;
       if (feed_on[k] && feed_rate[k] > 0.0 && feed_credit[k] < 2.0)
         feed_credit[k] += feed_rate[k] * fe_period;
 
-    if (garbage_hold || garbage_cycles > 0) begin
+    if (bad_tag_hold) begin
+      fe_valid = 1'b1;
+      fe_tag = 3'd7;
+    end else if (garbage_hold || garbage_cycles > 0) begin
       // samples during a reset and in the cycles after it must be dropped
       if (!garbage_hold)
         garbage_cycles--;
@@ -391,6 +395,8 @@ module demod_tb;
   int ready_mode = 0;
   int ready_percent = 100;
   bit hold_ready_low = 1'b0;
+  bit test_pins = 1'b0;
+  bit capture_ready = 1'b0;
   longint core_cycle = 0;
   longint last_transfer_cycle = 0;
   bit prev_valid = 1'b0;
@@ -417,7 +423,9 @@ module demod_tb;
 
   always begin
     @(negedge clk_core);
-    if (!checks_on)
+    if (test_pins)
+      sym_ready = capture_ready;
+    else if (!checks_on)
       sym_ready = 1'b0;
     else if (hold_ready_low)
       sym_ready = 1'b0;
@@ -506,7 +514,7 @@ module demod_tb;
 
   function automatic void sample_core_outputs();
     bit transfer;
-    if (!checks_on) begin
+    if (!checks_on || test_pins) begin
       prev_valid = 1'b0;
       prev_ready = 1'b0;
       return;
@@ -554,7 +562,7 @@ module demod_tb;
 
   // sym_valid may only change on a clk_core edge
   always @(sym_valid)
-    if (checks_on && $realtime - last_core_rise > 0.001)
+    if (checks_on && !test_pins && $realtime - last_core_rise > 0.001)
       fail($sformatf("sym_valid changed %0.3f ns after a clk_core edge", $realtime - last_core_rise));
 
   // APB monitor
@@ -1308,6 +1316,112 @@ module demod_tb;
     start_streams(case_mask);
     wait_streams_done(case_mask);
     check_flags_clear();
+    capture_check(channel);
+  endtask
+
+  // test pins change only while every functional clock and scan_clk are low, so that no mux makes an edge
+  task automatic wait_clocks_low();
+    forever begin
+      @(negedge clk_core);
+      #(0.2);
+      if (!clk_fe && !pclk && !scan_clk)
+        break;
+    end
+  endtask
+
+  function automatic logic [22:0] expected_head(int channel, int offset);
+    return {3'(channel), symbols[channel][expected_index[channel] + offset]};
+  endfunction
+
+  // capture patterns: each OCC gives exactly two functional pulses once scan_en has fallen, then none.
+  // scan_clk stays low in shift mode, so that no flop shifts and the state before the pattern is kept.
+  task automatic capture_check(input int channel);
+    logic [31:0] status;
+    logic [22:0] head;
+
+    // a new stream, held by back-pressure with the output FIFO full
+    write_register(CH_CFG_ADDR + 12'(4 * channel), config_words[2 + channel] & ~ENABLE_BIT);
+    wait_active(6'd0);
+    write_register(CH_CFG_ADDR + 12'(4 * channel), config_words[2 + channel]);
+    wait_active(case_mask);
+    start_streams(case_mask);
+    wait_symbols(channel, 8);
+    hold_ready_low = 1'b1;
+    #(200.0 * core_period);
+    feed_pause = 1'b1;
+    #(20.0 * fe_period);
+    head = expected_head(channel, 0);
+    if (!sym_valid || {sym_tag, sym_q, sym_i} !== head)
+      fail($sformatf("before capture: sym_valid %0d, head %h, expected %h", sym_valid, {sym_tag, sym_q, sym_i}, head));
+
+    // shift mode
+    scan_clock_on = 1'b0;
+    wait_clocks_low();
+    test_pins = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(10.0 * core_period);
+    capture_ready = 1'b1;
+    occ_core_en = 1'b1;
+    #(10.0 * core_period);
+    if (!sym_valid || {sym_tag, sym_q, sym_i} !== head)
+      fail($sformatf("in shift mode with scan_clk low: sym_valid %0d, head %h, expected %h", sym_valid,
+                     {sym_tag, sym_q, sym_i}, head));
+
+    // clk_core capture with sym_ready high: two pulses take two symbols
+    wait_clocks_low();
+    scan_en = 1'b0;
+    #(40.0 * core_period);
+    head = expected_head(channel, 2);
+    if (!sym_valid || {sym_tag, sym_q, sym_i} !== head)
+      fail($sformatf("after a clk_core capture: sym_valid %0d, head %h, expected %h (third symbol held)", sym_valid,
+                     {sym_tag, sym_q, sym_i}, head));
+    wait_clocks_low();
+    scan_en = 1'b1;
+    #(10.0 * core_period);
+    occ_core_en = 1'b0;
+    capture_ready = 1'b0;
+
+    // clk_fe capture with tag 7 at the pins: each pulse registers a sample, which the next edge counts,
+    // the last one at the first edge back in func mode
+    irq_must_be_low = 1'b0;
+    bad_tag_hold = 1'b1;
+    occ_fe_en = 1'b1;
+    #(10.0 * fe_period);
+    wait_clocks_low();
+    scan_en = 1'b0;
+    #(40.0 * fe_period);
+    wait_clocks_low();
+    scan_en = 1'b1;
+    #(10.0 * fe_period);
+    occ_fe_en = 1'b0;
+    bad_tag_hold = 1'b0;
+    #(10.0 * fe_period);
+
+    // back to func mode
+    wait_clocks_low();
+    test_mode = 1'b0;
+    #(10.0 * core_period);
+    scan_en = 1'b0;
+    test_pins = 1'b0;
+    settle_apb();
+    expect_register(BAD_TAG_COUNT_ADDR, 32'h2, "BAD_TAG_COUNT after a clk_fe capture with tag 7");
+    read_status(status);
+    if (!status[24])
+      fail($sformatf("STATUS %h: BAD_TAG clear after a clk_fe capture with tag 7", status));
+
+    // the pipeline took two pulses while stalled, so the engine starts again from reset
+    close_streams();
+    feed_pause = 1'b0;
+    pulse_reset(1'b1, 1'b1, 1'b1);
+    hold_ready_low = 1'b0;
+    irq_must_be_low = 1'b1;
+    settle_apb();
+    #(2000.0);
+    if (sym_valid)
+      fail("sym_valid high after the resets that follow the capture patterns");
+    expect_register(STATUS_ADDR, 32'h0, "STATUS after the resets that follow the capture patterns");
+    expect_register(BAD_TAG_COUNT_ADDR, 32'h0, "BAD_TAG_COUNT after the resets that follow the capture patterns");
   endtask
 
   // the domain's update count changes parity from one reset to the next
@@ -1472,6 +1586,62 @@ module demod_tb;
     start_streams(case_mask);
     wait_streams_done(case_mask);
     check_flags_clear();
+
+    // presetn held over several visits with no update in flight: each domain keeps its copy until the transfer
+    // that follows the reset, so a visit that starts meanwhile still slices with QAM256
+    for (int k = 0; k < channel_total; k++)
+      if (case_mask[k])
+        write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k] & ~ENABLE_BIT);
+    wait_active(6'd0);
+    for (int k = 0; k < channel_total; k++)
+      if (case_mask[k])
+        write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k]);
+    if ((1 + core_feed_writes) % 2 != 0)
+      write_register(LOOP_ADDR, shadow_loop);
+    if ((1 + fe_feed_writes) % 2 != 0)
+      write_register(FE_CTRL_ADDR, shadow_fe_ctrl);
+    wait_active(case_mask);
+    start_streams(case_mask);
+    wait_symbols(1, 8);
+    long_presetn_check();
+    settle_apb();
+    check_readback();
+    wait_active(6'd0);
+    wait_quiet(3000.0);
+    close_streams();
+    expect_register(STATUS_ADDR, 32'h0, "STATUS after the long presetn");
+  endtask
+
+  task automatic long_presetn_check();
+    longint fall_cycle;
+    int checked [CHANNELS];
+    int qam256_visits;
+    fall_cycle = core_cycle;
+    for (int k = 0; k < channel_total; k++)
+      checked[k] = received[k];
+    $display("presetn low at %0.3f ns for 8000 ns, core cycle %0d, streams running", $realtime, core_cycle);
+    presetn = 1'b0;
+    #(8000.0);
+
+    // visits whose first symbol left well after the fall started with the reset already applied at the pins
+    qam256_visits = 0;
+    for (int v = 0; v < visit_count; v++)
+      if (visit_first[v] > fall_cycle + 40 && config_words[2 + visit_tag[v]][1] && visit_length[v] >= 16)
+        qam256_visits++;
+    for (int k = 0; k < channel_total; k++)
+      if (case_mask[k])
+        $display("  ch%0d: %0d symbols checked while presetn was low", k, received[k] - checked[k]);
+    if (qam256_visits == 0)
+      fail("no visit of a QAM256 channel started while presetn was low");
+
+    // from the transfer on, the channels stop and may use the reset LOOP values
+    stop_streams(case_mask, 1'b1);
+    presetn = 1'b1;
+    reset_shadow();
+    for (int k = 0; k < channel_total; k++)
+      if (check_on[k])
+        ignore_symbols[k] = 1'b1;
+    resets_done++;
   endtask
 
   // one visit of one channel from its first sample, then the channel is disabled
