@@ -7,19 +7,20 @@ BUILD := build/demod
 include tools/flow.mk
 
 # Kit
-# The platform's views come first, as sign-off reads them; an SRAM that the
-# platform lacks comes from the PDK itself.
+# The standard cells come from the platform's views, as sign-off reads them.
+# The SRAM views come from the PDK itself: the platform lacks the ring SRAM, and
+# its copy of the context SRAM's Liberty limits the outputs to 6.4e-14 pF, which
+# made repair put a buffer between every output and its capture flop.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 PDK_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-kit_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(PDK_SRAM)/$(1)/$(2))
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-export MACRO_LEFS := $(foreach sram,$(SRAMS),$(call kit_view,lef,$(sram).lef))
+export MACRO_LEFS := $(foreach sram,$(SRAMS),$(PDK_SRAM)/lef/$(sram).lef)
 export LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-export MACRO_LIBS_SLOW := $(foreach sram,$(SRAMS),$(call kit_view,lib,$(sram)_slow_1p08V_125C.lib))
-export MACRO_LIBS_FAST := $(foreach sram,$(SRAMS),$(call kit_view,lib,$(sram)_fast_1p32V_m55C.lib))
+export MACRO_LIBS_SLOW := $(foreach sram,$(SRAMS),$(PDK_SRAM)/lib/$(sram)_slow_1p08V_125C.lib)
+export MACRO_LIBS_FAST := $(foreach sram,$(SRAMS),$(PDK_SRAM)/lib/$(sram)_fast_1p32V_m55C.lib)
 export PLATFORM_DIR
 export SIGNOFF_SDC_DIR := /opt/signoff
 export THREADS

@@ -20,6 +20,11 @@ repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+
+# Timing repair takes out buffers that slew repair had put in, among them those
+# on the long address wires into the rings, so slew and load are repaired again.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose
 
@@ -29,6 +34,7 @@ check_endpoints
 
 # Timing at the slow corner with ideal clocks
 estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $::env(OUT_DIR) limits.txt]
 set report [file join $::env(OUT_DIR) timing.txt]
 report_checks -corner slow -path_delay max -group_path_count 1 -format end > $report
 report_checks -corner fast -path_delay min -group_path_count 1 -format end >> $report
