@@ -1612,6 +1612,7 @@ module demod_tb;
     expect_register(STATUS_ADDR, 32'h0, "STATUS after the long presetn");
   endtask
 
+  // presetn low for 8 us with every stream running
   task automatic long_presetn_check();
     longint fall_cycle;
     int checked [CHANNELS];

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Builds the testbench with the RTL and the kit's SRAM and cell models, then runs every run.
-# Usage: tb/run.sh [run name ...]   (from the project root; output in build/tb)
+# Usage: tb/run.sh [run name ...]   (from the project root; output in build/tb, or in TB_OUT if set)
 set -e
 cd "$(dirname "$0")/.."
 out=${TB_OUT:-build/tb}
