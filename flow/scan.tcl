@@ -1,8 +1,7 @@
 # Scan swap and stitch
 
-# Chains by clock domain: six on clk_core, one on clk_fe and one on pclk. The
-# constraints time scan_in[k] and scan_out[k] on these clocks, so the two lists
-# change together.
+# Chains by clock domain: six on clk_core, one on clk_fe and one on pclk, as
+# the front end and the APB side hold about a sixth and a thirtieth of the flops.
 set ::scan_chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_fe pclk}
 
 proc scan_twin {master} {
