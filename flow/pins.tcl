@@ -39,3 +39,42 @@ for {set chain 0} {$chain < 8} {incr chain} {
   lappend groups -group_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks {*}$groups
+
+# Clock entry regions
+# Each clock's OCC, root clock gate and gate enable register sit in a small
+# region right above its pin, so the trunk starts at the pin.
+set entry_width 80.0
+set entry_height 40.0
+set state_left [expr {$state_x - $halo}]
+set state_right [expr {$state_x + $context_width + $halo}]
+foreach {clock patterns} {
+  clk_core {u_occ_core.* u_core_gate.* u_core_gate_enable.*}
+  clk_fe {u_occ_fe.* u_fe_gate.* u_fe_gate_enable.*}
+  pclk {u_pclk_mux.*}
+} {
+  set pin_box [[$block findBTerm $clock] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set left [expr {max($core_left, $pin_x - $entry_width / 2)}]
+  if {$pin_x >= $state_right} {
+    set left [expr {max($left, $state_right)}]
+  } elseif {$left + $entry_width > $state_left && $pin_x < $state_left} {
+    set left [expr {$state_left - $entry_width}]
+  }
+  set region [odb::dbRegion_create $block ${clock}_entry]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+    [expr {round(($left + $entry_width) * $dbu)}] [expr {round(($core_bottom + $entry_height) * $dbu)}]
+  set group [odb::dbGroup_create $region ${clock}_entry]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name] && [$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "floorplan: region ${clock}_entry holds $count cells"
+}
