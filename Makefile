@@ -32,7 +32,7 @@ ifeq ($(RTL),)
 RTL := $(sort $(wildcard rtl/*.sv))
 endif
 SDC := constraints/func.sdc
-SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
+SDC_FILES := $(SDC) constraints/common.sdc
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 LAYOUT_LIBRARY := flow/libraries.tcl flow/constraints.tcl flow/checks.tcl flow/scan.tcl $(PLATFORM_DIR)/setRC.tcl
 
