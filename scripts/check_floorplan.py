@@ -10,7 +10,7 @@ import sys
 RING = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 CONTEXT = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 ASPECT = 1.6
-UTILIZATION = {"place": (40.0, 50.0), "final": (51.5, 54.5)}
+UTILIZATION = {"place": (44.0, 53.0), "final": (51.5, 54.5)}
 PAIR_CHANNEL_MIN_UM = 60.0
 EDGE_MARGIN_UM = 40.0
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
@@ -143,6 +143,7 @@ def trace_chains(layout, masters):
     for index in range(CHAINS):
         out_net = net_of.get(("PIN", f"scan_out[{index}]"))
         length = 0
+        inversions = 0
         seen = set()
         net = out_net
         while net in drivers:
@@ -153,14 +154,15 @@ def trace_chains(layout, masters):
             master = layout["components"][inst]["master"]
             if master.startswith("sg13g2_sdf"):
                 length += 1
-                net = net_of.get((inst, "SD"))
-            elif master.startswith(("sg13g2_buf", "sg13g2_dly")):
+                net = net_of.get((inst, "SCD"))
+            elif master.startswith(("sg13g2_buf", "sg13g2_dly", "sg13g2_inv")):
+                inversions += master.startswith("sg13g2_inv")
                 net = net_of.get((inst, "A"))
             else:
                 break
         ends_at_input = net is not None and ("PIN", f"scan_in[{index}]") in [
             tuple(c) for c in layout["nets"].get(net, [])]
-        chains.append((index, length, ends_at_input))
+        chains.append((index, length, ends_at_input and inversions % 2 == 0))
     return scan_flops, chains
 
 

@@ -18,6 +18,20 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# The OCC control flops keep their raw functional clock in shift mode, so the
+# shift constraints define clk_core and clk_fe too, at their own periods.
+[[timing.clock]]
+name = ["clk_core*"]
+modes = ["shift"]
+period_ns = 7.272
+uncertainty_ns = [0.05, 0.219]
+
+[[timing.clock]]
+name = ["clk_fe*"]
+modes = ["shift"]
+period_ns = 9.765
+uncertainty_ns = [0.05, 0.293]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

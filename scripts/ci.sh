@@ -1,0 +1,53 @@
+#!/bin/bash
+# Landing checks of the demod block, each counted as passed or failed.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name"
+    tail -40 "build/ci/$name.log"
+  fi
+}
+
+# A sign-off run passes here when nothing it ran failed.
+signoff_step() {
+  local log=$1
+  shift
+  signoff run signoff/demod.toml "$@" > "$log" 2>&1
+  local status=$?
+  grep -E "^(PASS|FAIL|N/A|OPEN) |^SIGNOFF|^figures|^ +(fail|note)" "$log"
+  [ $status -eq 0 ] && grep -qE "^SIGNOFF (PASS|PARTIAL|OPEN)" "$log"
+}
+
+bad_floorplan() {
+  # A ring turned over and a west pin moved south must both be caught.
+  sed -e '0,/\(RM_IHPSG13_2P_256x32_c2_bm_bist + [A-Z]* ( [0-9]* [0-9]* )\) N ;/s//\1 S ;/' \
+      -e '/^ *- fe_valid /,/PLACED/s/PLACED ( [0-9-]* [0-9-]* )/PLACED ( 600000 100 )/' \
+      build/demod/place/demod.def > build/ci/bad_floorplan.def
+  python3 scripts/check_floorplan.py build/ci/bad_floorplan.def --chains > build/ci/bad_floorplan.out
+  local status=$?
+  cat build/ci/bad_floorplan.out
+  [ $status -ne 0 ] && grep -q "FAIL  ring pair" build/ci/bad_floorplan.out \
+    && grep -q "FAIL  pins on their edges.*fe_valid" build/ci/bad_floorplan.out
+}
+
+step cases python3 model/gen_cases.py --check
+step function signoff_step build/ci/function.txt --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
+step flow make global place equiv
+step early signoff_step build/ci/early.txt --early build/demod/global/demod.def --out build/signoff/ci_early
+step floorplan python3 scripts/check_floorplan.py build/demod/place/demod.def --stage place --chains
+step floorplan_bad_input bad_floorplan
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
