@@ -22,19 +22,19 @@ R3      serious   Root gates closed on channel enables alone   The gate enable a
                   hang a status read, lose an enable write     FIFO and write-back and pending crossings; the   enable from idle, last
                   and freeze sym_valid                         synchronizers and crossing receivers sit on      channel disabled with
                                                                the ungated branch                               sym_ready low
-R4      serious   A reset of one domain clears its pointer     Either reset clears both pointers of every       ``resets``: each reset alone
+R4      serious   A reset of one domain clears its pointer     Either reset clears both pointers of every       ``core_reset``, ``fe_reset``:
                   alone; the other side computes a fill of     ring, each side synchronously in its own         in mid-traffic, then
                   320 and reads stale words                    domain, and rings count as empty until both      traffic checked
                                                                sides are out of reset
-R5      serious   After a one-domain reset the core's copy     Every reset ends with one whole-configuration    ``resets``: each reset after
+R5      serious   After a one-domain reset the core's copy     Every reset ends with one whole-configuration    ``core_reset``, ``fe_reset``,
                   of the configuration depends on the parity   transfer requested by the domain that was        an even and an odd number
                   of earlier writes                            reset                                            of writes
 R6      serious   In capture mode a full false path between    Every crossing keeps set_max_delay with          sign-off timing in capture
                   OCC clocks leaves the crossings unbounded    set_false_path -hold in every mode               mode, both corners
-R7      serious   Back-to-back APB writes change held          A write waits with pready low until each         ``config``: back-to-back GAIN
+R7      serious   Back-to-back APB writes change held          A write waits with pready low until each         ``gain``: back-to-back GAIN
                   configuration data while clk_fe captures it  receiving domain has taken the previous update   writes, result checked
                                                                                                                 through the symbols
-R8      minor     A reset in mid-transfer clears sym_valid     Output data registers have no reset              ``resets``
+R8      minor     A reset in mid-transfer clears sym_valid     Output data registers have no reset              ``core_reset``
                   and data at different moments
 R9      minor     OCC control flops cannot be on a chain       They are the only non-scan flops, and listed     scan shift simulation
 R10     minor     53% utilization ignores scan, tree and       53% is measured on the final layout, and the     utilization on the routed
@@ -45,17 +45,17 @@ R12     minor     SRAM read delay taken at its best point      5.25 to 5.57 ns u
                                                                registered at its pins                           on SRAM outputs
 R13     none      The cell ceiling of 64,000 read as a         Kept: it bounds runaway synthesis, and the       cell count in the run records
                   relaxed target                               design is sized at about 32,000
-C1      serious   A chosen channel that never becomes ready    The choice is made again when the chosen         ``stall``: one channel's feed
+C1      serious   A chosen channel that never becomes ready    The choice is made again when the chosen         ``starve``, ``starve_disable``
                   stops all six                                channel is disabled, or stays unready 64         stops, the rest go on
                                                                cycles after the visit while another is ready
-C2      serious   Nothing initializes a context after          A context is invalid after each reset and on     ``reenable``: a re-enabled
+C2      serious   Nothing initializes a context after          A context is invalid after each reset and on     ``idle``, ``starve_disable``:
                   power-up, reset or re-enable                 enable, and its next visit starts from the       channel repeats its first
                                                                initial context                                  symbols
-C3      serious   A context restore brings back a ring read    The read pointer is not in the context; each     ``resets``: front-end reset
+C3      serious   A context restore brings back a ring read    The read pointer is not in the context; each     ``fe_reset``: front-end reset
                   pointer from before a reset                  ring reset clears its only copy                  while a channel waits
-C4      serious   A one-domain reset changes pointers and      Ring pointers and sym_valid are cleared by       ``resets``: sym_valid falls
+C4      serious   A one-domain reset changes pointers and      Ring pointers and sym_valid are cleared by       ``core_reset``: sym_valid falls
                   sym_valid asynchronously under running       resets asserted on the reader's clock            on a clock edge, whole
                   logic                                                                                         symbols only
-C5      serious   No minimum reset length, so a short core     Each reset lasts at least 200 ns                 ``resets``: every reset at
+C5      serious   No minimum reset length, so a short core     Each reset lasts at least 200 ns                 ``reset_sweep``: every reset at
                   reset can lose the configuration                                                              200 ns, alone and together
 ======  ========  ===========================================  ===============================================  ==============================

@@ -377,12 +377,12 @@ Floorplan
 The outline is a 1.6:1 rectangle, wider than tall. Samples enter on the west
 edge and soft symbols leave on the east, and the floorplan follows that flow:
 
-* West band: ``fe_cond``, with the fe_ pins at mid-height.
+* West band: ``fe_cond``, with the ``fe_`` pins at mid-height.
 * Ring column: the six ring SRAMs (703 x 137 um, pins on one long edge) in three
   mirrored pairs stacked north to south, each pair's pins facing a shared channel
   that holds its write fan-out and read capture registers.
 * Core: ``interp`` and ``derot`` beside the ring column, the FFE multipliers in the
-  middle, then ``dfe``, ``lms`` and ``out_fifo``, with the sym_ pins at mid-height on
+  middle, then ``dfe``, ``lms`` and ``out_fifo``, with the ``sym_`` pins at mid-height on
   the east edge.
 * Context SRAMs (784 x 119 um): taps on the north edge with pins facing south,
   state on the south edge with pins facing north.
