@@ -43,6 +43,8 @@ bad_floorplan() {
 }
 
 step cases python3 model/gen_cases.py --check
+step four_state scripts/four_state.sh
+step four_state_bad_input bash -c '! scripts/four_state.sh +skip_reset'
 step function signoff_step build/ci/function.txt --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step flow make global place equiv
 step early signoff_step build/ci/early.txt --early build/demod/global/demod.def --out build/signoff/ci_early
