@@ -392,7 +392,22 @@ edge and soft symbols leave on the east, and the floorplan follows that flow:
 Utilization (standard cells, including scan flops, the tree and repair buffers,
 plus macros, over the core) is 53% on the final layout. Scan adds about 14.5
 um2 per flop, and the tree and repairs 15 to 20%, so the outline is sized from
-the placed scan netlist with that allowance.
+the synthesized cells with every flop counted as its scan twin, plus 18%:
+
+=====================================  ================
+Figure                                 Value
+=====================================  ================
+Standard cells with scan flops         982,612 um2
+Allowance for tree and repair          x 1.18
+SRAMs (six rings, two contexts)        763,961 um2
+Core at 53%                            3,629,000 um2
+Core                                   2417.76 x 1500.66 um
+Die (10 um margin, 1.600:1)            2437.92 x 1523.34 um
+=====================================  ================
+
+The ring column of three pairs with 80 um channels and 30 um gaps is 1,024 um
+tall, which the core's height covers with room above and below. The west band
+for the input conditioner is 197 um wide, from its share of the flops.
 
 Power and test
 --------------
@@ -408,3 +423,18 @@ forced off during shift. With every channel disabled and all clocks running at
 the pins, only the OCCs, the trunks up to the root gates, the ungated enable
 registers and the APB interface toggle. Idle standard-cell power is at most 15%
 of full-load power.
+
+Known limits
+------------
+
+The engine is about 64,000 cells, twice the first estimate, because the 20-bit
+taps and every context register have working and shadow copies with exchange
+muxes. The slot schedule of the RTL is written for 12 multipliers, so a change
+of ``N_MULT`` needs a new schedule.
+
+With the reset loop gains, the reference model locks 64-QAM from a cold start at
+250 ppm, 3 kHz and a 0.37-symbol timing phase (27.6 dB after settling), but not
+256-QAM (23 dB, no lock). One timing gain cannot both pull in a large phase and
+keep the jitter low enough for 256-QAM, so software must start with a high
+timing gain and lower it once the channel has locked, which the engine allows
+only at a visit start.
