@@ -435,6 +435,7 @@ of ``N_MULT`` needs a new schedule.
 With the reset loop gains, the reference model locks 64-QAM from a cold start at
 250 ppm, 3 kHz and a 0.37-symbol timing phase (27.6 dB after settling), but not
 256-QAM (23 dB, no lock). One timing gain cannot both pull in a large phase and
-keep the jitter low enough for 256-QAM, so software must start with a high
-timing gain and lower it once the channel has locked, which the engine allows
-only at a visit start.
+keep the jitter low enough for 256-QAM. The likely remedy is to acquire with a
+high timing gain and lower it once the channel has locked (software can change
+``LOOP`` at any time, and the engine takes it at a visit start), but this has
+not been tried in the model.
