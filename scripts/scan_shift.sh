@@ -1,0 +1,56 @@
+#!/bin/bash
+# Scan shift through all eight chains of a netlist (default: the placed one).
+# Usage: scan_shift.sh [NETLIST] [--bad cut|swap|length]
+set -u
+cd "$(dirname "$0")/.."
+start=$(date +%s)
+netlist=build/demod/place/demod.v
+bad=""
+while [ $# -gt 0 ]; do
+  case $1 in
+    --bad) bad=$2; shift 2 ;;
+    *) netlist=$1; shift ;;
+  esac
+done
+out=build/dft/scan_shift${bad:+_$bad}
+mkdir -p $out
+[ -f "$netlist" ] || { echo "SCAN SHIFT FAIL: no netlist $netlist"; exit 1; }
+# Expected lengths from the netlist as given; a broken copy is run against them
+python3 scripts/scan_trace.py "$netlist" --lengths $out/lengths.f > $out/trace.log
+status=$?
+cat $out/trace.log
+[ $status -eq 0 ] || { echo "SCAN SHIFT FAIL: chains of $netlist not traced in order"; exit 1; }
+case $bad in
+  "") ;;
+  cut|swap) python3 scripts/scan_trace.py "$netlist" --break $bad --out $out/demod.v || exit 1
+            netlist=$out/demod.v ;;
+  length) sed -i 's/^+length6=.*/+length6=1072/' $out/lengths.f ;;
+  *) echo "SCAN SHIFT FAIL: no bad input $bad"; exit 1 ;;
+esac
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+{
+  echo "+define+FUNCTIONAL"
+  echo "-nospecify"
+  echo "$netlist"
+  echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+  echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  echo "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  echo "$cells/sg13g2_stdcell.v"
+  echo "$cells/sg13g2_udp.v"
+  echo "tests/scan_shift_tb.sv"
+  cat $out/lengths.f
+} > $out/files.f
+source tools/simulator.sh
+$SIMULATE -f $out/files.f --top scan_shift_tb --threads 3 > $out/sim.log 2>&1
+status=$?
+grep "^chain" $out/sim.log
+seconds=$(( $(date +%s) - start ))
+if [ $status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $out/sim.log; then
+  echo "SCAN SHIFT PASS: 8 chains of $netlist in ${seconds} s"
+  exit 0
+fi
+grep -m3 -i "error\|fail" $out/sim.log
+echo "SCAN SHIFT FAIL${bad:+ ($bad)}: $netlist in ${seconds} s"
+exit 1

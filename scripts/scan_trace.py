@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+"""Scan chains and clock probes of a demod netlist, or a broken copy of it."""
+
+import argparse
+import re
+import sys
+
+OUTPUTS = {"Q", "X", "Y", "GCLK", "L_HI", "L_LO"}
+CHAINS = 8
+DOMAINS = {
+    "core": ("u_occ_core.u_scan_mux.u_cell", "u_core_gate.u_cell"),
+    "fe": ("u_occ_fe.u_scan_mux.u_cell", "u_fe_gate.u_cell"),
+    "pclk": ("u_pclk_mux.u_cell", "u_apb_regs.u_regs_gate.u_cell"),
+}
+
+INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\\\S+|\S+?)\s*;", re.M)
+
+
+def bare(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def read(path):
+    text = open(path).read()
+    cells = {}
+    drivers = {}
+    loads = {}
+    for match in INSTANCE.finditer(text):
+        cell, name = match.group(1), bare(match.group(2))
+        pins = {pin: bare(net) for pin, net in PIN.findall(match.group(3))}
+        cells[name] = (cell, pins, match)
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                drivers[net] = name
+            else:
+                loads.setdefault(net, []).append((name, pin))
+    aliases = {bare(left): bare(right) for left, right in ASSIGN.findall(text)}
+    return text, cells, drivers, loads, aliases
+
+
+def chains(cells, drivers, aliases):
+    found = []
+    for k in range(CHAINS):
+        net = aliases.get(f"scan_out[{k}]", f"scan_out[{k}]")
+        length = inversions = 0
+        flops = []
+        source = None
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            if net.startswith("scan_in["):
+                source = int(net[8:-1])
+                break
+            name = drivers.get(net) or drivers.get(aliases.get(net, ""))
+            if name is None:
+                break
+            cell, pins, _ = cells[name]
+            if cell.startswith("sg13g2_sdfrbpq"):
+                length += 1
+                flops.append(name)
+                net = pins["SCD"]
+            elif cell.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                net = pins["A"]
+            elif cell.startswith("sg13g2_inv"):
+                inversions += 1
+                net = pins["A"]
+            else:
+                break
+        found.append((k, source, length, inversions, flops[::-1]))
+    return found
+
+
+def clock_root(cells, drivers, net):
+    # Walk a clock pin back through buffers and gates to the first named root
+    path = []
+    while net in drivers:
+        name = drivers[net]
+        cell, pins, _ = cells[name]
+        path.append(name)
+        if name in [root for pair in DOMAINS.values() for root in pair]:
+            break
+        if cell.startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")):
+            net = pins["A"]
+        else:
+            break
+    return path
+
+
+def probes(cells, drivers):
+    # One flop per domain clocked behind the root gate
+    lines = []
+    for domain, (occ, gate) in DOMAINS.items():
+        leaf = None
+        for name, (cell, pins, _) in cells.items():
+            if cell.startswith("sg13g2_sdfrbpq") and gate in clock_root(cells, drivers, pins["CLK"]):
+                leaf = name
+                break
+        if leaf is None or occ not in cells or gate not in cells:
+            sys.exit(f"no clock probes for {domain}")
+        lines.append(f"`define PROBE_{domain.upper()}_OCC dut.\\{occ} .X")
+        lines.append(f"`define PROBE_{domain.upper()}_GATE dut.\\{gate} .GCLK")
+        lines.append(f"`define PROBE_{domain.upper()}_LEAF dut.\\{leaf} .CLK")
+        print(f"{domain}: probes {occ}, {gate}, {leaf}")
+    return "\n".join(lines) + "\n"
+
+
+def connect(text, match, pin, net):
+    body = re.sub(r"\.%s\(\s*(\\\S+|[^()\s]*)\s*\)" % pin, lambda _: f".{pin}({net})", match.group(0))
+    return text[:match.start()] + body + text[match.end():]
+
+
+def break_netlist(text, cells, drivers, aliases, fault):
+    # cut: one link of chain 2 tied low; swap: the links into two chain 3 flops swapped
+    found = chains(cells, drivers, aliases)
+    if fault == "cut":
+        flop = found[2][4][400]
+        _, _, match = cells[flop]
+        print(f"cut: {flop} scan data tied low")
+        return connect(text, match, "SCD", "1'b0")
+    first, second = found[3][4][300], found[3][4][600]
+    (_, pins_a, match_a), (_, pins_b, match_b) = cells[first], cells[second]
+    print(f"swap: scan data of {first} and {second}")
+    net_a, net_b = pins_a["SCD"], pins_b["SCD"]
+    escape = lambda net: net if re.fullmatch(r"\w+(\[\d+\])?", net) else f"\\{net} "
+    later, earlier = sorted([(match_a, net_b), (match_b, net_a)], key=lambda item: -item[0].start())
+    text = connect(text, later[0], "SCD", escape(later[1]))
+    return connect(text, earlier[0], "SCD", escape(earlier[1]))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--lengths", help="write the chain lengths here, one plusarg a line")
+    parser.add_argument("--probes", help="write the clock probe defines here")
+    parser.add_argument("--break", dest="fault", choices=["cut", "swap"])
+    parser.add_argument("--out", help="broken copy")
+    args = parser.parse_args()
+    text, cells, drivers, loads, aliases = read(args.netlist)
+    if args.fault:
+        open(args.out, "w").write(break_netlist(text, cells, drivers, aliases, args.fault))
+        return
+    bad = 0
+    plusargs = []
+    for k, source, length, inversions, flops in chains(cells, drivers, aliases):
+        roots = clock_root(cells, drivers, cells[flops[0]][1]["CLK"]) if flops else []
+        domain = next((name for name, pair in DOMAINS.items() if roots and roots[-1] in pair), "?")
+        print(f"chain {k}: from scan_in[{source}] {length} flops, {inversions} inversions, clock {domain}")
+        if source != k:
+            bad += 1
+        plusargs.append(f"+length{k}={length}")
+    if args.lengths:
+        open(args.lengths, "w").write("\n".join(plusargs) + "\n")
+    if args.probes:
+        open(args.probes, "w").write(probes(cells, drivers))
+    sys.exit(1 if bad else 0)
+
+
+if __name__ == "__main__":
+    main()
