@@ -111,8 +111,24 @@ def connect(text, match, pin, net):
     return text[:match.start()] + body + text[match.end():]
 
 
+def change_compare(text, cells, drivers):
+    # occ: clk_core's count compare made "not 3" instead of "not 2"
+    count0, count1 = "u_occ_core.pulse_count[0]", "u_occ_core.pulse_count[1]"
+    inverse1 = next((net for net, name in drivers.items() if cells[name][0].startswith("sg13g2_inv")
+                     and cells[name][1]["A"] == count1), None)
+    inverse0 = next((net for net, name in drivers.items() if cells[name][0].startswith("sg13g2_nand2_")
+                     and set(cells[name][1].values()) >= {"occ_core_en", count0}), None)
+    for name, (cell, pins, match) in cells.items():
+        if cell.startswith("sg13g2_o21ai") and pins.get("A1") == count0 and pins.get("A2") == inverse1 and inverse0:
+            print(f"occ: compare {name} takes {inverse0}, the inverse of pulse_count[0] while enabled")
+            return connect(text, match, "A1", inverse0)
+    sys.exit("occ: count compare not found")
+
+
 def break_netlist(text, cells, drivers, aliases, fault):
     # cut: one link of chain 2 tied low; swap: the links into two chain 3 flops swapped
+    if fault == "occ":
+        return change_compare(text, cells, drivers)
     found = chains(cells, drivers, aliases)
     if fault == "cut":
         flop = found[2][4][400]
@@ -134,12 +150,15 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--lengths", help="write the chain lengths here, one plusarg a line")
     parser.add_argument("--probes", help="write the clock probe defines here")
-    parser.add_argument("--break", dest="fault", choices=["cut", "swap"])
+    parser.add_argument("--break", dest="fault", choices=["cut", "swap", "occ"])
     parser.add_argument("--out", help="broken copy")
     args = parser.parse_args()
     text, cells, drivers, loads, aliases = read(args.netlist)
     if args.fault:
         open(args.out, "w").write(break_netlist(text, cells, drivers, aliases, args.fault))
+        return
+    if args.probes:
+        open(args.probes, "w").write(probes(cells, drivers))
         return
     bad = 0
     plusargs = []
@@ -152,8 +171,6 @@ def main():
         plusargs.append(f"+length{k}={length}")
     if args.lengths:
         open(args.lengths, "w").write("\n".join(plusargs) + "\n")
-    if args.probes:
-        open(args.probes, "w").write(probes(cells, drivers))
     sys.exit(1 if bad else 0)
 
 

@@ -1,0 +1,83 @@
+#!/bin/bash
+# Clock pulses per domain in shift and capture, on a netlist (default: the placed one) or rtl.
+# Usage: capture_sim.sh [NETLIST|rtl] [--bad pulses|occ]
+set -u
+cd "$(dirname "$0")/.."
+start=$(date +%s)
+netlist=build/demod/place/demod.v
+bad=""
+while [ $# -gt 0 ]; do
+  case $1 in
+    --bad) bad=$2; shift 2 ;;
+    *) netlist=$1; shift ;;
+  esac
+done
+out=build/dft/capture${bad:+_$bad}
+[ "$netlist" = rtl ] && out=${out/capture/capture_rtl}
+mkdir -p $out
+plusargs=""
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+if [ "$netlist" = rtl ]; then
+  sources=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  if [ "$bad" = occ ]; then
+    # occ: a copy whose count compare is "not 3"
+    sed "s/pulse_count != 2'd2/pulse_count != 2'd3/" rtl/occ.sv > $out/occ.sv
+    cmp -s rtl/occ.sv $out/occ.sv && { echo "CAPTURE FAIL: count compare not found in rtl/occ.sv"; exit 1; }
+    sources=$(echo "$sources" | sed "s#^rtl/occ.sv#$out/occ.sv#")
+  fi
+  cat > $out/probes.svh <<'PROBES'
+`define PROBE_CORE_OCC dut.u_occ_core.clk_out
+`define PROBE_CORE_GATE dut.u_core_gate.gclk
+`define PROBE_CORE_LEAF dut.clk_core_gated
+`define PROBE_FE_OCC dut.u_occ_fe.clk_out
+`define PROBE_FE_GATE dut.u_fe_gate.gclk
+`define PROBE_FE_LEAF dut.clk_fe_gated
+`define PROBE_PCLK_OCC dut.u_pclk_mux.clk_out
+`define PROBE_PCLK_GATE dut.u_apb_regs.u_regs_gate.gclk
+`define PROBE_PCLK_LEAF dut.u_apb_regs.clk_regs
+PROBES
+else
+  [ -f "$netlist" ] || { echo "CAPTURE FAIL: no netlist $netlist"; exit 1; }
+  python3 scripts/scan_trace.py "$netlist" --probes $out/probes.svh > $out/trace.log \
+    || { cat $out/trace.log; echo "CAPTURE FAIL: no clock probes in $netlist"; exit 1; }
+  if [ "$bad" = occ ]; then
+    python3 scripts/scan_trace.py "$netlist" --break occ --out $out/demod.v >> $out/trace.log \
+      || { cat $out/trace.log; echo "CAPTURE FAIL: no broken copy"; exit 1; }
+    netlist=$out/demod.v
+  fi
+  sources=$netlist
+fi
+case $bad in
+  ""|occ) ;;
+  pulses) plusargs="+pulses=3" ;;
+  *) echo "CAPTURE FAIL: no bad input $bad"; exit 1 ;;
+esac
+{
+  echo "+define+FUNCTIONAL"
+  echo "-nospecify"
+  echo "+incdir+$out"
+  echo "$sources"
+  echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+  echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  echo "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  echo "$cells/sg13g2_stdcell.v"
+  echo "$cells/sg13g2_udp.v"
+  echo "tests/capture_tb.sv"
+  [ -n "$plusargs" ] && echo "$plusargs"
+} > $out/files.f
+source tools/simulator.sh
+$SIMULATE -f $out/files.f --top capture_tb --threads 3 > $out/sim.log 2>&1
+status=$?
+seconds=$(( $(date +%s) - start ))
+if [ $status -eq 0 ] && grep -q "^CAPTURE PASS" $out/sim.log; then
+  shift=$(grep -o "^shift [0-9]: [0-9]*" $out/sim.log | sed 's/.*: //' | paste -sd/)
+  core=$(grep -m1 "^capture clk_core: clk_core OCC" $out/sim.log | sed 's/.*OCC //; s/ ns//')
+  fe=$(grep -m1 "^capture clk_fe: clk_fe OCC" $out/sim.log | sed 's/.*OCC //; s/ ns//')
+  echo "CAPTURE PASS: shift $shift pulses, all at scan_clk on 9 probes; clk_core $core ns, clk_fe $fe ns, none in other domains; $netlist in ${seconds} s"
+  exit 0
+fi
+grep -v "^shift\|^capture.* 2 pulses, spacing" $out/sim.log | grep -v warning | head -12
+echo "CAPTURE FAIL${bad:+ ($bad)}: $netlist in ${seconds} s"
+exit 1
