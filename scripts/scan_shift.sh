@@ -18,8 +18,7 @@ mkdir -p $out
 # Expected lengths from the netlist as given; a broken copy is run against them
 python3 scripts/scan_trace.py "$netlist" --lengths $out/lengths.f > $out/trace.log
 status=$?
-cat $out/trace.log
-[ $status -eq 0 ] || { echo "SCAN SHIFT FAIL: chains of $netlist not traced in order"; exit 1; }
+[ $status -eq 0 ] || { cat $out/trace.log; echo "SCAN SHIFT FAIL: chains of $netlist not traced in order"; exit 1; }
 case $bad in
   "") ;;
   cut|swap) python3 scripts/scan_trace.py "$netlist" --break $bad --out $out/demod.v || exit 1
@@ -45,12 +44,12 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 source tools/simulator.sh
 $SIMULATE -f $out/files.f --top scan_shift_tb --threads 3 > $out/sim.log 2>&1
 status=$?
-grep "^chain" $out/sim.log
 seconds=$(( $(date +%s) - start ))
 if [ $status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $out/sim.log; then
-  echo "SCAN SHIFT PASS: 8 chains of $netlist in ${seconds} s"
+  lengths=$(grep "^chain" $out/sim.log | sed 's/chain [0-9]: //; s/ flops//' | paste -sd' ')
+  echo "SCAN SHIFT PASS: chains 0-7 of $lengths flops, each scan_out its scan_in delayed by that; $netlist in ${seconds} s"
   exit 0
 fi
-grep -m3 -i "error\|fail" $out/sim.log
+grep -i "^chain\|error\|fail" $out/sim.log | grep -v " flops$" | head -10
 echo "SCAN SHIFT FAIL${bad:+ ($bad)}: $netlist in ${seconds} s"
 exit 1
