@@ -272,8 +272,9 @@ def main():
           f"grid on {' '.join(sorted(layout['special_layers']))} (Metal1 rails, Metal5, TopMetal1)")
     check(layout["routed_layers"] <= SIGNAL_LAYERS, f"signal wires on {' '.join(sorted(layout['routed_layers'])) or 'no layer yet'}")
     settings = "".join(open(path).read() for path in glob.glob(os.path.join(args.flow, "*.tcl")))
-    check(re.search(r"set_routing_layers\s+-signal\s+Metal1-Metal5", settings) is not None,
-          "the flow routes signals on Metal1 to Metal5")
+    ranges = re.findall(r"set_routing_layers\s+-signal\s+(\w+)-(\w+)", settings)
+    check(bool(ranges) and all(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS for low, high in ranges),
+          f"the flow routes signals within Metal1 to Metal5 ({' '.join(f'{low}-{high}' for low, high in ranges)})")
 
     # Scan
     flops = [name for name, c in layout["components"].items()
