@@ -50,6 +50,10 @@ step flow make global place equiv
 step early signoff_step build/ci/early.txt --early build/demod/global/demod.def --out build/signoff/ci_early
 step floorplan python3 scripts/check_floorplan.py build/demod/place/demod.def --stage place --chains
 step floorplan_bad_input bad_floorplan
+step scan_shift scripts/scan_shift.sh build/demod/place/demod.v
+step scan_shift_bad_input bash -c '! scripts/scan_shift.sh build/demod/place/demod.v --bad swap'
+step capture scripts/capture_sim.sh build/demod/place/demod.v
+step capture_bad_input bash -c '! scripts/capture_sim.sh build/demod/place/demod.v --bad pulses'
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
