@@ -10,3 +10,9 @@ EQUIVALENCE = tools/equiv.sh
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>&1)
 LAYOUT_VERSION := $(shell laypnr --version 2>&1)
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>&1)
+
+# The GDS is merged by KLayout's Python module, and the routed picture is cut
+# to 64 colours by ImageMagick, which keeps it small enough to commit.
+GDS_MERGE = $(PYTHON_EXE)
+PALETTE = convert -colors 64
+GDS_MERGE_VERSION := $(shell $(PYTHON_EXE) -c 'import klayout; print("klayout", klayout.__version__)' 2>&1)
