@@ -21,6 +21,8 @@ export LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export MACRO_LIBS_SLOW := $(foreach sram,$(SRAMS),$(PDK_SRAM)/lib/$(sram)_slow_1p08V_125C.lib)
 export MACRO_LIBS_FAST := $(foreach sram,$(SRAMS),$(PDK_SRAM)/lib/$(sram)_fast_1p32V_m55C.lib)
+export CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+export MACRO_GDS := $(foreach sram,$(SRAMS),$(PDK_SRAM)/gds/$(sram).gds)
 export PLATFORM_DIR
 export SIGNOFF_SDC_DIR := /opt/signoff
 export THREADS
@@ -36,7 +38,7 @@ SDC_FILES := $(SDC) constraints/common.sdc
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 LAYOUT_LIBRARY := flow/libraries.tcl flow/constraints.tcl flow/checks.tcl flow/scan.tcl $(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: all synth floorplan global place picture equiv clean FORCE
+.PHONY: all synth floorplan global place picture cts groute route final gds layout_picture equiv clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -46,6 +48,12 @@ floorplan: $(BUILD)/floorplan/demod.odb
 global: $(BUILD)/global/demod.odb
 place: $(BUILD)/place/demod.odb
 picture: $(BUILD)/place/demod.png
+cts: $(BUILD)/cts/demod.odb
+groute: $(BUILD)/groute/demod.odb
+route: $(BUILD)/route/demod.odb
+final: $(BUILD)/final/demod.def $(BUILD)/final/demod.gds $(BUILD)/final/demod.png
+gds: $(BUILD)/final/demod.gds
+layout_picture: $(BUILD)/final/demod.png
 equiv: $(BUILD)/equiv/passed
 
 # A stamp takes the settings and the hashes of the input files, and is
@@ -96,6 +104,75 @@ $(BUILD)/place/demod.odb: $(BUILD)/place/inputs.sha256
 
 $(BUILD)/place/demod.def: $(BUILD)/place/demod.odb
 
+# Clock trees, port budgets against them, setup and hold repair
+# Shift mode then gets its own hold repair: its one clock meets the crossings.
+CTS_INPUTS := $(BUILD)/place/demod.odb flow/clock_tree.tcl flow/test_hold.tcl flow/clocks.tcl flow/routing_layers.tcl \
+	$(LAYOUT_LIBRARY) $(SDC_FILES) constraints/shift.sdc $(KIT_FILES)
+$(BUILD)/cts/inputs.sha256: $(CTS_INPUTS) FORCE
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(CTS_INPUTS))
+
+$(BUILD)/cts/demod.odb: $(BUILD)/cts/inputs.sha256
+	DATABASE=$(BUILD)/place/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,clock_tree)
+	@grep ': setup' $(@D)/timing.txt
+	DATABASE=$(@D)/tree.odb SDC=constraints/shift.sdc OUT_DIR=$(@D) $(call layout,test_hold)
+
+# Global routing, repair on its parasitics, antenna repair
+GROUTE_INPUTS := $(BUILD)/cts/demod.odb flow/global_route.tcl flow/routing_layers.tcl flow/clocks.tcl \
+	$(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
+$(BUILD)/groute/inputs.sha256: $(GROUTE_INPUTS) FORCE
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(GROUTE_INPUTS))
+
+$(BUILD)/groute/demod.odb: $(BUILD)/groute/inputs.sha256
+	DATABASE=$(BUILD)/cts/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,global_route)
+	@grep ': setup' $(@D)/timing.txt
+
+# Fill, detailed routing and antenna repair
+ROUTE_INPUTS := $(BUILD)/groute/demod.odb flow/route.tcl flow/routing_layers.tcl flow/clocks.tcl \
+	$(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
+$(BUILD)/route/inputs.sha256: $(ROUTE_INPUTS) FORCE
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(ROUTE_INPUTS))
+
+$(BUILD)/route/demod.odb: $(BUILD)/route/inputs.sha256
+	DATABASE=$(BUILD)/groute/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,route)
+	@grep '^route:\|: setup' $(@D)/route.log
+
+# Final checks (router rules and antennas afresh), DEF, netlist, parasitics,
+# and the timing of every mode
+FINAL_INPUTS := $(BUILD)/route/demod.odb flow/finish.tcl flow/timing.tcl flow/routing_layers.tcl flow/clocks.tcl \
+	$(LAYOUT_LIBRARY) $(SDC_FILES) constraints/shift.sdc constraints/capture.sdc $(KIT_FILES)
+$(BUILD)/final/inputs.sha256: $(FINAL_INPUTS) FORCE
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(FINAL_INPUTS))
+
+$(BUILD)/final/demod.def: $(BUILD)/final/inputs.sha256
+	DATABASE=$(BUILD)/route/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,finish)
+	@grep '^finish:' $(@D)/finish.log
+	for mode in func shift capture; do \
+	  DATABASE=$(@D)/demod.odb SPEF=$(@D)/demod.spef SDC=constraints/$$mode.sdc OUT_DIR=$(@D) \
+	    $(LAYOUT) flow/timing.tcl > $(@D)/timing_$$mode.log 2>&1 || { tail -30 $(@D)/timing_$$mode.log; exit 1; }; \
+	  grep ': setup' $(@D)/timing_$$mode.txt | sed "s/^== /$$mode: /"; \
+	done
+
+$(BUILD)/final/demod.odb $(BUILD)/final/demod.v: $(BUILD)/final/demod.def
+
+# GDS: the final DEF with the kit's cell and SRAM layouts
+GDS_INPUTS := $(BUILD)/final/demod.def flow/merge_gds.py $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) \
+	$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map
+$(BUILD)/gds/inputs.sha256: $(GDS_INPUTS) FORCE
+	$(call stamp,'$(GDS_MERGE_VERSION)',$(GDS_INPUTS))
+
+$(BUILD)/final/demod.gds: $(BUILD)/gds/inputs.sha256
+	DEF=$(BUILD)/final/demod.def GDS=$@ $(GDS_MERGE) flow/merge_gds.py > $(BUILD)/gds/merge.log 2>&1 || { tail -20 $(BUILD)/gds/merge.log; rm -f $@; exit 1; }
+	@tail -1 $(BUILD)/gds/merge.log
+
+# Picture of the routed layout
+ROUTE_PICTURE_INPUTS := $(BUILD)/final/demod.def flow/route_picture.tcl
+$(BUILD)/final_picture/inputs.sha256: $(ROUTE_PICTURE_INPUTS) FORCE
+	$(call stamp,'$(DRAW)' '$(PALETTE)',$(ROUTE_PICTURE_INPUTS))
+
+$(BUILD)/final/demod.png: $(BUILD)/final_picture/inputs.sha256
+	DEF=$(BUILD)/final/demod.def IMAGE=$(BUILD)/final_picture/full.png $(DRAW) flow/route_picture.tcl > $(BUILD)/final_picture/picture.log 2>&1
+	$(PALETTE) $(BUILD)/final_picture/full.png $@
+
 # Picture of the placed layout
 PICTURE_INPUTS := $(BUILD)/place/demod.def flow/picture.tcl
 $(BUILD)/picture/inputs.sha256: $(PICTURE_INPUTS) FORCE
@@ -114,4 +191,5 @@ $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha256
 	touch $@
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global $(BUILD)/place $(BUILD)/picture $(BUILD)/equiv
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global $(BUILD)/place $(BUILD)/picture $(BUILD)/equiv \
+		$(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/final_picture

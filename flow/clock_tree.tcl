@@ -1,0 +1,43 @@
+# Clock trees, port budgets against the built trees, setup and hold repair
+
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(DATABASE)
+source $::env(FLOW_DIR)/constraints.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/clocks.tcl
+
+source $::env(FLOW_DIR)/routing_layers.tcl
+estimate_parasitics -placement
+
+# Trees
+# IHP's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks.
+# Weak buffers left out: with buf_1 and buf_2 the far branches became long
+# slow chains, and a buffer distance made the tree twice as deep (3.6 ns).
+set clock_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.5 -buf_list $clock_cells
+
+# Port budgets count from the mean arrival at the registers once the trees stand.
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/constraints.tcl
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_clock_latency -corner slow -digits 3
+report_clock_skew -corner slow -digits 3
+
+# Repair
+# Hold into the SRAMs needs about 0.1 ns in hand.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+check_supplies 1
+check_tree_endpoints
+
+estimate_parasitics -placement
+report_stage_timing
+report_design_area
+
+write_db $::env(OUT_DIR)/tree.odb
