@@ -12,7 +12,13 @@ check_placement -verbose
 check_macros
 check_supplies 1
 
-# Router rules and antennas, checked afresh; either kind of fault stops the stage.
+# Antennas and router rules, checked afresh; either kind of fault stops the stage.
+set antennas [check_antennas -report_file [file join $::env(OUT_DIR) antenna.rpt]]
+puts "finish: $antennas antenna violations"
+if {$antennas != 0} {
+  puts stderr "ERROR: $antennas antenna violations"
+  exit 1
+}
 set drc_report [file join $::env(OUT_DIR) drc.rpt]
 detailed_route -check_only -output_drc $drc_report
 set channel [open $drc_report]
@@ -22,12 +28,6 @@ set violations [regexp -all -line {^violation type:} $text]
 puts "finish: $violations router violations"
 if {$violations != 0 || ($text ne "" && $violations == 0)} {
   puts stderr "ERROR: router violations, see $drc_report"
-  exit 1
-}
-set antennas [check_antennas -report_file [file join $::env(OUT_DIR) antenna.rpt]]
-puts "finish: $antennas antenna violations"
-if {$antennas != 0} {
-  puts stderr "ERROR: $antennas antenna violations"
   exit 1
 }
 
