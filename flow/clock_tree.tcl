@@ -11,10 +11,11 @@ estimate_parasitics -placement
 
 # Trees
 # IHP's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks.
-# Weak buffers left out: with buf_1 and buf_2 the far branches became long
-# slow chains, and a buffer distance made the tree twice as deep (3.6 ns).
+# No buffer distance: any given (151 um at least) made the trees twice as deep,
+# 2.6 to 3.6 ns from the pins. Weak buffers are left out: with buf_1 and
+# buf_2 the far branches became long slow chains.
 set clock_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.5 -buf_list $clock_cells
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.35 -buf_list $clock_cells
 
 # Port budgets count from the mean arrival at the registers once the trees stand.
 set ::clock_tree_built 1
