@@ -7,6 +7,27 @@ source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 
 source $::env(FLOW_DIR)/routing_layers.tcl
+
+# Ports
+# Every port that switches gets a buffer of its own. buffer_ports leaves out the
+# clock inputs and the inputs under case analysis in this mode (test controls
+# and OCC enables, which switch in capture mode), so those get one by hand.
+proc buffer_port {name cell} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq $cell} {
+    return
+  }
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name ${name}_port -net_name ${name}_port
+}
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+foreach port {clk_core clk_fe pclk scan_clk} {
+  buffer_port $port sg13g2_buf_8
+}
+foreach port {test_mode scan_en occ_core_en occ_fe_en} {
+  buffer_port $port sg13g2_buf_2
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Trees

@@ -15,9 +15,12 @@ global_route -congestion_report_file [file join $::env(OUT_DIR) congestion.rpt]
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
 report_tns
-repair_design
+# Sign-off extracts the slow corner with wires about 11% heavier than these
+# rules, and hold reads some 40 ps worse on extracted wires than here, so slew,
+# load and hold keep that much in hand.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
