@@ -41,7 +41,7 @@ LAYOUT_LIBRARY := flow/libraries.tcl flow/constraints.tcl flow/checks.tcl flow/s
 .PHONY: all synth floorplan global place picture cts groute route final gds layout_picture equiv clean FORCE
 .DELETE_ON_ERROR:
 
-all: place picture
+all: place picture final
 
 synth: $(BUILD)/synth/demod.v
 floorplan: $(BUILD)/floorplan/demod.odb
