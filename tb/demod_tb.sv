@@ -1334,7 +1334,10 @@ module demod_tb;
   endfunction
 
   // capture patterns: each OCC gives exactly two functional pulses once scan_en has fallen, then none.
-  // scan_clk stays low in shift mode, so that no flop shifts and the state before the pattern is kept.
+  // scan_clk stays low in test mode, and test_mode falls only after scan_en, so that no scan flop of the
+  // netlist shifts and the state before the pattern is kept.
+  // symbol monitor: paused while test_pins is set, as the interface defines the outputs in func mode only
+  // APB monitor: kept on, as the pclk domain has no edge in the pattern
   task automatic capture_check(input int channel);
     logic [31:0] status;
     logic [22:0] head;
@@ -1398,11 +1401,12 @@ module demod_tb;
     bad_tag_hold = 1'b0;
     #(10.0 * fe_period);
 
-    // back to func mode
+    // back to func mode: scan_en falls first, with both OCCs off, so no edge reaches a scan flop in shift
+    wait_clocks_low();
+    scan_en = 1'b0;
+    #(10.0 * core_period);
     wait_clocks_low();
     test_mode = 1'b0;
-    #(10.0 * core_period);
-    scan_en = 1'b0;
     test_pins = 1'b0;
     settle_apb();
     expect_register(BAD_TAG_COUNT_ADDR, 32'h2, "BAD_TAG_COUNT after a clk_fe capture with tag 7");
