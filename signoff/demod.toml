@@ -1,10 +1,13 @@
 include = "signoff/demod.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/demod"
+
 [files]
-synth = "build/demod/synth/demod.v"
-def = "build/demod/final/demod.def"
-gds = "build/demod/final/demod.gds"
+synth = "$layout/synth/demod.v"
+def = "$layout/final/demod.def"
+gds = "$layout/final/demod.gds"
 
 [[mode]]
 name = "func"
@@ -31,6 +34,43 @@ name = ["clk_fe*"]
 modes = ["shift"]
 period_ns = 9.765
 uncertainty_ns = [0.05, 0.293]
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers are word-aligned, so the byte address bits are ignored, and no register has a field above bit 25"
+
+# Crossings in functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.core_update", "u_apb_regs.count_request", "u_apb_regs.fe_update", "u_core_cfg_rx.active", "u_core_cfg_rx.request", "u_core_cfg_rx.taken", "u_fe_cfg_rx.active", "u_fe_cfg_rx.count_answer", "u_fe_cfg_rx.request", "u_fe_cfg_rx.taken", "u_fe_cond.overflow", "u_ring_ptr.core_hold", "u_ring_ptr.read_gray", "u_ring_ptr.write_gray", "u_tag_monitor.flag"]
+reason = "update and request toggles, their acknowledges, sticky flags and level status bits, and the Gray-coded ring pointers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.ch_gain", "u_apb_regs.dc_shift", "u_apb_regs.clear", "u_apb_regs.loop", "u_apb_regs.ch_qam256", "u_apb_regs.ch_enable", "u_fe_cfg_rx.count_held"]
+reason = "configuration held in the register file, taken by the core and front end on a synchronized update toggle, and the bad-tag count held until its synchronized answer; a write waits until the previous update was taken"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "fe_rst_n", "presetn"]
+to = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2", "u_core_rst_level.stage1", "u_fe_rst_sync.stage1", "u_fe_rst_sync.stage2", "u_ring_ptr.u_fe_rst_core_sync.stage1", "u_ring_ptr.u_fe_rst_sync.stage1", "u_apb_rst_sync.stage1", "u_apb_rst_sync.stage2"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in every domain that it clears or that watches it"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_regs.u_regs_gate.u_cell.GATE"]
+reason = "presetn opens the register file's clock gate while it is low, so the asynchronous reset reaches the registers with their clock running; the gate's latch holds the enable through each high clock phase"
+
+# Crossings in capture mode
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["core_rst_n", "fe_rst_n", "presetn", "paddr", "psel", "penable", "pwrite", "pwdata", "sym_ready", "fe_data", "fe_tag", "fe_valid", "occ_core_en", "occ_fe_en", "u_apb_regs.*", "u_ring_ptr.*", "u_fe_cfg_rx.*", "u_core_cfg_rx.*", "u_fe_cond.*", "u_tag_monitor.*"]
+reason = "in capture the tester holds every input and reset static and fires one OCC per pattern, so nothing crosses between the capture clocks or from an input while the two pulses are given"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
