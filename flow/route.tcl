@@ -1,4 +1,4 @@
-# Fill and detailed routing, with antenna repair until the nets are clean
+# Fill and detailed routing, with a round of antenna repair if the router leaves any
 
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(DATABASE)
@@ -23,12 +23,15 @@ global_route -congestion_report_file [file join $::env(OUT_DIR) congestion.rpt]
 set drc_report [file join $::env(OUT_DIR) drc.rpt]
 detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 
-# Antennas left by the router get diodes and a second route of the touched nets.
+# Antennas left by the router get diodes and a second route of the touched
+# nets; the fill makes room for the diodes first.
 set antenna_report [file join $::env(OUT_DIR) antenna.rpt]
 set antennas [check_antennas -report_file $antenna_report]
 if {$antennas > 0} {
+  remove_fillers
   repair_antennas sg13g2_antennanp -ratio_margin 10
   detailed_placement
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
   set antennas [check_antennas -report_file $antenna_report]
