@@ -391,18 +391,19 @@ edge and soft symbols leave on the east, and the floorplan follows that flow:
 
 Utilization (standard cells, including scan flops, the tree and repair buffers,
 plus macros, over the core) is 53% on the final layout. Scan adds about 14.5
-um2 per flop, and the tree and repairs 15 to 20%, so the outline is sized from
-the synthesized cells with every flop counted as its scan twin, plus 18%:
+um2 per flop, and the tree and repairs more, so the outline is sized from
+the synthesized cells with every flop counted as its scan twin, plus the 12%
+that the tree and repair added on the first routed layout:
 
 =====================================  ================
 Figure                                 Value
 =====================================  ================
 Standard cells with scan flops         982,612 um2
-Allowance for tree and repair          x 1.18
+Allowance for tree and repair          x 1.12
 SRAMs (six rings, two contexts)        763,961 um2
-Core at 53%                            3,629,000 um2
-Core                                   2417.76 x 1500.66 um
-Die (10 um margin, 1.600:1)            2437.92 x 1523.34 um
+Core at 53%                            3,518,000 um2
+Core                                   2380.32 x 1477.98 um
+Die (10 um margin, 1.600:1)            2400.48 x 1500.66 um
 =====================================  ================
 
 The ring column of three pairs with 80 um channels and 30 um gaps is 1,024 um

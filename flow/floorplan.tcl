@@ -12,7 +12,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Outline
 # The core is sized for the final layout: every flop counted as its scan twin,
-# 18% on top of the cells for the clock tree and repair, and 53% utilization.
+# 12% on top of the cells for the clock tree and repair (the first routed layout
+# grew 12.1% from the scan netlist), and 53% utilization.
 set cell_area 0.0
 set macro_area 0.0
 set flops_of [dict create clk_core 0 clk_fe 0 pclk 0]
@@ -30,7 +31,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set fe_share [expr {[dict get $flops_of clk_fe] / double([tcl::mathop::+ {*}[dict values $flops_of]])}]
-set growth 1.18
+set growth 1.12
 set utilization 0.53
 set aspect 1.6
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
