@@ -193,3 +193,114 @@ $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha256
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global $(BUILD)/place $(BUILD)/picture $(BUILD)/equiv \
 		$(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/final_picture
+
+# Hand-off views for the chip, in build/demod/handoff: GDS, LEF abstract,
+# Liberty at the slow, typical and fast corners, netlist, SPEF at each corner
+# and the SDC of each mode. Logs, stamps and the model's constraints go to
+# build/demod/handoff_work.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+CORNERS := slow typ fast
+MODES := func shift capture
+LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_LIBS_TYP := $(foreach sram,$(SRAMS),$(PDK_SRAM)/lib/$(sram)_typ_1p20V_25C.lib)
+CORNER_LIBS_slow := $(LIB_SLOW) $(MACRO_LIBS_SLOW)
+CORNER_LIBS_typ := $(LIB_TYP) $(MACRO_LIBS_TYP)
+CORNER_LIBS_fast := $(LIB_FAST) $(MACRO_LIBS_FAST)
+# The kit's extraction rules hold one model, so each corner's SPEF is the
+# final extraction with its capacitance scaled, as sign-off scales it.
+CAP_SCALE_slow := 1.12
+CAP_SCALE_typ := 1
+CAP_SCALE_fast := 0.88
+MODEL_SDC := $(HANDOFF_WORK)/models/sdc
+HANDOFF_VIEWS := $(HANDOFF)/demod.gds $(HANDOFF)/demod.v $(HANDOFF)/demod.lef \
+	$(foreach corner,$(CORNERS),$(HANDOFF)/demod_$(corner).lib $(HANDOFF)/demod_$(corner).spef) \
+	$(foreach mode,$(MODES),$(HANDOFF)/demod_$(mode).sdc)
+
+.PHONY: handoff
+handoff: $(HANDOFF_WORK)/check/passed
+
+# A hand-off session runs one script of flow/ with its log in a stage folder.
+handoff_layout = $(LAYOUT) flow/$(1).tcl > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+# GDS and netlist as the final stage wrote them
+HANDOFF_COPY_INPUTS := $(BUILD)/final/demod.gds $(BUILD)/final/demod.v
+$(HANDOFF_WORK)/copy/inputs.sha256: $(HANDOFF_COPY_INPUTS) FORCE
+	$(call stamp,copy,$(HANDOFF_COPY_INPUTS))
+
+$(HANDOFF)/demod.gds: $(HANDOFF_WORK)/copy/inputs.sha256
+	mkdir -p $(@D)
+	cp $(BUILD)/final/demod.gds $(HANDOFF)/demod.gds
+	cp $(BUILD)/final/demod.v $(HANDOFF)/demod.v
+
+$(HANDOFF)/demod.v: $(HANDOFF)/demod.gds
+
+# Parasitics at each corner; a SPEF whose unit line is not found once stops the stage.
+HANDOFF_SPEF_INPUTS := $(BUILD)/final/demod.spef
+$(HANDOFF_WORK)/parasitics/inputs.sha256: $(HANDOFF_SPEF_INPUTS) FORCE
+	$(call stamp,$(foreach corner,$(CORNERS),$(corner)=$(CAP_SCALE_$(corner))),$(HANDOFF_SPEF_INPUTS))
+
+$(HANDOFF)/demod_slow.spef: $(HANDOFF_WORK)/parasitics/inputs.sha256
+	mkdir -p $(@D)
+	test "$$(grep -c '^\*C_UNIT 1 PF$$' $(BUILD)/final/demod.spef)" = 1
+	$(foreach corner,$(CORNERS),sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(CAP_SCALE_$(corner)) PF/' \
+	  $(BUILD)/final/demod.spef > $(HANDOFF)/demod_$(corner).spef && \
+	  grep -q '^\*C_UNIT $(CAP_SCALE_$(corner)) PF$$' $(HANDOFF)/demod_$(corner).spef &&) true
+
+$(HANDOFF)/demod_typ.spef $(HANDOFF)/demod_fast.spef: $(HANDOFF)/demod_slow.spef
+
+# LEF abstract
+HANDOFF_LEF_INPUTS := $(BUILD)/final/demod.odb flow/handoff.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+$(HANDOFF_WORK)/abstract/inputs.sha256: $(HANDOFF_LEF_INPUTS) FORCE
+	$(call stamp,'$(LAYOUT_VERSION)',$(HANDOFF_LEF_INPUTS))
+
+$(HANDOFF)/demod.lef: $(HANDOFF_WORK)/abstract/inputs.sha256
+	mkdir -p $(@D)
+	DATABASE=$(BUILD)/final/demod.odb LEF=$@ $(call handoff_layout,handoff,$(HANDOFF_WORK)/abstract/handoff.log)
+
+# Liberty timing model of each corner, each in a session with that corner
+# alone, from the functional constraints without the inputs' driving cell
+HANDOFF_MODEL_INPUTS := $(BUILD)/final/demod.odb $(foreach corner,$(CORNERS),$(HANDOFF)/demod_$(corner).spef \
+	$(CORNER_LIBS_$(corner))) flow/handoff_model.tcl flow/constraints.tcl $(PLATFORM_DIR)/setRC.tcl $(SDC_FILES) \
+	$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+$(HANDOFF_WORK)/models/inputs.sha256: $(HANDOFF_MODEL_INPUTS) FORCE
+	$(call stamp,'$(LAYOUT_VERSION)',$(HANDOFF_MODEL_INPUTS))
+
+$(HANDOFF)/demod_slow.lib: $(HANDOFF_WORK)/models/inputs.sha256
+	rm -rf $(MODEL_SDC)
+	mkdir -p $(MODEL_SDC) $(@D)
+	cp constraints/func.sdc $(MODEL_SDC)/func.sdc
+	grep -v '^set_driving_cell ' constraints/common.sdc > $(MODEL_SDC)/common.sdc
+	! grep -n 'driving_cell' $(MODEL_SDC)/func.sdc $(MODEL_SDC)/common.sdc
+	$(foreach corner,$(CORNERS),CORNER=$(corner) CORNER_LIBS='$(CORNER_LIBS_$(corner))' \
+	  DATABASE=$(BUILD)/final/demod.odb SDC=$(MODEL_SDC)/func.sdc SPEF=$(HANDOFF)/demod_$(corner).spef \
+	  LIBERTY=$(HANDOFF)/demod_$(corner).lib $(call handoff_layout,handoff_model,$(HANDOFF_WORK)/models/$(corner).log);)
+
+$(HANDOFF)/demod_typ.lib $(HANDOFF)/demod_fast.lib: $(HANDOFF)/demod_slow.lib
+
+# Constraints of each mode, as the flow's timing reads them
+HANDOFF_SDC_INPUTS := $(BUILD)/final/demod.odb flow/handoff_sdc.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) \
+	constraints/shift.sdc constraints/capture.sdc $(KIT_FILES)
+$(HANDOFF_WORK)/constraints/inputs.sha256: $(HANDOFF_SDC_INPUTS) FORCE
+	$(call stamp,'$(LAYOUT_VERSION)',$(HANDOFF_SDC_INPUTS))
+
+$(HANDOFF)/demod_func.sdc: $(HANDOFF_WORK)/constraints/inputs.sha256
+	mkdir -p $(@D)
+	$(foreach mode,$(MODES),DATABASE=$(BUILD)/final/demod.odb SDC=constraints/$(mode).sdc \
+	  OUT_SDC=$(HANDOFF)/demod_$(mode).sdc $(call handoff_layout,handoff_sdc,$(HANDOFF_WORK)/constraints/$(mode).log) && \
+	  grep -q '^create_clock ' $(HANDOFF)/demod_$(mode).sdc &&) true
+
+$(HANDOFF)/demod_shift.sdc $(HANDOFF)/demod_capture.sdc: $(HANDOFF)/demod_func.sdc
+
+# Ports and layers of the LEF, ports of the netlist and the models, and the
+# corners' clock-to-output, against the RTL's top module
+HANDOFF_CHECK_INPUTS := flow/check_handoff.py rtl/demod.sv $(HANDOFF_VIEWS)
+$(HANDOFF_WORK)/check/inputs.sha256: $(HANDOFF_CHECK_INPUTS) FORCE
+	$(call stamp,check,$(HANDOFF_CHECK_INPUTS))
+
+$(HANDOFF_WORK)/check/passed: $(HANDOFF_WORK)/check/inputs.sha256
+	python3 flow/check_handoff.py rtl/demod.sv $(HANDOFF)/demod.lef $(HANDOFF)/demod.v \
+	  $(foreach corner,$(CORNERS),$(HANDOFF)/demod_$(corner).lib) > $(@D)/check.txt || { cat $(@D)/check.txt; exit 1; }
+	@cat $(@D)/check.txt
+	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{printf "handoff: %s %d bytes\n", $$NF, $$5}'
+	touch $@
