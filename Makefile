@@ -38,7 +38,8 @@ SDC_FILES := $(SDC) constraints/common.sdc
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 LAYOUT_LIBRARY := flow/libraries.tcl flow/constraints.tcl flow/checks.tcl flow/scan.tcl $(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: all synth floorplan global place picture cts groute route final gds layout_picture equiv clean FORCE
+
+.PHONY: all synth floorplan global place picture cts groute route eco final gds layout_picture equiv clean signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place picture final
@@ -51,6 +52,7 @@ picture: $(BUILD)/place/demod.png
 cts: $(BUILD)/cts/demod.odb
 groute: $(BUILD)/groute/demod.odb
 route: $(BUILD)/route/demod.odb
+eco: $(BUILD)/eco/demod.odb
 final: $(BUILD)/final/demod.def $(BUILD)/final/demod.gds $(BUILD)/final/demod.png
 gds: $(BUILD)/final/demod.gds
 layout_picture: $(BUILD)/final/demod.png
@@ -136,15 +138,25 @@ $(BUILD)/route/demod.odb: $(BUILD)/route/inputs.sha256
 	DATABASE=$(BUILD)/groute/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,route)
 	@grep '^route:\|: setup' $(@D)/route.log
 
+# ECO on the routed database: slew and load repair on extracted wires
+ECO_INPUTS := $(BUILD)/route/demod.odb flow/eco.tcl flow/routing_layers.tcl \
+	$(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
+$(BUILD)/eco/inputs.sha256: $(ECO_INPUTS) FORCE
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(ECO_INPUTS))
+
+$(BUILD)/eco/demod.odb: $(BUILD)/eco/inputs.sha256
+	DATABASE=$(BUILD)/route/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,eco)
+	@grep '^eco:' $(@D)/eco.log
+
 # Final checks (router rules and antennas afresh), DEF, netlist, parasitics,
 # and the timing of every mode
-FINAL_INPUTS := $(BUILD)/route/demod.odb flow/finish.tcl flow/timing.tcl flow/routing_layers.tcl flow/clocks.tcl \
+FINAL_INPUTS := $(BUILD)/eco/demod.odb flow/finish.tcl flow/timing.tcl flow/routing_layers.tcl flow/clocks.tcl \
 	$(LAYOUT_LIBRARY) $(SDC_FILES) constraints/shift.sdc constraints/capture.sdc $(KIT_FILES)
 $(BUILD)/final/inputs.sha256: $(FINAL_INPUTS) FORCE
 	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(FINAL_INPUTS))
 
 $(BUILD)/final/demod.def: $(BUILD)/final/inputs.sha256
-	DATABASE=$(BUILD)/route/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,finish)
+	DATABASE=$(BUILD)/eco/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,finish)
 	@grep '^finish:' $(@D)/finish.log
 	for mode in func shift capture; do \
 	  DATABASE=$(@D)/demod.odb SPEF=$(@D)/demod.spef SDC=constraints/$$mode.sdc OUT_DIR=$(@D) \
@@ -192,7 +204,7 @@ $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha256
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global $(BUILD)/place $(BUILD)/picture $(BUILD)/equiv \
-		$(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/final_picture
+		$(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/gds $(BUILD)/final_picture
 
 # Hand-off views for the chip, in build/demod/handoff: GDS, LEF abstract,
 # Liberty at the slow, typical and fast corners, netlist, SPEF at each corner
@@ -304,3 +316,7 @@ $(HANDOFF_WORK)/check/passed: $(HANDOFF_WORK)/check/inputs.sha256
 	@cat $(@D)/check.txt
 	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{printf "handoff: %s %d bytes\n", $$NF, $$5}'
 	touch $@
+
+# Whole sign-off: the layout, the sign-off command and the project's own scripts
+signoff:
+	scripts/signoff.sh

@@ -20,7 +20,7 @@ own() {
   fi
 }
 
-make final equiv || exit 1
+make final equiv handoff || exit 1
 
 signoff run signoff/demod.toml "$@"
 signoff_status=$?

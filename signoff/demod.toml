@@ -58,13 +58,6 @@ from = ["core_rst_n", "fe_rst_n", "presetn"]
 to = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2", "u_core_rst_level.stage1", "u_fe_rst_sync.stage1", "u_fe_rst_sync.stage2", "u_ring_ptr.u_fe_rst_core_sync.stage1", "u_ring_ptr.u_fe_rst_sync.stage1", "u_apb_rst_sync.stage1", "u_apb_rst_sync.stage2"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in every domain that it clears or that watches it"
 
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["presetn"]
-to = ["u_apb_regs.u_regs_gate.u_cell.GATE"]
-reason = "presetn opens the register file's clock gate while it is low, so the asynchronous reset reaches the registers with their clock running; the gate's latch holds the enable through each high clock phase"
-
 # Crossings in capture mode
 [[crossing]]
 scheme = "other"

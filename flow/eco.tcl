@@ -1,0 +1,88 @@
+# ECO on the routed layout: slew and load repair on extracted wires, then a
+# local reroute of the nets whose cells changed
+
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(DATABASE)
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/constraints.tcl
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/routing_layers.tcl
+
+# Extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+set spef [file join $::env(OUT_DIR) routed.spef]
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# Cells as they stand
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
+}
+
+# Repair
+# Sign-off reads slow-corner wires 12% heavier than the nominal extraction,
+# and the SRAM address pins allow 0.595 ns, so the margins are wide.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 30
+detailed_placement
+check_placement -verbose
+
+# Nets of new, resized or moved cells lose their wires
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] $x $y]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco: $added cells added, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file [file join $::env(OUT_DIR) congestion.rpt]
+
+# Fill and route
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_supplies 1
+set drc_report [file join $::env(OUT_DIR) drc.rpt]
+detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+
+set antenna_report [file join $::env(OUT_DIR) antenna.rpt]
+set antennas [check_antennas -report_file $antenna_report]
+if {$antennas > 0} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_placement
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  set antennas [check_antennas -report_file $antenna_report]
+}
+puts "eco: $antennas antenna violations"
+
+write_db $::env(OUT_DIR)/demod.odb
+write_def $::env(OUT_DIR)/demod.def
