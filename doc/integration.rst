@@ -20,17 +20,27 @@ SPEF                           extracted parasitics at each corner
 SDC                            one file per mode (func, shift, capture)
 =============================  ======================================================
 
-``make handoff`` builds every view from the checkout. The Liberty views are
-written one corner per session, from constraints without a driving cell on the
-clock ports, so that the fast view carries fast clock-to-output times.
+``make handoff`` builds every view from the checkout into ``build/demod/handoff``.
+The Liberty views are written one corner per session, from constraints without
+a driving cell on the clock ports, so that the fast view carries fast
+clock-to-output times (``sym_valid`` 3.52, 2.15 and 1.38 ns at slow, typical and
+fast). They model func mode only, leave out the maximum-delay bounds on the scan
+outputs, and carry no power. The SPEF of each corner is the nominal extraction
+with its capacitance scaled by 1.12 (slow) and 0.88 (fast), because the kit's
+extraction rules hold one model. The LEF blocks Metal1 to Metal5 over the whole
+block, so the chip routes over it on TopMetal2 only, and reaches VDD and VSS on
+the TopMetal1 stripes.
 
 Clocks and resets
 -----------------
 
 Every clock enters on the south edge. clk_core, clk_fe and pclk may come from
 sources asynchronous to each other. Each engine's insertion delay is at most 2.7
-ns from its clock pin to any register, OCC and root gate included, so the four
-engines can be balanced with each other at the chip level. Resets are asserted
+ns from its clock pin to any register, OCC and root gate included (2.12 ns for
+clk_core at the slow corner), so the four engines can be balanced with each
+other at the chip level. In shift mode scan_clk reaches the pclk domain about
+1 ns before the other two, up to 2.94 ns in all, which the tester's 40 ns period
+absorbs. Resets are asserted
 asynchronously and must stay low for at least 200 ns with every clock running.
 
 Test
