@@ -66,3 +66,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_channel_msym_per_s"
 min = 5.361
+
+# Outline at RTL freeze: 53% utilization of the frozen netlist in a 1.6:1 die
+[[goal]]
+figure = "die_area_um2"
+max = 3610000
