@@ -3,6 +3,7 @@
 
 SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+TIMER = laypnr
 DRAW = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 EQUIVALENCE = tools/equiv.sh
 
