@@ -107,8 +107,8 @@ $(BUILD)/place/demod.odb: $(BUILD)/place/inputs.sha256
 $(BUILD)/place/demod.def: $(BUILD)/place/demod.odb
 
 # Clock trees, port budgets against them, setup and hold repair
-# Shift mode then gets its own hold repair: its one clock meets the crossings.
-CTS_INPUTS := $(BUILD)/place/demod.odb flow/clock_tree.tcl flow/test_hold.tcl flow/clocks.tcl flow/routing_layers.tcl \
+# Shift mode then gets the scan clock distribution and its own hold repair.
+CTS_INPUTS := $(BUILD)/place/demod.odb flow/clock_tree.tcl flow/test_clock.tcl flow/clocks.tcl flow/routing_layers.tcl \
 	$(LAYOUT_LIBRARY) $(SDC_FILES) constraints/shift.sdc $(KIT_FILES)
 $(BUILD)/cts/inputs.sha256: $(CTS_INPUTS) FORCE
 	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(CTS_INPUTS))
@@ -116,7 +116,13 @@ $(BUILD)/cts/inputs.sha256: $(CTS_INPUTS) FORCE
 $(BUILD)/cts/demod.odb: $(BUILD)/cts/inputs.sha256
 	DATABASE=$(BUILD)/place/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,clock_tree)
 	@grep ': setup' $(@D)/timing.txt
-	DATABASE=$(@D)/tree.odb SDC=constraints/shift.sdc OUT_DIR=$(@D) $(call layout,test_hold)
+	DATABASE=$(@D)/tree.odb SDC=constraints/shift.sdc OUT_DIR=$(@D) $(call layout,test_clock)
+
+# Insertion delay and skew of every clock, scan_clk in shift mode too, right
+# after the clock tree stage, on wires estimated from the placement
+.PHONY: cts_report
+cts_report: $(BUILD)/cts/demod.odb
+	TIMER='$(TIMER)' scripts/clock_tree_report.sh --def $(BUILD)/cts/demod.def --estimate
 
 # Global routing, repair on its parasitics, antenna repair
 GROUTE_INPUTS := $(BUILD)/cts/demod.odb flow/global_route.tcl flow/routing_layers.tcl flow/clocks.tcl \

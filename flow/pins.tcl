@@ -14,8 +14,11 @@ set_io_pin_constraint -region right:[expr {$die_mid - 100}]-[expr {$die_mid + 10
 
 # Clock pins
 # Each sits on the south edge where it is nearest its domain: clk_fe under the
-# west band, clk_core at the end of the free edge nearer the core logic, pclk
-# and scan_clk between them beside the APB pins.
+# west band, clk_core at the end of the free edge nearer the core logic, and
+# pclk beside the APB pins. scan_clk sits beside clk_core: in shift mode the
+# core's tree is the deepest and sets the insertion delay, and the branches to
+# the other two muxes need added delay anyway, so their longer wires cost
+# nothing.
 set south_left [expr {$column_left + 20}]
 set south_right [expr {$state_x - 10}]
 set core_centre [expr {($column_right + $core_right) / 2}]
@@ -28,7 +31,8 @@ if {abs($beyond_state - $core_centre) < abs($south_right - $core_centre)} {
 place_pin -pin_name clk_fe -layer Metal2 -location [list [expr {$core_left + $fe_band / 2}] 0] -force_to_die_boundary
 place_pin -pin_name clk_core -layer Metal2 -location [list $core_clock_x 0] -force_to_die_boundary
 place_pin -pin_name pclk -layer Metal2 -location [list [expr {($south_left + $south_right) / 2}] 0] -force_to_die_boundary
-place_pin -pin_name scan_clk -layer Metal2 -location [list [expr {($south_left + $south_right) / 2 + 20}] 0] -force_to_die_boundary
+set scan_clock_x [expr {$core_clock_x == $beyond_state ? $core_clock_x + 20 : $core_clock_x - 20}]
+place_pin -pin_name scan_clk -layer Metal2 -location [list $scan_clock_x 0] -force_to_die_boundary
 
 set south [port_names {p* irq core_rst_n fe_rst_n test_mode scan_en occ_* scan_in* scan_out*}]
 set south [lsearch -all -inline -not -exact $south pclk]

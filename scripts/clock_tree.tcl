@@ -1,7 +1,8 @@
 # Clock arrival at every register and SRAM clock pin of a routed layout, per
 # clock and corner, with propagated clocks on extracted wires.
 # Environment: the flow's kit variables (see flow/libraries.tcl), DEF, SDC,
-# SPEF_SLOW and SPEF_FAST (either may be empty), OUT (a text file of sinks).
+# SPEF_SLOW and SPEF_FAST (either may be empty), ESTIMATE (1: wires estimated
+# from the placement), OUT (a text file of sinks).
 # Each line of OUT: clock corner kind pin seconds, kind being flop or sram.
 
 source $::env(FLOW_DIR)/libraries.tcl
@@ -11,6 +12,11 @@ source $::env(FLOW_DIR)/constraints.tcl
 set_propagated_clock [all_clocks]
 
 set corners {}
+if {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "1"} {
+  source $::env(FLOW_DIR)/routing_layers.tcl
+  estimate_parasitics -placement
+  set corners {slow fast}
+}
 foreach {corner variable} {slow SPEF_SLOW fast SPEF_FAST} {
   if {$::env($variable) eq ""} continue
   read_spef -corner $corner $::env($variable)

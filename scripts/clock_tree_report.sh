@@ -7,12 +7,20 @@
 # clock port (5% late derate included).
 #
 # Usage: clock_tree_report.sh [--def DEF] [--spef SPEF] [--spef-slow SPEF]
-#          [--spef-fast SPEF] [--extract] [--insertion NS] [--skew NS] [--no-shift]
+#          [--spef-fast SPEF] [--extract] [--estimate] [--insertion NS] [--skew NS] [--no-shift]
 # --spef: parasitics from the kit's reference rules (nominal); the slow corner
 #   reads them with capacitance x1.12 and the fast one x0.88, the spread of the
 #   kit's max and min rule sets, as signoff does. Default build/demod/final/demod.spef.
 # --spef-slow, --spef-fast: a corner's own parasitics, read as they are.
 # --extract: extract the nominal parasitics from the DEF instead of reading --spef.
+# --estimate: wire parasitics estimated from the placement, for a layout that is
+#   not yet routed (the clock tree stage); no SPEF is read. Run it with
+#   TIMER set to the layout tool (make cts_report does), so that clock trunks
+#   are priced on the layers they will be routed on, as the flow's stages see them.
+#   That tool's timer gives late arrivals at the slow corner only, so this mode
+#   judges the slow corner and says so; the fast corner is judged on the routed
+#   layout.
+# TIMER: the timer's command, default openroad.
 # A corner left with no parasitics fails.
 set -u
 cd "$(dirname "$0")/.."
@@ -22,6 +30,7 @@ spef=build/demod/final/demod.spef
 spef_slow=""
 spef_fast=""
 extract=0
+estimate=0
 insertion_limit=2.7
 skew_limit=0.6
 shift_mode=1
@@ -32,6 +41,7 @@ while [ $# -gt 0 ]; do
     --spef-slow) spef_slow=$2; shift 2 ;;
     --spef-fast) spef_fast=$2; shift 2 ;;
     --extract) extract=1; shift ;;
+    --estimate) estimate=1; shift ;;
     --insertion) insertion_limit=$2; shift 2 ;;
     --skew) skew_limit=$2; shift 2 ;;
     --no-shift) shift_mode=0; shift ;;
@@ -75,7 +85,9 @@ fi
 
 # Each corner's parasitics; the nominal file scaled where a corner has none of its own
 notes=""
+[ $estimate = 1 ] && { spef=""; spef_slow=""; spef_fast=""; notes=" estimated from the placement at both corners;"; }
 for corner in slow fast; do
+  [ $estimate = 1 ] && continue
   if [ $corner = slow ]; then given=$spef_slow; scale=1.12; else given=$spef_fast; scale=0.88; fi
   if [ -n "$given" ]; then
     [ -f "$given" ] || { echo "CLOCK TREE FAIL: no $corner SPEF $given"; exit 1; }
@@ -89,14 +101,14 @@ for corner in slow fast; do
     notes="$notes $corner: no SPEF;"
   fi
 done
-[ -n "$spef_slow$spef_fast" ] || { echo "CLOCK TREE FAIL: no SPEF for either corner (${spef:-none given})"; exit 1; }
+[ $estimate = 1 ] || [ -n "$spef_slow$spef_fast" ] || { echo "CLOCK TREE FAIL: no SPEF for either corner (${spef:-none given})"; exit 1; }
 echo "parasitics:$notes"
 
 # One timing session per mode: func with 2 threads, shift beside it with 1
 run_mode() {
   local mode=$1 threads=$2
-  DEF=$def SDC=constraints/$mode.sdc SPEF_SLOW=$spef_slow SPEF_FAST=$spef_fast OUT=$out/sinks_$mode.txt THREADS=$threads \
-    openroad -threads $threads -no_splash -exit scripts/clock_tree.tcl > $out/$mode.log 2>&1
+  DEF=$def SDC=constraints/$mode.sdc ESTIMATE=$estimate SPEF_SLOW=$spef_slow SPEF_FAST=$spef_fast OUT=$out/sinks_$mode.txt THREADS=$threads \
+    ${TIMER:-openroad} -threads $threads -no_splash -exit scripts/clock_tree.tcl > $out/$mode.log 2>&1
 }
 run_mode func 2 &
 func_job=$!
@@ -127,15 +139,16 @@ for mode in func $( [ $shift_mode = 1 ] && echo shift); do
 done
 
 seconds=$(( $(date +%s) - start ))
-python3 - "$out" "$insertion_limit" "$skew_limit" "$shift_mode" "$spef_slow" "$spef_fast" "$def" "$seconds" <<'SUMMARY'
+python3 - "$out" "$insertion_limit" "$skew_limit" "$shift_mode" "$spef_slow" "$spef_fast" "$def" "$seconds" "$estimate" <<'SUMMARY'
 import sys
 from collections import defaultdict
-out, insertion_limit, skew_limit, shift_mode, spef_slow, spef_fast, layout, seconds = sys.argv[1:]
+out, insertion_limit, skew_limit, shift_mode, spef_slow, spef_fast, layout, seconds, estimate = sys.argv[1:]
 insertion_limit, skew_limit = float(insertion_limit), float(skew_limit)
 domains = [("func", "clk_core"), ("func", "clk_fe"), ("func", "pclk")]
 if shift_mode == "1":
     domains.append(("shift", "scan_clk"))
-has = {"slow": bool(spef_slow), "fast": bool(spef_fast)}
+has = {"slow": bool(spef_slow) or estimate == "1", "fast": bool(spef_fast)}
+corners = ("slow",) if estimate == "1" else ("slow", "fast")
 arrivals = defaultdict(list)
 for mode in {mode for mode, clock in domains}:
     for line in open(f"{out}/sinks_{mode}.txt"):
@@ -145,7 +158,7 @@ misses = []
 summary = []
 print(f"{'domain':9} {'corner':6} {'sinks':>5} {'srams':>5} {'insertion':>9} {'skew':>6} {'flops':>6}  result   (ns; limits {insertion_limit} and {skew_limit})")
 for mode, clock in domains:
-    for corner in ("slow", "fast"):
+    for corner in corners:
         if not has[corner]:
             print(f"{clock:9} {corner:6} no parasitics for this corner: FAIL")
             misses.append(f"{clock} {corner} no SPEF")
@@ -176,6 +189,7 @@ for mode, clock in domains:
             misses.append(f"{clock} {corner} {'+'.join(fails)}")
 state = "FAIL" if misses else "PASS"
 detail = f"; misses: {', '.join(misses)}" if misses else ""
-print(f"CLOCK TREE {state}: insertion/skew ns {', '.join(summary)} (limits {insertion_limit}/{skew_limit}){detail}; {layout} in {seconds} s")
+wires = " (slow corner only, wires estimated from the placement)" if estimate == "1" else ""
+print(f"CLOCK TREE {state}{wires}: insertion/skew ns {', '.join(summary)} (limits {insertion_limit}/{skew_limit}){detail}; {layout} in {seconds} s")
 sys.exit(1 if misses else 0)
 SUMMARY
