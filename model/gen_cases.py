@@ -15,6 +15,7 @@ CHANNELS = 6
 RESET_LOOP = dm.Config()
 FAST_LOOP = dm.Config(dc_shift=12, kp_t=4, ki_t=12, kp_c=1, ki_c=9, mu_f=8, mu_d=1)
 SHORT_LOOP = dm.Config(dc_shift=10, kp_t=3, ki_t=11, kp_c=3, ki_c=8, mu_f=7, mu_d=0)
+CHANGED_LOOP = dm.Config(dc_shift=10, kp_t=5, ki_t=12, kp_c=2, ki_c=9, mu_f=9, mu_d=3)
 
 # Channel 3 of the workload is driven hard on purpose, so that the conditioner,
 # interpolator and derotator saturate on some samples.
@@ -52,6 +53,18 @@ CASES = {
                     carrier_phase=0.4, echo_gain=0.08 - 0.05j, dc=(25, -12)),
         },
     },
+    # LOOP is rewritten while channel 4 runs. Every field changes, so a visit
+    # that mixed the two values would match neither stream.
+    "loop": {
+        "loop": SHORT_LOOP,
+        "samples": 420,
+        "change": CHANGED_LOOP,
+        "change_visits": (1, 2),
+        "channels": {
+            4: dict(qam256=True, gain=288, seed=401, ppm=-150, timing_phase=0.2, carrier_hz=1500,
+                    echo_gain=0.1 - 0.06j, dc=(20, -15)),
+        },
+    },
 }
 
 
@@ -60,6 +73,20 @@ def channel_config(loop, qam256, gain):
         gain=gain, qam256=qam256, dc_shift=loop.dc_shift, kp_t=loop.kp_t, ki_t=loop.ki_t,
         kp_c=loop.kp_c, ki_c=loop.ki_c, mu_f=loop.mu_f, mu_d=loop.mu_d,
     )
+
+
+def run_changed(samples, config, changed, visit):
+    """Symbol records when the LOOP fields of changed apply from the start of the given visit."""
+    ring = dm.condition(samples, config)
+    channel = dm.Channel(config)
+    records = []
+    while True:
+        if channel.n == dm.VISIT * visit:
+            channel.config = changed
+        record = channel.step(ring)
+        if record is None:
+            return records
+        records.append(record)
 
 
 def build(name, case):
@@ -87,6 +114,19 @@ def build(name, case):
         files[f"ch{k}_in.hex"] = [HEADER] + [f"{(q & 0xFFF) << 12 | (i & 0xFFF):06x}" for i, q in samples]
         files[f"ch{k}_out.hex"] = [HEADER] + [f"{dm.soft_word(r.soft):05x}" for r in records]
         info.append(f"ch{k} samples {len(samples)} symbols {len(records)} full_visits {visits}")
+
+        # the same stream with the new LOOP value taken at each visit start that the write may meet
+        if "change" in case:
+            changed = channel_config(case["change"], qam256, gain)
+            for visit in case["change_visits"]:
+                altered = run_changed(samples, config, changed, visit)
+                if dm.full_visits(altered, len(samples)) != visits:
+                    raise ValueError(f"{name}: the LOOP change at visit {visit} alters the count of full visits")
+                files[f"ch{k}_from{visit}.hex"] = [HEADER] + [f"{dm.soft_word(r.soft):05x}" for r in altered]
+
+    if "change" in case:
+        files["loop_change.hex"] = [HEADER, f"{case['change'].loop_word():08x}"] + [
+            f"{visit:08x}" for visit in case["change_visits"]]
 
     files["config.hex"] = [HEADER] + [f"{w:08x}" for w in cfg_words + channel_words]
     files["info.txt"] = info
@@ -124,11 +164,20 @@ def recheck_from_samples(out, name):
             continue
         config = dm.Config.from_registers(words[0], words[1], words[2 + k])
         samples = dm.read_samples(os.path.join(folder, f"ch{k}_in.hex"))
-        expected = dm.read_hex(os.path.join(folder, f"ch{k}_out.hex"))
-        got = [dm.soft_word(r.soft) for r in dm.run(samples, config)]
-        if got != expected:
-            first = next((n for n, (a, b) in enumerate(zip(got, expected)) if a != b), min(len(got), len(expected)))
-            failures.append(f"{folder}/ch{k}_out.hex: symbol {first} differs from the model")
+        streams = {f"ch{k}_out.hex": dm.run(samples, config)}
+        change_path = os.path.join(folder, "loop_change.hex")
+        if os.path.exists(change_path):
+            change = dm.read_hex(change_path)
+            changed = dm.Config.from_registers(words[0], change[0], words[2 + k])
+            for visit in change[1:]:
+                streams[f"ch{k}_from{visit}.hex"] = run_changed(samples, config, changed, visit)
+        for file_name, records in streams.items():
+            expected = dm.read_hex(os.path.join(folder, file_name))
+            got = [dm.soft_word(r.soft) for r in records]
+            if got != expected:
+                first = next((n for n, (a, b) in enumerate(zip(got, expected)) if a != b),
+                             min(len(got), len(expected)))
+                failures.append(f"{folder}/{file_name}: symbol {first} differs from the model")
     return failures
 
 
