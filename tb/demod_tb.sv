@@ -288,6 +288,40 @@ module demod_tb;
     $display("case %s: channels %b", name, case_mask);
   endtask
 
+  // model streams of one channel when a new LOOP value applies from visit 1 or from visit 2
+  localparam int CHANGE_STREAMS = 2;
+  logic [31:0] loop_change = 32'h0;
+  logic [19:0] change_symbols [CHANGE_STREAMS][MAX_SYMBOLS];
+  int change_symbol_count [CHANGE_STREAMS];
+  int change_channel = -1;
+  bit [CHANGE_STREAMS-1:0] change_candidates = '0;
+  bit change_on = 1'b0;
+
+  task automatic load_change(string name);
+    string folder;
+    int count;
+    folder = {case_root, "/", name};
+    change_channel = -1;
+    for (int k = 0; k < channel_total; k++)
+      if (case_mask[k])
+        change_channel = k;
+    if (case_mask != 6'd1 << change_channel)
+      fail($sformatf("case %s: a LOOP change case has one channel, not %b", folder, case_mask));
+    count = load_hex({folder, "/loop_change.hex"}, 3, 32);
+    if (count != 3 || load_buffer[1][31:0] != 1 || load_buffer[2][31:0] != 2)
+      fail($sformatf("case %s: loop_change.hex must hold the new LOOP value and the visits 1 and 2", folder));
+    loop_change = load_buffer[0][31:0];
+    for (int v = 0; v < CHANGE_STREAMS; v++) begin
+      count = load_hex($sformatf("%s/ch%0d_from%0d.hex", folder, change_channel, v + 1), MAX_SYMBOLS, 20);
+      if (count < VISIT_SYMBOLS * full_visits[change_channel])
+        fail($sformatf("case %s: ch%0d_from%0d.hex holds %0d symbols, fewer than the full visits", folder,
+                       change_channel, v + 1, count));
+      change_symbol_count[v] = count;
+      for (int n = 0; n < MAX_SYMBOLS; n++)
+        change_symbols[v][n] = load_buffer[n][19:0];
+    end
+  endtask
+
   // channel state, counted from each channel's last restart
   bit feed_on [CHANNELS];
   int sent [CHANNELS];
@@ -469,6 +503,24 @@ module demod_tb;
     current_length = 0;
   endfunction
 
+  // a symbol of the channel whose LOOP changed must match a stream that is still possible
+  function automatic void take_changed_symbol(int tag, int index, logic [19:0] value, longint cycle);
+    bit [CHANGE_STREAMS-1:0] left;
+    if (change_candidates == '0)
+      return;
+    left = '0;
+    for (int v = 0; v < CHANGE_STREAMS; v++)
+      if (change_candidates[v] && index < change_symbol_count[v] && change_symbols[v][index] === value)
+        left[v] = 1'b1;
+    if (left == '0) begin
+      fail($sformatf("channel %0d symbol %0d at core cycle %0d: i %0d q %0d matches no stream with the new LOOP from a visit start (from visit 1: i %0d q %0d, from visit 2: i %0d q %0d, still possible %b)",
+                     tag, index, cycle, $signed(value[9:0]), $signed(value[19:10]),
+                     $signed(change_symbols[0][index][9:0]), $signed(change_symbols[0][index][19:10]),
+                     $signed(change_symbols[1][index][9:0]), $signed(change_symbols[1][index][19:10]), change_candidates));
+    end
+    change_candidates = left;
+  endfunction
+
   function automatic void take_symbol(int tag, logic [9:0] value_i, logic [9:0] value_q, longint cycle);
     int index;
     logic [19:0] expected;
@@ -499,7 +551,9 @@ module demod_tb;
       return;
     end
     index = expected_index[tag];
-    if (index >= symbol_count[tag]) begin
+    if (tag == change_channel && change_on) begin
+      take_changed_symbol(tag, index, {value_q, value_i}, cycle);
+    end else if (index >= symbol_count[tag]) begin
       fail($sformatf("channel %0d symbol %0d is beyond the %0d symbols of the model", tag, index, symbol_count[tag]));
     end else begin
       expected = symbols[tag][index];
@@ -1787,6 +1841,95 @@ module demod_tb;
     start_streams(case_mask);
     wait_streams_done(case_mask);
     check_flags_clear();
+
+    for (int k = 0; k < channel_total; k++)
+      if (case_mask[k])
+        write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k] & ~ENABLE_BIT);
+    wait_active(6'd0);
+    wait_quiet(1000.0);
+    close_streams();
+    run_loop_change();
+    check_flags_clear();
+  endtask
+
+  // symbol of visit 0 that starts the sweep, counted back from its end, and the sweep's pclk steps
+  int change_lead = 8;
+  int change_steps = 16;
+
+  task automatic wait_symbol_edge(input int channel, input int count);
+    realtime deadline;
+    deadline = $realtime + 40000.0;
+    while (received[channel] < count) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("channel %0d stuck at %0d symbols, waiting for %0d", channel, received[channel], count));
+        break;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // LOOP rewritten while one channel runs from its initial context. A write well inside visit 0 applies from
+  // visit 1. Writes swept over the start of visit 1 apply from visit 1 or from visit 2, whichever start they
+  // meet, and every visit takes the whole value.
+  task automatic run_loop_change();
+    bit [5:0] mask;
+    int channel;
+    int from_visit [CHANGE_STREAMS];
+    logic [31:0] enable_word;
+    load_case("loop");
+    load_change("loop");
+    mask = case_mask;
+    channel = change_channel;
+    enable_word = config_words[2 + channel];
+    for (int v = 0; v < CHANGE_STREAMS; v++)
+      from_visit[v] = 0;
+    write_register(FE_CTRL_ADDR, config_words[0]);
+
+    for (int attempt = 0; attempt <= change_steps; attempt++) begin
+      write_register(LOOP_ADDR, config_words[1]);
+      write_register(CH_CFG_ADDR + 12'(4 * channel), enable_word);
+      wait_active(mask);
+      start_streams(mask);
+
+      // each write starts at the clk_core edge that a symbol of visit 0 leaves on, plus whole pclk cycles
+      change_on = 1'b1;
+      if (attempt == 0) begin
+        change_candidates = 2'b01;
+        wait_symbol_edge(channel, VISIT_SYMBOLS / 4);
+      end else begin
+        change_candidates = 2'b11;
+        wait_symbol_edge(channel, VISIT_SYMBOLS - change_lead);
+        repeat (attempt - 1)
+          @(posedge pclk);
+      end
+      write_register(LOOP_ADDR, loop_change);
+      wait_streams_done(mask);
+      for (int v = 0; v < CHANGE_STREAMS; v++)
+        if (change_candidates == 2'(1 << v))
+          from_visit[v]++;
+      case (change_candidates)
+        2'b01: $display("LOOP write %0d: taken from visit 1", attempt);
+        2'b10: $display("LOOP write %0d: taken from visit 2", attempt);
+        2'b11: $display("LOOP write %0d: both streams match", attempt);
+        default: $display("LOOP write %0d: matches neither stream", attempt);
+      endcase
+      change_on = 1'b0;
+
+      stop_streams(mask, 1'b0);
+      write_register(CH_CFG_ADDR + 12'(4 * channel), enable_word & ~ENABLE_BIT);
+      wait_active(6'd0);
+      wait_quiet(1000.0);
+      close_streams();
+    end
+
+    // Each step moves the write by one pclk cycle, so a sweep that sees both outcomes has also put a write
+    // into the first few cycles of visit 1.
+    $display("LOOP writes taken from visit 1: %0d, from visit 2: %0d", from_visit[0], from_visit[1]);
+    if (from_visit[0] < 2 || from_visit[1] < 1)
+      fail($sformatf("the LOOP writes never straddled the start of visit 1 (from visit 1: %0d, from visit 2: %0d)",
+                     from_visit[0], from_visit[1]));
+    write_register(LOOP_ADDR, config_words[1]);
+    check_readback();
   endtask
 
   // back-pressure: random sym_ready and one long stop
