@@ -225,8 +225,8 @@ MACRO_LIBS_TYP := $(foreach sram,$(SRAMS),$(PDK_SRAM)/lib/$(sram)_typ_1p20V_25C.
 CORNER_LIBS_slow := $(LIB_SLOW) $(MACRO_LIBS_SLOW)
 CORNER_LIBS_typ := $(LIB_TYP) $(MACRO_LIBS_TYP)
 CORNER_LIBS_fast := $(LIB_FAST) $(MACRO_LIBS_FAST)
-# The kit's extraction rules hold one model, so each corner's SPEF is the
-# final extraction with its capacitance scaled, as sign-off scales it.
+# Sign-off's corners: one extraction with the kit's rules and resistances, its
+# capacitance scaled at the slow and fast corners and its resistance kept.
 CAP_SCALE_slow := 1.12
 CAP_SCALE_typ := 1
 CAP_SCALE_fast := 0.88
@@ -235,7 +235,13 @@ HANDOFF_VIEWS := $(HANDOFF)/demod.gds $(HANDOFF)/demod.v $(HANDOFF)/demod.lef \
 	$(foreach corner,$(CORNERS),$(HANDOFF)/demod_$(corner).lib $(HANDOFF)/demod_$(corner).spef) \
 	$(foreach mode,$(MODES),$(HANDOFF)/demod_$(mode).sdc)
 
-.PHONY: handoff
+# The extraction and the checks of the finished views run in OpenROAD and its
+# timer, as the sign-off command's own timing does.
+HANDOFF_EXTRACT = openroad -threads $(THREADS) -no_splash -exit
+HANDOFF_EXTRACT_VERSION := $(shell openroad -version 2>&1)
+HANDOFF_TIMER_VERSION := $(shell sta -version 2>&1)
+
+.PHONY: handoff handoff_timing
 handoff: $(HANDOFF_WORK)/check/passed
 
 # A hand-off session runs one script of flow/ with its log in a stage folder.
@@ -253,17 +259,23 @@ $(HANDOFF)/demod.gds: $(HANDOFF_WORK)/copy/inputs.sha256
 
 $(HANDOFF)/demod.v: $(HANDOFF)/demod.gds
 
-# Parasitics at each corner; a SPEF whose unit line is not found once stops the stage.
-HANDOFF_SPEF_INPUTS := $(BUILD)/final/demod.spef
+# Parasitics at each corner, from the final DEF; a SPEF whose unit line is not
+# found once stops the stage.
+HANDOFF_SPEF_INPUTS := $(BUILD)/final/demod.def flow/handoff_parasitics.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	$(PLATFORM_DIR)/IHP_rcx_patterns.rules
 $(HANDOFF_WORK)/parasitics/inputs.sha256: $(HANDOFF_SPEF_INPUTS) FORCE
-	$(call stamp,$(foreach corner,$(CORNERS),$(corner)=$(CAP_SCALE_$(corner))),$(HANDOFF_SPEF_INPUTS))
+	$(call stamp,'$(HANDOFF_EXTRACT_VERSION)' $(foreach corner,$(CORNERS),$(corner)=$(CAP_SCALE_$(corner))),$(HANDOFF_SPEF_INPUTS))
 
 $(HANDOFF)/demod_slow.spef: $(HANDOFF_WORK)/parasitics/inputs.sha256
 	mkdir -p $(@D)
-	test "$$(grep -c '^\*C_UNIT 1 PF$$' $(BUILD)/final/demod.spef)" = 1
+	DEF=$(BUILD)/final/demod.def SPEF=$(HANDOFF_WORK)/parasitics/nominal.spef \
+	  $(HANDOFF_EXTRACT) flow/handoff_parasitics.tcl > $(HANDOFF_WORK)/parasitics/extract.log 2>&1 || \
+	  { tail -30 $(HANDOFF_WORK)/parasitics/extract.log; exit 1; }
+	test "$$(grep -c '^\*C_UNIT 1 PF$$' $(HANDOFF_WORK)/parasitics/nominal.spef)" = 1
 	$(foreach corner,$(CORNERS),sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(CAP_SCALE_$(corner)) PF/' \
-	  $(BUILD)/final/demod.spef > $(HANDOFF)/demod_$(corner).spef && \
+	  $(HANDOFF_WORK)/parasitics/nominal.spef > $(HANDOFF)/demod_$(corner).spef && \
 	  grep -q '^\*C_UNIT $(CAP_SCALE_$(corner)) PF$$' $(HANDOFF)/demod_$(corner).spef &&) true
+	rm $(HANDOFF_WORK)/parasitics/nominal.spef
 
 $(HANDOFF)/demod_typ.spef $(HANDOFF)/demod_fast.spef: $(HANDOFF)/demod_slow.spef
 
@@ -296,32 +308,47 @@ $(HANDOFF)/demod_slow.lib: $(HANDOFF_WORK)/models/inputs.sha256
 
 $(HANDOFF)/demod_typ.lib $(HANDOFF)/demod_fast.lib: $(HANDOFF)/demod_slow.lib
 
-# Constraints of each mode, as the flow's timing reads them
-HANDOFF_SDC_INPUTS := $(BUILD)/final/demod.odb flow/handoff_sdc.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) \
-	constraints/shift.sdc constraints/capture.sdc $(KIT_FILES)
+# Constraints of each mode, as the flow's timing reads them, on the hand-off
+# parasitics
+HANDOFF_SDC_INPUTS := $(BUILD)/final/demod.odb $(HANDOFF)/demod_slow.spef $(HANDOFF)/demod_fast.spef \
+	flow/handoff_sdc.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) constraints/shift.sdc constraints/capture.sdc $(KIT_FILES)
 $(HANDOFF_WORK)/constraints/inputs.sha256: $(HANDOFF_SDC_INPUTS) FORCE
 	$(call stamp,'$(LAYOUT_VERSION)',$(HANDOFF_SDC_INPUTS))
 
 $(HANDOFF)/demod_func.sdc: $(HANDOFF_WORK)/constraints/inputs.sha256
 	mkdir -p $(@D)
 	$(foreach mode,$(MODES),DATABASE=$(BUILD)/final/demod.odb SDC=constraints/$(mode).sdc \
+	  SPEF_SLOW=$(HANDOFF)/demod_slow.spef SPEF_FAST=$(HANDOFF)/demod_fast.spef \
 	  OUT_SDC=$(HANDOFF)/demod_$(mode).sdc $(call handoff_layout,handoff_sdc,$(HANDOFF_WORK)/constraints/$(mode).log) && \
 	  grep -q '^create_clock ' $(HANDOFF)/demod_$(mode).sdc &&) true
 
 $(HANDOFF)/demod_shift.sdc $(HANDOFF)/demod_capture.sdc: $(HANDOFF)/demod_func.sdc
 
-# Ports and layers of the LEF, ports of the netlist and the models, and the
-# corners' clock-to-output, against the RTL's top module
-HANDOFF_CHECK_INPUTS := flow/check_handoff.py rtl/demod.sv $(HANDOFF_VIEWS)
+# Ports and layers of the LEF against the RTL and pins and sides against the
+# final DEF, ports of the netlist and the models, the corners' clock-to-output,
+# and each mode's SDC read with the netlist at each corner
+HANDOFF_CHECK_INPUTS := flow/check_handoff.py flow/handoff_sdc_load.tcl rtl/demod.sv $(BUILD)/final/demod.def \
+	$(HANDOFF_VIEWS) $(foreach corner,$(CORNERS),$(CORNER_LIBS_$(corner)))
 $(HANDOFF_WORK)/check/inputs.sha256: $(HANDOFF_CHECK_INPUTS) FORCE
-	$(call stamp,check,$(HANDOFF_CHECK_INPUTS))
+	$(call stamp,'$(HANDOFF_TIMER_VERSION)',$(HANDOFF_CHECK_INPUTS))
 
 $(HANDOFF_WORK)/check/passed: $(HANDOFF_WORK)/check/inputs.sha256
-	python3 flow/check_handoff.py rtl/demod.sv $(HANDOFF)/demod.lef $(HANDOFF)/demod.v \
-	  $(foreach corner,$(CORNERS),$(HANDOFF)/demod_$(corner).lib) > $(@D)/check.txt || { cat $(@D)/check.txt; exit 1; }
+	python3 flow/check_handoff.py views rtl/demod.sv $(HANDOFF)/demod.lef $(BUILD)/final/demod.def $(HANDOFF)/demod.v \
+	  $(foreach corner,$(CORNERS),$(HANDOFF)/demod_$(corner).lib) > $(@D)/check.txt 2>&1 || { cat $(@D)/check.txt; exit 1; }
+	python3 flow/check_handoff.py sdc --logs $(@D)/sdc $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))') \
+	  $(HANDOFF)/demod.v $(foreach mode,$(MODES),$(HANDOFF)/demod_$(mode).sdc) >> $(@D)/check.txt 2>&1 || \
+	  { cat $(@D)/check.txt; exit 1; }
 	@cat $(@D)/check.txt
 	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{printf "handoff: %s %d bytes\n", $$NF, $$5}'
 	touch $@
+
+# The views timed alone in a fresh timer session per mode and corner, against
+# a whole sign-off run on the same layout:
+#   make handoff_timing SIGNOFF_REPORT=build/signoff/RUN/report.json
+handoff_timing: $(HANDOFF_WORK)/check/passed
+	@test -n "$(SIGNOFF_REPORT)" || { echo "handoff_timing: give SIGNOFF_REPORT=build/signoff/RUN/report.json"; exit 1; }
+	python3 scripts/handoff_timing.py --report $(SIGNOFF_REPORT) --out $(HANDOFF_WORK)/timing --threads $(THREADS) \
+	  $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))') $(HANDOFF)
 
 # Whole sign-off: the layout, the sign-off command and the project's own scripts
 signoff:

@@ -1,17 +1,10 @@
-"""Checks of the hand-off views against the ports of the RTL's top module.
+#!/usr/bin/env python3
+"""Checks of the hand-off views against each other and the RTL's top module."""
 
-    python3 flow/check_handoff.py RTL_TOP LEF NETLIST SLOW.lib TYP.lib FAST.lib
-
-LEF: every port with its direction, nothing more; signal pins on Metal2 or
-Metal3 and touching the die's edge; VDD and VSS on TopMetal1 alone; whole-die
-obstructions on Metal1 to Metal5. Netlist and Liberty: every port with its
-direction. Liberty: the corner's voltage and temperature, and the clock-to-output
-of sym_valid slowest at slow and fastest at fast. Prints one line for each
-corner, with that clock-to-output and the setup of fe_data[0], and exits 1 on
-any fault or a file that can't be read.
-"""
-
+import argparse
+import os
 import re
+import subprocess
 import sys
 
 SIGNAL_LAYERS = {"Metal2", "Metal3"}
@@ -20,6 +13,8 @@ SUPPLY_LAYER = "TopMetal1"
 CORNERS = [("slow", 1.08, 125.0), ("typ", 1.20, 25.0), ("fast", 1.32, -40.0)]
 SLEW = 0.1  # ns, at the clock and data pins, for the printed figures
 LOAD = 0.02  # pF on the output, as the constraints set it
+TIMER = ["sta", "-no_splash", "-exit"]
+SDC_SESSION = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_sdc_load.tcl")
 
 faults = []
 
@@ -31,11 +26,11 @@ def bits(direction, msb, lsb, name):
     return {f"{name}[{i}]": direction for i in range(int(msb), int(lsb) + step, step)}
 
 
-def rtl_ports(path):
+def rtl_ports(path, top):
     text = open(path).read()
-    header = re.search(r"module\s+demod\b.*?\)\s*\(\s*(.*?)\);", text, re.S)
+    header = re.search(rf"module\s+{top}\b.*?\)\s*\(\s*(.*?)\);", text, re.S)
     if not header:
-        sys.exit(f"ERROR: no module demod in {path}")
+        sys.exit(f"ERROR: no module {top} in {path}")
     ports = {}
     pattern = r"(input|output|inout)\s+(?:logic|wire)?\s*(?:\[(\d+):(\d+)\])?\s*(\w+)"
     for direction, msb, lsb, name in re.findall(pattern, header.group(1)):
@@ -43,59 +38,181 @@ def rtl_ports(path):
     return ports
 
 
-def netlist_ports(path):
+def netlist_ports(path, top):
     text = open(path).read()
-    module = re.search(r"^module\s+demod\b(.*?)^endmodule", text, re.S | re.M)
+    module = re.search(rf"^module\s+{top}\b(.*?)^endmodule", text, re.S | re.M)
     if not module:
-        sys.exit(f"ERROR: no module demod in {path}")
+        sys.exit(f"ERROR: no module {top} in {path}")
     ports = {}
     pattern = r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;"
     for direction, msb, lsb, name in re.findall(pattern, module.group(1), re.M):
         ports.update(bits(direction, msb or None, lsb, name))
+    if not ports:
+        sys.exit(f"ERROR: no ports of {top} read from {path}")
     return ports
 
 
-def compare(view, expected, found):
+def compare(view, expected, found, against="demod"):
     for name, direction in sorted(expected.items()):
         if name not in found:
             faults.append(f"{view}: port {name} missing")
         elif found[name] != direction:
             faults.append(f"{view}: port {name} is {found[name]}, not {direction}")
     for name in sorted(set(found) - set(expected)):
-        faults.append(f"{view}: {name} is no port of demod")
+        faults.append(f"{view}: {name} is no port of {against}")
+
+
+# LEF and DEF
+
+def read_lef(path):
+    """Macro name, size and pins (direction, use, set of layer and rectangle in um)."""
+    text = open(path).read()
+    macro = re.search(r"^MACRO (\S+)\n(.*?)^END \1", text, re.S | re.M)
+    if not macro:
+        sys.exit(f"ERROR: no MACRO in {path}")
+    body = macro.group(2)
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+    if not size:
+        sys.exit(f"ERROR: no SIZE in {path}")
+    pins = {}
+    for name, pin in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\n", body, re.S | re.M):
+        direction = re.search(r"DIRECTION (\w+)", pin)
+        use = re.search(r"USE (\w+)", pin)
+        shapes = set()
+        layer = None
+        for line in pin.splitlines():
+            named = re.match(r"\s+LAYER (\S+) ;", line)
+            if named:
+                layer = named.group(1)
+            rect = re.match(r"\s+RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", line)
+            if rect and layer:
+                shapes.add((layer,) + tuple(round(float(v), 3) for v in rect.groups()))
+        pins[name] = {"direction": direction.group(1) if direction else "NONE",
+                      "use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+    return macro.group(1), float(size.group(1)), float(size.group(2)), body, pins
+
+
+def orient(x, y, orientation):
+    return {"N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
+            "FN": (-x, y), "FS": (x, -y), "FW": (y, x), "FE": (-y, -x)}[orientation]
+
+
+def read_def(path):
+    """Design name, die box and pins (direction, use, set of layer and rectangle in um)."""
+    design = units = die = None
+    pins = {}
+    pin = None
+    pending = []
+    inside = False
+    with open(path) as lines:
+        for line in lines:
+            if not inside:
+                if line.startswith("DESIGN "):
+                    design = line.split()[1]
+                elif line.startswith("UNITS DISTANCE MICRONS"):
+                    units = int(line.split()[3])
+                elif line.startswith("DIEAREA"):
+                    die = [int(v) for v in re.findall(r"-?\d+", line)]
+                elif line.startswith("PINS "):
+                    inside = True
+                continue
+            if line.startswith("END PINS"):
+                break
+            words = line.split()
+            if words[:1] == ["-"]:
+                pin = {"direction": "NONE", "use": "SIGNAL", "shapes": set()}
+                pins[words[1]] = pin
+                pending = []
+            if pin is None:
+                continue
+            for key in ("DIRECTION", "USE"):
+                if key in words:
+                    pin[key.lower()] = words[words.index(key) + 1]
+            if "LAYER" in words:
+                numbers = [int(v) for v in re.findall(r"-?\d+", line.split("LAYER", 1)[1])]
+                pending.append((words[words.index("LAYER") + 1], numbers[-4:]))
+            placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", line)
+            if placed:
+                x, y, orientation = int(placed.group(1)), int(placed.group(2)), placed.group(3)
+                for layer, (x0, y0, x1, y1) in pending:
+                    ax, ay = orient(x0, y0, orientation)
+                    bx, by = orient(x1, y1, orientation)
+                    box = (min(ax, bx) + x - die[0], min(ay, by) + y - die[1],
+                           max(ax, bx) + x - die[0], max(ay, by) + y - die[1])
+                    pin["shapes"].add((layer,) + tuple(round(v / units, 3) for v in box))
+                pending = []
+    if not (design and units and die and len(die) == 4):
+        sys.exit(f"ERROR: no DESIGN, UNITS or DIEAREA read from {path}")
+    if not inside:
+        sys.exit(f"ERROR: no PINS in {path}")
+    width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
+    return design, width, height, pins
+
+
+def sides(shapes, width, height):
+    found = set()
+    for _, x0, y0, x1, y1 in shapes:
+        found.update(side for side, touches in (("west", x0 <= 0), ("south", y0 <= 0),
+                                               ("east", x1 >= width), ("north", y1 >= height)) if touches)
+    return "+".join(sorted(found)) or "inside"
+
+
+def check_pins(lef, def_path):
+    """LEF pins against the DEF: names, directions, uses, sides and shapes."""
+    before = len(faults)
+    macro, width, height, _, lef_pins = read_lef(lef)
+    design, die_width, die_height, def_pins = read_def(def_path)
+    if macro != design:
+        faults.append(f"LEF/DEF: LEF macro {macro}, DEF design {design}")
+    if abs(width - die_width) > 1e-3 or abs(height - die_height) > 1e-3:
+        faults.append(f"LEF/DEF: LEF size {width} x {height}, DEF die {die_width} x {die_height}")
+    for name in sorted(set(def_pins) - set(lef_pins)):
+        faults.append(f"LEF/DEF: {name} missing in the LEF")
+    for name in sorted(set(lef_pins) - set(def_pins)):
+        faults.append(f"LEF/DEF: {name} is no pin of the DEF")
+    for name in sorted(set(def_pins) & set(lef_pins)):
+        ours, theirs = lef_pins[name], def_pins[name]
+        for key in ("direction", "use"):
+            if ours[key] != theirs[key]:
+                faults.append(f"LEF/DEF: {name} {key} {ours[key]} in the LEF, {theirs[key]} in the DEF")
+        if not theirs["shapes"]:
+            faults.append(f"LEF/DEF: {name} has no shape in the DEF")
+        if theirs["use"] not in ("POWER", "GROUND"):
+            lef_side = sides(ours["shapes"], width, height)
+            def_side = sides(theirs["shapes"], die_width, die_height)
+            if lef_side != def_side:
+                faults.append(f"LEF/DEF: {name} on the {lef_side} edge in the LEF, {def_side} in the DEF")
+        if ours["shapes"] != theirs["shapes"]:
+            moved = sorted(ours["shapes"] ^ theirs["shapes"])[:2]
+            faults.append(f"LEF/DEF: {name} shapes differ, e.g. {moved}")
+    signals = sum(1 for pin in def_pins.values() if pin["use"] not in ("POWER", "GROUND"))
+    verdict = "each with its side and shapes" if len(faults) == before else f"{len(faults) - before} faults"
+    return f"{len(def_pins)} pins of the DEF against the LEF ({signals} signal), {verdict}"
 
 
 def check_lef(path, ports):
-    text = open(path).read()
-    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
-    if not size:
-        faults.append(f"LEF: no SIZE in {path}")
-        return
-    width, height = float(size.group(1)), float(size.group(2))
+    """Layers, edges, supplies and obstructions of the abstract, and its ports against the RTL."""
+    _, width, height, body, pins = read_lef(path)
     found = {}
-    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.S | re.M):
-        direction = re.search(r"DIRECTION (\w+)", body)
-        use = re.search(r"USE (\w+)", body)
-        layers = set(re.findall(r"^\s+LAYER (\S+) ;", body, re.M))
-        rects = [tuple(map(float, r)) for r in
-                 re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body)]
+    for name, pin in pins.items():
+        layers = {shape[0] for shape in pin["shapes"]}
         if name in ("VDD", "VSS"):
             wanted = "POWER" if name == "VDD" else "GROUND"
-            if not use or use.group(1) != wanted:
+            if pin["use"] != wanted:
                 faults.append(f"LEF: {name} is not USE {wanted}")
-            if layers != {SUPPLY_LAYER} or not rects:
+            if layers != {SUPPLY_LAYER}:
                 faults.append(f"LEF: {name} on {sorted(layers)}, not {SUPPLY_LAYER} alone")
             continue
-        found[name] = direction.group(1).lower() if direction else "none"
-        if not rects or not layers or not layers <= SIGNAL_LAYERS:
+        found[name] = pin["direction"].lower()
+        if not layers or not layers <= SIGNAL_LAYERS:
             faults.append(f"LEF: {name} on {sorted(layers)}, not Metal2 or Metal3")
-        elif not any(x0 <= 0 or y0 <= 0 or x1 >= width or y1 >= height for x0, y0, x1, y1 in rects):
+        elif sides(pin["shapes"], width, height) == "inside":
             faults.append(f"LEF: {name} does not touch the die's edge")
     for supply in ("VDD", "VSS"):
-        if not re.search(rf"^  PIN {supply}\n", text, re.M):
+        if supply not in pins:
             faults.append(f"LEF: no supply pin {supply}")
     compare("LEF", ports, found)
-    obs = re.search(r"^  OBS\n(.*?)^  END\n", text, re.S | re.M)
+    obs = re.search(r"^  OBS\n(.*?)^  END\n", body, re.S | re.M)
     blocked = {}
     if obs:
         layer = None
@@ -111,6 +228,8 @@ def check_lef(path, ports):
             faults.append(f"LEF: {layer} not obstructed over the whole die")
     return len(found)
 
+
+# Liberty
 
 def groups(text, keyword):
     """(name, body) of each group 'keyword(name) { ... }' at any depth."""
@@ -160,8 +279,37 @@ def lookup(table, templates):
     return low + (high - low) * fi
 
 
-def check_liberty(path, corner, voltage, temperature, ports):
+def read_liberty(path):
+    """Text, cells and the pins of the first cell with their directions."""
     text = open(path).read()
+    cells = groups(text, "cell")
+    if not cells:
+        sys.exit(f"ERROR: no cell in {path}")
+    body = cells[0][1]
+    direction_of_bus = {}
+    for _, bus in groups(body, "bus"):
+        direction = re.search(r"^\s*direction\s*:\s*(\w+)", bus, re.M)
+        for name, _ in groups(bus, "pin"):
+            direction_of_bus[name] = direction.group(1) if direction else "none"
+    pins = {}
+    for name, pin in groups(body, "pin"):
+        direction = re.search(r"^\s*direction\s*:\s*(\w+)", pin, re.M)
+        pins[name] = (direction.group(1) if direction else direction_of_bus.get(name, "none"), pin)
+    return text, cells, pins
+
+
+def check_liberty_ports(path, netlist, top):
+    """Pins of the Liberty model against the netlist's ports, bit by bit."""
+    _, cells, pins = read_liberty(path)
+    if cells[0][0] != top:
+        faults.append(f"{os.path.basename(path)}: cell {cells[0][0]}, not {top}")
+    compare(f"{os.path.basename(path)} against the netlist", netlist,
+            {name: direction for name, (direction, _) in pins.items()}, f"the netlist's {top}")
+    return len(pins)
+
+
+def check_liberty(path, corner, voltage, temperature, ports):
+    text, cells, pins = read_liberty(path)
     templates = {}
     for name, body in groups(text, "lu_table_template"):
         variables = {int(i): v for i, v in re.findall(r"variable_(\d)\s*:\s*(\w+)", body)}
@@ -171,15 +319,9 @@ def check_liberty(path, corner, voltage, temperature, ports):
         value = re.search(rf"{key}\s*:\s*([-\d.]+)", text)
         if not value or abs(float(value.group(1)) - wanted) > 1e-6:
             faults.append(f"{corner} Liberty: {key} is {value.group(1) if value else 'missing'}, not {wanted}")
-    cells = groups(text, "cell")
     if [name for name, _ in cells] != ["demod"]:
         faults.append(f"{corner} Liberty: cells {[name for name, _ in cells]}, not demod alone")
         return None, None
-    body = cells[0][1]
-    pins = {}
-    for name, pin in groups(body, "pin"):
-        direction = re.search(r"^\s*direction\s*:\s*(\w+)", pin, re.M)
-        pins[name] = (direction.group(1) if direction else "none", pin)
     compare(f"{corner} Liberty", ports, {name: d for name, (d, _) in pins.items()})
 
     def worst(pin, timing_type, tables):
@@ -201,27 +343,115 @@ def check_liberty(path, corner, voltage, temperature, ports):
     return clock_to_output, setup
 
 
-def main():
-    if len(sys.argv) != 7:
-        sys.exit(__doc__)
-    rtl, lef, netlist, *libraries = sys.argv[1:]
-    ports = rtl_ports(rtl)
+# SDC in the timer
+
+def check_sdc(netlist, top, sdc, corner, liberty, log):
+    """One SDC read with the netlist at one corner: no warning, error or unmatched query."""
+    environment = dict(os.environ, NETLIST=netlist, TOP=top, SDC=sdc, LIBERTY=liberty)
+    try:
+        run = subprocess.run(TIMER + [SDC_SESSION], env=environment, capture_output=True, text=True, timeout=600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        faults.append(f"{os.path.basename(sdc)} at {corner}: the timer did not run ({error})")
+        return None
+    output = run.stdout + run.stderr
+    with open(log, "w") as channel:
+        channel.write(output)
+    name = os.path.basename(sdc)
+    for line in output.splitlines():
+        if re.match(r"(Warning|Error)\b", line) or "not found" in line or line.startswith("handoff: unmatched") \
+                or line.startswith("handoff: error"):
+            faults.append(f"{name} at {corner}: {line.strip()}")
+    summary = re.search(r"^handoff: \S+ read, (\d+) queries, (\d+) unmatched$", output, re.M)
+    if run.returncode != 0 or not summary:
+        faults.append(f"{name} at {corner}: the timer session ended with {run.returncode} and no summary (see {log})")
+        return None
+    return int(summary.group(1))
+
+
+# Commands
+
+def views(arguments):
+    ports = rtl_ports(arguments.rtl, "demod")
     if not ports:
-        sys.exit(f"ERROR: no ports read from {rtl}")
-    pins = check_lef(lef, ports)
-    compare("netlist", ports, netlist_ports(netlist))
+        sys.exit(f"ERROR: no ports read from {arguments.rtl}")
+    pins = check_lef(arguments.lef, ports)
+    placed = check_pins(arguments.lef, arguments.def_file)
+    netlist = netlist_ports(arguments.netlist, "demod")
+    compare("netlist", ports, netlist)
     figures = []
-    for (corner, voltage, temperature), path in zip(CORNERS, libraries):
+    for (corner, voltage, temperature), path in zip(CORNERS, arguments.liberty):
         figures.append(check_liberty(path, corner, voltage, temperature, ports))
+        check_liberty_ports(path, netlist, "demod")
     outputs = [c for c, _ in figures]
     if None not in outputs and not outputs[0] > outputs[1] > outputs[2]:
         faults.append("Liberty: clock-to-output of sym_valid not slowest at slow and fastest at fast: "
                       + ", ".join(f"{c[0]} {o:.3f}" for c, o in zip(CORNERS, outputs)))
-    print(f"handoff: {len(ports)} ports of demod, {pins} signal pins in the LEF")
+    print(f"handoff: {len(ports)} ports of demod, {pins} signal pins in the LEF, netlist and models alike")
+    print(f"handoff: {placed}")
     for (corner, voltage, temperature), (output, setup) in zip(CORNERS, figures):
         if output is not None and setup is not None:
             print(f"handoff: {corner} {voltage:.2f} V {temperature:g} C: sym_valid clock-to-output "
                   f"{output:.3f} ns, fe_data[0] setup {setup:.3f} ns (slews {SLEW} ns, load {LOAD} pF)")
+
+
+def pins(arguments):
+    print(f"handoff: {check_pins(arguments.lef, arguments.def_file)}")
+
+
+def ports(arguments):
+    netlist = netlist_ports(arguments.netlist, arguments.top)
+    for path in arguments.liberty:
+        before = len(faults)
+        count = check_liberty_ports(path, netlist, arguments.top)
+        verdict = "alike" if len(faults) == before else f"{len(faults) - before} faults"
+        print(f"handoff: {os.path.basename(path)}: {count} pins against {len(netlist)} ports of the netlist, {verdict}")
+
+
+def sdc(arguments):
+    os.makedirs(arguments.logs, exist_ok=True)
+    for path in arguments.sdc:
+        for corner_files in arguments.corner:
+            corner, _, liberty = corner_files.partition("=")
+            if not liberty.split():
+                sys.exit(f"ERROR: no Liberty given for corner {corner}")
+            log = os.path.join(arguments.logs, f"{os.path.splitext(os.path.basename(path))[0]}_{corner}.log")
+            before = len(faults)
+            queries = check_sdc(arguments.netlist, arguments.top, path, corner, liberty, log)
+            if queries is not None and len(faults) == before:
+                print(f"handoff: {os.path.basename(path)} at {corner}: {queries} queries, each matched")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    every = commands.add_parser("views", help="every check of the hand-off views but the SDC")
+    every.add_argument("rtl")
+    every.add_argument("lef")
+    every.add_argument("def_file", metavar="def")
+    every.add_argument("netlist")
+    every.add_argument("liberty", nargs=3, metavar="LIB", help="slow, typical and fast")
+    every.set_defaults(run=views)
+    placed = commands.add_parser("pins", help="LEF pins and their sides against the DEF")
+    placed.add_argument("lef")
+    placed.add_argument("def_file", metavar="def")
+    placed.set_defaults(run=pins)
+    model = commands.add_parser("ports", help="Liberty pins against the netlist's ports")
+    model.add_argument("--top", default="demod")
+    model.add_argument("netlist")
+    model.add_argument("liberty", nargs="+")
+    model.set_defaults(run=ports)
+    constraints = commands.add_parser("sdc", help="each SDC read in the timer with the netlist at each corner")
+    constraints.add_argument("--top", default="demod")
+    constraints.add_argument("--corner", action="append", required=True, metavar="NAME=LIBERTY FILES")
+    constraints.add_argument("--logs", required=True)
+    constraints.add_argument("netlist")
+    constraints.add_argument("sdc", nargs="+")
+    constraints.set_defaults(run=sdc)
+    arguments = parser.parse_args()
+    try:
+        arguments.run(arguments)
+    except (OSError, ValueError, KeyError, IndexError, AttributeError) as error:
+        faults.append(f"could not read the views: {error!r}")
     for fault in faults:
         print(f"ERROR: {fault}", file=sys.stderr)
     sys.exit(1 if faults else 0)
