@@ -43,8 +43,11 @@ R11     minor     Eight rings do not fit one column at 16      Two columns of tw
                   multipliers, and the tag limit was fixed     the tag limit is ``N_MULT/2``
 R12     minor     SRAM read delay taken at its best point      5.25 to 5.57 ns used; every SRAM output is       placed and signed-off setup
                                                                registered at its pins                           on SRAM outputs
-R13     none      The cell ceiling of 64,000 read as a         Kept: it bounds runaway synthesis, and the       cell count in the run records
-                  relaxed target                               design is sized at about 32,000
+R13     none      The cell ceiling of 64,000 read as a         Kept as a ceiling. The plan sized the design at  first synthesis (runs s1, s2)
+                  relaxed target                               about 32,000 cells; the first synthesis gave
+                                                               about 64,000 at 12 multipliers, and the planned
+                                                               size was corrected to that, with the reason in
+                                                               its run record
 C1      serious   A chosen channel that never becomes ready    The choice is made again when the chosen         ``starve``, ``starve_disable``
                   stops all six                                channel is disabled, or stays unready 64         stops, the rest go on
                                                                cycles after the visit while another is ready
