@@ -84,6 +84,11 @@ The ``gain`` run now simulates 245 us instead of 35 us, about 0.3 s in
 Verilator, and the model check of the cases (``gen_cases.py --check``) covers
 the two new streams.
 
+The ``gain`` run then ends with the ``gear`` case, a 256-QAM cold start with
+``LOOP`` written at two visit starts, checked bit for bit and for lock against
+the sent symbols (*256-QAM cold start with a gear shift of LOOP*, section
+"Bench check"), and simulates 459 us in all.
+
 Run m2
 ------
 

@@ -229,10 +229,83 @@ LOOP twice (the second write waits until the core has taken the first) and then
 go on. The class ``Engine`` in ``gear_shift.py`` applies the writes at the
 visits given, so the expected symbols of such a case can be made from it.
 
+Bench check
+-----------
+
+The ``gain`` run of the testbench now ends with the short case on the RTL.
+``model/gen_cases.py`` writes it as the ``gear`` case, with the expected
+symbols from the class ``Engine`` and each ``LOOP`` write landing at the start
+of its visit. The 5,120-symbol signal leaves 129 samples for the last visit,
+which needs 133 in the ring to start, so the case appends eight zero samples
+that no symbol reads. The 5,120 symbols are those of the model run above.
+
+Channel 5 is enabled alone with ``CH_CFG5`` 0x015D0003 after ``FE_CTRL``
+0x0000000C and ``LOOP`` 0x000FA1B1, and is fed at 50 Msample/s. Before each
+``LOOP`` write the feed stops 64 samples past the last sample that the visit
+before the write reads, so that visit ends and the next one cannot start. Once
+every symbol of that visit has left, the bench writes ``LOOP`` twice, because
+the second write ends only when the core has taken the first, and then lets
+the feed go on. Every symbol is compared with the model bit for bit. Lock is
+judged over the last 1,024 symbols against the transmitted symbols, which the
+case holds, at the delay and quarter turn with the fewest wrong decisions. Each
+soft symbol is divided by 32 and sliced on the 256-QAM grid, and the run fails
+unless the MER is at least 28 dB and the SER at most 1e-2. The MER from the
+soft symbols reads about 0.07 dB below that of the slicer input (32.69 against
+32.76 dB), because the soft symbols drop three bits.
+
+The figures come from run gear1, ``signoff run --only lock,design,bench`` on
+commit 399144f with this bench and case, and ``tb/run.sh`` gave the same lines.
+The lock check of gear1 failed on port budgets in the sign-off configuration,
+which the bench does not touch.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        18 of 18 items passed, 26 s
+   gear shift: LOOP 0017a1c2 taken after visit 9 with 1344 samples fed, 640 symbols received
+   gear shift: LOOP 0005a1c2 taken after visit 49 with 6463 samples fed, 3200 symbols received
+   gear shift: lock seen after visit 48, soft MER 27.01 dB over visits 45 to 48
+   gear shift: symbols 4096 to 5119 against the sent ones: MER 32.69 dB, SER 0.0e+00, delay 3, quarter turns 1
+   gear shift: 212.5 us simulated
+
+=====================================  ===================  ==================================
+Figure                                 Model (case info)    RTL, run gear1
+=====================================  ===================  ==================================
+Symbols equal to the model                                  5,120 of 5,120
+Lock seen in the soft symbols after    visit 48             visit 48
+MER, symbols 4,096 to 5,119            32.69 dB             32.69 dB
+SER, symbols 4,096 to 5,119            0                    0
+Control, ``LOOP`` 0x000AA1B1           19.90 dB, SER 0.46   19.90 dB, SER 0.46 (scratch run)
+Simulated time of the part                                  212.5 us
+=====================================  ===================  ==================================
+
+The part doubles the CPU time of the ``gain`` run in Verilator, from 0.25 s to
+0.50 s, and the 12 runs of gear1 took 2.7 s of simulation together.
+
+The control is a line of the case's information file, from the model. It was
+also run once on the RTL from a scratch copy of the case whose stream and both
+writes use ``LOOP`` 0x000AA1B1. Every symbol matched, and the lock check failed
+as it should:
+
+.. code-block:: text
+
+   BENCH ERROR at 457256.600 ns: channel 5 not locked over symbols 4096 to 5119: MER 19.90 dB (at least 28), SER 4.6e-01 (at most 1e-02)
+
+With the first write listed at visit 11 and no hold, it lands one visit late,
+and the bench fails at symbol 642, in visit 10 (expected i 397 q 396, received
+i 398 q 397). ``gen_cases.py --check`` fails on a copy of the case with one
+symbol and one hold changed. Without the hold, the writes still landed on
+visits 10 and 50 in a scratch run, because at 50 Msample/s the engine waits for
+samples before each visit (115 unread samples when the first write was taken).
+The hold keeps the landing certain whatever the feed rate.
+
 Not checked
 -----------
 
-The RTL has not been run with this procedure. Only the channel of the loop
+The RTL has been run with the short case alone: not at 250 ppm, not with the
+level step (a ``GAIN`` write on a running channel), and not with the Track
+write made when software sees lock. The gate-level runs and the mutant runs have
+not been repeated with this bench. Only the channel of the loop
 convergence check was used (one echo, MER 35 dB), the write delay was varied
 only by one visit either way, and the procedure has no step for a loss of lock
 after Track (one visit of the 32 runs fell below 25 dB in the soft symbols).

@@ -5,8 +5,8 @@ module demod_tb;
 
   // engine sizes and limits
   localparam int CHANNELS = 6;
-  localparam int MAX_SAMPLES = 8192;
-  localparam int MAX_SYMBOLS = 4096;
+  localparam int MAX_SAMPLES = 16384;
+  localparam int MAX_SYMBOLS = 8192;
   localparam int MAX_VISITS = 4096;
   localparam int VISIT_SYMBOLS = 64;
   localparam int VISIT_SAMPLES = 128;
@@ -322,6 +322,55 @@ module demod_tb;
     end
   endtask
 
+  // gear-shift case: LOOP writes at visit starts and the sent symbols of one channel
+  localparam int WRITES_MAX = 4;
+  int write_count = 0;
+  int write_visit [WRITES_MAX];
+  logic [31:0] write_loop [WRITES_MAX];
+  int write_hold [WRITES_MAX];
+  logic [15:0] transmitted [MAX_SYMBOLS];
+  int transmitted_count = 0;
+  int kept_channel = -1;
+  logic [19:0] kept [MAX_SYMBOLS];
+
+  task automatic load_gear(string name);
+    string folder;
+    int count;
+    int channel;
+    folder = {case_root, "/", name};
+    channel = -1;
+    for (int k = 0; k < channel_total; k++)
+      if (case_mask[k])
+        channel = k;
+    if (channel < 0 || case_mask != 6'd1 << channel) begin
+      fail($sformatf("case %s: the gear-shift case has one channel, not %b", folder, case_mask));
+      return;
+    end
+
+    // visit, LOOP value and samples fed before the write, for each write
+    count = load_hex({folder, "/loop_writes.hex"}, 3 * WRITES_MAX, 32);
+    if (count < 3 || count % 3 != 0)
+      fail($sformatf("case %s: loop_writes.hex holds %0d words, not three for each write", folder, count));
+    write_count = count > 0 ? count / 3 : 0;
+    for (int w = 0; w < write_count; w++) begin
+      write_visit[w] = int'(load_buffer[3 * w][31:0]);
+      write_loop[w] = load_buffer[3 * w + 1][31:0];
+      write_hold[w] = int'(load_buffer[3 * w + 2][31:0]);
+      if (write_visit[w] < 1 || write_visit[w] >= full_visits[channel] || (w > 0 && write_visit[w] <= write_visit[w - 1])
+          || write_hold[w] > sample_count[channel])
+        fail($sformatf("case %s: write %0d at visit %0d after %0d samples does not fit %0d visits of %0d samples", folder,
+                       w, write_visit[w], write_hold[w], full_visits[channel], sample_count[channel]));
+    end
+
+    count = load_hex($sformatf("%s/ch%0d_sent.hex", folder, channel), MAX_SYMBOLS, 16);
+    if (count < VISIT_SYMBOLS * full_visits[channel])
+      fail($sformatf("case %s: ch%0d_sent.hex holds %0d symbols, fewer than the full visits", folder, channel, count));
+    transmitted_count = count;
+    for (int n = 0; n < MAX_SYMBOLS; n++)
+      transmitted[n] = load_buffer[n][15:0];
+    kept_channel = channel;
+  endtask
+
   // channel state, counted from each channel's last restart
   bit feed_on [CHANNELS];
   int sent [CHANNELS];
@@ -562,6 +611,8 @@ module demod_tb;
                        tag, index, cycle, $signed(expected[9:0]), $signed(expected[19:10]),
                        $signed(value_i), $signed(value_q)));
     end
+    if (tag == kept_channel && index < MAX_SYMBOLS)
+      kept[index] = {value_q, value_i};
     expected_index[tag]++;
     received[tag]++;
   endfunction
@@ -1849,6 +1900,7 @@ module demod_tb;
     wait_quiet(1000.0);
     close_streams();
     run_loop_change();
+    run_gear_shift();
     check_flags_clear();
   endtask
 
@@ -1930,6 +1982,184 @@ module demod_tb;
                      from_visit[0], from_visit[1]));
     write_register(LOOP_ADDR, config_words[1]);
     check_readback();
+  endtask
+
+  // lock from the soft symbols
+  localparam real LONE_RATE = 50.0e-3;
+  localparam int LOCK_SYMBOLS = 1024;
+  localparam int LOCK_VISITS = 4;
+  localparam real LOCK_SEEN_DB = 27.0;
+  localparam real LOCKED_MER_DB = 28.0;
+  localparam real LOCKED_SER = 1.0e-2;
+  localparam int DELAY_SPAN = 24;
+
+  // a soft rail divided by 32 and sliced to the odd levels of 256-QAM
+  function automatic int grid_level(logic [9:0] rail);
+    int level;
+    level = 2 * (int'($signed(rail)) >>> 6) + 1;
+    if (level > 15)
+      return 15;
+    if (level < -15)
+      return -15;
+    return level;
+  endfunction
+
+  function automatic real soft_value(logic [9:0] rail);
+    return real'(int'($signed(rail))) / 32.0;
+  endfunction
+
+  // sent symbol n turned by turn quarters
+  function automatic void turned(input int n, input int turn, output int ref_i, output int ref_q);
+    int i;
+    int q;
+    i = int'($signed(transmitted[n][7:0]));
+    q = int'($signed(transmitted[n][15:8]));
+    case (turn)
+      0: begin ref_i = i; ref_q = q; end
+      1: begin ref_i = -q; ref_q = i; end
+      2: begin ref_i = -i; ref_q = -q; end
+      default: begin ref_i = q; ref_q = -i; end
+    endcase
+  endfunction
+
+  // SER and MER of the kept symbols first to last - 1 against the sent ones, at the delay and quarter turn with the
+  // fewest wrong decisions
+  function automatic void judge_lock(input int first, input int last, output real ser, output real mer_db,
+                                     output int best_delay, output int best_turn);
+    int low;
+    int high;
+    int best_low;
+    int best_high;
+    int ref_i;
+    int ref_q;
+    real signal_power;
+    real error_power;
+    ser = 2.0;
+    best_delay = 0;
+    best_turn = 0;
+    best_low = first;
+    best_high = last;
+    for (int delay = -DELAY_SPAN; delay <= DELAY_SPAN; delay++) begin
+      low = first > delay ? first : delay;
+      high = last < transmitted_count + delay ? last : transmitted_count + delay;
+      if (high - low < (last - first) / 2)
+        continue;
+      for (int turn = 0; turn < 4; turn++) begin
+        int wrong;
+        wrong = 0;
+        for (int n = low; n < high; n++) begin
+          turned(n - delay, turn, ref_i, ref_q);
+          if (grid_level(kept[n][9:0]) != ref_i || grid_level(kept[n][19:10]) != ref_q)
+            wrong++;
+        end
+        if (real'(wrong) / real'(high - low) < ser) begin
+          ser = real'(wrong) / real'(high - low);
+          best_delay = delay;
+          best_turn = turn;
+          best_low = low;
+          best_high = high;
+        end
+      end
+    end
+
+    signal_power = 0.0;
+    error_power = 0.0;
+    for (int n = best_low; n < best_high; n++) begin
+      turned(n - best_delay, best_turn, ref_i, ref_q);
+      signal_power += real'(ref_i * ref_i + ref_q * ref_q);
+      error_power += (soft_value(kept[n][9:0]) - ref_i) ** 2 + (soft_value(kept[n][19:10]) - ref_q) ** 2;
+    end
+    mer_db = error_power > 0.0 ? 10.0 * $log10(signal_power / error_power) : 99.0;
+  endfunction
+
+  // Lock as software sees it: the last visit of the first LOCK_VISITS visits, all from first_visit on, whose soft
+  // MER against their own decisions reaches LOCK_SEEN_DB, or -1.
+  function automatic int lock_seen(input int first_visit, input int visits, output real mer_db);
+    mer_db = 0.0;
+    for (int v = first_visit + LOCK_VISITS - 1; v < visits; v++) begin
+      real signal_power;
+      real error_power;
+      signal_power = 0.0;
+      error_power = 0.0;
+      for (int n = (v + 1 - LOCK_VISITS) * VISIT_SYMBOLS; n < (v + 1) * VISIT_SYMBOLS; n++) begin
+        int level_i;
+        int level_q;
+        level_i = grid_level(kept[n][9:0]);
+        level_q = grid_level(kept[n][19:10]);
+        signal_power += real'(level_i * level_i + level_q * level_q);
+        error_power += (soft_value(kept[n][9:0]) - level_i) ** 2 + (soft_value(kept[n][19:10]) - level_q) ** 2;
+      end
+      mer_db = error_power > 0.0 ? 10.0 * $log10(signal_power / error_power) : 99.0;
+      if (mer_db >= LOCK_SEEN_DB)
+        return v;
+    end
+    return -1;
+  endfunction
+
+  // 256-QAM cold start on one channel fed alone at 25 Msym/s, with GAIN set at the enable and LOOP written at
+  // given visit starts. Before each write the feed stops where the previous visit can finish but the next cannot
+  // start. The write is made twice, because the second one only ends once the core has taken the first, and the
+  // feed then resumes. Every symbol is checked, and the last LOCK_SYMBOLS must lock against the sent symbols.
+  task automatic run_gear_shift();
+    bit [5:0] mask;
+    int channel;
+    int first;
+    int last;
+    int delay;
+    int turn;
+    int seen;
+    real ser;
+    real mer_db;
+    real seen_db;
+    realtime start;
+    load_case("gear");
+    load_gear("gear");
+    if (kept_channel < 0 || write_count == 0)
+      return;
+    mask = case_mask;
+    channel = kept_channel;
+    start = $realtime;
+
+    write_register(FE_CTRL_ADDR, config_words[0]);
+    write_register(LOOP_ADDR, config_words[1]);
+    write_register(CH_CFG_ADDR + 12'(4 * channel), config_words[2 + channel]);
+    wait_active(mask);
+    feed_rate[channel] = LONE_RATE;
+    start_streams(mask);
+    sent_limit[channel] = write_hold[0];
+
+    for (int w = 0; w < write_count; w++) begin
+      wait_symbols(channel, VISIT_SYMBOLS * write_visit[w], 400.0);
+      write_register(LOOP_ADDR, write_loop[w]);
+      write_register(LOOP_ADDR, write_loop[w]);
+      $display("gear shift: LOOP %h taken after visit %0d with %0d samples fed, %0d symbols received", write_loop[w],
+               write_visit[w] - 1, sent[channel], received[channel]);
+      sent_limit[channel] = w + 1 < write_count ? write_hold[w + 1] : MAX_SAMPLES;
+    end
+    wait_streams_done(mask, 800.0);
+
+    last = VISIT_SYMBOLS * full_visits[channel];
+    first = last - LOCK_SYMBOLS;
+    seen = lock_seen(write_visit[0], full_visits[channel], seen_db);
+    if (seen < 0)
+      $display("gear shift: no lock seen in the soft symbols");
+    else
+      $display("gear shift: lock seen after visit %0d, soft MER %0.2f dB over visits %0d to %0d", seen, seen_db,
+               seen + 1 - LOCK_VISITS, seen);
+    judge_lock(first, last, ser, mer_db, delay, turn);
+    $display("gear shift: symbols %0d to %0d against the sent ones: MER %0.2f dB, SER %0.1e, delay %0d, quarter turns %0d",
+             first, last - 1, mer_db, ser, delay, turn);
+    if (ser > LOCKED_SER || mer_db < LOCKED_MER_DB)
+      fail($sformatf("channel %0d not locked over symbols %0d to %0d: MER %0.2f dB (at least %0.0f), SER %0.1e (at most %0.0e)",
+                     channel, first, last - 1, mer_db, LOCKED_MER_DB, ser, LOCKED_SER));
+    $display("gear shift: %0.1f us simulated", ($realtime - start) / 1000.0);
+
+    write_register(CH_CFG_ADDR + 12'(4 * channel), config_words[2 + channel] & ~ENABLE_BIT);
+    wait_active(6'd0);
+    wait_quiet(1000.0);
+    close_streams();
+    feed_rate[channel] = 0.0;
+    kept_channel = -1;
   endtask
 
   // back-pressure: random sym_ready and one long stop
