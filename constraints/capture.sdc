@@ -22,13 +22,26 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 source [file join [file dirname [info script]] common.sdc]
 
 # Tester ports
-# The tester holds every input still and strobes no output while the OCC
-# pulses, and the specification gives no budget in this mode. Each port is held
-# to one period of the clock it meets, with no hold check.
+# The pclk domain captures on scan_clk from the tester, which changes the APB
+# inputs 20 ns after each rising edge of scan_clk, within 2 ns, and strobes the
+# APB outputs 5 ns before the next rising edge, counted as in shift.
+set tester_clock [at_mean_arrival scan_clk]
+set apb_in [get_ports {paddr* psel penable pwrite pwdata*}]
+set apb_out [get_ports {prdata* pready pslverr irq}]
+set_input_delay {*}$tester_clock -max 22.0 $apb_in
+set_input_delay {*}$tester_clock -min 18.0 $apb_in
+set_output_delay {*}$tester_clock -max 5.0 $apb_out
+set_output_delay {*}$tester_clock -min 5.0 $apb_out
+
+# The OCC pulses come from the functional clocks, which have no relation to the
+# tester's edges. The tester holds the sample and ready inputs still from before
+# scan_en falls until after the pulses, and strobes the symbol outputs only
+# after them. scan_in reaches only the scan inputs that scan_en deselects here,
+# and scan_out is strobed in the next shift. Each of these ports is held to one
+# period of the clock it meets, with no hold check.
 foreach {ports period} {
   {fe_valid fe_tag* fe_data*} 9.765
   {sym_ready} 7.272
-  {paddr* psel penable pwrite pwdata*} 40.0
   {scan_in*} 7.272
 } {
   set_max_delay $period -ignore_clock_latency -from [get_ports $ports]
@@ -36,7 +49,6 @@ foreach {ports period} {
 }
 foreach {ports period} {
   {sym_valid sym_tag* sym_i* sym_q*} 7.272
-  {prdata* pready pslverr irq} 40.0
   {scan_out*} 7.272
 } {
   set_max_delay $period -ignore_clock_latency -to [get_ports $ports]

@@ -35,6 +35,31 @@ modes = ["shift"]
 period_ns = 9.765
 uncertainty_ns = [0.05, 0.293]
 
+# Tester timing: the tester changes its inputs 20 ns after each rising edge of
+# scan_clk, within 2 ns, and strobes its outputs 5 ns before the next rising
+# edge, counted from the mean clock arrival like every other port budget.
+# scan_in and scan_out in shift, and the APB ports in capture, where the pclk
+# domain captures on scan_clk.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [18.0, 22.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [5.0, 5.0]
+
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*"]
+modes = ["capture"]
+input_ns = [18.0, 22.0]
+
+[[timing.port]]
+name = ["prdata*", "pready", "pslverr", "irq"]
+modes = ["capture"]
+output_ns = [5.0, 5.0]
+
 [[allow]]
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
