@@ -145,7 +145,7 @@ $(BUILD)/route/demod.odb: $(BUILD)/route/inputs.sha256
 	@grep '^route:\|: setup' $(@D)/route.log
 
 # ECO on the routed database: slew and load repair on extracted wires
-ECO_INPUTS := $(BUILD)/route/demod.odb flow/eco.tcl flow/routing_layers.tcl \
+ECO_INPUTS := $(BUILD)/route/demod.odb flow/eco.tcl flow/extraction.tcl flow/routing_layers.tcl \
 	$(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
 $(BUILD)/eco/inputs.sha256: $(ECO_INPUTS) FORCE
 	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(ECO_INPUTS))
@@ -156,7 +156,7 @@ $(BUILD)/eco/demod.odb: $(BUILD)/eco/inputs.sha256
 
 # Final checks (router rules and antennas afresh), DEF, netlist, parasitics,
 # and the timing of every mode
-FINAL_INPUTS := $(BUILD)/eco/demod.odb flow/finish.tcl flow/timing.tcl flow/routing_layers.tcl flow/clocks.tcl \
+FINAL_INPUTS := $(BUILD)/eco/demod.odb flow/finish.tcl flow/extraction.tcl flow/timing.tcl flow/routing_layers.tcl flow/clocks.tcl \
 	$(LAYOUT_LIBRARY) $(SDC_FILES) constraints/shift.sdc constraints/capture.sdc $(KIT_FILES)
 $(BUILD)/final/inputs.sha256: $(FINAL_INPUTS) FORCE
 	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(FINAL_INPUTS))

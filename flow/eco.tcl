@@ -9,13 +9,9 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/routing_layers.tcl
 
-# Extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-set spef [file join $::env(OUT_DIR) routed.spef]
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# Extracted wires, as sign-off takes them
+source $::env(FLOW_DIR)/extraction.tcl
+read_corner_parasitics routed
 
 # Cells as they stand
 set block [ord::get_db_block]
@@ -26,11 +22,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Sign-off reads slow-corner wires 12% heavier than the nominal extraction,
-# and the SRAM address pins allow 0.595 ns, so the margins are wide.
+# The SRAM address pins allow 0.595 ns of slew, so the margins are wide. Hold
+# into the SRAMs gets a little in hand over what the extracted wires show.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 30
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 

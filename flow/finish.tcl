@@ -38,7 +38,6 @@ write_db $::env(OUT_DIR)/demod.odb
 write_def $::env(OUT_DIR)/demod.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(OUT_DIR)/demod.v
 
-# Parasitics for the timing of each mode
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $::env(OUT_DIR)/demod.spef
+# Parasitics for the timing of each mode, as sign-off takes them
+source $::env(FLOW_DIR)/extraction.tcl
+read_corner_parasitics demod
