@@ -30,6 +30,7 @@ for run in "${runs[@]}"; do
   $out/obj/demod_tb "${args[@]}" +period_ns=7.272 > $out/$name.log 2>&1 || true
   result=$(grep -E '^BENCH (PASS|FAIL)' $out/$name.log | tail -1)
   printf '%-26s %s\n' "$name" "${result:-no verdict}"
-  [ "$(tail -n 4 $out/$name.log | grep -c '^BENCH PASS')" = 1 ] || status=1
+  # the simulator prints its own summary after the verdict
+  { grep -q '^BENCH PASS' $out/$name.log && ! grep -q '^BENCH FAIL' $out/$name.log; } || status=1
 done
 exit $status
