@@ -54,6 +54,7 @@ step scan_shift scripts/scan_shift.sh build/demod/place/demod.v
 step scan_shift_bad_input bash -c '! scripts/scan_shift.sh build/demod/place/demod.v --bad swap'
 step capture scripts/capture_sim.sh build/demod/place/demod.v
 step capture_bad_input bash -c '! scripts/capture_sim.sh build/demod/place/demod.v --bad pulses'
+step handoff_checks scripts/handoff_bad_inputs.sh build/ci/handoff_checks
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -31,6 +31,7 @@ own capture_sim scripts/capture_sim.sh build/demod/final/demod.v
 own floorplan_final python3 scripts/check_floorplan.py build/demod/final/demod.def --stage final --chains
 own clock_tree scripts/clock_tree_report.sh
 own idle_power scripts/idle_power.sh
+own handoff_timing make handoff_timing SIGNOFF_REPORT=build/signoff/demod/report.json
 
 echo "own scripts: $passed passed, $failed failed"
 [ $signoff_status -eq 0 ] && [ $failed -eq 0 ]
