@@ -162,6 +162,35 @@ Which sample or visit is free. This holds for the transfer that follows ``preset
 symbols that a channel still delivers after that transfer disables it may
 already use the reset ``LOOP`` values.
 
+256-QAM acquisition
+-------------------
+
+With the reset ``LOOP`` a 256-QAM channel acquires only from a level at or a
+little above nominal, and only once the timing loop has pulled in before the
+FFE adapts. Software acquires it from a cold start with a level step and three
+``LOOP`` writes. Visits of a channel are counted from its enable, and software
+sees a visit's end in the symbols of its tag (64 a visit).
+
+=======  ===================================================  =============================================
+Step     Write                                                When
+=======  ===================================================  =============================================
+Enable   ``LOOP`` 0x000FA1B1 (FFE held), then ``CH_CFGn``     cold start
+         with GAIN, QAM256 and ENABLE
+Level    ``CH_CFGn`` with GAIN x sqrt(174,080 / P)            after visit 39, P being the mean of
+                                                              ``sym_i^2 + sym_q^2`` over visits 8 to 39
+Release  ``LOOP`` 0x0017A1C2                                  once visit 98 has been read
+Track    ``LOOP`` 0x0005A1C2                                  once the soft MER of the last four visits is
+                                                              at least 27 dB
+=======  ===================================================  =============================================
+
+``LOOP`` is common to all channels, so the sequence is for bringing up one
+channel, or several together. The soft MER is taken on the 256-QAM grid: each
+soft symbol divided by 32, each rail sliced to the nearest odd level from -15 to
+15, and the power of the levels over the power of the differences. A channel
+that is not locked reads about 24 dB on this measure and a locked one 29 to 32
+dB. The reference model locks with this sequence at up to about 250 ppm of
+timing offset (run records, 256-QAM cold start with a gear shift of ``LOOP``).
+
 Resets
 ------
 

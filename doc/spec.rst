@@ -29,6 +29,10 @@ because one symbol needs 48 real products (12 complex taps, 4 products each).
 The engine is built with ``N_MULT = 12``. The choice and the cell count that led
 to it are in the run records.
 
+The RTL is frozen at commit a4f8d7a, and the outline with it. A later RTL change
+needs a reason from a report, a review finding or a failing test, and its
+commit message names that reason.
+
 ======================================  =====================================
 Figure                                  Value at ``N_MULT = 12``
 ======================================  =====================================
@@ -138,7 +142,36 @@ This stops the whole pipeline, SRAMs included, with its state, so back-pressure
 from ``sym_ready`` changes no symbol and no loop latency. The FIFO has room for
 the symbol that can still arrive after the gate closes.
 Insertion delay is at most 2.7 ns per domain, OCC and root gate included, and
-skew within a domain at most 0.6 ns.
+skew within a domain at most 0.6 ns. The same holds for scan_clk in shift mode,
+over every flop and SRAM of all three domains.
+
+Scan clock distribution
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode scan_clk enters each domain's tree at its test clock mux: the two
+OCC muxes beside the clk_core and clk_fe pins, about 1,800 um apart at the two
+ends of the south edge, and the pclk test mux beside the pclk pin. The three
+trees differ in depth (about 1.4 ns behind the core's mux, 1.1 ns behind the
+fe's and 0.6 ns behind pclk's at the slow corner), so scan_clk must reach each
+mux at a different time for the flops of all three to be clocked together.
+
+The scan_clk pin sits beside clk_core's. The core's tree is the deepest and
+sets the insertion delay, so its branch is kept as short as possible, and the
+branches to the other two muxes need added delay anyway, so their length costs
+nothing. Each branch is a chain of an even number of inverters from the pin to
+its mux, one beside the pin, one beside the mux and one every 700 um or less
+between them, routed along the south edge and above the state SRAM, with clock
+trunks on Metal4 and Metal5. The clock tree stage then delays each branch in
+front of its last inverter until the middle of its sinks' arrivals meets the
+latest middle of the three, so the spread over all sinks is that of the widest
+tree alone.
+
+The pclk domain is balanced by delay on the scan_clk side of its test mux, not
+by a deeper pclk tree. A pclk tree built to the core's latency would change
+functional timing and the APB port budgets for the sake of a test mode, while
+delay in the scan_clk branch touches shift and capture only and sits in one
+place beside the mux. The distribution's cells are kept from later repair, so
+the balance made at the clock tree stage holds to the routed layout.
 
 Data flow
 ---------
@@ -435,8 +468,16 @@ of ``N_MULT`` needs a new schedule.
 
 With the reset loop gains, the reference model locks 64-QAM from a cold start at
 250 ppm, 3 kHz and a 0.37-symbol timing phase (27.6 dB after settling), but not
-256-QAM (23 dB, no lock). One timing gain cannot both pull in a large phase and
-keep the jitter low enough for 256-QAM. The likely remedy is to acquire with a
-high timing gain and lower it once the channel has locked (software can change
-``LOOP`` at any time, and the engine takes it at a visit start), but this has
-not been tried in the model.
+256-QAM. The cause is mainly the level: with the signal 4% below nominal at the
+slicer, sign-error LMS shrinks a 256-QAM constellation whose decisions are
+mostly wrong, and the FFE must not adapt while the timing loop is still pulling
+in. Software acquires 256-QAM with a level step and three ``LOOP`` writes
+(*Aedicule-DEMOD interface*, section "256-QAM acquisition"), which locks the
+model in 31 of 32 runs at those offsets. At 500 ppm it locks 1 run in 4, and at
+1,000 ppm none, for 64-QAM as well: the timing integrator stores its frequency
+scaled by KI_T, so a gear shift of KI_T steps that frequency, and pulling in
+1,000 ppm needs a timing integrator whose stored frequency does not depend on
+KI_T or a quieter timing detector, which is a hardware change. The 64-QAM cold
+start also depends on the data: with the reset ``LOOP`` one 12,000-symbol stream
+of the loop check ends with the carrier loop at a wrong frequency and no lock.
+The figures are in the run records.
