@@ -351,5 +351,6 @@ handoff_timing: $(HANDOFF_WORK)/check/passed
 	  $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))') $(HANDOFF)
 
 # Whole sign-off: the layout, the sign-off command and the project's own scripts
+# (SIGNOFF_ARGS go to the sign-off command, for example --record)
 signoff:
-	scripts/signoff.sh
+	scripts/signoff.sh $(SIGNOFF_ARGS)
