@@ -79,3 +79,9 @@ and power, which the model does not carry. The hand-off SDCs were also read
 and timed with the shift and capture constraints that give the tester ports
 delays against scan_clk; all nine reads were clean and the worst slacks were
 those above, but those constraints are not part of the f3 run.
+
+In the release run r1, ``make signoff`` built the views from the clean checkout
+and ``make handoff_timing`` compared 18 figures with r1's own sign-off report:
+all within 0.01 ns, the largest difference 7.3 ps (hold at the slow corner in
+func mode, from ``fe_tag[1]``, a port path). The Liberty clock-to-output of
+``sym_valid`` there is 3.422, 2.107 and 1.366 ns at slow, typical and fast.

@@ -14,13 +14,25 @@ p1   detailed placement  b7a9775  +0.68 / +2.36 / +5.53  0       -0.23   2 edges
 f1   whole sign-off      0b73eaf  +0.307 (worst of all)  0       +0.039  none      0        64,130  1,865,842
 f2   whole sign-off      355b988  +0.328 (worst of all)  0       +0.057  none      0        64,130  1,869,364
 f3   whole sign-off      e4df114  +0.328 (worst of all)  0       +0.056  none      0        64,130  1,869,381
+t1   sign-off timing     768fbfb  +0.256 (worst of all)  0       +0.033  none      not run  64,130  n/a
+r1   whole sign-off      c1e47d7  +0.256 (worst of all)  0       +0.060  none      0        64,130  1,861,762
 ===  ==================  =======  =====================  ======  ======  ========  =======  ======  ==========
 
 Synthesis slack is the synthesis tool's own estimate from fan-out wire loads,
 before any repair. Hold at placement is before the clock tree and hold repair.
 
+Run t1 is the sign-off command's timing checks alone (parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions) on the first layout with the scan
+clock distribution, before the ECO read sign-off's parasitics; its sdc check
+failed for want of budgets on the newly clocked tester ports. Run t3 repeated
+those checks with crossings on the layout that r1 rebuilt, and all passed.
+
 Records: *First synthesis and the multiplier count* (s1, s2), *First placement*
-(p1), *Loop convergence of the first arithmetic*, *Bench, coverage and mutants*,
-*First whole sign-off run* (f1), *Outline, ECO and the recorded sign-off
-run* (f2, f3). Run f3 ended in SIGNOFF PASS and is recorded in
-``runs/signoff.csv``, with its verdict lines in ``runs/signoff-f3.txt``.
+(p1), *Loop convergence of the first arithmetic*, *Bench, coverage and mutants*
+(m2, g2), *First whole sign-off run* (f1), *Outline, ECO and the recorded
+sign-off run* (f2, f3), *Scan clock in shift mode, tester timing and sign-off's
+parasitics in the flow* (t1, t3), *Hand-off views timed against sign-off* (h1), *256-QAM cold start
+with a gear shift of LOOP* (gear1), and *Release run r1*. Run r1 ended in
+SIGNOFF PASS with every own script passing, and is recorded in
+``runs/signoff.csv``, with its verdict lines in ``runs/signoff-r1.txt`` (those of
+f3 in ``runs/signoff-f3.txt``).

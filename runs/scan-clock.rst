@@ -29,17 +29,14 @@ the middle of its sinks' arrivals meets the latest middle of the three. Each
 idea was judged on the stage's own figures and on ``make cts_report`` before
 routing. Figures are at the slow corner on estimated wires.
 
-=====================================  ==========  ==========  ==========  =========
-Attempt                                core sinks  fe sinks    pclk sinks  all sinks
-                                       (ns)        (ns)        (ns)        (ns)
-=====================================  ==========  ==========  ==========  =========
-A. scan_clk pin beside clk_core's,     1.92-2.32   2.55-2.82   1.81        2.47-2.87
-   buffer chains (buf_16 every 450 um)
-B. as A, inverter chains (inv_16       1.85-2.24   2.28-2.56   1.57        2.23-2.62
-   every 700 um)
-C. as B, clock trunks on Metal4 and    1.69-2.03   1.83-2.14   1.30        1.81-2.15
-   Metal5
-=====================================  ==========  ==========  ==========  =========
+================================================  ===============  =============  ===============  ==============
+Attempt                                           core sinks (ns)  fe sinks (ns)  pclk sinks (ns)  all sinks (ns)
+================================================  ===============  =============  ===============  ==============
+A. scan_clk pin beside clk_core's, buffer chains  1.92-2.32        2.55-2.82      1.81             2.47-2.87
+   (buf_16 every 450 um)
+B. as A, inverter chains (inv_16 every 700 um)    1.85-2.24        2.28-2.56      1.57             2.23-2.62
+C. as B, clock trunks on Metal4 and Metal5        1.69-2.03        1.83-2.14      1.30             1.81-2.15
+================================================  ===============  =============  ===============  ==============
 
 The first three columns are before the balancing delay, the last after it. In
 A each buf_16 stage cost about 0.18 ns, so the 2,000 um branch to the clk_fe
