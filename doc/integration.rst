@@ -3,7 +3,9 @@ Aedicule-DEMOD integration notes
 
 The gateway chip places four ``demod`` engines between the channelizer and the
 trellis decoders. Each engine is one hard macro with its own clocks, resets and
-test controls, and nothing is shared between engines inside the macro.
+test controls, and nothing is shared between engines inside the macro. Figures
+below come from the release run r1 (``make signoff`` on a clean checkout, see
+the run records) unless another run is named.
 
 Views
 -----
@@ -14,48 +16,237 @@ View                           Contents
 GDS                            the routed block, merged with the kit's cells and SRAMs
 LEF                            outline, pins, obstructions on Metal1 to Metal5 and the
                                TopMetal1 supply pins
-Liberty                        timing model at the slow, typical and fast corners
+Liberty                        timing model of func mode at the slow, typical and fast
+                               corners
 Verilog netlist                the final netlist with scan chains
 SPEF                           extracted parasitics at each corner
 SDC                            one file per mode (func, shift, capture)
 =============================  ======================================================
 
-``make handoff`` builds every view from the checkout into ``build/demod/handoff``.
-The Liberty views are written one corner per session, from constraints without
-a driving cell on the clock ports, so that the fast view carries fast
-clock-to-output times (``sym_valid`` 3.52, 2.15 and 1.38 ns at slow, typical and
-fast). They model func mode only, leave out the maximum-delay bounds on the scan
-outputs, and carry no power. The SPEF of each corner is the nominal extraction
-with its capacitance scaled by 1.12 (slow) and 0.88 (fast), because the kit's
-extraction rules hold one model. The LEF blocks Metal1 to Metal5 over the whole
-block, so the chip routes over it on TopMetal2 only, and reaches VDD and VSS on
-the TopMetal1 stripes.
+``make handoff`` builds every view from the checkout into ``build/demod/handoff``
+and checks them against each other. The LEF's pins, their sides and shapes must
+equal the final DEF's, the Liberty pins must equal the netlist's ports, and each
+mode's SDC must read with the netlist at every corner without a warning or a
+query that matches nothing. The LEF blocks Metal1 to Metal5 over the whole block,
+so the chip routes over it on TopMetal2 only and reaches VDD and VSS on the
+TopMetal1 stripes.
 
-Clocks and resets
------------------
+The SPEF files are the sign-off extraction itself. The final layout is extracted
+once with the kit's rules and the kit's layer and via resistances, and the
+capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one, with
+the resistance unchanged. Each corner is timed with its own Liberty and SPEF, and
+the SDC carries the 5% early and late derates.
+
+Each SDC holds every value resolved and needs no Tcl of ours. Port delays refer
+to the clock arrival at one register near the mean of its domain
+(``-reference_pin``). Sign-off picks that register at each corner, while the
+hand-off file uses one register for both, so a port path can read a few
+picoseconds apart from sign-off.
+
+The Liberty views are written one corner per session, from constraints without a
+driving cell on the inputs, so the fast view carries fast clock-to-output times.
+They model func mode only. No arc refers to scan_clk, so shift and capture are
+not in them, and test_mode, scan_en and the OCC enables carry no timing. The scan
+ports appear as in func mode, scan_in with a setup check against the functional
+clock of its chain and scan_out with a clock-to-output from it, without the
+tester timing of the test modes. The views carry no power.
+
+The scan ports are therefore timed in shift mode from the netlist, the SPEF and
+``demod_shift.sdc``, which gives scan_in and scan_out input and output delays
+against scan_clk with hold checked (see Test below). At the chip level that is
+flat timing, with each engine's netlist and ``read_spef -path`` for its
+instance. On the block alone it is a session such as:
+
+.. code-block:: tcl
+
+   read_liberty sg13g2_stdcell_slow_1p08V_125C.lib
+   read_liberty RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+   read_liberty RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+   read_verilog demod.v
+   link_design demod
+   read_sdc demod_shift.sdc
+   read_spef demod_slow.spef
+   report_checks -path_delay min_max -from [get_ports scan_in*]
+   report_checks -path_delay min_max -to [get_ports scan_out*]
+
+Timed this way in every mode, the views agree with the sign-off run of the same
+layout (``make handoff_timing``). Worst slack in ns:
+
+=======  ======  ============  ===============  ===========  ==============
+Mode     Corner  Setup, views  Setup, sign-off  Hold, views  Hold, sign-off
+=======  ======  ============  ===============  ===========  ==============
+func     slow    +0.256        +0.256           +0.327       +0.334
+func     typ     +1.893        +1.894           +0.202       +0.200
+func     fast    +2.553        +2.552           +0.106       +0.106
+shift    slow    +4.865        +4.865           +0.317       +0.317
+shift    typ     +5.698        +5.698           +0.173       +0.173
+shift    fast    +6.142        +6.142           +0.060       +0.060
+capture  slow    +0.256        +0.256           +0.334       +0.334
+capture  typ     +2.854        +2.854           +0.210       +0.210
+capture  fast    +4.340        +4.340           +0.106       +0.106
+=======  ======  ============  ===============  ===========  ==============
+
+Every figure that differs is a port path (``fe_tag``, ``sym_ready``). The
+Liberty clock-to-output of ``sym_valid`` is 3.42, 2.11 and 1.37 ns at slow,
+typical and fast.
+
+Pins
+----
+
+Signal pins are on Metal2 on the south edge and on Metal3 on the west and east
+edges, and VDD and VSS are TopMetal1 stripes over the whole block. Positions are
+in um from the die's lower left corner (die 2400.48 x 1500.66 um).
+
+=====  ======  ==================================================  ======================
+Edge   Layer   Pins                                                Position
+=====  ======  ==================================================  ======================
+west   Metal3  ``fe_valid``, ``fe_tag[2:0]``, ``fe_data[23:0]``    y 651 to 745
+east   Metal3  ``sym_valid``, ``sym_ready``, ``sym_tag[2:0]``,     y 651 to 672
+               ``sym_i[9:0]``, ``sym_q[9:0]``
+south  Metal2  ``clk_fe``                                          x 105
+south  Metal2  APB (``paddr``, ``psel``, ``penable``, ``pwrite``,  x 220 to 1,111
+               ``pwdata``, ``prdata``, ``pready``, ``pslverr``,
+               ``irq``), ``pclk`` (x 666), resets, ``test_mode``,
+               ``scan_en``, ``occ_core_en``, ``occ_fe_en``,
+               ``scan_in[7:0]``, ``scan_out[7:0]``
+south  Metal2  ``clk_core`` (x 1,917), ``scan_clk`` (x 1,937)      east of the state SRAM
+=====  ======  ==================================================  ======================
+
+Inputs are expected to be driven by an ``sg13g2_buf_2`` or stronger, and outputs
+see up to 20 fF. Every port that switches has its own buffer inside the block.
+
+Clocks
+------
 
 Every clock enters on the south edge. clk_core, clk_fe and pclk may come from
 sources asynchronous to each other. Each engine's insertion delay is at most 2.7
-ns from its clock pin to any register, OCC and root gate included (2.12 ns for
-clk_core at the slow corner), so the four engines can be balanced with each
-other at the chip level. In shift mode scan_clk reaches the pclk domain about
-1 ns before the other two, up to 2.94 ns in all, which the tester's 40 ns period
-absorbs. Resets are asserted
-asynchronously and must stay low for at least 200 ns with every clock running.
+ns from its clock pin to any register or SRAM clock pin, OCC and root gate
+included, and the skew within a domain at most 0.6 ns, so the four engines can
+be balanced with each other at the chip level. In shift mode scan_clk reaches
+every flop and SRAM of all three domains within the same limits. In capture
+mode clk_core and clk_fe run through the same trees as in func mode, and the
+pclk domain runs on scan_clk through the same path as in shift.
+
+Insertion delay (latest arrival) and skew (latest less earliest) in ns, on the
+final layout with sign-off's parasitics and the 5% late derate:
+
+========  ===========  ===================  ===================
+Clock     Mode         Slow (1.08 V 125 C)  Fast (1.32 V -40 C)
+========  ===========  ===================  ===================
+clk_core  func         2.12 / 0.40          0.98 / 0.20
+clk_fe    func         1.97 / 0.42          0.88 / 0.17
+pclk      func         0.99 / 0.04          0.42 / 0.03
+scan_clk  shift        2.25 / 0.42          1.04 / 0.20
+========  ===========  ===================  ===================
+
+Each figure is insertion / skew over every register and SRAM clock pin of the
+domain (for scan_clk, of all three). The arrival at the registers on port paths
+is within 0.09 ns of their domain's mean at every corner (sign-off's clocks
+check), which is what the port budgets count from.
+
+Resets
+------
+
+``core_rst_n``, ``fe_rst_n`` and ``presetn`` are active low, asserted
+asynchronously and released through a synchronizer on their own clock. Each must
+stay low for at least 200 ns with every clock running. They may be asserted and
+released in any order, alone or together, and the block comes out of each in a
+defined state (*Aedicule-DEMOD interface*, section "Resets"). No port accepts a
+transfer while the logic behind it is in reset. In both test modes the
+synchronizers are bypassed and the tester drives the resets directly; it holds
+them high during shift and capture.
 
 Test
 ----
 
-``test_mode``, ``scan_en``, ``occ_core_en`` and ``occ_fe_en`` are static within a
-pattern. In shift mode every scan flop runs on ``scan_clk`` at 25 MHz. Each of
-the eight chains runs from ``scan_in[k]`` to ``scan_out[k]`` within one clock
-domain. In capture mode the tester enables one OCC per pattern, and that OCC
-gives two pulses at its functional period after ``scan_en`` falls. The OCCs' own
-control flops are not on a chain.
+Every flop is a scan flop except the control flops of the two OCCs, on eight
+chains of 959, 958, 959, 958, 959, 958, 1,073 and 203 flops. Chains 0 to 5 are
+in the clk_core domain, chain 6 in clk_fe and chain 7 in pclk, so no chain
+crosses a clock tree. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+A pattern runs as follows.
+
+1. Set ``test_mode`` high and keep it high for the whole test. The root clock
+   gates are then open, the reset synchronizers bypassed and the SRAM enables
+   forced off during shift.
+2. Shift: set ``scan_en`` high and give scan_clk pulses (25 MHz at most). The
+   tester changes ``scan_in`` 20 ns after each rising edge of scan_clk, within
+   2 ns, and strobes ``scan_out`` 5 ns before the next rising edge. Like every
+   port budget of the block, these count from the mean arrival of the clock at
+   the registers, which is within 2.7 ns of the scan_clk pin. clk_core and
+   clk_fe keep running from their sources.
+3. Set ``occ_core_en`` or ``occ_fe_en`` (one of them) and hold the functional
+   inputs still.
+4. Capture: set ``scan_en`` low. Once the OCC has synchronized it, it gives
+   exactly two pulses at its functional period and then stays low until
+   ``scan_en`` rises again. The pclk domain captures on scan_clk pulses given in
+   this phase, with the APB inputs changed and the APB outputs strobed on the
+   same tester timing as scan_in and scan_out.
+5. Set ``scan_en`` high and shift the result out while the next pattern shifts
+   in.
+
+The capture simulation of the final netlist (run r1) shows two clk_core pulses
+7.272 ns apart from the clk_core OCC, two clk_fe pulses 9.765 ns apart from the
+clk_fe OCC, none from the other OCC, and only scan_clk's pulses at every probe
+during shift. The scan shift simulation passes a pattern through all eight
+chains. Paths between the capture clocks are not timed at speed, because one
+OCC fires in a pattern; they keep a bound of the faster period.
+
+Software bring-up
+-----------------
+
+After reset every channel is disabled, ``LOOP`` is 0x000AA1B1 and ``DC_SHIFT`` is
+12. A channel is brought up as follows.
+
+1. Write ``FE_CTRL`` and ``LOOP`` if other values are wanted, and ``IRQ_EN``.
+2. Write ``CH_CFGn`` with GAIN (256 = 1.0), QAM256 and ENABLE in one write
+   (for example 0x01400001 for 64-QAM at a gain of 1.25).
+3. Poll ``STATUS`` until ``ACTIVE_CORE[n]`` and ``ACTIVE_FE[n]`` both read 1.
+   Samples sent after that are kept. The first symbols appear once the ring
+   holds 133 samples.
+
+For 64-QAM the reset ``LOOP`` serves. For 256-QAM software acquires the channel
+with the level step and ``LOOP`` writes of *Aedicule-DEMOD interface*, section
+"256-QAM acquisition": ``LOOP`` 0x000FA1B1 before the enable, GAIN set from the
+soft power after visit 39, ``LOOP`` 0x0017A1C2 from visit 100, and 0x0005A1C2
+once the soft MER reaches 27 dB. ``LOOP`` is common to all channels. The
+reference model acquires 256-QAM so at up to about 250 ppm of timing offset.
+
+Overflow of a ring and samples with a tag of 6 or 7 set sticky flags in
+``STATUS``, which ``CLEAR`` clears and ``irq`` reports as ``IRQ_EN`` allows.
 
 Power
 -----
 
 The block's grid uses Metal5 and TopMetal1. VDD and VSS pins are TopMetal1
-stripes, which the chip connects from TopMetal2. The block's static drop is at
-most 3% of the supply on each rail, its share of the chip's budget.
+stripes, which the chip connects from TopMetal2.
+
+=====================================  ========================================================
+Figure                                 Value
+=====================================  ========================================================
+Workload power                         79.7 mW, sign-off's power check: the bench's workload
+                                       run (six channels at full rate), func mode, typical
+                                       corner (1.20 V 25 C), extracted parasitics, activity
+                                       without cell delays (no glitch power)
+Full-load standard-cell power          83.25 mW, own script: six channels of the workload case
+                                       at the nominal rate on the final netlist, typical corner,
+                                       final parasitics, SRAMs (1.93 mW) not counted
+Idle standard-cell power               9.06 mW (10.9% of full load, limit 15%), same script:
+                                       every channel disabled, all clocks running at the pins,
+                                       no samples, ``sym_ready`` high, APB idle after
+                                       configuration, over the same 12 us window
+Static IR drop                         0.093% on VDD, 0.081% on VSS (limit 3% per rail),
+                                       workload power, supplies ideal at the 39 and 40
+                                       TopMetal1 pin stripes
+=====================================  ========================================================
+
+The drop is the block's alone; the chip's grid down to the TopMetal1 stripes
+adds its own, within the chip's share of the budget.
+
+Known limits
+------------
+
+The specification's section Known limits lists them: 256-QAM acquires only up
+to about 250 ppm of timing offset, the 64-QAM cold start depends on the data,
+and the engine has about 64,000 cells, twice the first estimate. The Liberty
+views model func mode only and carry no power, as described under Views.
