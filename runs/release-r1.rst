@@ -58,3 +58,14 @@ power (activity comes from a run without cell delays). The equivalence of the
 RTL with the final netlist rests, for 942 of 23,586 compare points, on 20,000
 random cycles rather than a proof (the rtl check's note). Four mutants survive;
 their arguments are in *Bench, coverage and mutants*.
+
+Confirmation on the release commit (r2)
+---------------------------------------
+
+Run r2 repeated ``make signoff`` (without ``--record``) on a clean checkout of
+the release commit d70301b, tagged v1.0, whose build inputs equal c1e47d7's.
+It ended in SIGNOFF PASS with 30 checks passed (the record check now compared
+the 16 figures with those r1 recorded, and all matched) and all 7 own scripts
+passing, in 38 minutes. Its figures line is the same as r1's, and the final DEF
+is byte for byte the same as r1's. The two GDS files differ in their bytes;
+that difference was not examined further.

@@ -16,6 +16,7 @@ f2   whole sign-off      355b988  +0.328 (worst of all)  0       +0.057  none   
 f3   whole sign-off      e4df114  +0.328 (worst of all)  0       +0.056  none      0        64,130  1,869,381
 t1   sign-off timing     768fbfb  +0.256 (worst of all)  0       +0.033  none      not run  64,130  n/a
 r1   whole sign-off      c1e47d7  +0.256 (worst of all)  0       +0.060  none      0        64,130  1,861,762
+r2   whole sign-off      d70301b  +0.256 (worst of all)  0       +0.060  none      0        64,130  1,861,762
 ===  ==================  =======  =====================  ======  ======  ========  =======  ======  ==========
 
 Synthesis slack is the synthesis tool's own estimate from fan-out wire loads,
