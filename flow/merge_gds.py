@@ -70,6 +70,11 @@ labels = layout.find_layer(10, 25)
 if pins is None or labels is None or top.shapes(pins).is_empty() or top.shapes(labels).is_empty():
     fail("no Metal2 pin shapes (10/2) or pin labels (10/25) on the top cell")
 
-layout.write(env["GDS"])
+# Without time stamps in the library header, the same DEF and kit give the
+# same bytes, so a delivery can be compared by its checksum.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(env["GDS"], save_options)
 print(f"gds: {env['GDS']} with {len(masters)} masters from {len(gds_files)} GDS files, "
       f"{top.shapes(pins).size()} Metal2 pin shapes")
