@@ -28,10 +28,14 @@ if grep -qE '^(x|undriven|full_case|parallel_case) ' "$out/findings.txt"; then
 fi
 
 # The netlist keeps scan_out as an inner wire.
-sed -e 's/^\(module demod(.*\)\bscan_out,\s*/\1/' \
-    -e 's/^\(\s*\)scan_out,\s*$//' \
-    -e 's/^\(\s*\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' \
-    "$netlist" > "$out/in/net.v"
+python3 - "$netlist" "$out/in/net.v" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+header, body = text.split(");", 1)
+header = re.sub(r"\bscan_out\s*,\s*", "", header, count=1)
+body = re.sub(r"\boutput\s+(\[7:0\]\s*)?scan_out\s*;", r"wire \1scan_out;", body, count=1)
+open(sys.argv[2], "w").write(header + ");" + body)
+PYTHON
 if grep -q "output.*scan_out" "$out/in/net.v" || ! grep -q "wire.*scan_out" "$out/in/net.v"; then
   echo "equiv: scan_out was not taken off the netlist" >&2
   exit 1

@@ -6,6 +6,7 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 TIMER = laypnr
 DRAW = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 EQUIVALENCE = tools/equiv.sh
+EQUIVALENCE_ECO = tools/equiv_eco.sh
 
 # Versions go into every stage's stamp, so a new tool rebuilds the stages it runs.
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>&1)
