@@ -1,9 +1,22 @@
 # Aedicule-DEMOD block flow: synthesis, floorplan, placement and equivalence.
-# Every stage writes under build/demod and reruns only when the content of its
-# inputs changes (the stamp beside each stage holds their hashes).
+# Every stage reruns only when the content of its inputs changes (the stamp
+# beside each stage holds their hashes).
+#
+# RELEASE=1.0 builds the signed-off layout in build/demod from the frozen RTL.
+# RELEASE=1.1 (the default) applies the patches of eco/ to a copy of the
+# sources and makes a functional ECO on the routed 1.0 database, in
+# build/demod-1.1.
 
 THREADS := 8
-BUILD := build/demod
+RELEASE ?= 1.1
+BASE := build/demod
+ifeq ($(RELEASE),1.0)
+BUILD := $(BASE)
+else ifeq ($(RELEASE),1.1)
+BUILD := build/demod-1.1
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
 include tools/flow.mk
 
 # Kit
@@ -29,12 +42,20 @@ export THREADS
 export FLOW_DIR := $(CURDIR)/flow
 
 # Design
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-ifeq ($(RTL),)
-RTL := $(sort $(wildcard rtl/*.sv))
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(DESIGN_FILES),)
+DESIGN_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 SDC := constraints/func.sdc
 SDC_FILES := $(SDC) constraints/common.sdc
+ifeq ($(RELEASE),1.0)
+RTL := $(DESIGN_FILES)
+SYNTH_SDC := $(SDC)
+else
+ECO_SOURCE := $(BUILD)/src
+RTL := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
+SYNTH_SDC := constraints/eco_synthesis.sdc
+endif
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 LAYOUT_LIBRARY := flow/libraries.tcl flow/constraints.tcl flow/checks.tcl flow/scan.tcl $(PLATFORM_DIR)/setRC.tcl
 
@@ -42,7 +63,11 @@ LAYOUT_LIBRARY := flow/libraries.tcl flow/constraints.tcl flow/checks.tcl flow/s
 .PHONY: all synth floorplan global place picture cts groute route eco final gds layout_picture equiv clean signoff FORCE
 .DELETE_ON_ERROR:
 
+ifeq ($(RELEASE),1.0)
 all: place picture final
+else
+all: final
+endif
 
 synth: $(BUILD)/synth/demod.v
 floorplan: $(BUILD)/floorplan/demod.odb
@@ -71,14 +96,18 @@ layout = $(LAYOUT) flow/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -30 $(@D)/$(1).
 
 # Synthesis
 SYNTH_INPUTS := $(RTL) $(SDC_FILES) tools/synth.tcl tools/flow.mk $(KIT_FILES)
+ifneq ($(SYNTH_SDC),$(SDC))
+SYNTH_INPUTS += $(SYNTH_SDC)
+endif
 $(BUILD)/synth/inputs.sha256: $(SYNTH_INPUTS) FORCE
 	$(call stamp,'$(SYNTHESIS_VERSION)' $(THREADS),$(SYNTH_INPUTS))
 
 $(BUILD)/synth/demod.v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(@D)/stages
-	$(SYNTHESIZE) $(@D) $(SDC) $(RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTHESIZE) $(@D) $(SYNTH_SDC) $(RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "^cells\|^area\|^worst" $(@D)/results.txt
 
+ifeq ($(RELEASE),1.0)
 # Floorplan, macros, pins, scan flops and power grid
 FLOORPLAN_INPUTS := $(BUILD)/synth/demod.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl \
 	$(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
@@ -154,6 +183,52 @@ $(BUILD)/eco/demod.odb: $(BUILD)/eco/inputs.sha256
 	DATABASE=$(BUILD)/route/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,eco)
 	@grep '^eco:' $(@D)/eco.log
 
+else
+# Release 1.1: the sources with the patches of eco/, in a copy of their own
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TREE := $(sort $(DESIGN_FILES) $(wildcard tb/* model/*.py tests/*.sv) $(shell find tests/cases -type f) design.json)
+$(ECO_SOURCE)/inputs.sha256: $(ECO_TREE) $(ECO_PATCHES) FORCE
+	$(call stamp,'$(ECO_PATCHES)',$(ECO_TREE) $(ECO_PATCHES))
+
+$(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha256
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests $(ECO_SOURCE)/design.json
+	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -N -r - --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+$(RTL): $(ECO_SOURCE)/applied ;
+
+.PHONY: eco_source
+eco_source: $(ECO_SOURCE)/applied
+
+# The routed 1.0 database, made by the 1.0 flow
+$(BASE)/final/demod.odb $(BASE)/final/demod.v &: FORCE
+	$(MAKE) --no-print-directory RELEASE=1.0 final
+
+# Logic patch: the changed registers' new fan-in cones
+PATCH_INPUTS := $(BASE)/final/demod.v $(BUILD)/synth/demod.v flow/functional_patch.py $(LIB_SLOW)
+$(BUILD)/patch/inputs.sha256: $(PATCH_INPUTS) FORCE
+	$(call stamp,patch,$(PATCH_INPUTS))
+
+$(BUILD)/patch/patch.tcl: $(BUILD)/patch/inputs.sha256
+	python3 flow/functional_patch.py --liberty $(LIB_SLOW) --old $(BASE)/final/demod.v --new $(BUILD)/synth/demod.v \
+	  --patch $@ > $(@D)/patch.txt || { cat $(@D)/patch.txt; rm -f $@; exit 1; }
+	@head -1 $(@D)/patch.txt
+
+# Functional ECO on the routed 1.0 database
+ECO_INPUTS := $(BASE)/final/demod.odb $(BUILD)/patch/patch.tcl flow/functional_eco.tcl flow/functional_eco_steps.tcl \
+	flow/extraction.tcl flow/routing_layers.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
+$(BUILD)/eco/inputs.sha256: $(ECO_INPUTS) FORCE
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(ECO_INPUTS))
+
+$(BUILD)/eco/demod.odb: $(BUILD)/eco/inputs.sha256
+	DATABASE=$(BASE)/final/demod.odb PATCH=$(BUILD)/patch/patch.tcl SDC=$(SDC) OUT_DIR=$(@D) $(call layout,functional_eco)
+	@grep '^functional_eco: .* added' $(@D)/functional_eco.log
+
+endif
+
 # Final checks (router rules and antennas afresh), DEF, netlist, parasitics,
 # and the timing of every mode
 FINAL_INPUTS := $(BUILD)/eco/demod.odb flow/finish.tcl flow/extraction.tcl flow/timing.tcl flow/routing_layers.tcl flow/clocks.tcl \
@@ -199,13 +274,24 @@ $(BUILD)/picture/inputs.sha256: $(PICTURE_INPUTS) FORCE
 $(BUILD)/place/demod.png: $(BUILD)/picture/inputs.sha256
 	DEF=$(BUILD)/place/demod.def IMAGE=$@ $(DRAW) flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1
 
-# Equivalence of the netlist after global placement with the RTL
+# Equivalence with the RTL: the netlist after global placement in 1.0; in 1.1
+# the new synthesis against its RTL, and the final netlist of the ECO against
+# that synthesis
+ifeq ($(RELEASE),1.0)
 EQUIV_INPUTS := $(BUILD)/global/demod.odb $(BUILD)/synth/demod.v $(RTL) tools/equiv.sh tools/equiv.yaml
+else
+EQUIV_INPUTS := $(BUILD)/final/demod.def $(BUILD)/final/demod.v $(BUILD)/synth/demod.v $(RTL) \
+	tools/equiv.sh tools/equiv.yaml tools/equiv_eco.sh tools/equiv_paired.yaml
+endif
 $(BUILD)/equiv/inputs.sha256: $(EQUIV_INPUTS) FORCE
 	$(call stamp,'$(EQUIVALENCE_VERSION)' $(THREADS),$(EQUIV_INPUTS))
 
 $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha256
+ifeq ($(RELEASE),1.0)
 	$(EQUIVALENCE) $(BUILD)/global/demod.v $(BUILD)/synth/stages $(@D) $(RTL)
+else
+	$(EQUIVALENCE_ECO) $(BUILD)/final/demod.v $(BUILD)/synth/demod.v $(BUILD)/synth/stages $(@D) $(RTL)
+endif
 	touch $@
 
 clean:
@@ -353,4 +439,4 @@ handoff_timing: $(HANDOFF_WORK)/check/passed
 # Whole sign-off: the layout, the sign-off command and the project's own scripts
 # (SIGNOFF_ARGS go to the sign-off command, for example --record)
 signoff:
-	scripts/signoff.sh $(SIGNOFF_ARGS)
+	RELEASE=$(RELEASE) scripts/signoff.sh $(SIGNOFF_ARGS)

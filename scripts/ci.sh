@@ -22,9 +22,10 @@ step() {
 
 # A sign-off run passes here when nothing it ran failed.
 signoff_step() {
-  local log=$1
-  shift
-  signoff run signoff/demod.toml "$@" > "$log" 2>&1
+  local config=$1
+  local log=$2
+  shift 2
+  signoff run $config "$@" > "$log" 2>&1
   local status=$?
   grep -E "^(PASS|FAIL|N/A|OPEN) |^SIGNOFF|^figures|^ +(fail|note)" "$log"
   [ $status -eq 0 ] && grep -qE "^SIGNOFF (PASS|PARTIAL|OPEN)" "$log"
@@ -45,9 +46,10 @@ bad_floorplan() {
 step cases python3 model/gen_cases.py --check
 step four_state scripts/four_state.sh
 step four_state_bad_input bash -c '! scripts/four_state.sh +skip_reset'
-step function signoff_step build/ci/function.txt --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
-step flow make global place equiv
-step early signoff_step build/ci/early.txt --early build/demod/global/demod.def --out build/signoff/ci_early
+step function signoff_step signoff/demod.toml build/ci/function.txt --only lock,design,bench,coverage,mutants -j 8 \
+  --out build/signoff/ci_function
+step flow make RELEASE=1.0 global place equiv
+step early signoff_step signoff/demod.toml build/ci/early.txt --early build/demod/global/demod.def --out build/signoff/ci_early
 step floorplan python3 scripts/check_floorplan.py build/demod/place/demod.def --stage place --chains
 step floorplan_bad_input bad_floorplan
 step scan_shift scripts/scan_shift.sh build/demod/place/demod.v
@@ -55,6 +57,13 @@ step scan_shift_bad_input bash -c '! scripts/scan_shift.sh build/demod/place/dem
 step capture scripts/capture_sim.sh build/demod/place/demod.v
 step capture_bad_input bash -c '! scripts/capture_sim.sh build/demod/place/demod.v --bad pulses'
 step handoff_checks scripts/handoff_bad_inputs.sh build/ci/handoff_checks
+
+# Release 1.1: the patches of eco/ apply to a copy, whose cases match the
+# changed model and whose bench, coverage and mutants pass
+step eco_source make RELEASE=1.1 eco_source
+step eco_cases bash -c 'cd build/demod-1.1/src && python3 model/gen_cases.py --check'
+step eco_function signoff_step signoff/demod_eco.toml build/ci/eco_function.txt \
+  --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_eco_function
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,9 +1,17 @@
 #!/bin/bash
 # Whole sign-off of the demod block: the layout rebuilt from the checkout, the
 # sign-off command with every check, and the project's own scripts on the final
-# layout. Extra arguments go to the sign-off command (for example --record).
+# layout. RELEASE (1.1 by default, or 1.0) picks the layout and its
+# configuration. Extra arguments go to the sign-off command (for example
+# --record).
 set -u
 cd "$(dirname "$0")/.."
+release=${RELEASE:-1.1}
+case $release in
+  1.0) config=signoff/demod.toml; name=demod; build=build/demod; design=design.json ;;
+  1.1) config=signoff/demod_eco.toml; name=demod-eco; build=build/demod-1.1; design=build/demod-1.1/src/design.json ;;
+  *) echo "signoff: RELEASE is 1.0 or 1.1"; exit 1 ;;
+esac
 mkdir -p build/own
 passed=0
 failed=0
@@ -20,18 +28,19 @@ own() {
   fi
 }
 
-make final equiv handoff || exit 1
+make --no-print-directory RELEASE=$release final equiv handoff || exit 1
 
-signoff run signoff/demod.toml "$@"
+signoff run $config "$@"
 signoff_status=$?
 
-own four_state scripts/four_state.sh
-own scan_shift scripts/scan_shift.sh build/demod/final/demod.v
-own capture_sim scripts/capture_sim.sh build/demod/final/demod.v
-own floorplan_final python3 scripts/check_floorplan.py build/demod/final/demod.def --stage final --chains
-own clock_tree scripts/clock_tree_report.sh
-own idle_power scripts/idle_power.sh
-own handoff_timing make handoff_timing SIGNOFF_REPORT=build/signoff/demod/report.json
+final=$build/final
+own four_state env DESIGN=$design scripts/four_state.sh
+own scan_shift scripts/scan_shift.sh $final/demod.v
+own capture_sim scripts/capture_sim.sh $final/demod.v
+own floorplan_final python3 scripts/check_floorplan.py $final/demod.def --stage final --chains
+own clock_tree scripts/clock_tree_report.sh --def $final/demod.def --spef $final/demod.spef
+own idle_power scripts/idle_power.sh --def $final/demod.def --netlist $final/demod.v --spef $final/demod.spef
+own handoff_timing make --no-print-directory -s RELEASE=$release handoff_timing SIGNOFF_REPORT=build/signoff/$name/report.json
 
 echo "own scripts: $passed passed, $failed failed"
 [ $signoff_status -eq 0 ] && [ $failed -eq 0 ]
