@@ -135,4 +135,4 @@ stage = "layout"
 reason = "scan flops are swapped and stitched by the layout flow after the floorplan"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
