@@ -4,8 +4,10 @@ Aedicule-DEMOD design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, working concrete cases through it. A second reading
 of the plan added cases C1 to C5. Each row gives the failing case, the fix that
-went into the specification, and the test or run that covers it. Bench runs are
-named by their ``+test`` argument.
+went into the specification, and the test or run that covers it. Case E1 was
+found after release 1.0 in the gear-shift runs of the reference model, and
+release 1.1 answers it; that change was not put to separate readers. Bench runs
+are named by their ``+test`` argument.
 
 ======  ========  ===========================================  ===============================================  ==============================
 Case    Severity  Failing case                                 Fix or reason for none                           Test or run
@@ -61,4 +63,8 @@ C4      serious   A one-domain reset changes pointers and      Ring pointers and
                   logic                                                                                         symbols only
 C5      serious   No minimum reset length, so a short core     Each reset lasts at least 200 ns                 ``reset_sweep``: every reset at
                   reset can lose the configuration                                                              200 ns, alone and together
+E1      serious   A KI_T write of the 256-QAM gear shift       Release 1.1: the error is scaled by KI_T before  ``gain`` run, ``gear_wide``:
+                  halves the timing frequency already held,    the integrator, which holds the frequency with   64-QAM at 1,000 ppm and a
+                  so 1,000 ppm is never acquired               15 fraction bits; sum in stage 10, W in stage    KI_T write in lock
+                                                               11
 ======  ========  ===========================================  ===============================================  ==============================

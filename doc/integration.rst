@@ -205,12 +205,15 @@ After reset every channel is disabled, ``LOOP`` is 0x000AA1B1 and ``DC_SHIFT`` i
    Samples sent after that are kept. The first symbols appear once the ring
    holds 133 samples.
 
-For 64-QAM the reset ``LOOP`` serves. For 256-QAM software acquires the channel
-with the level step and ``LOOP`` writes of *Aedicule-DEMOD interface*, section
-"256-QAM acquisition": ``LOOP`` 0x000FA1B1 before the enable, GAIN set from the
-soft power after visit 39, ``LOOP`` 0x0017A1C2 from visit 100, and 0x0005A1C2
-once the soft MER reaches 27 dB. ``LOOP`` is common to all channels. The
-reference model acquires 256-QAM so at up to about 250 ppm of timing offset.
+From a cold start software acquires a channel with a level step and three
+``LOOP`` writes, *Aedicule-DEMOD interface*, section "Acquisition": procedure A
+(``LOOP`` 0x000FA1B1 before the enable, release with 0x0017A1C2 once visit 98
+has been read) for 256-QAM up to about 500 ppm of timing offset, and procedure
+B (0x000FA182, release once visit 158 has been read) for 64-QAM and for
+256-QAM beyond. Both set GAIN from the soft power after visit 39 and track with
+0x0005A1C2 once lock shows. ``LOOP`` is common to all channels. Procedure B
+needs release 1.1, in which a ``KI_T`` change leaves the timing frequency in
+place.
 
 Overflow of a ring and samples with a tag of 6 or 7 set sticky flags in
 ``STATUS``, which ``CLEAR`` clears and ``irq`` reports as ``IRQ_EN`` allows.

@@ -162,34 +162,59 @@ Which sample or visit is free. This holds for the transfer that follows ``preset
 symbols that a channel still delivers after that transfer disables it may
 already use the reset ``LOOP`` values.
 
-256-QAM acquisition
--------------------
+Acquisition
+-----------
 
 With the reset ``LOOP`` a 256-QAM channel acquires only from a level at or a
 little above nominal, and only once the timing loop has pulled in before the
-FFE adapts. Software acquires it from a cold start with a level step and three
-``LOOP`` writes. Visits of a channel are counted from its enable, and software
-sees a visit's end in the symbols of its tag (64 a visit).
+FFE adapts. Software acquires a channel from a cold start with a level step and
+three ``LOOP`` writes: a hold in which the FFE is frozen (``MU_F`` 15) and the
+timing loop pulls in, a release, and a track setting once lock shows. A
+``KI_T`` change leaves the stored timing frequency in place, so the hold can use
+a strong integrator. Visits of a channel are counted from its enable, and
+software sees a visit's end in the symbols of its tag (64 a visit).
 
-=======  ===================================================  =============================================
-Step     Write                                                When
-=======  ===================================================  =============================================
-Enable   ``LOOP`` 0x000FA1B1 (FFE held), then ``CH_CFGn``     cold start
-         with GAIN, QAM256 and ENABLE
-Level    ``CH_CFGn`` with GAIN x sqrt(174,080 / P)            after visit 39, P being the mean of
-                                                              ``sym_i^2 + sym_q^2`` over visits 8 to 39
-Release  ``LOOP`` 0x0017A1C2                                  once visit 98 has been read
-Track    ``LOOP`` 0x0005A1C2                                  once the soft MER of the last four visits is
-                                                              at least 27 dB
-=======  ===================================================  =============================================
+Procedure A suits 256-QAM at offsets up to about 500 ppm, and procedure B
+64-QAM at any offset and 256-QAM beyond 500 ppm.
+
+=======  =========================================  ============================  ===============================
+Step     Write                                      Procedure A                   Procedure B
+=======  =========================================  ============================  ===============================
+Enable   ``LOOP`` (hold), then ``CH_CFGn`` with     ``LOOP`` 0x000FA1B1           ``LOOP`` 0x000FA182
+         GAIN, QAM256 and ENABLE                    (KP_T 1, KI_T 11)             (KP_T 2, KI_T 8)
+Level    ``CH_CFGn`` with GAIN x sqrt(N / P)        after visit 39                after visit 39
+Release  ``LOOP`` 0x0017A1C2 (KP_T 2, KI_T 12)      once visit 98 has been read   once visit 158 has been read
+Track    ``LOOP`` 0x0005A1C2                        once the soft MER of the      as in A
+                                                    last four visits reaches the
+                                                    lock threshold
+=======  =========================================  ============================  ===============================
+
+P is the mean of ``sym_i^2 + sym_q^2`` over visits 8 to 39, and N the nominal
+soft power, 174,080 for 256-QAM and 43,008 for 64-QAM (32^2 times the mean
+power of the odd grid levels, 170 and 42). The soft MER is taken on the
+channel's grid: each soft symbol divided by 32, each rail sliced to the nearest
+odd level up to 15 (256-QAM) or 7 (64-QAM), and the power of the levels over
+the power of the differences. An unlocked channel reads about 24 dB on the
+256-QAM grid and 18 dB on the 64-QAM grid, so the lock thresholds are 27 dB and
+24 dB.
 
 ``LOOP`` is common to all channels, so the sequence is for bringing up one
-channel, or several together. The soft MER is taken on the 256-QAM grid: each
-soft symbol divided by 32, each rail sliced to the nearest odd level from -15 to
-15, and the power of the levels over the power of the differences. A channel
-that is not locked reads about 24 dB on this measure and a locked one 29 to 32
-dB. The reference model locks with this sequence at up to about 250 ppm of
-timing offset (run records, 256-QAM cold start with a gear shift of ``LOOP``).
+channel, or several together. In the reference model, 32 cold starts at 3 kHz
+lock as follows (run records, timing integrator that holds the frequency).
+
+=========  =========  ================  ================  =================
+Signal     Offset     A                 B                 Release 1.0, A
+=========  =========  ================  ================  =================
+256-QAM    250 ppm    28                24                28
+256-QAM    500 ppm    16                23                6
+256-QAM    1,000 ppm  0                 17                0
+64-QAM     250 ppm    32                32                32
+64-QAM     500 ppm    32                32                32
+64-QAM     1,000 ppm  2                 32                0
+=========  =========  ================  ================  =================
+
+In release 1.0 a ``KI_T`` change scaled the stored frequency, so procedure B
+does not work there.
 
 Resets
 ------

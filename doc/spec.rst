@@ -31,7 +31,9 @@ to it are in the run records.
 
 The RTL is frozen at commit a4f8d7a, and the outline with it. A later RTL change
 needs a reason from a report, a review finding or a failing test, and its
-commit message names that reason.
+commit message names that reason. Release 1.1 is such a change, made as a
+functional ECO: the frozen RTL still builds release 1.0, and the change is a
+patch that ``make`` applies to a copy (section "Release 1.1" below).
 
 ======================================  =====================================
 Figure                                  Value at ``N_MULT = 12``
@@ -252,11 +254,15 @@ symbol, summed over both rails::
 
     e_t  = sum over I, Q of y[2n-1] * (y[2n-2] - y[2n])
     e_s  = e_t >>> 10                      # 16 bits
-    acc  = sat(acc + e_s, 24)
-    W    = clamp((acc >>> KI_T) + (e_s >>> KP_T), -160, 160)
+    acc  = sat(acc + (e_s << (15 - KI_T)), 24)
+    W    = clamp((acc >>> 15) + (e_s >>> KP_T), -160, 160)
 
 ``W`` is the timing step that the window advance uses (``W_eff``), subject to
-the loop latency below. The clamp bounds the rate offset to 0.24%.
+the loop latency below. The clamp bounds the rate offset to 0.24%. ``acc`` is
+the timing frequency in units of W with 15 fraction bits (+-256 units), so a
+new ``KI_T`` changes the gain but leaves the frequency in place. Release 1.0
+summed ``e_s`` unscaled and read ``acc >>> KI_T``; at a constant ``LOOP`` both give
+the same W until one of them saturates.
 
 Derotator and carrier loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,6 +464,24 @@ the pins, only the OCCs, the trunks up to the root gates, the ungated enable
 registers and the APB interface toggle. Idle standard-cell power is at most 15%
 of full-load power.
 
+Release 1.1
+-----------
+
+Release 1.1 changes only the timing loop filter in ``interp`` (section
+"Interpolator and timing loop"), and is made as a functional ECO on the routed
+1.0 layout. The registered Gardner error of stage 9 is shifted by
+``15 - KI_T`` and summed into ``acc`` in stage 10, and W follows from ``acc`` in
+stage 11, the last cycle before symbol n + 3 starts and before a context swap
+(which comes 12 cycles after the last symbol starts). The shift sits between two
+carry chains, so the sum cannot stay in stage 9 as in 1.0. The loop latency and
+the context layout are unchanged: ``acc`` keeps its 24 bits and its slot.
+
+The ECO synthesizes the changed RTL, finds the 33 registers whose next state
+changed (``acc`` and ``step`` of ``interp``) by simulating both netlists, and
+replaces their fan-in cones in the routed database. Floorplan, macros, pins,
+power grid, scan chains and clock tree are those of 1.0. The figures are in the
+run records and in *Aedicule-DEMOD integration notes*.
+
 Known limits
 ------------
 
@@ -471,13 +495,14 @@ With the reset loop gains, the reference model locks 64-QAM from a cold start at
 256-QAM. The cause is mainly the level: with the signal 4% below nominal at the
 slicer, sign-error LMS shrinks a 256-QAM constellation whose decisions are
 mostly wrong, and the FFE must not adapt while the timing loop is still pulling
-in. Software acquires 256-QAM with a level step and three ``LOOP`` writes
-(*Aedicule-DEMOD interface*, section "256-QAM acquisition"), which locks the
-model in 31 of 32 runs at those offsets. At 500 ppm it locks 1 run in 4, and at
-1,000 ppm none, for 64-QAM as well: the timing integrator stores its frequency
-scaled by KI_T, so a gear shift of KI_T steps that frequency, and pulling in
-1,000 ppm needs a timing integrator whose stored frequency does not depend on
-KI_T or a quieter timing detector, which is a hardware change. The 64-QAM cold
-start also depends on the data: with the reset ``LOOP`` one 12,000-symbol stream
-of the loop check ends with the carrier loop at a wrong frequency and no lock.
-The figures are in the run records.
+in. Software therefore acquires with a level step and three ``LOOP`` writes
+(*Aedicule-DEMOD interface*, section "Acquisition"). Over 32 cold starts of the
+model at 3 kHz, 256-QAM locks in 28 at 250 ppm, 23 at 500 ppm and 17 at 1,000
+ppm with the better of the two procedures, and 64-QAM in all 32 at each of
+these offsets. In release 1.0, whose integrator steps the frequency at a KI_T
+change, 256-QAM locked in 6 at 500 ppm and neither kind at 1,000 ppm. A
+256-QAM start beyond 1,000 ppm, or a more certain one at 500 ppm, needs a
+quieter timing detector. The 64-QAM cold start with the reset ``LOOP`` also
+depends on the data: one 12,000-symbol stream of the loop check ends with the
+carrier loop at a wrong frequency and no lock. The figures are in the run
+records.
