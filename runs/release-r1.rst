@@ -63,9 +63,12 @@ Confirmation on the release commit (r2)
 ---------------------------------------
 
 Run r2 repeated ``make signoff`` (without ``--record``) on a clean checkout of
-the release commit d70301b, tagged v1.0, whose build inputs equal c1e47d7's.
+the release commit d70301b, whose build inputs equal c1e47d7's. Release 1.0 is
+named by that commit; no tag marks it in the repository.
 It ended in SIGNOFF PASS with 30 checks passed (the record check now compared
 the 16 figures with those r1 recorded, and all matched) and all 7 own scripts
 passing, in 38 minutes. Its figures line is the same as r1's, and the final DEF
-is byte for byte the same as r1's. The two GDS files differ in their bytes;
-that difference was not examined further.
+is byte for byte the same as r1's. The two GDS files differ in 2,304 bytes,
+all in the modification and access times of the library and cell headers. The
+GDS merge has since written zero times, so the same DEF gives the same GDS
+(run record *Functional ECO of the timing integrator*).
