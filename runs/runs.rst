@@ -17,6 +17,7 @@ f3   whole sign-off      e4df114  +0.328 (worst of all)  0       +0.056  none   
 t1   sign-off timing     768fbfb  +0.256 (worst of all)  0       +0.033  none      not run  64,130  n/a
 r1   whole sign-off      c1e47d7  +0.256 (worst of all)  0       +0.060  none      0        64,130  1,861,762
 r2   whole sign-off      d70301b  +0.256 (worst of all)  0       +0.060  none      0        64,130  1,861,762
+r11  whole sign-off      309b8bf  +0.242 (worst of all)  0       +0.060  none      0        63,895  1,862,395
 ===  ==================  =======  =====================  ======  ======  ========  =======  ======  ==========
 
 Synthesis slack is the synthesis tool's own estimate from fan-out wire loads,
@@ -33,7 +34,13 @@ Records: *First synthesis and the multiplier count* (s1, s2), *First placement*
 (m2, g2), *First whole sign-off run* (f1), *Outline, ECO and the recorded
 sign-off run* (f2, f3), *Scan clock in shift mode, tester timing and sign-off's
 parasitics in the flow* (t1, t3), *Hand-off views timed against sign-off* (h1), *256-QAM cold start
-with a gear shift of LOOP* (gear1), and *Release run r1*. Run r1 ended in
+with a gear shift of LOOP* (gear1), *Release run r1*, *Timing integrator that
+holds the frequency*, *Gear shift at 1,000 ppm with the 1.1 timing integrator*,
+*Functional ECO of the timing integrator* (p1 to p5, scratch runs of the ECO
+stage) and *Release run r11*. Run r1 ended in
 SIGNOFF PASS with every own script passing, and is recorded in
 ``runs/signoff.csv``, with its verdict lines in ``runs/signoff-r1.txt`` (those of
-f3 in ``runs/signoff-f3.txt``).
+f3 in ``runs/signoff-f3.txt``). Run r11 signed off release 1.1 with the ECO's
+configuration, whose rows in ``runs/signoff.csv`` are named ``demod-eco``; its
+verdict lines are in ``runs/signoff-r11.txt``. Cells of the ECO runs are those
+of the new synthesis; the layout keeps 1.0's mapping outside the patch.

@@ -13,3 +13,17 @@ demod,setup_slack_ns,0.255583
 demod,synth_cells,64130
 demod,timed_endpoints,45815
 demod,wire_length_um,3.71247e+06
+demod-eco,bench_channel_msym_per_s,5.5561
+demod-eco,cell_area_um2,1.09843e+06
+demod-eco,core_area_um2,3.51807e+06
+demod-eco,die_area_um2,3.6023e+06
+demod-eco,excepted_endpoints,5454
+demod-eco,exceptions,30
+demod-eco,hold_slack_ns,0.059861
+demod-eco,max_delays_ns,87.037
+demod-eco,period_ns,7.272
+demod-eco,power_mw,79.7737
+demod-eco,setup_slack_ns,0.241617
+demod-eco,synth_cells,63895
+demod-eco,timed_endpoints,45815
+demod-eco,wire_length_um,3.73219e+06
