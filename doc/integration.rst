@@ -3,9 +3,41 @@ Aedicule-DEMOD integration notes
 
 The gateway chip places four ``demod`` engines between the channelizer and the
 trellis decoders. Each engine is one hard macro with its own clocks, resets and
-test controls, and nothing is shared between engines inside the macro. Figures
-below come from the release run r1 (``make signoff`` on a clean checkout, see
-the run records) unless another run is named.
+test controls, and nothing is shared between engines inside the macro. This is
+release 1.1. Figures below come from its release run r11 (``make signoff`` on a
+clean checkout of commit 309b8bf, see the run records) unless another run is
+named; release 1.0's are in the run record of r1.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the timing loop filter only: the integrator holds the
+timing frequency, so a ``LOOP`` write that changes ``KI_T`` no longer steps it,
+and software can pull in at a strong integral gain and track at a weak one
+(section Software bring-up). It was made as a functional ECO on the routed 1.0
+layout: 679 cells of the old filter were removed and 745 added, 1,642 nets
+rerouted, and no other cell resized or moved. The pins, their order and shapes,
+the outline, the power grid, the SRAMs and the clock tree are those of 1.0, as
+sign-off's frozen check confirms against the 1.0 final layout.
+
+=========================  ================================================================
+View                       Against 1.0
+=========================  ================================================================
+LEF                        the same file
+SDC, capture               the same file
+SDC, func and shift        the same constraints; the register named as each port's
+                           ``-reference_pin`` differs for some ports
+Liberty                    the clk_core minimum period 7.032 ns at the slow corner (7.017
+                           in 1.0), port arcs within 8.3 ps, area +0.5 um2
+Netlist, SPEF, GDS         changed where the ECO went
+=========================  ================================================================
+
+Insertion delay and skew, idle power ratio, IR drop, utilization and outline
+are as in 1.0 to the figures given below; setup slack is +0.242 ns (r1 +0.256)
+and hold +0.060 ns. The GDS merge now writes no time stamps, so a rebuild of
+the same release gives a GDS with the same checksum. The 1.0 GDS files of r1
+and r2 differ from each other, and from a rebuild, only in the time fields of
+the library and cell headers.
 
 Views
 -----
@@ -23,7 +55,8 @@ SPEF                           extracted parasitics at each corner
 SDC                            one file per mode (func, shift, capture)
 =============================  ======================================================
 
-``make handoff`` builds every view from the checkout into ``build/demod/handoff``
+``make handoff`` builds every view from the checkout into ``build/demod-1.1/handoff``
+(``make handoff RELEASE=1.0`` into ``build/demod/handoff``)
 and checks them against each other. The LEF's pins, their sides and shapes must
 equal the final DEF's, the Liberty pins must equal the netlist's ports, and each
 mode's SDC must read with the netlist at every corner without a warning or a
@@ -75,19 +108,19 @@ layout (``make handoff_timing``). Worst slack in ns:
 =======  ======  ============  ===============  ===========  ==============
 Mode     Corner  Setup, views  Setup, sign-off  Hold, views  Hold, sign-off
 =======  ======  ============  ===============  ===========  ==============
-func     slow    +0.256        +0.256           +0.327       +0.334
+func     slow    +0.242        +0.242           +0.327       +0.333
 func     typ     +1.893        +1.894           +0.202       +0.200
-func     fast    +2.553        +2.552           +0.106       +0.106
+func     fast    +2.552        +2.552           +0.106       +0.106
 shift    slow    +4.865        +4.865           +0.317       +0.317
 shift    typ     +5.698        +5.698           +0.173       +0.173
 shift    fast    +6.142        +6.142           +0.060       +0.060
-capture  slow    +0.256        +0.256           +0.334       +0.334
-capture  typ     +2.854        +2.854           +0.210       +0.210
-capture  fast    +4.340        +4.340           +0.106       +0.106
+capture  slow    +0.242        +0.242           +0.333       +0.333
+capture  typ     +2.838        +2.838           +0.210       +0.210
+capture  fast    +4.309        +4.309           +0.106       +0.106
 =======  ======  ============  ===============  ===========  ==============
 
 Every figure that differs is a port path (``fe_tag``, ``sym_ready``). The
-Liberty clock-to-output of ``sym_valid`` is 3.42, 2.11 and 1.37 ns at slow,
+Liberty clock-to-output of ``sym_valid`` in r1 was 3.42, 2.11 and 1.37 ns at slow,
 typical and fast.
 
 Pins
@@ -185,7 +218,7 @@ A pattern runs as follows.
 5. Set ``scan_en`` high and shift the result out while the next pattern shifts
    in.
 
-The capture simulation of the final netlist (run r1) shows two clk_core pulses
+The capture simulation of the final netlist (run r11) shows two clk_core pulses
 7.272 ns apart from the clk_core OCC, two clk_fe pulses 9.765 ns apart from the
 clk_fe OCC, none from the other OCC, and only scan_clk's pulses at every probe
 during shift. The scan shift simulation passes a pattern through all eight
@@ -227,11 +260,11 @@ stripes, which the chip connects from TopMetal2.
 =====================================  ========================================================
 Figure                                 Value
 =====================================  ========================================================
-Workload power                         79.7 mW, sign-off's power check: the bench's workload
+Workload power                         79.8 mW, sign-off's power check: the bench's workload
                                        run (six channels at full rate), func mode, typical
                                        corner (1.20 V 25 C), extracted parasitics, activity
                                        without cell delays (no glitch power)
-Full-load standard-cell power          83.25 mW, own script: six channels of the workload case
+Full-load standard-cell power          83.31 mW, own script: six channels of the workload case
                                        at the nominal rate on the final netlist, typical corner,
                                        final parasitics, SRAMs (1.93 mW) not counted
 Idle standard-cell power               9.06 mW (10.9% of full load, limit 15%), same script:
@@ -249,7 +282,9 @@ adds its own, within the chip's share of the budget.
 Known limits
 ------------
 
-The specification's section Known limits lists them: 256-QAM acquires only up
-to about 250 ppm of timing offset, the 64-QAM cold start depends on the data,
+The specification's section Known limits lists them: in the reference model
+256-QAM locks from a cold start in 28, 23 and 17 of 32 runs at 250, 500 and
+1,000 ppm of timing offset, the 64-QAM cold start with the reset ``LOOP``
+depends on the data,
 and the engine has about 64,000 cells, twice the first estimate. The Liberty
 views model func mode only and carry no power, as described under Views.
