@@ -31,6 +31,10 @@ no ``demod-eco`` row before. An earlier whole run on the same layout, before the
 power workload was named with its cases folder, failed the power and IR checks
 on that name alone, and its other 28 checks passed.
 
+The 1.0 final DEF that r11 rebuilt is byte for byte r1's (SHA-256 7ce06af2...),
+and the 1.1 GDS of r11 has the same checksum (8ad37b65...) as one built
+separately in a working copy from the same inputs.
+
 Against r1
 ----------
 
