@@ -1,0 +1,142 @@
+#!/bin/bash
+# eqcheck of a release's RTL against the last: tools/equiv_release.sh [--bad] OLD_RTL_DIR NEW_RTL_DIR OUT_DIR
+set -euo pipefail
+
+bad=0
+if [ "${1:-}" = --bad ]; then
+  bad=1
+  shift
+fi
+if [ $# -ne 3 ]; then
+  echo "usage: tools/equiv_release.sh [--bad] OLD_RTL_DIR NEW_RTL_DIR OUT_DIR" >&2
+  exit 2
+fi
+root=$(dirname "$(dirname "$(realpath "$0")")")
+old=$(realpath -e "$1") || { echo "equiv_release: no folder $1" >&2; exit 1; }
+new=$(realpath -e "$2") || { echo "equiv_release: no folder $2" >&2; exit 1; }
+out=$(realpath -m "$3")
+threads=${THREADS:-4}
+
+# Tools and kit
+for tool in gatesyn eqcheck python3 timeout; do
+  command -v "$tool" > /dev/null || { echo "equiv_release: $tool is not on PATH" >&2; exit 1; }
+done
+if [ -z "${LIB_SLOW:-}" ]; then
+  LIB_SLOW=${FLOW_HOME:?equiv_release: set LIB_SLOW or FLOW_HOME}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+fi
+if [ -z "${MACRO_LIBS_SLOW:-}" ]; then
+  sram_libs=${PDK_ROOT:?equiv_release: set MACRO_LIBS_SLOW or PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+  MACRO_LIBS_SLOW="$sram_libs/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $sram_libs/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
+fi
+libs=()
+liberty=""
+for lib in $LIB_SLOW $MACRO_LIBS_SLOW; do
+  lib=$(realpath -e "$lib") || { echo "equiv_release: no Liberty file $lib" >&2; exit 1; }
+  libs+=(--lib "$lib")
+  liberty+="'$lib', "
+done
+
+# Sources
+# The list comes from the repository's design.json: the copy in a release
+# folder names the files of 1.1's copy.
+list=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
+[ -n "$list" ] || { echo "equiv_release: design.json lists no files" >&2; exit 1; }
+mapfile -t files <<< "$list"
+sources=()
+for file in "${files[@]}"; do
+  case $file in
+    rtl/*) sources+=("${file#rtl/}") ;;
+    *) echo "equiv_release: $file of design.json is not under rtl/" >&2; exit 1 ;;
+  esac
+  for dir in "$old" "$new"; do
+    [ -f "$dir/${file#rtl/}" ] || { echo "equiv_release: $dir/${file#rtl/} is missing" >&2; exit 1; }
+  done
+done
+
+rm -rf "$out/in" "$out/bad"
+mkdir -p "$out/in"
+
+# Bad input
+if [ $bad = 1 ]; then
+  mkdir -p "$out/bad"
+  cp -r "$new" "$out/bad/rtl"
+  python3 - "$out/bad/rtl/ffe.sv" <<'PYTHON'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+text, count = re.subn(r"(\.enable\s*\()back_swap \|\| (\(update_write && update_group == 2'\(k\)\)\))",
+                      r"\1(back_swap && k != 0) || \2", text)
+if count != 1:
+    sys.exit("equiv_release: the tap groups' gate enable is not found once in ffe.sv")
+open(path, "w").write(text)
+PYTHON
+  echo "equiv_release: --bad: the gate of FFE tap group 0 no longer opens on back_swap ($out/bad/rtl/ffe.sv)"
+  new=$out/bad/rtl
+fi
+
+# Both releases in gate cells
+# eqcheck reads word-level cells only in the golden (a candidate written by
+# gatesyn ref is refused for parameters on an instance), and a paired job takes
+# no x of the golden as don't care. So both releases are read alike, with the
+# values that the RTL leaves open fixed by one rule, and written at the first
+# stage in single-bit cells, before any mapping to the library.
+for side in old new; do
+  dir=${!side}
+  paths=()
+  for file in "${sources[@]}"; do
+    paths+=("$dir/$file")
+  done
+  gatesyn --top demod "${libs[@]}" --registers keep --block --undefined fixed --threads "$threads" \
+    --dump "blast=$out/in/$side.gates.v" --stop-after blast "${paths[@]}" \
+    > "$out/$side.log" 2>&1 || { tail -20 "$out/$side.log"; echo "equiv_release: gatesyn failed on $dir" >&2; exit 1; }
+  if grep -q '^ERROR' "$out/$side.log" || ! grep -q '^module demod' "$out/in/$side.gates.v"; then
+    tail -20 "$out/$side.log"
+    echo "equiv_release: no gate-level copy of $dir" >&2
+    exit 1
+  fi
+done
+
+# Paired proof
+sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$threads|" "$root/tools/equiv_release.yaml" > "$out/job.yaml"
+cd "$out"
+rm -f run.log report.json equiv.log
+status=0
+timeout 960 eqcheck --config job.yaml > run.log 2>&1 || status=$?
+verdict=$(grep -h "Verdict" run.log | cut -c1-400 || true)
+if [ -z "$verdict" ]; then
+  tail -20 run.log
+  echo "equiv_release: eqcheck printed no verdict (exit $status)" >&2
+  exit 1
+fi
+echo "$verdict"
+if [ $status -ne 0 ]; then
+  grep -h "diagnosis" run.log | cut -c1-400 || true
+  case $status in
+    1) meaning="not equivalent" ;;
+    2) meaning="no answer" ;;
+    3) meaning="candidate refused" ;;
+    4) meaning="job, library or golden refused" ;;
+    124) meaning="killed after 16 minutes" ;;
+    *) meaning="tool error" ;;
+  esac
+  echo "equiv_release: eqcheck exited with $status ($meaning); only 0 passes" >&2
+  exit 1
+fi
+
+# What the pass claims
+# Registers without a partner may only be clock gates that stand for enables,
+# and the claim has to be the strict one.
+python3 - report.json <<'PYTHON' || { echo "equiv_release: the report does not show a paired proof" >&2; exit 1; }
+import json, sys
+report = json.load(open(sys.argv[1]))
+registers = report["registers"]
+assert report["verdict"] == "EQUIVALENT" and report["exit_code"] == 0, "verdict"
+assert "register by register" in report["claim"] and "clock_gates: as_enables" in report["claim"], "claim"
+assert registers["paired"] > 0 and registers["clones"] == 0, "pairs"
+assert registers["unpaired"] == report["opened_count"], "registers without partner that are no clock gates"
+comparison = report["comparison"]
+assert comparison["compare_points_compared"] == comparison["compare_points_comparable"] > 0, "points"
+print(f"equiv_release: {registers['paired']} registers paired, {registers['renamed_count']} of them as another cell;"
+      f" clock gates taken as enables: {report['opened_count'][0]} old, {report['opened_count'][1]} new")
+PYTHON
+echo "equiv_release: passed in $SECONDS s"
