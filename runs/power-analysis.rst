@@ -160,7 +160,7 @@ The plan
 --------
 
 Gate the shadow context, the FFE tap groups, the FFE delay line, the DFE tap
-pairs, odd multiples and history, and the DC accumulators: 27 gates over 3,242
+pairs, odd multiples and history, and the DC accumulators: 22 gates over 3,242
 flops, all behind their domain's root gate, with the bank's load condition as
 the gate's enable and the hold paths removed behind each gate. The estimated
 saving is 19.7 mW (9.6, 2.9, 1.5, 1.9, 1.9, 0.5 and 1.4), about 25% of
