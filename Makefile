@@ -6,6 +6,9 @@
 # RELEASE=1.1 (the default) applies the patches of eco/ to a copy of the
 # sources and makes a functional ECO on the routed 1.0 database, in
 # build/demod-1.1.
+# RELEASE=1.2 applies the patches of power/ on top of those to another copy
+# and builds a new layout from it with the flow of 1.0 in 1.1's outline, in
+# build/demod-1.2.
 
 THREADS := 8
 RELEASE ?= 1.1
@@ -14,8 +17,12 @@ ifeq ($(RELEASE),1.0)
 BUILD := $(BASE)
 else ifeq ($(RELEASE),1.1)
 BUILD := build/demod-1.1
+else ifeq ($(RELEASE),1.2)
+BUILD := build/demod-1.2
+# die width and height of 1.0 and 1.1
+OUTLINE := 2400.48 1500.66
 else
-$(error RELEASE is 1.0 or 1.1)
+$(error RELEASE is 1.0, 1.1 or 1.2)
 endif
 include tools/flow.mk
 
@@ -63,10 +70,10 @@ LAYOUT_LIBRARY := flow/libraries.tcl flow/constraints.tcl flow/checks.tcl flow/s
 .PHONY: all synth floorplan global place picture cts groute route eco final gds layout_picture equiv clean signoff FORCE
 .DELETE_ON_ERROR:
 
-ifeq ($(RELEASE),1.0)
-all: place picture final
-else
+ifeq ($(RELEASE),1.1)
 all: final
+else
+all: place picture final
 endif
 
 synth: $(BUILD)/synth/demod.v
@@ -107,15 +114,41 @@ $(BUILD)/synth/demod.v: $(BUILD)/synth/inputs.sha256
 	$(SYNTHESIZE) $(@D) $(SYNTH_SDC) $(RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "^cells\|^area\|^worst" $(@D)/results.txt
 
-ifeq ($(RELEASE),1.0)
+ifneq ($(RELEASE),1.0)
+# Releases 1.1 and 1.2: the sources with their patches, in a copy of their own
+# (eco/ for 1.1, and power/ after it for 1.2)
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ifeq ($(RELEASE),1.2)
+ECO_PATCHES += $(sort $(wildcard power/*.patch))
+endif
+ECO_TREE := $(sort $(DESIGN_FILES) $(wildcard tb/* model/*.py tests/*.sv) $(shell find tests/cases -type f) design.json)
+$(ECO_SOURCE)/inputs.sha256: $(ECO_TREE) $(ECO_PATCHES) FORCE
+	$(call stamp,'$(ECO_PATCHES)',$(ECO_TREE) $(ECO_PATCHES))
+
+$(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha256
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests $(ECO_SOURCE)/design.json
+	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -N -r - --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+$(RTL): $(ECO_SOURCE)/applied ;
+
+.PHONY: eco_source
+eco_source: $(ECO_SOURCE)/applied
+
+endif
+
+ifneq ($(RELEASE),1.1)
 # Floorplan, macros, pins, scan flops and power grid
 FLOORPLAN_INPUTS := $(BUILD)/synth/demod.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl \
 	$(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
 $(BUILD)/floorplan/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
-	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(FLOORPLAN_INPUTS))
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS) '$(OUTLINE)',$(FLOORPLAN_INPUTS))
 
 $(BUILD)/floorplan/demod.odb: $(BUILD)/floorplan/inputs.sha256
-	NETLIST=$(BUILD)/synth/demod.v SDC=$(SDC) OUT_DIR=$(@D) $(call layout,floorplan)
+	$(if $(OUTLINE),OUTLINE='$(OUTLINE)') NETLIST=$(BUILD)/synth/demod.v SDC=$(SDC) OUT_DIR=$(@D) $(call layout,floorplan)
 
 # Global placement and scan stitching
 GLOBAL_INPUTS := $(BUILD)/floorplan/demod.odb flow/global_place.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
@@ -184,25 +217,6 @@ $(BUILD)/eco/demod.odb: $(BUILD)/eco/inputs.sha256
 	@grep '^eco:' $(@D)/eco.log
 
 else
-# Release 1.1: the sources with the patches of eco/, in a copy of their own
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_TREE := $(sort $(DESIGN_FILES) $(wildcard tb/* model/*.py tests/*.sv) $(shell find tests/cases -type f) design.json)
-$(ECO_SOURCE)/inputs.sha256: $(ECO_TREE) $(ECO_PATCHES) FORCE
-	$(call stamp,'$(ECO_PATCHES)',$(ECO_TREE) $(ECO_PATCHES))
-
-$(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha256
-	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests $(ECO_SOURCE)/design.json
-	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -N -r - --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	touch $@
-
-$(RTL): $(ECO_SOURCE)/applied ;
-
-.PHONY: eco_source
-eco_source: $(ECO_SOURCE)/applied
-
 # The routed 1.0 database, made by the 1.0 flow
 $(BASE)/final/demod.odb $(BASE)/final/demod.v &: FORCE
 	$(MAKE) --no-print-directory RELEASE=1.0 final
@@ -274,10 +288,10 @@ $(BUILD)/picture/inputs.sha256: $(PICTURE_INPUTS) FORCE
 $(BUILD)/place/demod.png: $(BUILD)/picture/inputs.sha256
 	DEF=$(BUILD)/place/demod.def IMAGE=$@ $(DRAW) flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1
 
-# Equivalence with the RTL: the netlist after global placement in 1.0; in 1.1
-# the new synthesis against its RTL, and the final netlist of the ECO against
-# that synthesis
-ifeq ($(RELEASE),1.0)
+# Equivalence with the RTL: the netlist after global placement in 1.0 and 1.2;
+# in 1.1 the new synthesis against its RTL, and the final netlist of the ECO
+# against that synthesis
+ifneq ($(RELEASE),1.1)
 EQUIV_INPUTS := $(BUILD)/global/demod.odb $(BUILD)/synth/demod.v $(RTL) tools/equiv.sh tools/equiv.yaml
 else
 EQUIV_INPUTS := $(BUILD)/final/demod.def $(BUILD)/final/demod.v $(BUILD)/synth/demod.v $(RTL) \
@@ -287,12 +301,34 @@ $(BUILD)/equiv/inputs.sha256: $(EQUIV_INPUTS) FORCE
 	$(call stamp,'$(EQUIVALENCE_VERSION)' $(THREADS),$(EQUIV_INPUTS))
 
 $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha256
-ifeq ($(RELEASE),1.0)
+ifneq ($(RELEASE),1.1)
 	$(EQUIVALENCE) $(BUILD)/global/demod.v $(BUILD)/synth/stages $(@D) $(RTL)
 else
 	$(EQUIVALENCE_ECO) $(BUILD)/final/demod.v $(BUILD)/synth/demod.v $(BUILD)/synth/stages $(@D) $(RTL)
 endif
 	touch $@
+
+ifeq ($(RELEASE),1.2)
+# Release 1.2's RTL against 1.1's, register by register, with the new clock
+# gates taken as enables
+OLD_SOURCE := build/demod-1.1/src
+OLD_RTL := $(addprefix $(OLD_SOURCE)/,$(DESIGN_FILES))
+$(OLD_SOURCE)/applied: FORCE
+	$(MAKE) --no-print-directory RELEASE=1.1 eco_source
+$(OLD_RTL): $(OLD_SOURCE)/applied ;
+
+.PHONY: release_equiv
+release_equiv: $(BUILD)/release_equiv/passed
+
+RELEASE_EQUIV_INPUTS := $(OLD_RTL) $(RTL) design.json tools/equiv_release.sh tools/equiv_release.yaml \
+	$(LIB_SLOW) $(MACRO_LIBS_SLOW)
+$(BUILD)/release_equiv/inputs.sha256: $(RELEASE_EQUIV_INPUTS) FORCE
+	$(call stamp,'$(SYNTHESIS_VERSION)' '$(EQUIVALENCE_VERSION)',$(RELEASE_EQUIV_INPUTS))
+
+$(BUILD)/release_equiv/passed: $(BUILD)/release_equiv/inputs.sha256
+	THREADS=4 $(EQUIVALENCE_RELEASE) $(OLD_SOURCE)/rtl $(ECO_SOURCE)/rtl $(@D)
+	touch $@
+endif
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global $(BUILD)/place $(BUILD)/picture $(BUILD)/equiv \
