@@ -60,14 +60,6 @@ if {$die_height < $least_height} {
 
 set core_width [expr {$site_width * round(($aspect * $die_height - 2 * $margin_x) / $site_width)}]
 set core_height [expr {$row_height * round(($die_height - 2 * $margin_y) / $row_height)}]
-
-# A later release may keep an earlier outline, given as die width and height.
-if {[info exists ::env(OUTLINE)]} {
-  lassign $::env(OUTLINE) die_width die_height
-  set core_width [expr {$site_width * round(($die_width - 2 * $margin_x) / $site_width)}]
-  set core_height [expr {$row_height * round(($die_height - 2 * $margin_y) / $row_height)}]
-  puts [format "floorplan: outline kept at %.2f x %.2f um" $die_width $die_height]
-}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um, planned utilization %.1f%%" \

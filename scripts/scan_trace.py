@@ -6,6 +6,7 @@ import re
 import sys
 
 OUTPUTS = {"Q", "X", "Y", "GCLK", "L_HI", "L_LO"}
+CLOCK_GATES = ("sg13g2_slgcp", "sg13g2_lgcp")
 CHAINS = 8
 DOMAINS = {
     "core": ("u_occ_core.u_scan_mux.u_cell", "u_core_gate.u_cell"),
@@ -46,6 +47,9 @@ def chains(cells, drivers, aliases):
         net = aliases.get(f"scan_out[{k}]", f"scan_out[{k}]")
         length = inversions = 0
         flops = []
+        # Inversions after each flop, then before the first
+        after = []
+        since = 0
         source = None
         seen = set()
         while net not in seen:
@@ -56,45 +60,59 @@ def chains(cells, drivers, aliases):
             name = drivers.get(net) or drivers.get(aliases.get(net, ""))
             if name is None:
                 break
-            cell, pins, _ = cells[name]
+            cell, pins, _ = cells[name][:3]
             if cell.startswith("sg13g2_sdfrbpq"):
                 length += 1
                 flops.append(name)
+                after.append(since)
+                since = 0
                 net = pins["SCD"]
             elif cell.startswith(("sg13g2_buf", "sg13g2_dlygate")):
                 net = pins["A"]
             elif cell.startswith("sg13g2_inv"):
                 inversions += 1
+                since += 1
                 net = pins["A"]
             else:
                 break
-        found.append((k, source, length, inversions, flops[::-1]))
+        # Parity of the inversions from scan_in to each flop's scan input, first flop first
+        parities = []
+        parity = since % 2
+        for count in after[::-1]:
+            parities.append(parity)
+            parity = (parity + count) % 2
+        found.append((k, source, length, inversions, flops[::-1], parities))
     return found
 
 
 def clock_root(cells, drivers, net):
-    # Walk a clock pin back through buffers and gates to the first named root
+    # Walk a clock pin back through buffers and clock gates to the first named root
     path = []
     while net in drivers:
         name = drivers[net]
-        cell, pins, _ = cells[name]
+        cell, pins, _ = cells[name][:3]
         path.append(name)
         if name in [root for pair in DOMAINS.values() for root in pair]:
             break
         if cell.startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")):
             net = pins["A"]
+        elif cell.startswith(CLOCK_GATES) and pins.get("GCLK") == net:
+            net = pins["CLK"]
         else:
             break
     return path
 
 
 def probes(cells, drivers):
-    # One flop per domain clocked behind the root gate
+    # One flop per domain clocked by the root gate with no other gate between
     lines = []
     for domain, (occ, gate) in DOMAINS.items():
         leaf = None
         for name, (cell, pins, _) in cells.items():
-            if cell.startswith("sg13g2_sdfrbpq") and gate in clock_root(cells, drivers, pins["CLK"]):
+            if not cell.startswith("sg13g2_sdfrbpq"):
+                continue
+            path = clock_root(cells, drivers, pins["CLK"])
+            if path and path[-1] == gate and not any(cells[step][0].startswith(CLOCK_GATES) for step in path[:-1]):
                 leaf = name
                 break
         if leaf is None or occ not in cells or gate not in cells:
@@ -162,7 +180,7 @@ def main():
         return
     bad = 0
     plusargs = []
-    for k, source, length, inversions, flops in chains(cells, drivers, aliases):
+    for k, source, length, inversions, flops, _ in chains(cells, drivers, aliases):
         roots = clock_root(cells, drivers, cells[flops[0]][1]["CLK"]) if flops else []
         domain = next((name for name, pair in DOMAINS.items() if roots and roots[-1] in pair), "?")
         print(f"chain {k}: from scan_in[{source}] {length} flops, {inversions} inversions, clock {domain}")
