@@ -7,8 +7,8 @@
 # sources and makes a functional ECO on the routed 1.0 database, in
 # build/demod-1.1.
 # RELEASE=1.2 applies the patches of power/ on top of those to another copy
-# and builds a new layout from it with the flow of 1.0 in 1.1's outline, in
-# build/demod-1.2.
+# and builds a new layout from it with the flow of 1.0 in 1.1's floorplan and
+# pins, in build/demod-1.2.
 
 THREADS := 8
 RELEASE ?= 1.1
@@ -19,8 +19,10 @@ else ifeq ($(RELEASE),1.1)
 BUILD := build/demod-1.1
 else ifeq ($(RELEASE),1.2)
 BUILD := build/demod-1.2
-# die width and height of 1.0 and 1.1
-OUTLINE := 2400.48 1500.66
+# The floorplan of 1.0 and 1.1: sized for 1.0's cells with scan (um2), with
+# the pins of the 1.1 final layout
+FLOORPLAN_CELL_AREA := 982611.9072
+PIN_DEF := build/demod-1.1/final/demod.def
 else
 $(error RELEASE is 1.0, 1.1 or 1.2)
 endif
@@ -144,11 +146,17 @@ ifneq ($(RELEASE),1.1)
 # Floorplan, macros, pins, scan flops and power grid
 FLOORPLAN_INPUTS := $(BUILD)/synth/demod.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl \
 	$(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
+ifeq ($(RELEASE),1.2)
+FLOORPLAN_INPUTS += $(PIN_DEF)
+
+$(PIN_DEF): FORCE
+	$(MAKE) --no-print-directory RELEASE=1.1 final
+endif
 $(BUILD)/floorplan/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
-	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS) '$(OUTLINE)',$(FLOORPLAN_INPUTS))
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS)$(if $(FLOORPLAN_CELL_AREA), '$(FLOORPLAN_CELL_AREA)'),$(FLOORPLAN_INPUTS))
 
 $(BUILD)/floorplan/demod.odb: $(BUILD)/floorplan/inputs.sha256
-	$(if $(OUTLINE),OUTLINE='$(OUTLINE)') NETLIST=$(BUILD)/synth/demod.v SDC=$(SDC) OUT_DIR=$(@D) $(call layout,floorplan)
+	$(if $(PIN_DEF),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) PIN_DEF=$(PIN_DEF)) NETLIST=$(BUILD)/synth/demod.v SDC=$(SDC) OUT_DIR=$(@D) $(call layout,floorplan)
 
 # Global placement and scan stitching
 GLOBAL_INPUTS := $(BUILD)/floorplan/demod.odb flow/global_place.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)

@@ -31,6 +31,14 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set fe_share [expr {[dict get $flops_of clk_fe] / double([tcl::mathop::+ {*}[dict values $flops_of]])}]
+
+# A later release keeps the floorplan of 1.0, its outline, bands and macro
+# places, by sizing it for 1.0's cells, given here in um2.
+set netlist_area $cell_area
+if {[info exists ::env(FLOORPLAN_CELL_AREA)]} {
+  set cell_area $::env(FLOORPLAN_CELL_AREA)
+  puts [format "floorplan: sized for %.0f um2 of cells with scan, the netlist has %.0f um2" $cell_area $netlist_area]
+}
 set growth 1.12
 set utilization 0.53
 set aspect 1.6

@@ -44,6 +44,31 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks {*}$groups
 
+# Pins of an earlier release
+# A later release takes every signal pin's layer, shape and place from the
+# earlier final DEF, so that the chip's wiring to the block stays as it is.
+if {[info exists ::env(PIN_DEF)]} {
+  set def [open $::env(PIN_DEF)]
+  set text [read $def]
+  close $def
+  set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+  set units [lindex [regexp -inline {UNITS DISTANCE MICRONS (\d+)} $text] 1]
+  set copied 0
+  foreach {all name layer x1 y1 x2 y2 x y} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE (?:SIGNAL|CLOCK)\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $section] {
+    set centre_x [expr {($x + ($x1 + $x2) / 2.0) / $units}]
+    set centre_y [expr {($y + ($y1 + $y2) / 2.0) / $units}]
+    place_pin -pin_name $name -layer $layer -location [list $centre_x $centre_y] \
+      -pin_size [list [expr {($x2 - $x1) / double($units)}] [expr {($y2 - $y1) / double($units)}]]
+    incr copied
+  }
+  set signals [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {SIGNAL CLOCK} ? 1 : [continue]}}]]
+  puts "floorplan: $copied pins placed as in $::env(PIN_DEF)"
+  if {$copied != $signals} {
+    error "floorplan: $copied pins found in $::env(PIN_DEF) for $signals signal ports"
+  }
+}
+
 # Clock entry regions
 # Each clock's OCC, root clock gate and gate enable register sit in a small
 # region right above its pin, so the trunk starts at the pin.
