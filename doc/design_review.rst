@@ -6,8 +6,10 @@ requirements and the plan, working concrete cases through it. A second reading
 of the plan added cases C1 to C5. Each row gives the failing case, the fix that
 went into the specification, and the test or run that covers it. Case E1 was
 found after release 1.0 in the gear-shift runs of the reference model, and
-release 1.1 answers it; that change was not put to separate readers. Bench runs
-are named by their ``+test`` argument.
+release 1.1 answers it; that change was not put to separate readers. The clock
+gating of release 1.2 was reviewed against the requirements and the plan
+before its design, and cases P1 to P5 came from that review.
+Bench runs are named by their ``+test`` argument.
 
 ======  ========  ===========================================  ===============================================  ==============================
 Case    Severity  Failing case                                 Fix or reason for none                           Test or run
@@ -67,4 +69,20 @@ E1      serious   A KI_T write of the 256-QAM gear shift       Release 1.1: the 
                   halves the timing frequency already held,    the integrator, which holds the frequency with   64-QAM at 1,000 ppm and a
                   so 1,000 ppm is never acquired               15 fraction bits; sum in stage 10, W in stage    KI_T write in lock
                                                                11
+P1      serious   A gate in series with a bank's buffer        The tree builder builds each gated branch and    clock tree report after the
+                  levels adds 0.5 to 0.65 ns: 2.85 ns in       balances it against the free ones; every         tree, and the own clock tree
+                  shift if balanced, 1 ns of skew if not       attempt is judged on the tree report first       script on the routed layout
+P2      serious   Recovered area in the fixed outline falls    The outline stays while the final utilization    floorplan check on the final
+                  below the utilization target                 stays within the check's range                   layout
+P3      serious   The standard-cell figure and sign-off's      The goal is sign-off's figure (71.80 mW, SRAMs   sign-off's power goal and the
+                  figure differ by the SRAMs, so a 10% cut     and idle logic included); the own full-load      own idle script on the same
+                  of standard cells misses it                  and idle figures are reported beside it          layout
+P4      serious   Nothing compares the function of 1.2 with   1.2's RTL is proved against 1.1's register by    ``make release_equiv`` in
+                  1.1                                          register, clock gates taken as enables; no       ``make signoff``, and a copy
+                                                               register changes its next state, so none needs   with one enable narrowed
+                                                               a proof of its own
+P5      serious   The capture and shift checks cannot see      A netlist check of every new gate's test enable  own checks ``gates`` and
+                  the new gates, so a gate with its test       and clock source, and a capture run from a       ``gated_capture`` on the final
+                  enable on test_mode passes everything        fully loaded state behind one gate per domain;   netlist, both failing on a
+                                                               the scan trace walks through gates               copy on test_mode
 ======  ========  ===========================================  ===============================================  ==============================

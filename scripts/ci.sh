@@ -65,5 +65,22 @@ step eco_cases bash -c 'cd build/demod-1.1/src && python3 model/gen_cases.py --c
 step eco_function signoff_step signoff/demod_eco.toml build/ci/eco_function.txt \
   --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_eco_function
 
+# Release 1.2: the patches of power/ over those, the new layout through
+# placement in 1.1's floorplan, its RTL proved against 1.1's, and the checks
+# of the new clock gates, each with its bad input
+step power_source make RELEASE=1.2 eco_source
+step power_function signoff_step signoff/demod_power.toml build/ci/power_function.txt \
+  --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_power_function
+step power_flow make RELEASE=1.2 global place equiv
+step power_early signoff_step signoff/demod_power.toml build/ci/power_early.txt --early build/demod-1.2/global/demod.def \
+  --out build/signoff/ci_power_early
+step power_floorplan python3 scripts/check_floorplan.py build/demod-1.2/place/demod.def --stage place --chains
+step release_equiv make RELEASE=1.2 release_equiv
+step release_equiv_bad_input bash -c '! tools/equiv_release.sh --bad build/demod-1.1/src/rtl build/demod-1.2/src/rtl build/ci/release_equiv_bad'
+step gates python3 scripts/check_gates.py build/demod-1.2/place/demod.v
+step gates_bad_input bash -c '! python3 scripts/check_gates.py build/demod-1.2/place/demod.v --bad test_mode --out build/ci/gates_bad.v'
+step gated_capture scripts/gate_capture.sh build/demod-1.2/place/demod.v
+step gated_capture_bad_input bash -c '! scripts/gate_capture.sh build/demod-1.2/place/demod.v --bad test_mode'
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
