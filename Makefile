@@ -3,15 +3,15 @@
 # beside each stage holds their hashes).
 #
 # RELEASE=1.0 builds the signed-off layout in build/demod from the frozen RTL.
-# RELEASE=1.1 (the default) applies the patches of eco/ to a copy of the
+# RELEASE=1.1 applies the patches of eco/ to a copy of the
 # sources and makes a functional ECO on the routed 1.0 database, in
 # build/demod-1.1.
 # RELEASE=1.2 applies the patches of power/ on top of those to another copy
 # and builds a new layout from it with the flow of 1.0 in 1.1's floorplan and
-# pins, in build/demod-1.2.
+# pins, in build/demod-1.2 (the default).
 
 THREADS := 8
-RELEASE ?= 1.1
+RELEASE ?= 1.2
 BASE := build/demod
 ifeq ($(RELEASE),1.0)
 BUILD := $(BASE)
@@ -336,6 +336,13 @@ $(BUILD)/release_equiv/inputs.sha256: $(RELEASE_EQUIV_INPUTS) FORCE
 $(BUILD)/release_equiv/passed: $(BUILD)/release_equiv/inputs.sha256
 	THREADS=4 $(EQUIVALENCE_RELEASE) $(OLD_SOURCE)/rtl $(ECO_SOURCE)/rtl $(@D)
 	touch $@
+
+# Enable paths of the bank clock gates on the final layout
+.PHONY: gate_paths
+gate_paths: $(BUILD)/final/demod.def
+	DATABASE=$(BUILD)/final/demod.odb SPEF=$(BUILD)/final/demod.spef SDC=$(SDC) \
+	  $(LAYOUT) scripts/gate_paths.tcl > $(BUILD)/final/gate_paths.txt 2>&1 || { tail -20 $(BUILD)/final/gate_paths.txt; exit 1; }
+	@grep '^gate_paths:' $(BUILD)/final/gate_paths.txt
 endif
 
 clean:

@@ -127,8 +127,10 @@ while frontier:
 def group_of(name, master):
     if master.startswith("RM_"):
         return "SRAM macros"
-    if re.match(r"u_occ_(core|fe)\.u_(pulse_gate|scan_mux)|u_(core|fe)_gate\.|u_\w+_mux\.u_cell", name) or master.startswith("sg13g2_slgcp") or master.startswith("sg13g2_lgcp"):
+    if re.match(r"u_occ_(core|fe)\.u_(pulse_gate|scan_mux)|u_(core|fe)_gate\.|u_apb_regs\.u_regs_gate\.|u_\w+_mux\.u_cell", name):
         return "root and OCC gates"
+    if re.match(r"sg13g2_s?lgcp", master):
+        return "bank clock gates"
     if re.match(r"clkbuf_|clkload|scan_clk_", name):
         return "tree buffers"
     if re.match(r"input\d|output\d|\w+_port$", name):
@@ -171,7 +173,7 @@ for name, (master, internal, switching, leakage) in power.items():
 
 total = sum(sum(r) for r in table.values())
 print(f"{'group':28s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'total mW':>9s} {'share':>6s}")
-for group in ["root and OCC gates", "tree buffers", "flop clock pins", "other sequential", "combinational",
+for group in ["root and OCC gates", "bank clock gates", "tree buffers", "flop clock pins", "other sequential", "combinational",
               "SRAM macros", "port buffers", "ties and fill"]:
     i, s, l = table[group]
     print(f"{group:28s} {i*1e3:9.3f} {s*1e3:9.3f} {l*1e3:9.3f} {(i+s+l)*1e3:9.3f} {100*(i+s+l)/total:5.1f}%")

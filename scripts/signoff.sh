@@ -1,12 +1,12 @@
 #!/bin/bash
 # Whole sign-off of the demod block: the layout rebuilt from the checkout, the
 # sign-off command with every check, and the project's own scripts on the final
-# layout. RELEASE (1.1 by default, 1.0 or 1.2) picks the layout and its
+# layout. RELEASE (1.2 by default, 1.0 or 1.1) picks the layout and its
 # configuration. Extra arguments go to the sign-off command (for example
 # --record).
 set -u
 cd "$(dirname "$0")/.."
-release=${RELEASE:-1.1}
+release=${RELEASE:-1.2}
 case $release in
   1.0) config=signoff/demod.toml; name=demod; build=build/demod; design=design.json ;;
   1.1) config=signoff/demod_eco.toml; name=demod-eco; build=build/demod-1.1; design=build/demod-1.1/src/design.json ;;
