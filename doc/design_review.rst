@@ -77,7 +77,7 @@ P2      serious   Recovered area in the fixed outline falls    The outline stays
 P3      serious   The standard-cell figure and sign-off's      The goal is sign-off's figure (71.80 mW, SRAMs   sign-off's power goal and the
                   figure differ by the SRAMs, so a 10% cut     and idle logic included); the own full-load      own idle script on the same
                   of standard cells misses it                  and idle figures are reported beside it          layout
-P4      serious   Nothing compares the function of 1.2 with   1.2's RTL is proved against 1.1's register by    ``make release_equiv`` in
+P4      serious   Nothing compares the function of 1.2 with    1.2's RTL is proved against 1.1's register by    ``make release_equiv`` in
                   1.1                                          register, clock gates taken as enables; no       ``make signoff``, and a copy
                                                                register changes its next state, so none needs   with one enable narrowed
                                                                a proof of its own

@@ -4,14 +4,46 @@ Aedicule-DEMOD integration notes
 The gateway chip places four ``demod`` engines between the channelizer and the
 trellis decoders. Each engine is one hard macro with its own clocks, resets and
 test controls, and nothing is shared between engines inside the macro. This is
-release 1.1. Figures below come from its release run r11 (``make signoff`` on a
-clean checkout of commit 309b8bf, see the run records) unless another run is
-named; release 1.0's are in the run record of r1.
+release 1.2. Figures below come from its release run r12 (``make signoff
+RELEASE=1.2`` on a clean checkout of commit 66f0f11, see the run records) unless
+another run is named; release 1.1's are in the run record of r11 and release
+1.0's in that of r1.
+
+Release 1.2
+-----------
+
+Release 1.2 lowers the block's power at the same function. Clock gates in
+front of the wide register banks (the shadow context, the FFE and DFE taps, the
+FFE delay line, the DFE odd multiples and history, and the DC accumulators)
+stop their clocks in the cycles in which they do not load. Sign-off's workload
+power fell from 79.774 mW to 64.628 mW (-19.0%). Every register loads the same
+value in the same cycle as in 1.1, which an equivalence run of the two RTLs
+proves, so ports, registers, software and the test procedure are unchanged. It
+is a new layout in 1.1's floorplan: the outline, the SRAM places, the power
+grid and every pin's layer, shape and place are those of 1.1, as sign-off's
+frozen check confirms against the 1.1 final layout.
+
+=========================  ================================================================
+View                       Against 1.1
+=========================  ================================================================
+LEF                        the same outline, pins and obstructions; the pins' antenna
+                           figures differ, since the wiring behind them is new
+SDC                        the same constraints; the register named as each port's
+                           ``-reference_pin`` may differ
+Liberty                    new figures from the new layout, in the same form; the clk_core
+                           minimum period is 6.888 ns at the slow corner (7.032 in 1.1)
+Netlist, SPEF, GDS         new
+=========================  ================================================================
+
+In the test modes the bank gates take ``scan_en`` as test enable: they are open
+in shift, and in capture they pass the two pulses only where the loaded state
+opens them, like any functional enable. ATPG sees them as logic on the clock
+path of those banks. The root gates keep ``test_mode``.
 
 Release 1.1
 -----------
 
-Release 1.1 changes the timing loop filter only: the integrator holds the
+Release 1.1 changed the timing loop filter only: the integrator holds the
 timing frequency, so a ``LOOP`` write that changes ``KI_T`` no longer steps it,
 and software can pull in at a strong integral gain and track at a weak one
 (section Software bring-up). It was made as a functional ECO on the routed 1.0
@@ -257,24 +289,37 @@ Power
 The block's grid uses Metal5 and TopMetal1. VDD and VSS pins are TopMetal1
 stripes, which the chip connects from TopMetal2.
 
-=====================================  ========================================================
-Figure                                 Value
-=====================================  ========================================================
-Workload power                         79.8 mW, sign-off's power check: the bench's workload
-                                       run (six channels at full rate), func mode, typical
-                                       corner (1.20 V 25 C), extracted parasitics, activity
-                                       without cell delays (no glitch power)
-Full-load standard-cell power          83.31 mW, own script: six channels of the workload case
-                                       at the nominal rate on the final netlist, typical corner,
-                                       final parasitics, SRAMs (1.93 mW) not counted
-Idle standard-cell power               9.06 mW (10.9% of full load, limit 15%), same script:
-                                       every channel disabled, all clocks running at the pins,
-                                       no samples, ``sym_ready`` high, APB idle after
-                                       configuration, over the same 12 us window
-Static IR drop                         0.093% on VDD, 0.081% on VSS (limit 3% per rail),
-                                       workload power, supplies ideal at the 39 and 40
-                                       TopMetal1 pin stripes
-=====================================  ========================================================
+The figures below are for one engine at the typical corner (1.20 V, 25 C),
+func mode, with the final layout's extracted parasitics and activity from
+simulation without cell delays, so glitch power is left out. The own script's
+standard-cell figures leave the SRAMs out; they are given apart.
+
+=====================================  ==================  ===========  ==============================================
+Mode                                   Standard cells      SRAMs        Run
+=====================================  ==================  ===========  ==============================================
+Workload, sign-off's figure            62.525 mW           2.103 mW     r12, sign-off's power check: the bench's
+                                                                        workload run, 64.628 mW in all
+Full load, six channels                68.526 mW           1.927 mW     own script on the r12 layout: six channels
+                                                                        of the workload case at the nominal rate
+One channel enabled                    37.886 mW           0.235 mW     same script with ``--idle-channels 01``:
+                                                                        channel 0 fed at its nominal rate, the
+                                                                        others disabled
+Idle                                   9.140 mW            0.001 mW     same script: every channel disabled, all
+                                                                        clocks running at the pins, no samples,
+                                                                        ``sym_ready`` high, APB idle; 13.3% of full
+                                                                        load (limit 15%)
+=====================================  ==================  ===========  ==============================================
+
+One channel costs more than a sixth of full load because the core runs its
+pipeline, trees and context swaps for every visit whatever the number of
+channels; the bank gates save only in the cycles in which a bank does not
+load. The own scripts ran on a rebuild of commit 66f0f11 whose final DEF has
+the same checksum as r12's. Release 1.1 drew 79.774 mW in sign-off's figure,
+83.311 mW at full load and 9.060 mW idle (run r11).
+
+Static IR drop is 0.090% on VDD and 0.071% on VSS (limit 3% per rail, run
+r12) at the workload power, with the supplies ideal at the 39 and 40 TopMetal1
+pin stripes.
 
 The drop is the block's alone; the chip's grid down to the TopMetal1 stripes
 adds its own, within the chip's share of the budget.

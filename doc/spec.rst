@@ -33,7 +33,9 @@ The RTL is frozen at commit a4f8d7a, and the outline with it. A later RTL change
 needs a reason from a report, a review finding or a failing test, and its
 commit message names that reason. Release 1.1 is such a change, made as a
 functional ECO: the frozen RTL still builds release 1.0, and the change is a
-patch that ``make`` applies to a copy (section "Release 1.1" below).
+patch that ``make`` applies to a copy (section "Release 1.1" below). Release
+1.2 adds clock gates to the wide register banks, as patches over 1.1's copy
+and a new layout in 1.1's floorplan (section "Release 1.2").
 
 ======================================  =====================================
 Figure                                  Value at ``N_MULT = 12``
@@ -461,7 +463,8 @@ Every flop but the OCC control flops is a scan flop, on eight chains balanced
 within their clock domains, so no chain crosses a clock tree. SRAM enables are
 forced off during shift. With every channel disabled and all clocks running at
 the pins, only the OCCs, the trunks up to the root gates, the ungated enable
-registers and the APB interface toggle. Idle standard-cell power is at most 15%
+registers and the APB interface toggle; the bank gates of release 1.2 sit
+behind the root gates and change nothing in idle. Idle standard-cell power is at most 15%
 of full-load power.
 
 Release 1.1
@@ -481,6 +484,39 @@ changed (``acc`` and ``step`` of ``interp``) by simulating both netlists, and
 replaces their fan-in cones in the routed database. Floorplan, macros, pins,
 power grid, scan chains and clock tree are those of 1.0. The figures are in the
 run records and in *Aedicule-DEMOD integration notes*.
+
+Release 1.2
+-----------
+
+Release 1.2 cuts workload power at the same function. Behind each root gate,
+22 bank gates (``clock_gate``, the same cell) clock the wide register banks
+only in the cycles in which they load:
+
+=============================  =====  =====  ===========================================
+Bank                           Gates  Bits   Enable
+=============================  =====  =====  ===========================================
+Shadow taps                    1      832    write-back or prefetch shift, or back swap
+Shadow state, by section       4      576    state shift, or that section's swap
+FFE taps, by group of three    4      480    back swap, or the group's update write
+FFE delay line                 1      336    back swap, or stage 9 or 11
+DFE taps, by pair              4      320    back swap, or the pair's update write
+DFE odd multiples              1      320    stage 12
+DFE decision history           1      90     back swap, or stage 12
+DC accumulators, by channel    6      288    a sample of that channel in stage 1
+=============================  =====  =====  ===========================================
+
+A gate's enable is exactly the condition under which its bank loaded in 1.1,
+and behind it the condition picks the input, so the bank has no hold path.
+Every register loads the same value in the same cycle as in 1.1, which the
+release's equivalence proves. The bank gates' test enable is ``scan_en``: they
+are open in shift and work from the loaded state in capture, so the capture
+pulses reach a gated bank only where its enable holds. The root gates keep
+``test_mode``. The gated branches add about 0.4 ns to the core's latest clock
+arrival, within the 2.7 ns limit.
+
+The outline, the bands, the SRAM places and every pin are those of 1.1: the
+floorplan is sized for 1.0's cells and the pins are copied from the 1.1 final
+layout, so utilization falls to the figure in the run records.
 
 Known limits
 ------------

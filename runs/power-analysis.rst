@@ -38,7 +38,7 @@ Group                    Internal  Switching  Leakage  Total mW  Share
 =======================  ========  =========  =======  ========  =====
 Root and OCC gates          0.022      0.013    0.000     0.036   0.0%
 Clock tree buffers          7.551      9.020    0.001    16.571  20.8%
-Flop clock pins            34.840          \-       \-   34.840  43.7%
+Flop clock pins            34.840         \-       \-    34.840  43.7%
 Other sequential            2.248      2.059    0.005     4.312   5.4%
 Combinational               6.821     15.013    0.008    21.841  27.4%
 SRAM macros                 2.092      0.010    0.001     2.103   2.6%

@@ -18,6 +18,8 @@ t1   sign-off timing     768fbfb  +0.256 (worst of all)  0       +0.033  none   
 r1   whole sign-off      c1e47d7  +0.256 (worst of all)  0       +0.060  none      0        64,130  1,861,762
 r2   whole sign-off      d70301b  +0.256 (worst of all)  0       +0.060  none      0        64,130  1,861,762
 r11  whole sign-off      309b8bf  +0.242 (worst of all)  0       +0.060  none      0        63,895  1,862,395
+a1   whole sign-off      93b5355  +0.534 (worst of all)  0       +0.074  none      0        60,012  1,830,347
+r12  whole sign-off      66f0f11  +0.384 (worst of all)  0       +0.083  none      0        60,012  1,824,634
 ===  ==================  =======  =====================  ======  ======  ========  =======  ======  ==========
 
 Synthesis slack is the synthesis tool's own estimate from fan-out wire loads,
@@ -37,10 +39,15 @@ parasitics in the flow* (t1, t3), *Hand-off views timed against sign-off* (h1), 
 with a gear shift of LOOP* (gear1), *Release run r1*, *Timing integrator that
 holds the frequency*, *Gear shift at 1,000 ppm with the 1.1 timing integrator*,
 *Functional ECO of the timing integrator* (p1 to p5, scratch runs of the ECO
-stage) and *Release run r11*. Run r1 ended in
+stage), *Release run r11*, *Where the power of release 1.1 goes*, *Clock gates
+on the wide register banks* (a1) and *Release run r12*. Run r1 ended in
 SIGNOFF PASS with every own script passing, and is recorded in
 ``runs/signoff.csv``, with its verdict lines in ``runs/signoff-r1.txt`` (those of
 f3 in ``runs/signoff-f3.txt``). Run r11 signed off release 1.1 with the ECO's
 configuration, whose rows in ``runs/signoff.csv`` are named ``demod-eco``; its
 verdict lines are in ``runs/signoff-r11.txt``. Cells of the ECO runs are those
-of the new synthesis; the layout keeps 1.0's mapping outside the patch.
+of the new synthesis; the layout keeps 1.0's mapping outside the patch. Run a1 was the
+whole sign-off run of the first 1.2 layout, which failed the frozen pins and
+pin order and one port buffer check; run r12 signed off release 1.2 with
+``signoff/demod_power.toml`` (rows named ``demod-power``, verdict lines in
+``runs/signoff-r12.txt``).

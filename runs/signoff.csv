@@ -27,3 +27,17 @@ demod-eco,setup_slack_ns,0.241617
 demod-eco,synth_cells,63895
 demod-eco,timed_endpoints,45815
 demod-eco,wire_length_um,3.73219e+06
+demod-power,bench_channel_msym_per_s,5.5561
+demod-power,cell_area_um2,1.06067e+06
+demod-power,core_area_um2,3.51807e+06
+demod-power,die_area_um2,3.6023e+06
+demod-power,excepted_endpoints,5454
+demod-power,exceptions,30
+demod-power,hold_slack_ns,0.083103
+demod-power,max_delays_ns,87.037
+demod-power,period_ns,7.272
+demod-power,power_mw,64.6279
+demod-power,setup_slack_ns,0.384289
+demod-power,synth_cells,60012
+demod-power,timed_endpoints,45881
+demod-power,wire_length_um,3.50804e+06
