@@ -84,11 +84,36 @@ GEAR = {
     "control": gs.RESET_LOOP,
     "visits": 80,
     "judged": 1024,
+    # The 5,120-symbol signal leaves 129 samples for its last visit, which needs 133 in
+    # the ring to start, so zero samples that no symbol reads are appended.
+    "padding": 8,
 }
 
-# The 5,120-symbol signal leaves 129 samples for its last visit, which needs 133 in the
-# ring to start, so zero samples that no symbol reads are appended.
-GEAR_PADDING = 8
+# 64-QAM at 1,000 ppm, which the timing loop pulls in only at KI_T 8 with the FFE held.
+# CONVERGE takes KI_T to 12, and the last write takes it to 13 in lock. The control runs
+# the same writes on the 1.0 integrator, which read W at KI_T and so scaled the
+# frequency at each KI_T change.
+GEAR_WIDE = {
+    "name": "gear_wide",
+    "channel": 5,
+    "qam256": False,
+    "signal": dict(symbols=13352, ppm=1000.0, carrier=3000.0, seed=8, timing_phase=0.37, qam=64),
+    "gain": 310,
+    "loop": 0x000FA182,
+    "writes": ((160, gs.CONVERGE), (168, gs.TRACK), (184, 0x0005A1D2)),
+    "legacy_control": True,
+    "visits": 208,
+    "judged": 1024,
+    "padding": 0,
+}
+
+GEAR_CASES = (GEAR, GEAR_WIDE)
+
+# visits judged after a KI_T change made in lock, besides the visit before it
+STEP_VISITS = 8
+
+# largest change of the stored timing frequency allowed at such a write, in units of W
+STEP_MAX = 1.0
 
 # The feed stops this far past the last sample of the visit before a write. That visit
 # can finish, and the next one, which needs 133 unread samples, cannot start.
@@ -118,9 +143,42 @@ def run_changed(samples, config, changed, visit):
         records.append(record)
 
 
-def run_writes(samples, loop, gain, writes, qam256=True):
+class LegacyChannel(dm.Channel):
+    """A channel with the 1.0 timing integrator from symbol start on.
+
+    1.0 summed e_s unscaled and read W as acc >> KI_T, which is the 1.1 step with
+    FREQUENCY_BITS equal to KI_T, so the module's constant is swapped around each step.
+    At start the stored frequency is carried over at the KI_T in use before it.
+    """
+
+    def __init__(self, config, start=0):
+        super().__init__(config)
+        self.start = start
+        self.ki_t_before = config.ki_t
+        self.carried = start == 0
+
+    def step(self, ring, keep_taps=False):
+        if self.n < self.start:
+            record = super().step(ring, keep_taps)
+        else:
+            if not self.carried and self.consumed + self.samples_needed() <= len(ring):
+                self.acc >>= dm.FREQUENCY_BITS - self.ki_t_before
+                self.carried = True
+            bits = dm.FREQUENCY_BITS
+            dm.FREQUENCY_BITS = self.config.ki_t
+            try:
+                record = super().step(ring, keep_taps)
+            finally:
+                dm.FREQUENCY_BITS = bits
+        self.ki_t_before = self.config.ki_t
+        return record
+
+
+def run_writes(samples, loop, gain, writes, qam256=True, legacy_from=None):
     """Symbol records of the gear-shift engine when each LOOP write lands at the start of its visit."""
     engine = gs.Engine(samples, loop, gain, qam256, write_delay=1)
+    if legacy_from is not None:
+        engine.channel = LegacyChannel(engine.config(), legacy_from * dm.VISIT)
     while True:
         for visit, word in writes:
             if engine.visits() == visit:
@@ -129,16 +187,16 @@ def run_writes(samples, loop, gain, writes, qam256=True):
             return engine.records
 
 
-def grid_level(value):
-    """A soft rail divided by 32 and sliced to the odd levels of 256-QAM."""
-    return np.clip(2 * (value >> 6) + 1, -15, 15)
+def grid_level(value, top=15):
+    """A soft rail divided by 32 and sliced to the odd levels up to top (15 for 256-QAM, 7 for 64-QAM)."""
+    return np.clip(2 * (value >> 6) + 1, -top, top)
 
 
-def lock_figures(records, sent, first, last):
+def lock_figures(records, sent, first, last, top=15):
     """SER, MER, delay and quarter turn of the soft symbols first to last against the sent ones."""
     soft_i = np.array([r.soft[0] for r in records])
     soft_q = np.array([r.soft[1] for r in records])
-    decided = grid_level(soft_i) + 1j * grid_level(soft_q)
+    decided = grid_level(soft_i, top) + 1j * grid_level(soft_q, top)
     best = None
     for delay in range(-DELAY_SPAN, DELAY_SPAN + 1):
         low = max(first, delay)
@@ -156,49 +214,66 @@ def lock_figures(records, sent, first, last):
     return errors, mer, delay, turn
 
 
-def lock_seen(records, first_visit):
+def lock_seen(records, first_visit, top=15):
     """Last visit of the first four, all from first_visit on, whose soft MER reaches the lock threshold."""
+    threshold = gs.LOCK_DB if top == 15 else gs.LOCK_DB_64
     for visit in range(first_visit + gs.LOCK_VISITS - 1, len(records) // dm.VISIT):
         window = records[(visit + 1 - gs.LOCK_VISITS) * dm.VISIT : (visit + 1) * dm.VISIT]
-        if gs.soft_mer(window) >= gs.LOCK_DB:
+        if gs.soft_mer(window, top) >= threshold:
             return visit
     return None
 
 
+def stored_frequency(record, ki_t, legacy):
+    """The timing frequency that the integrator holds after a symbol, in units of W."""
+    return record.acc / 2 ** (ki_t if legacy else dm.FREQUENCY_BITS)
+
+
+def step_figures(records, visit, ki_t_before, ki_t, top, legacy_before=False, legacy_after=False):
+    """Stored frequency before and after a write that lands at visit, and the weakest soft MER of the visits around it."""
+    start = visit * dm.VISIT
+    before = stored_frequency(records[start - 1], ki_t_before, legacy_before)
+    after = stored_frequency(records[start], ki_t, legacy_after)
+    visits = range(visit - 1, visit + STEP_VISITS)
+    mers = [gs.soft_mer(records[v * dm.VISIT : (v + 1) * dm.VISIT], top) for v in visits]
+    weakest = int(np.argmin(mers))
+    return before, after, mers[weakest], visits[weakest]
+
+
 def gear_signal(params):
-    arguments = types.SimpleNamespace(symbols=params["symbols"], ppm=params["ppm"], carrier=params["carrier"])
+    arguments = types.SimpleNamespace(symbols=params["symbols"], ppm=params["ppm"], carrier=params["carrier"],
+                                      qam=params.get("qam", 256))
     return gs.test_signal(arguments, params["seed"], params["timing_phase"])
 
 
 def build_gear(case):
-    """Files of the gear-shift case: samples, the stream with the LOOP writes, the writes and the sent symbols."""
+    """Files of a gear-shift case: samples, the stream with the LOOP writes, the writes and the sent symbols."""
     k = case["channel"]
+    qam256 = case.get("qam256", True)
+    top = 15 if qam256 else 7
     samples, sent = sg.generate(gear_signal(case["signal"]))
-    samples = samples + [(0, 0)] * GEAR_PADDING
-    channel_word = dm.Config(gain=case["gain"], qam256=True).ch_cfg_word(enable=True)
+    samples = samples + [(0, 0)] * case["padding"]
+    channel_word = dm.Config(gain=case["gain"], qam256=qam256).ch_cfg_word(enable=True)
     channel_words = [dm.Config().ch_cfg_word(enable=False)] * CHANNELS
     channel_words[k] = channel_word
 
-    records = run_writes(samples, case["loop"], case["gain"], case["writes"])
+    records = run_writes(samples, case["loop"], case["gain"], case["writes"], qam256)
     visits = dm.full_visits(records, len(samples))
     if visits != case["visits"]:
-        raise ValueError(f"gear: {visits} full visits, expected {case['visits']}")
+        raise ValueError(f"{case['name']}: {visits} full visits, expected {case['visits']}")
 
     # samples fed before each write
     writes = []
     for visit, word in case["writes"]:
         hold = records[visit * dm.VISIT - 1].consumed + HOLD_AHEAD
         if hold - records[(visit - 1) * dm.VISIT - 1].consumed < dm.READY_SAMPLES:
-            raise ValueError(f"gear: the hold before visit {visit} also stops visit {visit - 1}")
+            raise ValueError(f"{case['name']}: the hold before visit {visit} also stops visit {visit - 1}")
         writes += [visit, word, hold]
 
     last = visits * dm.VISIT
     first = last - case["judged"]
-    ser, mer, delay, turn = lock_figures(records, sent, first, last)
-    seen = lock_seen(records, case["writes"][0][0])
-    config = dm.Config.from_registers(gs.DC_SHIFT, case["control"], channel_word)
-    control = dm.run(samples, config)
-    control_ser, control_mer, _, _ = lock_figures(control, sent, first, last)
+    ser, mer, delay, turn = lock_figures(records, sent, first, last, top)
+    seen = lock_seen(records, case["writes"][0][0], top)
 
     schedule = ", ".join(f"{word:08x} from visit {visit}" for visit, word in case["writes"])
     info = [
@@ -207,8 +282,39 @@ def build_gear(case):
         f"LOOP {case['loop']:08x} at the enable, {schedule}",
         f"lock seen after visit {seen}" if seen is not None else "no lock seen",
         f"symbols {first} to {last - 1}: MER {mer:.2f} dB, SER {ser:.1e}, delay {delay}, quarter turns {turn}",
-        f"control, LOOP {case['control']:08x} throughout: MER {control_mer:.2f} dB, SER {control_ser:.1e}",
     ]
+    if "control" in case:
+        config = dm.Config.from_registers(gs.DC_SHIFT, case["control"], channel_word)
+        control = dm.run(samples, config)
+        control_ser, control_mer, _, _ = lock_figures(control, sent, first, last, top)
+        info.append(f"control, LOOP {case['control']:08x} throughout: MER {control_mer:.2f} dB, SER {control_ser:.1e}")
+
+    if case.get("legacy_control"):
+        legacy = run_writes(samples, case["loop"], case["gain"], case["writes"], qam256, legacy_from=0)
+        legacy_ser, legacy_mer, _, _ = lock_figures(legacy, sent, first, last, top)
+        info.append(f"control, 1.0 integrator with the same writes: MER {legacy_mer:.2f} dB, SER {legacy_ser:.1e}")
+
+    # KI_T changes made in lock must leave the stored frequency where it was
+    words = [case["loop"]] + [word for _, word in case["writes"]]
+    for (visit, word), previous in zip(case["writes"], words):
+        ki_t_before = (previous >> 4) & 0xF
+        ki_t = (word >> 4) & 0xF
+        if ki_t == ki_t_before or seen is None or visit <= seen:
+            continue
+        before, after, weakest, weakest_visit = step_figures(records, visit, ki_t_before, ki_t, top)
+        if abs(after - before) >= STEP_MAX:
+            raise ValueError(f"{case['name']}: the timing frequency steps from {before:.2f} to {after:.2f} at visit {visit}")
+        info.append(f"KI_T {ki_t_before} to {ki_t} from visit {visit}: timing frequency {before:.2f} to {after:.2f}, "
+                    f"soft MER {weakest:.2f} dB at the least over visits {visit - 1} to {visit + STEP_VISITS - 1}")
+        if case.get("legacy_control"):
+            before, after, weakest, weakest_visit = step_figures(legacy, visit, ki_t_before, ki_t, top, True, True)
+            info.append(f"control, 1.0 integrator with the same writes: timing frequency {before:.2f} to {after:.2f}, "
+                        f"soft MER {weakest:.2f} dB at the least")
+            switched = run_writes(samples, case["loop"], case["gain"], case["writes"], qam256, legacy_from=visit)
+            before, after, weakest, weakest_visit = step_figures(switched, visit, ki_t_before, ki_t, top, False, True)
+            info.append(f"control, 1.0 integrator from visit {visit} on: timing frequency {before:.2f} to {after:.2f}, "
+                        f"soft MER {weakest:.2f} dB at the least, in visit {weakest_visit}")
+
     return {
         f"ch{k}_in.hex": [HEADER] + [f"{(q & 0xFFF) << 12 | (i & 0xFFF):06x}" for i, q in samples],
         f"ch{k}_out.hex": [HEADER] + [f"{dm.soft_word(r.soft):05x}" for r in records],
@@ -326,9 +432,10 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare the cases on disk instead of writing")
     args = parser.parse_args()
 
+    gear_cases = {case["name"]: case for case in GEAR_CASES}
     failures = []
-    for name in list(CASES) + [GEAR["name"]]:
-        files = build_gear(GEAR) if name == GEAR["name"] else build(name, CASES[name])
+    for name in list(CASES) + list(gear_cases):
+        files = build_gear(gear_cases[name]) if name in gear_cases else build(name, CASES[name])
         if args.check:
             failures += check(args.out, name, files)
             failures += recheck_from_samples(args.out, name)

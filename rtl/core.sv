@@ -7,6 +7,7 @@ module core #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       cfg_valid,
   input  logic [N_MULT/2-1:0]        cfg_enable,
   input  logic [N_MULT/2-1:0]        cfg_qam256,
@@ -111,6 +112,7 @@ module core #(
 
   ctx_shadow u_shadow (
     .clk         (clk),
+    .scan_en     (scan_en),
     .shift       (shadow_shift),
     .shift_state (shadow_shift_state),
     .from_ram    (shadow_from_ram),
@@ -185,6 +187,7 @@ module core #(
 
   ffe #(.N_MULT(N_MULT)) u_ffe (
     .clk            (clk),
+    .scan_en        (scan_en),
     .stage          (stage),
     .back_swap      (back_swap),
     .taps_shadow    (shadow_taps[479:0]),
@@ -213,6 +216,7 @@ module core #(
   dfe u_dfe (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .stage             (stage),
     .back_swap         (back_swap),
     .qam256            (qam256),

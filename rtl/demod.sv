@@ -322,6 +322,7 @@ module demod #(
     .clk_free       (clk_fe_free),
     .clk            (clk_fe_gated),
     .rst_n          (fe_rst_sync_n),
+    .scan_en        (scan_en),
     .tick           (fe_gate_enable),
     .fe_valid       (fe_valid),
     .fe_tag         (fe_tag),
@@ -384,6 +385,7 @@ module demod #(
   core #(.N_MULT(N_MULT)) u_core (
     .clk             (clk_core_gated),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .cfg_valid       (cfg_valid),
     .cfg_enable      (cfg_enable),
     .cfg_qam256      (cfg_qam256),

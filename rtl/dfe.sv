@@ -8,6 +8,7 @@
 module dfe (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [19:0]         stage,
   input  logic                back_swap,
   input  logic                qam256,
@@ -117,12 +118,19 @@ module dfe (
   assign b1_i = taps[0][19:4];
   assign b1_q = taps[0][39:24];
 
-  always_ff @(posedge clk) begin
-    if (stage[12]) begin
-      for (int k = 0; k < 8; k++) begin
-        multiple_i[k] <= 20'(b1_i) * 20'(2 * k + 1);
-        multiple_q[k] <= 20'(b1_q) * 20'(2 * k + 1);
-      end
+  logic multiple_clk;
+
+  clock_gate u_multiple_gate (
+    .clk         (clk),
+    .enable      (stage[12]),
+    .test_enable (scan_en),
+    .gclk        (multiple_clk)
+  );
+
+  always_ff @(posedge multiple_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      multiple_i[k] <= 20'(b1_i) * 20'(2 * k + 1);
+      multiple_q[k] <= 20'(b1_q) * 20'(2 * k + 1);
     end
   end
 
@@ -289,32 +297,63 @@ module dfe (
   end
 
   // Context registers
+  // The taps load two at a time once a symbol and the history once a symbol,
+  // so each pair and the history have a clock that ticks only then. Behind a
+  // gate the condition that opened it picks the input.
+  logic       history_clk;
+  logic [3:0] pair_clk;
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (back_swap || stage[12]),
+    .test_enable (scan_en),
+    .gclk        (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    if (back_swap) begin
+      history[6:0] <= decisions_shadow[79:10];
+    end else begin
+      history <= {history[7:0], decision};
+    end
+  end
+
+  // Pair k takes b(2k+2) and b(2k+3), of which b9 is b1.
+  for (genvar k = 0; k < 4; k++) begin : g_pair
+    clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (back_swap || (update_write && update_cycle == 2'(k))),
+      .test_enable (scan_en),
+      .gclk        (pair_clk[k])
+    );
+
+    for (genvar e = 0; e < 2; e++) begin : g_tap
+      localparam int TAP = e == 1 ? (2 * k + 2) % 8 : 2 * k + 1;
+
+      always_ff @(posedge pair_clk[k]) begin
+        if (back_swap) begin
+          taps[TAP] <= taps_shadow[40 * TAP +: 40];
+        end else begin
+          taps[TAP] <= update_next[e];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (back_swap) begin
-      taps <= taps_shadow;
-      {history[6:0], decision} <= decisions_shadow;
+      decision <= decisions_shadow[9:0];
       for (int r = 0; r < 2; r++) begin
         last_negative[r] <= decisions_shadow[5*r+4];
         last_select[r] <= decisions_shadow[5*r] ? one_hot(decisions_shadow[5*r+1 +: 3] ^ {3{decisions_shadow[5*r+4]}}) : 8'd0;
       end
     end else begin
-      if (stage[12]) begin
-        history <= {history[7:0], decision};
-      end
       if (stage[15]) begin
         decision <= {sliced_q[13:9], sliced_i[13:9]};
         last_negative <= {sliced_q[8], sliced_i[8]};
         last_select <= {sliced_q[7:0], sliced_i[7:0]};
         error_i_positive <= sliced_i[14];
         error_q_positive <= sliced_q[14];
-      end
-      if (update_write) begin
-        case (update_cycle)
-          2'd0: {taps[2], taps[1]} <= update_next;
-          2'd1: {taps[4], taps[3]} <= update_next;
-          2'd2: {taps[6], taps[5]} <= update_next;
-          default: {taps[0], taps[7]} <= update_next;
-        endcase
       end
     end
   end

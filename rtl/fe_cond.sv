@@ -14,6 +14,7 @@ module fe_cond #(
   input  logic                  clk_free,
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  tick,
 
   input  logic                  fe_valid,
@@ -213,18 +214,25 @@ module fe_cond #(
   assign acc_i_new = dc_update(s1_acc_i, s1_target_i, s1_low_i, s1_mask, s1_shift);
   assign acc_q_new = dc_update(s1_acc_q, s1_target_q, s1_low_q, s1_mask, s1_shift);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int ch = 0; ch < N_CH; ch++) begin
+  // A channel's accumulators load only with its own samples, so each pair has
+  // a clock that ticks only then.
+  logic [N_CH-1:0] acc_clk;
+
+  for (genvar ch = 0; ch < N_CH; ch++) begin : g_acc
+    clock_gate u_acc_gate (
+      .clk         (clk),
+      .enable      (s1_valid && s1_ch == 3'(ch)),
+      .test_enable (scan_en),
+      .gclk        (acc_clk[ch])
+    );
+
+    always_ff @(posedge acc_clk[ch] or negedge rst_n) begin
+      if (!rst_n) begin
         acc_i[ch] <= '0;
         acc_q[ch] <= '0;
-      end
-    end else begin
-      for (int ch = 0; ch < N_CH; ch++) begin
-        if (s1_valid && s1_ch == 3'(ch)) begin
-          acc_i[ch] <= acc_i_new;
-          acc_q[ch] <= acc_q_new;
-        end
+      end else begin
+        acc_i[ch] <= acc_i_new;
+        acc_q[ch] <= acc_q_new;
       end
     end
   end

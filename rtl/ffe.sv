@@ -8,6 +8,7 @@ module ffe #(
   parameter int N_MULT = 12
 ) (
   input  logic                     clk,
+  input  logic                     scan_en,
   input  logic [19:0]              stage,
   input  logic                     back_swap,
   input  logic [479:0]             taps_shadow,
@@ -157,17 +158,42 @@ module ffe #(
   end
 
   // Registers
-  always_ff @(posedge clk) begin
+  // A tap group loads once a symbol and the delay line twice, so each has a
+  // clock of its own that ticks only in the cycles in which it loads.
+  logic       line_clk;
+  logic [3:0] group_clk;
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (back_swap || stage[9] || stage[11]),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
+  );
+
+  // The gate's own condition picks the input, so only the four newest
+  // entries, which a swap leaves alone, keep a path that holds them.
+  always_ff @(posedge line_clk) begin
     if (back_swap) begin
-      taps <= taps_shadow;
       line[SAVED-1:0] <= line_shadow;
     end else begin
-      if (stage[9] || stage[11]) begin
-        line <= {line[LINE-2:0], z_q, z_i};
-      end
-      if (update_write) begin
-        for (int g = 0; g < UNITS; g++) begin
-          taps[9 - 3 * int'(update_group) + g] <= update_next[g];
+      line <= {line[LINE-2:0], z_q, z_i};
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_group
+    clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (back_swap || (update_write && update_group == 2'(k))),
+      .test_enable (scan_en),
+      .gclk        (group_clk[k])
+    );
+
+    for (genvar g = 0; g < UNITS; g++) begin : g_tap
+      always_ff @(posedge group_clk[k]) begin
+        if (back_swap) begin
+          taps[9 - 3 * k + g] <= taps_shadow[40 * (9 - 3 * k + g) +: 40];
+        end else begin
+          taps[9 - 3 * k + g] <= update_next[g];
         end
       end
     end

@@ -5,8 +5,8 @@ module demod_tb;
 
   // engine sizes and limits
   localparam int CHANNELS = 6;
-  localparam int MAX_SAMPLES = 16384;
-  localparam int MAX_SYMBOLS = 8192;
+  localparam int MAX_SAMPLES = 32768;
+  localparam int MAX_SYMBOLS = 16384;
   localparam int MAX_VISITS = 4096;
   localparam int VISIT_SYMBOLS = 64;
   localparam int VISIT_SAMPLES = 128;
@@ -1900,7 +1900,8 @@ module demod_tb;
     wait_quiet(1000.0);
     close_streams();
     run_loop_change();
-    run_gear_shift();
+    run_gear_shift("gear");
+    run_gear_shift("gear_wide");
     check_flags_clear();
   endtask
 
@@ -1990,17 +1991,25 @@ module demod_tb;
   localparam int LOCK_VISITS = 4;
   localparam real LOCK_SEEN_DB = 27.0;
   localparam real LOCKED_MER_DB = 28.0;
+  localparam real LOCK_SEEN_DB_64 = 24.0;
+  localparam real LOCKED_MER_DB_64 = 24.0;
   localparam real LOCKED_SER = 1.0e-2;
   localparam int DELAY_SPAN = 24;
+  localparam int STEP_VISITS = 8;
 
-  // a soft rail divided by 32 and sliced to the odd levels of 256-QAM
+  // grid of the gear-shift channel: outermost level and thresholds
+  int grid_top = 15;
+  real lock_seen_db = LOCK_SEEN_DB;
+  real locked_mer_db = LOCKED_MER_DB;
+
+  // a soft rail divided by 32 and sliced to the odd levels up to grid_top
   function automatic int grid_level(logic [9:0] rail);
     int level;
     level = 2 * (int'($signed(rail)) >>> 6) + 1;
-    if (level > 15)
-      return 15;
-    if (level < -15)
-      return -15;
+    if (level > grid_top)
+      return grid_top;
+    if (level < -grid_top)
+      return -grid_top;
     return level;
   endfunction
 
@@ -2072,35 +2081,75 @@ module demod_tb;
     mer_db = error_power > 0.0 ? 10.0 * $log10(signal_power / error_power) : 99.0;
   endfunction
 
+  // soft MER of the kept symbols of visits first to last against their own decisions
+  function automatic real soft_mer(input int first, input int last);
+    real signal_power;
+    real error_power;
+    signal_power = 0.0;
+    error_power = 0.0;
+    for (int n = first * VISIT_SYMBOLS; n < (last + 1) * VISIT_SYMBOLS; n++) begin
+      int level_i;
+      int level_q;
+      level_i = grid_level(kept[n][9:0]);
+      level_q = grid_level(kept[n][19:10]);
+      signal_power += real'(level_i * level_i + level_q * level_q);
+      error_power += (soft_value(kept[n][9:0]) - level_i) ** 2 + (soft_value(kept[n][19:10]) - level_q) ** 2;
+    end
+    return error_power > 0.0 ? 10.0 * $log10(signal_power / error_power) : 99.0;
+  endfunction
+
   // Lock as software sees it: the last visit of the first LOCK_VISITS visits, all from first_visit on, whose soft
-  // MER against their own decisions reaches LOCK_SEEN_DB, or -1.
+  // MER reaches lock_seen_db, or -1.
   function automatic int lock_seen(input int first_visit, input int visits, output real mer_db);
     mer_db = 0.0;
     for (int v = first_visit + LOCK_VISITS - 1; v < visits; v++) begin
-      real signal_power;
-      real error_power;
-      signal_power = 0.0;
-      error_power = 0.0;
-      for (int n = (v + 1 - LOCK_VISITS) * VISIT_SYMBOLS; n < (v + 1) * VISIT_SYMBOLS; n++) begin
-        int level_i;
-        int level_q;
-        level_i = grid_level(kept[n][9:0]);
-        level_q = grid_level(kept[n][19:10]);
-        signal_power += real'(level_i * level_i + level_q * level_q);
-        error_power += (soft_value(kept[n][9:0]) - level_i) ** 2 + (soft_value(kept[n][19:10]) - level_q) ** 2;
-      end
-      mer_db = error_power > 0.0 ? 10.0 * $log10(signal_power / error_power) : 99.0;
-      if (mer_db >= LOCK_SEEN_DB)
+      mer_db = soft_mer(v + 1 - LOCK_VISITS, v);
+      if (mer_db >= lock_seen_db)
         return v;
     end
     return -1;
   endfunction
 
-  // 256-QAM cold start on one channel fed alone at 25 Msym/s, with GAIN set at the enable and LOOP written at
-  // given visit starts. Before each write the feed stops where the previous visit can finish but the next cannot
-  // start. The write is made twice, because the second one only ends once the core has taken the first, and the
-  // feed then resumes. Every symbol is checked, and the last LOCK_SYMBOLS must lock against the sent symbols.
-  task automatic run_gear_shift();
+  // A KI_T change made in lock must not step the timing frequency. A step of a few tens of W units pulls the
+  // sampling instant off within a few visits, so the visit before the write and each of the STEP_VISITS from it
+  // must still read as locked.
+  function automatic void check_ki_t_changes(string name, int channel, int seen);
+    for (int w = 0; w < write_count; w++) begin
+      logic [3:0] ki_t_before;
+      int weakest_visit;
+      real weakest_db;
+      ki_t_before = w == 0 ? config_words[1][7:4] : write_loop[w - 1][7:4];
+      if (write_loop[w][7:4] == ki_t_before || seen < 0 || write_visit[w] <= seen)
+        continue;
+      if (write_visit[w] + STEP_VISITS > full_visits[channel]) begin
+        fail($sformatf("%s: KI_T change at visit %0d leaves fewer than %0d visits", name, write_visit[w], STEP_VISITS));
+        continue;
+      end
+      weakest_db = 99.0;
+      weakest_visit = -1;
+      for (int v = write_visit[w] - 1; v < write_visit[w] + STEP_VISITS; v++) begin
+        real visit_db;
+        visit_db = soft_mer(v, v);
+        if (visit_db < weakest_db) begin
+          weakest_db = visit_db;
+          weakest_visit = v;
+        end
+      end
+      $display("%s: KI_T %0d to %0d from visit %0d: soft MER %0.2f dB at the least over visits %0d to %0d, in visit %0d",
+               name, ki_t_before, write_loop[w][7:4], write_visit[w], weakest_db, write_visit[w] - 1,
+               write_visit[w] + STEP_VISITS - 1, weakest_visit);
+      if (weakest_db < lock_seen_db)
+        fail($sformatf("channel %0d lost lock after KI_T changed from %0d to %0d at visit %0d: soft MER %0.2f dB in visit %0d (at least %0.0f)",
+                       channel, ki_t_before, write_loop[w][7:4], write_visit[w], weakest_db, weakest_visit,
+                       lock_seen_db));
+    end
+  endfunction
+
+  // Cold start on one channel fed alone at 25 Msym/s, with GAIN set at the enable and LOOP written at given visit
+  // starts. Before each write the feed stops where the previous visit can finish but the next cannot start. The
+  // write is made twice, because the second one only ends once the core has taken the first, and the feed then
+  // resumes. Every symbol is checked, and the last LOCK_SYMBOLS must lock against the sent symbols.
+  task automatic run_gear_shift(string name);
     bit [5:0] mask;
     int channel;
     int first;
@@ -2112,13 +2161,17 @@ module demod_tb;
     real mer_db;
     real seen_db;
     realtime start;
-    load_case("gear");
-    load_gear("gear");
+    load_case(name);
+    load_gear(name);
     if (kept_channel < 0 || write_count == 0)
       return;
     mask = case_mask;
     channel = kept_channel;
     start = $realtime;
+
+    grid_top = config_words[2 + channel][1] ? 15 : 7;
+    lock_seen_db = config_words[2 + channel][1] ? LOCK_SEEN_DB : LOCK_SEEN_DB_64;
+    locked_mer_db = config_words[2 + channel][1] ? LOCKED_MER_DB : LOCKED_MER_DB_64;
 
     write_register(FE_CTRL_ADDR, config_words[0]);
     write_register(LOOP_ADDR, config_words[1]);
@@ -2129,30 +2182,36 @@ module demod_tb;
     sent_limit[channel] = write_hold[0];
 
     for (int w = 0; w < write_count; w++) begin
-      wait_symbols(channel, VISIT_SYMBOLS * write_visit[w], 400.0);
+      // twice the 0.04 us a symbol of the lone rate
+      wait_symbols(channel, VISIT_SYMBOLS * write_visit[w],
+                   100.0 + 0.08 * real'(VISIT_SYMBOLS * write_visit[w] - received[channel]));
       write_register(LOOP_ADDR, write_loop[w]);
       write_register(LOOP_ADDR, write_loop[w]);
-      $display("gear shift: LOOP %h taken after visit %0d with %0d samples fed, %0d symbols received", write_loop[w],
-               write_visit[w] - 1, sent[channel], received[channel]);
+      $display("%s: LOOP %h taken after visit %0d with %0d samples fed, %0d symbols received", name,
+               write_loop[w], write_visit[w] - 1, sent[channel], received[channel]);
       sent_limit[channel] = w + 1 < write_count ? write_hold[w + 1] : MAX_SAMPLES;
     end
     wait_streams_done(mask, 800.0);
+
+    // The next case may reuse the channel, and a feed left on would send its samples before the enable.
+    stop_streams(mask, 1'b0);
 
     last = VISIT_SYMBOLS * full_visits[channel];
     first = last - LOCK_SYMBOLS;
     seen = lock_seen(write_visit[0], full_visits[channel], seen_db);
     if (seen < 0)
-      $display("gear shift: no lock seen in the soft symbols");
+      $display("%s: no lock seen in the soft symbols", name);
     else
-      $display("gear shift: lock seen after visit %0d, soft MER %0.2f dB over visits %0d to %0d", seen, seen_db,
+      $display("%s: lock seen after visit %0d, soft MER %0.2f dB over visits %0d to %0d", name, seen, seen_db,
                seen + 1 - LOCK_VISITS, seen);
     judge_lock(first, last, ser, mer_db, delay, turn);
-    $display("gear shift: symbols %0d to %0d against the sent ones: MER %0.2f dB, SER %0.1e, delay %0d, quarter turns %0d",
-             first, last - 1, mer_db, ser, delay, turn);
-    if (ser > LOCKED_SER || mer_db < LOCKED_MER_DB)
+    $display("%s: symbols %0d to %0d against the sent ones: MER %0.2f dB, SER %0.1e, delay %0d, quarter turns %0d",
+             name, first, last - 1, mer_db, ser, delay, turn);
+    if (ser > LOCKED_SER || mer_db < locked_mer_db)
       fail($sformatf("channel %0d not locked over symbols %0d to %0d: MER %0.2f dB (at least %0.0f), SER %0.1e (at most %0.0e)",
-                     channel, first, last - 1, mer_db, LOCKED_MER_DB, ser, LOCKED_SER));
-    $display("gear shift: %0.1f us simulated", ($realtime - start) / 1000.0);
+                     channel, first, last - 1, mer_db, locked_mer_db, ser, LOCKED_SER));
+    check_ki_t_changes(name, channel, seen);
+    $display("%s: %0.1f us simulated", name, ($realtime - start) / 1000.0);
 
     write_register(CH_CFG_ADDR + 12'(4 * channel), config_words[2 + channel] & ~ENABLE_BIT);
     wait_active(6'd0);
