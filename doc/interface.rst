@@ -1,9 +1,38 @@
 Aedicule-DEMOD interface
 ========================
 
-This is what is seen at the ports and registers of ``demod``. The arithmetic
-behind the soft symbols is in *Aedicule-DEMOD specification*, section *Signal
-processing*. Figures here are at ``N_MULT = 12`` (six channels).
+This is what is seen at the ports and registers of the engine. One RTL source
+builds two engines: ``demod``, with six channels at ``N_MULT = 12``, and
+``demod8``, with eight channels at ``N_MULT = 16``, which is the same source read
+with the macro ``DEMOD8`` defined. Both have the same ports, clocks, resets and
+transfer rules. They differ in the channel count and what follows from it: the
+tags that are channels, the ``CH_CFGn`` registers, the width of the ``STATUS``
+fields, the ``ID`` value and the output rate. The arithmetic behind the soft
+symbols is in *Aedicule-DEMOD specification*, section *Signal processing*.
+
+Configurations
+--------------
+
+=============================  ===============================  ===============================
+Item                           ``demod``                        ``demod8``
+=============================  ===============================  ===============================
+``N_MULT``                     12                               16
+Channels                       6 (tags 0 to 5)                  8 (tags 0 to 7)
+Symbol slot                    4 clk_core cycles                3 clk_core cycles
+Output peak                    34.4 Msym/s                      45.8 Msym/s
+Gap between visits, at most    16 clk_core cycles               15 clk_core cycles
+``ID``                         0x444D0001                       0x444D0002
+``CH_CFGn``                    0x010 to 0x024                   0x010 to 0x02C
+0x028 and 0x02C                unmapped                         ``CH_CFG6`` and ``CH_CFG7``
+``STATUS`` and ``CLEAR``       channel fields in bits 5:0 of    channel fields in bits 7:0 of
+                               their byte                       their byte
+Tags 6 and 7                   dropped and counted              channels 6 and 7
+``BAD_TAG``                    set by a dropped tag             reads 0
+``BAD_TAG_COUNT`` read         waits for the front end          ends in its first access cycle
+                                                                and reads 0
+=============================  ===============================  ===============================
+
+Below, N is the channel count.
 
 Ports
 -----
@@ -54,12 +83,13 @@ Sample input
 A sample is taken on each rising clk_fe edge with ``fe_valid`` high. A
 channel's DC accumulators restart from zero whenever the channel becomes active
 in the front end, so its samples are conditioned as in a fresh run of the
-specification's arithmetic. Bad tags are counted whenever the front end is out
-of reset, also while every channel is disabled. There is no
+specification's arithmetic. In ``demod``, bad tags are counted whenever the
+front end is out of reset, also while every channel is disabled. There is no
 back-pressure, and one sample can arrive in every cycle, including back-to-back
 samples of one channel. A sample is dropped when:
 
-* its tag is 6 or 7: ``BAD_TAG_COUNT`` counts it and ``BAD_TAG`` is set;
+* its tag is 6 or 7 in ``demod``, which has no such channel: ``BAD_TAG_COUNT``
+  counts it and ``BAD_TAG`` is set (in ``demod8`` every tag is a channel);
 * its channel is not active in the front end (``ACTIVE_FE`` clear);
 * its channel's ring holds 256 unread samples: ``OVERFLOW`` of that channel is set,
   and the sample does not update the channel's DC loop;
@@ -72,14 +102,22 @@ Soft-symbol output
 A symbol transfers on a rising clk_core edge with ``sym_valid`` and ``sym_ready``
 both high. ``sym_tag``, ``sym_i`` and ``sym_q`` hold still while ``sym_valid`` is
 high and ``sym_ready`` low. Each channel's symbols leave in order. The engine
-delivers 64 symbols of a channel per visit, one per four cycles, and a gap of at
-most 16 cycles between visits when the next channel is ready and ``sym_ready``
-is high.
+delivers 64 symbols of a channel per visit, one per symbol slot. With
+``sym_ready`` high and the next channel ready, the first symbol of a visit
+follows the last of the previous visit after at most one slot and 12 dead
+cycles. The peak is therefore one symbol per slot, which at 137.5 MHz gives the
+output peaks of the table above. Averaged over a rotation in which every channel
+is ready, the rate is at least 32.8 Msym/s in ``demod`` (six visits in 1,608
+cycles) and 43.1 Msym/s in ``demod8`` (eight visits in 1,632 cycles).
+A decoder that takes symbols more slowly than that for long fills the output
+FIFO, and the engine then stops as described next.
 
 ``sym_ready`` may stay low for any time. The output FIFO holds eight symbols.
 Once it holds six, the core pipeline stops, with all its state, and it goes on
-from the same point when the FIFO holds fewer than six. Meanwhile the rings fill
-and can overflow. The symbols of a channel are unchanged by such a stop.
+from the same point when the FIFO holds fewer than six. The stop takes effect
+one clock after the sixth symbol enters, so at most one more symbol enters and
+the FIFO never holds more than seven, at either symbol slot. Meanwhile the rings
+fill and can overflow. The symbols of a channel are unchanged by such a stop.
 
 APB3 transfers
 --------------
@@ -91,7 +129,8 @@ The slave decodes ``paddr[11:2]``. A transfer ends in the first access cycle
 Transfer                               Outcome
 =====================================  =========================================================
 read of a register                     ``prdata`` holds the value, ``pslverr`` low
-read of ``BAD_TAG_COUNT``              waits for the front end's answer (about 6 pclk cycles)
+read of ``BAD_TAG_COUNT``              waits for the front end's answer (about 6 pclk cycles) in
+                                       ``demod``, reads 0 at once in ``demod8``
 write to a configuration register      waits while the previous update of a domain that the
                                        register feeds has not been taken, then takes the value
 write to ``CLEAR``                     waits like a configuration write
@@ -110,20 +149,29 @@ Registers
 =======  ===================  ====  ============  ==========================================
 Offset   Name                 Type  Reset         Fields
 =======  ===================  ====  ============  ==========================================
-0x000    ID                   RO    0x444D0001    engine identifier
+0x000    ID                   RO    see below     [31:16] 0x444D, [15:0] ENGINE
 0x004    FE_CTRL              RW    0x0000000C    [3:0] DC_SHIFT
 0x008    LOOP                 RW    see below     [3:0] KP_T, [7:4] KI_T, [11:8] KP_C,
                                                   [15:12] KI_C, [19:16] MU_F, [21:20] MU_D
 0x00C    IRQ_EN               RW    0x00000000    [0] OVERFLOW, [1] BAD_TAG
-0x010    CH_CFG0 to CH_CFG5   RW    0x01000000    [0] ENABLE, [1] QAM256, [25:16] GAIN
+0x010    CH_CFG0 to           RW    0x01000000    [0] ENABLE, [1] QAM256, [25:16] GAIN
+         CH_CFG(N-1)
          (0x010 + 4 ch)
-0x040    STATUS               RO    0x00000000    [5:0] ACTIVE_CORE, [13:8] ACTIVE_FE,
-                                                  [21:16] OVERFLOW, [24] BAD_TAG
-0x044    CLEAR                WO                  [21:16] clear OVERFLOW, [24] clear BAD_TAG
-                                                  and BAD_TAG_COUNT
+0x040    STATUS               RO    0x00000000    [N-1:0] ACTIVE_CORE, [8+N-1:8] ACTIVE_FE,
+                                                  [16+N-1:16] OVERFLOW, [24] BAD_TAG
+0x044    CLEAR                WO                  [16+N-1:16] clear OVERFLOW, [24] clear
+                                                  BAD_TAG and BAD_TAG_COUNT
 0x048    BAD_TAG_COUNT        RO    0x00000000    [15:0] samples dropped for their tag,
                                                   saturating
 =======  ===================  ====  ============  ==========================================
+
+``ENGINE`` is 1 in ``demod`` (``ID`` reads 0x444D0001) and 2 in ``demod8``
+(0x444D0002), and software takes the channel count from it. In ``demod`` the
+addresses 0x028 and 0x02C are unmapped, as are 0x030 to 0x03C in both engines.
+In ``demod8`` no sample is dropped for its tag, so ``BAD_TAG`` and
+``BAD_TAG_COUNT`` stay 0. Both registers are still mapped, and writes to
+``IRQ_EN[1]`` and ``CLEAR[24]`` are accepted and have no effect there.
+``IRQ_EN[1]`` reads back what was written.
 
 Unlisted bits read zero and are ignored on write. ``LOOP`` resets to ``KP_T`` 1,
 ``KI_T`` 11, ``KP_C`` 1, ``KI_C`` 10, ``MU_F`` 10 and ``MU_D`` 0 (0x000AA1B1), with
@@ -139,7 +187,7 @@ configuration. ``OVERFLOW`` and ``BAD_TAG`` are sticky until cleared through
 ``CLEAR``. An event that meets a clear of its own flag either stays set or is
 cleared (the order is free).
 
-``irq`` is high while ``OVERFLOW & {6{IRQ_EN[0]}}`` or ``BAD_TAG & IRQ_EN[1]`` is
+``irq`` is high while ``OVERFLOW & {N{IRQ_EN[0]}}`` or ``BAD_TAG & IRQ_EN[1]`` is
 non-zero.
 
 Channel enable
@@ -173,6 +221,10 @@ timing loop pulls in, a release, and a track setting once lock shows. A
 ``KI_T`` change leaves the stored timing frequency in place, so the hold can use
 a strong integrator. Visits of a channel are counted from its enable, and
 software sees a visit's end in the symbols of its tag (64 a visit).
+
+The procedures and lock figures in this section were measured for ``demod``.
+They do not carry over to ``demod8`` as they stand, because each of its loops
+takes effect one symbol later (specification, section *Loop latency*).
 
 Procedure A suits 256-QAM at offsets up to about 500 ppm, and procedure B
 64-QAM at any offset and 256-QAM beyond 500 ppm.

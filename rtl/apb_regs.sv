@@ -51,7 +51,9 @@ module apb_regs #(
   input  logic                 bad_tag
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h444D_0001;
+  // Engine 1 has six channels and engine 2 eight.
+  localparam logic [31:0] ID_VALUE = N_CH == 8 ? 32'h444D_0002 : 32'h444D_0001;
+  localparam bit HAS_BAD_TAGS = N_CH < 8;
   localparam logic [3:0] DC_SHIFT_RESET = 4'd12;
   localparam logic [21:0] LOOP_RESET = 22'h0A_A1B1;
   localparam logic [9:0] GAIN_RESET = 10'd256;
@@ -104,6 +106,8 @@ module apb_regs #(
   logic [N_CH-1:0] active_fe_sync;
   logic [N_CH-1:0] overflow_sync;
   logic bad_tag_sync;
+  logic bad_tag_seen;
+  logic count_settled;
   logic core_pending;
   logic core_pending_q;
   logic fe_pending;
@@ -139,7 +143,7 @@ module apb_regs #(
     status[N_CH-1:0] = active_core_sync;
     status[8 +: N_CH] = active_fe_sync;
     status[16 +: N_CH] = overflow_sync;
-    status[24] = bad_tag_sync;
+    status[24] = bad_tag_seen;
   end
 
   always_comb begin
@@ -188,7 +192,7 @@ module apb_regs #(
           if (pwrite) begin
             respond = write_error || !write_blocked;
             respond_error = write_error;
-          end else if (!sel_count || read_error) begin
+          end else if (!sel_count || !HAS_BAD_TAGS || read_error) begin
             respond = 1'b1;
             respond_error = read_error;
           end
@@ -201,7 +205,7 @@ module apb_regs #(
         respond = psel && !write_blocked;
       end
       COUNT_WAIT: begin
-        respond = psel && count_request == count_answer_sync;
+        respond = psel && count_settled;
       end
       default: begin
       end
@@ -244,7 +248,7 @@ module apb_regs #(
           // An earlier request that was cut short must settle first.
           if (!psel) begin
             state <= IDLE;
-          end else if (count_request == count_answer_sync) begin
+          end else if (count_settled) begin
             count_request <= !count_request;
             state <= COUNT_WAIT;
           end
@@ -316,6 +320,11 @@ module apb_regs #(
     .q   ({bad_tag_sync, overflow_sync, active_fe_sync, active_core_sync})
   );
 
+  // At eight channels no tag is out of range. The bad-tag flag and the count
+  // handshake are then left unread, and synthesis removes their flops.
+  assign bad_tag_seen = HAS_BAD_TAGS && bad_tag_sync;
+  assign count_settled = !HAS_BAD_TAGS || count_request == count_answer_sync;
+
   // Updates
   // After presetn, and whenever a domain that was reset asks, the whole
   // configuration is sent again. A request falls together with the
@@ -368,7 +377,7 @@ module apb_regs #(
     if (!rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= |(overflow_sync & {N_CH{irq_enable[0]}}) || (bad_tag_sync && irq_enable[1]);
+      irq <= |(overflow_sync & {N_CH{irq_enable[0]}}) || (bad_tag_seen && irq_enable[1]);
     end
   end
 

@@ -1,7 +1,13 @@
 // One demodulator engine: clocking, resets, crossings, rings and the core
+`ifdef DEMOD8
+module demod8 #(
+  parameter int N_MULT = 16
+) (
+`else
 module demod #(
   parameter int N_MULT = 12
 ) (
+`endif
   input  logic        clk_core,
   input  logic        clk_fe,
   input  logic        pclk,
@@ -38,6 +44,11 @@ module demod #(
 );
 
   localparam int N_CH = N_MULT / 2;
+
+  // The slot schedules exist for 12 and 16 multipliers only.
+  if (N_MULT != 12 && N_MULT != 16) begin : g_n_mult_check
+    $error("N_MULT is %0d, but only 12 and 16 are supported", N_MULT);
+  end
 
   // clocks
   logic clk_core_free;

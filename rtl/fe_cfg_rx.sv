@@ -82,16 +82,23 @@ module fe_cfg_rx #(
     .q   (count_request_seen)
   );
 
-  assign count_pending = count_request_seen != count_answer;
+  if (N_CH < 8) begin : g_count
+    assign count_pending = count_request_seen != count_answer;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count_answer <= 1'b0;
-      count_held <= '0;
-    end else if (count_pending) begin
-      count_answer <= count_request_seen;
-      count_held <= count;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_answer <= 1'b0;
+        count_held <= '0;
+      end else if (count_pending) begin
+        count_answer <= count_request_seen;
+        count_held <= count;
+      end
     end
+  end else begin : g_no_count
+    // The register file answers count reads itself at eight channels.
+    assign count_pending = 1'b0;
+    assign count_answer = 1'b0;
+    assign count_held = '0;
   end
 
 endmodule

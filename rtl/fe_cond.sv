@@ -156,7 +156,7 @@ module fe_cond #(
     end
   end
 
-  assign tag_ok = in_tag < 3'(N_CH);
+  assign tag_ok = 4'(in_tag) < 4'(N_CH);
   assign channel_on = in_valid && tag_ok && in_active && !ring_hold;
   assign accept = channel_on && !in_full;
   assign follows = s1_valid && s1_ch == in_tag;

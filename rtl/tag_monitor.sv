@@ -11,26 +11,32 @@ module tag_monitor #(
   output logic        flag
 );
 
-  logic bad;
+  if (N_CH < 8) begin : g_count
+    logic bad;
 
-  assign bad = in_valid && in_tag >= 3'(N_CH);
+    assign bad = in_valid && 4'(in_tag) >= 4'(N_CH);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count <= '0;
-      flag <= 1'b0;
-    end else begin
-      if (bad) begin
-        flag <= 1'b1;
-      end else if (clear) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
         flag <= 1'b0;
-      end
-      if (clear) begin
-        count <= bad ? 16'd1 : 16'd0;
-      end else if (bad && count != 16'hFFFF) begin
-        count <= count + 16'd1;
+      end else begin
+        if (bad) begin
+          flag <= 1'b1;
+        end else if (clear) begin
+          flag <= 1'b0;
+        end
+        if (clear) begin
+          count <= bad ? 16'd1 : 16'd0;
+        end else if (bad && count != 16'hFFFF) begin
+          count <= count + 16'd1;
+        end
       end
     end
+  end else begin : g_no_count
+    // no tag out of range
+    assign count = '0;
+    assign flag = 1'b0;
   end
 
 endmodule
