@@ -14,9 +14,9 @@ MAIN_TAP = 5
 TAP_BITS = 20
 GUARD_BITS = 4
 ONE = 1 << 17
-LATENCY_TIMING = 3
-LATENCY_CARRIER = 3
-LATENCY_TAPS = 2
+
+# loop latencies in symbols (timing, carrier, taps) by multiplier count
+LATENCIES = {12: (3, 3, 2), 16: (4, 4, 3)}
 
 # fraction bits of the timing integrator, which holds the timing frequency
 FREQUENCY_BITS = 15
@@ -24,6 +24,21 @@ FREQUENCY_BITS = 15
 # readiness and the most a visit can take from the ring
 READY_SAMPLES = 133
 VISIT_SAMPLES_MAX = 129
+
+
+def check_n_mult(n_mult):
+    if n_mult not in LATENCIES:
+        raise ValueError(f"N_MULT {n_mult} is not supported, only {' and '.join(map(str, LATENCIES))}")
+    return n_mult
+
+
+def channel_count(n_mult):
+    return check_n_mult(n_mult) // 2
+
+
+def slot_cycles(n_mult):
+    """Core cycles of a symbol slot, 48 real products over N_MULT multipliers."""
+    return 48 // check_n_mult(n_mult)
 
 
 def sat(x, bits):
@@ -168,8 +183,9 @@ class Symbol:
 class Channel:
     """One channel's context, started from the initial context."""
 
-    def __init__(self, config):
+    def __init__(self, config, n_mult=12):
         self.config = config
+        self.latency_timing, self.latency_carrier, self.latency_taps = LATENCIES[check_n_mult(n_mult)]
         self.g = 8 if config.qam256 else 9
         self.m = 15 if config.qam256 else 7
 
@@ -319,14 +335,14 @@ class Channel:
         dcq = [rnd(g_q * zi - g_i * zq, cfg.mu_f) for zi, zq in self.line]
         dbi = [(g_i * ai + g_q * aq) << cfg.mu_d for ai, aq in self.decisions]
         dbq = [(g_q * ai - g_i * aq) << cfg.mu_d for ai, aq in self.decisions]
-        self.pending_taps.append((n + LATENCY_TAPS, dci, dcq, dbi, dbq))
+        self.pending_taps.append((n + self.latency_taps, dci, dcq, dbi, dbq))
 
         # carrier phase detector and loop filter
         pe = s_q * a_i - s_i * a_q
         self.f = sat(self.f + rnd(pe, cfg.ki_c), 20)
         kick = rnd(pe, cfg.kp_c)
-        self.pending_carrier.append((n + LATENCY_CARRIER, self.f, kick))
-        self.pending_timing.append((n + LATENCY_TIMING, self.w))
+        self.pending_carrier.append((n + self.latency_carrier, self.f, kick))
+        self.pending_timing.append((n + self.latency_timing, self.w))
 
         taps = None
         if keep_taps:
@@ -342,10 +358,10 @@ class Channel:
         )
 
 
-def run(samples, config, keep_taps=False, limit=None):
+def run(samples, config, keep_taps=False, limit=None, n_mult=12):
     """Map raw samples {I, Q} of one channel to its symbol records."""
     ring = condition(samples, config)
-    channel = Channel(config)
+    channel = Channel(config, n_mult)
     records = []
     while limit is None or len(records) < limit:
         record = channel.step(ring, keep_taps)
@@ -405,18 +421,25 @@ def soft_word(soft):
 def main():
     parser = argparse.ArgumentParser(description="Run one channel through the reference model.")
     parser.add_argument("samples", help="hex file of {Q, I} samples")
-    parser.add_argument("--config", help="config.hex of a case (FE_CTRL, LOOP, CH_CFG0..5)")
+    parser.add_argument("--config", help="config.hex of a case (FE_CTRL, LOOP, CH_CFG0 onwards)")
     parser.add_argument("--channel", type=int, default=0)
     parser.add_argument("--trace", action="store_true", help="print every symbol's values")
     parser.add_argument("--taps", action="store_true", help="add the taps in effect to the trace")
     parser.add_argument("--symbols", type=int, help="stop after this many symbols")
+    parser.add_argument("--n-mult", type=int, default=12, help="multiplier count, 12 or 16")
     args = parser.parse_args()
+    try:
+        check_n_mult(args.n_mult)
+    except ValueError as error:
+        parser.error(str(error))
+    if args.channel not in range(channel_count(args.n_mult)):
+        parser.error(f"channel {args.channel} does not exist at N_MULT {args.n_mult}")
 
     config = Config()
     if args.config:
         words = read_hex(args.config)
         config = Config.from_registers(words[0], words[1], words[2 + args.channel])
-    records = run(read_samples(args.samples), config, args.taps, args.symbols)
+    records = run(read_samples(args.samples), config, args.taps, args.symbols, args.n_mult)
     for r in records:
         print(trace_line(r) if args.trace else f"{soft_word(r.soft):05x}")
     return 0

@@ -78,7 +78,7 @@ def condition(samples, gains):
 class Engine:
     """One channel of the engine as software sees it: writes land at a visit start."""
 
-    def __init__(self, samples, loop, gain, qam256=True, write_delay=WRITE_DELAY, signal_qam256=True):
+    def __init__(self, samples, loop, gain, qam256=True, write_delay=WRITE_DELAY, signal_qam256=True, n_mult=12):
         self.samples = samples
         self.write_delay = write_delay
         self.qam256 = qam256
@@ -87,7 +87,7 @@ class Engine:
         self.ring = condition(samples, self.gains)
         self.loop = loop
         self.gain = gain
-        self.channel = dm.Channel(self.config())
+        self.channel = dm.Channel(self.config(), n_mult)
         self.pending = []
         self.loop_log = [(0, loop)]
         self.records = []
@@ -131,11 +131,12 @@ class Engine:
         return self.records[start:]
 
 
-def acquire(engine, level=True, hold_visits=HOLD_VISITS, converge=CONVERGE, track=TRACK, qam64_visits=0):
+def acquire(engine, level=True, hold_visits=HOLD_VISITS, converge=CONVERGE, track=TRACK, qam64_visits=0, lock_db=None):
     """The software sequence. Returns the number of visits seen when TRACK was written, or None."""
     locked_at = None
     converging = False
-    top, lock_db, nominal = (15, LOCK_DB, NOMINAL_POWER) if engine.signal_qam256 else (7, LOCK_DB_64, NOMINAL_POWER_64)
+    top, grid_lock_db, nominal = (15, LOCK_DB, NOMINAL_POWER) if engine.signal_qam256 else (7, LOCK_DB_64, NOMINAL_POWER_64)
+    lock_db = grid_lock_db if lock_db is None else lock_db
     while True:
         visit = engine.visits()
         if engine.run_visit() is None:
@@ -236,13 +237,15 @@ def run_case(args, seed, phase):
     top, dip_db, locked_mer_db = (15, DIP_DB, LOCKED_MER_DB) if qam256 else (7, DIP_DB_64, LOCKED_MER_DB_64)
 
     # no gear shift, as in the loop convergence check
-    plain = dm.run(samples, dm.Config.from_registers(DC_SHIFT, RESET_LOOP, signal.gain << 16 | int(qam256) << 1 | 1))
+    plain_config = dm.Config.from_registers(DC_SHIFT, RESET_LOOP, signal.gain << 16 | int(qam256) << 1 | 1)
+    plain = dm.run(samples, plain_config, n_mult=args.n_mult)
     tail = (len(plain) - args.last, len(plain))
     plain_ser, plain_mer, plain_gain = against_sent(plain, sent, *tail, qam256)
 
     gain = args.gain if args.gain else signal.gain
-    engine = Engine(samples, args.hold, gain, qam256 and not args.qam64_visits, args.write_delay, qam256)
-    locked_at = acquire(engine, not args.fixed_gain, args.hold_visits, args.converge, args.track, args.qam64_visits)
+    engine = Engine(samples, args.hold, gain, qam256 and not args.qam64_visits, args.write_delay, qam256, args.n_mult)
+    locked_at = acquire(engine, not args.fixed_gain, args.hold_visits, args.converge, args.track, args.qam64_visits,
+                        args.lock_db)
     records = engine.records
     tail = (len(records) - args.last, len(records))
     ser, mer, gain = against_sent(records, sent, *tail, qam256)
@@ -291,7 +294,8 @@ def summary(args, results):
     mers = [f["mer"] for f in figures]
     sers = [f["ser"] for f in figures]
     steps = [abs(step) for f in figures for step in f["steps"]]
-    text = f"summary: {args.qam}-QAM, {args.ppm:g} ppm, {args.carrier:g} Hz: {len(locked)} of {len(figures)} locked"
+    text = (f"summary: N_MULT {args.n_mult}, {args.qam}-QAM, {args.ppm:g} ppm, {args.carrier:g} Hz: "
+            f"{len(locked)} of {len(figures)} locked")
     if seen:
         text += f", lock seen after {seen[0]} to {seen[-1]} symbols (median {int(np.median(seen))})"
     text += (f", MER {min(mers):.1f} to {max(mers):.1f} dB (median {np.median(mers):.1f}), "
@@ -319,8 +323,15 @@ def main():
     parser.add_argument("--hold-visits", type=int, default=HOLD_VISITS)
     parser.add_argument("--qam64-visits", type=int, default=0, help="visits sliced as 64-QAM at the start")
     parser.add_argument("--write-delay", type=int, default=WRITE_DELAY, help="visits from the symbols read to the write")
+    parser.add_argument("--lock-db", type=float, help="soft MER at which software sees lock (default 27 dB for 256-QAM, "
+                        "24 dB for 64-QAM)")
     parser.add_argument("--jobs", type=int, default=1, help="runs side by side")
+    parser.add_argument("--n-mult", type=int, default=12, help="multiplier count, 12 or 16, which sets the loop latencies")
     args = parser.parse_args()
+    try:
+        dm.check_n_mult(args.n_mult)
+    except ValueError as error:
+        parser.error(str(error))
 
     jobs = [(args, int(seed), float(phase)) for phase in args.timing_phases.split(",") for seed in args.seeds.split(",")]
     if args.jobs > 1:

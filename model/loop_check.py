@@ -10,9 +10,9 @@ import demod_model as dm
 import signal_gen as sg
 
 
-def measure(signal, config, settle):
+def measure(signal, config, settle, n_mult=12):
     samples, sent = sg.generate(signal)
-    records = dm.run(samples, config)
+    records = dm.run(samples, config, n_mult=n_mult)
     g = 8 if config.qam256 else 9
     s = np.array([r.s[0] + 1j * r.s[1] for r in records])
     a = np.array([r.a[0] + 1j * r.a[1] for r in records])
@@ -76,7 +76,12 @@ def main():
     parser.add_argument("--echo", type=float, default=0.1, help="echo amplitude at 1.5 symbols")
     parser.add_argument("--mer", type=float, default=35.0, help="channel MER in dB")
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--n-mult", type=int, default=12, help="multiplier count, 12 or 16, which sets the loop latencies")
     args = parser.parse_args()
+    try:
+        dm.check_n_mult(args.n_mult)
+    except ValueError as error:
+        parser.error(str(error))
 
     failures = 0
     for qam256 in {"64": [False], "256": [True], "both": [False, True]}[args.qam]:
@@ -88,7 +93,7 @@ def main():
             echo_delay=1.5, echo_gain=args.echo * np.exp(0.9j), mer_db=args.mer,
             dc=(37, -22), gain=gain, level=0.96,
         )
-        result = measure(signal, config, args.settle)
+        result = measure(signal, config, args.settle, args.n_mult)
         report(f"{'256' if qam256 else '64'}-QAM", result)
         failures += not (result["timing_lock"] and result["carrier_lock"])
     return 1 if failures else 0
