@@ -1,7 +1,7 @@
 // Core pipeline of the engine on clk_core: scheduler, interpolator,
 // derotator, FFE, DFE and LMS, with the shadow context between them and the
-// context SRAMs. The channel count follows N_MULT, but the four-cycle slot
-// schedule that every unit decodes is built for N_MULT = 12 alone.
+// context SRAMs. N_MULT sets the channel count (N_MULT/2) and the slot that
+// every unit decodes, four cycles at 12 and three at 16.
 module core #(
   parameter int N_MULT = 12
 ) (
@@ -37,7 +37,6 @@ module core #(
   output logic                       busy
 );
 
-  localparam int N_CH = N_MULT / 2;
   localparam int UNITS = N_MULT / 4;
 
   // Sequencing
@@ -57,8 +56,9 @@ module core #(
   logic        shadow_shift_state;
   logic        shadow_from_ram;
   logic [3:0]  shadow_word;
+  logic        read_fault;
 
-  sched #(.N_CH(N_CH)) u_sched (
+  sched #(.N_MULT(N_MULT)) u_sched (
     .clk                (clk),
     .rst_n              (rst_n),
     .cfg_valid          (cfg_valid),
@@ -98,8 +98,6 @@ module core #(
     .busy               (busy)
   );
 
-  logic read_fault;
-
   assign ring_rd_ch = front_channel;
 
   // Shadow context
@@ -135,7 +133,7 @@ module core #(
   logic signed [11:0] y_i;
   logic signed [11:0] y_q;
 
-  interp #(.N_CH(N_CH)) u_interp (
+  interp #(.N_MULT(N_MULT)) u_interp (
     .clk          (clk),
     .rst_n        (rst_n),
     .stage        (stage),
@@ -204,16 +202,16 @@ module core #(
   );
 
   // Decision-feedback equalizer
-  logic [1:0][39:0]   dfe_update_taps;
-  logic [1:0][9:0]    dfe_update_decisions;
-  logic [1:0][39:0]   dfe_update_next;
+  logic [UNITS-2:0][39:0]   dfe_update_taps;
+  logic [UNITS-2:0][9:0]    dfe_update_decisions;
+  logic [UNITS-2:0][39:0]   dfe_update_next;
   logic [9:0]         decision;
   logic               error_i_positive;
   logic               error_q_positive;
   logic signed [15:0] slicer_i;
   logic signed [15:0] slicer_q;
 
-  dfe u_dfe (
+  dfe #(.N_MULT(N_MULT)) u_dfe (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),

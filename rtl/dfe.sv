@@ -1,11 +1,14 @@
 // Decision-feedback taps, slicer and soft-symbol quantizer.
-// Taps b2..b8 are multiplied with the older decisions two at a time in the
-// cycles of the FFE sum and subtracted from the rounded FFE output. The b1
-// term of the decision just before is the one-cycle loop: its odd multiples
-// are ready in registers, so the slicer cycle holds an 8:1 mux, a negation,
-// a three-input add and the slicer. Decisions are kept as 5-bit a, which is
-// odd but for the zero history of the initial context.
-module dfe (
+// Taps b2..b8 are multiplied with the older decisions in the product cycles
+// of the FFE, two at a time with four-cycle slots and three, two and two with
+// three-cycle slots, and subtracted from the rounded FFE output. The b1 term
+// of the decision just before is the one-cycle loop: its odd multiples are
+// ready in registers, so the slicer cycle holds an 8:1 mux, a negation, a
+// three-input add and the slicer. Decisions are kept as 5-bit a, which is odd
+// but for the zero history of the initial context.
+module dfe #(
+  parameter int N_MULT = 12
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
@@ -18,9 +21,9 @@ module dfe (
   output logic [79:0]         decisions_context,
   input  logic signed [31:0]  acc_i,
   input  logic signed [31:0]  acc_q,
-  output logic [1:0][39:0]    update_taps,
-  output logic [1:0][9:0]     update_decisions,
-  input  logic [1:0][39:0]    update_next,
+  output logic [N_MULT/4-2:0][39:0] update_taps,
+  output logic [N_MULT/4-2:0][9:0]  update_decisions,
+  input  logic [N_MULT/4-2:0][39:0] update_next,
   output logic [9:0]          decision,
   output logic                error_i_positive,
   output logic                error_q_positive,
@@ -31,11 +34,25 @@ module dfe (
   output logic [9:0]          soft_q
 );
 
+  // Multiplier units of the feedback sum, one fewer than the FFE's, and the
+  // product cycles, which are as many as the slot's
+  localparam int UNITS = N_MULT / 4 - 1;
+  localparam int SLOT = 48 / N_MULT;
+  localparam int GROUPS = SLOT;
+  // Stages of the first product, of the b1 multiples and of the history shift
+  localparam int FIRST = 13 - GROUPS;
+  localparam int MULTIPLE_STAGE = N_MULT == 16 ? 13 : 12;
+  localparam int HISTORY_STAGE = N_MULT == 16 ? 13 : 12;
+
+  if (N_MULT != 12 && N_MULT != 16) begin : g_n_mult_check
+    $error("dfe: N_MULT is %0d, but only 12 and 16 are supported", N_MULT);
+  end
+
   // Taps b1..b8 {Q, I} of 20 bits, used by their upper 16, decision a(n-1)
   // and the history a(n-2)..a(n-10)
-  // The history takes a(n-1) at stage 12 of symbol n rather than when it is
-  // made, so symbol n finds the same history whether or not symbol n-1 was
-  // in the same visit.
+  // The history takes a(n-1) in stage HISTORY_STAGE of symbol n rather than
+  // when it is made, so symbol n finds the same history whether or not
+  // symbol n-1 was in the same visit.
   logic [7:0][39:0] taps;
   logic [8:0][9:0] history;
 
@@ -44,40 +61,81 @@ module dfe (
 
   // Feedback sum of b2..b8
   logic [1:0] cycle;
-  logic [1:0][39:0] tap_operand;
-  logic [1:0][9:0]  decision_operand;
-
-  always_ff @(posedge clk) begin
-    cycle <= stage[9] ? 2'd1 : stage[10] ? 2'd2 : stage[11] ? 2'd3 : 2'd0;
-  end
+  logic [1:0] cycle_next;
+  logic [UNITS-1:0][39:0] tap_operand;
+  logic [UNITS-1:0][9:0]  decision_operand;
 
   always_comb begin
-    case (cycle)
-      2'd0: begin
-        tap_operand = {taps[2], taps[1]};
-        decision_operand = {history[1], history[0]};
+    cycle_next = 2'd0;
+    for (int c = GROUPS - 1; c > 0; c--) begin
+      if (stage[FIRST + c - 1]) begin
+        cycle_next = 2'(c);
       end
-      2'd1: begin
-        tap_operand = {taps[4], taps[3]};
-        decision_operand = {history[3], history[2]};
-      end
-      2'd2: begin
-        tap_operand = {taps[6], taps[5]};
-        decision_operand = {history[5], history[4]};
-      end
-      default: begin
-        tap_operand = {40'd0, taps[7]};
-        decision_operand = {10'd0, history[6]};
-      end
-    endcase
+    end
   end
 
-  logic signed [20:0] product_ii [2];
-  logic signed [20:0] product_qq [2];
-  logic signed [20:0] product_iq [2];
-  logic signed [20:0] product_qi [2];
+  always_ff @(posedge clk) begin
+    cycle <= cycle_next;
+  end
 
-  for (genvar u = 0; u < 2; u++) begin : g_unit
+  if (N_MULT == 12) begin : g_four_cycles
+    always_comb begin
+      case (cycle)
+        2'd0: begin
+          tap_operand = {taps[2], taps[1]};
+          decision_operand = {history[1], history[0]};
+        end
+        2'd1: begin
+          tap_operand = {taps[4], taps[3]};
+          decision_operand = {history[3], history[2]};
+        end
+        2'd2: begin
+          tap_operand = {taps[6], taps[5]};
+          decision_operand = {history[5], history[4]};
+        end
+        default: begin
+          tap_operand = {40'd0, taps[7]};
+          decision_operand = {10'd0, history[6]};
+        end
+      endcase
+    end
+  end else begin : g_three_cycles
+    // a(n-1) is made at the end of stage 12, so the history takes it in stage
+    // 13, and the shift of symbol n-1 comes after this symbol's first product
+    // cycle. In that cycle a(n-2) is still in the decision register, unless
+    // the symbol is the first of its visit, whose history already holds it.
+    // The third unit works in stage 10 alone, and a zero decision clears its
+    // products in the other two.
+    logic follows;
+
+    always_ff @(posedge clk) begin
+      follows <= stage[12];
+    end
+
+    always_comb begin
+      case (cycle)
+        2'd0: begin
+          tap_operand = {taps[3], taps[2], taps[1]};
+          decision_operand = follows ? {history[1], history[0], decision} : history[2:0];
+        end
+        2'd1: begin
+          tap_operand = {taps[3], taps[5], taps[4]};
+          decision_operand = {10'd0, history[4], history[3]};
+        end
+        default: begin
+          tap_operand = {taps[3], taps[7], taps[6]};
+          decision_operand = {10'd0, history[6], history[5]};
+        end
+      endcase
+    end
+  end
+
+  logic signed [20:0] product_ii [UNITS];
+  logic signed [20:0] product_qq [UNITS];
+  logic signed [20:0] product_iq [UNITS];
+  logic signed [20:0] product_qi [UNITS];
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit
     logic signed [15:0] b_i;
     logic signed [15:0] b_q;
     logic signed [4:0]  a_i;
@@ -98,14 +156,31 @@ module dfe (
 
   logic signed [23:0] feedback_i;
   logic signed [23:0] feedback_q;
+  logic signed [23:0] first_i;
+  logic signed [23:0] first_q;
+  logic signed [23:0] more_i;
+  logic signed [23:0] more_q;
+
+  always_comb begin
+    first_i = '0;
+    first_q = '0;
+    more_i = feedback_i;
+    more_q = feedback_q;
+    for (int u = 0; u < UNITS; u++) begin
+      first_i = first_i + 24'(product_ii[u]) - 24'(product_qq[u]);
+      first_q = first_q + 24'(product_iq[u]) + 24'(product_qi[u]);
+      more_i = more_i + 24'(product_ii[u]) - 24'(product_qq[u]);
+      more_q = more_q + 24'(product_iq[u]) + 24'(product_qi[u]);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (stage[10]) begin
-      feedback_i <= 24'(product_ii[0]) - 24'(product_qq[0]) + 24'(product_ii[1]) - 24'(product_qq[1]);
-      feedback_q <= 24'(product_iq[0]) + 24'(product_qi[0]) + 24'(product_iq[1]) + 24'(product_qi[1]);
-    end else if (stage[11] || stage[12] || stage[13]) begin
-      feedback_i <= feedback_i + 24'(product_ii[0]) - 24'(product_qq[0]) + 24'(product_ii[1]) - 24'(product_qq[1]);
-      feedback_q <= feedback_q + 24'(product_iq[0]) + 24'(product_qi[0]) + 24'(product_iq[1]) + 24'(product_qi[1]);
+    if (stage[FIRST + 1]) begin
+      feedback_i <= first_i;
+      feedback_q <= first_q;
+    end else if (|stage[13:FIRST + 2]) begin
+      feedback_i <= more_i;
+      feedback_q <= more_q;
     end
   end
 
@@ -122,7 +197,7 @@ module dfe (
 
   clock_gate u_multiple_gate (
     .clk         (clk),
-    .enable      (stage[12]),
+    .enable      (stage[MULTIPLE_STAGE]),
     .test_enable (scan_en),
     .gclk        (multiple_clk)
   );
@@ -263,49 +338,78 @@ module dfe (
   end
 
   // Tap update operands
-  // Two taps a cycle from stage 16: b2 b3, b4 b5, b6 b7, b8 b1. From stage 17
-  // on, the history has moved on by a(n) if symbol n+1 exists.
+  // A group a cycle from stage UPDATE on, in the order b2 .. b8, b1: pairs
+  // from stage 16 with four-cycle slots, and three, three and two taps from
+  // stage 17 with three, because symbol n+2 takes the b1 multiples in
+  // symbol n's stage 19. From stage 17 on, the history has moved on by a(n)
+  // if symbol n+1 exists.
+  localparam int UPDATE = N_MULT == 16 ? 17 : 16;
+
   logic [1:0] update_cycle;
   logic       update_follower;
   logic       update_write;
 
   always_ff @(posedge clk) begin
-    update_cycle <= stage[16] ? 2'd1 : stage[17] ? 2'd2 : stage[18] ? 2'd3 : 2'd0;
-    update_follower <= |stage[14:11];
-    update_write <= |stage[18:15];
+    update_cycle <= 2'd0;
+    for (int k = GROUPS - 1; k > 0; k--) begin
+      if (stage[UPDATE + k - 1]) begin
+        update_cycle <= 2'(k);
+      end
+    end
+    update_follower <= |stage[UPDATE + GROUPS - 2 - SLOT:UPDATE - 1 - SLOT];
+    update_write <= |stage[UPDATE + GROUPS - 2:UPDATE - 1];
   end
 
-  always_comb begin
-    case (update_cycle)
-      2'd0: begin
-        update_taps = {taps[2], taps[1]};
-        update_decisions = {history[2], history[1]};
-      end
-      2'd1: begin
-        update_taps = {taps[4], taps[3]};
-        update_decisions = update_follower ? {history[5], history[4]} : {history[4], history[3]};
-      end
-      2'd2: begin
-        update_taps = {taps[6], taps[5]};
-        update_decisions = update_follower ? {history[7], history[6]} : {history[6], history[5]};
-      end
-      default: begin
-        update_taps = {taps[0], taps[7]};
-        update_decisions = update_follower ? {history[1], history[8]} : {history[0], history[7]};
-      end
-    endcase
+  if (N_MULT == 12) begin : g_four_updates
+    always_comb begin
+      case (update_cycle)
+        2'd0: begin
+          update_taps = {taps[2], taps[1]};
+          update_decisions = {history[2], history[1]};
+        end
+        2'd1: begin
+          update_taps = {taps[4], taps[3]};
+          update_decisions = update_follower ? {history[5], history[4]} : {history[4], history[3]};
+        end
+        2'd2: begin
+          update_taps = {taps[6], taps[5]};
+          update_decisions = update_follower ? {history[7], history[6]} : {history[6], history[5]};
+        end
+        default: begin
+          update_taps = {taps[0], taps[7]};
+          update_decisions = update_follower ? {history[1], history[8]} : {history[0], history[7]};
+        end
+      endcase
+    end
+  end else begin : g_three_updates
+    always_comb begin
+      case (update_cycle)
+        2'd0: begin
+          update_taps = {taps[3], taps[2], taps[1]};
+          update_decisions = update_follower ? history[4:2] : history[3:1];
+        end
+        2'd1: begin
+          update_taps = {taps[6], taps[5], taps[4]};
+          update_decisions = update_follower ? history[7:5] : history[6:4];
+        end
+        default: begin
+          update_taps = {taps[6], taps[0], taps[7]};
+          update_decisions = update_follower ? {10'd0, history[1], history[8]} : {10'd0, history[0], history[7]};
+        end
+      endcase
+    end
   end
 
   // Context registers
-  // The taps load two at a time once a symbol and the history once a symbol,
-  // so each pair and the history have a clock that ticks only then. Behind a
-  // gate the condition that opened it picks the input.
-  logic       history_clk;
-  logic [3:0] pair_clk;
+  // The taps load a group at a time once a symbol and the history once a
+  // symbol, so each group and the history have a clock that ticks only then.
+  // Behind a gate the condition that opened it picks the input.
+  logic              history_clk;
+  logic [GROUPS-1:0] pair_clk;
 
   clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (back_swap || stage[12]),
+    .enable      (back_swap || stage[HISTORY_STAGE]),
     .test_enable (scan_en),
     .gclk        (history_clk)
   );
@@ -318,8 +422,9 @@ module dfe (
     end
   end
 
-  // Pair k takes b(2k+2) and b(2k+3), of which b9 is b1.
-  for (genvar k = 0; k < 4; k++) begin : g_pair
+  // Group k takes b(Uk+2) onwards, U taps but for the last, of which b9 is
+  // b1. With two units the groups are pairs.
+  for (genvar k = 0; k < GROUPS; k++) begin : g_pair
     clock_gate u_pair_gate (
       .clk         (clk),
       .enable      (back_swap || (update_write && update_cycle == 2'(k))),
@@ -327,8 +432,8 @@ module dfe (
       .gclk        (pair_clk[k])
     );
 
-    for (genvar e = 0; e < 2; e++) begin : g_tap
-      localparam int TAP = e == 1 ? (2 * k + 2) % 8 : 2 * k + 1;
+    for (genvar e = 0; e < UNITS && UNITS * k + e < 8; e++) begin : g_tap
+      localparam int TAP = (UNITS * k + e + 1) % 8;
 
       always_ff @(posedge pair_clk[k]) begin
         if (back_swap) begin

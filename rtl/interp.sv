@@ -1,12 +1,12 @@
 // Ring reads, cubic interpolator, Gardner detector and timing loop.
 // At the symbol start we step the fraction twice by the timing step W and read
-// the zero to four new samples that the two outputs need, one a cycle. Each
+// the one to three new samples that the two outputs need, one a cycle. Each
 // output's window is completed from the read data as it arrives and goes
 // through the Horner steps, y[2n] two cycles ahead of y[2n+1]. The Gardner
-// detector and loop filter turn y[2n] into the next W in stage 11, so symbol
-// n + 3, which starts at stage 12, is the first to use it.
+// detector and loop filter turn y[2n] into the next W in stage 11, so the
+// first symbol to use it is n + 3 at N_MULT = 12 and n + 4 at 16.
 module interp #(
-  parameter int N_CH = 6
+  parameter int N_MULT = 12
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -16,8 +16,8 @@ module interp #(
   input  logic [3:0]                  kp_t,
   input  logic [3:0]                  ki_t,
   input  logic                        fe_in_reset,
-  input  logic [N_CH-1:0][8:0]        ring_fill,
-  input  logic [N_CH-1:0][23:0]       ring_rd_data,
+  input  logic [N_MULT/2-1:0][8:0]    ring_fill,
+  input  logic [N_MULT/2-1:0][23:0]   ring_rd_data,
   input  logic [192:0]                shadow,
   output logic [192:0]                working,
   output logic                        ring_rd_en,
@@ -25,6 +25,15 @@ module interp #(
   output logic signed [11:0]          y_i,
   output logic signed [11:0]          y_q
 );
+
+  localparam int SLOT = 48 / N_MULT;
+
+  // Only 12 and 16 have a schedule. The missing module also stops a
+  // simulator that takes $error as a warning.
+  if (N_MULT != 12 && N_MULT != 16) begin : g_unsupported
+    $error("interp: N_MULT must be 12 or 16");
+    n_mult_is_12_or_16 u_stop ();
+  end
 
   // Context
   logic [15:0]        frac;
@@ -59,12 +68,16 @@ module interp #(
   logic [1:0] adv_even_late;
   logic [1:0] adv_odd_late;
   logic [9:0] mu_odd_late;
+  logic [1:0] adv_even_now;
+  logic [9:0] mu_even_now;
 
   // Ring reads
   // A read that would pass the write pointer is dropped; readiness rules that
   // out in a visit, and it protects the pointer when the front end resets.
   // A symbol that lost a read, or read while the rings were being cleared,
-  // is taken out of the pipeline by the scheduler in stage 5.
+  // is taken out of the pipeline by the scheduler in stage 5. Only the
+  // symbol's own read cycles count, which at 16 excludes the fourth: it is
+  // the next symbol's first read.
   logic [2:0] reads_left;
   logic [2:0] reads_total;
   logic [8:0] fill;
@@ -99,9 +112,11 @@ module interp #(
     end
   end
 
-  assign read_fault = stage[5] && read_faults != 4'd0;
+  assign read_fault = stage[5] && read_faults[3 -: SLOT] != '0;
 
   // Read data capture
+  // The late copies are taken as the next symbol starts, which at 16 is
+  // before the even window is formed, so that window then reads them.
   logic [23:0] bus;
   logic [23:0] data0;
   logic [23:0] data1;
@@ -116,7 +131,7 @@ module interp #(
       mu_even_start <= sum_even[15:6];
       mu_odd_start <= sum_odd[15:6];
     end
-    if (stage[4]) begin
+    if (stage[SLOT]) begin
       adv_even_late <= adv_even_start;
       adv_odd_late <= adv_odd_start;
       mu_odd_late <= mu_odd_start;
@@ -132,6 +147,22 @@ module interp #(
     end
   end
 
+  if (N_MULT == 12) begin : g_even_start
+    assign adv_even_now = adv_even_start;
+    assign mu_even_now = mu_even_start;
+  end else begin : g_even_late
+    logic [9:0] mu_even_late;
+
+    always_ff @(posedge clk) begin
+      if (stage[SLOT]) begin
+        mu_even_late <= mu_even_start;
+      end
+    end
+
+    assign adv_even_now = adv_even_late;
+    assign mu_even_now = mu_even_late;
+  end
+
   // Windows
   // The even output takes up to two samples, the second still on the read
   // bus. The odd output takes up to two more, after those of the even one.
@@ -141,7 +172,7 @@ module interp #(
   logic [23:0]      next_b;
 
   always_comb begin
-    case (adv_even_start)
+    case (adv_even_now)
       2'd0: window_even = window;
       2'd1: window_even = {data0, window[3], window[2], window[1]};
       default: window_even = {bus, data0, window[3], window[2]};
@@ -170,10 +201,12 @@ module interp #(
   end
 
   // Horner pipeline and Gardner products
-  // Three multipliers per rail. The first takes step 1 of an output in one
-  // cycle and step 2 in the next, the second step 3. The third forms the two
-  // halves of the Gardner term, y[2n-1] y[2n-2] in stage 6 and y[2n-1] y[2n]
-  // in stage 8.
+  // At 12 one multiplier per rail takes step 1 of an output in one cycle and
+  // step 2 in the next, and a second one step 3. At 16 the outputs come every
+  // one or two cycles, so steps 1 and 2 each have their own. One more
+  // multiplier forms the two halves of the Gardner term, y[2n-1] y[2n-2] as
+  // soon as y[2n-1] is in y_odd (stage 6, or 7 at 16) and y[2n-1] y[2n] in
+  // stage 8.
   logic [3:0][23:0] window_in;
   logic [9:0]       mu_in;
   logic [9:0]       mu_coef;
@@ -189,14 +222,19 @@ module interp #(
   logic signed [23:0] gardner_late_q;
 
   assign window_in = stage[6] ? window_odd : window_even;
-  assign mu_in = stage[6] ? mu_odd_late : mu_even_start;
+  assign mu_in = stage[6] ? mu_odd_late : mu_even_now;
 
   always_ff @(posedge clk) begin
     mu_coef <= mu_in;
     mu_first <= mu_coef;
     mu_second <= mu_first;
-    first_step <= stage[4] || stage[6];
-    gardner_early <= stage[5];
+    gardner_early <= stage[9 - SLOT];
+  end
+
+  if (N_MULT == 12) begin : g_step_select
+    always_ff @(posedge clk) begin
+      first_step <= stage[4] || stage[6];
+    end
   end
 
   for (genvar rail = 0; rail < 2; rail++) begin : g_rail
@@ -214,10 +252,6 @@ module interp #(
     logic signed [11:0] w1_reg;
     logic signed [11:0] w1_first;
     logic signed [11:0] w1_second;
-    logic signed [16:0] inner;
-    logic signed [16:0] inner_addend;
-    logic signed [10:0] inner_mu;
-    logic signed [27:0] inner_product;
     logic signed [16:0] horner;
     logic signed [27:0] outer_product;
     logic signed [11:0] gardner_factor;
@@ -245,13 +279,32 @@ module interp #(
     end
 
     // Steps 1 and 2
-    assign inner = first_step ? 17'(c3_reg) : horner;
-    assign inner_mu = $signed({1'b0, first_step ? mu_coef : mu_first});
-    assign inner_addend = first_step ? 17'(c2_reg) : 17'(c1_first);
-    assign inner_product = inner * inner_mu;
+    if (N_MULT == 12) begin : g_shared
+      logic signed [16:0] inner;
+      logic signed [16:0] inner_addend;
+      logic signed [10:0] inner_mu;
+      logic signed [27:0] inner_product;
 
-    always_ff @(posedge clk) begin
-      horner <= 17'(inner_product >>> 10) + inner_addend;
+      assign inner = first_step ? 17'(c3_reg) : horner;
+      assign inner_mu = $signed({1'b0, first_step ? mu_coef : mu_first});
+      assign inner_addend = first_step ? 17'(c2_reg) : 17'(c1_first);
+      assign inner_product = inner * inner_mu;
+
+      always_ff @(posedge clk) begin
+        horner <= 17'(inner_product >>> 10) + inner_addend;
+      end
+    end else begin : g_split
+      logic signed [27:0] first_product;
+      logic signed [16:0] horner_first;
+      logic signed [27:0] second_product;
+
+      assign first_product = 17'(c3_reg) * $signed({1'b0, mu_coef});
+      assign second_product = horner_first * $signed({1'b0, mu_first});
+
+      always_ff @(posedge clk) begin
+        horner_first <= 17'(first_product >>> 10) + 17'(c2_reg);
+        horner <= 17'(second_product >>> 10) + 17'(c1_first);
+      end
     end
 
     // Step 3

@@ -1,7 +1,10 @@
 // Sign-error LMS of the FFE and DFE taps, carrier phase detector and loop filter.
-// In stages 16 to 19 one FFE group of three taps and two DFE taps are updated
-// from the error signs that the slicer left in stage 15. The phase error is formed
-// in stage 16 and the loop filter's new F and kick go to the NCO in stage 17.
+// Each cycle one FFE group and one DFE group are updated from the error signs
+// that the slicer left in stage 15: three FFE taps and two DFE taps in stages
+// 16 to 19 with four-cycle slots, and four FFE taps in stages 16 to 18 and
+// three or two DFE taps in stages 17 to 19 with three. The phase error is
+// formed in stage 16 and the loop filter's new F and kick go to the NCO in
+// stage 17 or 18, after the derotator's lookup of y[2m+1] for some symbol m.
 module lms #(
   parameter int N_MULT = 12
 ) (
@@ -16,9 +19,9 @@ module lms #(
   input  logic [N_MULT/4-1:0][39:0] ffe_taps,
   input  logic [N_MULT/4-1:0][23:0] ffe_samples,
   output logic [N_MULT/4-1:0][39:0] ffe_next,
-  input  logic [1:0][39:0]          dfe_taps,
-  input  logic [1:0][9:0]           dfe_decisions,
-  output logic [1:0][39:0]          dfe_next,
+  input  logic [N_MULT/4-2:0][39:0] dfe_taps,
+  input  logic [N_MULT/4-2:0][9:0]  dfe_decisions,
+  output logic [N_MULT/4-2:0][39:0] dfe_next,
   input  logic signed [15:0]        slicer_i,
   input  logic signed [15:0]        slicer_q,
   input  logic [9:0]                decision,
@@ -29,6 +32,12 @@ module lms #(
 );
 
   localparam int UNITS = N_MULT / 4;
+  localparam int DFE_UNITS = N_MULT / 4 - 1;
+  localparam int CARRIER_STAGE = N_MULT == 16 ? 18 : 17;
+
+  if (N_MULT != 12 && N_MULT != 16) begin : g_n_mult_check
+    $error("lms: N_MULT is %0d, but only 12 and 16 are supported", N_MULT);
+  end
 
   function automatic logic signed [19:0] saturate20(input logic signed [21:0] value);
     return value > 22'sh7FFFF ? 20'sh7FFFF : value < -22'sh80000 ? -20'sh80000 : 20'(value);
@@ -69,7 +78,25 @@ module lms #(
   end
 
   // DFE taps: b += (g * a) << MU_D
-  for (genvar j = 0; j < 2; j++) begin : g_dfe
+  // With three-cycle slots the last DFE group is written in stage 19, after
+  // the next symbol's slicer has replaced the error signs, so the DFE updates
+  // take a copy made in stage 16.
+  logic dfe_error_i_positive;
+  logic dfe_error_q_positive;
+
+  if (N_MULT == 16) begin : g_error_copy
+    always_ff @(posedge clk) begin
+      if (stage[16]) begin
+        dfe_error_i_positive <= error_i_positive;
+        dfe_error_q_positive <= error_q_positive;
+      end
+    end
+  end else begin : g_error
+    assign dfe_error_i_positive = error_i_positive;
+    assign dfe_error_q_positive = error_q_positive;
+  end
+
+  for (genvar j = 0; j < DFE_UNITS; j++) begin : g_dfe
     logic signed [19:0] b_i;
     logic signed [19:0] b_q;
     logic signed [4:0]  a_i;
@@ -82,8 +109,8 @@ module lms #(
     assign a_i = dfe_decisions[j][4:0];
     assign a_q = dfe_decisions[j][9:5];
 
-    assign term_i = ((error_i_positive ? 10'(a_i) : -10'(a_i)) + (error_q_positive ? 10'(a_q) : -10'(a_q))) <<< mu_d;
-    assign term_q = ((error_q_positive ? 10'(a_i) : -10'(a_i)) - (error_i_positive ? 10'(a_q) : -10'(a_q))) <<< mu_d;
+    assign term_i = ((dfe_error_i_positive ? 10'(a_i) : -10'(a_i)) + (dfe_error_q_positive ? 10'(a_q) : -10'(a_q))) <<< mu_d;
+    assign term_q = ((dfe_error_q_positive ? 10'(a_i) : -10'(a_i)) - (dfe_error_i_positive ? 10'(a_q) : -10'(a_q))) <<< mu_d;
     assign dfe_next[j] = {saturate20(22'(b_q) + 22'(term_q)), saturate20(22'(b_i) + 22'(term_i))};
   end
 
@@ -115,6 +142,6 @@ module lms #(
   assign freq_sum = 23'(freq) + integral_step;
   assign freq_next = freq_sum > 23'sh7FFFF ? 20'sh7FFFF : freq_sum < -23'sh80000 ? -20'sh80000 : 20'(freq_sum);
   assign kick = 20'(kick_step);
-  assign carrier_update = stage[17];
+  assign carrier_update = stage[CARRIER_STAGE];
 
 endmodule

@@ -1,19 +1,19 @@
 // Channel choice, visit and slot sequencing, and the context exchange.
-// A visit issues one symbol every four cycles on the stage vector, which the
-// units decode at fixed offsets. The next visit starts twelve or more cycles
-// after the last symbol start, so the old visit's loop updates have landed
-// when each section swaps working and shadow registers just ahead of the
-// first new symbol. Between visits the shadows are written back to the
-// context SRAMs and the next channel is prefetched, or given the initial
-// context where its stored copy is not valid.
+// A visit issues one symbol a slot (four cycles at N_MULT = 12, three at 16)
+// on the stage vector, which the units decode at fixed offsets. The next
+// visit starts 12 cycles after the last symbol start, 13 at 16, so the old
+// visit's loop updates have landed when each section swaps working and shadow
+// registers just ahead of the first new symbol. Between visits the shadows
+// are written back to the context SRAMs and the next channel is prefetched,
+// or given the initial context where its stored copy is not valid.
 module sched #(
-  parameter int N_CH = 6
+  parameter int N_MULT = 12
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  cfg_valid,
-  input  logic [N_CH-1:0]       cfg_enable,
-  input  logic [N_CH-1:0]       cfg_qam256,
+  input  logic [N_MULT/2-1:0]   cfg_enable,
+  input  logic [N_MULT/2-1:0]   cfg_qam256,
   input  logic [3:0]            cfg_kp_t,
   input  logic [3:0]            cfg_ki_t,
   input  logic [3:0]            cfg_kp_c,
@@ -21,7 +21,7 @@ module sched #(
   input  logic [3:0]            cfg_mu_f,
   input  logic [1:0]            cfg_mu_d,
   input  logic                  fe_in_reset,
-  input  logic [N_CH-1:0][8:0]  ring_fill,
+  input  logic [N_MULT/2-1:0][8:0] ring_fill,
   input  logic                  ring_rd_en,
   input  logic                  read_fault,
   output logic [19:0]           stage,
@@ -37,7 +37,7 @@ module sched #(
   output logic [3:0]            mu_f,
   output logic [1:0]            mu_d,
   output logic                  qam256,
-  output logic [N_CH-1:0]       ring_flush,
+  output logic [N_MULT/2-1:0]   ring_flush,
   output logic                  ctx_en,
   output logic                  ctx_we,
   output logic [7:0]            ctx_addr,
@@ -48,18 +48,29 @@ module sched #(
   output logic                  busy
 );
 
+  localparam int N_CH = N_MULT / 2;
+  localparam int SLOT = 48 / N_MULT;
   localparam int VISIT_SYMBOLS = 64;
   localparam int HALF_WAY = 32;
   localparam int READY_SAMPLES = 133;
   localparam int VISIT_SAMPLES = 129;
   localparam int CONTEXT_WORDS = 13;
   localparam int STATE_WORDS = 9;
-  // the start is decided one cycle ahead of the first symbol
-  localparam int START_GAP = 11;
-  localparam int RECHOICE_WAIT = 4 + 64;
+  // The start is decided one cycle ahead of the first symbol. At 16 the
+  // carrier update of the last symbol lands in its stage 18, so the gap grows
+  // by one to keep it ahead of the derotator's swap.
+  localparam int START_GAP = N_MULT == 16 ? 12 : 11;
+  localparam int RECHOICE_WAIT = SLOT + 64;
   localparam int DRAIN = 20;
   localparam int DEROT_DELAY = 7;
   localparam int BACK_DELAY = 9;
+
+  // Only 12 and 16 have a schedule. The missing module also stops a
+  // simulator that takes $error as a warning.
+  if (N_MULT != 12 && N_MULT != 16) begin : g_unsupported
+    $error("sched: N_MULT must be 12 or 16");
+    n_mult_is_12_or_16 u_stop ();
+  end
 
   // Enables and their edges
   logic [N_CH-1:0] enabled;
@@ -91,7 +102,7 @@ module sched #(
   assign keep_going = active[current] && !stop_pending;
   assign symbol_start = visit_active && phase == 2'd0 && keep_going;
   assign visit_cut = visit_active && phase == 2'd0 && !keep_going;
-  assign in_service = visit_active || since_start <= 7'd4;
+  assign in_service = visit_active || since_start <= 7'(SLOT);
 
   // Readiness, with the channel in service counting only what its visit no
   // longer needs
@@ -335,7 +346,7 @@ module sched #(
         consumed <= '0;
       end else begin
         if (visit_active) begin
-          phase <= phase + 2'd1;
+          phase <= phase == 2'(SLOT - 1) ? 2'd0 : phase + 2'd1;
         end
         if (visit_cut || (symbol_start && symbol_count == 6'(VISIT_SYMBOLS - 1))) begin
           visit_active <= 1'b0;
