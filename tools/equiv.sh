@@ -1,5 +1,5 @@
 #!/bin/bash
-# eqcheck of a layout netlist against the RTL: tools/equiv.sh NETLIST STAGES OUT_DIR RTL_FILES...
+# eqcheck of a layout netlist against the RTL: [TOP=T DEFINES=D] tools/equiv.sh NETLIST STAGES OUT_DIR RTL_FILES...
 # eqcheck refuses links in its paths and inputs in its own folder, so it runs in
 # the real output folder with every input copied one folder below.
 set -euo pipefail
@@ -14,9 +14,14 @@ libs=()
 for lib in $LIB_SLOW $MACRO_LIBS_SLOW; do
   libs+=(--lib "$lib")
 done
+top=${TOP:-demod}
+defines=()
+for name in ${DEFINES:-}; do
+  defines+=(-D "$name")
+done
 
 # The reference is the RTL without the scan outputs, which only the layout drives.
-gatesyn ref --top demod "${libs[@]}" --remove-port scan_out --findings "$out/findings.txt" \
+gatesyn ref --top "$top" "${defines[@]}" "${libs[@]}" --remove-port scan_out --findings "$out/findings.txt" \
   -o "$out/in/ref.v" "$@" > "$out/ref.log" 2>&1 || { tail -20 "$out/ref.log"; exit 1; }
 
 # Where the RTL leaves a value open (a read past the end of a six-entry array,
@@ -43,7 +48,7 @@ fi
 cp -r "$stages" "$out/in/stages"
 
 liberty=$(printf "'%s', " $LIB_SLOW $MACRO_LIBS_SLOW)
-sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$THREADS|" -e "s|@GOLDEN_X@|$golden_x|" \
+sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$THREADS|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@TOP@|$top|g" \
   tools/equiv.yaml > "$out/job.yaml"
 cd "$out"
 status=0

@@ -1,5 +1,5 @@
 #!/bin/bash
-# eqcheck of a release's RTL against the last: tools/equiv_release.sh [--bad] OLD_RTL_DIR NEW_RTL_DIR OUT_DIR
+# eqcheck of the RTL against a release's: tools/equiv_release.sh [--bad] RELEASE_TREE SOURCE_TREE OUT_DIR
 set -euo pipefail
 
 bad=0
@@ -8,7 +8,7 @@ if [ "${1:-}" = --bad ]; then
   shift
 fi
 if [ $# -ne 3 ]; then
-  echo "usage: tools/equiv_release.sh [--bad] OLD_RTL_DIR NEW_RTL_DIR OUT_DIR" >&2
+  echo "usage: tools/equiv_release.sh [--bad] RELEASE_TREE SOURCE_TREE OUT_DIR" >&2
   exit 2
 fi
 root=$(dirname "$(dirname "$(realpath "$0")")")
@@ -37,20 +37,27 @@ for lib in $LIB_SLOW $MACRO_LIBS_SLOW; do
 done
 
 # Sources
-# The list comes from the repository's design.json: the copy in a release
-# folder names the files of 1.1's copy.
-list=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
-[ -n "$list" ] || { echo "equiv_release: design.json lists no files" >&2; exit 1; }
-mapfile -t files <<< "$list"
-sources=()
-for file in "${files[@]}"; do
-  case $file in
-    rtl/*) sources+=("${file#rtl/}") ;;
-    *) echo "equiv_release: $file of design.json is not under rtl/" >&2; exit 1 ;;
-  esac
-  for dir in "$old" "$new"; do
-    [ -f "$dir/${file#rtl/}" ] || { echo "equiv_release: $dir/${file#rtl/} is missing" >&2; exit 1; }
-  done
+# Each tree names its top and files in its own design.json, so a file added
+# since the release is read on the new side alone. A release's patched copy
+# names its files under the folder that its make wrote, so only the part from
+# rtl/ on is taken. The six-channel top is read without defines.
+design_field() {
+  python3 -c 'import json, sys
+value = json.load(open(sys.argv[1]))[sys.argv[2]]
+print("\n".join(value) if isinstance(value, list) else value)' "$1/design.json" "$2"
+}
+for dir in "$old" "$new"; do
+  [ -f "$dir/design.json" ] || { echo "equiv_release: $dir has no design.json" >&2; exit 1; }
+done
+top=$(design_field "$old" top)
+[ "$(design_field "$new" top)" = "$top" ] || { echo "equiv_release: the trees have different tops" >&2; exit 1; }
+mapfile -t old_files < <(design_field "$old" files | sed -n 's|^\(.*/\)\?rtl/|rtl/|p')
+mapfile -t new_files < <(design_field "$new" files | sed -n 's|^\(.*/\)\?rtl/|rtl/|p')
+for side in old new; do
+  dir=${!side}
+  list=${side}_files[@]
+  [ "$(design_field "$dir" files | wc -l)" = "$(printf '%s\n' "${!list}" | grep -c .)" ] || \
+    { echo "equiv_release: $dir/design.json lists files outside an rtl folder" >&2; exit 1; }
 done
 
 rm -rf "$out/in" "$out/bad"
@@ -59,37 +66,41 @@ mkdir -p "$out/in"
 # Bad input
 if [ $bad = 1 ]; then
   mkdir -p "$out/bad"
-  cp -r "$new" "$out/bad/rtl"
+  cp -r "$new/rtl" "$new/design.json" "$out/bad/"
   python3 - "$out/bad/rtl/ffe.sv" <<'PYTHON'
 import re, sys
 path = sys.argv[1]
 text = open(path).read()
-text, count = re.subn(r"(\.enable\s*\()back_swap \|\| (\(update_write && update_group == 2'\(k\)\)\))",
-                      r"\1(back_swap && k != 0) || \2", text)
+gate = re.search(r"clock_gate\s+u_group_gate\s*\((.*?)\);", text, re.S)
+if gate is None:
+    sys.exit("equiv_release: no u_group_gate in ffe.sv")
+body, count = re.subn(r"(\.enable\s*\(\s*)back_swap\s*\|\|", r"\1(back_swap && k != 0) ||", gate.group(1))
 if count != 1:
-    sys.exit("equiv_release: the tap groups' gate enable is not found once in ffe.sv")
-open(path, "w").write(text)
+    sys.exit("equiv_release: the tap groups' gate enable does not start with back_swap in ffe.sv")
+open(path, "w").write(text[:gate.start(1)] + body + text[gate.end(1):])
 PYTHON
   echo "equiv_release: --bad: the gate of FFE tap group 0 no longer opens on back_swap ($out/bad/rtl/ffe.sv)"
-  new=$out/bad/rtl
+  new=$out/bad
 fi
 
-# Both releases in gate cells
+# Both sides in gate cells
 # eqcheck reads word-level cells only in the golden (a candidate written by
 # gatesyn ref is refused for parameters on an instance), and a paired job takes
-# no x of the golden as don't care. So both releases are read alike, with the
+# no x of the golden as don't care. So both sides are read alike, with the
 # values that the RTL leaves open fixed by one rule, and written at the first
 # stage in single-bit cells, before any mapping to the library.
 for side in old new; do
   dir=${!side}
+  list=${side}_files[@]
   paths=()
-  for file in "${sources[@]}"; do
+  for file in "${!list}"; do
+    [ -f "$dir/$file" ] || { echo "equiv_release: $dir/$file is missing" >&2; exit 1; }
     paths+=("$dir/$file")
   done
-  gatesyn --top demod "${libs[@]}" --registers keep --block --undefined fixed --threads "$threads" \
+  gatesyn --top "$top" "${libs[@]}" --registers keep --block --undefined fixed --threads "$threads" \
     --dump "blast=$out/in/$side.gates.v" --stop-after blast "${paths[@]}" \
     > "$out/$side.log" 2>&1 || { tail -20 "$out/$side.log"; echo "equiv_release: gatesyn failed on $dir" >&2; exit 1; }
-  if grep -q '^ERROR' "$out/$side.log" || ! grep -q '^module demod' "$out/in/$side.gates.v"; then
+  if grep -q '^ERROR' "$out/$side.log" || ! grep -q "^module $top\b" "$out/in/$side.gates.v"; then
     tail -20 "$out/$side.log"
     echo "equiv_release: no gate-level copy of $dir" >&2
     exit 1
@@ -97,7 +108,8 @@ for side in old new; do
 done
 
 # Paired proof
-sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$threads|" "$root/tools/equiv_release.yaml" > "$out/job.yaml"
+sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$threads|" -e "s|@TOP@|$top|g" \
+  "$root/tools/equiv_release.yaml" > "$out/job.yaml"
 cd "$out"
 rm -f run.log report.json equiv.log
 status=0
@@ -137,6 +149,6 @@ assert registers["unpaired"] == report["opened_count"], "registers without partn
 comparison = report["comparison"]
 assert comparison["compare_points_compared"] == comparison["compare_points_comparable"] > 0, "points"
 print(f"equiv_release: {registers['paired']} registers paired, {registers['renamed_count']} of them as another cell;"
-      f" clock gates taken as enables: {report['opened_count'][0]} old, {report['opened_count'][1]} new")
+      f" clock gates taken as enables: {report['opened_count'][0]} release, {report['opened_count'][1]} source")
 PYTHON
 echo "equiv_release: passed in $SECONDS s"

@@ -6,7 +6,6 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 TIMER = laypnr
 DRAW = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 EQUIVALENCE = tools/equiv.sh
-EQUIVALENCE_ECO = tools/equiv_eco.sh
 EQUIVALENCE_RELEASE = tools/equiv_release.sh
 
 # Versions go into every stage's stamp, so a new tool rebuilds the stages it runs.

@@ -1,5 +1,5 @@
 # gatesyn script: gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES...
-# Kit paths and the thread count come from the Makefile, through the environment.
+# Kit paths, thread count, top and defines come from the Makefile, through the environment.
 lassign $argv out_dir sdc
 set rtl_files [lrange $argv 2 end]
 
@@ -23,7 +23,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top demod {*}$rtl_files
+set top $::env(TOP)
+set defines {}
+foreach name $::env(DEFINES) {
+  lappend defines -define $name=1
+}
+read_rtl -top $top {*}$defines {*}$rtl_files
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $sdc
 
 synthesize -stages $out_dir/stages -removed $out_dir/removed.txt
