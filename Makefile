@@ -1,32 +1,19 @@
-# Aedicule-DEMOD block flow: synthesis, floorplan, placement and equivalence.
-# Every stage reruns only when the content of its inputs changes (the stamp
-# beside each stage holds their hashes).
+# Aedicule-DEMOD block flow: synthesis, floorplan, placement, routing, hand-off
+# views and equivalence of the eight-channel level demod8. Every stage reruns
+# only when the content of its inputs changes (the stamp beside each stage
+# holds their hashes).
 #
-# RELEASE=1.0 builds the signed-off layout in build/demod from the frozen RTL.
-# RELEASE=1.1 applies the patches of eco/ to a copy of the
-# sources and makes a functional ECO on the routed 1.0 database, in
-# build/demod-1.1.
-# RELEASE=1.2 applies the patches of power/ on top of those to another copy
-# and builds a new layout from it with the flow of 1.0 in 1.1's floorplan and
-# pins, in build/demod-1.2 (the default).
+# The six-channel level demod is released. Its layouts are built from the
+# history by make release RELEASE=1.0, 1.1 or 1.2.
 
-THREADS := 8
-RELEASE ?= 1.2
-BASE := build/demod
-ifeq ($(RELEASE),1.0)
-BUILD := $(BASE)
-else ifeq ($(RELEASE),1.1)
-BUILD := build/demod-1.1
-else ifeq ($(RELEASE),1.2)
-BUILD := build/demod-1.2
-# The floorplan of 1.0 and 1.1: sized for 1.0's cells with scan (um2), with
-# the pins of the 1.1 final layout
-FLOORPLAN_CELL_AREA := 982611.9072
-PIN_DEF := build/demod-1.1/final/demod.def
-else
-$(error RELEASE is 1.0, 1.1 or 1.2)
-endif
+THREADS := 4
 include tools/flow.mk
+
+# Level
+TOP := demod8
+DESIGN := design8.json
+DEFINES := DEMOD8
+BUILD := build/$(TOP)
 
 # Kit
 # The standard cells come from the platform's views, as sign-off reads them.
@@ -48,23 +35,17 @@ export MACRO_GDS := $(foreach sram,$(SRAMS),$(PDK_SRAM)/gds/$(sram).gds)
 export PLATFORM_DIR
 export SIGNOFF_SDC_DIR := /opt/signoff
 export THREADS
+export TOP
+export DEFINES
 export FLOW_DIR := $(CURDIR)/flow
 
 # Design
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-ifeq ($(DESIGN_FILES),)
-DESIGN_FILES := $(sort $(wildcard rtl/*.sv))
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+ifeq ($(RTL),)
+$(error $(DESIGN) lists no files)
 endif
 SDC := constraints/func.sdc
 SDC_FILES := $(SDC) constraints/common.sdc
-ifeq ($(RELEASE),1.0)
-RTL := $(DESIGN_FILES)
-SYNTH_SDC := $(SDC)
-else
-ECO_SOURCE := $(BUILD)/src
-RTL := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
-SYNTH_SDC := constraints/eco_synthesis.sdc
-endif
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 LAYOUT_LIBRARY := flow/libraries.tcl flow/constraints.tcl flow/checks.tcl flow/scan.tcl $(PLATFORM_DIR)/setRC.tcl
 
@@ -72,11 +53,7 @@ LAYOUT_LIBRARY := flow/libraries.tcl flow/constraints.tcl flow/checks.tcl flow/s
 .PHONY: all synth floorplan global place picture cts groute route eco final gds layout_picture equiv clean signoff FORCE
 .DELETE_ON_ERROR:
 
-ifeq ($(RELEASE),1.1)
-all: final
-else
 all: place picture final
-endif
 
 synth: $(BUILD)/synth/demod.v
 floorplan: $(BUILD)/floorplan/demod.odb
@@ -105,58 +82,22 @@ layout = $(LAYOUT) flow/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -30 $(@D)/$(1).
 
 # Synthesis
 SYNTH_INPUTS := $(RTL) $(SDC_FILES) tools/synth.tcl tools/flow.mk $(KIT_FILES)
-ifneq ($(SYNTH_SDC),$(SDC))
-SYNTH_INPUTS += $(SYNTH_SDC)
-endif
 $(BUILD)/synth/inputs.sha256: $(SYNTH_INPUTS) FORCE
-	$(call stamp,'$(SYNTHESIS_VERSION)' $(THREADS),$(SYNTH_INPUTS))
+	$(call stamp,'$(SYNTHESIS_VERSION)' $(THREADS) $(TOP) '$(DEFINES)',$(SYNTH_INPUTS))
 
 $(BUILD)/synth/demod.v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(@D)/stages
-	$(SYNTHESIZE) $(@D) $(SYNTH_SDC) $(RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTHESIZE) $(@D) $(SDC) $(RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "^cells\|^area\|^worst" $(@D)/results.txt
 
-ifneq ($(RELEASE),1.0)
-# Releases 1.1 and 1.2: the sources with their patches, in a copy of their own
-# (eco/ for 1.1, and power/ after it for 1.2)
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ifeq ($(RELEASE),1.2)
-ECO_PATCHES += $(sort $(wildcard power/*.patch))
-endif
-ECO_TREE := $(sort $(DESIGN_FILES) $(wildcard tb/* model/*.py tests/*.sv) $(shell find tests/cases -type f) design.json)
-$(ECO_SOURCE)/inputs.sha256: $(ECO_TREE) $(ECO_PATCHES) FORCE
-	$(call stamp,'$(ECO_PATCHES)',$(ECO_TREE) $(ECO_PATCHES))
-
-$(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha256
-	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests $(ECO_SOURCE)/design.json
-	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -N -r - --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	touch $@
-
-$(RTL): $(ECO_SOURCE)/applied ;
-
-.PHONY: eco_source
-eco_source: $(ECO_SOURCE)/applied
-
-endif
-
-ifneq ($(RELEASE),1.1)
 # Floorplan, macros, pins, scan flops and power grid
 FLOORPLAN_INPUTS := $(BUILD)/synth/demod.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl \
 	$(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
-ifeq ($(RELEASE),1.2)
-FLOORPLAN_INPUTS += $(PIN_DEF)
-
-$(PIN_DEF): FORCE
-	$(MAKE) --no-print-directory RELEASE=1.1 final
-endif
 $(BUILD)/floorplan/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
-	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS)$(if $(FLOORPLAN_CELL_AREA), '$(FLOORPLAN_CELL_AREA)'),$(FLOORPLAN_INPUTS))
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(FLOORPLAN_INPUTS))
 
 $(BUILD)/floorplan/demod.odb: $(BUILD)/floorplan/inputs.sha256
-	$(if $(PIN_DEF),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) PIN_DEF=$(PIN_DEF)) NETLIST=$(BUILD)/synth/demod.v SDC=$(SDC) OUT_DIR=$(@D) $(call layout,floorplan)
+	NETLIST=$(BUILD)/synth/demod.v SDC=$(SDC) OUT_DIR=$(@D) $(call layout,floorplan)
 
 # Global placement and scan stitching
 GLOBAL_INPUTS := $(BUILD)/floorplan/demod.odb flow/global_place.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
@@ -166,6 +107,8 @@ $(BUILD)/global/inputs.sha256: $(GLOBAL_INPUTS) FORCE
 $(BUILD)/global/demod.odb: $(BUILD)/global/inputs.sha256
 	DATABASE=$(BUILD)/floorplan/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,global_place)
 
+$(BUILD)/global/demod.def $(BUILD)/global/demod.v: $(BUILD)/global/demod.odb
+
 # Repair and detailed placement
 PLACE_INPUTS := $(BUILD)/global/demod.odb flow/detail_place.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
 $(BUILD)/place/inputs.sha256: $(PLACE_INPUTS) FORCE
@@ -174,7 +117,7 @@ $(BUILD)/place/inputs.sha256: $(PLACE_INPUTS) FORCE
 $(BUILD)/place/demod.odb: $(BUILD)/place/inputs.sha256
 	DATABASE=$(BUILD)/global/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,detail_place)
 
-$(BUILD)/place/demod.def: $(BUILD)/place/demod.odb
+$(BUILD)/place/demod.def $(BUILD)/place/demod.v: $(BUILD)/place/demod.odb
 
 # Clock trees, port budgets against them, setup and hold repair
 # Shift mode then gets the scan clock distribution and its own hold repair.
@@ -187,6 +130,8 @@ $(BUILD)/cts/demod.odb: $(BUILD)/cts/inputs.sha256
 	DATABASE=$(BUILD)/place/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,clock_tree)
 	@grep ': setup' $(@D)/timing.txt
 	DATABASE=$(@D)/tree.odb SDC=constraints/shift.sdc OUT_DIR=$(@D) $(call layout,test_clock)
+
+$(BUILD)/cts/demod.def: $(BUILD)/cts/demod.odb
 
 # Insertion delay and skew of every clock, scan_clk in shift mode too, right
 # after the clock tree stage, on wires estimated from the placement
@@ -224,37 +169,10 @@ $(BUILD)/eco/demod.odb: $(BUILD)/eco/inputs.sha256
 	DATABASE=$(BUILD)/route/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,eco)
 	@grep '^eco:' $(@D)/eco.log
 
-else
-# The routed 1.0 database, made by the 1.0 flow
-$(BASE)/final/demod.odb $(BASE)/final/demod.v &: FORCE
-	$(MAKE) --no-print-directory RELEASE=1.0 final
-
-# Logic patch: the changed registers' new fan-in cones
-PATCH_INPUTS := $(BASE)/final/demod.v $(BUILD)/synth/demod.v flow/functional_patch.py $(LIB_SLOW)
-$(BUILD)/patch/inputs.sha256: $(PATCH_INPUTS) FORCE
-	$(call stamp,patch,$(PATCH_INPUTS))
-
-$(BUILD)/patch/patch.tcl: $(BUILD)/patch/inputs.sha256
-	python3 flow/functional_patch.py --liberty $(LIB_SLOW) --old $(BASE)/final/demod.v --new $(BUILD)/synth/demod.v \
-	  --patch $@ > $(@D)/patch.txt || { cat $(@D)/patch.txt; rm -f $@; exit 1; }
-	@head -1 $(@D)/patch.txt
-
-# Functional ECO on the routed 1.0 database
-ECO_INPUTS := $(BASE)/final/demod.odb $(BUILD)/patch/patch.tcl flow/functional_eco.tcl flow/functional_eco_steps.tcl \
-	flow/extraction.tcl flow/routing_layers.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
-$(BUILD)/eco/inputs.sha256: $(ECO_INPUTS) FORCE
-	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(ECO_INPUTS))
-
-$(BUILD)/eco/demod.odb: $(BUILD)/eco/inputs.sha256
-	DATABASE=$(BASE)/final/demod.odb PATCH=$(BUILD)/patch/patch.tcl SDC=$(SDC) OUT_DIR=$(@D) $(call layout,functional_eco)
-	@grep '^functional_eco: .* added' $(@D)/functional_eco.log
-
-endif
-
 # Final checks (router rules and antennas afresh), DEF, netlist, parasitics,
 # and the timing of every mode
-FINAL_INPUTS := $(BUILD)/eco/demod.odb flow/finish.tcl flow/extraction.tcl flow/timing.tcl flow/routing_layers.tcl flow/clocks.tcl \
-	$(LAYOUT_LIBRARY) $(SDC_FILES) constraints/shift.sdc constraints/capture.sdc $(KIT_FILES)
+FINAL_INPUTS := $(BUILD)/eco/demod.odb flow/finish.tcl flow/extraction.tcl flow/timing.tcl flow/routing_layers.tcl \
+	flow/clocks.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) constraints/shift.sdc constraints/capture.sdc $(KIT_FILES)
 $(BUILD)/final/inputs.sha256: $(FINAL_INPUTS) FORCE
 	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(FINAL_INPUTS))
 
@@ -267,7 +185,7 @@ $(BUILD)/final/demod.def: $(BUILD)/final/inputs.sha256
 	  grep ': setup' $(@D)/timing_$$mode.txt | sed "s/^== /$$mode: /"; \
 	done
 
-$(BUILD)/final/demod.odb $(BUILD)/final/demod.v: $(BUILD)/final/demod.def
+$(BUILD)/final/demod.odb $(BUILD)/final/demod.v $(BUILD)/final/demod.spef: $(BUILD)/final/demod.def
 
 # GDS: the final DEF with the kit's cell and SRAM layouts
 GDS_INPUTS := $(BUILD)/final/demod.def flow/merge_gds.py $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) \
@@ -296,45 +214,13 @@ $(BUILD)/picture/inputs.sha256: $(PICTURE_INPUTS) FORCE
 $(BUILD)/place/demod.png: $(BUILD)/picture/inputs.sha256
 	DEF=$(BUILD)/place/demod.def IMAGE=$@ $(DRAW) flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1
 
-# Equivalence with the RTL: the netlist after global placement in 1.0 and 1.2;
-# in 1.1 the new synthesis against its RTL, and the final netlist of the ECO
-# against that synthesis
-ifneq ($(RELEASE),1.1)
+# Equivalence of the netlist after global placement with the RTL
 EQUIV_INPUTS := $(BUILD)/global/demod.odb $(BUILD)/synth/demod.v $(RTL) tools/equiv.sh tools/equiv.yaml
-else
-EQUIV_INPUTS := $(BUILD)/final/demod.def $(BUILD)/final/demod.v $(BUILD)/synth/demod.v $(RTL) \
-	tools/equiv.sh tools/equiv.yaml tools/equiv_eco.sh tools/equiv_paired.yaml
-endif
 $(BUILD)/equiv/inputs.sha256: $(EQUIV_INPUTS) FORCE
-	$(call stamp,'$(EQUIVALENCE_VERSION)' $(THREADS),$(EQUIV_INPUTS))
+	$(call stamp,'$(EQUIVALENCE_VERSION)' $(THREADS) $(TOP) '$(DEFINES)',$(EQUIV_INPUTS))
 
 $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha256
-ifneq ($(RELEASE),1.1)
 	$(EQUIVALENCE) $(BUILD)/global/demod.v $(BUILD)/synth/stages $(@D) $(RTL)
-else
-	$(EQUIVALENCE_ECO) $(BUILD)/final/demod.v $(BUILD)/synth/demod.v $(BUILD)/synth/stages $(@D) $(RTL)
-endif
-	touch $@
-
-ifeq ($(RELEASE),1.2)
-# Release 1.2's RTL against 1.1's, register by register, with the new clock
-# gates taken as enables
-OLD_SOURCE := build/demod-1.1/src
-OLD_RTL := $(addprefix $(OLD_SOURCE)/,$(DESIGN_FILES))
-$(OLD_SOURCE)/applied: FORCE
-	$(MAKE) --no-print-directory RELEASE=1.1 eco_source
-$(OLD_RTL): $(OLD_SOURCE)/applied ;
-
-.PHONY: release_equiv
-release_equiv: $(BUILD)/release_equiv/passed
-
-RELEASE_EQUIV_INPUTS := $(OLD_RTL) $(RTL) design.json tools/equiv_release.sh tools/equiv_release.yaml \
-	$(LIB_SLOW) $(MACRO_LIBS_SLOW)
-$(BUILD)/release_equiv/inputs.sha256: $(RELEASE_EQUIV_INPUTS) FORCE
-	$(call stamp,'$(SYNTHESIS_VERSION)' '$(EQUIVALENCE_VERSION)',$(RELEASE_EQUIV_INPUTS))
-
-$(BUILD)/release_equiv/passed: $(BUILD)/release_equiv/inputs.sha256
-	THREADS=4 $(EQUIVALENCE_RELEASE) $(OLD_SOURCE)/rtl $(ECO_SOURCE)/rtl $(@D)
 	touch $@
 
 # Enable paths of the bank clock gates on the final layout
@@ -343,16 +229,15 @@ gate_paths: $(BUILD)/final/demod.def
 	DATABASE=$(BUILD)/final/demod.odb SPEF=$(BUILD)/final/demod.spef SDC=$(SDC) \
 	  $(LAYOUT) scripts/gate_paths.tcl > $(BUILD)/final/gate_paths.txt 2>&1 || { tail -20 $(BUILD)/final/gate_paths.txt; exit 1; }
 	@grep '^gate_paths:' $(BUILD)/final/gate_paths.txt
-endif
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global $(BUILD)/place $(BUILD)/picture $(BUILD)/equiv \
 		$(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/gds $(BUILD)/final_picture
 
-# Hand-off views for the chip, in build/demod/handoff: GDS, LEF abstract,
+# Hand-off views for the chip, in build/demod8/handoff: GDS, LEF abstract,
 # Liberty at the slow, typical and fast corners, netlist, SPEF at each corner
 # and the SDC of each mode. Logs, stamps and the model's constraints go to
-# build/demod/handoff_work.
+# build/demod8/handoff_work.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 CORNERS := slow typ fast
@@ -368,9 +253,9 @@ CAP_SCALE_slow := 1.12
 CAP_SCALE_typ := 1
 CAP_SCALE_fast := 0.88
 MODEL_SDC := $(HANDOFF_WORK)/models/sdc
-HANDOFF_VIEWS := $(HANDOFF)/demod.gds $(HANDOFF)/demod.v $(HANDOFF)/demod.lef \
-	$(foreach corner,$(CORNERS),$(HANDOFF)/demod_$(corner).lib $(HANDOFF)/demod_$(corner).spef) \
-	$(foreach mode,$(MODES),$(HANDOFF)/demod_$(mode).sdc)
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef \
+	$(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef) \
+	$(foreach mode,$(MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 
 # The extraction and the checks of the finished views run in OpenROAD and its
 # timer, as the sign-off command's own timing does.
@@ -389,12 +274,12 @@ HANDOFF_COPY_INPUTS := $(BUILD)/final/demod.gds $(BUILD)/final/demod.v
 $(HANDOFF_WORK)/copy/inputs.sha256: $(HANDOFF_COPY_INPUTS) FORCE
 	$(call stamp,copy,$(HANDOFF_COPY_INPUTS))
 
-$(HANDOFF)/demod.gds: $(HANDOFF_WORK)/copy/inputs.sha256
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_WORK)/copy/inputs.sha256
 	mkdir -p $(@D)
-	cp $(BUILD)/final/demod.gds $(HANDOFF)/demod.gds
-	cp $(BUILD)/final/demod.v $(HANDOFF)/demod.v
+	cp $(BUILD)/final/demod.gds $(HANDOFF)/$(TOP).gds
+	cp $(BUILD)/final/demod.v $(HANDOFF)/$(TOP).v
 
-$(HANDOFF)/demod.v: $(HANDOFF)/demod.gds
+$(HANDOFF)/$(TOP).v: $(HANDOFF)/$(TOP).gds
 
 # Parasitics at each corner, from the final DEF; a SPEF whose unit line is not
 # found once stops the stage.
@@ -403,63 +288,63 @@ HANDOFF_SPEF_INPUTS := $(BUILD)/final/demod.def flow/handoff_parasitics.tcl $(TE
 $(HANDOFF_WORK)/parasitics/inputs.sha256: $(HANDOFF_SPEF_INPUTS) FORCE
 	$(call stamp,'$(HANDOFF_EXTRACT_VERSION)' $(foreach corner,$(CORNERS),$(corner)=$(CAP_SCALE_$(corner))),$(HANDOFF_SPEF_INPUTS))
 
-$(HANDOFF)/demod_slow.spef: $(HANDOFF_WORK)/parasitics/inputs.sha256
+$(HANDOFF)/$(TOP)_slow.spef: $(HANDOFF_WORK)/parasitics/inputs.sha256
 	mkdir -p $(@D)
 	DEF=$(BUILD)/final/demod.def SPEF=$(HANDOFF_WORK)/parasitics/nominal.spef \
 	  $(HANDOFF_EXTRACT) flow/handoff_parasitics.tcl > $(HANDOFF_WORK)/parasitics/extract.log 2>&1 || \
 	  { tail -30 $(HANDOFF_WORK)/parasitics/extract.log; exit 1; }
 	test "$$(grep -c '^\*C_UNIT 1 PF$$' $(HANDOFF_WORK)/parasitics/nominal.spef)" = 1
 	$(foreach corner,$(CORNERS),sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(CAP_SCALE_$(corner)) PF/' \
-	  $(HANDOFF_WORK)/parasitics/nominal.spef > $(HANDOFF)/demod_$(corner).spef && \
-	  grep -q '^\*C_UNIT $(CAP_SCALE_$(corner)) PF$$' $(HANDOFF)/demod_$(corner).spef &&) true
+	  $(HANDOFF_WORK)/parasitics/nominal.spef > $(HANDOFF)/$(TOP)_$(corner).spef && \
+	  grep -q '^\*C_UNIT $(CAP_SCALE_$(corner)) PF$$' $(HANDOFF)/$(TOP)_$(corner).spef &&) true
 	rm $(HANDOFF_WORK)/parasitics/nominal.spef
 
-$(HANDOFF)/demod_typ.spef $(HANDOFF)/demod_fast.spef: $(HANDOFF)/demod_slow.spef
+$(HANDOFF)/$(TOP)_typ.spef $(HANDOFF)/$(TOP)_fast.spef: $(HANDOFF)/$(TOP)_slow.spef
 
 # LEF abstract
 HANDOFF_LEF_INPUTS := $(BUILD)/final/demod.odb flow/handoff.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 $(HANDOFF_WORK)/abstract/inputs.sha256: $(HANDOFF_LEF_INPUTS) FORCE
 	$(call stamp,'$(LAYOUT_VERSION)',$(HANDOFF_LEF_INPUTS))
 
-$(HANDOFF)/demod.lef: $(HANDOFF_WORK)/abstract/inputs.sha256
+$(HANDOFF)/$(TOP).lef: $(HANDOFF_WORK)/abstract/inputs.sha256
 	mkdir -p $(@D)
 	DATABASE=$(BUILD)/final/demod.odb LEF=$@ $(call handoff_layout,handoff,$(HANDOFF_WORK)/abstract/handoff.log)
 
 # Liberty timing model of each corner, each in a session with that corner
 # alone, from the functional constraints without the inputs' driving cell
-HANDOFF_MODEL_INPUTS := $(BUILD)/final/demod.odb $(foreach corner,$(CORNERS),$(HANDOFF)/demod_$(corner).spef \
+HANDOFF_MODEL_INPUTS := $(BUILD)/final/demod.odb $(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef \
 	$(CORNER_LIBS_$(corner))) flow/handoff_model.tcl flow/constraints.tcl $(PLATFORM_DIR)/setRC.tcl $(SDC_FILES) \
 	$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 $(HANDOFF_WORK)/models/inputs.sha256: $(HANDOFF_MODEL_INPUTS) FORCE
 	$(call stamp,'$(LAYOUT_VERSION)',$(HANDOFF_MODEL_INPUTS))
 
-$(HANDOFF)/demod_slow.lib: $(HANDOFF_WORK)/models/inputs.sha256
+$(HANDOFF)/$(TOP)_slow.lib: $(HANDOFF_WORK)/models/inputs.sha256
 	rm -rf $(MODEL_SDC)
 	mkdir -p $(MODEL_SDC) $(@D)
 	cp constraints/func.sdc $(MODEL_SDC)/func.sdc
 	grep -v '^set_driving_cell ' constraints/common.sdc > $(MODEL_SDC)/common.sdc
 	! grep -n 'driving_cell' $(MODEL_SDC)/func.sdc $(MODEL_SDC)/common.sdc
 	$(foreach corner,$(CORNERS),CORNER=$(corner) CORNER_LIBS='$(CORNER_LIBS_$(corner))' \
-	  DATABASE=$(BUILD)/final/demod.odb SDC=$(MODEL_SDC)/func.sdc SPEF=$(HANDOFF)/demod_$(corner).spef \
-	  LIBERTY=$(HANDOFF)/demod_$(corner).lib $(call handoff_layout,handoff_model,$(HANDOFF_WORK)/models/$(corner).log);)
+	  DATABASE=$(BUILD)/final/demod.odb SDC=$(MODEL_SDC)/func.sdc SPEF=$(HANDOFF)/$(TOP)_$(corner).spef \
+	  LIBERTY=$(HANDOFF)/$(TOP)_$(corner).lib $(call handoff_layout,handoff_model,$(HANDOFF_WORK)/models/$(corner).log);)
 
-$(HANDOFF)/demod_typ.lib $(HANDOFF)/demod_fast.lib: $(HANDOFF)/demod_slow.lib
+$(HANDOFF)/$(TOP)_typ.lib $(HANDOFF)/$(TOP)_fast.lib: $(HANDOFF)/$(TOP)_slow.lib
 
 # Constraints of each mode, as the flow's timing reads them, on the hand-off
 # parasitics
-HANDOFF_SDC_INPUTS := $(BUILD)/final/demod.odb $(HANDOFF)/demod_slow.spef $(HANDOFF)/demod_fast.spef \
+HANDOFF_SDC_INPUTS := $(BUILD)/final/demod.odb $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef \
 	flow/handoff_sdc.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) constraints/shift.sdc constraints/capture.sdc $(KIT_FILES)
 $(HANDOFF_WORK)/constraints/inputs.sha256: $(HANDOFF_SDC_INPUTS) FORCE
 	$(call stamp,'$(LAYOUT_VERSION)',$(HANDOFF_SDC_INPUTS))
 
-$(HANDOFF)/demod_func.sdc: $(HANDOFF_WORK)/constraints/inputs.sha256
+$(HANDOFF)/$(TOP)_func.sdc: $(HANDOFF_WORK)/constraints/inputs.sha256
 	mkdir -p $(@D)
 	$(foreach mode,$(MODES),DATABASE=$(BUILD)/final/demod.odb SDC=constraints/$(mode).sdc \
-	  SPEF_SLOW=$(HANDOFF)/demod_slow.spef SPEF_FAST=$(HANDOFF)/demod_fast.spef \
-	  OUT_SDC=$(HANDOFF)/demod_$(mode).sdc $(call handoff_layout,handoff_sdc,$(HANDOFF_WORK)/constraints/$(mode).log) && \
-	  grep -q '^create_clock ' $(HANDOFF)/demod_$(mode).sdc &&) true
+	  SPEF_SLOW=$(HANDOFF)/$(TOP)_slow.spef SPEF_FAST=$(HANDOFF)/$(TOP)_fast.spef \
+	  OUT_SDC=$(HANDOFF)/$(TOP)_$(mode).sdc $(call handoff_layout,handoff_sdc,$(HANDOFF_WORK)/constraints/$(mode).log) && \
+	  grep -q '^create_clock ' $(HANDOFF)/$(TOP)_$(mode).sdc &&) true
 
-$(HANDOFF)/demod_shift.sdc $(HANDOFF)/demod_capture.sdc: $(HANDOFF)/demod_func.sdc
+$(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF)/$(TOP)_capture.sdc: $(HANDOFF)/$(TOP)_func.sdc
 
 # Ports and layers of the LEF against the RTL and pins and sides against the
 # final DEF, ports of the netlist and the models, the corners' clock-to-output,
@@ -470,10 +355,12 @@ $(HANDOFF_WORK)/check/inputs.sha256: $(HANDOFF_CHECK_INPUTS) FORCE
 	$(call stamp,'$(HANDOFF_TIMER_VERSION)',$(HANDOFF_CHECK_INPUTS))
 
 $(HANDOFF_WORK)/check/passed: $(HANDOFF_WORK)/check/inputs.sha256
-	python3 flow/check_handoff.py views rtl/demod.sv $(HANDOFF)/demod.lef $(BUILD)/final/demod.def $(HANDOFF)/demod.v \
-	  $(foreach corner,$(CORNERS),$(HANDOFF)/demod_$(corner).lib) > $(@D)/check.txt 2>&1 || { cat $(@D)/check.txt; exit 1; }
-	python3 flow/check_handoff.py sdc --logs $(@D)/sdc $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))') \
-	  $(HANDOFF)/demod.v $(foreach mode,$(MODES),$(HANDOFF)/demod_$(mode).sdc) >> $(@D)/check.txt 2>&1 || \
+	python3 flow/check_handoff.py views --top $(TOP) rtl/demod.sv $(HANDOFF)/$(TOP).lef $(BUILD)/final/demod.def \
+	  $(HANDOFF)/$(TOP).v $(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) > $(@D)/check.txt 2>&1 || \
+	  { cat $(@D)/check.txt; exit 1; }
+	python3 flow/check_handoff.py sdc --top $(TOP) --logs $(@D)/sdc \
+	  $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))') \
+	  $(HANDOFF)/$(TOP).v $(foreach mode,$(MODES),$(HANDOFF)/$(TOP)_$(mode).sdc) >> $(@D)/check.txt 2>&1 || \
 	  { cat $(@D)/check.txt; exit 1; }
 	@cat $(@D)/check.txt
 	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{printf "handoff: %s %d bytes\n", $$NF, $$5}'
@@ -481,13 +368,108 @@ $(HANDOFF_WORK)/check/passed: $(HANDOFF_WORK)/check/inputs.sha256
 
 # The views timed alone in a fresh timer session per mode and corner, against
 # a whole sign-off run on the same layout:
-#   make handoff_timing SIGNOFF_REPORT=build/signoff/RUN/report.json
+#   make handoff_timing SIGNOFF_REPORT=build/signoff/demod8/report.json
 handoff_timing: $(HANDOFF_WORK)/check/passed
 	@test -n "$(SIGNOFF_REPORT)" || { echo "handoff_timing: give SIGNOFF_REPORT=build/signoff/RUN/report.json"; exit 1; }
 	python3 scripts/handoff_timing.py --report $(SIGNOFF_REPORT) --out $(HANDOFF_WORK)/timing --threads $(THREADS) \
 	  $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))') $(HANDOFF)
 
-# Whole sign-off: the layout, the sign-off command and the project's own scripts
-# (SIGNOFF_ARGS go to the sign-off command, for example --record)
+# Whole sign-off of demod8: the layout, the sign-off command and the project's
+# own scripts (SIGNOFF_ARGS go to the sign-off command, for example --record)
 signoff:
-	RELEASE=$(RELEASE) scripts/signoff.sh $(SIGNOFF_ARGS)
+	scripts/signoff.sh $(SIGNOFF_ARGS)
+
+# Releases of demod
+# Each is built from the history: its commit is written into build/release-N
+# with a build folder of its own, that tree's make builds its final layout
+# with its own settings, and the checksum of the result must equal the one of
+# the run that released it.
+RELEASE_COMMIT_1.0 := d70301b655110c1dc998f1d01a49a2ab8ae408d2
+RELEASE_RUN_1.0 := r1
+RELEASE_MAKE_1.0 := final
+RELEASE_RESULT_1.0 := build/demod/final/demod.def
+RELEASE_SHA256_1.0 := 7ce06af2e736514881316e87644db46682b2cf489804cb7db3feb7a5a348329f
+
+RELEASE_COMMIT_1.1 := 309b8bf3c7b2a936773c02b4b2c9655d69a018fb
+RELEASE_RUN_1.1 := r11
+RELEASE_MAKE_1.1 := RELEASE=1.1 final
+RELEASE_RESULT_1.1 := build/demod-1.1/final/demod.gds
+RELEASE_SHA256_1.1 := 8ad37b65101b66cd4984d4580a1e51b58f4704cadf608d3e1f306444fb5f4e7b
+
+RELEASE_COMMIT_1.2 := 66f0f1189bcbf0d40bf253ab828bb155594ac77a
+RELEASE_RUN_1.2 := r12
+RELEASE_MAKE_1.2 := RELEASE=1.2 final
+RELEASE_RESULT_1.2 := build/demod-1.2/final/demod.def
+RELEASE_SHA256_1.2 := 3a4b05cafaa0238c6756aeb1e7669fb4b3b0a4db2ee4a2c1e4a06f864feae430
+
+RELEASE_TREE = build/release-$(RELEASE)
+RELEASE_COMMIT = $(RELEASE_COMMIT_$(RELEASE))
+
+# A commit's tree: its files as committed, extracted once
+# A tree extracted from another commit is refused, so that the builds in it
+# never mix.
+history = git cat-file -e $(1)^{commit} 2>/dev/null || \
+	  { echo "$(2): commit $(1) is not in this checkout's history, which make needs for it (a shallow or exported copy?)"; exit 1; }
+define extract
+@$(call history,$(1),$(3))
+@if [ -f $(2)/.commit ]; then \
+  test "$$(cat $(2)/.commit)" = $(1) || { echo "$(3): $(2) holds commit $$(cat $(2)/.commit); remove it first"; exit 1; }; \
+else \
+  rm -rf $(2).new && mkdir -p $(2).new && git archive $(1) | tar -x -C $(2).new && echo $(1) > $(2).new/.commit && \
+  rm -rf $(2) && mv $(2).new $(2) && echo "$(3): commit $(1) written into $(2)"; \
+fi
+endef
+
+# Variables of this make that the tree's make must not inherit
+RELEASE_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u THREADS -u TOP -u DEFINES
+
+.PHONY: release
+release:
+	@test -n "$(RELEASE_COMMIT)" || { echo "release: give RELEASE=1.0, 1.1 or 1.2"; exit 1; }
+	$(call extract,$(RELEASE_COMMIT),$(RELEASE_TREE),release $(RELEASE))
+	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_TREE) $(RELEASE_MAKE_$(RELEASE))
+	@cd $(RELEASE_TREE) && sum=$$(sha256sum $(RELEASE_RESULT_$(RELEASE)) | cut -d' ' -f1) && \
+	  if [ "$$sum" = $(RELEASE_SHA256_$(RELEASE)) ]; then \
+	    echo "release $(RELEASE): $(RELEASE_TREE)/$(RELEASE_RESULT_$(RELEASE)) sha256 $$sum, as run $(RELEASE_RUN_$(RELEASE))"; \
+	  else \
+	    echo "release $(RELEASE): $(RELEASE_TREE)/$(RELEASE_RESULT_$(RELEASE)) sha256 $$sum differs from run $(RELEASE_RUN_$(RELEASE))'s $(RELEASE_SHA256_$(RELEASE))"; \
+	    exit 1; \
+	  fi
+
+# Equivalence of the six-channel configuration with release 1.2
+# Release 1.2's RTL is its commit's rtl/ with the patches of eco/ and then
+# power/ applied, as that commit's make applied them to a copy. The current
+# RTL at N_MULT = 12 is proved equal to it register by register, with the
+# clock gates taken as enables and scan_en held low.
+RELEASE_EQUIV := build/equiv_release
+RELEASE_SOURCE := $(RELEASE_EQUIV)/release-1.2
+
+$(RELEASE_SOURCE)/applied:
+	$(call extract,$(RELEASE_COMMIT_1.2),$(RELEASE_SOURCE),release_equiv)
+	cd $(RELEASE_SOURCE) && for patch in $$(ls eco/*.patch | LC_ALL=C sort) $$(ls power/*.patch | LC_ALL=C sort); do \
+	  patch -p1 -s -N -r - --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; rm -rf $(CURDIR)/$(RELEASE_SOURCE); exit 1; }; \
+	done
+	touch $@
+
+.PHONY: release_equiv
+release_equiv: $(RELEASE_EQUIV)/passed
+
+DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RELEASE_EQUIV_INPUTS := $(RELEASE_SOURCE)/applied $(DESIGN_RTL) design.json tools/equiv_release.sh tools/equiv_release.yaml \
+	$(LIB_SLOW) $(MACRO_LIBS_SLOW)
+$(RELEASE_EQUIV)/inputs.sha256: $(RELEASE_EQUIV_INPUTS) FORCE
+	$(call stamp,'$(SYNTHESIS_VERSION)' '$(EQUIVALENCE_VERSION)' $(RELEASE_COMMIT_1.2),$(RELEASE_EQUIV_INPUTS))
+
+$(RELEASE_EQUIV)/passed: $(RELEASE_EQUIV)/inputs.sha256
+	$(EQUIVALENCE_RELEASE) $(RELEASE_SOURCE) . $(@D)
+	touch $@
+
+# The same proof on a copy of the current RTL with one clock gate's enable
+# narrowed, which must fail
+.PHONY: release_equiv_bad
+release_equiv_bad: $(RELEASE_SOURCE)/applied
+	@if $(EQUIVALENCE_RELEASE) --bad $(RELEASE_SOURCE) . $(RELEASE_EQUIV)/bad_input; then \
+	  echo "release_equiv_bad: the narrowed enable was not caught"; exit 1; \
+	else \
+	  echo "release_equiv_bad: the narrowed enable fails the proof, as it must"; \
+	fi

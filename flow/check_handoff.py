@@ -52,7 +52,7 @@ def netlist_ports(path, top):
     return ports
 
 
-def compare(view, expected, found, against="demod"):
+def compare(view, expected, found, against):
     for name, direction in sorted(expected.items()):
         if name not in found:
             faults.append(f"{view}: port {name} missing")
@@ -190,7 +190,7 @@ def check_pins(lef, def_path):
     return f"{len(def_pins)} pins of the DEF against the LEF ({signals} signal), {verdict}"
 
 
-def check_lef(path, ports):
+def check_lef(path, ports, top):
     """Layers, edges, supplies and obstructions of the abstract, and its ports against the RTL."""
     _, width, height, body, pins = read_lef(path)
     found = {}
@@ -211,7 +211,7 @@ def check_lef(path, ports):
     for supply in ("VDD", "VSS"):
         if supply not in pins:
             faults.append(f"LEF: no supply pin {supply}")
-    compare("LEF", ports, found)
+    compare("LEF", ports, found, top)
     obs = re.search(r"^  OBS\n(.*?)^  END\n", body, re.S | re.M)
     blocked = {}
     if obs:
@@ -308,7 +308,7 @@ def check_liberty_ports(path, netlist, top):
     return len(pins)
 
 
-def check_liberty(path, corner, voltage, temperature, ports):
+def check_liberty(path, corner, voltage, temperature, ports, top):
     text, cells, pins = read_liberty(path)
     templates = {}
     for name, body in groups(text, "lu_table_template"):
@@ -319,10 +319,10 @@ def check_liberty(path, corner, voltage, temperature, ports):
         value = re.search(rf"{key}\s*:\s*([-\d.]+)", text)
         if not value or abs(float(value.group(1)) - wanted) > 1e-6:
             faults.append(f"{corner} Liberty: {key} is {value.group(1) if value else 'missing'}, not {wanted}")
-    if [name for name, _ in cells] != ["demod"]:
-        faults.append(f"{corner} Liberty: cells {[name for name, _ in cells]}, not demod alone")
+    if [name for name, _ in cells] != [top]:
+        faults.append(f"{corner} Liberty: cells {[name for name, _ in cells]}, not {top} alone")
         return None, None
-    compare(f"{corner} Liberty", ports, {name: d for name, (d, _) in pins.items()})
+    compare(f"{corner} Liberty", ports, {name: d for name, (d, _) in pins.items()}, top)
 
     def worst(pin, timing_type, tables):
         best = None
@@ -371,22 +371,23 @@ def check_sdc(netlist, top, sdc, corner, liberty, log):
 # Commands
 
 def views(arguments):
-    ports = rtl_ports(arguments.rtl, "demod")
+    top = arguments.top
+    ports = rtl_ports(arguments.rtl, top)
     if not ports:
         sys.exit(f"ERROR: no ports read from {arguments.rtl}")
-    pins = check_lef(arguments.lef, ports)
+    pins = check_lef(arguments.lef, ports, top)
     placed = check_pins(arguments.lef, arguments.def_file)
-    netlist = netlist_ports(arguments.netlist, "demod")
-    compare("netlist", ports, netlist)
+    netlist = netlist_ports(arguments.netlist, top)
+    compare("netlist", ports, netlist, top)
     figures = []
     for (corner, voltage, temperature), path in zip(CORNERS, arguments.liberty):
-        figures.append(check_liberty(path, corner, voltage, temperature, ports))
-        check_liberty_ports(path, netlist, "demod")
+        figures.append(check_liberty(path, corner, voltage, temperature, ports, top))
+        check_liberty_ports(path, netlist, top)
     outputs = [c for c, _ in figures]
     if None not in outputs and not outputs[0] > outputs[1] > outputs[2]:
         faults.append("Liberty: clock-to-output of sym_valid not slowest at slow and fastest at fast: "
                       + ", ".join(f"{c[0]} {o:.3f}" for c, o in zip(CORNERS, outputs)))
-    print(f"handoff: {len(ports)} ports of demod, {pins} signal pins in the LEF, netlist and models alike")
+    print(f"handoff: {len(ports)} ports of {top}, {pins} signal pins in the LEF, netlist and models alike")
     print(f"handoff: {placed}")
     for (corner, voltage, temperature), (output, setup) in zip(CORNERS, figures):
         if output is not None and setup is not None:
@@ -425,6 +426,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     every = commands.add_parser("views", help="every check of the hand-off views but the SDC")
+    every.add_argument("--top", default="demod")
     every.add_argument("rtl")
     every.add_argument("lef")
     every.add_argument("def_file", metavar="def")

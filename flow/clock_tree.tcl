@@ -13,19 +13,24 @@ source $::env(FLOW_DIR)/routing_layers.tcl
 # clock inputs and the inputs under case analysis in this mode (test controls
 # and OCC enables, which switch in capture mode), so those get one by hand.
 proc buffer_port {name cell} {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq $cell} {
-    return
+  set port [[ord::get_db_block] findBTerm $name]
+  set loads [[$port getNet] getITerms]
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne $cell} {
+    insert_buffer -buffer_cell $cell -net [get_nets [[$port getNet] getName]] -buffer_name ${name}_port -net_name ${name}_port
+    set loads [[$port getNet] getITerms]
   }
-  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name ${name}_port -net_name ${name}_port
+  return [[lindex $loads 0] getInst]
 }
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 foreach port {clk_core clk_fe pclk scan_clk} {
   buffer_port $port sg13g2_buf_8
 }
+
+# Setup repair sees the test controls as constants in this mode and takes out
+# buffers on constant nets, which left occ_core_en and occ_fe_en meeting logic
+# directly, so their buffers are kept as they are.
 foreach port {test_mode scan_en occ_core_en occ_fe_en} {
-  buffer_port $port sg13g2_buf_2
+  [buffer_port $port sg13g2_buf_2] setDoNotTouch 1
 }
 detailed_placement
 estimate_parasitics -placement

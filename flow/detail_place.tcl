@@ -47,4 +47,7 @@ write_def $::env(OUT_DIR)/demod.def
 write_verilog $::env(OUT_DIR)/demod.v
 
 # Global routing, to see the channels between the SRAMs; the routes are not kept.
-global_route -allow_congestion -congestion_report_file [file join $::env(OUT_DIR) congestion.rpt]
+# The report is written only where gcells overflow, so an empty one stands first.
+set congestion [file join $::env(OUT_DIR) congestion.rpt]
+close [open $congestion w]
+global_route -allow_congestion -congestion_report_file $congestion

@@ -27,29 +27,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Port buffers
-# Timing repair may take out the buffer of an input that feeds a few gates
-# directly (the OCC capture enables), so such an input gets its buffer back.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set loads [$net getITerms]
-  if {[llength $loads] == 0} {
-    continue
-  }
-  if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  set name [$bterm getName]
-  puts "eco: $name reaches [llength $loads] cells with no buffer"
-  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -buffer_name ${name}_port -net_name ${name}_port
-  incr port_buffers
-}
-puts "eco: $port_buffers port buffers put back"
-
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -hold -hold_margin 0.05
 detailed_placement

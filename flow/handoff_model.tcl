@@ -20,4 +20,5 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
 report_checks -path_delay max -to [get_ports sym_valid] -format end
-write_timing_model -library_name demod_$::env(CORNER) -cell_name demod $::env(LIBERTY)
+set top [[ord::get_db_block] getName]
+write_timing_model -library_name ${top}_$::env(CORNER) -cell_name $top $::env(LIBERTY)

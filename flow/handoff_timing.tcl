@@ -4,7 +4,7 @@ foreach lib $::env(LIBERTY) {
   read_liberty $lib
 }
 read_verilog $::env(NETLIST)
-link_design demod
+link_design [expr {[info exists ::env(TOP)] ? $::env(TOP) : "demod"}]
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 

@@ -1,7 +1,7 @@
 # Macro placement
-# Rings stand in a column of three mirrored pairs west of the core logic, each
-# pair with its pins facing a shared channel. The taps SRAM sits on the north
-# edge with its pins facing south, the state SRAM on the south edge facing north.
+# Rings stand in a column of mirrored pairs west of the core logic, each pair
+# with its pins facing a shared channel. The taps SRAM sits on the north edge
+# with its pins facing south, the state SRAM on the south edge facing north.
 
 proc macros_of {master_name} {
   set found {}
@@ -25,8 +25,8 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 
 set rings [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist]
 set contexts [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist]
-if {[llength $rings] != 6 || [llength $contexts] != 2} {
-  puts stderr "ERROR: expected 6 ring and 2 context SRAMs, found [llength $rings] and [llength $contexts]"
+if {[llength $rings] != $ring_count || [llength $contexts] != 2} {
+  puts stderr "ERROR: expected $ring_count ring and 2 context SRAMs, found [llength $rings] and [llength $contexts]"
   exit 1
 }
 set ring_width [expr {[$ring_master getWidth] / double($dbu)}]
@@ -39,7 +39,6 @@ puts [format "floorplan: front end %.0f%% of the flops, west band %.1f um" [expr
 set column_left [on_site [expr {$core_left + $fe_band}] $core_left $site_width]
 set column_right [expr {$column_left + $ring_width}]
 set column_top [on_site [expr {$core_top - ($core_height - $column_height) / 2}] $core_bottom $row_height]
-set halo 5.0
 set pair_top $column_top
 set channels {}
 set gaps {}
@@ -48,7 +47,7 @@ foreach {upper lower} $rings {
   set lower_y [expr {$upper_y - $pair_channel - $ring_height}]
   place_macro -macro_name $upper -location [list $column_left $upper_y] -orientation R0 -exact
   place_macro -macro_name $lower -location [list $column_left $lower_y] -orientation MX -exact
-  lappend channels [list $column_left [expr {$lower_y + $ring_height + $halo}] $column_right [expr {$upper_y - $halo}]] [list $upper $lower]
+  lappend channels [list $column_left [expr {$lower_y + $ring_height + $halo}] $column_right [expr {$upper_y - $halo}]]
   if {$pair_top < $column_top} {
     lappend gaps [list $column_left $pair_top $column_right [expr {$pair_top + $pair_gap}]]
   }
@@ -84,67 +83,11 @@ foreach name [concat $rings $contexts] {
 # Rows stop one halo short of every macro edge.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# SRAM regions
-# Every SRAM output is registered with no logic in between, and flops that
-# drive nothing but SRAM inputs launch them. Both kinds are kept in a region
-# in front of the pins: the shared channel of a ring pair, or a strip along a
-# context SRAM.
-proc sram_flops {sram} {
-  set flops {}
-  foreach iterm [$sram getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
-          lappend flops [$load getInst]
-        }
-      }
-    } elseif {[llength [$net getBTerms]] == 0} {
-      set driver ""
-      set only_sram 1
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        } elseif {[$other getInst] ne $sram} {
-          set only_sram 0
-        }
-      }
-      if {$only_sram && $driver ne "" && [[$driver getMaster] findMTerm CLK] ne "NULL"} {
-        lappend flops $driver
-      }
-    }
-  }
-  return [lsort -unique $flops]
+# Channels
+# Global placement keeps logic out of the channels, whose tracks the SRAM pins
+# need, but clock and repair buffers may still go in next to the capture flops,
+# which stand fixed at the pins. A region here had kept those buffers out too,
+# so that clock leaves reached into the channels over 200 um of wire.
+foreach box $channels {
+  create_blockage -region $box -soft
 }
-
-proc sram_region {name box srams} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
-  odb::dbBox_create $region $x1 $y1 $x2 $y2
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach sram $srams {
-    foreach flop [sram_flops [$block findInst $sram]] {
-      $group addInst $flop
-      incr count
-    }
-  }
-  puts "floorplan: region $name holds $count flops"
-}
-
-set pair 0
-foreach {box pair_srams} $channels {
-  sram_region channel_$pair $box $pair_srams
-  incr pair
-}
-set strip 40.0
-set state_top [expr {$core_bottom + $context_height}]
-sram_region state_strip [list $state_x [expr {$state_top + $halo}] [expr {$state_x + $context_width}] [expr {$state_top + $halo + $strip}]] [list $state]
-set taps_bottom [expr {$core_top - $context_height}]
-sram_region taps_strip [list $taps_x [expr {$taps_bottom - $halo - $strip}] [expr {$taps_x + $context_width}] [expr {$taps_bottom - $halo}]] [list $taps]

@@ -42,8 +42,9 @@ options.lefdef_config = config
 layout = db.Layout()
 layout.read(env["DEF"], options)
 top = layout.top_cell()
-if top is None or top.name != "demod":
-    fail(f"top cell is {top.name if top else 'missing'}, not demod")
+design = env.get("TOP", "demod")
+if top is None or top.name != design:
+    fail(f"top cell is {top.name if top else 'missing'}, not {design}")
 
 # Every cell under the top must have drawn Metal1 or be a via; an abstract
 # would have only pins and obstructions.

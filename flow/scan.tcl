@@ -1,8 +1,6 @@
 # Scan swap and stitch
 
-# Chains by clock domain: six on clk_core, one on clk_fe and one on pclk, as
-# the front end and the APB side hold about a sixth and a thirtieth of the flops.
-set ::scan_chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_fe pclk}
+set ::scan_chain_count 8
 
 proc scan_twin {master} {
   if {![regsub {^(.*)_(df\w+)$} [$master getName] {\1_s\2} name]} {
@@ -186,6 +184,37 @@ proc stitch_scan_chains {} {
     dict lappend units_of $domain($flop) $unit
   }
 
+  # Chains by clock domain: one each, and every further chain to the domain
+  # whose chains are longest, which gives clk_core six, clk_fe one and pclk one
+  # at six channels, and the front end a second chain at eight.
+  set chains_of [dict create]
+  dict for {clock units} $units_of {
+    dict set chains_of $clock 1
+  }
+  for {set k [dict size $chains_of]} {$k < $::scan_chain_count} {incr k} {
+    set longest ""
+    dict for {clock count} $chains_of {
+      set length [expr {[flop_count [dict get $units_of $clock]] / double($count)}]
+      if {$longest eq "" || $length > $most} {
+        set longest $clock
+        set most $length
+      }
+    }
+    dict incr chains_of $longest
+  }
+  set ::scan_chain_clocks {}
+  foreach clock {clk_core clk_fe pclk} {
+    if {![dict exists $chains_of $clock]} {
+      puts stderr "ERROR: scan: no flop on $clock"
+      exit 1
+    }
+    lappend ::scan_chain_clocks {*}[lrepeat [dict get $chains_of $clock] $clock]
+  }
+  if {[llength $::scan_chain_clocks] != $::scan_chain_count} {
+    puts stderr "ERROR: scan: flops on clocks other than clk_core, clk_fe and pclk: [dict keys $chains_of]"
+    exit 1
+  }
+
   # Chains of each domain, from strips across the domain's cells; each chain
   # runs up the west half of its strip and back down the east half.
   set ports {}
@@ -194,10 +223,6 @@ proc stitch_scan_chains {} {
   }
   set chains {}
   dict for {clock indexes} $ports {
-    if {![dict exists $units_of $clock]} {
-      puts stderr "ERROR: scan: no flop on $clock"
-      exit 1
-    }
     set units [dict get $units_of $clock]
     set by_x [lmap item [lsort -integer -index 0 [lmap unit $units { list [lindex [centre [lindex $unit 0]] 0] $unit }]] { lindex $item 1 }]
     set strips [split_units $by_x [llength $indexes]]

@@ -11,7 +11,9 @@ RING = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 CONTEXT = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 ASPECT = 1.6
 UTILIZATION = {"place": (44.0, 53.0), "final": (51.5, 54.5)}
+RINGS = {"demod": 6, "demod8": 8}
 PAIR_CHANNEL_MIN_UM = 60.0
+MOUTH_UM = 60.0
 EDGE_MARGIN_UM = 40.0
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
@@ -57,6 +59,7 @@ def read_lef(paths):
 
 def read_def(path):
     text = open(path).read()
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     rows = []
@@ -107,7 +110,7 @@ def read_def(path):
             nets[match.group(1).replace("\\", "")] = [
                 (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
             routed_layers.update(re.findall(r"(?:ROUTED|NEW) (\w+) ", body))
-    return {"die": die, "rows": rows, "components": components, "pins": pins,
+    return {"design": design, "die": die, "rows": rows, "components": components, "pins": pins,
             "special_layers": special_layers, "nets": nets, "routed_layers": routed_layers}
 
 
@@ -172,6 +175,9 @@ def main():
     parser.add_argument("--stage", choices=sorted(UTILIZATION), default="place")
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
     parser.add_argument("--chains", action="store_true", help="the chains are stitched")
+    parser.add_argument("--rings", type=int, help="ring SRAMs expected (default: 6 for demod, 8 for demod8)")
+    parser.add_argument("--congestion", help="global route's congestion report of this layout; "
+                        "an empty file stands for a route without overflow")
     args = parser.parse_args()
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -215,14 +221,31 @@ def main():
 
     # Rings
     rings = sorted((c for c in layout["components"].values() if c["master"] == RING), key=lambda c: -c["y"])
-    check(len(rings) == 6, f"{len(rings)} ring SRAMs (6)")
+    expected = args.rings or RINGS.get(layout["design"])
+    check(len(rings) == expected, f"{len(rings)} ring SRAMs ({expected} in {layout['design']})")
     check(len({round(c["x"], 2) for c in rings}) == 1, "rings stand in one column")
     check(all(c["x"] + masters[RING]["width"] < x0 + width / 2 for c in rings), "ring column lies in the west half")
+    mouths = []
     for upper, lower in zip(rings[0::2], rings[1::2]):
         channel = upper["y"] - (lower["y"] + masters[RING]["height"])
         check(pins_face(upper, masters[RING]) == "south" and pins_face(lower, masters[RING]) == "north"
               and channel >= PAIR_CHANNEL_MIN_UM,
               f"ring pair {upper['orient']}/{lower['orient']} faces a {channel:.1f} um channel")
+        low, high = lower["y"] + masters[RING]["height"], upper["y"]
+        for edge in (lower["x"], lower["x"] + masters[RING]["width"]):
+            mouths.append((edge - MOUTH_UM, low - MOUTH_UM, edge + MOUTH_UM, high + MOUTH_UM))
+
+    # Channel mouths
+    if args.congestion:
+        if not os.path.exists(args.congestion):
+            check(False, f"no congestion report {args.congestion}")
+        else:
+            boxes = [tuple(float(v) for v in box) for box in re.findall(
+                r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", open(args.congestion).read())]
+            crowded = [box for box in boxes if any(box[0] < m[2] and box[2] > m[0] and box[1] < m[3] and box[3] > m[1]
+                                                   for m in mouths)]
+            check(not crowded, f"{len(crowded)} of {len(boxes)} overflowing gcells of global routing lie at the "
+                  f"{len(mouths)} channel mouths (within {MOUTH_UM:.0f} um)")
 
     # Context SRAMs
     contexts = {name: c for name, c in layout["components"].items() if c["master"] == CONTEXT}

@@ -12,14 +12,23 @@ import scan_trace
 
 ROOTS = {"core": "u_core_gate.u_cell", "fe": "u_fe_gate.u_cell", "pclk": "u_apb_regs.u_regs_gate.u_cell"}
 OCC_GATES = {"u_occ_core.u_pulse_gate.u_cell", "u_occ_fe.u_pulse_gate.u_cell"}
-NEW_GATES = {
-    "core": ["u_core.u_dfe.u_multiple_gate", "u_core.u_dfe.u_history_gate"]
-            + [f"u_core.u_dfe.g_pair[{k}].u_pair_gate" for k in range(4)]
-            + ["u_core.u_shadow.u_taps_gate", "u_core.u_shadow.u_front_gate", "u_core.u_shadow.u_derot_gate",
-               "u_core.u_shadow.u_back_gate", "u_core.u_shadow.u_unread_gate", "u_core.u_ffe.u_line_gate"]
-            + [f"u_core.u_ffe.g_group[{k}].u_group_gate" for k in range(4)],
-    "fe": [f"u_fe_cond.g_acc[{ch}].u_acc_gate" for ch in range(6)],
-}
+MULTIPLIERS = {"demod": 12, "demod8": 16}
+
+
+def bank_gates(multipliers):
+    groups = 48 // multipliers
+    channels = multipliers // 2
+    return {
+        "core": ["u_core.u_dfe.u_multiple_gate", "u_core.u_dfe.u_history_gate"]
+                + [f"u_core.u_dfe.g_pair[{k}].u_pair_gate" for k in range(groups)]
+                + ["u_core.u_shadow.u_taps_gate", "u_core.u_shadow.u_front_gate", "u_core.u_shadow.u_derot_gate",
+                   "u_core.u_shadow.u_back_gate", "u_core.u_shadow.u_unread_gate", "u_core.u_ffe.u_line_gate"]
+                + [f"u_core.u_ffe.g_group[{k}].u_group_gate" for k in range(groups)],
+        "fe": [f"u_fe_cond.g_acc[{ch}].u_acc_gate" for ch in range(channels)],
+    }
+
+
+NEW_GATES = bank_gates(12)
 PLACES = {"core": "u_core.", "fe": "u_fe_cond."}
 CLOCK_NAMES = {"core": "clk_core", "fe": "clk_fe"}
 GATE_CELLS = scan_trace.CLOCK_GATES
@@ -92,6 +101,7 @@ class Netlist:
     def __init__(self, path):
         self.text = open(path).read()
         self.outputs = library_outputs()
+        self.top = None
         self.cells = {}
         self.drivers = {}
         self.driver_pins = {}
@@ -121,6 +131,7 @@ class Netlist:
                 if seen_header:
                     raise Unparsed(f"line {line_of(text, position)}: a second module, a flat netlist expected")
                 seen_header = True
+                self.top = match.group(1)
             elif pattern is DECLARE:
                 self.declare(match)
             elif pattern is ASSIGN:
@@ -693,6 +704,10 @@ def main():
     args = parser.parse_args()
     try:
         netlist = Netlist(args.netlist)
+        if netlist.top not in MULTIPLIERS:
+            raise Unparsed(f"top {netlist.top} is neither demod nor demod8")
+        NEW_GATES.clear()
+        NEW_GATES.update(bank_gates(MULTIPLIERS[netlist.top]))
         if (args.rewire or args.bad) and not args.out:
             raise Unparsed("--rewire and --bad need --out")
         if args.rewire:

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 passed=0
 failed=0
+place=build/demod8/place
 
 step() {
   local name=$1
@@ -35,7 +36,7 @@ bad_floorplan() {
   # A ring turned over and a west pin moved south must both be caught.
   sed -e '0,/\(RM_IHPSG13_2P_256x32_c2_bm_bist + [A-Z]* ( [0-9]* [0-9]* )\) N ;/s//\1 S ;/' \
       -e '/^ *- fe_valid /,/PLACED/s/PLACED ( [0-9-]* [0-9-]* )/PLACED ( 600000 100 )/' \
-      build/demod/place/demod.def > build/ci/bad_floorplan.def
+      $place/demod.def > build/ci/bad_floorplan.def
   python3 scripts/check_floorplan.py build/ci/bad_floorplan.def --chains > build/ci/bad_floorplan.out
   local status=$?
   cat build/ci/bad_floorplan.out
@@ -43,44 +44,41 @@ bad_floorplan() {
     && grep -q "FAIL  pins on their edges.*fe_valid" build/ci/bad_floorplan.out
 }
 
+# Sources
 step cases python3 model/gen_cases.py --check
 step four_state scripts/four_state.sh
 step four_state_bad_input bash -c '! scripts/four_state.sh +skip_reset'
-step function signoff_step signoff/demod.toml build/ci/function.txt --only lock,design,bench,coverage,mutants -j 8 \
-  --out build/signoff/ci_function
-step flow make RELEASE=1.0 global place equiv
-step early signoff_step signoff/demod.toml build/ci/early.txt --early build/demod/global/demod.def --out build/signoff/ci_early
-step floorplan python3 scripts/check_floorplan.py build/demod/place/demod.def --stage place --chains
+
+# Function of both levels: six channels (demod) and eight (demod8)
+# CI_JOBS caps the parallel bench runs on a shared machine.
+only=lock,design,bench,coverage,mutants
+jobs=${CI_JOBS:-8}
+step function signoff_step signoff/demod.toml build/ci/function.txt --only $only -j $jobs --out build/ci/signoff_function
+step function8 signoff_step signoff/demod8.toml build/ci/function8.txt --only $only -j $jobs \
+  --out build/ci/signoff_function8
+
+# The six-channel RTL against release 1.2, register by register
+step release_equiv make --no-print-directory release_equiv
+step release_equiv_bad_input make --no-print-directory release_equiv_bad
+
+# demod8 through placement, its netlist after global placement proved
+# against the RTL, and the checks of the placed layout
+step flow make --no-print-directory global place equiv
+step early signoff_step signoff/demod8.toml build/ci/early.txt --early $place/demod.def --out build/ci/signoff_early
+step floorplan python3 scripts/check_floorplan.py $place/demod.def --stage place --chains \
+  --congestion $place/congestion.rpt
 step floorplan_bad_input bad_floorplan
-step scan_shift scripts/scan_shift.sh build/demod/place/demod.v
-step scan_shift_bad_input bash -c '! scripts/scan_shift.sh build/demod/place/demod.v --bad swap'
-step capture scripts/capture_sim.sh build/demod/place/demod.v
-step capture_bad_input bash -c '! scripts/capture_sim.sh build/demod/place/demod.v --bad pulses'
+step scan_shift scripts/scan_shift.sh $place/demod.v
+step scan_shift_bad_input bash -c "! scripts/scan_shift.sh $place/demod.v --bad swap"
+step capture scripts/capture_sim.sh $place/demod.v
+step capture_bad_input bash -c "! scripts/capture_sim.sh $place/demod.v --bad pulses"
+step gates python3 scripts/check_gates.py $place/demod.v
+step gates_bad_input bash -c "! python3 scripts/check_gates.py $place/demod.v --bad test_mode --out build/ci/gates_bad.v"
+step gated_capture scripts/gate_capture.sh $place/demod.v
+step gated_capture_bad_input bash -c "! scripts/gate_capture.sh $place/demod.v --bad test_mode"
+
+# Hand-off checks on their small case, each with its bad inputs
 step handoff_checks scripts/handoff_bad_inputs.sh build/ci/handoff_checks
-
-# Release 1.1: the patches of eco/ apply to a copy, whose cases match the
-# changed model and whose bench, coverage and mutants pass
-step eco_source make RELEASE=1.1 eco_source
-step eco_cases bash -c 'cd build/demod-1.1/src && python3 model/gen_cases.py --check'
-step eco_function signoff_step signoff/demod_eco.toml build/ci/eco_function.txt \
-  --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_eco_function
-
-# Release 1.2: the patches of power/ over those, the new layout through
-# placement in 1.1's floorplan, its RTL proved against 1.1's, and the checks
-# of the new clock gates, each with its bad input
-step power_source make RELEASE=1.2 eco_source
-step power_function signoff_step signoff/demod_power.toml build/ci/power_function.txt \
-  --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_power_function
-step power_flow make RELEASE=1.2 global place equiv
-step power_early signoff_step signoff/demod_power.toml build/ci/power_early.txt --early build/demod-1.2/global/demod.def \
-  --out build/signoff/ci_power_early
-step power_floorplan python3 scripts/check_floorplan.py build/demod-1.2/place/demod.def --stage place --chains
-step release_equiv make RELEASE=1.2 release_equiv
-step release_equiv_bad_input bash -c '! tools/equiv_release.sh --bad build/demod-1.1/src/rtl build/demod-1.2/src/rtl build/ci/release_equiv_bad'
-step gates python3 scripts/check_gates.py build/demod-1.2/place/demod.v
-step gates_bad_input bash -c '! python3 scripts/check_gates.py build/demod-1.2/place/demod.v --bad test_mode --out build/ci/gates_bad.v'
-step gated_capture scripts/gate_capture.sh build/demod-1.2/place/demod.v
-step gated_capture_bad_input bash -c '! scripts/gate_capture.sh build/demod-1.2/place/demod.v --bad test_mode'
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -2,12 +2,14 @@
 # Insertion delay and skew of each clock domain on the routed layout, at the
 # slow corner (1.08 V 125 C, max RC) and the fast corner (1.32 V -40 C, min RC),
 # with propagated clocks on extracted wires: func mode for clk_core, clk_fe and
-# pclk, shift mode for scan_clk. Sinks are the register clock pins and the SRAM
-# clock pins; the arrival at each is the latest of its active edge from the
-# clock port (5% late derate included).
+# pclk, shift mode for scan_clk, and capture mode for clk_core, clk_fe and
+# scan_clk, which there reaches the pclk domain. Sinks are the register clock
+# pins and the SRAM clock pins; the arrival at each is the latest of its active
+# edge from the clock port (5% late derate included).
 #
 # Usage: clock_tree_report.sh [--def DEF] [--spef SPEF] [--spef-slow SPEF]
 #          [--spef-fast SPEF] [--extract] [--estimate] [--insertion NS] [--skew NS] [--no-shift]
+#          [--out DIR]
 # --spef: parasitics from the kit's reference rules (nominal); the slow corner
 #   reads them with capacitance x1.12 and the fast one x0.88, the spread of the
 #   kit's max and min rule sets, as signoff does. Default build/demod/final/demod.spef.
@@ -20,6 +22,8 @@
 #   That tool's timer gives late arrivals at the slow corner only, so this mode
 #   judges the slow corner and says so; the fast corner is judged on the routed
 #   layout.
+# --no-shift: func mode alone, without the test modes.
+# --out: folder of the sink lists and logs, default build/own/clock_tree.
 # TIMER: the timer's command, default openroad.
 # A corner left with no parasitics fails.
 set -u
@@ -34,6 +38,7 @@ estimate=0
 insertion_limit=2.7
 skew_limit=0.6
 shift_mode=1
+out=build/own/clock_tree
 while [ $# -gt 0 ]; do
   case $1 in
     --def) def=$2; shift 2 ;;
@@ -45,10 +50,10 @@ while [ $# -gt 0 ]; do
     --insertion) insertion_limit=$2; shift 2 ;;
     --skew) skew_limit=$2; shift 2 ;;
     --no-shift) shift_mode=0; shift ;;
+    --out) out=$2; shift 2 ;;
     *) echo "CLOCK TREE FAIL: unknown option $1"; exit 1 ;;
   esac
 done
-out=build/own/clock_tree
 mkdir -p $out
 rm -f $out/sinks_*.txt $out/*.log
 
@@ -104,22 +109,21 @@ done
 [ $estimate = 1 ] || [ -n "$spef_slow$spef_fast" ] || { echo "CLOCK TREE FAIL: no SPEF for either corner (${spef:-none given})"; exit 1; }
 echo "parasitics:$notes"
 
-# One timing session per mode: func with 2 threads, shift beside it with 1
+# One timing session per mode: func with 2 threads, the test modes beside it with 1 each
 run_mode() {
   local mode=$1 threads=$2
   DEF=$def SDC=constraints/$mode.sdc ESTIMATE=$estimate SPEF_SLOW=$spef_slow SPEF_FAST=$spef_fast OUT=$out/sinks_$mode.txt THREADS=$threads \
     ${TIMER:-openroad} -threads $threads -no_splash -exit scripts/clock_tree.tcl > $out/$mode.log 2>&1
 }
 run_mode func 2 &
-func_job=$!
+test_modes=""
 if [ $shift_mode = 1 ]; then
+  test_modes="shift capture"
   run_mode shift 1 &
-  shift_job=$!
+  run_mode capture 1 &
 fi
-wait $func_job; func_status=$?
-shift_status=0
-[ $shift_mode = 1 ] && { wait $shift_job; shift_status=$?; }
-for mode in func $( [ $shift_mode = 1 ] && echo shift); do
+wait
+for mode in func $test_modes; do
   if ! grep -q '^sinks ' $out/$mode.log || [ ! -s $out/sinks_$mode.txt ]; then
     grep -i 'error' $out/$mode.log | head -5
     echo "CLOCK TREE FAIL: $mode timing session ended early, see $out/$mode.log"
@@ -146,7 +150,7 @@ out, insertion_limit, skew_limit, shift_mode, spef_slow, spef_fast, layout, seco
 insertion_limit, skew_limit = float(insertion_limit), float(skew_limit)
 domains = [("func", "clk_core"), ("func", "clk_fe"), ("func", "pclk")]
 if shift_mode == "1":
-    domains.append(("shift", "scan_clk"))
+    domains += [("shift", "scan_clk"), ("capture", "clk_core"), ("capture", "clk_fe"), ("capture", "scan_clk")]
 has = {"slow": bool(spef_slow) or estimate == "1", "fast": bool(spef_fast)}
 corners = ("slow",) if estimate == "1" else ("slow", "fast")
 arrivals = defaultdict(list)
@@ -156,17 +160,18 @@ for mode in {mode for mode, clock in domains}:
         arrivals[mode, clock, corner].append((float(time), kind, pin))
 misses = []
 summary = []
-print(f"{'domain':9} {'corner':6} {'sinks':>5} {'srams':>5} {'insertion':>9} {'skew':>6} {'flops':>6}  result   (ns; limits {insertion_limit} and {skew_limit})")
+print(f"{'domain':16} {'corner':6} {'sinks':>5} {'srams':>5} {'insertion':>9} {'skew':>6} {'flops':>6}  result   (ns; limits {insertion_limit} and {skew_limit})")
 for mode, clock in domains:
+    name = clock if mode in ("func", "shift") else f"{clock} {mode}"
     for corner in corners:
         if not has[corner]:
-            print(f"{clock:9} {corner:6} no parasitics for this corner: FAIL")
-            misses.append(f"{clock} {corner} no SPEF")
+            print(f"{name:16} {corner:6} no parasitics for this corner: FAIL")
+            misses.append(f"{name} {corner} no SPEF")
             continue
         sinks = arrivals[mode, clock, corner]
         if not sinks:
-            print(f"{clock:9} {corner:6} no sink reached: FAIL")
-            misses.append(f"{clock} {corner} no sinks")
+            print(f"{name:16} {corner:6} no sink reached: FAIL")
+            misses.append(f"{name} {corner} no sinks")
             continue
         times = [time for time, kind, pin in sinks]
         flops = [time for time, kind, pin in sinks if kind == "flop"]
@@ -182,11 +187,11 @@ for mode, clock in domains:
         if skew > skew_limit:
             fails.append("skew")
         result = "FAIL " + "+".join(fails) if fails else "pass"
-        print(f"{clock:9} {corner:6} {len(sinks):5} {srams:5} {insertion:9.3f} {skew:6.3f} {flop_skew:6.3f}  {result}")
-        print(f"{'':17} latest {latest[2]} {latest[0]:.3f}, earliest {earliest[2]} {earliest[0]:.3f}")
-        summary.append(f"{clock} {corner} {insertion:.2f}/{skew:.2f}")
+        print(f"{name:16} {corner:6} {len(sinks):5} {srams:5} {insertion:9.3f} {skew:6.3f} {flop_skew:6.3f}  {result}")
+        print(f"{'':24} latest {latest[2]} {latest[0]:.3f}, earliest {earliest[2]} {earliest[0]:.3f}")
+        summary.append(f"{name} {corner} {insertion:.2f}/{skew:.2f}")
         if fails:
-            misses.append(f"{clock} {corner} {'+'.join(fails)}")
+            misses.append(f"{name} {corner} {'+'.join(fails)}")
 state = "FAIL" if misses else "PASS"
 detail = f"; misses: {', '.join(misses)}" if misses else ""
 wires = " (slow corner only, wires estimated from the placement)" if estimate == "1" else ""

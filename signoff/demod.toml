@@ -1,8 +1,10 @@
+# Six-channel level: the current RTL at N_MULT = 12, whose layout is release
+# 1.2's, built from its commit by make release RELEASE=1.2
 include = "signoff/demod.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/demod"
+layout = "build/release-1.2/build/demod-1.2"
 
 [files]
 synth = "$layout/synth/demod.v"

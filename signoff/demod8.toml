@@ -1,11 +1,11 @@
-# Release 1.1: the functional ECO of the timing integrator on the routed 1.0
-# layout. The design, bench and cases are the patched copies that make writes.
-include = "signoff/demod.limits.toml"
-name = "demod-eco"
-design = "build/demod-1.1/src/design.json"
+# Eight-channel level: a new layout of its own outline from the same RTL with
+# DEMOD8 defined
+include = "signoff/demod8.limits.toml"
+name = "demod8"
+design = "design8.json"
 
 [vars]
-layout = "build/demod-1.1"
+layout = "build/demod8"
 
 [files]
 synth = "$layout/synth/demod.v"
@@ -24,34 +24,15 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# The ECO keeps the pins, their order, the outline and the clock tree of 1.0.
-# Its cells and wires change only where the patch and its repair go, so the
-# netlist, the logic, the placement and the base layers are not kept whole.
-[frozen]
-start = "build/demod/final/demod.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a functional ECO replaces the fan-in cones of the 33 timing-loop registers and repairs the paths through them, so cells are added, removed and resized and their nets rerouted"
-
-# Size of the ECO, bounds derived in the run record from the changed logic
+# Size and power of the derivative: the six-channel engine's 0.600 mm2 and
+# 10.77 mW per channel (run r12, 64.628 mW on six channels), times eight
 [[goal]]
-figure = "cells_added"
-max = 800
+figure = "die_area_um2"
+max = 4800000
 
 [[goal]]
-figure = "cells_removed"
-max = 700
-
-[[goal]]
-figure = "cells_resized"
-max = 100
-
-[[goal]]
-figure = "cells_moved"
-max = 100
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1800
+figure = "power_mw"
+max = 86.17
 
 # The OCC control flops keep their raw functional clock in shift mode, so the
 # shift constraints define clk_core and clk_fe too, at their own periods.
@@ -100,13 +81,15 @@ reason = "registers are word-aligned, so the byte address bits are ignored, and 
 # Crossings in functional mode
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.core_update", "u_apb_regs.count_request", "u_apb_regs.fe_update", "u_core_cfg_rx.active", "u_core_cfg_rx.request", "u_core_cfg_rx.taken", "u_fe_cfg_rx.active", "u_fe_cfg_rx.count_answer", "u_fe_cfg_rx.request", "u_fe_cfg_rx.taken", "u_fe_cond.overflow", "u_ring_ptr.core_hold", "u_ring_ptr.read_gray", "u_ring_ptr.write_gray", "u_tag_monitor.flag"]
-reason = "update and request toggles, their acknowledges, sticky flags and level status bits, and the Gray-coded ring pointers, each into a two-flop synchronizer"
+from = ["u_apb_regs.core_update", "u_apb_regs.fe_update", "u_core_cfg_rx.active", "u_core_cfg_rx.request", "u_core_cfg_rx.taken", "u_fe_cfg_rx.active", "u_fe_cfg_rx.request", "u_fe_cfg_rx.taken", "u_fe_cond.overflow", "u_ring_ptr.core_hold", "u_ring_ptr.read_gray", "u_ring_ptr.write_gray"]
+reason = "update and request toggles, their acknowledges, overflow flags and level status bits, and the Gray-coded ring pointers, each into a two-flop synchronizer"
 
+# Every tag is a channel at eight channels, so the tag monitor, its flag and
+# the count handshake are not built.
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.ch_gain", "u_apb_regs.dc_shift", "u_apb_regs.clear", "u_apb_regs.loop", "u_apb_regs.ch_qam256", "u_apb_regs.ch_enable", "u_fe_cfg_rx.count_held"]
-reason = "configuration held in the register file, taken by the core and front end on a synchronized update toggle, and the bad-tag count held until its synchronized answer; a write waits until the previous update was taken"
+from = ["u_apb_regs.ch_gain", "u_apb_regs.dc_shift", "u_apb_regs.clear", "u_apb_regs.loop", "u_apb_regs.ch_qam256", "u_apb_regs.ch_enable"]
+reason = "configuration held in the register file, taken by the core and front end on a synchronized update toggle; a write waits until the previous update was taken"
 
 [[crossing]]
 scheme = "reset"
@@ -119,7 +102,7 @@ reason = "each reset is asserted asynchronously and released through a two-flop 
 [[crossing]]
 scheme = "other"
 modes = ["capture"]
-from = ["core_rst_n", "fe_rst_n", "presetn", "paddr", "psel", "penable", "pwrite", "pwdata", "sym_ready", "fe_data", "fe_tag", "fe_valid", "occ_core_en", "occ_fe_en", "u_apb_regs.*", "u_ring_ptr.*", "u_fe_cfg_rx.*", "u_core_cfg_rx.*", "u_fe_cond.*", "u_tag_monitor.*"]
+from = ["core_rst_n", "fe_rst_n", "presetn", "paddr", "psel", "penable", "pwrite", "pwdata", "sym_ready", "fe_data", "fe_tag", "fe_valid", "occ_core_en", "occ_fe_en", "u_apb_regs.*", "u_ring_ptr.*", "u_fe_cfg_rx.*", "u_core_cfg_rx.*", "u_fe_cond.*"]
 reason = "in capture the tester holds every input and reset static and fires one OCC per pattern, so nothing crosses between the capture clocks or from an input while the two pulses are given"
 
 [[macro]]
@@ -135,4 +118,4 @@ stage = "layout"
 reason = "scan flops are swapped and stitched by the layout flow after the floorplan"
 
 [power]
-workload = "test=workload,cases=cases"
+workload = "test=workload"

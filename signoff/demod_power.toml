@@ -1,130 +1,0 @@
-# Release 1.2: the bank clock gates, a new layout from the patched copy in the
-# outline, pins and grid of 1.1. The design, bench and cases are the copies
-# that make writes.
-include = "signoff/demod.limits.toml"
-name = "demod-power"
-design = "build/demod-1.2/src/design.json"
-
-[vars]
-layout = "build/demod-1.2"
-
-[files]
-synth = "$layout/synth/demod.v"
-def = "$layout/final/demod.def"
-gds = "$layout/final/demod.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-# The new layout keeps the ports, pins, their order and the outline of 1.1.
-[frozen]
-start = "build/demod-1.1/final/demod.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a new layout from changed RTL, so its netlist, logic, placement, clock trees and wiring are all new; the die, the pins and the grid are rebuilt by the same scripts"
-
-# Power and size against release 1.1 (run r11: 79.774 mW, 63,895 cells,
-# 1,098,430 um2 of standard cells)
-[[goal]]
-figure = "power_mw"
-max = 71.80
-
-[[goal]]
-figure = "synth_cells"
-max = 63895
-
-[[goal]]
-figure = "cell_area_um2"
-max = 1098430
-
-# The OCC control flops keep their raw functional clock in shift mode, so the
-# shift constraints define clk_core and clk_fe too, at their own periods.
-[[timing.clock]]
-name = ["clk_core*"]
-modes = ["shift"]
-period_ns = 7.272
-uncertainty_ns = [0.05, 0.219]
-
-[[timing.clock]]
-name = ["clk_fe*"]
-modes = ["shift"]
-period_ns = 9.765
-uncertainty_ns = [0.05, 0.293]
-
-# Tester timing: the tester changes its inputs 20 ns after each rising edge of
-# scan_clk, within 2 ns, and strobes its outputs 5 ns before the next rising
-# edge, counted from the mean clock arrival like every other port budget.
-# scan_in and scan_out in shift, and the APB ports in capture, where the pclk
-# domain captures on scan_clk.
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["shift"]
-input_ns = [18.0, 22.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["shift"]
-output_ns = [5.0, 5.0]
-
-[[timing.port]]
-name = ["paddr*", "psel", "penable", "pwrite", "pwdata*"]
-modes = ["capture"]
-input_ns = [18.0, 22.0]
-
-[[timing.port]]
-name = ["prdata*", "pready", "pslverr", "irq"]
-modes = ["capture"]
-output_ns = [5.0, 5.0]
-
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "registers are word-aligned, so the byte address bits are ignored, and no register has a field above bit 25"
-
-# Crossings in functional mode
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.core_update", "u_apb_regs.count_request", "u_apb_regs.fe_update", "u_core_cfg_rx.active", "u_core_cfg_rx.request", "u_core_cfg_rx.taken", "u_fe_cfg_rx.active", "u_fe_cfg_rx.count_answer", "u_fe_cfg_rx.request", "u_fe_cfg_rx.taken", "u_fe_cond.overflow", "u_ring_ptr.core_hold", "u_ring_ptr.read_gray", "u_ring_ptr.write_gray", "u_tag_monitor.flag"]
-reason = "update and request toggles, their acknowledges, sticky flags and level status bits, and the Gray-coded ring pointers, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.ch_gain", "u_apb_regs.dc_shift", "u_apb_regs.clear", "u_apb_regs.loop", "u_apb_regs.ch_qam256", "u_apb_regs.ch_enable", "u_fe_cfg_rx.count_held"]
-reason = "configuration held in the register file, taken by the core and front end on a synchronized update toggle, and the bad-tag count held until its synchronized answer; a write waits until the previous update was taken"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["core_rst_n", "fe_rst_n", "presetn"]
-to = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2", "u_core_rst_level.stage1", "u_fe_rst_sync.stage1", "u_fe_rst_sync.stage2", "u_ring_ptr.u_fe_rst_core_sync.stage1", "u_ring_ptr.u_fe_rst_sync.stage1", "u_apb_rst_sync.stage1", "u_apb_rst_sync.stage2"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in every domain that it clears or that watches it"
-
-# Crossings in capture mode
-[[crossing]]
-scheme = "other"
-modes = ["capture"]
-from = ["core_rst_n", "fe_rst_n", "presetn", "paddr", "psel", "penable", "pwrite", "pwdata", "sym_ready", "fe_data", "fe_tag", "fe_valid", "occ_core_en", "occ_fe_en", "u_apb_regs.*", "u_ring_ptr.*", "u_fe_cfg_rx.*", "u_core_cfg_rx.*", "u_fe_cond.*", "u_tag_monitor.*"]
-reason = "in capture the tester holds every input and reset static and fires one OCC per pattern, so nothing crosses between the capture clocks or from an input while the two pulses are given"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped and stitched by the layout flow after the floorplan"
-
-[power]
-workload = "test=workload,cases=cases"
