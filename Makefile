@@ -371,7 +371,7 @@ $(HANDOFF_WORK)/check/passed: $(HANDOFF_WORK)/check/inputs.sha256
 #   make handoff_timing SIGNOFF_REPORT=build/signoff/demod8/report.json
 handoff_timing: $(HANDOFF_WORK)/check/passed
 	@test -n "$(SIGNOFF_REPORT)" || { echo "handoff_timing: give SIGNOFF_REPORT=build/signoff/RUN/report.json"; exit 1; }
-	python3 scripts/handoff_timing.py --report $(SIGNOFF_REPORT) --out $(HANDOFF_WORK)/timing --threads $(THREADS) \
+	python3 scripts/handoff_timing.py --report $(SIGNOFF_REPORT) --out $(HANDOFF_WORK)/timing --threads $(THREADS) --top $(TOP) \
 	  $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))') $(HANDOFF)
 
 # Whole sign-off of demod8: the layout, the sign-off command and the project's

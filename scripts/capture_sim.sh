@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 start=$(date +%s)
-netlist=build/demod/place/demod.v
+netlist=build/demod8/place/demod.v
 bad=""
 while [ $# -gt 0 ]; do
   case $1 in
@@ -19,7 +19,9 @@ plusargs=""
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 if [ "$netlist" = rtl ]; then
-  sources=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  design=${DESIGN:-design8.json}
+  sources=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+  defines=$(python3 -c 'import json, sys; print("\n".join("+define+" + name for name in json.load(open(sys.argv[1])).get("defines") or []))' "$design")
   if [ "$bad" = occ ]; then
     # occ: a copy whose count compare is "not 3"
     sed "s/pulse_count != 2'd2/pulse_count != 2'd3/" rtl/occ.sv > $out/occ.sv
@@ -47,6 +49,7 @@ else
     netlist=$out/demod.v
   fi
   sources=$netlist
+  defines=$(grep -qw "^module demod8" "$netlist" && echo "+define+DEMOD8")
 fi
 case $bad in
   ""|occ) ;;
@@ -57,6 +60,7 @@ esac
   echo "+define+FUNCTIONAL"
   echo "-nospecify"
   echo "+incdir+$out"
+  [ -n "$defines" ] && echo "$defines"
   echo "$sources"
   echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"

@@ -12,7 +12,7 @@
 #          [--out DIR]
 # --spef: parasitics from the kit's reference rules (nominal); the slow corner
 #   reads them with capacitance x1.12 and the fast one x0.88, the spread of the
-#   kit's max and min rule sets, as signoff does. Default build/demod/final/demod.spef.
+#   kit's max and min rule sets, as signoff does. Default build/demod8/final/demod.spef.
 # --spef-slow, --spef-fast: a corner's own parasitics, read as they are.
 # --extract: extract the nominal parasitics from the DEF instead of reading --spef.
 # --estimate: wire parasitics estimated from the placement, for a layout that is
@@ -29,8 +29,8 @@
 set -u
 cd "$(dirname "$0")/.."
 start=$(date +%s)
-def=build/demod/final/demod.def
-spef=build/demod/final/demod.spef
+def=build/demod8/final/demod.def
+spef=build/demod8/final/demod.spef
 spef_slow=""
 spef_fast=""
 extract=0

@@ -10,6 +10,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 {
   echo "+define+FUNCTIONAL"
+  python3 -c 'import json, sys; print("\n".join("+define+" + name for name in json.load(open(sys.argv[1])).get("defines") or []))' "${DESIGN:-design.json}"
   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN:-design.json}"
   echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"

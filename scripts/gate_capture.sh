@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 start=$(date +%s)
 limit=120
-netlist=build/demod-1.2/final/demod.v
+netlist=build/demod8/final/demod.v
 bad=""
 out=""
 while [ $# -gt 0 ]; do
@@ -61,6 +61,7 @@ fi
   echo "+define+FUNCTIONAL"
   echo "-nospecify"
   echo "+incdir+$out"
+  grep -qw "^module demod8" "$netlist" && echo "+define+DEMOD8"
   echo "$netlist"
   for file in $models; do echo "$file"; done
   echo "tests/gates/gated_capture_tb.sv"

@@ -17,11 +17,11 @@ SESSION = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow",
 TOLERANCE_NS = 0.010
 
 
-def time_one(views, mode, corner, liberty, out):
+def time_one(views, top, mode, corner, liberty, out):
     log = os.path.join(out, f"{mode}_{corner}.log")
-    environment = dict(os.environ, NETLIST=os.path.join(views, "demod.v"), LIBERTY=liberty,
-                       SDC=os.path.join(views, f"demod_{mode}.sdc"),
-                       SPEF=os.path.join(views, f"demod_{corner}.spef"))
+    environment = dict(os.environ, NETLIST=os.path.join(views, f"{top}.v"), LIBERTY=liberty,
+                       SDC=os.path.join(views, f"{top}_{mode}.sdc"),
+                       SPEF=os.path.join(views, f"{top}_{corner}.spef"))
     for name in ("NETLIST", "SDC", "SPEF"):
         if not os.path.isfile(environment[name]):
             return log, None, [f"{mode} {corner}: no file {environment[name]}"]
@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--corner", action="append", required=True, metavar="NAME=LIBERTY FILES")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--top", default="demod8", help="the views' top, which names their files")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
@@ -75,7 +76,7 @@ def main():
             for corner, liberty in corners:
                 if not liberty.split():
                     sys.exit(f"ERROR: no Liberty given for corner {corner}")
-                jobs[(mode, corner)] = pool.submit(time_one, arguments.views, mode, corner, liberty, arguments.out)
+                jobs[(mode, corner)] = pool.submit(time_one, arguments.views, arguments.top, mode, corner, liberty, arguments.out)
 
     rows = []
     for (mode, corner), job in jobs.items():

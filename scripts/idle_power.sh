@@ -9,13 +9,13 @@
 #
 # Usage: idle_power.sh [--def DEF] [--netlist V] [--spef SPEF] [--limit PERCENT]
 #          [--idle-channels HEX] [--start NS] [--window NS]
-# The netlist must be the DEF's (same names). Defaults build/demod/final/demod.*.
+# The netlist must be the DEF's (same names). Defaults build/demod8/final/demod.*.
 set -u
 cd "$(dirname "$0")/.."
 start=$(date +%s)
-def=build/demod/final/demod.def
-netlist=build/demod/final/demod.v
-spef=build/demod/final/demod.spef
+def=build/demod8/final/demod.def
+netlist=build/demod8/final/demod.v
+spef=build/demod8/final/demod.spef
 limit=15
 idle_channels=00
 window_start=16000

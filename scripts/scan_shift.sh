@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 start=$(date +%s)
-netlist=build/demod/place/demod.v
+netlist=build/demod8/place/demod.v
 bad=""
 while [ $# -gt 0 ]; do
   case $1 in
@@ -23,7 +23,8 @@ case $bad in
   "") ;;
   cut|swap) python3 scripts/scan_trace.py "$netlist" --break $bad --out $out/demod.v || exit 1
             netlist=$out/demod.v ;;
-  length) sed -i 's/^+length6=.*/+length6=1072/' $out/lengths.f ;;
+  length) awk -F= '/^\+length/ && !done { print $1 "=" $2 + 1; done = 1; next } { print }' $out/lengths.f > $out/lengths.bad
+          mv $out/lengths.bad $out/lengths.f ;;
   *) echo "SCAN SHIFT FAIL: no bad input $bad"; exit 1 ;;
 esac
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -31,6 +32,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 {
   echo "+define+FUNCTIONAL"
   echo "-nospecify"
+  grep -qw "^module demod8" "$netlist" && echo "+define+DEMOD8"
   echo "$netlist"
   echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
