@@ -4,14 +4,25 @@
 module demod_tb;
 
   // engine sizes and limits
+`ifdef DEMOD8
+  localparam int CHANNELS = 8;
+  localparam int SLOT_CYCLES = 3;
+  localparam logic [31:0] ID_VALUE = 32'h444D_0002;
+  localparam string CASE_ROOT = "tests/cases/eight";
+`else
   localparam int CHANNELS = 6;
+  localparam int SLOT_CYCLES = 4;
+  localparam logic [31:0] ID_VALUE = 32'h444D_0001;
+  localparam string CASE_ROOT = "tests/cases";
+`endif
+  // tags 6 and 7 are bad only where they name no channel
+  localparam bit BAD_TAGS = CHANNELS < 8;
   localparam int MAX_SAMPLES = 32768;
   localparam int MAX_SYMBOLS = 16384;
   localparam int MAX_VISITS = 4096;
   localparam int VISIT_SYMBOLS = 64;
   localparam int VISIT_SAMPLES = 128;
   localparam int READY_FILL = 133;
-  localparam int SLOT_CYCLES = 4;
   localparam int STALL_FIFO_LEVEL = 6;
   localparam real NOMINAL_RATE = 10.72e-3;
   localparam real RESET_NS = 200.0;
@@ -28,7 +39,6 @@ module demod_tb;
   localparam logic [11:0] CLEAR_ADDR = 12'h044;
   localparam logic [11:0] BAD_TAG_COUNT_ADDR = 12'h048;
 
-  localparam logic [31:0] ID_VALUE = 32'h444D_0001;
   localparam logic [31:0] FE_CTRL_RESET = 32'h0000_000C;
   localparam logic [31:0] LOOP_RESET = 32'h000A_A1B1;
   localparam logic [31:0] CH_CFG_RESET = 32'h0100_0000;
@@ -38,10 +48,31 @@ module demod_tb;
   localparam logic [31:0] CH_CFG_MASK = 32'h03FF_0003;
   localparam logic [31:0] ENABLE_BIT = 32'h0000_0001;
   localparam logic [31:0] GAIN_FIELD = 32'h03FF_0000;
+  localparam logic [31:0] OVERFLOW_BITS = 32'((1 << CHANNELS) - 1) << 16;
+  localparam logic [31:0] BAD_TAG_BIT = 32'h0100_0000;
+
+  typedef bit [CHANNELS-1:0] channel_mask_t;
+
+  // STATUS fields, each in its own byte
+  function automatic logic [CHANNELS-1:0] active_core_field(logic [31:0] status);
+    return status[CHANNELS-1:0];
+  endfunction
+
+  function automatic logic [CHANNELS-1:0] active_fe_field(logic [31:0] status);
+    return status[8 +: CHANNELS];
+  endfunction
+
+  function automatic logic [CHANNELS-1:0] overflow_field(logic [31:0] status);
+    return status[16 +: CHANNELS];
+  endfunction
+
+  function automatic channel_mask_t channel_bit(int channel);
+    return (channel >= 0 && channel < CHANNELS) ? channel_mask_t'(1) << channel : '0;
+  endfunction
 
   // run options
   string test_name = "workload";
-  string case_root = "tests/cases";
+  string case_root = CASE_ROOT;
   int seed = 1;
   int max_errors = 4;
   int errors = 0;
@@ -123,7 +154,11 @@ module demod_tb;
   wire irq;
   wire [7:0] scan_out;
 
+`ifdef DEMOD8
+  demod8 dut (
+`else
   demod dut (
+`endif
     .clk_core    (clk_core),
     .clk_fe      (clk_fe),
     .pclk        (pclk),
@@ -187,13 +222,15 @@ module demod_tb;
   end
 
   // case data
-  logic [31:0] config_words [8];
+  // FE_CTRL, LOOP and CH_CFG of each channel
+  localparam int CONFIG_WORDS = 2 + CHANNELS;
+  logic [31:0] config_words [CONFIG_WORDS];
   logic [23:0] samples [CHANNELS][MAX_SAMPLES];
   logic [19:0] symbols [CHANNELS][MAX_SYMBOLS];
   int sample_count [CHANNELS];
   int symbol_count [CHANNELS];
   int full_visits [CHANNELS];
-  bit [5:0] case_mask = 6'd0;
+  channel_mask_t case_mask = '0;
   logic [32:0] load_buffer [MAX_SAMPLES];
 
   function automatic int load_hex(string path, int limit, int width);
@@ -230,7 +267,7 @@ module demod_tb;
     int count;
 
     folder = {case_root, "/", name};
-    case_mask = 6'd0;
+    case_mask = '0;
     for (int k = 0; k < channel_total; k++) begin
       sample_count[k] = 0;
       symbol_count[k] = 0;
@@ -256,14 +293,14 @@ module demod_tb;
       full_visits[channel] = visits;
     end
     $fclose(handle);
-    if (case_mask == 6'd0)
+    if (case_mask == '0)
       fail($sformatf("case %s: info.txt names no channel", folder));
 
     // registers
-    count = load_hex({folder, "/config.hex"}, 8, 32);
-    if (count != 8)
-      fail($sformatf("case %s: config.hex holds %0d words, expected 8", folder, count));
-    for (int n = 0; n < 8; n++)
+    count = load_hex({folder, "/config.hex"}, CONFIG_WORDS, 32);
+    if (count != CONFIG_WORDS)
+      fail($sformatf("case %s: config.hex holds %0d words, expected %0d", folder, count, CONFIG_WORDS));
+    for (int n = 0; n < CONFIG_WORDS; n++)
       config_words[n] = load_buffer[n][31:0];
 
     // streams
@@ -305,7 +342,7 @@ module demod_tb;
     for (int k = 0; k < channel_total; k++)
       if (case_mask[k])
         change_channel = k;
-    if (case_mask != 6'd1 << change_channel)
+    if (case_mask != channel_bit(change_channel))
       fail($sformatf("case %s: a LOOP change case has one channel, not %b", folder, case_mask));
     count = load_hex({folder, "/loop_change.hex"}, 3, 32);
     if (count != 3 || load_buffer[1][31:0] != 1 || load_buffer[2][31:0] != 2)
@@ -342,7 +379,7 @@ module demod_tb;
     for (int k = 0; k < channel_total; k++)
       if (case_mask[k])
         channel = k;
-    if (channel < 0 || case_mask != 6'd1 << channel) begin
+    if (channel < 0 || case_mask != channel_bit(channel)) begin
       fail($sformatf("case %s: the gear-shift case has one channel, not %b", folder, case_mask));
       return;
     end
@@ -416,6 +453,8 @@ module demod_tb;
   bit feed_pause = 1'b0;
   bit garbage_hold = 1'b0;
   bit bad_tag_hold = 1'b0;
+  bit capture_hold = 1'b0;
+  logic [26:0] capture_sample = 27'h0;
   int garbage_cycles = 0;
   int garbage_tag = 0;
   int round_robin = 0;
@@ -442,7 +481,10 @@ module demod_tb;
       if (feed_on[k] && feed_rate[k] > 0.0 && feed_credit[k] < 2.0)
         feed_credit[k] += feed_rate[k] * fe_period;
 
-    if (bad_tag_hold) begin
+    if (capture_hold) begin
+      fe_valid = 1'b1;
+      {fe_tag, fe_data} = capture_sample;
+    end else if (bad_tag_hold) begin
       fe_valid = 1'b1;
       fe_tag = 3'd7;
     end else if (garbage_hold || garbage_cycles > 0) begin
@@ -520,6 +562,13 @@ module demod_tb;
     sample_core_outputs();
   end
 
+  function automatic bit others_running(int tag);
+    for (int k = 0; k < channel_total; k++)
+      if (k != tag && check_on[k] && !ignore_symbols[k] && received[k] >= target_symbols[k])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic void start_visit(int tag, longint cycle);
     int done_visits;
     int margin;
@@ -544,9 +593,12 @@ module demod_tb;
       visit_first[visit_count] = cycle;
       visit_last[visit_count] = cycle;
       visit_length[visit_count] = 0;
-      // the gap before this visit is measured only when its channel was surely ready
+      // The gap before this visit is measured only when its channel was surely ready, and while no other
+      // stream had ended. The samples that an ended stream leaves can win the half-way choice without making
+      // their channel ready, and the visit after the re-choice has no dead-cycle bound.
       visit_measured[visit_count] = visit_count > 0 && check_on[tag] && !ignore_symbols[tag] && !ready_low_seen
-        && sent_at_last_transfer[tag] - 4 >= READY_FILL + VISIT_SAMPLES * done_visits + done_visits + 2;
+        && sent_at_last_transfer[tag] - 4 >= READY_FILL + VISIT_SAMPLES * done_visits + done_visits + 2
+        && others_running(tag);
       visit_count++;
     end
     current_length = 0;
@@ -849,8 +901,8 @@ module demod_tb;
       config_writes++;
   endfunction
 
-  function automatic bit [5:0] enabled_mask();
-    bit [5:0] mask;
+  function automatic channel_mask_t enabled_mask();
+    channel_mask_t mask;
     for (int k = 0; k < channel_total; k++)
       mask[k] = shadow_ch_cfg[k][0];
     return mask;
@@ -885,16 +937,17 @@ module demod_tb;
     apb_read(STATUS_ADDR, status);
   endtask
 
-  task automatic wait_active_body(input bit [5:0] mask, input real timeout_us = 60.0);
+  task automatic wait_active_body(input channel_mask_t mask, input real timeout_us = 60.0);
     logic [31:0] status;
     realtime deadline;
     deadline = $realtime + timeout_us * 1000.0;
     forever begin
       read_status(status);
-      if (status[5:0] == mask && status[13:8] == mask)
+      if (active_core_field(status) == mask && active_fe_field(status) == mask)
         break;
       if ($realtime > deadline || apb_hung) begin
-        fail($sformatf("STATUS %h: ACTIVE_CORE %b and ACTIVE_FE %b never reached %b", status, status[5:0], status[13:8], mask));
+        fail($sformatf("STATUS %h: ACTIVE_CORE %b and ACTIVE_FE %b never reached %b", status, active_core_field(status),
+                       active_fe_field(status), mask));
         break;
       end
       #(200.0);
@@ -902,7 +955,7 @@ module demod_tb;
   endtask
 
   // streams
-  task automatic start_streams(input bit [5:0] mask, input int limit = MAX_SAMPLES);
+  task automatic start_streams(input channel_mask_t mask, input int limit = MAX_SAMPLES);
     for (int k = 0; k < channel_total; k++) begin
       if (!mask[k])
         continue;
@@ -920,7 +973,7 @@ module demod_tb;
     core_disturbed = 1'b0;
   endtask
 
-  task automatic stop_streams(input bit [5:0] mask, input bit cut);
+  task automatic stop_streams(input channel_mask_t mask, input bit cut);
     for (int k = 0; k < channel_total; k++)
       if (mask[k]) begin
         feed_on[k] = 1'b0;
@@ -968,7 +1021,7 @@ module demod_tb;
   endtask
 
   // every stream in mask delivers its whole visits, and nothing more
-  task automatic wait_streams_done_body(input bit [5:0] mask, input real timeout_us = 400.0);
+  task automatic wait_streams_done_body(input channel_mask_t mask, input real timeout_us = 400.0);
     realtime deadline;
     longint mark;
     realtime mark_time;
@@ -1003,8 +1056,8 @@ module demod_tb;
   task automatic check_flags_clear_body();
     logic [31:0] status;
     read_status(status);
-    if (status[21:16] != 6'd0 || status[24])
-      fail($sformatf("STATUS %h: OVERFLOW %b BAD_TAG %0d", status, status[21:16], status[24]));
+    if (overflow_field(status) != '0 || status[24])
+      fail($sformatf("STATUS %h: OVERFLOW %b BAD_TAG %0d", status, overflow_field(status), status[24]));
   endtask
 
   // resets
@@ -1070,8 +1123,8 @@ module demod_tb;
     settle_apb();
   endtask
 
-  task automatic restart_after_reset_body(input bit [5:0] mask);
-    bit [5:0] active;
+  task automatic restart_after_reset_body(input channel_mask_t mask);
+    channel_mask_t active;
     check_readback_body();
     active = enabled_mask();
     if ((active & mask) != mask)
@@ -1087,7 +1140,7 @@ module demod_tb;
 
   bit service_request = 1'b0;
   service_t service_command = DO_EXPECT;
-  bit [5:0] service_mask = 6'd0;
+  channel_mask_t service_mask = '0;
   int service_count = 0;
   real service_time = 0.0;
   logic [11:0] service_address = 12'h0;
@@ -1133,7 +1186,7 @@ module demod_tb;
     service(DO_READBACK);
   endtask
 
-  task automatic wait_active(input bit [5:0] mask, input real timeout_us = 60.0);
+  task automatic wait_active(input channel_mask_t mask, input real timeout_us = 60.0);
     service_mask = mask;
     service_time = timeout_us;
     service(DO_WAIT_ACTIVE);
@@ -1151,7 +1204,7 @@ module demod_tb;
     service(DO_QUIET);
   endtask
 
-  task automatic wait_streams_done(input bit [5:0] mask, input real timeout_us = 400.0);
+  task automatic wait_streams_done(input channel_mask_t mask, input real timeout_us = 400.0);
     service_mask = mask;
     service_time = timeout_us;
     service(DO_STREAMS_DONE);
@@ -1161,7 +1214,7 @@ module demod_tb;
     service(DO_FLAGS);
   endtask
 
-  task automatic restart_after_reset(input bit [5:0] mask);
+  task automatic restart_after_reset(input channel_mask_t mask);
     service_mask = mask;
     service(DO_RESTART);
   endtask
@@ -1220,7 +1273,8 @@ module demod_tb;
       end
     end
     print_visits(0, 8);
-    $display("visits %0d, gaps measured %0d, not measured %0d (next channel not surely ready)", visit_count, measured, excluded);
+    $display("visits %0d, gaps measured %0d, not measured %0d (next channel not surely ready, or another stream ended)",
+             visit_count, measured, excluded);
     $display("worst dead cycles per visit %0d", worst);
     if (measured == 0)
       fail("no visit gap could be measured");
@@ -1265,7 +1319,7 @@ module demod_tb;
     for (int k = 0; k < channel_total; k++)
       if (case_mask[k])
         write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k] & ~ENABLE_BIT);
-    wait_active(6'd0);
+    wait_active('0);
     for (int k = 0; k < channel_total; k++) begin
       feed_rate[k] = 0.0;
       if (case_mask[k])
@@ -1318,7 +1372,7 @@ module demod_tb;
     for (int n = 0; n < 8; n++) begin
       logic [11:0] address;
       case (n)
-        0: address = 12'h028;
+        0: address = CH_CFG_ADDR + 12'(4 * CHANNELS);
         1: address = 12'h03C;
         2: address = 12'h04C;
         3: address = 12'h050;
@@ -1402,7 +1456,7 @@ module demod_tb;
     #(200.0 * core_period);
     stop_streams(case_mask, 1'b1);
     write_register(CH_CFG_ADDR + 12'(4 * channel), config_words[2 + channel] & ~ENABLE_BIT);
-    wait_active(6'd0);
+    wait_active('0);
     #(3000.0);
     expect_register(STATUS_ADDR, 32'h0, "STATUS after the last disable");
     if (!sym_valid)
@@ -1449,7 +1503,7 @@ module demod_tb;
 
     // a new stream, held by back-pressure with the output FIFO full
     write_register(CH_CFG_ADDR + 12'(4 * channel), config_words[2 + channel] & ~ENABLE_BIT);
-    wait_active(6'd0);
+    wait_active('0);
     write_register(CH_CFG_ADDR + 12'(4 * channel), config_words[2 + channel]);
     wait_active(case_mask);
     start_streams(case_mask);
@@ -1492,18 +1546,12 @@ module demod_tb;
 
     // clk_fe capture with tag 7 at the pins: each pulse registers a sample, which the next edge counts,
     // the last one at the first edge back in func mode
-    irq_must_be_low = 1'b0;
-    bad_tag_hold = 1'b1;
-    occ_fe_en = 1'b1;
-    #(10.0 * fe_period);
-    wait_clocks_low();
-    scan_en = 1'b0;
-    #(40.0 * fe_period);
-    wait_clocks_low();
-    scan_en = 1'b1;
-    #(10.0 * fe_period);
-    occ_fe_en = 1'b0;
-    bad_tag_hold = 1'b0;
+    if (BAD_TAGS) begin
+      irq_must_be_low = 1'b0;
+      bad_tag_hold = 1'b1;
+      fe_capture();
+      bad_tag_hold = 1'b0;
+    end
     #(10.0 * fe_period);
 
     // back to func mode: scan_en falls first, with both OCCs off, so no edge reaches a scan flop in shift
@@ -1514,10 +1562,12 @@ module demod_tb;
     test_mode = 1'b0;
     test_pins = 1'b0;
     settle_apb();
-    expect_register(BAD_TAG_COUNT_ADDR, 32'h2, "BAD_TAG_COUNT after a clk_fe capture with tag 7");
-    read_status(status);
-    if (!status[24])
-      fail($sformatf("STATUS %h: BAD_TAG clear after a clk_fe capture with tag 7", status));
+    if (BAD_TAGS) begin
+      expect_register(BAD_TAG_COUNT_ADDR, 32'h2, "BAD_TAG_COUNT after a clk_fe capture with tag 7");
+      read_status(status);
+      if (!status[24])
+        fail($sformatf("STATUS %h: BAD_TAG clear after a clk_fe capture with tag 7", status));
+    end
 
     // the pipeline took two pulses while stalled, so the engine starts again from reset
     close_streams();
@@ -1531,6 +1581,71 @@ module demod_tb;
       fail("sym_valid high after the resets that follow the capture patterns");
     expect_register(STATUS_ADDR, 32'h0, "STATUS after the resets that follow the capture patterns");
     expect_register(BAD_TAG_COUNT_ADDR, 32'h0, "BAD_TAG_COUNT after the resets that follow the capture patterns");
+    capture_fill_check(channel);
+  endtask
+
+  // clk_fe capture pattern from shift mode and back to it, with the pins as the sample driver holds them
+  task automatic fe_capture();
+    occ_fe_en = 1'b1;
+    #(10.0 * fe_period);
+    wait_clocks_low();
+    scan_en = 1'b0;
+    #(40.0 * fe_period);
+    wait_clocks_low();
+    scan_en = 1'b1;
+    #(10.0 * fe_period);
+    occ_fe_en = 1'b0;
+  endtask
+
+  // Two clk_fe pulses with a sample of the channel at the pins must write exactly two samples into its ring. The
+  // ring holds READY_FILL - 3 samples before, so the channel is one sample short of a visit after the pattern and
+  // starts one when the next sample arrives. Its first visit reads no more than the first 129 samples, so its
+  // symbols are the model's although the second pulse wrote a copy of the first one's sample.
+  task automatic capture_fill_check(input int channel);
+    channel_mask_t mask;
+    mask = channel_bit(channel);
+    configure();
+    wait_active(mask);
+
+    // the visit held in the earlier patterns was cut by the resets
+    cut_allowed[channel] = 1'b1;
+    start_streams(mask, READY_FILL - 3);
+    wait (sent[channel] == READY_FILL - 3);
+    #(3000.0);
+
+    // shift mode, then the pattern with the channel's next sample held at the pins
+    wait_clocks_low();
+    test_pins = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    capture_sample = {3'(channel), samples[channel][READY_FILL - 3]};
+    capture_hold = 1'b1;
+    fe_capture();
+    capture_hold = 1'b0;
+    #(10.0 * fe_period);
+    wait_clocks_low();
+    scan_en = 1'b0;
+    #(10.0 * core_period);
+    wait_clocks_low();
+    test_mode = 1'b0;
+    test_pins = 1'b0;
+    settle_apb();
+
+    // one sample short, then one more
+    #(3000.0);
+    if (received[channel] != 0 || sym_valid)
+      fail($sformatf("channel %0d started a visit after a clk_fe capture on %0d samples: more than two samples written",
+                     channel, READY_FILL - 3));
+    sent[channel] = READY_FILL - 1;
+    sent_limit[channel] = READY_FILL;
+    wait_streams_done(mask, 100.0);
+    $display("clk_fe capture wrote two samples: channel %0d delivered its first visit on %0d samples", channel,
+             READY_FILL);
+    stop_streams(mask, 1'b0);
+    write_register(CH_CFG_ADDR + 12'(4 * channel), shadow_ch_cfg[channel] & ~ENABLE_BIT);
+    wait_active('0);
+    wait_quiet(1000.0);
+    close_streams();
   endtask
 
   // the domain's update count changes parity from one reset to the next
@@ -1574,6 +1689,9 @@ module demod_tb;
       if (error)
         fail("BAD_TAG_COUNT read right after fe_rst_n rose ends with pslverr");
       $display("BAD_TAG_COUNT read right after fe_rst_n: %0d wait cycles, value %h", waits, value);
+      if (!BAD_TAGS && (waits != 0 || value != 32'h0))
+        fail($sformatf("BAD_TAG_COUNT read right after fe_rst_n: %0d wait cycles, value %h, expected none and 0",
+                       waits, value));
     end
     restart_after_reset(case_mask);
     wait_streams_done(case_mask);
@@ -1638,7 +1756,7 @@ module demod_tb;
     write_register(IRQ_EN_ADDR, 32'h0);
 
     // symbols already computed are delivered, then nothing
-    wait_active(6'd0);
+    wait_active('0);
     wait_quiet(3000.0);
     close_streams();
     #(5000.0);
@@ -1678,7 +1796,7 @@ module demod_tb;
     for (int k = 0; k < channel_total; k++)
       if (case_mask[k])
         write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k] & ~ENABLE_BIT);
-    wait_active(6'd0);
+    wait_active('0);
     for (int k = 0; k < channel_total; k++)
       if (case_mask[k])
         write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k]);
@@ -1687,7 +1805,7 @@ module demod_tb;
     wait_symbols(3, VISIT_SYMBOLS + 4);
     pulse_reset(1'b0, 1'b0, 1'b1);
     settle_apb();
-    wait_active(6'd0);
+    wait_active('0);
     wait_quiet(3000.0);
     close_streams();
     configure();
@@ -1701,7 +1819,7 @@ module demod_tb;
     for (int k = 0; k < channel_total; k++)
       if (case_mask[k])
         write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k] & ~ENABLE_BIT);
-    wait_active(6'd0);
+    wait_active('0);
     for (int k = 0; k < channel_total; k++)
       if (case_mask[k])
         write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k]);
@@ -1715,7 +1833,7 @@ module demod_tb;
     long_presetn_check();
     settle_apb();
     check_readback();
-    wait_active(6'd0);
+    wait_active('0);
     wait_quiet(3000.0);
     close_streams();
     expect_register(STATUS_ADDR, 32'h0, "STATUS after the long presetn");
@@ -1756,13 +1874,13 @@ module demod_tb;
 
   // one visit of one channel from its first sample, then the channel is disabled
   task automatic short_check(input int channel);
-    bit [5:0] mask;
-    mask = 6'd1 << channel;
+    channel_mask_t mask;
+    mask = channel_bit(channel);
     start_streams(mask, READY_FILL + 8);
     wait_streams_done(mask, 100.0);
     stop_streams(mask, 1'b0);
     write_register(CH_CFG_ADDR + 12'(4 * channel), shadow_ch_cfg[channel] & ~ENABLE_BIT);
-    wait_active(6'd0);
+    wait_active('0);
     close_streams();
   endtask
 
@@ -1795,7 +1913,7 @@ module demod_tb;
       settle_apb();
       if (apb) begin
         check_readback();
-        wait_active(6'd0);
+        wait_active('0);
         wait_quiet(2000.0);
         close_streams();
         configure();
@@ -1805,7 +1923,7 @@ module demod_tb;
         stop_streams(case_mask, 1'b0);
       end
       write_register(CH_CFG_ADDR + 12'(4 * channel), enable_word & ~ENABLE_BIT);
-      wait_active(6'd0);
+      wait_active('0);
       wait_quiet(2000.0);
       close_streams();
       $display("resets core %0d fe %0d apb %0d together: done", core, fe, apb);
@@ -1833,7 +1951,7 @@ module demod_tb;
         settle_apb();
         check_readback();
         if (domain == 2) begin
-          wait_active(6'd0);
+          wait_active('0);
           configure();
         end
         wait_active(case_mask);
@@ -1896,7 +2014,7 @@ module demod_tb;
     for (int k = 0; k < channel_total; k++)
       if (case_mask[k])
         write_register(CH_CFG_ADDR + 12'(4 * k), config_words[2 + k] & ~ENABLE_BIT);
-    wait_active(6'd0);
+    wait_active('0);
     wait_quiet(1000.0);
     close_streams();
     run_loop_change();
@@ -1925,7 +2043,7 @@ module demod_tb;
   // visit 1. Writes swept over the start of visit 1 apply from visit 1 or from visit 2, whichever start they
   // meet, and every visit takes the whole value.
   task automatic run_loop_change();
-    bit [5:0] mask;
+    channel_mask_t mask;
     int channel;
     int from_visit [CHANGE_STREAMS];
     logic [31:0] enable_word;
@@ -1970,7 +2088,7 @@ module demod_tb;
 
       stop_streams(mask, 1'b0);
       write_register(CH_CFG_ADDR + 12'(4 * channel), enable_word & ~ENABLE_BIT);
-      wait_active(6'd0);
+      wait_active('0);
       wait_quiet(1000.0);
       close_streams();
     end
@@ -2150,7 +2268,7 @@ module demod_tb;
   // write is made twice, because the second one only ends once the core has taken the first, and the feed then
   // resumes. Every symbol is checked, and the last LOCK_SYMBOLS must lock against the sent symbols.
   task automatic run_gear_shift(string name);
-    bit [5:0] mask;
+    channel_mask_t mask;
     int channel;
     int first;
     int last;
@@ -2214,7 +2332,7 @@ module demod_tb;
     $display("%s: %0.1f us simulated", name, ($realtime - start) / 1000.0);
 
     write_register(CH_CFG_ADDR + 12'(4 * channel), config_words[2 + channel] & ~ENABLE_BIT);
-    wait_active(6'd0);
+    wait_active('0);
     wait_quiet(1000.0);
     close_streams();
     feed_rate[channel] = 0.0;
@@ -2257,6 +2375,9 @@ module demod_tb;
   // dropped samples, flags, CLEAR and irq
   task automatic run_errors();
     logic [31:0] status;
+    logic [31:0] value;
+    bit error;
+    int waits;
     int channel;
     int flood;
     int bad_tags;
@@ -2271,36 +2392,43 @@ module demod_tb;
     start_streams(case_mask);
 
     // samples with tags 6 and 7 among the traffic
-    bad_tags = 37;
-    inject_spacing = 5;
-    for (int n = 0; n < bad_tags; n++)
-      inject_queue.push_back({3'(6 + n % 2), 24'($urandom)});
-    wait (inject_queue.size() == 0);
-    #(500.0);
-    expect_register(BAD_TAG_COUNT_ADDR, bad_tags, "BAD_TAG_COUNT");
-    read_status(status);
-    if (!status[24] || status[21:16] != 6'd0)
-      fail($sformatf("STATUS %h after tags 6 and 7: BAD_TAG %0d OVERFLOW %b", status, status[24], status[21:16]));
-    irq_must_be_low = 1'b0;
-    write_register(IRQ_EN_ADDR, 32'h1);
-    #(100.0);
-    if (irq)
-      fail("irq high for BAD_TAG with only IRQ_EN[0] set");
-    write_register(IRQ_EN_ADDR, 32'h2);
-    #(100.0);
-    if (!irq)
-      fail("irq low with BAD_TAG and IRQ_EN[1] set");
-    apb_write(CLEAR_ADDR, 32'h0100_0000);
-    #(200.0);
-    read_status(status);
-    if (status[24])
-      fail($sformatf("STATUS %h: BAD_TAG set after CLEAR", status));
-    expect_register(BAD_TAG_COUNT_ADDR, 32'h0, "BAD_TAG_COUNT after CLEAR");
-    #(100.0);
-    if (irq)
-      fail("irq high after BAD_TAG was cleared");
-    write_register(IRQ_EN_ADDR, 32'h0);
-    irq_must_be_low = 1'b1;
+    if (BAD_TAGS) begin
+      bad_tags = 37;
+      inject_spacing = 5;
+      for (int n = 0; n < bad_tags; n++)
+        inject_queue.push_back({3'(6 + n % 2), 24'($urandom)});
+      wait (inject_queue.size() == 0);
+      #(500.0);
+      expect_register(BAD_TAG_COUNT_ADDR, bad_tags, "BAD_TAG_COUNT");
+      read_status(status);
+      if (!status[24] || overflow_field(status) != '0)
+        fail($sformatf("STATUS %h after tags 6 and 7: BAD_TAG %0d OVERFLOW %b", status, status[24],
+                       overflow_field(status)));
+      irq_must_be_low = 1'b0;
+      write_register(IRQ_EN_ADDR, 32'h1);
+      #(100.0);
+      if (irq)
+        fail("irq high for BAD_TAG with only IRQ_EN[0] set");
+      write_register(IRQ_EN_ADDR, 32'h2);
+      #(100.0);
+      if (!irq)
+        fail("irq low with BAD_TAG and IRQ_EN[1] set");
+      apb_write(CLEAR_ADDR, BAD_TAG_BIT);
+      #(200.0);
+      read_status(status);
+      if (status[24])
+        fail($sformatf("STATUS %h: BAD_TAG set after CLEAR", status));
+      expect_register(BAD_TAG_COUNT_ADDR, 32'h0, "BAD_TAG_COUNT after CLEAR");
+      #(100.0);
+      if (irq)
+        fail("irq high after BAD_TAG was cleared");
+      write_register(IRQ_EN_ADDR, 32'h0);
+      irq_must_be_low = 1'b1;
+    end else begin
+      // every tag names a channel, so irq stays low with IRQ_EN[1] set while samples arrive on all eight
+      write_register(IRQ_EN_ADDR, 32'h2);
+      apb_write(CLEAR_ADDR, BAD_TAG_BIT);
+    end
 
     // samples of disabled channels are dropped, with no flag
     inject_spacing = 1;
@@ -2311,22 +2439,31 @@ module demod_tb;
     wait (inject_queue.size() == 0);
     #(500.0);
     read_status(status);
-    if (status[21:16] != 6'd0 || status[13:8] != case_mask)
+    if (overflow_field(status) != '0 || active_fe_field(status) != case_mask)
       fail($sformatf("STATUS %h after 300 samples of each disabled channel: ACTIVE_FE %b OVERFLOW %b", status,
-                     status[13:8], status[21:16]));
+                     active_fe_field(status), overflow_field(status)));
+    if (!BAD_TAGS) begin
+      if (status[24])
+        fail($sformatf("STATUS %h: BAD_TAG set with every tag naming a channel", status));
+      apb_run(1'b0, BAD_TAG_COUNT_ADDR, 32'h0, 1'b0, value, error, waits);
+      if (error || waits != 0 || value != 32'h0)
+        fail($sformatf("BAD_TAG_COUNT with samples on every tag: pslverr %0d, %0d wait cycles, value %h", error, waits,
+                       value));
+      write_register(IRQ_EN_ADDR, 32'h0);
+    end
 
     // a second channel flooded well past its ring while the first is checked
     ignore_symbols[flood] = 1'b1;
     write_register(CH_CFG_ADDR + 12'(4 * flood), config_words[2 + channel]);
-    wait_active(case_mask | (6'd1 << flood));
+    wait_active(case_mask | (channel_bit(flood)));
     inject_spacing = 1;
     for (int n = 0; n < 700; n++)
       inject_queue.push_back({3'(flood), 24'($urandom)});
     wait (inject_queue.size() == 0);
     #(500.0);
     read_status(status);
-    if (status[21:16] != (6'd1 << flood) || status[24])
-      fail($sformatf("STATUS %h after the flood of channel %0d: OVERFLOW %b", status, flood, status[21:16]));
+    if (overflow_field(status) != (channel_bit(flood)) || status[24])
+      fail($sformatf("STATUS %h after the flood of channel %0d: OVERFLOW %b", status, flood, overflow_field(status)));
     if (irq)
       fail("irq high for OVERFLOW with IRQ_EN clear");
     irq_must_be_low = 1'b0;
@@ -2341,15 +2478,15 @@ module demod_tb;
     cut_allowed[flood] = 1'b1;
     write_register(CH_CFG_ADDR + 12'(4 * flood), config_words[2 + channel] & ~ENABLE_BIT);
     wait_active(case_mask);
-    apb_write(CLEAR_ADDR, 32'h003F_0000 & ~(32'h1 << (16 + flood)));
+    apb_write(CLEAR_ADDR, OVERFLOW_BITS & ~(32'h1 << (16 + flood)));
     #(200.0);
     read_status(status);
-    if (status[21:16] != (6'd1 << flood))
+    if (overflow_field(status) != (channel_bit(flood)))
       fail($sformatf("STATUS %h: CLEAR of other channels touched OVERFLOW", status));
     apb_write(CLEAR_ADDR, 32'h1 << (16 + flood));
     #(200.0);
     read_status(status);
-    if (status[21:16] != 6'd0)
+    if (overflow_field(status) != '0)
       fail($sformatf("STATUS %h: OVERFLOW set after CLEAR", status));
     #(100.0);
     if (irq)
@@ -2361,6 +2498,10 @@ module demod_tb;
     wait_quiet(2000.0);
     $display("flooded channel %0d gave %0d unchecked symbols", flood, ignored_count[flood]);
     check_flags_clear();
+    if (!BAD_TAGS) begin
+      expect_register(BAD_TAG_COUNT_ADDR, 32'h0, "BAD_TAG_COUNT at the end");
+      return;
+    end
 
     // the count saturates
     write_register(IRQ_EN_ADDR, 32'h0);
@@ -2371,7 +2512,7 @@ module demod_tb;
     wait (inject_queue.size() == 0);
     #(500.0);
     expect_register(BAD_TAG_COUNT_ADDR, BAD_TAG_COUNT_MAX, "BAD_TAG_COUNT saturated");
-    apb_write(CLEAR_ADDR, 32'h0100_0000);
+    apb_write(CLEAR_ADDR, BAD_TAG_BIT);
     #(200.0);
     expect_register(BAD_TAG_COUNT_ADDR, 32'h0, "BAD_TAG_COUNT cleared");
     check_flags_clear();
@@ -2451,11 +2592,11 @@ module demod_tb;
     int stuck;
     int cut;
     int fill [CHANNELS];
-    bit [5:0] others;
+    channel_mask_t others;
     realtime deadline;
     stuck = 3;
     cut = 4;
-    others = case_mask & ~(6'd1 << stuck);
+    others = case_mask & ~(channel_bit(stuck));
 
     // channel 1 runs the stream of channel 3, whose gain uses every bit
     swap_case_channels(1, 3);
@@ -2466,33 +2607,39 @@ module demod_tb;
       feed_rate[k] = 0.0;
 
     // channel 0 alone becomes ready, and its visit is held by back-pressure well before its half-way point
+    hold_ready_low = 1'b1;
     start_streams(case_mask);
-    fill = '{200, 0, 0, 0, 0, 0};
+    fill = '{0: 200, default: 0};
     fill_rings(fill);
-    wait_symbols(0, 4);
+    #(100.0 * core_period);
+    if (!sym_valid || received[0] != 0)
+      fail($sformatf("channel 0 is not held at the start of its visit: sym_valid %0d, %0d symbols received", sym_valid,
+                     received[0]));
+
+    // channel 3 is the fullest at the half-way choice: one sample short of ready, or ready and then disabled.
+    // Channels 6 and 7, where they exist, stay below channel 2 throughout.
+    if (disable_chosen)
+      fill = '{0: 200, 1: 150, 2: 180, 3: 199, 4: 160, 5: 180, default: 140};
+    else
+      fill = '{0: 200, 1: 100, 2: 110, 3: READY_FILL - 1, 4: 120, 5: 90, default: 100};
+    fill_rings(fill);
+    hold_ready_low = 1'b0;
+
+    // held again once the choice is made, with the visit still running
+    wait_symbol_edge(0, VISIT_SYMBOLS / 2 + 2);
     hold_ready_low = 1'b1;
     #(100.0 * core_period);
 
-    // channel 3 is the fullest at the half-way choice: one sample short of ready, or ready and then disabled
-    if (disable_chosen)
-      fill = '{200, 150, 180, 199, 160, 180};
-    else
-      fill = '{200, 100, 110, READY_FILL - 1, 120, 90};
-    fill_rings(fill);
-    hold_ready_low = 1'b0;
-    wait_symbols(0, VISIT_SYMBOLS / 2 + 6);
-
     // the choice again among ready channels: the most unread samples, ties to the first after channel 0
     if (disable_chosen) begin
-      stop_streams(6'd1 << stuck, 1'b1);
+      stop_streams(channel_bit(stuck), 1'b1);
       write_register(CH_CFG_ADDR + 12'(4 * stuck), config_words[2 + stuck] & ~ENABLE_BIT);
+      wait_active(case_mask & ~channel_bit(stuck));
     end else begin
-      hold_ready_low = 1'b1;
-      #(100.0 * core_period);
-      fill = '{200, 150, 180, READY_FILL - 1, 160, 180};
+      fill = '{0: 200, 1: 150, 2: 180, 3: READY_FILL - 1, 4: 160, 5: 180, default: 140};
       fill_rings(fill);
-      hold_ready_low = 1'b0;
     end
+    hold_ready_low = 1'b0;
     expect_next_visit(0, 2, disable_chosen ? "chosen channel disabled" : "chosen channel not ready");
 
     for (int k = 0; k < channel_total; k++)
@@ -2518,7 +2665,7 @@ module demod_tb;
       wait_active(others);
       write_register(CH_CFG_ADDR + 12'(4 * stuck), config_words[2 + stuck]);
       wait_active(case_mask);
-      start_streams(6'd1 << stuck);
+      start_streams(channel_bit(stuck));
 
       // another channel disabled in the middle of its visit
       deadline = $realtime + 200000.0;
@@ -2529,10 +2676,10 @@ module demod_tb;
         end
         @(posedge clk_core);
       end
-      stop_streams(6'd1 << cut, 1'b1);
+      stop_streams(channel_bit(cut), 1'b1);
       write_register(CH_CFG_ADDR + 12'(4 * cut), config_words[2 + cut] & ~ENABLE_BIT);
-      wait_active(case_mask & ~(6'd1 << cut));
-      wait_streams_done(case_mask & ~(6'd1 << cut));
+      wait_active(case_mask & ~(channel_bit(cut)));
+      wait_streams_done(case_mask & ~(channel_bit(cut)));
       print_visits(0, 8);
       $display("channel %0d delivered %0d symbols before its disable took effect", cut, received[cut]);
     end
@@ -2551,7 +2698,8 @@ module demod_tb;
     #1;
     case (test_name)
       "workload", "starve", "starve_disable": load_case("workload");
-      "idle", "reset_sweep", "errors": load_case("single");
+      "idle", "reset_sweep": load_case("single");
+      "errors": load_case(BAD_TAGS ? "single" : "tag7");
       default: load_case("four");
     endcase
     case (test_name)

@@ -1,16 +1,50 @@
 #!/bin/bash
 # Builds the testbench with the RTL and the kit's SRAM and cell models, then runs every run.
-# Usage: tb/run.sh [run name ...]   (from the project root; output in build/tb, or in TB_OUT if set)
+# Usage: tb/run.sh [--demod8] [--bad fe_pulses_1|fe_pulses_3|tag_last] [run name ...]
+#   from the project root; output in build/tb (build/tb8 with --demod8), or in TB_OUT if set
 set -e
 cd "$(dirname "$0")/.."
-out=${TB_OUT:-build/tb}
+defines=""
+out_default=build/tb
+bad=""
+while [ $# -gt 0 ]; do
+  case $1 in
+    --demod8) defines="-DDEMOD8"; out_default=build/tb8; shift ;;
+    --bad) [ $# -ge 2 ] || { echo "BENCH FAIL: --bad needs a value"; exit 1; }
+           bad=$2; shift 2 ;;
+    *) break ;;
+  esac
+done
+out=${TB_OUT:-$out_default}${bad:+_$bad}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $out
 
+# Bad inputs: the clk_fe OCC alone gives one or three capture pulses, so the clk_core pattern still passes,
+# or the input conditioner drops the samples of the last channel, as a range check in three bits does
+sources=$(ls rtl/*.sv)
+case $bad in
+  "") ;;
+  fe_pulses_1|fe_pulses_3)
+    count=${bad#fe_pulses_}
+    mkdir -p $out/rtl
+    sed "s/^module occ (/module occ_bad (/; s/pulse_count != 2'd2/pulse_count != 2'd$count/" rtl/occ.sv > $out/rtl/occ_bad.sv
+    sed "s/^  occ u_occ_fe (/  occ_bad u_occ_fe (/" rtl/demod.sv > $out/rtl/demod.sv
+    grep -q "module occ_bad (" $out/rtl/occ_bad.sv && grep -q "pulse_count != 2'd$count" $out/rtl/occ_bad.sv \
+      && grep -q "occ_bad u_occ_fe (" $out/rtl/demod.sv || { echo "BENCH FAIL: no bad copy of the clk_fe OCC"; exit 1; }
+    sources="$(echo "$sources" | grep -v '^rtl/demod.sv$') $out/rtl/demod.sv $out/rtl/occ_bad.sv" ;;
+  tag_last)
+    mkdir -p $out/rtl
+    sed "s/assign tag_ok = 4'(in_tag) < 4'(N_CH);/assign tag_ok = 4'(in_tag) < 4'(N_CH - 1);/" rtl/fe_cond.sv \
+      > $out/rtl/fe_cond.sv
+    grep -q "4'(N_CH - 1)" $out/rtl/fe_cond.sv || { echo "BENCH FAIL: no bad copy of the input conditioner"; exit 1; }
+    sources="$(echo "$sources" | grep -v '^rtl/fe_cond.sv$') $out/rtl/fe_cond.sv" ;;
+  *) echo "BENCH FAIL: no bad input $bad"; exit 1 ;;
+esac
+
 # the SRAM wrappers take their behavioural core with FUNCTIONAL defined
-verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  --top-module demod_tb -Mdir $out/obj -o demod_tb tb/demod_tb.sv rtl/*.sv \
+verilator --binary --timing --timescale 1ns/1ps -j ${THREADS:-4} -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $defines \
+  --top-module demod_tb -Mdir $out/obj -o demod_tb tb/demod_tb.sv $sources \
   $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v > $out/build.log 2>&1 || { tail -20 $out/build.log; exit 1; }

@@ -51,7 +51,11 @@ module capture_tb;
   always @(posedge clk_fe) fe_rise = $realtime;
   always @(posedge scan_clk) if (counting) scan_rises.push_back($realtime);
 
+`ifdef DEMOD8
+  demod8 dut (
+`else
   demod dut (
+`endif
     .clk_core, .clk_fe, .pclk, .scan_clk,
     .core_rst_n(1'b1), .fe_rst_n(1'b1), .presetn(1'b1),
     .test_mode, .scan_en, .occ_core_en, .occ_fe_en,

@@ -1,4 +1,4 @@
-// Four-state reset check: no control output of demod is unknown after reset
+// Four-state reset check: no control output of the engine is unknown after reset
 `timescale 1ns/1ps
 module four_state_tb;
   logic clk_core = 0;
@@ -25,7 +25,11 @@ module four_state_tb;
   always #4.8825 clk_fe = !clk_fe;
   always #10 pclk = !pclk;
 
+`ifdef DEMOD8
+  demod8 dut (
+`else
   demod dut (
+`endif
     .clk_core, .clk_fe, .pclk, .scan_clk,
     .core_rst_n, .fe_rst_n, .presetn,
     .test_mode(1'b0), .scan_en(1'b0), .occ_core_en(1'b0), .occ_fe_en(1'b0),

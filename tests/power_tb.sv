@@ -1,12 +1,18 @@
 // Activity bench for the idle power ratio: resets, configuration from the
-// workload case, then the channels of +channels=MASK (hex, default 3f) fed at
+// workload case, then the channels of +channels=MASK (hex, default all) fed at
 // the nominal rate from their sample files, sym_ready high and APB idle.
 // Activity is dumped from +start_ns for +window_ns into +vcd=FILE.
 `timescale 1ns/1ps
 
 module power_tb;
 
+`ifdef DEMOD8
+  localparam int CHANNELS = 8;
+  localparam string CASE_ROOT = "tests/cases/eight/workload";
+`else
   localparam int CHANNELS = 6;
+  localparam string CASE_ROOT = "tests/cases/workload";
+`endif
   localparam int SAMPLES = 620;
   localparam real NOMINAL_RATE = 10.72e-3;  // samples per ns per channel
 
@@ -54,7 +60,11 @@ module power_tb;
   wire irq;
   wire [7:0] scan_out;
 
+`ifdef DEMOD8
+  demod8 dut (
+`else
   demod dut (
+`endif
     .clk_core    (clk_core),
     .clk_fe      (clk_fe),
     .pclk        (pclk),
@@ -88,13 +98,13 @@ module power_tb;
   );
 
   // run options
-  logic [5:0] channels = 6'h3f;
+  logic [CHANNELS-1:0] channels = '1;
   real start_ns = 20000.0;
   real window_ns = 20000.0;
   string vcd = "power.vcd";
-  string case_root = "tests/cases/workload";
+  string case_root = CASE_ROOT;
 
-  logic [31:0] config_words [8];
+  logic [31:0] config_words [2 + CHANNELS];
   logic [23:0] samples [CHANNELS][SAMPLES];
   bit feed_on = 1'b0;
   int sent [CHANNELS];
@@ -154,6 +164,7 @@ module power_tb;
     int handle;
     string line;
     int count;
+    string counts = "";
     void'($value$plusargs("channels=%h", channels));
     void'($value$plusargs("start_ns=%f", start_ns));
     void'($value$plusargs("window_ns=%f", window_ns));
@@ -176,7 +187,7 @@ module power_tb;
     presetn = 1'b1;
     repeat (5) @(posedge pclk);
 
-    // configuration: FE_CTRL, LOOP, CH_CFG0..5 with ENABLE only for the chosen channels
+    // configuration: FE_CTRL, LOOP, CH_CFGn with ENABLE only for the chosen channels
     apb_write(12'h004, config_words[0]);
     apb_write(12'h008, config_words[1]);
     for (int k = 0; k < CHANNELS; k++)
@@ -192,8 +203,10 @@ module power_tb;
     $display("window from %0.1f ns for %0.1f ns", $realtime, window_ns);
     #(window_ns);
     $dumpflush;
-    $display("POWER BENCH DONE: channels %b, samples sent %0d %0d %0d %0d %0d %0d, symbols %0d, APB errors %0d",
-             channels, sent[0], sent[1], sent[2], sent[3], sent[4], sent[5], symbols, apb_errors);
+    foreach (sent[k])
+      counts = {counts, $sformatf(" %0d", sent[k])};
+    $display("POWER BENCH DONE: channels %b, samples sent%s, symbols %0d, APB errors %0d", channels, counts, symbols,
+             apb_errors);
     $finish;
   end
 

@@ -29,7 +29,11 @@ module scan_shift_tb;
   always #4.8825 clk_fe = !clk_fe;
   always #10 pclk = !pclk;
 
+`ifdef DEMOD8
+  demod8 dut (
+`else
   demod dut (
+`endif
     .clk_core, .clk_fe, .pclk, .scan_clk,
     .core_rst_n(1'b1), .fe_rst_n(1'b1), .presetn(1'b1),
     .test_mode(1'b1), .scan_en(1'b1), .occ_core_en(1'b0), .occ_fe_en(1'b0),

@@ -49,7 +49,11 @@ module gated_capture_tb;
   always #(PCLK_PERIOD / 2) pclk = !pclk;
 
   // Inputs held at the values that the state search of the gate check takes
+`ifdef DEMOD8
+  demod8 dut (
+`else
   demod dut (
+`endif
     .clk_core, .clk_fe, .pclk, .scan_clk,
     .core_rst_n(1'b1), .fe_rst_n(1'b1), .presetn(1'b1),
     .test_mode, .scan_en, .occ_core_en, .occ_fe_en,

@@ -44,5 +44,9 @@ bind dfe bank_load #(.NAME("DFE decision history"), .BITS(90)) u_load_history (.
 bind dfe bank_load #(.NAME("DFE products"), .BITS(168)) u_load_products (.clk(clk), .load(1'b1));
 bind interp bank_load #(.NAME("interpolator window"), .BITS(96)) u_load_window (.clk(clk), .load(front_swap || stage[4] || stage[6]));
 bind out_fifo bank_load #(.NAME("output FIFO entries"), .BITS(184)) u_load_entries (.clk(clk), .load(accept));
+`ifdef DEMOD8
+bind fe_cond bank_load #(.NAME("DC accumulators"), .BITS(384)) u_load_acc (.clk(clk), .load(s1_valid));
+`else
 bind fe_cond bank_load #(.NAME("DC accumulators"), .BITS(288)) u_load_acc (.clk(clk), .load(s1_valid));
+`endif
 bind fe_cond bank_load #(.NAME("DC accumulators, channel 0"), .BITS(48)) u_load_channel (.clk(clk), .load(s1_valid && s1_ch == 3'd0));
