@@ -8,7 +8,10 @@ went into the specification, and the test or run that covers it. Case E1 was
 found after release 1.0 in the gear-shift runs of the reference model, and
 release 1.1 answers it; that change was not put to separate readers. The clock
 gating of release 1.2 was reviewed against the requirements and the plan
-before its design, and cases P1 to P5 came from that review.
+before its design, and cases P1 to P5 came from that review. The
+eight-channel derivative was reviewed against the requirements, the plan and
+the project's documents, RTL, layout scripts and run records before its slot
+study, and cases D1 to D3 came from that review.
 Bench runs are named by their ``+test`` argument.
 
 ======  ========  ===========================================  ===============================================  ==============================
@@ -85,4 +88,20 @@ P5      serious   The capture and shift checks cannot see      A netlist check o
                   the new gates, so a gate with its test       and clock source, and a capture run from a       ``gated_capture`` on the final
                   enable on test_mode passes everything        fully loaded state behind one gate per domain;   netlist, both failing on a
                                                                the scan trace walks through gates               copy on test_mode
+D1      serious   Three-cycle slots lengthen the timing,       The slot study sets the derivative's latencies   model cold starts at
+                  carrier and tap loops (W first used by       to 4 / 4 / 3, with the carrier update in stage   ``N_MULT = 16`` (*Cold starts
+                  symbol n + 4, carrier update between two     18; the model takes them from ``N_MULT``; the    at eight channels*); the
+                  derotator lookups in stage 17, taps seen     cold starts of A and B were run again and the    derivative's ``loop``, ``gear``
+                  after 7 cycles against 6), which the         derivative's procedure raises the 64-QAM lock    and ``gear_wide`` bench runs
+                  specification, model and acquisition         threshold to 25 dB                               against the model's cases
+                  figures assumed at 3 / 3 / 2
+D2      serious   At eight channels ``tag < 3'(N_CH)`` is      Range checks are four bits wide; the tag         derivative's ``tag7`` case
+                  ``tag < 0``, so every sample is dropped      monitor and its count answer are built only      (tag 7 reaches ring 7,
+                  and BAD_TAG_COUNT saturates; the clk_fe      below eight channels, and BAD_TAG_COUNT reads    BAD_TAG_COUNT 0), its clk_fe
+                  capture check's tag-7 observable is gone     0 at eight; the clk_fe capture check gets an     capture check and its bad
+                                                               observable that exists at eight channels         input
+D3      serious   Eight rings in one column nearly set the     One column of four pairs whose gaps, margins     floorplan check on the
+                  die height, and two columns leave 942 of     and channels shrink before the die grows; the    derivative's placed and final
+                  2,556 um of core width for logic needing     outline comes from the netlist at 53% and 1.6:1  layouts, with global routing
+                  about 1,240                                  (gaps 17.2 um at 69,247 cells)                   overflow at channel mouths
 ======  ========  ===========================================  ===============================================  ==============================

@@ -2,8 +2,8 @@
 # Idle standard-cell power against full-load standard-cell power, at most 15%.
 # Activity: tests/power_tb.sv on the routed netlist in the simulator (four
 # states, no timing), idle (every channel disabled, all clocks running, no
-# samples, sym_ready high, APB idle after configuration) and full load (six
-# channels of tests/cases/workload fed at the nominal rate), each dumped over
+# samples, sym_ready high, APB idle after configuration) and full load (every
+# channel of the workload case fed at the nominal rate), each dumped over
 # the same window. Power: report_power in openroad at the typical corner
 # (1.20 V 25 C) on the layout with its parasitics; SRAM macros excluded.
 #
@@ -38,6 +38,14 @@ done
 out=build/own/power
 mkdir -p $out/idle $out/load
 
+# Full load is every channel of the engine
+full_load=3f
+top_define=""
+if grep -qw "^module demod8" "$netlist"; then
+  full_load=ff
+  top_define="+define+DEMOD8"
+fi
+
 # Simulations, side by side
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -48,6 +56,7 @@ simulate() {
   {
     echo "+define+FUNCTIONAL"
     echo "-nospecify"
+    [ -n "$top_define" ] && echo "$top_define"
     echo "$netlist"
     echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
     echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
@@ -64,7 +73,7 @@ simulate() {
   $SIMULATE -f $out/$run/files.f --top power_tb --threads 1 > $out/$run/sim.log 2>&1
 }
 simulate idle $idle_channels & idle_job=$!
-simulate load 3f & load_job=$!
+simulate load $full_load & load_job=$!
 wait $idle_job; idle_status=$?
 wait $load_job; load_status=$?
 for run in idle load; do

@@ -4,6 +4,10 @@ include = "signoff/demod8.limits.toml"
 name = "demod8"
 design = "design8.json"
 
+# The plan's size of the derivative: release 1.2's 60,012 cells with the
+# three-cycle schedule, eight rings and their front end (about 78,000)
+cells = 78000
+
 [vars]
 layout = "build/demod8"
 
