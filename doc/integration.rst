@@ -7,7 +7,14 @@ test controls, and nothing is shared between engines inside the macro. This is
 release 1.2. Figures below come from its release run r12 (``make signoff
 RELEASE=1.2`` on a clean checkout of commit 66f0f11, see the run records) unless
 another run is named; release 1.1's are in the run record of r11 and release
-1.0's in that of r1.
+1.0's in that of r1. Each release is built from its release commit: ``make
+release RELEASE=1.2`` (or 1.0, 1.1) extracts the commit into a tree of its own,
+builds it with that tree's ``make`` and checks the result against the release
+run's checksum.
+
+The chip's next version places four ``demod8`` engines, eight channels each, in
+the same way. The section "Eight-channel derivative" gives what differs for
+them.
 
 Release 1.2
 -----------
@@ -87,9 +94,10 @@ SPEF                           extracted parasitics at each corner
 SDC                            one file per mode (func, shift, capture)
 =============================  ======================================================
 
-``make handoff`` builds every view from the checkout into ``build/demod-1.1/handoff``
-(``make handoff RELEASE=1.0`` into ``build/demod/handoff``)
-and checks them against each other. The LEF's pins, their sides and shapes must
+The views of ``demod`` are built in the tree of its release commit, which
+``make release RELEASE=1.2`` writes into ``build/release-1.2``. There ``make
+RELEASE=1.2 handoff`` builds every view into ``build/demod-1.2/handoff`` and
+checks them against each other. The LEF's pins, their sides and shapes must
 equal the final DEF's, the Liberty pins must equal the netlist's ports, and each
 mode's SDC must read with the netlist at every corner without a warning or a
 query that matches nothing. The LEF blocks Metal1 to Metal5 over the whole block,
@@ -324,12 +332,140 @@ pin stripes.
 The drop is the block's alone; the chip's grid down to the TopMetal1 stripes
 adds its own, within the chip's share of the budget.
 
+Eight-channel derivative
+------------------------
+
+``demod8`` is the same design at ``N_MULT = 16``, the same RTL read with the
+macro ``DEMOD8`` defined. It serves eight channels with eight ring SRAMs and
+the same two context SRAMs, and has its own outline, layout and sign-off
+configuration. Port names, clocks, modes, resets, port budgets and the test
+procedure are those of ``demod``, and everything above holds for it except
+what this section gives. ``make`` builds its layout in ``build/demod8`` and
+``make signoff`` signs it off. The figures here come from the flow's own
+reports on that layout, which is the layout of run L8 (run record *Floorplan of
+the eight-channel derivative*). No sign-off run of ``demod8`` is recorded yet.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 2,576.16 x 1,610.28 um (4.148 mm2, against at most 4.80 mm2, the
+0.600 mm2 a channel of ``demod``), 53.1% used on the final layout. The pins
+are on the same edges and layers as in ``demod``. The ``fe_`` pins are on
+Metal3 at mid-height on the west edge, the ``sym_`` pins on Metal3 at
+mid-height on the east edge, and the APB, clock, reset and test pins on Metal2
+on the south edge, with ``clk_core`` and ``scan_clk`` east of the state SRAM.
+VDD and VSS are TopMetal1 stripes over the whole block. The positions follow
+the larger outline, so the chip takes them from the LEF of ``demod8``, not from
+the table under Pins.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` builds the views of ``demod8`` from the checkout into
+``build/demod8/handoff``, with the same checks as those of ``demod``. They are
+named after the level:
+
+=============================  ======================================================
+View                           Files
+=============================  ======================================================
+GDS                            ``demod8.gds``
+LEF                            ``demod8.lef``
+Liberty                        ``demod8_slow.lib``, ``demod8_typ.lib``, ``demod8_fast.lib``
+Verilog netlist                ``demod8.v``, top module ``demod8``
+SPEF                           ``demod8_slow.spef``, ``demod8_typ.spef``,
+                               ``demod8_fast.spef``
+SDC                            ``demod8_func.sdc``, ``demod8_shift.sdc``,
+                               ``demod8_capture.sdc``
+=============================  ======================================================
+
+Every view is new. A timing session like the one under Views reads
+``demod8.v``, links ``demod8`` and takes the SDC and SPEF of ``demod8``. The
+views have not yet been timed against a sign-off run (``make handoff_timing``).
+
+Registers and software
+~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ===============================  ===============================
+Item                                ``demod``                        ``demod8``
+==================================  ===============================  ===============================
+``ID``                              0x444D0001                       0x444D0002
+``CH_CFGn``                         0x010 to 0x024                   0x010 to 0x02C (``CH_CFG6`` at
+                                                                     0x028, ``CH_CFG7`` at 0x02C)
+``STATUS`` and ``CLEAR``            channel fields in bits 5:0 of    channel fields in bits 7:0 of
+                                    their byte                       their byte
+Tags 6 and 7                        dropped and counted              channels 6 and 7
+``BAD_TAG`` and ``BAD_TAG_COUNT``   set and counted by a dropped     read 0
+                                    tag
+==================================  ===============================  ===============================
+
+Software reads the channel count from the ``ENGINE`` field of ``ID`` (1 for six
+channels, 2 for eight), so one driver can serve both engines. In ``demod8``
+only ring overflow sets a sticky flag in ``STATUS``. The bring-up steps are
+those of ``demod``, with n from 0 to 7 (*Aedicule-DEMOD interface*, section
+"Configurations").
+
+Output rate
+~~~~~~~~~~~
+
+``demod8`` delivers at most one symbol every three clk_core cycles, 45.8 Msym/s
+at 137.5 MHz, against one every four cycles (34.4 Msym/s) in ``demod``.
+Averaged over a rotation in which every channel is ready, it delivers about
+43.6 Msym/s, eight times the 5.4461 Msym/s a channel of its testbench workload
+run at 10 dead cycles, and at least 43.1 Msym/s at the bound of 12 dead cycles.
+The gap between two visits is at most 15 clk_core cycles. The decoder must take
+symbols at the average rate, or the output FIFO fills and the core stops as in
+``demod`` (*Aedicule-DEMOD interface*, section "Soft-symbol output").
+
+Acquisition
+~~~~~~~~~~~
+
+In ``demod8`` every loop takes effect one symbol later than in ``demod``
+(specification, section "Loop latency"). Software acquires a channel with
+procedures A and B as in section Software bring-up, with the same ``LOOP``
+words, the level step after visit 39 and the release once visit 98 (A) or 158
+(B) has been read. Only the lock threshold on the 64-QAM grid changes, from 24
+to 25 dB. At 24 dB a 64-QAM start at 1,000 ppm can see lock before the
+equalizer has converged, and the track setting then shrinks the constellation.
+The threshold on the 256-QAM grid stays at 27 dB. The 25 dB threshold changes
+nothing in ``demod``, so software can use it for both engines.
+
+In the reference model, 32 cold starts at 3 kHz lock as follows (run record
+*Cold starts at eight channels*). The RTL of ``demod8`` has not run them.
+
+=========  =========  =========================  ==========  ===========
+Signal     Offset     Procedure                  ``demod``   ``demod8``
+=========  =========  =========================  ==========  ===========
+256-QAM    250 ppm    A                          28          24
+256-QAM    500 ppm    B                          23          23
+256-QAM    1,000 ppm  B                          17          15
+64-QAM     250 ppm    B, 25 dB threshold         32          32
+64-QAM     500 ppm    B, 25 dB threshold         32          32
+64-QAM     1,000 ppm  B, 25 dB threshold         32          32
+=========  =========  =========================  ==========  ===========
+
+Scan chains
+~~~~~~~~~~~
+
+``demod8`` has the same scan ports and pattern procedure as ``demod``, and the
+same OCCs. Its chains are five of 1,234 flops on clk_core, two of 636 on clk_fe
+and one of 235 on pclk, so no chain crosses a clock tree and a shift takes
+1,234 scan_clk cycles. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+Power and grid
+~~~~~~~~~~~~~~
+
+The grid is that of ``demod``, with VDD and VSS on TopMetal1 stripes. The
+power goal of ``demod8`` is that of ``demod`` a channel, 10.77 mW, on a
+workload run that feeds eight channels as that of ``demod`` feeds six, so at
+most 86.17 mW in all.
+
 Known limits
 ------------
 
-The specification's section Known limits lists them: in the reference model
+The specification's section Known limits lists them. In the reference model
 256-QAM locks from a cold start in 28, 23 and 17 of 32 runs at 250, 500 and
-1,000 ppm of timing offset, the 64-QAM cold start with the reset ``LOOP``
-depends on the data,
-and the engine has about 64,000 cells, twice the first estimate. The Liberty
-views model func mode only and carry no power, as described under Views.
+1,000 ppm of timing offset in ``demod`` and in 24, 23 and 15 in ``demod8``, and
+the 64-QAM cold start with the reset ``LOOP`` depends on the data. ``demod`` has
+60,012 cells, nearly twice the first estimate, and ``demod8`` 69,247. The
+Liberty views model func mode only and carry no power, as described under
+Views.

@@ -222,9 +222,11 @@ timing loop pulls in, a release, and a track setting once lock shows. A
 a strong integrator. Visits of a channel are counted from its enable, and
 software sees a visit's end in the symbols of its tag (64 a visit).
 
-The procedures and lock figures in this section were measured for ``demod``.
-They do not carry over to ``demod8`` as they stand, because each of its loops
-takes effect one symbol later (specification, section *Loop latency*).
+The procedures serve both engines. In ``demod8`` each loop takes effect one
+symbol later (specification, section *Loop latency*), and the model's cold
+starts lock a little less often there (run record *Cold starts at eight
+channels*), so its 64-QAM lock threshold is 25 dB. That threshold costs
+nothing in ``demod``, so software can use 25 dB for both.
 
 Procedure A suits 256-QAM at offsets up to about 500 ppm, and procedure B
 64-QAM at any offset and 256-QAM beyond 500 ppm.
@@ -248,7 +250,7 @@ channel's grid: each soft symbol divided by 32, each rail sliced to the nearest
 odd level up to 15 (256-QAM) or 7 (64-QAM), and the power of the levels over
 the power of the differences. An unlocked channel reads about 24 dB on the
 256-QAM grid and 18 dB on the 64-QAM grid, so the lock thresholds are 27 dB and
-24 dB.
+24 dB (25 dB for ``demod8``, as above).
 
 ``LOOP`` is common to all channels, so the sequence is for bringing up one
 channel, or several together. In the reference model, 32 cold starts at 3 kHz
@@ -267,6 +269,10 @@ Signal     Offset     A                 B                 Release 1.0, A
 
 In release 1.0 a ``KI_T`` change scaled the stored frequency, so procedure B
 does not work there.
+
+In ``demod8`` the model locks 256-QAM in 24, 17 and 0 of 32 with A and 22, 23
+and 15 with B at the three offsets, and 64-QAM with B in 32 of 32 at each
+offset with the 25 dB threshold (run record *Cold starts at eight channels*).
 
 Resets
 ------
