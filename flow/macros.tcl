@@ -83,6 +83,20 @@ foreach name [concat $rings $contexts] {
 # Rows stop one halo short of every macro edge.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# Metal1 beside the SRAMs
+# The SRAMs' Metal1 is wide, so a wire beside it needs 0.22 um (M1.e), but the
+# router held one to 0.21 along a ring's pin edge. No SRAM pin is on Metal1,
+# so Metal1 routing is kept 0.5 um clear of every SRAM, well inside the halo
+# and away from the rails of the rows that end there.
+set metal1 [[[$block getDataBase] getTech] findLayer Metal1]
+set clear [expr {round(0.5 * $dbu)}]
+foreach name [concat $rings $contexts] {
+  set box [[$block findInst $name] getBBox]
+  odb::dbObstruction_create $block $metal1 \
+    [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+    [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]
+}
+
 # Channels
 # Global placement keeps logic out of the channels, whose tracks the SRAM pins
 # need, but clock and repair buffers may still go in next to the capture flops,
