@@ -342,8 +342,9 @@ configuration. Port names, clocks, modes, resets, port budgets and the test
 procedure are those of ``demod``, and everything above holds for it except
 what this section gives. ``make`` builds its layout in ``build/demod8`` and
 ``make signoff`` signs it off. The figures here come from the flow's own
-reports on that layout, which is the layout of run L8 (run record *Floorplan of
-the eight-channel derivative*). No sign-off run of ``demod8`` is recorded yet.
+reports on that layout (run record *Floorplan of the eight-channel
+derivative*), which the Metal1 frame round the SRAMs then changed in its
+routing only, and from its sign-off, run d2 (run record *Derivative run d2*).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -379,8 +380,9 @@ SDC                            ``demod8_func.sdc``, ``demod8_shift.sdc``,
 =============================  ======================================================
 
 Every view is new. A timing session like the one under Views reads
-``demod8.v``, links ``demod8`` and takes the SDC and SPEF of ``demod8``. The
-views have not yet been timed against a sign-off run (``make handoff_timing``).
+``demod8.v``, links ``demod8`` and takes the SDC and SPEF of ``demod8``. In run d2
+the views, timed alone, gave the 18 figures of sign-off within 0.01 ns
+(``make handoff_timing``).
 
 Registers and software
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -458,6 +460,19 @@ The grid is that of ``demod``, with VDD and VSS on TopMetal1 stripes. The
 power goal of ``demod8`` is that of ``demod`` a channel, 10.77 mW, on a
 workload run that feeds eight channels as that of ``demod`` feeds six, so at
 most 86.17 mW in all.
+
+==========================================  ===============  =======  =======================
+Mode                                        Standard cells   SRAMs    Run
+==========================================  ===============  =======  =======================
+Workload (sign-off's power check)           70.048 mW        2.548    sign-off, run d2
+Full load, eight channels                   80.366 mW        2.764    own idle script, d2
+Idle, every channel disabled                10.097 mW        0.002    own idle script, d2
+One channel enabled                         40.385 mW        0.263    own idle script
+==========================================  ===============  =======  =======================
+
+Power is at the typical corner, with activity from runs without cell delays.
+Idle is 12.6% of full load (limit 15%). Static IR drop in run d2 is
+0.075% on VDD and 0.048% on VSS, against 3%.
 
 Known limits
 ------------

@@ -20,6 +20,9 @@ r2   whole sign-off      d70301b  +0.256 (worst of all)  0       +0.060  none   
 r11  whole sign-off      309b8bf  +0.242 (worst of all)  0       +0.060  none      0        63,895  1,862,395
 a1   whole sign-off      93b5355  +0.534 (worst of all)  0       +0.074  none      0        60,012  1,830,347
 r12  whole sign-off      66f0f11  +0.384 (worst of all)  0       +0.083  none      0        60,012  1,824,634
+L8   detailed route      7e2e3df  +0.228 (flow, worst)   0       +0.106  1 edge    0        69,247  2,154,466
+d1   whole sign-off      32a293a  +0.273 (worst of all)  0       +0.102  none      1        69,237  2,154,466
+d2   whole sign-off      a381c31  +0.317 (worst of all)  0       +0.088  none      0        69,237  2,154,481
 ===  ==================  =======  =====================  ======  ======  ========  =======  ======  ==========
 
 Synthesis slack is the synthesis tool's own estimate from fan-out wire loads,
@@ -51,3 +54,12 @@ whole sign-off run of the first 1.2 layout, which failed the frozen pins and
 pin order and one port buffer check; run r12 signed off release 1.2 with
 ``signoff/demod_power.toml`` (rows named ``demod-power``, verdict lines in
 ``runs/signoff-r12.txt``).
+
+The eight-channel derivative ``demod8`` has the records *Slot study for the
+eight-channel derivative*, *Cold starts at eight channels*, *Scheduler budgets
+at eight channels*, *Floorplan of the eight-channel derivative* (L1 to L8, of
+which L8 is the layout that ``make`` rebuilt byte for byte), *Bench and
+mutants at eight channels* and *Derivative run d2* (d1, d2). Run d1 failed
+drc on one Metal1 space beside a ring; run d2, on the fixed flow, is recorded
+in ``runs/signoff.csv`` under ``demod8``, with its verdict lines in
+``runs/signoff-d2.txt``.

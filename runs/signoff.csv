@@ -41,3 +41,17 @@ demod-power,setup_slack_ns,0.384289
 demod-power,synth_cells,60012
 demod-power,timed_endpoints,45881
 demod-power,wire_length_um,3.50804e+06
+demod8,bench_channel_msym_per_s,5.4461
+demod8,cell_area_um2,1.19799e+06
+demod8,core_area_um2,4.05791e+06
+demod8,die_area_um2,4.14834e+06
+demod8,excepted_endpoints,6226
+demod8,exceptions,30
+demod8,hold_slack_ns,0.088373
+demod8,max_delays_ns,87.037
+demod8,period_ns,7.272
+demod8,power_mw,72.596
+demod8,setup_slack_ns,0.317313
+demod8,synth_cells,69237
+demod8,timed_endpoints,50350
+demod8,wire_length_um,3.91713e+06
