@@ -4,7 +4,8 @@
 # holds their hashes).
 #
 # The six-channel level demod is released. Its layouts are built from the
-# history by make release RELEASE=1.0, 1.1 or 1.2.
+# history by make release RELEASE=1.0, 1.1 or 1.2, and demod8 as run d2 signed
+# it off by make release RELEASE=d2.
 
 THREADS := 4
 include tools/flow.mk
@@ -402,6 +403,16 @@ RELEASE_MAKE_1.2 := RELEASE=1.2 final
 RELEASE_RESULT_1.2 := build/demod-1.2/final/demod.def
 RELEASE_SHA256_1.2 := 3a4b05cafaa0238c6756aeb1e7669fb4b3b0a4db2ee4a2c1e4a06f864feae430
 
+# demod8 as signed off by run d2. Its build folder was not part of the
+# record, so the checksum is that of a rebuild of d2's commit in its own tree,
+# tied to run d2 by a whole sign-off of the same layout whose record check
+# compares every figure with d2's (runs table, run d3).
+RELEASE_COMMIT_d2 := a381c31c79633a930dec8172d10de7eb2e12adf8
+RELEASE_RUN_d2 := d2
+RELEASE_MAKE_d2 := final
+RELEASE_RESULT_d2 := build/demod8/final/demod.def
+RELEASE_SHA256_d2 := 5d4b5228ac6333719ba85719570296d1898b0b079929cca7192480cedcb3aac3
+
 RELEASE_TREE = build/release-$(RELEASE)
 RELEASE_COMMIT = $(RELEASE_COMMIT_$(RELEASE))
 
@@ -425,7 +436,7 @@ RELEASE_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u THREADS -u TOP -u DEFI
 
 .PHONY: release
 release:
-	@test -n "$(RELEASE_COMMIT)" || { echo "release: give RELEASE=1.0, 1.1 or 1.2"; exit 1; }
+	@test -n "$(RELEASE_COMMIT)" || { echo "release: give RELEASE=1.0, 1.1, 1.2 or d2"; exit 1; }
 	$(call extract,$(RELEASE_COMMIT),$(RELEASE_TREE),release $(RELEASE))
 	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_TREE) $(RELEASE_MAKE_$(RELEASE))
 	@cd $(RELEASE_TREE) && sum=$$(sha256sum $(RELEASE_RESULT_$(RELEASE)) | cut -d' ' -f1) && \
@@ -435,6 +446,19 @@ release:
 	    echo "release $(RELEASE): $(RELEASE_TREE)/$(RELEASE_RESULT_$(RELEASE)) sha256 $$sum differs from run $(RELEASE_RUN_$(RELEASE))'s $(RELEASE_SHA256_$(RELEASE))"; \
 	    exit 1; \
 	  fi
+
+# The final DEF that this checkout built against the checksum of d2's rebuild;
+# LAYOUT_DEF names another file, for example one with a wire moved.
+LAYOUT_DEF ?= $(BUILD)/final/demod.def
+.PHONY: layout_d2
+layout_d2:
+	@sum=$$(sha256sum $(LAYOUT_DEF) | cut -d' ' -f1) || exit 1; \
+	if [ "$$sum" = $(RELEASE_SHA256_d2) ]; then \
+	  echo "layout_d2: $(LAYOUT_DEF) sha256 $$sum, as the rebuild of run d2's commit"; \
+	else \
+	  echo "layout_d2: $(LAYOUT_DEF) sha256 $$sum differs from the rebuild of run d2's commit, $(RELEASE_SHA256_d2)"; \
+	  exit 1; \
+	fi
 
 # Equivalence of the six-channel configuration with release 1.2
 # Release 1.2's RTL is its commit's rtl/ with the patches of eco/ and then

@@ -29,6 +29,7 @@ make --no-print-directory final equiv handoff || exit 1
 signoff run $config "$@"
 signoff_status=$?
 
+own layout_d2 make --no-print-directory -s layout_d2
 own four_state env DESIGN=$design scripts/four_state.sh
 own scan_shift scripts/scan_shift.sh $final/demod.v
 own capture_sim scripts/capture_sim.sh $final/demod.v
