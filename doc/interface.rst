@@ -274,6 +274,48 @@ In ``demod8`` the model locks 256-QAM in 24, 17 and 0 of 32 with A and 22, 23
 and 15 with B at the three offsets, and 64-QAM with B in 32 of 32 at each
 offset with the 25 dB threshold (run record *Cold starts at eight channels*).
 
+Software that does not know the offset starts a 256-QAM channel with A. If
+the soft MER has not reached the lock threshold once visit 271 has been read,
+it restarts the channel with B. A 64-QAM channel uses B from the enable.
+
+=======  ===================================================  ============================================
+Step     Write                                                When
+=======  ===================================================  ============================================
+Disable  ``CH_CFGn`` with ENABLE 0                            no lock seen once visit 271 has been read
+Hold     ``LOOP`` 0x000FA182                                  next
+Enable   ``CH_CFGn`` with the starting GAIN, QAM256 and       next, then ``STATUS`` is polled until
+         ENABLE                                               ``ACTIVE_CORE[n]`` and ``ACTIVE_FE[n]`` read 1
+B        procedure B from the level step on                   visits counted from this enable
+=======  ===================================================  ============================================
+
+The enable write waits until both domains have taken the disable, so the
+channel restarts from the initial context with an empty ring, as at a first
+enable. The timing frequency that A had reached is lost with the context.
+Visit 271 lies eight visits past the latest lock that A showed in the earlier
+cold starts.
+
+The model's 41,600-symbol cold starts at 3 kHz lock as follows, with A alone
+and B alone run on the same signals (run record *Acquisition with a fallback
+from procedure A to B*). For 64-QAM the procedure is B.
+
+=========  =========  ====  ====  ========  ====  ====  ========
+Signal     Offset     ``demod``             ``demod8``
+---------  ---------  --------------------  --------------------
+\          \          A     B     A then B  A     B     A then B
+=========  =========  ====  ====  ========  ====  ====  ========
+256-QAM    250 ppm    30    26    31        30    26    31
+256-QAM    500 ppm    14    29    31        12    28    26
+256-QAM    1,000 ppm  0     18    21        0     19    18
+64-QAM     250 ppm          32                    32
+64-QAM     500 ppm          32                    32
+64-QAM     1,000 ppm        32                    31
+=========  =========  ====  ====  ========  ====  ====  ========
+
+A start that falls back sees lock after 27,968 symbols (5.2 ms) at the
+earliest, against 10,496 for B from the enable. The counts of A and B alone
+differ from the earlier ones by up to six starts, because these runs are longer
+and carry other data.
+
 Resets
 ------
 

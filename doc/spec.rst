@@ -729,26 +729,34 @@ With the reset loop gains, the reference model locks 64-QAM from a cold start at
 slicer, sign-error LMS shrinks a 256-QAM constellation whose decisions are
 mostly wrong, and the FFE must not adapt while the timing loop is still pulling
 in. Software therefore acquires with a level step and three ``LOOP`` writes
-(*Aedicule-DEMOD interface*, section "Acquisition"). Over 32 cold starts of the
-model at 3 kHz, 256-QAM locks in 28 at 250 ppm, 23 at 500 ppm and 17 at 1,000
-ppm with the better of the two procedures, and 64-QAM in all 32 at each of
-these offsets. In release 1.0, whose integrator steps the frequency at a KI_T
-change, 256-QAM locked in 6 at 500 ppm and neither kind at 1,000 ppm. A
-256-QAM start beyond 1,000 ppm, or a more certain one at 500 ppm, needs a
+(*Aedicule-DEMOD interface*, section "Acquisition"). The offset is not known,
+so 256-QAM starts with procedure A, and the channel is restarted with procedure
+B when no lock has shown once visit 271 has been read. Over 32 cold
+starts of the model at 3 kHz and 41,600 symbols, 256-QAM then locks in 31 at
+250 ppm, 31 at 500 ppm and 21 at 1,000 ppm, and 64-QAM, which uses B from the
+enable, in all 32 at each of these offsets. A start that falls back sees lock
+after 5.2 ms at the earliest. Over 24,000 symbols, the procedure chosen for the
+offset locked 256-QAM in 28, 23 and 17. In release 1.0, whose integrator steps
+the frequency at a KI_T change, 256-QAM locked in 6 at 500 ppm and neither kind
+at 1,000 ppm. A more certain 256-QAM start at 1,000 ppm, or one beyond, needs a
 quieter timing detector. The 64-QAM cold start with the reset ``LOOP`` also
 depends on the data: one 12,000-symbol stream of the loop check ends with the
 carrier loop at a wrong frequency and no lock. The figures are in the run
-records, the cold starts in *Timing integrator that holds the frequency*.
+records, the cold starts in *Timing integrator that holds the frequency* and
+*Acquisition with a fallback from procedure A to B*.
 
 In ``demod8`` every loop takes effect one symbol later, and the model acquires a
 little worse. With the reset ``LOOP`` it still locks 64-QAM on the loop check's
-stream (26.4 dB after settling). With procedures A and B it locks 256-QAM in 24,
-23 and 15 of 32 cold starts at 250, 500 and 1,000 ppm, against 28, 23 and 17 in
-``demod``, and 64-QAM in all 32 at each offset with procedure B, provided that
-the lock threshold on the 64-QAM grid is 25 dB instead of 24. At 24 dB one
+stream (26.4 dB after settling). With the fallback from A to B it locks
+256-QAM in 31, 26 and 18 of 32 cold starts at 250, 500 and 1,000 ppm, against
+31, 31 and 21 in ``demod``, and 64-QAM with procedure B in 32, 32 and 31. Over
+24,000 symbols, the procedure chosen for the offset locked 256-QAM in 24, 23
+and 15 against 28, 23 and 17, and 64-QAM in all 32 at each offset, provided
+that the lock threshold on the 64-QAM grid is 25 dB instead of 24. At 24 dB one
 64-QAM start at 1,000 ppm saw lock before the equalizer had converged, and the
 track setting then shrank its constellation to 7% of its size. The 25 dB
 threshold changes no count in ``demod``, so software can use it for both levels.
 The threshold on the 256-QAM grid stays at 27 dB. These figures are the model's,
-from the run record *Cold starts at eight channels*, and the RTL of ``demod8``
-has not run the cold starts.
+from the run records *Cold starts at eight channels* and *Acquisition with a
+fallback from procedure A to B*, and the RTL of ``demod8`` has not run the cold
+starts.
