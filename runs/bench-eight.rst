@@ -100,6 +100,43 @@ Mutant 21 does change the time at which symbols leave, so "no output can
 differ" does not hold for it; the argument there is that the specification
 does not fix that time. The others change no output in any run.
 
+Bank loads at eight channels
+----------------------------
+
+The bank load counters of ``tests/power/bank_loads.sv`` decoded release 1.2's
+stage numbers. They now take them from ``N_MULT`` as ``ffe.sv`` and ``dfe.sv``
+do: at eight channels the FFE products are in use in stages 10 to 12, and the
+DFE odd multiples and decision history load in stage 13. A group of taps is
+``N_MULT/4`` FFE taps or ``N_MULT/4 - 1`` DFE taps, and the DC accumulators are
+48 bits a channel. At six channels the counts are the same as with the old
+decode.
+
+``scripts/bank_loads.sh --demod8 . build/power/bank_loads8`` runs the workload
+at eight channels on the RTL, 8,525 core cycles and 6,348 front-end cycles:
+
+==========================  =====  ==========  =============================
+Bank                        Bits   Clock       Loads in (workload cycles)
+==========================  =====  ==========  =============================
+Shadow taps                   832  core        9.5%
+Shadow state                  576  core        7.7 to 8.0% by section
+FFE taps                      480  core        72.4%, 24.4% per group
+FFE delay line                336  core        48.4%
+FFE products                  336  core        every cycle, used in 72.1%
+DFE taps                      320  core        72.4%, 24.4% per group
+DFE odd multiples             320  core        24.0%
+DC accumulators               384  front end   78.1%, 9.8% a channel
+Output FIFO entries           184  core, free  23.9%
+DFE products                  168  core        every cycle
+Interpolator window            96  core        48.4%
+DFE decision history           90  core        24.4%
+FFE update samples             72  core        every cycle
+==========================  =====  ==========  =============================
+
+The old decode gave the same counts at eight channels except for the FFE
+products in use, 72.4% (stages 9 to 12), because each stage bit is set once a
+symbol in either schedule. The loads are a larger share than at six channels
+since a symbol takes three core cycles instead of four.
+
 Not checked
 -----------
 
@@ -108,5 +145,5 @@ because the derivative has no tag monitor to wait for, and stay uncovered.
 The workload bench caps each channel at 200 samples ahead of its own use, so
 one channel can stall a sample behind the others and lose every tie (channel
 3 at eight channels); throughput and the rate figure are unaffected, and the
-power workload is fed the same way in both builds. The bank load counters of
-``tests/power/bank_loads.sv`` still decode release 1.2's stage numbers.
+power workload is fed the same way in both builds. The bank load counters are
+under Bank loads at eight channels.
