@@ -235,12 +235,45 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global $(BUILD)/place $(BUILD)/picture $(BUILD)/equiv \
 		$(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/gds $(BUILD)/final_picture
 
-# Hand-off views for the chip, in build/demod8/handoff: GDS, LEF abstract,
-# Liberty at the slow, typical and fast corners, netlist, SPEF at each corner
-# and the SDC of each mode. Logs, stamps and the model's constraints go to
-# build/demod8/handoff_work.
+# Hand-off views for the chip: GDS, LEF abstract, netlist, SPEF at each
+# corner, the SDC of each mode and the Liberty models. make handoff builds them
+# for both levels from their signed-off layouts: demod8 from this checkout's
+# final layout, which is run d2's, and demod from release 1.2's, rebuilt from
+# its commit. The sessions read the layout from its DEF. The checksums of the
+# DEF, GDS and netlist are compared with the signed-off layout's before the
+# first session and again after the last one has run.
+.PHONY: handoff handoff_level handoff_timing handoff_bad_layout
+handoff:
+	$(MAKE) --no-print-directory handoff_level LEVEL=demod8
+	$(MAKE) --no-print-directory handoff_level LEVEL=demod
+
+LEVEL ?= demod8
+ifeq ($(LEVEL),demod8)
+LAYOUT_FINAL ?= $(BUILD)/final
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
+LAYOUT_RUN := d2
+SIGNOFF_SLACKS := runs/slacks-d2.json
+LAYOUT_SHA256 = $(RELEASE_SHA256_d2) \
+	226eb4ed26feeae2f6441e98d6e69d28e67cf1843ce231a43cd9f689c59779d4 \
+	ee5afc90e2316d2016117854c4da783ebc5d0d2343c3839698b466a45085869b
+else ifeq ($(LEVEL),demod)
+LAYOUT_FINAL ?= build/release-1.2/build/demod-1.2/final
+HANDOFF := build/handoff-1.2
+HANDOFF_WORK := build/handoff-1.2-work
+LAYOUT_RUN := r12
+SIGNOFF_SLACKS := runs/slacks-r12t.json
+LAYOUT_SHA256 = $(RELEASE_SHA256_1.2) \
+	e6f3a678f82ad23dc4741a5d1a7b586f55335697ecc4e56be4f120a7f8904dbb \
+	3738a79ee4b7a3395789e1d0bfee374bae1bc8b5a01f1637ccf7ddcabc139327
+$(LAYOUT_FINAL)/demod.def:
+	$(MAKE) --no-print-directory release RELEASE=1.2
+$(LAYOUT_FINAL)/demod.gds $(LAYOUT_FINAL)/demod.v: $(LAYOUT_FINAL)/demod.def
+else
+$(error LEVEL is demod8 or demod)
+endif
+LAYOUT_DEF_FILE := $(LAYOUT_FINAL)/demod.def
+LAYOUT_FILES := $(LAYOUT_DEF_FILE) $(LAYOUT_FINAL)/demod.gds $(LAYOUT_FINAL)/demod.v
 CORNERS := slow typ fast
 MODES := func shift capture
 LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -254,9 +287,9 @@ CAP_SCALE_slow := 1.12
 CAP_SCALE_typ := 1
 CAP_SCALE_fast := 0.88
 MODEL_SDC := $(HANDOFF_WORK)/models/sdc
-HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef \
-	$(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef) \
-	$(foreach mode,$(MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
+HANDOFF_VIEWS = $(HANDOFF)/$(LEVEL).gds $(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL).lef \
+	$(foreach corner,$(CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).spef) $(MODEL_VIEWS) \
+	$(foreach mode,$(MODES),$(HANDOFF)/$(LEVEL)_$(mode).sdc)
 
 # The extraction and the checks of the finished views run in OpenROAD and its
 # timer, as the sign-off command's own timing does.
@@ -264,106 +297,228 @@ HANDOFF_EXTRACT = openroad -threads $(THREADS) -no_splash -exit
 HANDOFF_EXTRACT_VERSION := $(shell openroad -version 2>&1)
 HANDOFF_TIMER_VERSION := $(shell sta -version 2>&1)
 
-.PHONY: handoff handoff_timing
-handoff: $(HANDOFF_WORK)/check/passed
+handoff_level: $(HANDOFF_WORK)/check/passed
 
 # A hand-off session runs one script of flow/ with its log in a stage folder.
 handoff_layout = $(LAYOUT) flow/$(1).tcl > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
+# The layout files against the signed-off layout's checksums
+define check_layout
+@for pair in $(join $(addsuffix =,$(LAYOUT_FILES)),$(LAYOUT_SHA256)); do \
+  file=$${pair%%=*}; want=$${pair##*=}; \
+  got=$$(sha256sum $$file | cut -d' ' -f1) || exit 1; \
+  if [ "$$got" != "$$want" ]; then \
+    echo "handoff $(LEVEL): $$file sha256 $$got is not run $(LAYOUT_RUN)'s $$want ($(1))"; exit 1; \
+  fi; \
+  echo "handoff $(LEVEL): $$file sha256 $$got, as run $(LAYOUT_RUN) ($(1))"; \
+done
+endef
+
+$(HANDOFF_WORK)/layout/sums.txt: $(LAYOUT_FILES) FORCE
+	$(call check_layout,before the sessions)
+	@mkdir -p $(@D)
+	@cd $(dir $(LAYOUT_DEF_FILE)) && sha256sum $(notdir $(LAYOUT_FILES)) > $(CURDIR)/$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Shown on a copy of the layout whose DEF has one signal wire moved by 10
+# database units: the build must stop before its first session.
+handoff_bad_layout: $(LAYOUT_FILES)
+	rm -rf $(HANDOFF_WORK)/bad_layout
+	mkdir -p $(HANDOFF_WORK)/bad_layout
+	cp $(LAYOUT_FINAL)/demod.gds $(LAYOUT_FINAL)/demod.v $(HANDOFF_WORK)/bad_layout/
+	awk '/^NETS / { nets = 1 } nets && !moved && /^ *\+ ROUTED .*\( [0-9]+ [0-9]+/ { match($$0, /\( [0-9]+ /); \
+	  x = substr($$0, RSTART + 2, RLENGTH - 3) + 10; $$0 = substr($$0, 1, RSTART + 1) x substr($$0, RSTART + RLENGTH - 1); moved = 1 } \
+	  { print }' $(LAYOUT_DEF_FILE) > $(HANDOFF_WORK)/bad_layout/demod.def
+	! cmp -s $(LAYOUT_DEF_FILE) $(HANDOFF_WORK)/bad_layout/demod.def
+	@if $(MAKE) --no-print-directory handoff_level LEVEL=$(LEVEL) LAYOUT_FINAL=$(HANDOFF_WORK)/bad_layout \
+	  HANDOFF_WORK=$(HANDOFF_WORK)/bad_layout/work HANDOFF=$(HANDOFF_WORK)/bad_layout/views; then \
+	  echo "handoff_bad_layout: the moved wire was not caught"; exit 1; \
+	else \
+	  test ! -e $(HANDOFF_WORK)/bad_layout/work/parasitics && \
+	  echo "handoff_bad_layout: the moved wire stops the build before its first session, as it must"; \
+	fi
+
 # GDS and netlist as the final stage wrote them
-HANDOFF_COPY_INPUTS := $(BUILD)/final/demod.gds $(BUILD)/final/demod.v
-$(HANDOFF_WORK)/copy/inputs.sha256: $(HANDOFF_COPY_INPUTS) FORCE
+HANDOFF_COPY_INPUTS := $(LAYOUT_FINAL)/demod.gds $(LAYOUT_FINAL)/demod.v
+$(HANDOFF_WORK)/copy/inputs.sha256: $(HANDOFF_WORK)/layout/sums.txt $(HANDOFF_COPY_INPUTS) FORCE
 	$(call stamp,copy,$(HANDOFF_COPY_INPUTS))
 
-$(HANDOFF)/$(TOP).gds: $(HANDOFF_WORK)/copy/inputs.sha256
+$(HANDOFF)/$(LEVEL).gds: $(HANDOFF_WORK)/copy/inputs.sha256
 	mkdir -p $(@D)
-	cp $(BUILD)/final/demod.gds $(HANDOFF)/$(TOP).gds
-	cp $(BUILD)/final/demod.v $(HANDOFF)/$(TOP).v
+	cp $(LAYOUT_FINAL)/demod.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(LAYOUT_FINAL)/demod.v $(HANDOFF)/$(LEVEL).v
 
-$(HANDOFF)/$(TOP).v: $(HANDOFF)/$(TOP).gds
+$(HANDOFF)/$(LEVEL).v: $(HANDOFF)/$(LEVEL).gds
 
 # Parasitics at each corner, from the final DEF; a SPEF whose unit line is not
 # found once stops the stage.
-HANDOFF_SPEF_INPUTS := $(BUILD)/final/demod.def flow/handoff_parasitics.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+HANDOFF_SPEF_INPUTS := $(LAYOUT_DEF_FILE) flow/handoff_parasitics.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	$(PLATFORM_DIR)/IHP_rcx_patterns.rules
-$(HANDOFF_WORK)/parasitics/inputs.sha256: $(HANDOFF_SPEF_INPUTS) FORCE
+$(HANDOFF_WORK)/parasitics/inputs.sha256: $(HANDOFF_WORK)/layout/sums.txt $(HANDOFF_SPEF_INPUTS) FORCE
 	$(call stamp,'$(HANDOFF_EXTRACT_VERSION)' $(foreach corner,$(CORNERS),$(corner)=$(CAP_SCALE_$(corner))),$(HANDOFF_SPEF_INPUTS))
 
-$(HANDOFF)/$(TOP)_slow.spef: $(HANDOFF_WORK)/parasitics/inputs.sha256
+$(HANDOFF)/$(LEVEL)_slow.spef: $(HANDOFF_WORK)/parasitics/inputs.sha256
 	mkdir -p $(@D)
-	DEF=$(BUILD)/final/demod.def SPEF=$(HANDOFF_WORK)/parasitics/nominal.spef \
+	DEF=$(LAYOUT_DEF_FILE) SPEF=$(HANDOFF_WORK)/parasitics/nominal.spef \
 	  $(HANDOFF_EXTRACT) flow/handoff_parasitics.tcl > $(HANDOFF_WORK)/parasitics/extract.log 2>&1 || \
 	  { tail -30 $(HANDOFF_WORK)/parasitics/extract.log; exit 1; }
 	test "$$(grep -c '^\*C_UNIT 1 PF$$' $(HANDOFF_WORK)/parasitics/nominal.spef)" = 1
 	$(foreach corner,$(CORNERS),sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(CAP_SCALE_$(corner)) PF/' \
-	  $(HANDOFF_WORK)/parasitics/nominal.spef > $(HANDOFF)/$(TOP)_$(corner).spef && \
-	  grep -q '^\*C_UNIT $(CAP_SCALE_$(corner)) PF$$' $(HANDOFF)/$(TOP)_$(corner).spef &&) true
+	  $(HANDOFF_WORK)/parasitics/nominal.spef > $(HANDOFF)/$(LEVEL)_$(corner).spef && \
+	  grep -q '^\*C_UNIT $(CAP_SCALE_$(corner)) PF$$' $(HANDOFF)/$(LEVEL)_$(corner).spef &&) true
 	rm $(HANDOFF_WORK)/parasitics/nominal.spef
 
-$(HANDOFF)/$(TOP)_typ.spef $(HANDOFF)/$(TOP)_fast.spef: $(HANDOFF)/$(TOP)_slow.spef
+$(HANDOFF)/$(LEVEL)_typ.spef $(HANDOFF)/$(LEVEL)_fast.spef: $(HANDOFF)/$(LEVEL)_slow.spef
 
 # LEF abstract
-HANDOFF_LEF_INPUTS := $(BUILD)/final/demod.odb flow/handoff.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
-$(HANDOFF_WORK)/abstract/inputs.sha256: $(HANDOFF_LEF_INPUTS) FORCE
+HANDOFF_LEF_INPUTS := $(LAYOUT_DEF_FILE) flow/handoff.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+$(HANDOFF_WORK)/abstract/inputs.sha256: $(HANDOFF_WORK)/layout/sums.txt $(HANDOFF_LEF_INPUTS) FORCE
 	$(call stamp,'$(LAYOUT_VERSION)',$(HANDOFF_LEF_INPUTS))
 
-$(HANDOFF)/$(TOP).lef: $(HANDOFF_WORK)/abstract/inputs.sha256
+$(HANDOFF)/$(LEVEL).lef: $(HANDOFF_WORK)/abstract/inputs.sha256
 	mkdir -p $(@D)
-	DATABASE=$(BUILD)/final/demod.odb LEF=$@ $(call handoff_layout,handoff,$(HANDOFF_WORK)/abstract/handoff.log)
+	DEF=$(LAYOUT_DEF_FILE) LEF=$@ $(call handoff_layout,handoff,$(HANDOFF_WORK)/abstract/handoff.log)
 
-# Liberty timing model of each corner, each in a session with that corner
-# alone, from the functional constraints without the inputs' driving cell
-HANDOFF_MODEL_INPUTS := $(BUILD)/final/demod.odb $(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef \
-	$(CORNER_LIBS_$(corner))) flow/handoff_model.tcl flow/constraints.tcl $(PLATFORM_DIR)/setRC.tcl $(SDC_FILES) \
-	$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
-$(HANDOFF_WORK)/models/inputs.sha256: $(HANDOFF_MODEL_INPUTS) FORCE
-	$(call stamp,'$(LAYOUT_VERSION)',$(HANDOFF_MODEL_INPUTS))
+# Liberty timing models of each mode and corner: the writer's model of each,
+# one corner a session, from the final DEF and the mode's constraints without
+# a driving cell; flat timing of the hand-off views; the models shifted to the
+# flat timing port by port; and each model checked in a chip-like top against
+# the flat timing, which is itself held to the sign-off run's figures. The
+# check must fail on the writer's models, on another mode's models, on another
+# corner's models and on budgets without the mean clock arrival. Sessions run
+# two at a time with two threads each.
+MODEL_WORK := $(HANDOFF_WORK)/models
+MODEL_TIMING := $(MODEL_WORK)/timing
+MODEL_LEVEL = --top $(LEVEL) --views $(HANDOFF) --work $(MODEL_WORK) --jobs 2
+MODEL_ARGS = $(MODEL_LEVEL) $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))')
+HANDOFF_MODEL_INPUTS := $(LAYOUT_DEF_FILE) $(HANDOFF)/$(LEVEL).v \
+	$(foreach corner,$(CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).spef $(CORNER_LIBS_$(corner))) \
+	$(foreach mode,$(MODES),$(HANDOFF)/$(LEVEL)_$(mode).sdc constraints/$(mode).sdc) constraints/common.sdc \
+	flow/handoff_model.tcl flow/handoff_flat.tcl flow/model_context.tcl flow/constraints.tcl \
+	scripts/model_timing.py scripts/model_top.py $(PLATFORM_DIR)/setRC.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	$(SIGNOFF_SLACKS)
+$(MODEL_WORK)/inputs.sha256: $(HANDOFF_WORK)/layout/sums.txt $(HANDOFF_MODEL_INPUTS) FORCE
+	$(call stamp,'$(LAYOUT_VERSION)' '$(HANDOFF_TIMER_VERSION)',$(HANDOFF_MODEL_INPUTS))
 
-$(HANDOFF)/$(TOP)_slow.lib: $(HANDOFF_WORK)/models/inputs.sha256
-	rm -rf $(MODEL_SDC)
-	mkdir -p $(MODEL_SDC) $(@D)
-	cp constraints/func.sdc $(MODEL_SDC)/func.sdc
-	grep -v '^set_driving_cell ' constraints/common.sdc > $(MODEL_SDC)/common.sdc
-	! grep -n 'driving_cell' $(MODEL_SDC)/func.sdc $(MODEL_SDC)/common.sdc
-	$(foreach corner,$(CORNERS),CORNER=$(corner) CORNER_LIBS='$(CORNER_LIBS_$(corner))' \
-	  DATABASE=$(BUILD)/final/demod.odb SDC=$(MODEL_SDC)/func.sdc SPEF=$(HANDOFF)/$(TOP)_$(corner).spef \
-	  LIBERTY=$(HANDOFF)/$(TOP)_$(corner).lib $(call handoff_layout,handoff_model,$(HANDOFF_WORK)/models/$(corner).log);)
+# The router's model sessions get two threads each (private: the stages
+# before keep theirs).
+$(MODEL_WORK)/passed: private THREADS := 2
+$(MODEL_WORK)/passed: $(MODEL_WORK)/inputs.sha256
+	rm -rf $(MODEL_WORK)/raw $(MODEL_WORK)/flat $(MODEL_WORK)/pinned $(MODEL_WORK)/context $(MODEL_WORK)/bad_* $(MODEL_TIMING)
+	python3 scripts/model_timing.py raw $(MODEL_ARGS) --def $(LAYOUT_DEF_FILE) --layout '$(LAYOUT)' --threads 2
+	python3 scripts/model_timing.py flat $(MODEL_ARGS)
+	python3 scripts/model_timing.py correct $(MODEL_ARGS) --def $(LAYOUT_DEF_FILE) --out $(MODEL_TIMING)
+	python3 scripts/model_timing.py check $(MODEL_ARGS) --models $(MODEL_TIMING) --report $(SIGNOFF_SLACKS) \
+	  > $(MODEL_WORK)/check.txt 2>&1 || { cat $(MODEL_WORK)/check.txt; exit 1; }
+	@tail -1 $(MODEL_WORK)/check.txt
+	$(call model_bad,raw,$(MODEL_ARGS) --models $(MODEL_WORK)/raw --pattern '{top}_{mode}_{corner}.lib')
+	$(call model_bad,mode,$(MODEL_ARGS) --models $(MODEL_TIMING) --mode shift --model-mode func)
+	$(call model_bad,corner,$(MODEL_LEVEL) --corner fast='$(CORNER_LIBS_fast)' --models $(MODEL_TIMING) --model-corner typ)
+	$(call model_bad,budgets,$(MODEL_ARGS) --models $(MODEL_TIMING) --raw-budgets)
+	touch $@
 
-$(HANDOFF)/$(TOP)_typ.lib $(HANDOFF)/$(TOP)_fast.lib: $(HANDOFF)/$(TOP)_slow.lib
+# A bad input of the context check, which must fail
+define model_bad
+@if python3 scripts/model_timing.py check $(2) --tag bad_$(1) --report $(SIGNOFF_SLACKS) \
+  > $(MODEL_WORK)/bad_$(1).txt 2>&1; then \
+  cat $(MODEL_WORK)/bad_$(1).txt; echo "handoff $(LEVEL): the context check passed on bad input $(1)"; exit 1; \
+else \
+  echo "handoff $(LEVEL): the context check fails on bad input $(1), as it must: $$(tail -1 $(MODEL_WORK)/bad_$(1).txt)"; \
+fi
+endef
+
+# Power of each mode by clock domain at each corner, from simulations of the
+# hand-off netlist (full load, scan shift at 25 MHz, one capture) on the
+# hand-off parasitics; each mode's timing model then gets the leakage and the
+# energy per rising edge of each clock pin, and is written as the view.
+POWER_WORK := $(HANDOFF_WORK)/power
+MODEL_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(LEVEL)_$(mode)_$(corner).lib))
+HANDOFF_POWER_INPUTS := $(HANDOFF)/$(LEVEL).v $(foreach corner,$(CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).spef \
+	$(CORNER_LIBS_$(corner))) $(foreach mode,$(MODES),$(HANDOFF)/$(LEVEL)_$(mode).sdc) \
+	scripts/handoff_power.sh flow/handoff_power.tcl scripts/scan_trace.py tools/simulator.sh \
+	tests/power_tb.sv tests/shift_power_tb.sv tests/capture_power_tb.sv \
+	$(sort $(wildcard tests/cases/workload/* tests/cases/eight/workload/*))
+$(POWER_WORK)/inputs.sha256: $(HANDOFF_WORK)/layout/sums.txt $(HANDOFF_POWER_INPUTS) FORCE
+	$(call stamp,'$(HANDOFF_TIMER_VERSION)',$(HANDOFF_POWER_INPUTS))
+
+$(POWER_WORK)/passed: $(POWER_WORK)/inputs.sha256
+	rm -rf $(POWER_WORK)/func $(POWER_WORK)/shift $(POWER_WORK)/capture
+	scripts/handoff_power.sh --top $(LEVEL) --handoff $(HANDOFF) --out $(POWER_WORK) --jobs $(THREADS) \
+	  > $(POWER_WORK)/power.txt 2>&1 || { tail -20 $(POWER_WORK)/power.txt; exit 1; }
+	@tail -1 $(POWER_WORK)/power.txt
+	touch $@
+
+MODEL_POWER_INPUTS := $(MODEL_WORK)/passed $(POWER_WORK)/passed scripts/model_power.py
+$(HANDOFF_WORK)/views/inputs.sha256: $(MODEL_POWER_INPUTS) FORCE
+	$(call stamp,views,$(MODEL_POWER_INPUTS))
+
+$(HANDOFF)/$(LEVEL)_func_slow.lib: $(HANDOFF_WORK)/views/inputs.sha256
+	$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),python3 scripts/model_power.py \
+	  $(MODEL_TIMING)/$(LEVEL)_$(mode)_$(corner).timing.lib --power $(POWER_WORK)/$(mode)_$(corner).json \
+	  --top $(LEVEL) --out $(HANDOFF)/$(LEVEL)_$(mode)_$(corner).lib &&)) true
+
+$(filter-out $(HANDOFF)/$(LEVEL)_func_slow.lib,$(MODEL_VIEWS)): $(HANDOFF)/$(LEVEL)_func_slow.lib
+
+# The finished models in the chip-like top: the context check of their timing,
+# and their power against the flat figures of each mode, pin by pin, with the
+# power check's bad inputs (each pin's energy left out, and energy moved)
+MODEL_CHECK_INPUTS := $(MODEL_VIEWS) scripts/model_timing.py scripts/model_top.py flow/model_context.tcl \
+	scripts/model_power_check.py flow/model_power.tcl $(SIGNOFF_SLACKS)
+$(HANDOFF_WORK)/models_check/inputs.sha256: $(MODEL_CHECK_INPUTS) FORCE
+	$(call stamp,'$(HANDOFF_TIMER_VERSION)',$(MODEL_CHECK_INPUTS))
+
+$(HANDOFF_WORK)/models_check/passed: $(HANDOFF_WORK)/models_check/inputs.sha256
+	python3 scripts/model_timing.py check $(MODEL_ARGS) --models $(HANDOFF) --pattern '{top}_{mode}_{corner}.lib' \
+	  --tag views --report $(SIGNOFF_SLACKS) > $(MODEL_WORK)/views.txt 2>&1 || { cat $(MODEL_WORK)/views.txt; exit 1; }
+	@tail -1 $(MODEL_WORK)/views.txt
+	rm -rf $(POWER_WORK)/check
+	python3 scripts/model_power_check.py --top $(LEVEL) --netlist $(HANDOFF)/$(LEVEL).v --timing $(MODEL_TIMING) \
+	  --power $(POWER_WORK) --models $(HANDOFF) --out $(POWER_WORK)/check > $(POWER_WORK)/check.txt 2>&1 || \
+	  { cat $(POWER_WORK)/check.txt; exit 1; }
+	@tail -1 $(POWER_WORK)/check.txt
+	touch $@
 
 # Constraints of each mode, as the flow's timing reads them, on the hand-off
 # parasitics
-HANDOFF_SDC_INPUTS := $(BUILD)/final/demod.odb $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef \
+HANDOFF_SDC_INPUTS := $(LAYOUT_DEF_FILE) $(HANDOFF)/$(LEVEL)_slow.spef $(HANDOFF)/$(LEVEL)_fast.spef \
 	flow/handoff_sdc.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) constraints/shift.sdc constraints/capture.sdc $(KIT_FILES)
-$(HANDOFF_WORK)/constraints/inputs.sha256: $(HANDOFF_SDC_INPUTS) FORCE
+$(HANDOFF_WORK)/constraints/inputs.sha256: $(HANDOFF_WORK)/layout/sums.txt $(HANDOFF_SDC_INPUTS) FORCE
 	$(call stamp,'$(LAYOUT_VERSION)',$(HANDOFF_SDC_INPUTS))
 
-$(HANDOFF)/$(TOP)_func.sdc: $(HANDOFF_WORK)/constraints/inputs.sha256
+$(HANDOFF)/$(LEVEL)_func.sdc: $(HANDOFF_WORK)/constraints/inputs.sha256
 	mkdir -p $(@D)
-	$(foreach mode,$(MODES),DATABASE=$(BUILD)/final/demod.odb SDC=constraints/$(mode).sdc \
-	  SPEF_SLOW=$(HANDOFF)/$(TOP)_slow.spef SPEF_FAST=$(HANDOFF)/$(TOP)_fast.spef \
-	  OUT_SDC=$(HANDOFF)/$(TOP)_$(mode).sdc $(call handoff_layout,handoff_sdc,$(HANDOFF_WORK)/constraints/$(mode).log) && \
-	  grep -q '^create_clock ' $(HANDOFF)/$(TOP)_$(mode).sdc &&) true
+	$(foreach mode,$(MODES),DEF=$(LAYOUT_DEF_FILE) SDC=constraints/$(mode).sdc \
+	  SPEF_SLOW=$(HANDOFF)/$(LEVEL)_slow.spef SPEF_FAST=$(HANDOFF)/$(LEVEL)_fast.spef \
+	  OUT_SDC=$(HANDOFF)/$(LEVEL)_$(mode).sdc $(call handoff_layout,handoff_sdc,$(HANDOFF_WORK)/constraints/$(mode).log) && \
+	  grep -q '^create_clock ' $(HANDOFF)/$(LEVEL)_$(mode).sdc &&) true
 
-$(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF)/$(TOP)_capture.sdc: $(HANDOFF)/$(TOP)_func.sdc
+$(HANDOFF)/$(LEVEL)_shift.sdc $(HANDOFF)/$(LEVEL)_capture.sdc: $(HANDOFF)/$(LEVEL)_func.sdc
 
 # Ports and layers of the LEF against the RTL and pins and sides against the
 # final DEF, ports of the netlist and the models, the corners' clock-to-output,
-# and each mode's SDC read with the netlist at each corner
-HANDOFF_CHECK_INPUTS := flow/check_handoff.py flow/handoff_sdc_load.tcl rtl/demod.sv $(BUILD)/final/demod.def \
+# and each mode's SDC read with the netlist at each corner. The layout's
+# checksums are taken again from the files that the sessions read, and go with
+# those of the views into the level's manifest.
+HANDOFF_CHECK_INPUTS := flow/check_handoff.py flow/handoff_sdc_load.tcl rtl/demod.sv $(LAYOUT_DEF_FILE) \
 	$(HANDOFF_VIEWS) $(foreach corner,$(CORNERS),$(CORNER_LIBS_$(corner)))
-$(HANDOFF_WORK)/check/inputs.sha256: $(HANDOFF_CHECK_INPUTS) FORCE
+$(HANDOFF_WORK)/check/inputs.sha256: $(HANDOFF_WORK)/layout/sums.txt $(HANDOFF_CHECK_INPUTS) FORCE
 	$(call stamp,'$(HANDOFF_TIMER_VERSION)',$(HANDOFF_CHECK_INPUTS))
 
-$(HANDOFF_WORK)/check/passed: $(HANDOFF_WORK)/check/inputs.sha256
-	python3 flow/check_handoff.py views --top $(TOP) rtl/demod.sv $(HANDOFF)/$(TOP).lef $(BUILD)/final/demod.def \
-	  $(HANDOFF)/$(TOP).v $(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) > $(@D)/check.txt 2>&1 || \
+$(HANDOFF_WORK)/check/passed: $(HANDOFF_WORK)/check/inputs.sha256 $(HANDOFF_WORK)/models_check/passed
+	python3 flow/check_handoff.py views --top $(LEVEL) rtl/demod.sv $(HANDOFF)/$(LEVEL).lef $(LAYOUT_DEF_FILE) \
+	  $(HANDOFF)/$(LEVEL).v $(foreach corner,$(CORNERS),$(HANDOFF)/$(LEVEL)_func_$(corner).lib) > $(@D)/check.txt 2>&1 || \
 	  { cat $(@D)/check.txt; exit 1; }
-	python3 flow/check_handoff.py sdc --top $(TOP) --logs $(@D)/sdc \
+	python3 flow/check_handoff.py ports --top $(LEVEL) $(HANDOFF)/$(LEVEL).v $(MODEL_VIEWS) >> $(@D)/check.txt 2>&1 || \
+	  { cat $(@D)/check.txt; exit 1; }
+	python3 flow/check_handoff.py sdc --top $(LEVEL) --logs $(@D)/sdc \
 	  $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))') \
-	  $(HANDOFF)/$(TOP).v $(foreach mode,$(MODES),$(HANDOFF)/$(TOP)_$(mode).sdc) >> $(@D)/check.txt 2>&1 || \
+	  $(HANDOFF)/$(LEVEL).v $(foreach mode,$(MODES),$(HANDOFF)/$(LEVEL)_$(mode).sdc) >> $(@D)/check.txt 2>&1 || \
 	  { cat $(@D)/check.txt; exit 1; }
 	@cat $(@D)/check.txt
+	$(call check_layout,after the sessions)
+	{ echo "# sha256 of the hand-off views of $(LEVEL) and of the layout of run $(LAYOUT_RUN) that they were written from"; \
+	  cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)) && cd $(CURDIR)/$(dir $(LAYOUT_DEF_FILE)) && \
+	  sha256sum $(notdir $(LAYOUT_FILES)) | sed 's/  /  layout\//'; } > $(HANDOFF)/$(LEVEL).sha256
 	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{printf "handoff: %s %d bytes\n", $$NF, $$5}'
 	touch $@
 
@@ -372,7 +527,7 @@ $(HANDOFF_WORK)/check/passed: $(HANDOFF_WORK)/check/inputs.sha256
 #   make handoff_timing SIGNOFF_REPORT=build/signoff/demod8/report.json
 handoff_timing: $(HANDOFF_WORK)/check/passed
 	@test -n "$(SIGNOFF_REPORT)" || { echo "handoff_timing: give SIGNOFF_REPORT=build/signoff/RUN/report.json"; exit 1; }
-	python3 scripts/handoff_timing.py --report $(SIGNOFF_REPORT) --out $(HANDOFF_WORK)/timing --threads $(THREADS) --top $(TOP) \
+	python3 scripts/handoff_timing.py --report $(SIGNOFF_REPORT) --out $(HANDOFF_WORK)/timing --threads $(THREADS) --top $(LEVEL) \
 	  $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))') $(HANDOFF)
 
 # Whole sign-off of demod8: the layout, the sign-off command and the project's

@@ -6,7 +6,7 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-read_db $::env(DATABASE)
+read_def $::env(DEF)
 
 write_abstract_lef -bloat_occupied_layers $::env(LEF)
 

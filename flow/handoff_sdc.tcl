@@ -3,7 +3,7 @@
 # clock arrival, readable without the project's Tcl
 
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(DATABASE)
+read_def $::env(DEF)
 
 # The register nearest the mean arrival is chosen on the hand-off parasitics.
 # Without them the wires were left out, and the register chosen was clocked 50

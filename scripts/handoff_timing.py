@@ -43,7 +43,10 @@ def time_one(views, top, mode, corner, liberty, out):
 
 
 def signoff_figures(path):
-    figures = json.load(open(path))["figures"]
+    content = json.load(open(path))
+    if "worst_slack_ns" in content:
+        return {tuple(key.split()): float(value) for key, value in content["worst_slack_ns"].items()}
+    figures = content["figures"]
     found = {}
     for key, value in figures.items():
         named = re.match(r"(setup|hold)_slack_([a-z]+)_([a-z]+)_\w+_ns$", key)
@@ -56,7 +59,7 @@ def signoff_figures(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views", help="folder of the hand-off views")
-    parser.add_argument("--report", required=True, help="report.json of a whole sign-off run on the same layout")
+    parser.add_argument("--report", required=True, help="report.json of a sign-off run on the same layout, or its slacks file in runs/")
     parser.add_argument("--corner", action="append", required=True, metavar="NAME=LIBERTY FILES")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
