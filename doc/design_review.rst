@@ -11,7 +11,10 @@ gating of release 1.2 was reviewed against the requirements and the plan
 before its design, and cases P1 to P5 came from that review. The
 eight-channel derivative was reviewed against the requirements, the plan and
 the project's documents, RTL, layout scripts and run records before its slot
-study, and cases D1 to D3 came from that review.
+study, and cases D1 to D3 came from that review. The hand-off models of both
+levels were reviewed against the requirements, the integration notes, the
+model and constraint scripts, the idle power script and the timer's model
+writer before they were built, and cases H1 to H7 came from that review.
 Bench runs are named by their ``+test`` argument.
 
 ======  ========  ===========================================  ===============================================  ==============================
@@ -104,4 +107,39 @@ D3      serious   Eight rings in one column nearly set the     One column of fou
                   die height, and two columns leave 942 of     and channels shrink before the die grows; the    derivative's placed and final
                   2,556 um of core width for logic needing     outline comes from the netlist at 53% and 1.6:1  layouts, with global routing
                   about 1,240                                  (gaps 17.2 um at 69,247 cells)                   overflow at channel mouths
+H1      serious   A session holding only the model cannot      Each model session applies every budget plus     context check in ``make
+                  apply the port budgets, which count from     that clock's mean register arrival for the       handoff`` (run v1), and the
+                  the mean register arrival inside the         mode and corner, measured in the flat session    same check with the raw
+                  block: every port slack moves by the mean    on the hand-off SPEF (output budgets less it);   budgets failing
+                  insertion delay, 0.5 to 2.3 ns               the figures are in each model's header and
+                                                               the integration notes
+H2      serious   The model writer drops the 5% derates,       Every clocked port's arcs are shifted to flat    context check, never
+                  keeps early arcs nearly equal to late        timing with derates, the late groups from        optimistic and at most 10 ps
+                  ones and sets checks at zero slew, so the    setup and the early ones from hold, 1 ps         under flat timing per port
+                  raw models read up to 0.15 ns optimistic     under flat timing; the chip applies no derate    group; the writer's models
+                                                               to the block's cell                              fail it (run v1)
+H3      serious   Sign-off keeps one worst setup and hold      A flat session of the hand-off netlist, SPEF     per-group table of both
+                  per mode and corner, mostly internal, so     and SDC gives every port group's reference,      levels (run record *Timing
+                  it is no reference per port group;           and is held to sign-off's 18 figures within      models per mode and
+                  release 1.2's report was not kept            0.01 ns; release 1.2's rebuilt layout got a      corner*); run r12t
+                                                               sign-off timing run (r12t)
+H4      serious   A power check on the total cannot fail       Power per clock domain on the flat layout,       power check in ``make
+                  when a small pin's energy is left out or     SRAM ports by their own clock; each pin's        handoff`` (run v1), with
+                  put on the wrong pin (pclk in func,          energy times its frequency within 2% of its      each pin's energy left out
+                  clk_core and clk_fe in shift)                domain, and one session at other frequencies     in turn and energy moved
+                                                                                                                between pins, all failing
+H5      serious   No checksum of d2's final DEF is recorded,   d2's commit rebuilt in its own tree (``make      ``make release
+                  so "equal to d2's" would compare the         release RELEASE=d2``) gives the checksum, run    RELEASE=d2``, run d3's
+                  layout with itself                           d3 ties it to d2 by the record check; the        record check and
+                                                               hand-off build compares the files its sessions   ``layout_d2``, and
+                                                               read before and after them                       ``make handoff_bad_layout``
+H6      serious   The capture clocks toggle at their full      Energy per OCC pulse per domain from a capture   power check: the capture
+                  rate while the OCC passes two pulses per     simulation of the final netlist on the final     model at two pulses per
+                  pattern, so a power tool charging each pin   parasitics; the notes tell the chip to set       pattern within 2% of the
+                  edge overstates capture power; no capture    each capture pin to two pulses per pattern       simulation's average, and
+                  figure existed                                                                                at full rate disagreeing
+H7      serious   Release 1.2's views were built by its own    The current tree's scripts build both levels,    ``make handoff`` for both
+                  tree's scripts, func only; the checksum      each session reads the checked DEF, and a        levels (run v1), and
+                  covered the DEF while the models and LEF     changed DEF, GDS or netlist stops the build      ``make handoff_bad_layout``
+                  were read from the database
 ======  ========  ===========================================  ===============================================  ==============================

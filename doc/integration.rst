@@ -87,22 +87,47 @@ View                           Contents
 GDS                            the routed block, merged with the kit's cells and SRAMs
 LEF                            outline, pins, obstructions on Metal1 to Metal5 and the
                                TopMetal1 supply pins
-Liberty                        timing model of func mode at the slow, typical and fast
-                               corners
+Liberty                        timing model of each mode (func, shift, capture) at the
+                               slow, typical and fast corners, with leakage and the
+                               energy per edge of each clock pin
 Verilog netlist                the final netlist with scan chains
 SPEF                           extracted parasitics at each corner
 SDC                            one file per mode (func, shift, capture)
+Checksums                      ``<level>.sha256``: every view and the layout files they
+                               were written from
 =============================  ======================================================
 
-The views of ``demod`` are built in the tree of its release commit, which
-``make release RELEASE=1.2`` writes into ``build/release-1.2``. There ``make
-RELEASE=1.2 handoff`` builds every view into ``build/demod-1.2/handoff`` and
-checks them against each other. The LEF's pins, their sides and shapes must
-equal the final DEF's, the Liberty pins must equal the netlist's ports, and each
-mode's SDC must read with the netlist at every corner without a warning or a
-query that matches nothing. The LEF blocks Metal1 to Metal5 over the whole block,
-so the chip routes over it on TopMetal2 only and reaches VDD and VSS on the
-TopMetal1 stripes.
+``make handoff`` builds the views of both levels with one set of scripts:
+those of ``demod8`` into ``build/demod8/handoff`` from the checkout's final
+layout, and those of ``demod`` into ``build/handoff-1.2`` from release 1.2's
+final layout, which ``make release RELEASE=1.2`` rebuilds from its commit. The
+level and its ports come from the netlist. Every session reads the layout from
+its final DEF, never from a database. Before the first session and again after
+the last one, the build compares the DEF, the GDS and the netlist with the
+signed-off layout's checksums and stops on any difference. On a copy whose DEF
+has one signal wire moved by 10 database units it stops before its first
+session (``make handoff_bad_layout``).
+
+==========  ===========================  ===================  ===========================
+Level       Layout                       Final DEF, sha256    Recorded from
+==========  ===========================  ===================  ===========================
+``demod``   release 1.2, commit 66f0f11  3a4b05ca...          run r12, and every rebuild
+``demod8``  commit a381c31               5d4b5228...          a rebuild of run d2's
+                                                              commit (``make release
+                                                              RELEASE=d2``), tied to d2
+                                                              by run d3
+==========  ===========================  ===================  ===========================
+
+Run d2's build folder was not part of its record. Its commit rebuilt in a tree
+of its own gives the DEF above, and so does this checkout. Run d3 is a whole
+sign-off of that layout from a clean checkout whose record check compared
+every main figure with d2's (section Eight-channel derivative).
+
+The LEF's pins, their sides and shapes must equal the final DEF's, the Liberty
+pins must equal the netlist's ports, and each mode's SDC must read with the
+netlist at every corner without a warning or a query that matches nothing. The
+LEF blocks Metal1 to Metal5 over the whole block, so the chip routes over it on
+TopMetal2 only and reaches VDD and VSS on the TopMetal1 stripes.
 
 The SPEF files are the sign-off extraction itself. The final layout is extracted
 once with the kit's rules and the kit's layer and via resistances, and the
@@ -116,19 +141,103 @@ to the clock arrival at one register near the mean of its domain
 hand-off file uses one register for both, so a port path can read a few
 picoseconds apart from sign-off.
 
-The Liberty views are written one corner per session, from constraints without a
-driving cell on the inputs, so the fast view carries fast clock-to-output times.
-They model func mode only. No arc refers to scan_clk, so shift and capture are
-not in them, and test_mode, scan_en and the OCC enables carry no timing. The scan
-ports appear as in func mode, scan_in with a setup check against the functional
-clock of its chain and scan_out with a clock-to-output from it, without the
-tester timing of the test modes. The views carry no power.
+Liberty models
+~~~~~~~~~~~~~~
 
-The scan ports are therefore timed in shift mode from the netlist, the SPEF and
-``demod_shift.sdc``, which gives scan_in and scan_out input and output delays
-against scan_clk with hold checked (see Test below). At the chip level that is
-flat timing, with each engine's netlist and ``read_spef -path`` for its
-instance. On the block alone it is a session such as:
+Each level has nine models, one for each mode at each corner. The file
+``<level>_<mode>_<corner>.lib`` holds the library ``<level>_<mode>_<corner>``
+with one cell named as the level, so ``demod_shift_fast.lib`` times the scan
+ports of ``demod`` against scan_clk at the fast corner. A chip session loads
+the model of the mode it times, at the corner of its own libraries, and only
+that one for each engine. Each model states its mode's constant pins in its
+header and at each such pin.
+
+=======  ====================================  =====================================
+Mode     Clocks at the block's pins            Pins held constant
+=======  ====================================  =====================================
+func     clk_core, clk_fe, pclk                test_mode, scan_en, occ_core_en and
+                                               occ_fe_en at 0
+shift    scan_clk, clk_core, clk_fe            test_mode and scan_en at 1
+capture  clk_core, clk_fe, scan_clk            test_mode at 1, scan_en at 0
+=======  ====================================  =====================================
+
+In shift the tester ports are scan_in, timed with setup and hold against
+scan_clk, and scan_out, timed clock-to-output from it. In capture the APB ports
+are timed against scan_clk, which clocks the pclk domain there, and clk_core and
+clk_fe reach their registers through the OCCs.
+
+Each model is written from the final DEF with that corner's libraries alone and
+the mode's constraints without a driving cell. The writer leaves out the 5%
+early and late derates. On the block's own clock tree, up to 2.2 ns long at
+slow, they are worth up to 0.15 ns, so the arcs of every clocked port are then
+shifted until the model gives the same setup and hold slack as flat timing of
+the hand-off netlist, SPEF and SDC, 1 ps tighter. The derates are therefore in
+the arcs, and the chip must apply no timing derate to the block's cell. An
+output has two clock-to-output groups: the one with an ``sdf_cond`` holds the
+early times, which the timer takes for hold, and the other the late times for
+setup. Pin capacitance is the port net's load as laid out, and an output's
+max_capacitance is what its driver allows beyond the net it already has.
+The correction is exact for the interface's driver (``sg13g2_buf_2``) and
+load (20 fF). At another slew or load the tables keep the writer's slopes,
+which lack the 5% derate, a few picoseconds at most.
+
+The port budgets of the interface count from the mean clock arrival at the
+registers. With the clocks propagated from the block's pins, an input delay is
+the budget plus that mean arrival, and an output delay the budget less it. The
+mean arrivals in ns, which each model also states in its header:
+
+=======  ========  ===========  =====  =====  ==========  =====  =====
+Mode     Clock     demod8 slow  Typ    Fast   demod slow  Typ    Fast
+=======  ========  ===========  =====  =====  ==========  =====  =====
+func     clk_core  2.157        1.376  0.936  2.120       1.358  0.928
+func     clk_fe    1.685        1.083  0.742  1.682       1.066  0.714
+func     pclk      1.075        0.670  0.445  0.933       0.586  0.389
+shift    scan_clk  2.159        1.382  0.948  2.152       1.379  0.946
+capture  scan_clk  2.080        1.320  0.895  2.159       1.369  0.929
+=======  ========  ===========  =====  =====  ==========  =====  =====
+
+A chip session with one ``demod`` engine in func mode at the slow corner, here
+for ``sym_ready`` and the symbol outputs:
+
+.. code-block:: tcl
+
+   read_liberty sg13g2_stdcell_slow_1p08V_125C.lib
+   read_liberty demod_func_slow.lib
+   read_verilog chip.v
+   link_design chip
+   create_clock -name clk_core -period 7.272 [get_ports clk_core]
+   set_propagated_clock [all_clocks]
+   set_case_analysis 0 [get_ports {test_mode scan_en occ_core_en occ_fe_en}]
+   set_input_delay -clock clk_core -max [expr {3.3 + 2.120}] [get_ports sym_ready]
+   set_input_delay -clock clk_core -min [expr {0.0 + 2.120}] [get_ports sym_ready]
+   set_output_delay -clock clk_core -max [expr {2.9 - 2.120}] [get_ports {sym_valid sym_tag* sym_i* sym_q*}]
+   set_output_delay -clock clk_core -min [expr {0.0 - 2.120}] [get_ports {sym_valid sym_tag* sym_i* sym_q*}]
+   report_checks -path_delay min_max -through [get_pins u_demod/sym_ready]
+
+The models hold no path inside the block: register-to-register timing and the
+crossings are signed off with the block. Ports bounded only by ``set_max_delay
+-ignore_clock_latency`` in a mode (the resets and scan ports in func, the
+functional ports, resets and OCC enables in shift, and the sample, symbol,
+scan, reset and OCC enable ports in capture) keep the writer's arcs without
+correction, and the model says so at each such pin. paddr[1:0] and
+pwdata[31:26] reach no cell.
+
+Each model is checked in context by ``make handoff``: the model alone in a
+chip-like top with one instance, the mode's clocks, constants and port budgets
+counted from the mean arrival, against flat timing of the hand-off netlist,
+SPEF and SDC of the same mode and corner. The flat sessions must give
+sign-off's worst setup and hold of each mode and corner within 0.01 ns, against
+run d2 for ``demod8`` and against run r12t, a sign-off timing run on the rebuilt
+release 1.2 layout, for ``demod``. Every port group must read at most 10 ps
+under flat timing and never over it. In hand-off run v1 every port read 1 ps
+under flat timing, and every flat worst figure was within 0.8 ps of sign-off.
+The check fails on the writer's own models, on another mode's models, on
+another corner's models and on budgets without the mean arrival. The figures
+of every group, mode and corner are in the run record *Timing models per mode
+and corner*.
+
+Flat timing with the netlist, the SPEF and the SDC of a mode remains the
+reference. On the block alone it is a session such as:
 
 .. code-block:: tcl
 
@@ -141,27 +250,6 @@ instance. On the block alone it is a session such as:
    read_spef demod_slow.spef
    report_checks -path_delay min_max -from [get_ports scan_in*]
    report_checks -path_delay min_max -to [get_ports scan_out*]
-
-Timed this way in every mode, the views agree with the sign-off run of the same
-layout (``make handoff_timing``). Worst slack in ns:
-
-=======  ======  ============  ===============  ===========  ==============
-Mode     Corner  Setup, views  Setup, sign-off  Hold, views  Hold, sign-off
-=======  ======  ============  ===============  ===========  ==============
-func     slow    +0.242        +0.242           +0.327       +0.333
-func     typ     +1.893        +1.894           +0.202       +0.200
-func     fast    +2.552        +2.552           +0.106       +0.106
-shift    slow    +4.865        +4.865           +0.317       +0.317
-shift    typ     +5.698        +5.698           +0.173       +0.173
-shift    fast    +6.142        +6.142           +0.060       +0.060
-capture  slow    +0.242        +0.242           +0.333       +0.333
-capture  typ     +2.838        +2.838           +0.210       +0.210
-capture  fast    +4.309        +4.309           +0.106       +0.106
-=======  ======  ============  ===============  ===========  ==============
-
-Every figure that differs is a port path (``fe_tag``, ``sym_ready``). The
-Liberty clock-to-output of ``sym_valid`` in r1 was 3.42, 2.11 and 1.37 ns at slow,
-typical and fast.
 
 Pins
 ----
@@ -288,6 +376,14 @@ B (0x000FA182, release once visit 158 has been read) for 64-QAM and for
 needs release 1.1, in which a ``KI_T`` change leaves the timing frequency in
 place.
 
+Software does not know the offset, so a 256-QAM channel starts with procedure
+A. If the soft MER has not reached the lock threshold once visit 271 has been
+read, software writes ``CH_CFGn`` with ENABLE 0, writes ``LOOP`` 0x000FA182,
+writes ``CH_CFGn`` again with the starting GAIN, QAM256 and ENABLE, and runs
+procedure B from the level step on, with visits counted from the new enable.
+The channel restarts from its initial context, as at a first enable. A 64-QAM
+channel uses procedure B from the enable.
+
 Overflow of a ring and samples with a tag of 6 or 7 set sticky flags in
 ``STATUS``, which ``CLEAR`` clears and ``irq`` reports as ``IRQ_EN`` allows.
 
@@ -298,9 +394,10 @@ The block's grid uses Metal5 and TopMetal1. VDD and VSS pins are TopMetal1
 stripes, which the chip connects from TopMetal2.
 
 The figures below are for one engine at the typical corner (1.20 V, 25 C),
-func mode, with the final layout's extracted parasitics and activity from
-simulation without cell delays, so glitch power is left out. The own script's
-standard-cell figures leave the SRAMs out; they are given apart.
+func mode unless the row names a test mode, with the final layout's extracted
+parasitics and activity from simulation without cell delays, so glitch power
+is left out. The own script's standard-cell figures leave the SRAMs out; they
+are given apart.
 
 =====================================  ==================  ===========  ==============================================
 Mode                                   Standard cells      SRAMs        Run
@@ -316,7 +413,21 @@ Idle                                   9.140 mW            0.001 mW     same scr
                                                                         clocks running at the pins, no samples,
                                                                         ``sym_ready`` high, APB idle; 13.3% of full
                                                                         load (limit 15%)
+Scan shift at 25 MHz                   27.244 mW           0.530 mW     own power script on the hand-off views of
+                                                                        1.2 (command A below): random data into
+                                                                        every chain, clk_core and clk_fe running
+Capture, average over a pattern        70.89 uW            3.24 uW      same script: both OCCs give their two
+                                                                        pulses and scan_clk two, once every 43.0 us
+                                                                        (1,073 shift and 2 capture cycles)
 =====================================  ==================  ===========  ==============================================
+
+Command A is ``scripts/handoff_power.sh --top demod --handoff
+build/handoff-1.2 --out build/handoff-1.2-work/power``, which ``make handoff``
+runs (run v1). It simulates the final netlist in each mode, measures the power of every instance on the hand-off SPEF and
+assigns it to the clock that switches it (run record *Power by clock domain
+and the hand-off power models*). Its full-load run gives 68.117 mW in
+standard cells on the hand-off SPEF, 0.6% below the own idle script's figure
+on the flow's SPEF.
 
 One channel costs more than a sixth of full load because the core runs its
 pipeline, trees and context swaps for every visit whatever the number of
@@ -331,6 +442,54 @@ pin stripes.
 
 The drop is the block's alone; the chip's grid down to the TopMetal1 stripes
 adds its own, within the chip's share of the budget.
+
+Power in the Liberty models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty model of each mode and corner carries the block's power in two
+parts. ``cell_leakage_power`` is the leakage of the standard cells and SRAMs.
+Each clock pin has an ``internal_power`` group whose ``rise_power`` is the
+energy per rising edge in pJ, with ``fall_power`` 0, so a power tool charges
+that energy at the pin's edge rate. The energy of a pin is the power of its
+clock domain on the flat layout divided by the clock's frequency. In shift,
+clk_core and clk_fe reach only the OCCs' control flops, which is why their
+energy is small. The func and shift models then give the mode's power with
+the clocks at their constrained periods, and at other frequencies in
+proportion.
+
+The capture model carries the energy of one capture pulse on clk_core, clk_fe
+and scan_clk, and the scan_clk energy includes the fall and rise of
+``scan_en`` around the capture. Give each of these pins an activity of two
+pulses per pattern, not its clock frequency. A pattern takes 1,234 shift and 2
+capture cycles of scan_clk in ``demod8`` (49.44 us) and 1,073 and 2 in
+``demod`` (43.00 us). OpenSTA takes a clock pin's activity from its clock and
+ignores ``set_power_activity`` on it, so in such a session the capture pins
+get no ``create_clock`` and ``set_power_activity -input_ports clk_core
+-density`` 4 / T, with T the pattern length in ns (two rises and two falls).
+At their full clock frequencies the capture model overstates capture power
+more than 2,000 times.
+
+Energy per rising edge at the typical corner in pJ (capture: per pulse), and
+leakage in uW:
+
+=========  ========  =======  =======  ========  =======  =======
+Pin        ``demod``                     ``demod8``
+---------  --------------------------  --------------------------
+\          func      shift    capture  func      shift    capture
+=========  ========  =======  =======  ========  =======  =======
+clk_core   441.73    1.17     1017.66  521.51    1.16     1036.83
+clk_fe     87.07     0.98     183.16   102.55    1.21     175.96
+pclk       7.35      \-       \-       7.86      \-       \-
+scan_clk   \-        1099.79  77.09    \-        1208.20  83.28
+Leakage    14.64     14.73    14.68    16.66     16.77    16.72
+=========  ========  =======  =======  ========  =======  =======
+
+``scripts/model_power_check.py`` times each model alone in a chip-like top
+and compares its power with the flat figures: the mode's total, each clock
+pin with only its clock toggling, every clock 20% slower, and for capture the
+session at full clock frequency, which must disagree. It also checks that a
+model with any one pin's energy left out, or with one pin's power moved to
+another, fails.
 
 Eight-channel derivative
 ------------------------
@@ -363,26 +522,28 @@ Hand-off views
 ~~~~~~~~~~~~~~
 
 ``make handoff`` builds the views of ``demod8`` from the checkout into
-``build/demod8/handoff``, with the same checks as those of ``demod``. They are
-named after the level:
+``build/demod8/handoff``, with the same scripts and checks as those of
+``demod``. They are named after the level:
 
 =============================  ======================================================
 View                           Files
 =============================  ======================================================
 GDS                            ``demod8.gds``
 LEF                            ``demod8.lef``
-Liberty                        ``demod8_slow.lib``, ``demod8_typ.lib``, ``demod8_fast.lib``
+Liberty                        ``demod8_MODE_CORNER.lib`` for MODE func, shift or
+                               capture and CORNER slow, typ or fast
 Verilog netlist                ``demod8.v``, top module ``demod8``
 SPEF                           ``demod8_slow.spef``, ``demod8_typ.spef``,
                                ``demod8_fast.spef``
 SDC                            ``demod8_func.sdc``, ``demod8_shift.sdc``,
                                ``demod8_capture.sdc``
+Checksums                      ``demod8.sha256``
 =============================  ======================================================
 
 Every view is new. A timing session like the one under Views reads
 ``demod8.v``, links ``demod8`` and takes the SDC and SPEF of ``demod8``. In run d2
 the views, timed alone, gave the 18 figures of sign-off within 0.01 ns
-(``make handoff_timing``).
+(``make handoff_timing``), and so they did in run d3.
 
 Registers and software
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -431,19 +592,34 @@ equalizer has converged, and the track setting then shrinks the constellation.
 The threshold on the 256-QAM grid stays at 27 dB. The 25 dB threshold changes
 nothing in ``demod``, so software can use it for both engines.
 
-In the reference model, 32 cold starts at 3 kHz lock as follows (run record
-*Cold starts at eight channels*). The RTL of ``demod8`` has not run them.
+The fallback from A to B of section Software bring-up is the same for both
+engines, with the restart after visit 271.
 
-=========  =========  =========================  ==========  ===========
-Signal     Offset     Procedure                  ``demod``   ``demod8``
-=========  =========  =========================  ==========  ===========
-256-QAM    250 ppm    A                          28          24
-256-QAM    500 ppm    B                          23          23
-256-QAM    1,000 ppm  B                          17          15
-64-QAM     250 ppm    B, 25 dB threshold         32          32
-64-QAM     500 ppm    B, 25 dB threshold         32          32
-64-QAM     1,000 ppm  B, 25 dB threshold         32          32
-=========  =========  =========================  ==========  ===========
+In the reference model, 32 cold starts at 3 kHz lock as follows. The first two
+columns give the procedure chosen for the offset (run record *Cold starts at
+eight channels*, 24,000 symbols). The last two give the procedure that starts
+256-QAM with A and falls back to B, over 41,600 symbols so that B after a
+fallback runs as long as B alone (run record *Acquisition with a fallback from
+procedure A to B*). The RTL of ``demod8`` has not run them.
+
+=========  =========  ===================  ==========  ==========  ==============  ==============
+Signal     Offset     Procedure            ``demod``   ``demod8``  With fallback,  With fallback,
+                                                                   ``demod``       ``demod8``
+=========  =========  ===================  ==========  ==========  ==============  ==============
+256-QAM    250 ppm    A                    28          24          31              31
+256-QAM    500 ppm    B                    23          23          31              26
+256-QAM    1,000 ppm  B                    17          15          21              18
+64-QAM     250 ppm    B, 25 dB threshold   32          32          32              32
+64-QAM     500 ppm    B, 25 dB threshold   32          32          32              32
+64-QAM     1,000 ppm  B, 25 dB threshold   32          32          32              31
+=========  =========  ===================  ==========  ==========  ==============  ==============
+
+A 256-QAM start that falls back sees lock after 27,968 symbols (5.2 ms) at the
+earliest. At 500 ppm, where 19 of 32 starts fall back, the median time to lock
+is 28,160 symbols in ``demod`` and 28,064 in ``demod8``, against 10,880 and
+11,296 with B alone on the same signals. For 64-QAM the last two columns
+are B from the enable. One 64-QAM start at 1,000 ppm in ``demod8`` sees no lock
+over the longer run.
 
 Scan chains
 ~~~~~~~~~~~
@@ -468,7 +644,15 @@ Workload (sign-off's power check)           70.048 mW        2.548    sign-off, 
 Full load, eight channels                   80.366 mW        2.764    own idle script, d2
 Idle, every channel disabled                10.097 mW        0.002    own idle script, d2
 One channel enabled                         40.385 mW        0.263    own idle script
+Scan shift at 25 MHz                        29.924 mW        0.584    own power script (B)
+Capture, average over a pattern             66.72 uW         2.44 uW  own power script (B)
 ==========================================  ===============  =======  =======================
+
+Command B is ``scripts/handoff_power.sh --top demod8 --handoff
+build/demod8/handoff --out build/demod8/handoff_work/power``, which ``make
+handoff`` runs (run v1) on the hand-off views of run d2's layout. A capture pattern is 1,234 shift and 2 capture cycles of
+scan_clk, 49.44 us. Its full-load run gives 79.864 mW in standard cells on
+the hand-off SPEF, 0.6% below the idle script's figure on the flow's SPEF.
 
 Power is at the typical corner, with activity from runs without cell delays.
 Idle is 12.6% of full load (limit 15%). Static IR drop in run d2 is
@@ -477,10 +661,12 @@ Idle is 12.6% of full load (limit 15%). Static IR drop in run d2 is
 Known limits
 ------------
 
-The specification's section Known limits lists them. In the reference model
-256-QAM locks from a cold start in 28, 23 and 17 of 32 runs at 250, 500 and
-1,000 ppm of timing offset in ``demod`` and in 24, 23 and 15 in ``demod8``, and
-the 64-QAM cold start with the reset ``LOOP`` depends on the data. ``demod`` has
-60,012 cells, nearly twice the first estimate, and ``demod8`` 69,247. The
-Liberty views model func mode only and carry no power, as described under
-Views.
+The specification's section Known limits lists them. In the reference model,
+with the fallback from procedure A to B, 256-QAM locks from a cold start in 31,
+31 and 21 of 32 runs at 250, 500 and 1,000 ppm of timing offset in ``demod``
+and in 31, 26 and 18 in ``demod8``, and the 64-QAM cold start with the reset
+``LOOP`` depends on the data. ``demod`` has 60,012 cells, nearly twice the
+first estimate, and ``demod8`` 69,247. The Liberty models hold no path inside
+the block and are exact only for the interface's driver and load, as described
+under Views, and their power comes from simulations without cell delays, so
+glitch power is left out.

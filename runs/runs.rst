@@ -5,25 +5,27 @@ One line per run that decided something. Slack is in ns at the slow corner with
 5% OCV and the specification's uncertainty, hold at the fast corner. Before the
 clock tree the clocks are ideal. Area is standard cells plus SRAMs.
 
-===  ==================  =======  =====================  ======  ======  ========  =======  ======  ==========
-Run  Stage reached       Commit   WNS core / fe / pclk   TNS     Hold    Overflow  DRC      Cells   Area (um2)
-===  ==================  =======  =====================  ======  ======  ========  =======  ======  ==========
-s1   synthesis           5a079b2  -1.26 (estimate)       -607.7  n/a     n/a       n/a      63,695  1,615,954
-s2   synthesis           b7a9775  -1.01 (estimate)       -439.1  n/a     n/a       n/a      64,138  1,644,207
-p1   detailed placement  b7a9775  +0.68 / +2.36 / +5.53  0       -0.23   2 edges   not run  64,138  1,832,448
-f1   whole sign-off      0b73eaf  +0.307 (worst of all)  0       +0.039  none      0        64,130  1,865,842
-f2   whole sign-off      355b988  +0.328 (worst of all)  0       +0.057  none      0        64,130  1,869,364
-f3   whole sign-off      e4df114  +0.328 (worst of all)  0       +0.056  none      0        64,130  1,869,381
-t1   sign-off timing     768fbfb  +0.256 (worst of all)  0       +0.033  none      not run  64,130  n/a
-r1   whole sign-off      c1e47d7  +0.256 (worst of all)  0       +0.060  none      0        64,130  1,861,762
-r2   whole sign-off      d70301b  +0.256 (worst of all)  0       +0.060  none      0        64,130  1,861,762
-r11  whole sign-off      309b8bf  +0.242 (worst of all)  0       +0.060  none      0        63,895  1,862,395
-a1   whole sign-off      93b5355  +0.534 (worst of all)  0       +0.074  none      0        60,012  1,830,347
-r12  whole sign-off      66f0f11  +0.384 (worst of all)  0       +0.083  none      0        60,012  1,824,634
-L8   detailed route      7e2e3df  +0.228 (flow, worst)   0       +0.106  1 edge    0        69,247  2,154,466
-d1   whole sign-off      32a293a  +0.273 (worst of all)  0       +0.102  none      1        69,237  2,154,466
-d2   whole sign-off      a381c31  +0.317 (worst of all)  0       +0.088  none      0        69,237  2,154,481
-===  ==================  =======  =====================  ======  ======  ========  =======  ======  ==========
+====  ==================  =======  =====================  ======  ======  ========  =======  ======  ==========
+Run   Stage reached       Commit   WNS core / fe / pclk   TNS     Hold    Overflow  DRC      Cells   Area (um2)
+====  ==================  =======  =====================  ======  ======  ========  =======  ======  ==========
+s1    synthesis           5a079b2  -1.26 (estimate)       -607.7  n/a     n/a       n/a      63,695  1,615,954
+s2    synthesis           b7a9775  -1.01 (estimate)       -439.1  n/a     n/a       n/a      64,138  1,644,207
+p1    detailed placement  b7a9775  +0.68 / +2.36 / +5.53  0       -0.23   2 edges   not run  64,138  1,832,448
+f1    whole sign-off      0b73eaf  +0.307 (worst of all)  0       +0.039  none      0        64,130  1,865,842
+f2    whole sign-off      355b988  +0.328 (worst of all)  0       +0.057  none      0        64,130  1,869,364
+f3    whole sign-off      e4df114  +0.328 (worst of all)  0       +0.056  none      0        64,130  1,869,381
+t1    sign-off timing     768fbfb  +0.256 (worst of all)  0       +0.033  none      not run  64,130  n/a
+r1    whole sign-off      c1e47d7  +0.256 (worst of all)  0       +0.060  none      0        64,130  1,861,762
+r2    whole sign-off      d70301b  +0.256 (worst of all)  0       +0.060  none      0        64,130  1,861,762
+r11   whole sign-off      309b8bf  +0.242 (worst of all)  0       +0.060  none      0        63,895  1,862,395
+a1    whole sign-off      93b5355  +0.534 (worst of all)  0       +0.074  none      0        60,012  1,830,347
+r12   whole sign-off      66f0f11  +0.384 (worst of all)  0       +0.083  none      0        60,012  1,824,634
+L8    detailed route      7e2e3df  +0.228 (flow, worst)   0       +0.106  1 edge    0        69,247  2,154,466
+d1    whole sign-off      32a293a  +0.273 (worst of all)  0       +0.102  none      1        69,237  2,154,466
+d2    whole sign-off      a381c31  +0.317 (worst of all)  0       +0.088  none      0        69,237  2,154,481
+r12t  sign-off timing     6b6d129  +0.384 (worst of all)  0       +0.083  none      not run  60,012  n/a
+d3    whole sign-off      6b6d129  +0.317 (worst of all)  0       +0.088  none      0        69,237  2,154,481
+====  ==================  =======  =====================  ======  ======  ========  =======  ======  ==========
 
 Synthesis slack is the synthesis tool's own estimate from fan-out wire loads,
 before any repair. Hold at placement is before the clock tree and hold repair.
@@ -63,3 +65,20 @@ mutants at eight channels* and *Derivative run d2* (d1, d2). Run d1 failed
 drc on one Metal1 space beside a ring; run d2, on the fixed flow, is recorded
 in ``runs/signoff.csv`` under ``demod8``, with its verdict lines in
 ``runs/signoff-d2.txt``.
+
+Run d3 is ``make signoff`` without ``--record`` on a clean checkout of commit
+6b6d129 inside the project's parent folder, with an empty build folder. It
+rebuilt the layout of d2 (final DEF sha256 5d4b5228..., the checksum that a
+rebuild of d2's commit by ``make release RELEASE=d2`` gives) and ended in
+SIGNOFF PASS with 30 checks passed, the record check comparing its 16 main
+figures with d2's rows of ``runs/signoff.csv``, and all eleven own scripts
+passed, the new ``layout_d2`` among them (verdict lines in
+``runs/signoff-d3.txt``). Run r12t is the sign-off command's timing group
+(``--only timing``) on release 1.2's layout rebuilt from its commit, in 17
+minutes; its worst setup +0.384 ns and hold +0.083 ns equal r12's, and its 18
+figures by mode and corner are in ``runs/slacks-r12t.json``, as d2's are in
+``runs/slacks-d2.json``. Run v1 is ``make handoff`` on commit 9ff69d5, which
+built the hand-off views and Liberty models of both levels with their checks
+(records *Timing models per mode and corner* and *Power by clock domain and
+the hand-off power models*). The acquisition procedure with its fallback is in
+the record *Acquisition with a fallback from procedure A to B*.
