@@ -478,6 +478,30 @@ $(HANDOFF_WORK)/models_check/passed: $(HANDOFF_WORK)/models_check/inputs.sha256
 	@tail -1 $(POWER_WORK)/check.txt
 	touch $@
 
+# The finished models away from the interface's own drivers and loads: flat
+# timing and the model in context, both at the conditions of each file in
+# tests/handoff_probe. This measures the models there and judges nothing, so
+# optimistic ports are printed, not failed; a probe without its table fails.
+PROBE_WORK := $(HANDOFF_WORK)/probe
+PROBES := $(sort $(wildcard tests/handoff_probe/*.sdc))
+.PHONY: handoff_probe
+handoff_probe: $(HANDOFF_WORK)/check/passed
+	@mkdir -p $(PROBE_WORK)
+	@for conditions in $(PROBES); do \
+	  name=$$(basename $$conditions .sdc); \
+	  arguments="--top $(LEVEL) --views $(HANDOFF) --work $(PROBE_WORK)/$$name --jobs 2"; \
+	  python3 scripts/model_timing.py flat $$arguments $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))') \
+	    --conditions $$conditions > $(PROBE_WORK)/$$name.flat.txt 2>&1 || { tail -5 $(PROBE_WORK)/$$name.flat.txt; exit 1; }; \
+	  python3 scripts/model_timing.py check $$arguments $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))') \
+	    --conditions $$conditions --models $(HANDOFF) --pattern '{top}_{mode}_{corner}.lib' --tag probe \
+	    --report $(SIGNOFF_SLACKS) > $(PROBE_WORK)/$$name.check.txt 2>&1; \
+	  awk -v level=$(LEVEL) -v name=$$name '$$1 == level && ($$(NF-3) == "setup" || $$(NF-3) == "hold") { \
+	    d = $$NF + 0; n++; if (n == 1 || d < low) low = d; if (n == 1 || d > high) high = d; if (d > 0) over++ } \
+	    END { if (n != 54) { print "handoff_probe " name ": " n + 0 " group figures, not 54"; exit 1 } \
+	      printf "handoff_probe %s %s: model less flat timing from %+.4f to %+.4f ns over %d group figures, %d optimistic\n", \
+	        level, name, low, high, n, over }' $(PROBE_WORK)/$$name.check.txt || exit 1; \
+	done
+
 # Constraints of each mode, as the flow's timing reads them, on the hand-off
 # parasitics
 HANDOFF_SDC_INPUTS := $(LAYOUT_DEF_FILE) $(HANDOFF)/$(LEVEL)_slow.spef $(HANDOFF)/$(LEVEL)_fast.spef \

@@ -7,6 +7,12 @@ foreach lib $::env(LIBERTY) {
 read_verilog $::env(NETLIST)
 link_design $::env(TOP)
 read_sdc $::env(SDC)
+
+# Other port drivers and loads, for a probe of the models away from the
+# interface's own; set before the parasitics, which a later load would miss
+if {[info exists ::env(PORT_CONDITIONS)] && $::env(PORT_CONDITIONS) ne ""} {
+  source $::env(PORT_CONDITIONS)
+}
 read_spef $::env(SPEF)
 
 set_operating_conditions -analysis_type on_chip_variation

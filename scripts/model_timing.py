@@ -442,7 +442,8 @@ def step_flat(level, arguments):
     for mode, corner in level.pairs():
         environment = {"LIBERTY": level.corners[corner], "NETLIST": level.netlist, "TOP": level.top,
                        "SDC": level.sdc(mode), "SPEF": level.spef(corner),
-                       "OUT": level.flat_results(mode, corner), "SIGNOFF_SDC_DIR": arguments.signoff_sdc}
+                       "OUT": level.flat_results(mode, corner), "SIGNOFF_SDC_DIR": arguments.signoff_sdc,
+                       "PORT_CONDITIONS": arguments.conditions or ""}
         jobs.append((f"flat {mode} {corner}", TIMER + [os.path.join(FLOW, "handoff_flat.tcl")], environment,
                      os.path.join(folder, f"{mode}_{corner}.log")))
     return run_all(jobs, arguments.jobs)
@@ -457,7 +458,7 @@ def context_sessions(level, arguments, models, pattern, tag, raw_budgets=False, 
                            "--top", level.top, "--out", chip], capture_output=True, text=True)
     if done.returncode:
         return {}, [f"chip top: {done.stdout}{done.stderr}"]
-    common = common_ports(os.path.join(arguments.constraints, "common.sdc"))
+    common = common_ports(arguments.conditions or os.path.join(arguments.constraints, "common.sdc"))
     jobs = []
     faults = []
     for mode, corner in level.pairs():
@@ -704,8 +705,9 @@ def step_check(level, arguments):
             faults.append(f"{mode} {corner}: {error}")
             continue
 
-        # The flat session against sign-off
-        for check in ("setup", "hold"):
+        # The flat session against sign-off, which timed the interface's own
+        # drivers and loads only
+        for check in ("setup", "hold") if not arguments.conditions else ():
             ours = flat["worst"].get(check)
             theirs = reference.get((mode, corner, check))
             signoff_rows.append((mode, corner, check, ours, theirs))
@@ -820,6 +822,9 @@ def main():
     parser.add_argument("--model-mode", choices=MODES, help="check: use this mode's model for every mode")
     parser.add_argument("--model-corner", help="check: use this corner's model for every corner")
     parser.add_argument("--raw-budgets", action="store_true", help="check: budgets without the mean arrival")
+    parser.add_argument("--conditions", help="flat, check: a probe at other port drivers and loads, a file of "
+                        "set_driving_cell and set_load lines that replace the constraints' own; the flat "
+                        "timing is then not held to sign-off")
     parser.add_argument("--show-port", help="report the early and late paths of this port in each model session")
     arguments = parser.parse_args()
 
