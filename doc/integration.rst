@@ -178,8 +178,13 @@ early times, which the timer takes for hold, and the other the late times for
 setup. Pin capacitance is the port net's load as laid out, and an output's
 max_capacitance is what its driver allows beyond the net it already has.
 The correction is exact for the interface's driver (``sg13g2_buf_2``) and
-load (20 fF). At another slew or load the tables keep the writer's slopes,
-which lack the 5% derate, a few picoseconds at most.
+load (20 fF). Away from them the tables keep the writer's slopes, which lack
+the 5% derate. With ``sg13g2_buf_8`` and 5 fF the models read 1.6 to 6 ps
+under flat timing, but with ``sg13g2_buf_1`` and 60 fF they read over it, by
+up to 8.4 ps in ``demod8`` and 20 ps in ``demod`` (scan_in setup in shift,
+with 15 ns of slack) (``make handoff_probe``). Where the chip's drivers or
+loads are far from the interface's, keep 20 ps of margin at the block's ports
+or time them flat.
 
 The port budgets of the interface count from the mean clock arrival at the
 registers. With the clocks propagated from the block's pins, an input delay is

@@ -243,6 +243,33 @@ well, with 3 faults: ``model pins differ from the netlist's ports:
 every port moves by its clock's mean arrival, 2.16 ns on sym_ready at slow,
 optimistic on input setup and output hold and pessimistic on the others.
 
+Other drivers and loads
+-----------------------
+
+``make handoff_probe`` times the finished models and the flat layout again
+with every input driven by another buffer and every output loaded otherwise
+(``tests/handoff_probe``), both sessions at the same conditions, and prints
+the spread of model less flat slack over the 54 group figures of each level.
+It measures and does not judge. On the commit that added it:
+
+=======  ====================  ==========================  ==============
+Level    Conditions            Model less flat, ns         Optimistic
+=======  ====================  ==========================  ==============
+demod8   sg13g2_buf_8, 5 fF    -0.0060 to -0.0017          0 of 54
+demod8   sg13g2_buf_1, 60 fF   +0.0006 to +0.0084          54 of 54
+demod    sg13g2_buf_8, 5 fF    -0.0060 to -0.0016          0 of 54
+demod    sg13g2_buf_1, 60 fF   +0.0007 to +0.0200          54 of 54
+=======  ====================  ==========================  ==============
+
+With slower input slews and heavier loads the port paths grow, flat timing
+derates the growth by 5% and the model does not, so the model is optimistic
+by about 5% of the change. The largest figures are at slow: 8.4 ps on the
+APB outputs of ``demod8``, and 20 ps on scan_in setup in shift mode of
+``demod``, whose long scan_in nets slow most with the weak buffer (15 ns of
+slack remain there). A chip whose drivers or loads are far from the
+interface's should keep 20 ps of margin at the block's ports or time them
+flat.
+
 Left out and unchecked
 ----------------------
 
@@ -250,10 +277,11 @@ Left out and unchecked
   and the crossings' ``set_max_delay -ignore_clock_latency`` bounds are not in
   them. Ports with no clocked check keep the writer's arcs, uncorrected, and
   say so at the pin.
-* The correction matches flat timing at the block's own port conditions (an
-  ``sg13g2_buf_2`` driver and 20 fF). At another slew or load the tables'
-  slope lacks the derate, which is what the tolerance allows for. A chip
-  session at other conditions was not run.
+* The correction matches flat timing at the interface's port conditions (an
+  ``sg13g2_buf_2`` driver and 20 fF). Away from them the tables keep the
+  writer's slopes, which lack the derates, and a model can read optimistic:
+  by up to 8.4 ps (``demod8``) and 20 ps (``demod``) with the weakest buffer
+  and 60 fF (section Other drivers and loads). The correction does not cover that, so it is a known limit.
 * The models' power is added afterwards, as in the run record *Power by
   clock domain and the hand-off power models*, and the context check is
   repeated on the finished files.
