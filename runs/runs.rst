@@ -80,5 +80,7 @@ figures by mode and corner are in ``runs/slacks-r12t.json``, as d2's are in
 ``runs/slacks-d2.json``. Run v1 is ``make handoff`` on commit 9ff69d5, which
 built the hand-off views and Liberty models of both levels with their checks
 (records *Timing models per mode and corner* and *Power by clock domain and
-the hand-off power models*). The acquisition procedure with its fallback is in
+the hand-off power models*). On commit 12cc325, ``make handoff_probe`` rebuilt
+them with byte-identical ``demod8`` views and timed them at other port drivers
+and loads. The acquisition procedure with its fallback is in
 the record *Acquisition with a fallback from procedure A to B*.
