@@ -147,3 +147,171 @@ one channel can stall a sample behind the others and lose every tie (channel
 3 at eight channels); throughput and the rate figure are unaffected, and the
 power workload is fed the same way in both builds. The bank load counters are
 under Bank loads at eight channels.
+
+Testbench at any core period
+----------------------------
+
+The speed grade ``demod8_150`` runs the eight-channel RTL with clk_core at
+6.667 ns. In a clean clone of commit 6964301 with the speed grade's
+configuration and design file added, ``signoff run signoff/demod8_150.toml
+--only design,bench -j 3`` (the clone's ``build/b150``) passed 17 of 18 items,
+and the ``errors`` run failed. Two parts of the bench had been sized for
+7.272 ns, and the dead cycles a visit were printed but gave no figure.
+
+The ``errors`` run floods a second channel, one sample a clk_fe cycle, and
+expects its OVERFLOW flag. Once the checked channel's stream is over, the core
+visits the flooded channel alone and reads 128 samples in a visit of about 202
+cycles. That is 87 Msample/s at 7.272 ns but 95 Msample/s at 6.667 ns, against
+102.4 Msample/s arriving, so the 700 samples of the flood never filled the ring
+at 6.667 ns::
+
+    BENCH ERROR at 30416.600 ns: STATUS 00008484 after the flood of channel 2: OVERFLOW 00000000
+    BENCH ERROR at 30736.600 ns: irq low with OVERFLOW and IRQ_EN[0] set
+    BENCH ERROR at 31436.600 ns: STATUS 00008080: CLEAR of other channels touched OVERFLOW
+
+A longer flood would only move the limit, because below about 6.2 ns the core
+drains a lone channel faster than the front-end port can fill it. The flood is
+now two rings and one visit (640 samples). The first 256 arrive while the core
+reads the ring, as before. For the other 384, ``sym_ready`` is held low, so the
+core stops once its output FIFO holds six symbols and reads no ring. The ring
+then overflows at any core period, since only the samples of the symbols
+already in flight can leave it. ``sym_ready`` goes high again after the STATUS
+read, and the rest of the run is unchanged.
+
+The reset sweep stepped a fixed 7.3 ns over 24 points from the end of the
+enabling CH_CFG write. At 6.667 ns those points span 26 core cycles, so two
+cycles of the transfer got no reset. The sweep also began one pclk cycle after
+the edge that flips the update toggles, by which time the core has often taken
+the update on its third clk_core edge (14.5 to 21.8 ns after the toggle at
+7.272 ns). The sweep now starts at the pclk edge that raises ``pready`` on the
+write, which is the edge that flips the toggles. The transfer lasts at most
+four edges of the slower of clk_core and clk_fe (each side takes the update on
+its third edge and sets ACTIVE on its fourth) and three pclk edges more for the
+acknowledges and the status, 4 x 9.765 + 3 x 20 = 99.1 ns. The sweep covers
+twice that, so that resets also fall once both sides hold the channel enabled
+with an empty ring, and reaches about as far as the fixed sweep did. Each reset
+gets one point in every clk_core cycle of the span, at a random place between
+10% and 90% of the cycle. The bench counts the clk_core edges from the write's
+pclk edge to each reset, prints the cycles that each reset reached, and fails
+on a reset outside the span or on a cycle that no reset reached::
+
+    reset sweep: transfer at most 99.1 ns, clk_core cycles 0 to 29 from the write's pclk edge
+    reset sweep core_rst_n: cycles 0..29 reached
+    reset sweep fe_rst_n: cycles 0..29 reached
+    reset sweep presetn: cycles 0..29 reached, 4 enabling writes cut
+
+Because the sweep starts one pclk cycle earlier, the first presetn points fall
+in the write's access phase. Such a write is in progress at the release, so it
+must end with ``pslverr`` high and no effect (*Aedicule-DEMOD interface*,
+section "APB3 transfers"). The bench expects ``pslverr`` exactly for the points
+before the access cycle ends, and the read-back after the reset checks that the
+write had no effect.
+
+The workload now prints ``FIGURE dead_cycles N``, the worst dead cycles before
+a measured visit, which sign-off reports as ``bench_dead_cycles``. The bench's
+own bound stays at the interface's 12 dead cycles, so that a goal of the speed
+grade's configuration can hold the figure at 10. ``tb/run.sh`` takes ``--period NS``, and without it
+reads clk_core's period from ``design.json``, or ``design8.json`` with
+``--demod8``.
+
+The other waits and bounds of the bench were checked and kept. Stops, capture
+patterns and random reset points in mid-traffic are given in core cycles
+already. Time-outs in ns (40 us without a symbol, for example) are upper bounds
+that only loosen as the core gets faster. Quiet windows and register and status
+waits follow pclk and clk_fe, and the input rates of 10.72 and 50 Msample/s are
+the channelizer's. The LOOP change sweep in the ``gain`` run steps whole pclk
+cycles from a symbol's clk_core edge and must see writes taken from visit 1 and
+from visit 2. It sees 6 and 11 at both periods on ``demod8`` (9 and 8 on
+``demod``), but it is not derived from the period and may need more steps at a
+much shorter one.
+
+Each run below was made on this change's sources with ``--only design,bench
+-j 6`` and ``--out`` set to the folder named.
+
+=========================================  ==========================  ==================================
+Command                                    Folder                      Result
+=========================================  ==========================  ==================================
+``signoff run signoff/demod8_150.toml``    ``build/t1_150``            design 14 of 14, bench 18 of 18
+``signoff run signoff/demod8.toml``        ``build/t1_bench_demod8``   design 14 of 14, bench 18 of 18
+``signoff run signoff/demod.toml``         ``build/t1_bench_demod``    design 14 of 14, bench 18 of 18
+=========================================  ==========================  ==================================
+
+============  ========  ============  ============  ==========  =============  ==========  ===============
+Level         clk_core  Rate a        Dead cycles   Gaps        Sweep cycles   presetn     Flood symbols
+                        channel       (worst)       measured    a reset        writes cut  left unchecked
+============  ========  ============  ============  ==========  =============  ==========  ===============
+demod         7.272 ns  5.5561        8             13          0 to 27        3           37
+demod8        7.272 ns  5.4461        10            22          0 to 27        3           63
+demod8_150    6.667 ns  5.9403        10            24          0 to 29        4           64
+============  ========  ============  ============  ==========  =============  ==========  ===============
+
+Rates are in Msym/s, as ``bench_channel_msym_per_s`` of the three sign-off
+runs. At 6.667 ns, 5.9403 Msym/s is 64 symbols in eight visits of 192 + 10
+cycles, so every visit of the measured rotations followed after 10 dead cycles
+and the workload's feed (8 x 11.9 = 95 of the port's 102.4 Msample/s) did not
+hold the engine back. The
+bench's RTL simulation took 6.5 s (``demod8_150``), 7.4 s (``demod8``) and
+10.4 s (``demod``) of the 40 s that sign-off allows, against 7.7 s for
+``demod8`` with the earlier bench (the clone's ``build/b8``, ``-j 3``).
+
+Bad inputs
+~~~~~~~~~~
+
+The bad inputs of ``tb/run.sh`` still fail, each run with ``TB_OUT`` under
+``build/t1_bad``:
+
+========================  =============================  =============================  ===============================
+``--bad``                 ``demod``                      ``demod8``                     ``demod8 --period 6.667``
+========================  =============================  =============================  ===============================
+``fe_pulses_1``           ``idle`` fails                 ``idle`` fails                 ``idle`` fails
+``fe_pulses_3``           ``idle`` fails                 ``idle`` fails                 ``idle`` fails
+``tag_last``              ``workload``, ``gain``,        ``workload``, ``errors``,      ``workload``, ``errors``,
+                          ``errors``, ``starve``,        ``starve``,                    ``starve``,
+                          ``starve_disable`` fail        ``starve_disable`` fail        ``starve_disable`` fail
+========================  =============================  =============================  ===============================
+
+The new checks were seen to fail on copies of the bench, each with one change,
+in ``build/t1_scratch``, on ``demod8`` at 6.667 ns:
+
+================================================  =============================================================
+Copy                                              Result
+================================================  =============================================================
+sweep point n placed in cycle 2n                  ``reset_sweep`` BENCH FAIL. With ``+max_errors=200`` each
+                                                  reset reports "cycles 1, 3, 5, ..., 29 of 0 to 29 not
+                                                  reached", and the points past cycle 29 fail as outside
+sweep at a fixed 7.3 ns step from the pclk edge   BENCH FAIL, cycles 3, 20 and 29 of core_rst_n, 4, 13 and 21
+                                                  of fe_rst_n, and 5, 13, 19 and 27 of presetn not reached
+flood of 256 samples, one ring                    ``errors`` BENCH FAIL, STATUS 00008484 after the flood
+flood of 640 with ``sym_ready`` left high         ``errors`` BENCH FAIL, STATUS 00008484 after the flood
+================================================  =============================================================
+
+``tb/run.sh --period 6,667`` stops with "BENCH FAIL: period 6,667 is not a
+number of ns", and a design file without clk_core with "BENCH FAIL: no clk_core
+period in design8.json".
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The earlier bench ran in a clean clone of commit 6964301 (``signoff run
+signoff/demod.toml --only coverage,mutants -j 6``, the same for ``demod8``, in
+the clone's ``build/m6`` and ``build/m8``), and this change's bench in
+``build/t1_mut6``, ``build/t1_mut8`` and ``build/t1_mut150``:
+
+============  =======  ==========  ==========  =============  ===============
+Level         Bench    Lines       Branches    Mutants, all   Mutants, control
+============  =======  ==========  ==========  =============  ===============
+demod         earlier  98.854%     95.643%     28 of 30       16 of 20
+demod         this     98.854%     95.643%     28 of 30       16 of 20
+demod8        earlier  97.953%     94.255%     28 of 30       16 of 20
+demod8        this     97.953%     94.255%     28 of 30       16 of 20
+demod8_150    this     97.953%     94.255%     28 of 30       16 of 20
+============  =======  ==========  ==========  =============  ===============
+
+On both levels every mutant has the same verdict as with the earlier bench, the
+six survivors are those of section Mutant survivors, and the lists of uncovered
+lines and branches are equal. ``demod8_150`` draws the same mutants as
+``demod8`` and gives each the same verdict. The earlier bench fails its
+``errors`` run at 6.667 ns, so that level has no row before.
+
+Not run: gate-level simulation, which needs the speed grade's netlists, and the
+bench at core periods other than 7.272 and 6.667 ns.

@@ -22,6 +22,7 @@ module demod_tb;
   localparam int MAX_VISITS = 4096;
   localparam int VISIT_SYMBOLS = 64;
   localparam int VISIT_SAMPLES = 128;
+  localparam int RING_DEPTH = 256;
   localparam int READY_FILL = 133;
   localparam int STALL_FIFO_LEVEL = 6;
   localparam real NOMINAL_RATE = 10.72e-3;
@@ -1276,6 +1277,7 @@ module demod_tb;
     $display("visits %0d, gaps measured %0d, not measured %0d (next channel not surely ready, or another stream ended)",
              visit_count, measured, excluded);
     $display("worst dead cycles per visit %0d", worst);
+    $display("FIGURE dead_cycles %0d", worst);
     if (measured == 0)
       fail("no visit gap could be measured");
 
@@ -1884,12 +1886,36 @@ module demod_tb;
     close_streams();
   endtask
 
+  // clk_core cycles of the reset sweep, as ranges
+  function automatic string cycle_list(bit reached [], bit value);
+    string text;
+    int first;
+    text = "";
+    first = -1;
+    for (int n = 0; n <= reached.size(); n++) begin
+      if (n < reached.size() && reached[n] == value) begin
+        if (first < 0)
+          first = n;
+      end else if (first >= 0) begin
+        text = {text, text == "" ? "" : ", ", n - 1 == first ? $sformatf("%0d", first) : $sformatf("%0d..%0d", first, n - 1)};
+        first = -1;
+      end
+    end
+    return text == "" ? "none" : text;
+  endfunction
+
+  real sweep_delay = 0.0;
+  longint sweep_start_cycle = 0;
+  int sweep_cycle = 0;
+
   // resets at their minimum length, alone and together, and across a configuration transfer
   task automatic run_reset_sweep();
     int channel;
-    int steps;
-    real step_ns;
-    real offset;
+    int sweep_cycles;
+    real transfer_ns;
+    bit reached [];
+    int cut_writes;
+    string reset_names [3];
     logic [31:0] enable_word;
     for (int k = 0; k < channel_total; k++)
       if (case_mask[k])
@@ -1929,25 +1955,68 @@ module demod_tb;
       $display("resets core %0d fe %0d apb %0d together: done", core, fe, apb);
     end
 
-    // reset asserted at each point of the transfer that follows an enabling CH_CFG write
-    steps = 24;
-    step_ns = 7.3;
-    offset = random_ns(step_ns);
+    // Reset asserted in each clk_core cycle of the transfer that follows an enabling CH_CFG write. The pclk edge
+    // that raises pready flips the update toggles. Each side takes the update on the third edge of its own clock
+    // and sets ACTIVE on the fourth, and the register file has the acknowledges and the status three pclk edges
+    // later. The sweep runs for twice that bound, so that resets also fall once both sides hold the channel
+    // enabled with an empty ring.
+    transfer_ns = 4.0 * (core_period > fe_period ? core_period : fe_period) + 3.0 * apb_period;
+    sweep_cycles = int'($ceil(2.0 * transfer_ns / core_period));
+    reset_names = '{"core_rst_n", "fe_rst_n", "presetn"};
+    $display("reset sweep: transfer at most %0.1f ns, clk_core cycles 0 to %0d from the write's pclk edge", transfer_ns,
+             sweep_cycles - 1);
     for (int domain = 0; domain < 3; domain++) begin
-      for (int step = 0; step < steps; step++) begin
-        real delay;
+      reached = new[sweep_cycles];
+      cut_writes = 0;
+      for (int n = 0; n < sweep_cycles; n++)
+        reached[n] = 1'b0;
+      for (int point = 0; point < sweep_cycles; point++) begin
         int done_before;
-        delay = offset + step * step_ns;
+        logic [31:0] unused;
+        bit error;
+        int waits;
+        bit cut;
         done_before = resets_done;
+
+        // cycle 0 ends at the first clk_core edge after the write's pclk edge, and each point falls inside its cycle
         fork
           begin
-            @(apb_completed);
-            #(delay);
+            real first_length;
+            @(posedge pready);
+            sweep_start_cycle = core_cycle;
+            first_length = last_core_rise + core_period - $realtime;
+            if (point == 0)
+              sweep_delay = 0.1 * first_length + random_ns(0.8 * first_length);
+            else
+              sweep_delay = first_length + (point - 1) * core_period + 0.1 * core_period + random_ns(0.8 * core_period);
+            #(sweep_delay);
+            sweep_cycle = int'(core_cycle - sweep_start_cycle);
             pulse_reset(domain == 0, domain == 1, domain == 2);
           end
         join_none
-        write_register(CH_CFG_ADDR + 12'(4 * channel), enable_word);
+
+        // presetn before the access cycle ends cuts the write, which then ends with pslverr and has no effect
+        if (domain == 2) begin
+          apb_run(1'b1, CH_CFG_ADDR + 12'(4 * channel), enable_word, 1'b0, unused, error, waits);
+          cut = sweep_delay < apb_period - 0.02;
+          if (error != cut)
+            fail($sformatf("enabling write with presetn %0.3f ns after its pclk edge: pslverr %0d, expected %0d",
+                           sweep_delay, error, cut));
+          if (error)
+            cut_writes++;
+          else begin
+            shadow_ch_cfg[channel] = enable_word & CH_CFG_MASK;
+            count_write(CH_CFG_ADDR + 12'(4 * channel));
+          end
+        end else begin
+          write_register(CH_CFG_ADDR + 12'(4 * channel), enable_word);
+        end
         wait (resets_done != done_before);
+        if (sweep_cycle >= 0 && sweep_cycle < sweep_cycles)
+          reached[sweep_cycle] = 1'b1;
+        else
+          fail($sformatf("%s fell in clk_core cycle %0d of the write, outside cycles 0 to %0d", reset_names[domain],
+                         sweep_cycle, sweep_cycles - 1));
         settle_apb();
         check_readback();
         if (domain == 2) begin
@@ -1957,7 +2026,11 @@ module demod_tb;
         wait_active(case_mask);
         short_check(channel);
       end
-      $display("sweep of reset %0d over %0d points: done", domain, steps);
+      $display("reset sweep %s: cycles %s reached%s", reset_names[domain], cycle_list(reached, 1'b1),
+               domain == 2 ? $sformatf(", %0d enabling writes cut", cut_writes) : "");
+      if (cycle_list(reached, 1'b0) != "none")
+        fail($sformatf("reset sweep %s: cycles %s of 0 to %0d not reached", reset_names[domain],
+                       cycle_list(reached, 1'b0), sweep_cycles - 1));
     end
   endtask
 
@@ -2452,18 +2525,25 @@ module demod_tb;
       write_register(IRQ_EN_ADDR, 32'h0);
     end
 
-    // a second channel flooded well past its ring while the first is checked
+    // A second channel is flooded well past its ring while the first is checked. The first RING_DEPTH samples
+    // arrive while the core reads the ring, and the rest with sym_ready held low, so that the core stops with its
+    // output FIFO full and a full ring plus a visit's samples arrive with nothing read. A core that runs drains a
+    // lone channel nearly as fast as one sample a clk_fe cycle arrives (95 of 102.4 Msample/s at 6.667 ns), or
+    // faster at a shorter period, and the ring would then never overflow.
     ignore_symbols[flood] = 1'b1;
     write_register(CH_CFG_ADDR + 12'(4 * flood), config_words[2 + channel]);
     wait_active(case_mask | (channel_bit(flood)));
     inject_spacing = 1;
-    for (int n = 0; n < 700; n++)
+    for (int n = 0; n < 2 * RING_DEPTH + VISIT_SAMPLES; n++)
       inject_queue.push_back({3'(flood), 24'($urandom)});
+    wait (inject_queue.size() <= RING_DEPTH + VISIT_SAMPLES);
+    hold_ready_low = 1'b1;
     wait (inject_queue.size() == 0);
     #(500.0);
     read_status(status);
     if (overflow_field(status) != (channel_bit(flood)) || status[24])
       fail($sformatf("STATUS %h after the flood of channel %0d: OVERFLOW %b", status, flood, overflow_field(status)));
+    hold_ready_low = 1'b0;
     if (irq)
       fail("irq high for OVERFLOW with IRQ_EN clear");
     irq_must_be_low = 1'b0;

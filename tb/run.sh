@@ -1,20 +1,31 @@
 #!/bin/bash
 # Builds the testbench with the RTL and the kit's SRAM and cell models, then runs every run.
-# Usage: tb/run.sh [--demod8] [--bad fe_pulses_1|fe_pulses_3|tag_last] [run name ...]
-#   from the project root; output in build/tb (build/tb8 with --demod8), or in TB_OUT if set
+# Usage: tb/run.sh [--demod8] [--period NS] [--bad fe_pulses_1|fe_pulses_3|tag_last] [run name ...]
+#   from the project root; output in build/tb (build/tb8 with --demod8), or in TB_OUT if set;
+#   clk_core at NS, by default the period of design.json (design8.json with --demod8)
 set -e
 cd "$(dirname "$0")/.."
 defines=""
 out_default=build/tb
+design=design.json
+period=""
 bad=""
 while [ $# -gt 0 ]; do
   case $1 in
-    --demod8) defines="-DDEMOD8"; out_default=build/tb8; shift ;;
+    --demod8) defines="-DDEMOD8"; out_default=build/tb8; design=design8.json; shift ;;
+    --period) [ $# -ge 2 ] || { echo "BENCH FAIL: --period needs a value"; exit 1; }
+              period=$2; shift 2 ;;
     --bad) [ $# -ge 2 ] || { echo "BENCH FAIL: --bad needs a value"; exit 1; }
            bad=$2; shift 2 ;;
     *) break ;;
   esac
 done
+if [ -z "$period" ]; then
+  period=$(python3 -c 'import json, sys
+clocks = [c for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_core"]
+print(clocks[0]["period_ns"])' $design) || { echo "BENCH FAIL: no clk_core period in $design"; exit 1; }
+fi
+[[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || { echo "BENCH FAIL: period $period is not a number of ns"; exit 1; }
 out=${TB_OUT:-$out_default}${bad:+_$bad}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -51,6 +62,7 @@ verilator --binary --timing --timescale 1ns/1ps -j ${THREADS:-4} -Wno-fatal -Wno
 
 runs=("test=workload" "test=four" "test=idle" "test=core_reset" "test=fe_reset" "test=apb_reset"
       "test=reset_sweep seed=1" "test=gain" "test=stall seed=2" "test=errors" "test=starve" "test=starve_disable")
+echo "clk_core at $period ns"
 status=0
 for run in "${runs[@]}"; do
   name=${run// /,}
@@ -61,7 +73,7 @@ for run in "${runs[@]}"; do
   for word in $run; do
     args+=("+$word")
   done
-  $out/obj/demod_tb "${args[@]}" +period_ns=7.272 > $out/$name.log 2>&1 || true
+  $out/obj/demod_tb "${args[@]}" +period_ns=$period > $out/$name.log 2>&1 || true
   result=$(grep -E '^BENCH (PASS|FAIL)' $out/$name.log | tail -1)
   printf '%-26s %s\n' "$name" "${result:-no verdict}"
   # the simulator prints its own summary after the verdict
