@@ -57,6 +57,10 @@ step function signoff_step signoff/demod.toml build/ci/function.txt --only $only
 step function8 signoff_step signoff/demod8.toml build/ci/function8.txt --only $only -j $jobs \
   --out build/ci/signoff_function8
 
+# The speed grade at 150 MHz: its sources and bench until it has a layout
+step function150 signoff_step signoff/demod8_150.toml build/ci/function150.txt --only lock,design,bench -j $jobs \
+  --out build/ci/signoff_function150
+
 # The six-channel RTL against release 1.2, register by register
 step release_equiv make --no-print-directory release_equiv
 step release_equiv_bad_input make --no-print-directory release_equiv_bad
