@@ -45,6 +45,18 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)
 ifeq ($(RTL),)
 $(error $(DESIGN) lists no files)
 endif
+
+# Clock periods of the level, which the constraints read from the environment
+period = $(shell python3 -c 'import json; print(*[clock["period_ns"] for clock in json.load(open("$(DESIGN)"))["clocks"] if clock["port"] == "$(1)"])')
+export CLK_CORE_PERIOD_NS := $(call period,clk_core)
+export CLK_FE_PERIOD_NS := $(call period,clk_fe)
+export PCLK_PERIOD_NS := $(call period,pclk)
+export SCAN_CLK_PERIOD_NS := $(call period,scan_clk)
+$(foreach name,CLK_CORE_PERIOD_NS CLK_FE_PERIOD_NS PCLK_PERIOD_NS SCAN_CLK_PERIOD_NS,\
+  $(if $(filter 1,$(words $($(name)))),,$(error $(DESIGN) gives no single period for $(name))))
+# The stamps of the stages that read the constraints hold them too.
+PERIODS := $(CLK_CORE_PERIOD_NS) $(CLK_FE_PERIOD_NS) $(PCLK_PERIOD_NS) $(SCAN_CLK_PERIOD_NS)
+
 SDC := constraints/func.sdc
 SDC_FILES := $(SDC) constraints/common.sdc
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
@@ -84,7 +96,7 @@ layout = $(LAYOUT) flow/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -30 $(@D)/$(1).
 # Synthesis
 SYNTH_INPUTS := $(RTL) $(SDC_FILES) tools/synth.tcl tools/flow.mk $(KIT_FILES)
 $(BUILD)/synth/inputs.sha256: $(SYNTH_INPUTS) FORCE
-	$(call stamp,'$(SYNTHESIS_VERSION)' $(THREADS) $(TOP) '$(DEFINES)',$(SYNTH_INPUTS))
+	$(call stamp,'$(SYNTHESIS_VERSION)' $(THREADS) $(TOP) '$(DEFINES)' '$(PERIODS)',$(SYNTH_INPUTS))
 
 $(BUILD)/synth/demod.v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(@D)/stages
@@ -95,7 +107,7 @@ $(BUILD)/synth/demod.v: $(BUILD)/synth/inputs.sha256
 FLOORPLAN_INPUTS := $(BUILD)/synth/demod.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl \
 	$(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
 $(BUILD)/floorplan/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
-	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(FLOORPLAN_INPUTS))
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS) '$(PERIODS)',$(FLOORPLAN_INPUTS))
 
 $(BUILD)/floorplan/demod.odb: $(BUILD)/floorplan/inputs.sha256
 	NETLIST=$(BUILD)/synth/demod.v SDC=$(SDC) OUT_DIR=$(@D) $(call layout,floorplan)
@@ -103,7 +115,7 @@ $(BUILD)/floorplan/demod.odb: $(BUILD)/floorplan/inputs.sha256
 # Global placement and scan stitching
 GLOBAL_INPUTS := $(BUILD)/floorplan/demod.odb flow/global_place.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
 $(BUILD)/global/inputs.sha256: $(GLOBAL_INPUTS) FORCE
-	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(GLOBAL_INPUTS))
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS) '$(PERIODS)',$(GLOBAL_INPUTS))
 
 $(BUILD)/global/demod.odb: $(BUILD)/global/inputs.sha256
 	DATABASE=$(BUILD)/floorplan/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,global_place)
@@ -113,7 +125,7 @@ $(BUILD)/global/demod.def $(BUILD)/global/demod.v: $(BUILD)/global/demod.odb
 # Repair and detailed placement
 PLACE_INPUTS := $(BUILD)/global/demod.odb flow/detail_place.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
 $(BUILD)/place/inputs.sha256: $(PLACE_INPUTS) FORCE
-	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(PLACE_INPUTS))
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS) '$(PERIODS)',$(PLACE_INPUTS))
 
 $(BUILD)/place/demod.odb: $(BUILD)/place/inputs.sha256
 	DATABASE=$(BUILD)/global/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,detail_place)
@@ -125,7 +137,7 @@ $(BUILD)/place/demod.def $(BUILD)/place/demod.v: $(BUILD)/place/demod.odb
 CTS_INPUTS := $(BUILD)/place/demod.odb flow/clock_tree.tcl flow/test_clock.tcl flow/clocks.tcl flow/routing_layers.tcl \
 	$(LAYOUT_LIBRARY) $(SDC_FILES) constraints/shift.sdc $(KIT_FILES)
 $(BUILD)/cts/inputs.sha256: $(CTS_INPUTS) FORCE
-	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(CTS_INPUTS))
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS) '$(PERIODS)',$(CTS_INPUTS))
 
 $(BUILD)/cts/demod.odb: $(BUILD)/cts/inputs.sha256
 	DATABASE=$(BUILD)/place/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,clock_tree)
@@ -144,7 +156,7 @@ cts_report: $(BUILD)/cts/demod.odb
 GROUTE_INPUTS := $(BUILD)/cts/demod.odb flow/global_route.tcl flow/routing_layers.tcl flow/clocks.tcl \
 	$(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
 $(BUILD)/groute/inputs.sha256: $(GROUTE_INPUTS) FORCE
-	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(GROUTE_INPUTS))
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS) '$(PERIODS)',$(GROUTE_INPUTS))
 
 $(BUILD)/groute/demod.odb: $(BUILD)/groute/inputs.sha256
 	DATABASE=$(BUILD)/cts/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,global_route)
@@ -154,7 +166,7 @@ $(BUILD)/groute/demod.odb: $(BUILD)/groute/inputs.sha256
 ROUTE_INPUTS := $(BUILD)/groute/demod.odb flow/route.tcl flow/routing_layers.tcl flow/clocks.tcl \
 	$(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
 $(BUILD)/route/inputs.sha256: $(ROUTE_INPUTS) FORCE
-	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(ROUTE_INPUTS))
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS) '$(PERIODS)',$(ROUTE_INPUTS))
 
 $(BUILD)/route/demod.odb: $(BUILD)/route/inputs.sha256
 	DATABASE=$(BUILD)/groute/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,route)
@@ -164,7 +176,7 @@ $(BUILD)/route/demod.odb: $(BUILD)/route/inputs.sha256
 ECO_INPUTS := $(BUILD)/route/demod.odb flow/eco.tcl flow/extraction.tcl flow/routing_layers.tcl \
 	$(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
 $(BUILD)/eco/inputs.sha256: $(ECO_INPUTS) FORCE
-	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(ECO_INPUTS))
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS) '$(PERIODS)',$(ECO_INPUTS))
 
 $(BUILD)/eco/demod.odb: $(BUILD)/eco/inputs.sha256
 	DATABASE=$(BUILD)/route/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,eco)
@@ -175,7 +187,7 @@ $(BUILD)/eco/demod.odb: $(BUILD)/eco/inputs.sha256
 FINAL_INPUTS := $(BUILD)/eco/demod.odb flow/finish.tcl flow/extraction.tcl flow/timing.tcl flow/routing_layers.tcl \
 	flow/clocks.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) constraints/shift.sdc constraints/capture.sdc $(KIT_FILES)
 $(BUILD)/final/inputs.sha256: $(FINAL_INPUTS) FORCE
-	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS),$(FINAL_INPUTS))
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS) '$(PERIODS)',$(FINAL_INPUTS))
 
 $(BUILD)/final/demod.def: $(BUILD)/final/inputs.sha256
 	DATABASE=$(BUILD)/eco/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,finish)

@@ -14,14 +14,17 @@ gds = "$layout/final/demod.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_CORE_PERIOD_NS = "7.272", CLK_FE_PERIOD_NS = "9.765", PCLK_PERIOD_NS = "20.0", SCAN_CLK_PERIOD_NS = "40.0" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_CORE_PERIOD_NS = "7.272", CLK_FE_PERIOD_NS = "9.765", PCLK_PERIOD_NS = "20.0", SCAN_CLK_PERIOD_NS = "40.0" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { CLK_CORE_PERIOD_NS = "7.272", CLK_FE_PERIOD_NS = "9.765", PCLK_PERIOD_NS = "20.0", SCAN_CLK_PERIOD_NS = "40.0" }
 
 # The OCC control flops keep their raw functional clock in shift mode, so the
 # shift constraints define clk_core and clk_fe too, at their own periods.

@@ -19,14 +19,17 @@ gds = "$layout/final/demod.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_CORE_PERIOD_NS = "7.272", CLK_FE_PERIOD_NS = "9.765", PCLK_PERIOD_NS = "20.0", SCAN_CLK_PERIOD_NS = "40.0" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_CORE_PERIOD_NS = "7.272", CLK_FE_PERIOD_NS = "9.765", PCLK_PERIOD_NS = "20.0", SCAN_CLK_PERIOD_NS = "40.0" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { CLK_CORE_PERIOD_NS = "7.272", CLK_FE_PERIOD_NS = "9.765", PCLK_PERIOD_NS = "20.0", SCAN_CLK_PERIOD_NS = "40.0" }
 
 # Size and power of the derivative: the six-channel engine's 0.600 mm2 and
 # 10.77 mW per channel (run r12, 64.628 mW on six channels), times eight
