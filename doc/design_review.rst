@@ -15,6 +15,11 @@ study, and cases D1 to D3 came from that review. The hand-off models of both
 levels were reviewed against the requirements, the integration notes, the
 model and constraint scripts, the idle power script and the timer's model
 writer before they were built, and cases H1 to H7 came from that review.
+The speed grade ``demod8_150`` was reviewed against the requirements, the
+plan and the speed grade's limits, and against the testbench, the constraints,
+the equivalence scripts and the derivative's run records, before its work
+began. Cases S1 to S7 came from that review. S3 concerns the speed grade's
+RTL work and S7 the plan's figures, so neither has a run yet.
 Bench runs are named by their ``+test`` argument.
 
 ======  ========  ===========================================  ===============================================  ==============================
@@ -142,4 +147,35 @@ H7      serious   Release 1.2's views were built by its own    The current tree'
                   tree's scripts, func only; the checksum      each session reads the checked DEF, and a        levels (run v1), and
                   covered the DEF while the models and LEF     changed DEF, GDS or netlist stops the build      ``make handoff_bad_layout``
                   were read from the database
+S1      serious   At 6.667 ns the errors run's flood of 700    Stimuli, waits and bounds that assume the core   ``signoff run --only
+                  samples never overflows the ring that the    period are derived from it, the ring depth and   design,bench`` of demod8_150,
+                  faster core drains (STATUS 00008484, irq     the transfer's length; the flood overflows at    demod8 and demod on the
+                  and CLEAR wrong), so the bench fails on      any core period up to 6.667 ns                   current RTL (run record
+                  unchanged RTL                                                                                 *Testbench at any core
+                                                                                                                period*)
+S2      serious   The reset sweep steps a fixed 7.3 ns, so at  The sweep's step and count follow the core       ``reset_sweep`` at 7.272 and
+                  6.667 ns two core cycles of the transfer     period and the transfer's length, and the run    6.667 ns, every cycle of the
+                  after an enabling CH_CFG write get no reset  prints the cycles it reached                     transfer reached
+S3      serious   Recoded taps, muxes moved ahead of their     Not used; changes keep every register's value    the equivalence against
+                  registers and one-hot slot selects change    or are proved with a mode that decides, named    a381c31 after each change and
+                  what registers and context words hold, or    per kind of change, and stay inside N_MULT = 16  the six-channel proof against
+                  lengthen a failing path, and cannot pass     where the logic allows                           1.2, in the speed grade's RTL
+                  the register-pairing proof                                                                    work (not yet run)
+S4      serious   The bench allows 12 dead cycles a visit, so  The bench prints the worst dead cycles a visit   goal on ``bench_dead_cycles``
+                  a change that costs the context swap two     as a figure, and the speed grade's               in ``signoff/demod8_150.toml``
+                  cycles still meets the rate goal             configuration holds it at 10 with a goal of its
+                                                               own
+S5      serious   The DFE loop, the first tap's odd multiples  d2's routed layout is timed at 6.667 ns and      run g1 and the run record
+                  and the SRAM capture flops at the macro      those paths are given with their clock arrivals  *Speed grade analysis*
+                  pins, which no RTL change may touch, were    before any RTL work; where they fail, the
+                  budgeted from release 1.2's layout           layout closes them
+S6      minor     Crossing, scan port, reset and capture       Every period-tied constraint is derived from     written SDCs of demod8 and
+                  bounds tied to the core period are written   one variable per clock, set by the level or      demod unchanged, demod8_150's
+                  as 7.272 ns                                  grade being built                                at 6.667 ns (runs w6, w8,
+                                                                                                                w150, record *Constraints from
+                                                                                                                one period per clock*)
+S7      minor     The plan quoted the largest insertion and    The plan's table and text corrected (clk_core    none (the plan's figures)
+                  skew over every clock as clk_core's, and     2.353 / 0.291 ns in d2; 0.12 to 0.26 ns short
+                  the range of the failing paths' shortfall    on 1.2's figures)
+                  was wrong
 ======  ========  ===========================================  ===============================================  ==============================
