@@ -44,8 +44,24 @@ bad_floorplan() {
     && grep -q "FAIL  pins on their edges.*fe_valid" build/ci/bad_floorplan.out
 }
 
+bad_bench_lock() {
+  # One case word changed in a copy must be caught.
+  local copy=build/ci/bench_lock_bad
+  rm -rf $copy
+  mkdir -p $copy/tests
+  cp -r tb design.json design8.json design8_150.json $copy/
+  cp -r tests/cases $copy/tests/
+  sed -i '1s/^./x/' $copy/tests/cases/workload/ch0_in.hex
+  ! python3 scripts/bench_lock.py --root $copy > build/ci/bench_lock_bad.out
+  local status=$?
+  cat build/ci/bench_lock_bad.out
+  [ $status -eq 0 ] && grep -q "FAIL: tests/cases/workload/ch0_in.hex changed" build/ci/bench_lock_bad.out
+}
+
 # Sources
 step cases python3 model/gen_cases.py --check
+step bench_lock python3 scripts/bench_lock.py
+step bench_lock_bad_input bad_bench_lock
 step four_state scripts/four_state.sh
 step four_state_bad_input bash -c '! scripts/four_state.sh +skip_reset'
 
