@@ -25,6 +25,8 @@ d1    whole sign-off      32a293a  +0.273 (worst of all)  0       +0.102  none  
 d2    whole sign-off      a381c31  +0.317 (worst of all)  0       +0.088  none      0        69,237  2,154,481
 r12t  sign-off timing     6b6d129  +0.384 (worst of all)  0       +0.083  none      not run  60,012  n/a
 d3    whole sign-off      6b6d129  +0.317 (worst of all)  0       +0.088  none      0        69,237  2,154,481
+c8    sign-off timing     9607199  +0.317 (worst of all)  0       +0.088  none      not run  69,237  n/a
+g1    sign-off timing     9607199  -0.269 (worst of all)  -22.81  +0.088  none      not run  69,237  n/a
 ====  ==================  =======  =====================  ======  ======  ========  =======  ======  ==========
 
 Synthesis slack is the synthesis tool's own estimate from fan-out wire loads,
@@ -84,3 +86,13 @@ the hand-off power models*). On commit 12cc325, ``make handoff_probe`` rebuilt
 them with byte-identical ``demod8`` views and timed them at other port drivers
 and loads. The acquisition procedure with its fallback is in
 the record *Acquisition with a fallback from procedure A to B*.
+
+Runs c8 and g1 time d2's layout (``make release RELEASE=d2``) with the
+constraints that read one period per clock, by ``signoff run --only timing -D
+layout=build/release-d2/build/demod8``: c8 at 7.272 ns with
+``signoff/demod8.toml``, which repeats d2's 18 figures, and g1 at the speed
+grade's 6.667 ns with ``signoff/demod8_150.toml`` (records *Constraints from one
+period per clock* and *Speed grade analysis*). Run c8 was made on the tree
+just before commit 9607199, whose only change to the constraints was to derive
+the setup uncertainty; written back by the timer, demod8's constraints are the
+same in both (run w8).
