@@ -393,14 +393,17 @@ $(HANDOFF)/$(LEVEL).lef: $(HANDOFF_WORK)/abstract/inputs.sha256
 
 # Liberty timing models of each mode and corner: the writer's model of each,
 # one corner a session, from the final DEF and the mode's constraints without
-# a driving cell; flat timing of the hand-off views; the models shifted to the
-# flat timing port by port; and each model checked in a chip-like top against
-# the flat timing, which is itself held to the sign-off run's figures. The
-# check must fail on the writer's models, on another mode's models, on another
-# corner's models and on budgets without the mean clock arrival. Sessions run
-# two at a time with two threads each.
+# a driving cell; flat timing of the hand-off views; the models' slew and load
+# dependence derated as flat timing derates it, then each port shifted to the
+# flat timing; and each model checked in a chip-like top against the flat
+# timing, which is itself held to the sign-off run's figures. The check must
+# fail on the writer's models, on another mode's models, on another corner's
+# models and on budgets without the mean clock arrival. The same correction
+# with the writer's slopes kept is built for the probe below, which it must
+# fail. Sessions run two at a time with two threads each.
 MODEL_WORK := $(HANDOFF_WORK)/models
 MODEL_TIMING := $(MODEL_WORK)/timing
+MODEL_WRITTEN := $(MODEL_WORK)/written
 MODEL_LEVEL = --top $(LEVEL) --views $(HANDOFF) --work $(MODEL_WORK) --jobs 2
 MODEL_ARGS = $(MODEL_LEVEL) $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))')
 HANDOFF_MODEL_INPUTS := $(LAYOUT_DEF_FILE) $(HANDOFF)/$(LEVEL).v \
@@ -416,10 +419,12 @@ $(MODEL_WORK)/inputs.sha256: $(HANDOFF_WORK)/layout/sums.txt $(HANDOFF_MODEL_INP
 # before keep theirs).
 $(MODEL_WORK)/passed: private THREADS := 2
 $(MODEL_WORK)/passed: $(MODEL_WORK)/inputs.sha256
-	rm -rf $(MODEL_WORK)/raw $(MODEL_WORK)/flat $(MODEL_WORK)/pinned $(MODEL_WORK)/context $(MODEL_WORK)/bad_* $(MODEL_TIMING)
+	rm -rf $(MODEL_WORK)/raw $(MODEL_WORK)/flat $(MODEL_WORK)/pinned $(MODEL_WORK)/derated $(MODEL_WORK)/context \
+	  $(MODEL_WORK)/bad_* $(MODEL_TIMING) $(MODEL_WRITTEN)
 	python3 scripts/model_timing.py raw $(MODEL_ARGS) --def $(LAYOUT_DEF_FILE) --layout '$(LAYOUT)' --threads 2
 	python3 scripts/model_timing.py flat $(MODEL_ARGS)
 	python3 scripts/model_timing.py correct $(MODEL_ARGS) --def $(LAYOUT_DEF_FILE) --out $(MODEL_TIMING)
+	python3 scripts/model_timing.py correct $(MODEL_ARGS) --def $(LAYOUT_DEF_FILE) --slopes written --out $(MODEL_WRITTEN)
 	python3 scripts/model_timing.py check $(MODEL_ARGS) --models $(MODEL_TIMING) --report $(SIGNOFF_SLACKS) \
 	  > $(MODEL_WORK)/check.txt 2>&1 || { cat $(MODEL_WORK)/check.txt; exit 1; }
 	@tail -1 $(MODEL_WORK)/check.txt
@@ -460,9 +465,13 @@ $(POWER_WORK)/passed: $(POWER_WORK)/inputs.sha256
 	@tail -1 $(POWER_WORK)/power.txt
 	touch $@
 
+# The stamp hashes the timing models and power figures themselves, since the
+# passed files that stand for their stages are empty.
 MODEL_POWER_INPUTS := $(MODEL_WORK)/passed $(POWER_WORK)/passed scripts/model_power.py
+MODEL_POWER_FILES = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+	$(MODEL_TIMING)/$(LEVEL)_$(mode)_$(corner).timing.lib $(POWER_WORK)/$(mode)_$(corner).json))
 $(HANDOFF_WORK)/views/inputs.sha256: $(MODEL_POWER_INPUTS) FORCE
-	$(call stamp,views,$(MODEL_POWER_INPUTS))
+	$(call stamp,views,$(MODEL_POWER_INPUTS) $(MODEL_POWER_FILES))
 
 $(HANDOFF)/$(LEVEL)_func_slow.lib: $(HANDOFF_WORK)/views/inputs.sha256
 	$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),python3 scripts/model_power.py \
@@ -492,27 +501,48 @@ $(HANDOFF_WORK)/models_check/passed: $(HANDOFF_WORK)/models_check/inputs.sha256
 
 # The finished models away from the interface's own drivers and loads: flat
 # timing and the model in context, both at the conditions of each file in
-# tests/handoff_probe. This measures the models there and judges nothing, so
-# optimistic ports are printed, not failed; a probe without its table fails.
+# tests/handoff_probe. Every port must read at or under flat timing and at
+# most the probe's tolerance under it, and every output slew must be within
+# the slew tolerance (both in scripts/model_timing.py). The models corrected
+# with the writer's slopes must read optimistic at one of the conditions at
+# least.
 PROBE_WORK := $(HANDOFF_WORK)/probe
 PROBES := $(sort $(wildcard tests/handoff_probe/*.sdc))
+PROBE_CORNERS = $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))')
 .PHONY: handoff_probe
 handoff_probe: $(HANDOFF_WORK)/check/passed
+	@test -n "$(PROBES)" || { echo "handoff_probe: no conditions in tests/handoff_probe"; exit 1; }
+	@test -f $(MODEL_WRITTEN)/$(LEVEL)_func_slow.timing.lib || \
+	  { echo "handoff_probe: no models with the writer's slopes in $(MODEL_WRITTEN)"; exit 1; }
 	@mkdir -p $(PROBE_WORK)
-	@for conditions in $(PROBES); do \
+	@caught=0; for conditions in $(PROBES); do \
 	  name=$$(basename $$conditions .sdc); \
-	  arguments="--top $(LEVEL) --views $(HANDOFF) --work $(PROBE_WORK)/$$name --jobs 2"; \
-	  python3 scripts/model_timing.py flat $$arguments $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))') \
-	    --conditions $$conditions > $(PROBE_WORK)/$$name.flat.txt 2>&1 || { tail -5 $(PROBE_WORK)/$$name.flat.txt; exit 1; }; \
-	  python3 scripts/model_timing.py check $$arguments $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))') \
-	    --conditions $$conditions --models $(HANDOFF) --pattern '{top}_{mode}_{corner}.lib' --tag probe \
-	    --report $(SIGNOFF_SLACKS) > $(PROBE_WORK)/$$name.check.txt 2>&1; \
+	  arguments="--top $(LEVEL) --views $(HANDOFF) --jobs $(THREADS) --work $(PROBE_WORK)/$$name --conditions $$conditions"; \
+	  python3 scripts/model_timing.py flat $$arguments $(PROBE_CORNERS) > $(PROBE_WORK)/$$name.flat.txt 2>&1 || \
+	    { tail -5 $(PROBE_WORK)/$$name.flat.txt; exit 1; }; \
+	  python3 scripts/model_timing.py check $$arguments $(PROBE_CORNERS) --models $(HANDOFF) --pattern '{top}_{mode}_{corner}.lib' \
+	    --tag probe --report $(SIGNOFF_SLACKS) > $(PROBE_WORK)/$$name.check.txt 2>&1 || \
+	    { grep ERROR $(PROBE_WORK)/$$name.check.txt | head -20; \
+	      echo "handoff_probe $(LEVEL) $$name: $$(tail -1 $(PROBE_WORK)/$$name.check.txt)"; exit 1; }; \
 	  awk -v level=$(LEVEL) -v name=$$name '$$1 == level && ($$(NF-3) == "setup" || $$(NF-3) == "hold") { \
 	    d = $$NF + 0; n++; if (n == 1 || d < low) low = d; if (n == 1 || d > high) high = d; if (d > 0) over++ } \
-	    END { if (n != 54) { print "handoff_probe " name ": " n + 0 " group figures, not 54"; exit 1 } \
-	      printf "handoff_probe %s %s: model less flat timing from %+.4f to %+.4f ns over %d group figures, %d optimistic\n", \
-	        level, name, low, high, n, over }' $(PROBE_WORK)/$$name.check.txt || exit 1; \
-	done
+	    $$1 == level && $$5 == "slew:" { s++; if (s == 1 || $$10 < slow) slow = $$10; if (s == 1 || $$12 > shigh) shigh = $$12 } \
+	    END { if (n != 54 || s != 9) { print "handoff_probe " name ": " n + 0 " group figures, not 54, or " s + 0 \
+	        " slew lines, not 9"; exit 1 } \
+	      printf "handoff_probe %s %s: model less flat timing from %+.4f to %+.4f ns over %d group figures, " \
+	        "%d optimistic; output slews from %+.4f to %+.4f ns\n", level, name, low, high, n, over, slow, shigh }' \
+	    $(PROBE_WORK)/$$name.check.txt || exit 1; \
+	  if python3 scripts/model_timing.py check $$arguments $(PROBE_CORNERS) --models $(MODEL_WRITTEN) --tag written \
+	    --report $(SIGNOFF_SLACKS) > $(PROBE_WORK)/$$name.written.txt 2>&1; then \
+	    echo "handoff_probe $(LEVEL) $$name: the writer's slopes pass here"; \
+	  elif grep -q "is optimistic" $(PROBE_WORK)/$$name.written.txt; then \
+	    caught=1; echo "handoff_probe $(LEVEL) $$name: the writer's slopes fail, as they must, with" \
+	      "$$(grep -c 'is optimistic' $(PROBE_WORK)/$$name.written.txt) optimistic ports"; \
+	  else \
+	    tail -5 $(PROBE_WORK)/$$name.written.txt; exit 1; \
+	  fi; \
+	done; \
+	test $$caught = 1 || { echo "handoff_probe $(LEVEL): the writer's slopes read optimistic nowhere"; exit 1; }
 
 # Constraints of each mode, as the flow's timing reads them, on the hand-off
 # parasitics

@@ -169,22 +169,26 @@ clk_fe reach their registers through the OCCs.
 Each model is written from the final DEF with that corner's libraries alone and
 the mode's constraints without a driving cell. The writer leaves out the 5%
 early and late derates. On the block's own clock tree, up to 2.2 ns long at
-slow, they are worth up to 0.15 ns, so the arcs of every clocked port are then
-shifted until the model gives the same setup and hold slack as flat timing of
-the hand-off netlist, SPEF and SDC, 1 ps tighter. The derates are therefore in
-the arcs, and the chip must apply no timing derate to the block's cell. An
-output has two clock-to-output groups: the one with an ``sdf_cond`` holds the
-early times, which the timer takes for hold, and the other the late times for
-setup. Pin capacitance is the port net's load as laid out, and an output's
-max_capacitance is what its driver allows beyond the net it already has.
-The correction is exact for the interface's driver (``sg13g2_buf_2``) and
-load (20 fF). Away from them the tables keep the writer's slopes, which lack
-the 5% derate. With ``sg13g2_buf_8`` and 5 fF the models read 1.6 to 6 ps
-under flat timing, but with ``sg13g2_buf_1`` and 60 fF they read over it, by
-up to 8.4 ps in ``demod8`` and 20 ps in ``demod`` (scan_in setup in shift,
-with 15 ns of slack) (``make handoff_probe``). Where the chip's drivers or
-loads are far from the interface's, keep 20 ps of margin at the block's ports
-or time them flat.
+slow, they are worth up to 0.15 ns, and they also scale every change of a
+port path with the chip's driver and load. So each table's dependence on slew
+and load is first derated the way flat timing derates the paths behind it,
+and the arcs of every clocked port are then shifted until the model gives the
+same setup and hold slack as flat timing of the hand-off netlist, SPEF and
+SDC, 6 ps tighter. The derates are therefore in the arcs, and the chip must
+apply no timing derate to the block's cell, while its own cells keep theirs.
+An output has two clock-to-output groups: the one with an ``sdf_cond`` holds
+the early times, which the timer takes for hold, and the other the late
+times for setup. Pin capacitance is the port net's load as laid out, and an
+output's max_capacitance is what its driver allows beyond the net it already
+has. The output slews are the writer's, because the timer derates no slew.
+
+The 6 ps keep the models at or under flat timing away from the interface's
+driver (``sg13g2_buf_2``) and load (20 fF) too. ``make handoff_probe`` times
+them and flat timing with every input driven by ``sg13g2_buf_8`` and every
+output loaded with 5 fF, and with ``sg13g2_buf_1`` and 60 fF. In run v2 every
+port of both levels read 0.3 to 11.3 ps under flat timing there, in every
+mode and corner, and every output slew was within 1.7 ps of flat timing's.
+Drivers and loads beyond those two are not checked.
 
 The port budgets of the interface count from the mean clock arrival at the
 registers. With the clocks propagated from the block's pins, an input delay is
@@ -212,6 +216,10 @@ for ``sym_ready`` and the symbol outputs:
    link_design chip
    create_clock -name clk_core -period 7.272 [get_ports clk_core]
    set_propagated_clock [all_clocks]
+   set_timing_derate -early 0.95
+   set_timing_derate -late 1.05
+   set_timing_derate -cell_delay -cell_check -early 1.0 [get_cells u_demod]
+   set_timing_derate -cell_delay -cell_check -late 1.0 [get_cells u_demod]
    set_case_analysis 0 [get_ports {test_mode scan_en occ_core_en occ_fe_en}]
    set_input_delay -clock clk_core -max [expr {3.3 + 2.120}] [get_ports sym_ready]
    set_input_delay -clock clk_core -min [expr {0.0 + 2.120}] [get_ports sym_ready]
@@ -229,12 +237,13 @@ pwdata[31:26] reach no cell.
 
 Each model is checked in context by ``make handoff``: the model alone in a
 chip-like top with one instance, the mode's clocks, constants and port budgets
-counted from the mean arrival, against flat timing of the hand-off netlist,
-SPEF and SDC of the same mode and corner. The flat sessions must give
+counted from the mean arrival, and the derates on the top's port drivers but
+not on the block, against flat timing of the hand-off netlist, SPEF and SDC of
+the same mode and corner. The flat sessions must give
 sign-off's worst setup and hold of each mode and corner within 0.01 ns, against
 run d2 for ``demod8`` and against run r12t, a sign-off timing run on the rebuilt
 release 1.2 layout, for ``demod``. Every port group must read at most 10 ps
-under flat timing and never over it. In hand-off run v1 every port read 1 ps
+under flat timing and never over it. In hand-off run v2 every port read 6 ps
 under flat timing, and every flat worst figure was within 0.8 ps of sign-off.
 The check fails on the writer's own models, on another mode's models, on
 another corner's models and on budgets without the mean arrival. The figures

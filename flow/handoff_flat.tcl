@@ -83,6 +83,12 @@ foreach port [get_ports *] {
   }
 }
 
+# Late and early slew at every output, which the next stage sees
+foreach port [all_outputs] {
+  puts $out [format "slew %s %.5f %.5f %.5f %.5f" [get_full_name $port] [get_property $port slew_max_rise] \
+    [get_property $port slew_max_fall] [get_property $port slew_min_rise] [get_property $port slew_min_fall]]
+}
+
 # Port nets: wire capacitance as laid out, and the cells on them
 array set no_options {}
 set scene [sta::parse_scene_or_default no_options]

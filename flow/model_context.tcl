@@ -55,6 +55,13 @@ foreach port [get_ports *] {
     }
   }
 }
+
+# Late and early slew at every output, which the next stage sees
+foreach port [all_outputs] {
+  puts $out [format "slew %s %.5f %.5f %.5f %.5f" [get_full_name $port] [get_property $port slew_max_rise] \
+    [get_property $port slew_max_fall] [get_property $port slew_min_rise] [get_property $port slew_min_fall]]
+}
+
 close $out
 
 # The early and late clock-to-output of one port, to show which arc each check takes
