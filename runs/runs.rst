@@ -96,3 +96,15 @@ period per clock* and *Speed grade analysis*). Run c8 was made on the tree
 just before commit 9607199, whose only change to the constraints was to derive
 the setup uncertainty; written back by the timer, demod8's constraints are the
 same in both (run w8).
+
+Run v2 is ``make handoff_level LEVEL=demod`` and ``make handoff_level
+LEVEL=demod8 LAYOUT_FINAL=build/release-d2/build/demod8/final``, each followed
+by ``make handoff_probe`` for its level, on the tree of commit a838687, which
+derates the models' slopes. The checkout's own ``demod8`` layout was not
+used, because the new constraints change the stamps of every layout stage, so
+``make`` would have laid it out again. d2's release tree holds the same final
+DEF, and the build compared its checksum before and after its sessions. Only
+the nine Liberty files of each level changed from v1, and a second build of
+both levels after a comment-only edit gave byte-identical views (record
+*Timing models per mode and corner*).
+
