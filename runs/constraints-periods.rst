@@ -149,14 +149,26 @@ The script was seen to fail on its own bad inputs: with one mode's
 CLK_CORE_PERIOD_NS at 7.3 in a copy of the demod8 configuration, and with a
 default period written into a copy of func.sdc.
 
+The layout with the new constraints
+-----------------------------------
+
+``make final`` then laid out ``demod8`` again in the checkout, with the
+constraints and stamps of commit 9607199 (tree of commit cb56e26, four
+threads). Synthesis to placement had been rerun by an earlier stopped hand-off
+build with the same constraints. Every stage's output equals that of d2's
+release tree (``make release RELEASE=d2``) byte for byte, from the synthesized
+netlist through the placed, clock tree, globally and detailed routed DEFs to
+the final DEF (sha256 5d4b5228...), GDS and netlist. The clock tree to the
+final stage took about five minutes. So the flow reads the constraints exactly
+as before at 7.272 ns.
+
 What was not run
 ----------------
 
-No layout stage after synthesis ran with the new constraints, and neither did
-``make handoff``, the probe, the power and clock tree scripts, or a whole
-sign-off run. The clock tree and idle power scripts time the constraints with
-the periods that ``make signoff`` passes on to them, so run by hand they need
-the four variables set first. Every stage's stamp holds the SDC files' hashes,
-so the next ``make`` reruns every stage of a level. The stamps of synthesis and of every
-layout stage hold the four periods too, so a build folder that changes level
-is built again.
+The speed grade's own layout was not built, and no whole sign-off run was made
+with the new constraints. The hand-off views were rebuilt with them in run v2
+(record *Timing models per mode and corner*). The clock tree and idle power
+scripts time the constraints with the periods that ``make signoff`` passes on
+to them, so run by hand they need the four variables set first. Every stage's
+stamp holds the SDC files' hashes and the four periods, so a build folder
+that changes level is built again.
