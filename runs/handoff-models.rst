@@ -143,7 +143,9 @@ Run v2 read ``demod8``'s layout from the rebuild of run d2's commit in its own
 tree (``LAYOUT_FINAL=build/release-d2/build/demod8/final``). The checkout's
 stamps were out of date after the constraints began to take the clock periods
 from the environment, and a plain ``make handoff`` would have rebuilt the
-layout from synthesis first. That DEF, GDS and netlist carry run d2's
+layout from synthesis first. The checkout's ``make final`` later gave d2's
+layout byte for byte (record *Constraints from one period per clock*). That
+DEF, GDS and netlist carry run d2's
 checksums, which the build compared before and after the sessions, as it did
 release 1.2's for ``demod``. Against run v1 the nine Liberty views of each
 level changed, and nothing else: the SDC, LEF, GDS and netlist files are the
