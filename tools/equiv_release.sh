@@ -1,14 +1,27 @@
 #!/bin/bash
-# eqcheck of the RTL against a release's: tools/equiv_release.sh [--bad] RELEASE_TREE SOURCE_TREE OUT_DIR
+# eqcheck of the RTL against a release's:
+#   tools/equiv_release.sh [--bad] [--design FILE] [--copies] RELEASE_TREE SOURCE_TREE OUT_DIR
+# --design names the design file of both trees (design.json by default), whose
+# top, files and defines are read. --copies lets a register of the source be a
+# copy of one in the release (both after the reset), in place of the proof
+# register by register.
 set -euo pipefail
 
 bad=0
-if [ "${1:-}" = --bad ]; then
-  bad=1
-  shift
-fi
+design=design.json
+copies=0
+while [ $# -gt 0 ]; do
+  case $1 in
+    --bad) bad=1; shift ;;
+    --design) [ $# -ge 2 ] || { echo "equiv_release: --design needs a file name" >&2; exit 2; }
+              design=$2; shift 2 ;;
+    --copies) copies=1; shift ;;
+    -*) echo "equiv_release: unknown option $1" >&2; exit 2 ;;
+    *) break ;;
+  esac
+done
 if [ $# -ne 3 ]; then
-  echo "usage: tools/equiv_release.sh [--bad] RELEASE_TREE SOURCE_TREE OUT_DIR" >&2
+  echo "usage: tools/equiv_release.sh [--bad] [--design FILE] [--copies] RELEASE_TREE SOURCE_TREE OUT_DIR" >&2
   exit 2
 fi
 root=$(dirname "$(dirname "$(realpath "$0")")")
@@ -40,14 +53,20 @@ done
 # Each tree names its top and files in its own design.json, so a file added
 # since the release is read on the new side alone. A release's patched copy
 # names its files under the folder that its make wrote, so only the part from
-# rtl/ on is taken. The six-channel top is read without defines.
+# rtl/ on is taken. Each side is read with the defines of its design file.
 design_field() {
   python3 -c 'import json, sys
-value = json.load(open(sys.argv[1]))[sys.argv[2]]
-print("\n".join(value) if isinstance(value, list) else value)' "$1/design.json" "$2"
+value = json.load(open(sys.argv[1])).get(sys.argv[2], [])
+print("\n".join(value) if isinstance(value, list) else value)' "$1/$design" "$2"
 }
 for dir in "$old" "$new"; do
-  [ -f "$dir/design.json" ] || { echo "equiv_release: $dir has no design.json" >&2; exit 1; }
+  [ -f "$dir/$design" ] || { echo "equiv_release: $dir has no $design" >&2; exit 1; }
+done
+[ "$(design_field "$old" defines)" = "$(design_field "$new" defines)" ] || \
+  { echo "equiv_release: the trees' $design give different defines" >&2; exit 1; }
+defines=()
+for name in $(design_field "$new" defines); do
+  defines+=(-D "$name")
 done
 top=$(design_field "$old" top)
 [ "$(design_field "$new" top)" = "$top" ] || { echo "equiv_release: the trees have different tops" >&2; exit 1; }
@@ -57,7 +76,7 @@ for side in old new; do
   dir=${!side}
   list=${side}_files[@]
   [ "$(design_field "$dir" files | wc -l)" = "$(printf '%s\n' "${!list}" | grep -c .)" ] || \
-    { echo "equiv_release: $dir/design.json lists files outside an rtl folder" >&2; exit 1; }
+    { echo "equiv_release: $dir/$design lists files outside an rtl folder" >&2; exit 1; }
 done
 
 rm -rf "$out/in" "$out/bad"
@@ -66,7 +85,7 @@ mkdir -p "$out/in"
 # Bad input
 if [ $bad = 1 ]; then
   mkdir -p "$out/bad"
-  cp -r "$new/rtl" "$new/design.json" "$out/bad/"
+  cp -r "$new/rtl" "$new/$design" "$out/bad/"
   python3 - "$out/bad/rtl/ffe.sv" <<'PYTHON'
 import re, sys
 path = sys.argv[1]
@@ -97,7 +116,7 @@ for side in old new; do
     [ -f "$dir/$file" ] || { echo "equiv_release: $dir/$file is missing" >&2; exit 1; }
     paths+=("$dir/$file")
   done
-  gatesyn --top "$top" "${libs[@]}" --registers keep --block --undefined fixed --threads "$threads" \
+  gatesyn --top "$top" "${defines[@]}" "${libs[@]}" --registers keep --block --undefined fixed --threads "$threads" \
     --dump "blast=$out/in/$side.gates.v" --stop-after blast "${paths[@]}" \
     > "$out/$side.log" 2>&1 || { tail -20 "$out/$side.log"; echo "equiv_release: gatesyn failed on $dir" >&2; exit 1; }
   if grep -q '^ERROR' "$out/$side.log" || ! grep -q "^module $top\b" "$out/in/$side.gates.v"; then
@@ -109,7 +128,7 @@ done
 
 # Paired proof
 sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$threads|" -e "s|@TOP@|$top|g" \
-  "$root/tools/equiv_release.yaml" > "$out/job.yaml"
+  "$root/tools/$([ $copies = 1 ] && echo equiv_copies || echo equiv_release).yaml" > "$out/job.yaml"
 cd "$out"
 rm -f run.log report.json equiv.log
 status=0
@@ -136,19 +155,32 @@ if [ $status -ne 0 ]; then
 fi
 
 # What the pass claims
-# Registers without a partner may only be clock gates that stand for enables,
-# and the claim has to be the strict one.
-python3 - report.json <<'PYTHON' || { echo "equiv_release: the report does not show a paired proof" >&2; exit 1; }
+# Register by register, registers without a partner may only be clock gates
+# that stand for enables, and the claim has to be the strict one. With
+# --copies, the claim has to be the settled one, with the outputs and the
+# pins of every SRAM compared.
+python3 - report.json $copies <<'PYTHON' || { echo "equiv_release: the report does not show the proof asked for" >&2; exit 1; }
 import json, sys
 report = json.load(open(sys.argv[1]))
-registers = report["registers"]
+copies = sys.argv[2] == "1"
 assert report["verdict"] == "EQUIVALENT" and report["exit_code"] == 0, "verdict"
-assert "register by register" in report["claim"] and "clock_gates: as_enables" in report["claim"], "claim"
-assert registers["paired"] > 0 and registers["clones"] == 0, "pairs"
-assert registers["unpaired"] == report["opened_count"], "registers without partner that are no clock gates"
+assert "clock_gates: as_enables" in report["claim"], "claim"
 comparison = report["comparison"]
 assert comparison["compare_points_compared"] == comparison["compare_points_comparable"] > 0, "points"
-print(f"equiv_release: {registers['paired']} registers paired, {registers['renamed_count']} of them as another cell;"
-      f" clock gates taken as enables: {report['opened_count'][0]} release, {report['opened_count'][1]} source")
+if copies:
+    counted = report["counted"]
+    assert "mode settled" in report["claim"] and report["mode"]["strictness"] == "settled", "claim"
+    assert counted["outputs_compared"] > 0 and counted["box_pins_compared"] > 0, "outputs and SRAM pins"
+    assert counted["instances_dropped"] == [0, 0] and counted["sinks_let_off"] == 0, "nothing left out"
+    print(f"equiv_release: settled with copies allowed, {counted['outputs_compared']} outputs and"
+          f" {counted['box_pins_compared']} SRAM pins compared, registers {counted['stores'][0]} release,"
+          f" {counted['stores'][1]} source")
+else:
+    registers = report["registers"]
+    assert "register by register" in report["claim"], "claim"
+    assert registers["paired"] > 0 and registers["clones"] == 0, "pairs"
+    assert registers["unpaired"] == report["opened_count"], "registers without partner that are no clock gates"
+    print(f"equiv_release: {registers['paired']} registers paired, {registers['renamed_count']} of them as another cell;"
+          f" clock gates taken as enables: {report['opened_count'][0]} release, {report['opened_count'][1]} source")
 PYTHON
 echo "equiv_release: passed in $SECONDS s"
