@@ -1,17 +1,21 @@
 #!/bin/bash
 # Capture behind the clock gates of release 1.2, on a netlist (default: the final one).
-# Usage: gate_capture.sh [NETLIST] [--bad test_mode] [--out DIR]
+# Usage: gate_capture.sh [NETLIST] [--design FILE] [--bad test_mode] [--out DIR]
+# Every clock runs at its period in FILE (default design8.json, design.json for a demod netlist).
 set -u
 cd "$(dirname "$0")/.."
 start=$(date +%s)
 limit=120
 netlist=build/demod8/final/demod.v
+design=""
 bad=""
 out=""
 while [ $# -gt 0 ]; do
   case $1 in
     --bad) [ $# -ge 2 ] || { echo "GATED CAPTURE FAIL: --bad needs a value"; exit 1; }
            bad=$2; shift 2 ;;
+    --design) [ $# -ge 2 ] || { echo "GATED CAPTURE FAIL: --design needs a file"; exit 1; }
+              design=$2; shift 2 ;;
     --out) [ $# -ge 2 ] || { echo "GATED CAPTURE FAIL: --out needs a folder"; exit 1; }
            out=$2; shift 2 ;;
     *) netlist=$1; shift ;;
@@ -30,6 +34,11 @@ esac
 out=${out:-build/dft/gated_capture${bad:+_$bad}}
 mkdir -p "$out" || fail "no folder $out"
 [ -f "$netlist" ] || fail "no netlist $netlist"
+top=demod
+grep -qw "^module demod8" "$netlist" && top=demod8
+[ -n "$design" ] || { design=design8.json; [ $top = demod ] && design=design.json; }
+periods=$(python3 scripts/clock_periods.py "$design" --top $top --plusargs 2>&1) \
+  || { echo "$periods"; fail "no clock periods from $design"; }
 sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 models="$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -61,10 +70,11 @@ fi
   echo "+define+FUNCTIONAL"
   echo "-nospecify"
   echo "+incdir+$out"
-  grep -qw "^module demod8" "$netlist" && echo "+define+DEMOD8"
+  [ $top = demod8 ] && echo "+define+DEMOD8"
   echo "$netlist"
   for file in $models; do echo "$file"; done
   echo "tests/gates/gated_capture_tb.sv"
+  echo "$periods"
 } > "$out/files.f"
 timeout $limit $SIMULATE -f "$out/files.f" --top gated_capture_tb --threads 3 > "$out/sim.log" 2>&1
 status=$?
@@ -73,8 +83,8 @@ seconds=$(( $(date +%s) - start ))
 grep "^clk_core\|^clk_fe\|time-out" "$out/sim.log"
 if [ $status -eq 0 ] && grep -q "^GATED CAPTURE PASS" "$out/sim.log"; then
   echo "GATED CAPTURE PASS: $(paste -sd' ' "$out/chosen.txt" | sed 's/\.u_cell//g') each no pulse with" \
-       "the enable low and two with it high; $netlist in ${seconds} s"
+       "the enable low and two with it high; $netlist at the periods of $design in ${seconds} s"
   exit 0
 fi
 grep -i "error\|fatal" "$out/sim.log" | grep -v "^clk_" | head -8
-fail "$netlist in ${seconds} s"
+fail "$netlist at the periods of $design in ${seconds} s"

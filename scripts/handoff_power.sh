@@ -2,17 +2,20 @@
 # Power of each mode by clock domain on the final layout, at each corner, for
 # the power models of the hand-off Liberty views.
 #
-# Usage: handoff_power.sh --top TOP --handoff DIR --out DIR [--modes "func shift capture"]
-#          [--corners "slow typ fast"] [--jobs N] [--seed N] [--report-only]
+# Usage: handoff_power.sh --top TOP --handoff DIR --out DIR [--design FILE]
+#          [--modes "func shift capture"] [--corners "slow typ fast"] [--jobs N]
+#          [--seed N] [--report-only]
 # DIR holds the hand-off views TOP.v, TOP_MODE.sdc and TOP_CORNER.spef. Writes
 # OUT/MODE_CORNER.json and OUT/summary.txt; --report-only sums up the sessions
-# already in OUT.
+# already in OUT. The benches' clocks and the capture pattern run at the periods
+# of FILE (default design8.json for demod8, design.json for demod).
 set -u
 cd "$(dirname "$0")/.."
 start=$(date +%s)
 top=""
 handoff=""
 out=""
+design=""
 modes="func shift capture"
 corners="slow typ fast"
 jobs=4
@@ -23,6 +26,7 @@ while [ $# -gt 0 ]; do
     --top) top=$2; shift 2 ;;
     --handoff) handoff=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --modes) modes=$2; shift 2 ;;
     --corners) corners=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
@@ -32,6 +36,11 @@ while [ $# -gt 0 ]; do
   esac
 done
 [ -n "$top" ] && [ -n "$handoff" ] && [ -n "$out" ] || { echo "HANDOFF POWER FAIL: give --top, --handoff and --out"; exit 1; }
+[ -n "$design" ] || { design=design.json; [ "$top" = demod8 ] && design=design8.json; }
+periods=$(python3 scripts/clock_periods.py "$design" --top "$top" --plusargs 2>&1) \
+  || { echo "$periods"; echo "HANDOFF POWER FAIL: no clock periods from $design"; exit 1; }
+scan_period=$(python3 scripts/clock_periods.py "$design" --value scan_clk 2>&1) \
+  || { echo "$scan_period"; echo "HANDOFF POWER FAIL: no scan_clk period from $design"; exit 1; }
 netlist=$handoff/$top.v
 for input in $netlist $(for mode in $modes; do echo $handoff/${top}_$mode.sdc; done) \
              $(for corner in $corners; do echo $handoff/${top}_$corner.spef; done); do
@@ -95,6 +104,7 @@ simulate() {
     echo "$cell_models/sg13g2_stdcell.v"
     echo "$cell_models/sg13g2_udp.v"
     echo "tests/${bench[$mode]}.sv"
+    echo "$periods"
     for plusarg in "$@"; do echo "$plusarg"; done
     echo "+vcd=$out/$mode/activity.vcd"
   } > $out/$mode/files.f
@@ -161,14 +171,14 @@ if [ $report_only -eq 0 ]; then
 fi
 seconds=$(( $(date +%s) - start ))
 
-python3 - "$out" "$top" "$netlist" "$longest" "$modes" "$corners" "$simulated" "$seconds" <<'SUMMARY'
+python3 - "$out" "$top" "$netlist" "$longest" "$scan_period" "$modes" "$corners" "$simulated" "$seconds" <<'SUMMARY'
 import json
 import re
 import sys
 
-out, top, netlist, longest, modes, corners, simulated, seconds = sys.argv[1:]
+out, top, netlist, longest, scan_period_ns, modes, corners, simulated, seconds = sys.argv[1:]
 longest = int(longest)
-scan_period_ns = 40.0
+scan_period_ns = float(scan_period_ns)
 capture_cycles = 2
 problems = []
 lines = []

@@ -7,15 +7,19 @@
 # the same window. Power: report_power in openroad at the typical corner
 # (1.20 V 25 C) on the layout with its parasitics; SRAM macros excluded.
 #
-# Usage: idle_power.sh [--def DEF] [--netlist V] [--spef SPEF] [--limit PERCENT]
-#          [--idle-channels HEX] [--start NS] [--window NS]
-# The netlist must be the DEF's (same names). Defaults build/demod8/final/demod.*.
+# Usage: idle_power.sh [--def DEF] [--netlist V] [--spef SPEF] [--design FILE] [--out DIR]
+#          [--limit PERCENT] [--idle-channels HEX] [--start NS] [--window NS]
+# The netlist must be the DEF's (same names). Defaults build/demod8/final/demod.*
+# and build/own/power. The clocks of the bench and the constraints run at the
+# periods of FILE (default design8.json, design.json for a demod netlist).
 set -u
 cd "$(dirname "$0")/.."
 start=$(date +%s)
 def=build/demod8/final/demod.def
 netlist=build/demod8/final/demod.v
 spef=build/demod8/final/demod.spef
+design=""
+out=build/own/power
 limit=15
 idle_channels=00
 window_start=16000
@@ -25,6 +29,8 @@ while [ $# -gt 0 ]; do
     --def) def=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
     --spef) spef=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
+    --out) out=$2; shift 2 ;;
     --limit) limit=$2; shift 2 ;;
     --idle-channels) idle_channels=$2; shift 2 ;;
     --start) window_start=$2; shift 2 ;;
@@ -35,16 +41,24 @@ done
 for input in "$def" "$netlist" "$spef"; do
   [ -f "$input" ] || { echo "IDLE POWER FAIL: no input $input"; exit 1; }
 done
-out=build/own/power
-mkdir -p $out/idle $out/load
+mkdir -p $out/idle $out/load || { echo "IDLE POWER FAIL: no folder $out"; exit 1; }
 
 # Full load is every channel of the engine
+top=demod
 full_load=3f
 top_define=""
 if grep -qw "^module demod8" "$netlist"; then
+  top=demod8
   full_load=ff
   top_define="+define+DEMOD8"
 fi
+
+# Clock periods of the level, for the bench and for the constraints
+[ -n "$design" ] || { design=design8.json; [ $top = demod ] && design=design.json; }
+plusargs=$(python3 scripts/clock_periods.py "$design" --top $top --plusargs 2>&1) \
+  || { echo "$plusargs"; echo "IDLE POWER FAIL: no clock periods from $design"; exit 1; }
+variables=$(python3 scripts/clock_periods.py "$design" --top $top --env 2>&1) \
+  || { echo "$variables"; echo "IDLE POWER FAIL: no clock periods from $design"; exit 1; }
 
 # Simulations, side by side
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -69,6 +83,7 @@ simulate() {
     echo "+start_ns=$window_start"
     echo "+window_ns=$window"
     echo "+vcd=$out/$run/activity.vcd"
+    echo "$plusargs"
   } > $out/$run/files.f
   $SIMULATE -f $out/$run/files.f --top power_tb --threads 1 > $out/$run/sim.log 2>&1
 }
@@ -98,8 +113,8 @@ export MACRO_LEFS=$(for name in $srams; do printf '%s ' $kit/lef/$name.lef; done
 export MACRO_LIBS_TYP=$(for name in $srams; do printf '%s ' $kit/lib/${name}_typ_1p20V_25C.lib; done)
 measure() {
   local run=$1 threads=$2
-  DEF=$def SPEF=$spef SDC=constraints/func.sdc VCD=$out/$run/activity.vcd SCOPE=power_tb/dut THREADS=$threads \
-    openroad -threads $threads -no_splash -exit scripts/idle_power.tcl > $out/$run/power.log 2>&1
+  env $variables DEF=$def SPEF=$spef SDC=constraints/func.sdc VCD=$out/$run/activity.vcd SCOPE=power_tb/dut \
+    THREADS=$threads openroad -threads $threads -no_splash -exit scripts/idle_power.tcl > $out/$run/power.log 2>&1
 }
 measure idle 1 & idle_job=$!
 measure load 2 & load_job=$!
@@ -107,10 +122,10 @@ wait $idle_job
 wait $load_job
 seconds=$(( $(date +%s) - start ))
 
-python3 - "$out" "$limit" "$idle_channels" "$def" "$netlist" "$simulated" "$seconds" <<'SUMMARY'
+python3 - "$out" "$limit" "$idle_channels" "$def" "$netlist" "$design" "$simulated" "$seconds" <<'SUMMARY'
 import re
 import sys
-out, limit, idle_channels, layout, netlist, simulated, seconds = sys.argv[1:]
+out, limit, idle_channels, layout, netlist, design, simulated, seconds = sys.argv[1:]
 limit = float(limit)
 figures = {}
 problems = []
@@ -146,6 +161,7 @@ ratio = 100 * idle / load
 state = "PASS" if ratio <= limit else "FAIL"
 print(f"IDLE POWER {state}: idle {idle * 1e3:.3f} mW, full load {load * 1e3:.3f} mW, ratio {ratio:.1f}% (limit {limit:g}%), "
       f"standard cells at typ 1.20 V 25 C; idle channels {idle_channels}; activity on {100 * figures['idle'][2]:.0f}%/"
-      f"{100 * figures['load'][2]:.0f}% of pins; {netlist} on {layout}; simulations {simulated} s, all {seconds} s")
+      f"{100 * figures['load'][2]:.0f}% of pins; {netlist} on {layout} at the periods of {design}; "
+      f"simulations {simulated} s, all {seconds} s")
 sys.exit(0 if state == "PASS" else 1)
 SUMMARY

@@ -129,24 +129,48 @@ def connect(text, match, pin, net):
     return text[:match.start()] + body + text[match.end():]
 
 
-def change_compare(text, cells, drivers):
-    # occ: clk_core's count compare made "not 3" instead of "not 2"
-    count0, count1 = "u_occ_core.pulse_count[0]", "u_occ_core.pulse_count[1]"
-    inverse1 = next((net for net, name in drivers.items() if cells[name][0].startswith("sg13g2_inv")
-                     and cells[name][1]["A"] == count1), None)
-    inverse0 = next((net for net, name in drivers.items() if cells[name][0].startswith("sg13g2_nand2_")
-                     and set(cells[name][1].values()) >= {"occ_core_en", count0}), None)
-    for name, (cell, pins, match) in cells.items():
-        if cell.startswith("sg13g2_o21ai") and pins.get("A1") == count0 and pins.get("A2") == inverse1 and inverse0:
-            print(f"occ: compare {name} takes {inverse0}, the inverse of pulse_count[0] while enabled")
-            return connect(text, match, "A1", inverse0)
-    sys.exit("occ: count compare not found")
+def escape(net):
+    return net if re.fullmatch(r"\w+(\[\d+\])?", net) else f"\\{net} "
+
+
+def change_count(text, cells, domain, count):
+    # The OCC's control flops take their next state from assigns that count to
+    # the given number. Synthesis shapes the compare differently in each layout,
+    # so it is written anew rather than looked for among the gates.
+    prefix = f"u_occ_{domain}."
+    flops = {}
+    for register in ("pulse_count[0]", "pulse_count[1]", "pulse_enable", "u_scan_en_sync.stage2"):
+        found = [name for name, (cell, pins, _) in cells.items()
+                 if name.split("$")[0] == prefix + register and "D" in pins and "Q" in pins]
+        if len(found) != 1:
+            sys.exit(f"{domain}_pulses_{count}: {len(found)} flops for {prefix + register}, one expected")
+        flops[register] = found[0]
+    count0, count1, synced = (escape(cells[flops[register]][1]["Q"])
+                              for register in ("pulse_count[0]", "pulse_count[1]", "u_scan_en_sync.stage2"))
+    name = f"occ_{domain}_bad"
+    lines = [
+        f"  wire {name}_run = test_mode && !{synced};",
+        f"  wire {name}_step = {name}_run && occ_{domain}_en && {{{count1}, {count0}}} != 2'd{count};",
+        f"  wire {name}_count0 = {name}_run && ({name}_step ? !{count0} : {count0});",
+        f"  wire {name}_count1 = {name}_run && ({name}_step ? {count1} ^ {count0} : {count1});",
+    ]
+    nets = {"pulse_count[0]": f"{name}_count0", "pulse_count[1]": f"{name}_count1", "pulse_enable": f"{name}_step"}
+    for register in sorted(nets, key=lambda register: -cells[flops[register]][2].start()):
+        text = connect(text, cells[flops[register]][2], "D", nets[register])
+    print(f"{domain}_pulses_{count}: {', '.join(flops[register] for register in nets)} count to {count}")
+    # The new wires go ahead of the first cell, where every net they read is declared
+    first = min(match.start() for _, _, match in cells.values())
+    return text[:first] + "\n".join(lines) + "\n" + text[first:]
 
 
 def break_netlist(text, cells, drivers, aliases, fault):
     # cut: one link of chain 2 tied low; swap: the links into two chain 3 flops swapped
+    # occ: clk_core's OCC counts to 3; DOMAIN_pulses_N: that OCC counts to N
     if fault == "occ":
-        return change_compare(text, cells, drivers)
+        return change_count(text, cells, "core", 3)
+    if "_pulses_" in fault:
+        domain, _, count = fault.split("_")
+        return change_count(text, cells, domain, int(count))
     found = chains(cells, drivers, aliases)
     if fault == "cut":
         flop = found[2][4][400]
@@ -157,7 +181,6 @@ def break_netlist(text, cells, drivers, aliases, fault):
     (_, pins_a, match_a), (_, pins_b, match_b) = cells[first], cells[second]
     print(f"swap: scan data of {first} and {second}")
     net_a, net_b = pins_a["SCD"], pins_b["SCD"]
-    escape = lambda net: net if re.fullmatch(r"\w+(\[\d+\])?", net) else f"\\{net} "
     later, earlier = sorted([(match_a, net_b), (match_b, net_a)], key=lambda item: -item[0].start())
     text = connect(text, later[0], "SCD", escape(later[1]))
     return connect(text, earlier[0], "SCD", escape(earlier[1]))
@@ -168,7 +191,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--lengths", help="write the chain lengths here, one plusarg a line")
     parser.add_argument("--probes", help="write the clock probe defines here")
-    parser.add_argument("--break", dest="fault", choices=["cut", "swap", "occ"])
+    parser.add_argument("--break", dest="fault",
+                        choices=["cut", "swap", "occ", "core_pulses_1", "core_pulses_3", "fe_pulses_1", "fe_pulses_3"])
     parser.add_argument("--out", help="broken copy")
     args = parser.parse_args()
     text, cells, drivers, loads, aliases = read(args.netlist)

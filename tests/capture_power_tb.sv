@@ -9,10 +9,20 @@
 
 module capture_power_tb;
 
-  localparam real CORE_PERIOD = 7.272;
-  localparam real FE_PERIOD = 9.765;
-  localparam real SCAN_PERIOD = 40.0;
   localparam int CAPTURE_CYCLES = 2;
+
+  // Each period comes from +PORT_period_ns. The declarations below take it
+  // before any process runs, so no clock starts with a period of zero.
+  function automatic real period_ns(string port);
+    real value = 0.0;
+    if (!$value$plusargs({port, "_period_ns=%f"}, value) || !(value > 0.0))
+      $fatal(1, "CAPTURE POWER BENCH FAIL: no +%s_period_ns", port);
+    return value;
+  endfunction
+
+  real core_period = period_ns("clk_core");
+  real fe_period = period_ns("clk_fe");
+  real scan_period = period_ns("scan_clk");
 
   logic clk_core = 1'b0;
   logic clk_fe = 1'b0;
@@ -33,12 +43,12 @@ module capture_power_tb;
   wire irq;
 
   initial begin
-    #(0.37 * CORE_PERIOD);
-    forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+    #(0.37 * core_period);
+    forever #(core_period / 2.0) clk_core = ~clk_core;
   end
   initial begin
-    #(0.61 * FE_PERIOD);
-    forever #(FE_PERIOD / 2.0) clk_fe = ~clk_fe;
+    #(0.61 * fe_period);
+    forever #(fe_period / 2.0) clk_fe = ~clk_fe;
   end
 
 `ifdef DEMOD8
@@ -101,8 +111,8 @@ module capture_power_tb;
   string vcd = "capture.vcd";
 
   task automatic shift_cycle();
-    #(SCAN_PERIOD / 2.0) scan_clk = 1'b1;
-    #(SCAN_PERIOD / 2.0) scan_clk = 1'b0;
+    #(scan_period / 2.0) scan_clk = 1'b1;
+    #(scan_period / 2.0) scan_clk = 1'b0;
     scan_in = 8'($urandom);
   endtask
 
@@ -135,18 +145,18 @@ module capture_power_tb;
     scan_en = 1'b0;
     occ_core_en = 1'b1;
     occ_fe_en = 1'b1;
-    #(SCAN_PERIOD / 2.0 - 1.0);
+    #(scan_period / 2.0 - 1.0);
     for (int cycle = 0; cycle < CAPTURE_CYCLES; cycle++) begin
       scan_clk = 1'b1;
-      #(SCAN_PERIOD / 2.0) scan_clk = 1'b0;
+      #(scan_period / 2.0) scan_clk = 1'b0;
       if (cycle < CAPTURE_CYCLES - 1)
-        #(SCAN_PERIOD / 2.0);
+        #(scan_period / 2.0);
     end
     #1.0;
     scan_en = 1'b1;
     occ_core_en = 1'b0;
     occ_fe_en = 1'b0;
-    #(SCAN_PERIOD / 2.0 - 1.5);
+    #(scan_period / 2.0 - 1.5);
     window_end = $realtime;
     counting = 1'b0;
     $dumpflush;

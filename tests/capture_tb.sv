@@ -2,11 +2,21 @@
 `timescale 1ns/1fs
 `include "probes.svh"
 module capture_tb;
-  localparam real CORE_PERIOD = 7.272;
-  localparam real FE_PERIOD = 9.765;
-  localparam real PCLK_PERIOD = 20.0;
-  localparam real SCAN_PERIOD = 40.0;
   localparam int PROBES = 9;
+
+  // Each period comes from +PORT_period_ns. The declarations below take it
+  // before any process runs, so no clock starts with a period of zero.
+  function automatic real period_ns(string port);
+    real value = 0.0;
+    if (!$value$plusargs({port, "_period_ns=%f"}, value) || !(value > 0.0))
+      $fatal(1, "CAPTURE FAIL: no +%s_period_ns", port);
+    return value;
+  endfunction
+
+  real core_period = period_ns("clk_core");
+  real fe_period = period_ns("clk_fe");
+  real pclk_period = period_ns("pclk");
+  real scan_period = period_ns("scan_clk");
 
   logic clk_core = 0;
   logic clk_fe = 0;
@@ -44,9 +54,9 @@ module capture_tb;
   int expected_pulses = 2;
   int errors = 0;
 
-  always #(CORE_PERIOD / 2) clk_core = !clk_core;
-  always #(FE_PERIOD / 2) clk_fe = !clk_fe;
-  always #(PCLK_PERIOD / 2) pclk = !pclk;
+  always #(core_period / 2) clk_core = !clk_core;
+  always #(fe_period / 2) clk_fe = !clk_fe;
+  always #(pclk_period / 2) pclk = !pclk;
   always @(posedge clk_core) core_rise = $realtime;
   always @(posedge clk_fe) fe_rise = $realtime;
   always @(posedge scan_clk) if (counting) scan_rises.push_back($realtime);
@@ -94,8 +104,8 @@ module capture_tb;
 
   task automatic shift(int cycles);
     repeat (cycles) begin
-      #(SCAN_PERIOD / 2) scan_clk = 1;
-      #(SCAN_PERIOD / 2) scan_clk = 0;
+      #(scan_period / 2) scan_clk = 1;
+      #(scan_period / 2) scan_clk = 0;
     end
   endtask
 
@@ -166,14 +176,14 @@ module capture_tb;
     counting = 0;
     check_shift("shift 1");
     occ_core_en = 1;
-    capture("capture clk_core", 0, CORE_PERIOD);
+    capture("capture clk_core", 0, core_period);
     occ_core_en = 0;
     start_phase();
     shift(20);
     counting = 0;
     check_shift("shift 2");
     occ_fe_en = 1;
-    capture("capture clk_fe", 1, FE_PERIOD);
+    capture("capture clk_fe", 1, fe_period);
     occ_fe_en = 0;
     start_phase();
     shift(5);

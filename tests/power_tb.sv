@@ -16,9 +16,18 @@ module power_tb;
   localparam int SAMPLES = 620;
   localparam real NOMINAL_RATE = 10.72e-3;  // samples per ns per channel
 
-  real core_period = 7.272;
-  real fe_period = 9.765;
-  real apb_period = 20.0;
+  // Each period comes from +PORT_period_ns. The declarations below take it
+  // before any process runs, so no clock starts with a period of zero.
+  function automatic real period_ns(string port);
+    real value = 0.0;
+    if (!$value$plusargs({port, "_period_ns=%f"}, value) || !(value > 0.0))
+      $fatal(1, "POWER BENCH FAIL: no +%s_period_ns", port);
+    return value;
+  endfunction
+
+  real core_period = period_ns("clk_core");
+  real fe_period = period_ns("clk_fe");
+  real apb_period = period_ns("pclk");
 
   logic clk_core = 1'b0;
   logic clk_fe = 1'b0;

@@ -5,9 +5,18 @@
 
 module shift_power_tb;
 
-  localparam real CORE_PERIOD = 7.272;
-  localparam real FE_PERIOD = 9.765;
-  localparam real SCAN_PERIOD = 40.0;
+  // Each period comes from +PORT_period_ns. The declarations below take it
+  // before any process runs, so no clock starts with a period of zero.
+  function automatic real period_ns(string port);
+    real value = 0.0;
+    if (!$value$plusargs({port, "_period_ns=%f"}, value) || !(value > 0.0))
+      $fatal(1, "SHIFT POWER BENCH FAIL: no +%s_period_ns", port);
+    return value;
+  endfunction
+
+  real core_period = period_ns("clk_core");
+  real fe_period = period_ns("clk_fe");
+  real scan_period = period_ns("scan_clk");
 
   logic clk_core = 1'b0;
   logic clk_fe = 1'b0;
@@ -26,12 +35,12 @@ module shift_power_tb;
 
   // Functional clocks run as in the shift constraints; pclk is not a shift clock
   initial begin
-    #(0.37 * CORE_PERIOD);
-    forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+    #(0.37 * core_period);
+    forever #(core_period / 2.0) clk_core = ~clk_core;
   end
   initial begin
-    #(0.61 * FE_PERIOD);
-    forever #(FE_PERIOD / 2.0) clk_fe = ~clk_fe;
+    #(0.61 * fe_period);
+    forever #(fe_period / 2.0) clk_fe = ~clk_fe;
   end
 
 `ifdef DEMOD8
@@ -82,8 +91,8 @@ module shift_power_tb;
   // One scan_clk cycle: rise 20 ns in, fall at its end, and the tester's new
   // scan_in 20 ns after the rise
   task automatic shift_cycle();
-    #(SCAN_PERIOD / 2.0) scan_clk = 1'b1;
-    #(SCAN_PERIOD / 2.0) scan_clk = 1'b0;
+    #(scan_period / 2.0) scan_clk = 1'b1;
+    #(scan_period / 2.0) scan_clk = 1'b0;
     scan_in = 8'($urandom);
   endtask
 

@@ -2,12 +2,22 @@
 `timescale 1ns/1fs
 `include "gates.svh"
 module gated_capture_tb;
-  localparam real CORE_PERIOD = 7.272;
-  localparam real FE_PERIOD = 9.765;
-  localparam real PCLK_PERIOD = 20.0;
-  localparam real SCAN_PERIOD = 40.0;
   localparam real TIME_LIMIT = 1_000_000.0;
   localparam int PROBES = 6;
+
+  // Each period comes from +PORT_period_ns. The declarations below take it
+  // before any process runs, so no clock starts with a period of zero.
+  function automatic real period_ns(string port);
+    real value = 0.0;
+    if (!$value$plusargs({port, "_period_ns=%f"}, value) || !(value > 0.0))
+      $fatal(1, "GATED CAPTURE FAIL: no +%s_period_ns", port);
+    return value;
+  endfunction
+
+  real core_period = period_ns("clk_core");
+  real fe_period = period_ns("clk_fe");
+  real pclk_period = period_ns("pclk");
+  real scan_period = period_ns("scan_clk");
 
   logic clk_core = 0;
   logic clk_fe = 0;
@@ -44,9 +54,9 @@ module gated_capture_tb;
   bit counting = 0;
   int errors [2] = '{0, 0};
 
-  always #(CORE_PERIOD / 2) clk_core = !clk_core;
-  always #(FE_PERIOD / 2) clk_fe = !clk_fe;
-  always #(PCLK_PERIOD / 2) pclk = !pclk;
+  always #(core_period / 2) clk_core = !clk_core;
+  always #(fe_period / 2) clk_fe = !clk_fe;
+  always #(pclk_period / 2) pclk = !pclk;
 
   // Inputs held at the values that the state search of the gate check takes
 `ifdef DEMOD8
@@ -98,8 +108,8 @@ module gated_capture_tb;
     scan_en = 1;
     for (int t = 0; t < `CYCLES; t++) begin
       scan_in = pattern[t];
-      #(SCAN_PERIOD / 2) scan_clk = 1;
-      #(SCAN_PERIOD / 2) scan_clk = 0;
+      #(scan_period / 2) scan_clk = 1;
+      #(scan_period / 2) scan_clk = 0;
     end
     scan_in = '0;
   endtask
