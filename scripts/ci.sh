@@ -5,7 +5,9 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 passed=0
 failed=0
-place=build/demod8/place
+design=design8_150.json
+build=build/demod8_150
+place=$build/place
 
 step() {
   local name=$1
@@ -65,37 +67,45 @@ step bench_lock_bad_input bad_bench_lock
 step four_state scripts/four_state.sh
 step four_state_bad_input bash -c '! scripts/four_state.sh +skip_reset'
 
-# Function of both levels: six channels (demod) and eight (demod8)
-# CI_JOBS caps the parallel bench runs on a shared machine.
+# Function: six channels (demod), and the eight-channel RTL at the speed
+# grade's 6.667 ns with coverage and mutants, and at demod8 1.0's 7.272 ns
+# with the bench alone, since coverage and the mutants do not depend on the
+# period. CI_JOBS caps the parallel bench runs on a shared machine.
 only=lock,design,bench,coverage,mutants
 jobs=${CI_JOBS:-8}
 step function signoff_step signoff/demod.toml build/ci/function.txt --only $only -j $jobs --out build/ci/signoff_function
-step function8 signoff_step signoff/demod8.toml build/ci/function8.txt --only $only -j $jobs \
-  --out build/ci/signoff_function8
-
-# The speed grade at 150 MHz: its sources and bench until it has a layout
-step function150 signoff_step signoff/demod8_150.toml build/ci/function150.txt --only lock,design,bench -j $jobs \
+step function150 signoff_step signoff/demod8_150.toml build/ci/function150.txt --only $only -j $jobs \
   --out build/ci/signoff_function150
+step function8 signoff_step signoff/demod8.toml build/ci/function8.txt --only lock,design,bench -j $jobs \
+  --out build/ci/signoff_function8
 
 # The six-channel RTL against release 1.2, register by register
 step release_equiv make --no-print-directory release_equiv
 step release_equiv_bad_input make --no-print-directory release_equiv_bad
 
-# demod8 through placement, its netlist after global placement proved
-# against the RTL, and the checks of the placed layout
-step flow make --no-print-directory global place equiv
-step early signoff_step signoff/demod8.toml build/ci/early.txt --early $place/demod.def --out build/ci/signoff_early
+# The eight-channel RTL against demod8 1.0's, and the proof's bad input
+step equiv_d2 make --no-print-directory equiv_d2
+step equiv_d2_bad_input make --no-print-directory equiv_d2_bad
+
+# The speed grade through placement, its netlist after global placement
+# proved against the RTL, and the checks of the placed layout. demod8 1.0's
+# layout is built from its commit (make release RELEASE=d2), as release 1.2's
+# is, and not in CI.
+step flow make --no-print-directory DESIGN=$design BUILD=$build global place equiv
+step early signoff_step signoff/demod8_150.toml build/ci/early.txt --early $place/demod.def --out build/ci/signoff_early
 step floorplan python3 scripts/check_floorplan.py $place/demod.def --stage place --chains \
   --congestion $place/congestion.rpt
 step floorplan_bad_input bad_floorplan
 step scan_shift scripts/scan_shift.sh $place/demod.v
 step scan_shift_bad_input bash -c "! scripts/scan_shift.sh $place/demod.v --bad swap"
-step capture scripts/capture_sim.sh $place/demod.v
-step capture_bad_input bash -c "! scripts/capture_sim.sh $place/demod.v --bad pulses"
+step capture env DESIGN=$design scripts/capture_sim.sh $place/demod.v
+step capture_bad_input bash -c "! DESIGN=$design scripts/capture_sim.sh $place/demod.v --bad pulses"
+step capture_bad_one_pulse bash -c "! DESIGN=$design scripts/capture_sim.sh $place/demod.v --bad core_pulses_1"
+step capture_bad_three_pulses bash -c "! DESIGN=$design scripts/capture_sim.sh $place/demod.v --bad fe_pulses_3"
 step gates python3 scripts/check_gates.py $place/demod.v
 step gates_bad_input bash -c "! python3 scripts/check_gates.py $place/demod.v --bad test_mode --out build/ci/gates_bad.v"
-step gated_capture scripts/gate_capture.sh $place/demod.v
-step gated_capture_bad_input bash -c "! scripts/gate_capture.sh $place/demod.v --bad test_mode"
+step gated_capture env DESIGN=$design scripts/gate_capture.sh $place/demod.v
+step gated_capture_bad_input bash -c "! DESIGN=$design scripts/gate_capture.sh $place/demod.v --bad test_mode"
 
 # Hand-off checks on their small case, each with its bad inputs
 step handoff_checks scripts/handoff_bad_inputs.sh build/ci/handoff_checks
