@@ -1,27 +1,23 @@
 #!/bin/bash
 # eqcheck of the RTL against a release's:
-#   tools/equiv_release.sh [--bad] [--design FILE] [--copies] RELEASE_TREE SOURCE_TREE OUT_DIR
+#   tools/equiv_release.sh [--bad] [--design FILE] RELEASE_TREE SOURCE_TREE OUT_DIR
 # --design names the design file of both trees (design.json by default), whose
-# top, files and defines are read. --copies lets a register of the source be a
-# copy of one in the release (both after the reset), in place of the proof
-# register by register.
+# top, files and defines are read.
 set -euo pipefail
 
 bad=0
 design=design.json
-copies=0
 while [ $# -gt 0 ]; do
   case $1 in
     --bad) bad=1; shift ;;
     --design) [ $# -ge 2 ] || { echo "equiv_release: --design needs a file name" >&2; exit 2; }
               design=$2; shift 2 ;;
-    --copies) copies=1; shift ;;
     -*) echo "equiv_release: unknown option $1" >&2; exit 2 ;;
     *) break ;;
   esac
 done
 if [ $# -ne 3 ]; then
-  echo "usage: tools/equiv_release.sh [--bad] [--design FILE] [--copies] RELEASE_TREE SOURCE_TREE OUT_DIR" >&2
+  echo "usage: tools/equiv_release.sh [--bad] [--design FILE] RELEASE_TREE SOURCE_TREE OUT_DIR" >&2
   exit 2
 fi
 root=$(dirname "$(dirname "$(realpath "$0")")")
@@ -128,7 +124,7 @@ done
 
 # Paired proof
 sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$threads|" -e "s|@TOP@|$top|g" \
-  "$root/tools/$([ $copies = 1 ] && echo equiv_copies || echo equiv_release).yaml" > "$out/job.yaml"
+  "$root/tools/equiv_release.yaml" > "$out/job.yaml"
 cd "$out"
 rm -f run.log report.json equiv.log
 status=0
@@ -155,32 +151,19 @@ if [ $status -ne 0 ]; then
 fi
 
 # What the pass claims
-# Register by register, registers without a partner may only be clock gates
-# that stand for enables, and the claim has to be the strict one. With
-# --copies, the claim has to be the settled one, with the outputs and the
-# pins of every SRAM compared.
-python3 - report.json $copies <<'PYTHON' || { echo "equiv_release: the report does not show the proof asked for" >&2; exit 1; }
+# Registers without a partner may only be clock gates that stand for enables,
+# and the claim has to be the strict one.
+python3 - report.json <<'PYTHON' || { echo "equiv_release: the report does not show a paired proof" >&2; exit 1; }
 import json, sys
 report = json.load(open(sys.argv[1]))
-copies = sys.argv[2] == "1"
+registers = report["registers"]
 assert report["verdict"] == "EQUIVALENT" and report["exit_code"] == 0, "verdict"
-assert "clock_gates: as_enables" in report["claim"], "claim"
+assert "register by register" in report["claim"] and "clock_gates: as_enables" in report["claim"], "claim"
+assert registers["paired"] > 0 and registers["clones"] == 0, "pairs"
+assert registers["unpaired"] == report["opened_count"], "registers without partner that are no clock gates"
 comparison = report["comparison"]
 assert comparison["compare_points_compared"] == comparison["compare_points_comparable"] > 0, "points"
-if copies:
-    counted = report["counted"]
-    assert "mode settled" in report["claim"] and report["mode"]["strictness"] == "settled", "claim"
-    assert counted["outputs_compared"] > 0 and counted["box_pins_compared"] > 0, "outputs and SRAM pins"
-    assert counted["instances_dropped"] == [0, 0] and counted["sinks_let_off"] == 0, "nothing left out"
-    print(f"equiv_release: settled with copies allowed, {counted['outputs_compared']} outputs and"
-          f" {counted['box_pins_compared']} SRAM pins compared, registers {counted['stores'][0]} release,"
-          f" {counted['stores'][1]} source")
-else:
-    registers = report["registers"]
-    assert "register by register" in report["claim"], "claim"
-    assert registers["paired"] > 0 and registers["clones"] == 0, "pairs"
-    assert registers["unpaired"] == report["opened_count"], "registers without partner that are no clock gates"
-    print(f"equiv_release: {registers['paired']} registers paired, {registers['renamed_count']} of them as another cell;"
-          f" clock gates taken as enables: {report['opened_count'][0]} release, {report['opened_count'][1]} source")
+print(f"equiv_release: {registers['paired']} registers paired, {registers['renamed_count']} of them as another cell;"
+      f" clock gates taken as enables: {report['opened_count'][0]} release, {report['opened_count'][1]} source")
 PYTHON
 echo "equiv_release: passed in $SECONDS s"
