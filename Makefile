@@ -720,9 +720,8 @@ release_equiv_bad: $(RELEASE_SOURCE)/applied
 	fi
 
 # Equivalence of the eight-channel RTL with demod8 1.0 (commit a381c31, run d2)
-# The speed grade's RTL keeps every register of a381c31 and adds copies of
-# some, each loading its original's next value, so the proof takes free
-# registers after settling, with the outputs and every SRAM pin compared.
+# The speed grade's RTL keeps every register of a381c31 and changes only the
+# arithmetic between them, so the proof pairs them one to one.
 D2_EQUIV := build/equiv_d2
 D2_SOURCE := $(D2_EQUIV)/d2
 
@@ -733,19 +732,19 @@ $(D2_SOURCE)/.commit:
 equiv_d2: $(D2_EQUIV)/passed
 
 D8_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design8.json"))["files"]))')
-D2_EQUIV_INPUTS := $(D2_SOURCE)/.commit $(D8_RTL) design8.json tools/equiv_release.sh tools/equiv_copies.yaml \
+D2_EQUIV_INPUTS := $(D2_SOURCE)/.commit $(D8_RTL) design8.json tools/equiv_release.sh tools/equiv_release.yaml \
 	$(LIB_SLOW) $(MACRO_LIBS_SLOW)
 $(D2_EQUIV)/inputs.sha256: $(D2_EQUIV_INPUTS) FORCE
 	$(call stamp,'$(SYNTHESIS_VERSION)' '$(EQUIVALENCE_VERSION)' $(RELEASE_COMMIT_d2),$(D2_EQUIV_INPUTS))
 
 $(D2_EQUIV)/passed: $(D2_EQUIV)/inputs.sha256
-	$(EQUIVALENCE_RELEASE) --copies --design design8.json $(D2_SOURCE) . $(@D)/proof
+	$(EQUIVALENCE_RELEASE) --design design8.json $(D2_SOURCE) . $(@D)/proof
 	touch $@
 
 # The same proof on a copy of the current RTL with one clock gate's enable
 # narrowed, which must fail
 equiv_d2_bad: $(D2_SOURCE)/.commit
-	@if $(EQUIVALENCE_RELEASE) --bad --copies --design design8.json $(D2_SOURCE) . $(D2_EQUIV)/bad_input; then \
+	@if $(EQUIVALENCE_RELEASE) --bad --design design8.json $(D2_SOURCE) . $(D2_EQUIV)/bad_input; then \
 	  echo "equiv_d2_bad: the narrowed enable was not caught"; exit 1; \
 	else \
 	  echo "equiv_d2_bad: the narrowed enable fails the proof, as it must"; \

@@ -1,5 +1,6 @@
-# Eight-channel level: a new layout of its own outline from the same RTL with
-# DEMOD8 defined
+# Eight-channel level 1.0 at 7.272 ns: the current RTL with DEMOD8 defined,
+# whose layout is run d2's, built from its commit by make release RELEASE=d2.
+# The current RTL is proved equal to d2's register by register (make equiv_d2).
 include = "signoff/demod8.limits.toml"
 name = "demod8"
 design = "design8.json"
@@ -9,7 +10,7 @@ design = "design8.json"
 cells = 78000
 
 [vars]
-layout = "build/demod8"
+layout = "build/release-d2/build/demod8"
 
 [files]
 synth = "$layout/synth/demod.v"

@@ -1,7 +1,6 @@
 # Speed grade of the eight-channel level at 150 MHz: the same RTL, ports,
-# pins, modes and targets as demod8 with clk_core at 6.667 ns. Its layout is
-# built in build/demod8_150; until it exists, only the checks that need the
-# sources (lock, design, bench, coverage, mutants) can run.
+# pins, modes and targets as demod8 with clk_core at 6.667 ns, laid out in
+# build/demod8_150 by make DESIGN=design8_150.json BUILD=build/demod8_150.
 include = "signoff/demod8_150.limits.toml"
 name = "demod8_150"
 design = "design8_150.json"
