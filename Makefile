@@ -1,20 +1,20 @@
 # Aedicule-DEMOD block flow: synthesis, floorplan, placement, routing, hand-off
-# views and equivalence of the eight-channel level demod8. Every stage reruns
-# only when the content of its inputs changes (the stamp beside each stage
-# holds their hashes).
+# views and equivalence of the eight-channel speed grade demod8_150 (clk_core
+# at 6.667 ns). Every stage reruns only when the content of its inputs changes
+# (the stamp beside each stage holds their hashes).
 #
 # The six-channel level demod is released. Its layouts are built from the
-# history by make release RELEASE=1.0, 1.1 or 1.2, and demod8 as run d2 signed
-# it off by make release RELEASE=d2.
+# history by make release RELEASE=1.0, 1.1 or 1.2, and demod8 at 7.272 ns as
+# run d2 signed it off by make release RELEASE=d2.
 
 THREADS := 4
 include tools/flow.mk
 
 # Level
 TOP := demod8
-DESIGN := design8.json
+DESIGN := design8_150.json
 DEFINES := DEMOD8
-BUILD := build/$(TOP)
+BUILD := build/demod8_150
 
 # Kit
 # The standard cells come from the platform's views, as sign-off reads them.
@@ -47,11 +47,11 @@ $(error $(DESIGN) lists no files)
 endif
 
 # Clock periods of the level, which the constraints read from the environment
-period = $(shell python3 -c 'import json; print(*[clock["period_ns"] for clock in json.load(open("$(DESIGN)"))["clocks"] if clock["port"] == "$(1)"])')
-export CLK_CORE_PERIOD_NS := $(call period,clk_core)
-export CLK_FE_PERIOD_NS := $(call period,clk_fe)
-export PCLK_PERIOD_NS := $(call period,pclk)
-export SCAN_CLK_PERIOD_NS := $(call period,scan_clk)
+period = $(shell python3 -c 'import json; print(*[clock["period_ns"] for clock in json.load(open("$(2)"))["clocks"] if clock["port"] == "$(1)"])')
+export CLK_CORE_PERIOD_NS := $(call period,clk_core,$(DESIGN))
+export CLK_FE_PERIOD_NS := $(call period,clk_fe,$(DESIGN))
+export PCLK_PERIOD_NS := $(call period,pclk,$(DESIGN))
+export SCAN_CLK_PERIOD_NS := $(call period,scan_clk,$(DESIGN))
 $(foreach name,CLK_CORE_PERIOD_NS CLK_FE_PERIOD_NS PCLK_PERIOD_NS SCAN_CLK_PERIOD_NS,\
   $(if $(filter 1,$(words $($(name)))),,$(error $(DESIGN) gives no single period for $(name))))
 # The stamps of the stages that read the constraints hold them too.
@@ -249,27 +249,69 @@ clean:
 
 # Hand-off views for the chip: GDS, LEF abstract, netlist, SPEF at each
 # corner, the SDC of each mode and the Liberty models. make handoff builds them
-# for both levels from their signed-off layouts: demod8 from this checkout's
-# final layout, which is run d2's, and demod from release 1.2's, rebuilt from
-# its commit. The sessions read the layout from its DEF. The checksums of the
-# DEF, GDS and netlist are compared with the signed-off layout's before the
-# first session and again after the last one has run.
+# for every level from its signed-off layout: the speed grade demod8_150 from
+# its own build, demod8 from run d2's and demod from release 1.2's, both
+# rebuilt from their commits. The sessions read the layout from its DEF. The
+# checksums of the DEF, GDS and netlist are compared with the signed-off
+# layout's before the first session and again after the last one has run.
 .PHONY: handoff handoff_level handoff_timing handoff_bad_layout
 handoff:
+	$(MAKE) --no-print-directory handoff_level LEVEL=demod8_150
 	$(MAKE) --no-print-directory handoff_level LEVEL=demod8
 	$(MAKE) --no-print-directory handoff_level LEVEL=demod
 
-LEVEL ?= demod8
-ifeq ($(LEVEL),demod8)
-LAYOUT_FINAL ?= $(BUILD)/final
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+LEVEL ?= demod8_150
+ifeq ($(LEVEL),demod8_150)
+LEVEL_DESIGN := design8_150.json
+LAYOUT_FINAL ?= build/demod8_150/final
+HANDOFF := build/demod8_150/handoff
+HANDOFF_WORK := build/demod8_150/handoff_work
+# The speed grade's checksums and sign-off slacks are kept in files, read
+# when the build needs them. LAYOUT_SUMS holds the lines of sha256sum for
+# demod.def, demod.gds and demod.v of the final folder, and the run named in
+# the slacks file is the layout's run. Both files can be given on the command
+# line of make handoff, which leaves the other levels' own.
+LAYOUT_SUMS_demod8_150 ?= runs/demod8_150.sha256
+SIGNOFF_SLACKS_demod8_150 ?= runs/slacks-demod8_150.json
+LAYOUT_SUMS := $(LAYOUT_SUMS_demod8_150)
+SIGNOFF_SLACKS := $(SIGNOFF_SLACKS_demod8_150)
+LAYOUT_RUN = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["run"])' $(SIGNOFF_SLACKS) 2>/dev/null)
+recorded_sum = $(or $(shell awk -v name=$(1) '{ file = $$2; sub(/^\*/, "", file); sub(/.*\//, "", file) } \
+	file == name && $$1 ~ /^[0-9a-f]+$$/ && length($$1) == 64 { sum = $$1; count++ } \
+	END { if (count == 1) print sum }' $(LAYOUT_SUMS) 2>/dev/null),\
+	$(error handoff $(LEVEL): $(LAYOUT_SUMS) gives no single sha256 of $(1)))
+LAYOUT_SHA256 = $(foreach name,demod.def demod.gds demod.v,$(call recorded_sum,$(name)))
+$(LAYOUT_SUMS) $(SIGNOFF_SLACKS):
+	@echo "handoff $(LEVEL): $@ is missing; it must hold the signed-off layout's $(if $(filter $@,$(LAYOUT_SUMS)),checksums,slacks)"
+	@exit 1
+$(HANDOFF_WORK)/layout/sums.txt: $(LAYOUT_SUMS) $(SIGNOFF_SLACKS)
+# The speed grade is never laid out by the hand-off build, except in the flow
+# of its own design file.
+ifeq ($(LAYOUT_FINAL),$(BUILD)/final)
+ifneq ($(DESIGN),$(LEVEL_DESIGN))
+$(error LEVEL=$(LEVEL) reads $(LAYOUT_FINAL), which DESIGN=$(DESIGN) would lay out at other periods)
+endif
+else
+$(LAYOUT_FINAL)/demod.def:
+	@echo "handoff $(LEVEL): no layout in $(LAYOUT_FINAL) (make DESIGN=$(LEVEL_DESIGN) BUILD=$(patsubst %/,%,$(dir $(LAYOUT_FINAL))) final)"
+	@exit 1
+$(LAYOUT_FINAL)/demod.gds $(LAYOUT_FINAL)/demod.v: $(LAYOUT_FINAL)/demod.def
+endif
+else ifeq ($(LEVEL),demod8)
+LEVEL_DESIGN := design8.json
+LAYOUT_FINAL ?= build/release-d2/build/demod8/final
+HANDOFF := build/demod8/handoff
+HANDOFF_WORK := build/demod8/handoff_work
 LAYOUT_RUN := d2
 SIGNOFF_SLACKS := runs/slacks-d2.json
 LAYOUT_SHA256 = $(RELEASE_SHA256_d2) \
 	226eb4ed26feeae2f6441e98d6e69d28e67cf1843ce231a43cd9f689c59779d4 \
 	ee5afc90e2316d2016117854c4da783ebc5d0d2343c3839698b466a45085869b
+$(LAYOUT_FINAL)/demod.def:
+	$(MAKE) --no-print-directory release RELEASE=d2
+$(LAYOUT_FINAL)/demod.gds $(LAYOUT_FINAL)/demod.v: $(LAYOUT_FINAL)/demod.def
 else ifeq ($(LEVEL),demod)
+LEVEL_DESIGN := design.json
 LAYOUT_FINAL ?= build/release-1.2/build/demod-1.2/final
 HANDOFF := build/handoff-1.2
 HANDOFF_WORK := build/handoff-1.2-work
@@ -282,8 +324,30 @@ $(LAYOUT_FINAL)/demod.def:
 	$(MAKE) --no-print-directory release RELEASE=1.2
 $(LAYOUT_FINAL)/demod.gds $(LAYOUT_FINAL)/demod.v: $(LAYOUT_FINAL)/demod.def
 else
-$(error LEVEL is demod8 or demod)
+$(error LEVEL is demod8_150, demod8 or demod)
 endif
+
+# The views are named after the level, and the netlist's top module, which is
+# also the models' cell, is the one of the level's design file: demod8 for
+# the speed grade too.
+MODULE := $(shell python3 -c 'import json; print(json.load(open("$(LEVEL_DESIGN)"))["top"])')
+$(if $(MODULE),,$(error $(LEVEL_DESIGN) names no top module))
+
+# Every hand-off target runs at the clock periods of the level's design file,
+# whatever DESIGN the layout flow was given. The constraints read them from
+# the environment when the SDC and the models are written.
+LEVEL_CLK_CORE_PERIOD_NS := $(call period,clk_core,$(LEVEL_DESIGN))
+LEVEL_CLK_FE_PERIOD_NS := $(call period,clk_fe,$(LEVEL_DESIGN))
+LEVEL_PCLK_PERIOD_NS := $(call period,pclk,$(LEVEL_DESIGN))
+LEVEL_SCAN_CLK_PERIOD_NS := $(call period,scan_clk,$(LEVEL_DESIGN))
+$(foreach name,CLK_CORE_PERIOD_NS CLK_FE_PERIOD_NS PCLK_PERIOD_NS SCAN_CLK_PERIOD_NS,\
+  $(if $(filter 1,$(words $(LEVEL_$(name)))),,$(error $(LEVEL_DESIGN) gives no single period for $(name))))
+LEVEL_TARGETS := $(HANDOFF)/% $(HANDOFF_WORK)/% handoff_level handoff_probe handoff_timing handoff_bad_layout
+$(LEVEL_TARGETS): CLK_CORE_PERIOD_NS := $(LEVEL_CLK_CORE_PERIOD_NS)
+$(LEVEL_TARGETS): CLK_FE_PERIOD_NS := $(LEVEL_CLK_FE_PERIOD_NS)
+$(LEVEL_TARGETS): PCLK_PERIOD_NS := $(LEVEL_PCLK_PERIOD_NS)
+$(LEVEL_TARGETS): SCAN_CLK_PERIOD_NS := $(LEVEL_SCAN_CLK_PERIOD_NS)
+
 LAYOUT_DEF_FILE := $(LAYOUT_FINAL)/demod.def
 LAYOUT_FILES := $(LAYOUT_DEF_FILE) $(LAYOUT_FINAL)/demod.gds $(LAYOUT_FINAL)/demod.v
 CORNERS := slow typ fast
@@ -404,7 +468,7 @@ $(HANDOFF)/$(LEVEL).lef: $(HANDOFF_WORK)/abstract/inputs.sha256
 MODEL_WORK := $(HANDOFF_WORK)/models
 MODEL_TIMING := $(MODEL_WORK)/timing
 MODEL_WRITTEN := $(MODEL_WORK)/written
-MODEL_LEVEL = --top $(LEVEL) --views $(HANDOFF) --work $(MODEL_WORK) --jobs 2
+MODEL_LEVEL = --top $(LEVEL) --module $(MODULE) --views $(HANDOFF) --work $(MODEL_WORK) --jobs 2
 MODEL_ARGS = $(MODEL_LEVEL) $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))')
 HANDOFF_MODEL_INPUTS := $(LAYOUT_DEF_FILE) $(HANDOFF)/$(LEVEL).v \
 	$(foreach corner,$(CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).spef $(CORNER_LIBS_$(corner))) \
@@ -452,15 +516,15 @@ POWER_WORK := $(HANDOFF_WORK)/power
 MODEL_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(LEVEL)_$(mode)_$(corner).lib))
 HANDOFF_POWER_INPUTS := $(HANDOFF)/$(LEVEL).v $(foreach corner,$(CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).spef \
 	$(CORNER_LIBS_$(corner))) $(foreach mode,$(MODES),$(HANDOFF)/$(LEVEL)_$(mode).sdc) \
-	scripts/handoff_power.sh flow/handoff_power.tcl scripts/scan_trace.py tools/simulator.sh \
-	tests/power_tb.sv tests/shift_power_tb.sv tests/capture_power_tb.sv \
+	scripts/handoff_power.sh flow/handoff_power.tcl scripts/scan_trace.py scripts/clock_periods.py $(LEVEL_DESIGN) \
+	tools/simulator.sh tests/power_tb.sv tests/shift_power_tb.sv tests/capture_power_tb.sv \
 	$(sort $(wildcard tests/cases/workload/* tests/cases/eight/workload/*))
 $(POWER_WORK)/inputs.sha256: $(HANDOFF_WORK)/layout/sums.txt $(HANDOFF_POWER_INPUTS) FORCE
 	$(call stamp,'$(HANDOFF_TIMER_VERSION)',$(HANDOFF_POWER_INPUTS))
 
 $(POWER_WORK)/passed: $(POWER_WORK)/inputs.sha256
 	rm -rf $(POWER_WORK)/func $(POWER_WORK)/shift $(POWER_WORK)/capture
-	scripts/handoff_power.sh --top $(LEVEL) --handoff $(HANDOFF) --out $(POWER_WORK) --jobs $(THREADS) \
+	scripts/handoff_power.sh --top $(LEVEL) --module $(MODULE) --design $(LEVEL_DESIGN) --handoff $(HANDOFF) --out $(POWER_WORK) --jobs $(THREADS) \
 	  > $(POWER_WORK)/power.txt 2>&1 || { tail -20 $(POWER_WORK)/power.txt; exit 1; }
 	@tail -1 $(POWER_WORK)/power.txt
 	touch $@
@@ -476,7 +540,7 @@ $(HANDOFF_WORK)/views/inputs.sha256: $(MODEL_POWER_INPUTS) FORCE
 $(HANDOFF)/$(LEVEL)_func_slow.lib: $(HANDOFF_WORK)/views/inputs.sha256
 	$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),python3 scripts/model_power.py \
 	  $(MODEL_TIMING)/$(LEVEL)_$(mode)_$(corner).timing.lib --power $(POWER_WORK)/$(mode)_$(corner).json \
-	  --top $(LEVEL) --out $(HANDOFF)/$(LEVEL)_$(mode)_$(corner).lib &&)) true
+	  --top $(LEVEL) --module $(MODULE) --out $(HANDOFF)/$(LEVEL)_$(mode)_$(corner).lib &&)) true
 
 $(filter-out $(HANDOFF)/$(LEVEL)_func_slow.lib,$(MODEL_VIEWS)): $(HANDOFF)/$(LEVEL)_func_slow.lib
 
@@ -493,7 +557,7 @@ $(HANDOFF_WORK)/models_check/passed: $(HANDOFF_WORK)/models_check/inputs.sha256
 	  --tag views --report $(SIGNOFF_SLACKS) > $(MODEL_WORK)/views.txt 2>&1 || { cat $(MODEL_WORK)/views.txt; exit 1; }
 	@tail -1 $(MODEL_WORK)/views.txt
 	rm -rf $(POWER_WORK)/check
-	python3 scripts/model_power_check.py --top $(LEVEL) --netlist $(HANDOFF)/$(LEVEL).v --timing $(MODEL_TIMING) \
+	python3 scripts/model_power_check.py --top $(LEVEL) --module $(MODULE) --netlist $(HANDOFF)/$(LEVEL).v --timing $(MODEL_TIMING) \
 	  --power $(POWER_WORK) --models $(HANDOFF) --out $(POWER_WORK)/check > $(POWER_WORK)/check.txt 2>&1 || \
 	  { cat $(POWER_WORK)/check.txt; exit 1; }
 	@tail -1 $(POWER_WORK)/check.txt
@@ -517,7 +581,7 @@ handoff_probe: $(HANDOFF_WORK)/check/passed
 	@mkdir -p $(PROBE_WORK)
 	@caught=0; for conditions in $(PROBES); do \
 	  name=$$(basename $$conditions .sdc); \
-	  arguments="--top $(LEVEL) --views $(HANDOFF) --jobs $(THREADS) --work $(PROBE_WORK)/$$name --conditions $$conditions"; \
+	  arguments="--top $(LEVEL) --module $(MODULE) --views $(HANDOFF) --jobs $(THREADS) --work $(PROBE_WORK)/$$name --conditions $$conditions"; \
 	  python3 scripts/model_timing.py flat $$arguments $(PROBE_CORNERS) > $(PROBE_WORK)/$$name.flat.txt 2>&1 || \
 	    { tail -5 $(PROBE_WORK)/$$name.flat.txt; exit 1; }; \
 	  python3 scripts/model_timing.py check $$arguments $(PROBE_CORNERS) --models $(HANDOFF) --pattern '{top}_{mode}_{corner}.lib' \
@@ -571,12 +635,12 @@ $(HANDOFF_WORK)/check/inputs.sha256: $(HANDOFF_WORK)/layout/sums.txt $(HANDOFF_C
 	$(call stamp,'$(HANDOFF_TIMER_VERSION)',$(HANDOFF_CHECK_INPUTS))
 
 $(HANDOFF_WORK)/check/passed: $(HANDOFF_WORK)/check/inputs.sha256 $(HANDOFF_WORK)/models_check/passed
-	python3 flow/check_handoff.py views --top $(LEVEL) rtl/demod.sv $(HANDOFF)/$(LEVEL).lef $(LAYOUT_DEF_FILE) \
+	python3 flow/check_handoff.py views --top $(MODULE) rtl/demod.sv $(HANDOFF)/$(LEVEL).lef $(LAYOUT_DEF_FILE) \
 	  $(HANDOFF)/$(LEVEL).v $(foreach corner,$(CORNERS),$(HANDOFF)/$(LEVEL)_func_$(corner).lib) > $(@D)/check.txt 2>&1 || \
 	  { cat $(@D)/check.txt; exit 1; }
-	python3 flow/check_handoff.py ports --top $(LEVEL) $(HANDOFF)/$(LEVEL).v $(MODEL_VIEWS) >> $(@D)/check.txt 2>&1 || \
+	python3 flow/check_handoff.py ports --top $(MODULE) $(HANDOFF)/$(LEVEL).v $(MODEL_VIEWS) >> $(@D)/check.txt 2>&1 || \
 	  { cat $(@D)/check.txt; exit 1; }
-	python3 flow/check_handoff.py sdc --top $(LEVEL) --logs $(@D)/sdc \
+	python3 flow/check_handoff.py sdc --top $(MODULE) --design $(LEVEL_DESIGN) --logs $(@D)/sdc \
 	  $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))') \
 	  $(HANDOFF)/$(LEVEL).v $(foreach mode,$(MODES),$(HANDOFF)/$(LEVEL)_$(mode).sdc) >> $(@D)/check.txt 2>&1 || \
 	  { cat $(@D)/check.txt; exit 1; }
@@ -593,10 +657,10 @@ $(HANDOFF_WORK)/check/passed: $(HANDOFF_WORK)/check/inputs.sha256 $(HANDOFF_WORK
 #   make handoff_timing SIGNOFF_REPORT=build/signoff/demod8/report.json
 handoff_timing: $(HANDOFF_WORK)/check/passed
 	@test -n "$(SIGNOFF_REPORT)" || { echo "handoff_timing: give SIGNOFF_REPORT=build/signoff/RUN/report.json"; exit 1; }
-	python3 scripts/handoff_timing.py --report $(SIGNOFF_REPORT) --out $(HANDOFF_WORK)/timing --threads $(THREADS) --top $(LEVEL) \
+	python3 scripts/handoff_timing.py --report $(SIGNOFF_REPORT) --out $(HANDOFF_WORK)/timing --threads $(THREADS) --top $(LEVEL) --module $(MODULE) \
 	  $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))') $(HANDOFF)
 
-# Whole sign-off of demod8: the layout, the sign-off command and the project's
+# Whole sign-off of demod8_150: the layout, the sign-off command and the project's
 # own scripts (SIGNOFF_ARGS go to the sign-off command, for example --record)
 signoff:
 	scripts/signoff.sh $(SIGNOFF_ARGS)
@@ -668,9 +732,10 @@ release:
 	    exit 1; \
 	  fi
 
-# The final DEF that this checkout built against the checksum of d2's rebuild;
-# LAYOUT_DEF names another file, for example one with a wire moved.
-LAYOUT_DEF ?= $(BUILD)/final/demod.def
+# A final DEF of demod8 against the checksum of d2's rebuild, by default the
+# one in d2's release tree; LAYOUT_DEF names another file, for example one with
+# a wire moved.
+LAYOUT_DEF ?= build/release-d2/build/demod8/final/demod.def
 .PHONY: layout_d2
 layout_d2:
 	@sum=$$(sha256sum $(LAYOUT_DEF) | cut -d' ' -f1) || exit 1; \

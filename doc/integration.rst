@@ -97,16 +97,17 @@ Checksums                      ``<level>.sha256``: every view and the layout fil
                                were written from
 =============================  ======================================================
 
-``make handoff`` builds the views of both levels with one set of scripts:
-those of ``demod8`` into ``build/demod8/handoff`` from the checkout's final
-layout, and those of ``demod`` into ``build/handoff-1.2`` from release 1.2's
-final layout, which ``make release RELEASE=1.2`` rebuilds from its commit. The
-level and its ports come from the netlist. Every session reads the layout from
-its final DEF, never from a database. Before the first session and again after
-the last one, the build compares the DEF, the GDS and the netlist with the
-signed-off layout's checksums and stops on any difference. On a copy whose DEF
-has one signal wire moved by 10 database units it stops before its first
-session (``make handoff_bad_layout``).
+``make handoff`` builds the views of every level with one set of scripts:
+those of ``demod8`` into ``build/demod8/handoff`` from run d2's final layout,
+which ``make release RELEASE=d2`` rebuilds from its commit, those of ``demod``
+into ``build/handoff-1.2`` from release 1.2's final layout, rebuilt in the
+same way by ``make release RELEASE=1.2``, and those of the speed grade
+(section Speed grade demod8_150). The ports come from the netlist. Every
+session reads the layout from its final DEF, never from a database. Before the
+first session and again after the last one, the build compares the DEF, the
+GDS and the netlist with the signed-off layout's checksums and stops on any
+difference. On a copy whose DEF has one signal wire moved by 10 database units
+it stops before its first session (``make handoff_bad_layout``).
 
 ==========  ===========================  ===================  ===========================
 Level       Layout                       Final DEF, sha256    Recorded from
@@ -146,11 +147,11 @@ Liberty models
 
 Each level has nine models, one for each mode at each corner. The file
 ``<level>_<mode>_<corner>.lib`` holds the library ``<level>_<mode>_<corner>``
-with one cell named as the level, so ``demod_shift_fast.lib`` times the scan
-ports of ``demod`` against scan_clk at the fast corner. A chip session loads
-the model of the mode it times, at the corner of its own libraries, and only
-that one for each engine. Each model states its mode's constant pins in its
-header and at each such pin.
+with one cell named as the level's top module, so ``demod_shift_fast.lib``
+times the scan ports of ``demod`` against scan_clk at the fast corner. A chip
+session loads the model of the mode it times, at the corner of its own
+libraries, and only that one for each engine. Each model states its mode's
+constant pins in its header and at each such pin.
 
 =======  ====================================  =====================================
 Mode     Clocks at the block's pins            Pins held constant
@@ -535,9 +536,9 @@ the table under Pins.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make handoff`` builds the views of ``demod8`` from the checkout into
-``build/demod8/handoff``, with the same scripts and checks as those of
-``demod``. They are named after the level:
+``make handoff`` builds the views of ``demod8`` from run d2's layout, rebuilt
+from its commit, into ``build/demod8/handoff``, with the same scripts and
+checks as those of ``demod``. They are named after the level:
 
 =============================  ======================================================
 View                           Files
@@ -671,6 +672,54 @@ the hand-off SPEF, 0.6% below the idle script's figure on the flow's SPEF.
 Power is at the typical corner, with activity from runs without cell delays.
 Idle is 12.6% of full load (limit 15%). Static IR drop in run d2 is
 0.075% on VDD and 0.048% on VSS, against 3%.
+
+Speed grade demod8_150
+----------------------
+
+``demod8_150`` is ``demod8`` run at 150 MHz. The RTL, ports, modes, resets,
+port budgets and test procedure are those of ``demod8``, and clk_core runs at
+6.667 ns instead of 7.272 ns. It has a layout of its own, built by ``make
+DESIGN=design8_150.json BUILD=build/demod8_150 final``, so it shares no view
+with ``demod8``.
+
+A chip that runs its engines at 150 MHz loads the ``demod8_150`` views, which
+``make handoff`` builds into ``build/demod8_150/handoff``:
+
+=============================  ======================================================
+View                           Files
+=============================  ======================================================
+GDS                            ``demod8_150.gds``
+LEF                            ``demod8_150.lef``, macro ``demod8``
+Liberty                        ``demod8_150_MODE_CORNER.lib`` for MODE func, shift or
+                               capture and CORNER slow, typ or fast, library
+                               ``demod8_150_MODE_CORNER``, cell ``demod8``
+Verilog netlist                ``demod8_150.v``, top module ``demod8``
+SPEF                           ``demod8_150_slow.spef``, ``demod8_150_typ.spef``,
+                               ``demod8_150_fast.spef``
+SDC                            ``demod8_150_func.sdc``, ``demod8_150_shift.sdc``,
+                               ``demod8_150_capture.sdc``
+Checksums                      ``demod8_150.sha256``
+=============================  ======================================================
+
+The file names carry the level, while the module inside keeps the name
+``demod8``. A chip session must therefore load the views of one level only,
+because the models of both levels define a cell ``demod8``.
+
+In each of the three SDC files clk_core has a period of 6.667 ns and a setup
+uncertainty of 0.200 ns. clk_fe (9.765 ns), pclk (20 ns) and scan_clk (40 ns)
+are those of ``demod8``, and so are the port budgets, which the specification
+gives in ns. The build checks that every clock in the SDC files has the period
+of the level's design file. A chip session like the one under Views creates
+clk_core with the speed grade's period:
+
+.. code-block:: tcl
+
+   create_clock -name clk_core -period 6.667 [get_ports clk_core]
+
+The Liberty models are timed against these SDC files, and the energy per edge
+of their clock pins comes from simulations at the same periods. Until the
+speed grade's layout is signed off, the build stops at it for want of the
+layout's recorded checksums and sign-off slacks.
 
 Known limits
 ------------

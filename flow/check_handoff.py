@@ -2,6 +2,7 @@
 """Checks of the hand-off views against each other and the RTL's top module."""
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -368,6 +369,39 @@ def check_sdc(netlist, top, sdc, corner, liberty, log):
     return int(summary.group(1))
 
 
+def design_periods(path):
+    """Period of each clock port in a level's design file."""
+    found = {}
+    for clock in json.load(open(path))["clocks"]:
+        found.setdefault(clock["port"], []).append(float(clock["period_ns"]))
+    return found
+
+
+def check_periods(sdc, periods, design):
+    """Every clock of one SDC at the period that the design file gives its port."""
+    name = os.path.basename(sdc)
+    text = open(sdc).read().replace("\\\n", " ")
+    clocks = [line.strip() for line in text.splitlines() if line.lstrip().startswith("create_clock")]
+    if not clocks:
+        faults.append(f"{name}: no create_clock")
+    read = []
+    for line in clocks:
+        period = re.search(r"\s-period\s+([\d.]+)\s", line)
+        ports = re.findall(r"\[get_ports \{?([^\s{}\]]+)\}?\]", line)
+        if not period or len(ports) != 1:
+            faults.append(f"{name}: clock not read: {line}")
+            continue
+        port, value = ports[0], float(period[1])
+        wanted = periods.get(port, [])
+        if len(wanted) != 1:
+            faults.append(f"{name}: {port} has {len(wanted)} periods in {design}, not one")
+        elif abs(value - wanted[0]) > 5e-5:
+            faults.append(f"{name}: {port} at {value:g} ns in the SDC, {wanted[0]:g} ns in {design}")
+        else:
+            read.append(f"{port} {value:g} ns")
+    return read
+
+
 # Commands
 
 def views(arguments):
@@ -410,7 +444,13 @@ def ports(arguments):
 
 def sdc(arguments):
     os.makedirs(arguments.logs, exist_ok=True)
+    periods = design_periods(arguments.design) if arguments.design else None
     for path in arguments.sdc:
+        if periods is not None:
+            before = len(faults)
+            read = check_periods(path, periods, arguments.design)
+            if len(faults) == before:
+                print(f"handoff: {os.path.basename(path)}: {', '.join(read)}, as in {arguments.design}")
         for corner_files in arguments.corner:
             corner, _, liberty = corner_files.partition("=")
             if not liberty.split():
@@ -446,6 +486,7 @@ def main():
     constraints.add_argument("--top", default="demod")
     constraints.add_argument("--corner", action="append", required=True, metavar="NAME=LIBERTY FILES")
     constraints.add_argument("--logs", required=True)
+    constraints.add_argument("--design", help="the level's design file, whose period each clock must have")
     constraints.add_argument("netlist")
     constraints.add_argument("sdc", nargs="+")
     constraints.set_defaults(run=sdc)

@@ -63,5 +63,11 @@ expect sdc_quiet_query 1 "unmatched get_ports -quiet q_valid" sdc "$work/quiet_q
 sed 's/^set_driving_cell /&-library sg13g2_stdcell_slow_1p08V_125C /' "$cases/case.sdc" > "$work/slow_library.sdc"
 expect sdc_slow_library 1 "slow_library.sdc at fast:" sdc "$work/slow_library.sdc"
 
+# The case's clock against the period of a design file, and of another one
+echo '{"clocks": [{"port": "clk", "period_ns": 5.0}]}' > "$work/design.json"
+echo '{"clocks": [{"port": "clk", "period_ns": 4.5}]}' > "$work/other_period.json"
+expect sdc_period 0 "" sdc --design "$work/design.json" "$cases/case.sdc"
+expect sdc_other_period 1 "clk at 5 ns in the SDC, 4.5 ns in" sdc --design "$work/other_period.json" "$cases/case.sdc"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -13,6 +13,7 @@ set -u
 cd "$(dirname "$0")/.."
 start=$(date +%s)
 top=""
+module=""
 handoff=""
 out=""
 design=""
@@ -24,6 +25,7 @@ report_only=0
 while [ $# -gt 0 ]; do
   case $1 in
     --top) top=$2; shift 2 ;;
+    --module) module=$2; shift 2 ;;
     --handoff) handoff=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --design) design=$2; shift 2 ;;
@@ -36,8 +38,9 @@ while [ $# -gt 0 ]; do
   esac
 done
 [ -n "$top" ] && [ -n "$handoff" ] && [ -n "$out" ] || { echo "HANDOFF POWER FAIL: give --top, --handoff and --out"; exit 1; }
+module=${module:-$top}
 [ -n "$design" ] || { design=design.json; [ "$top" = demod8 ] && design=design8.json; }
-periods=$(python3 scripts/clock_periods.py "$design" --top "$top" --plusargs 2>&1) \
+periods=$(python3 scripts/clock_periods.py "$design" --top "$module" --plusargs 2>&1) \
   || { echo "$periods"; echo "HANDOFF POWER FAIL: no clock periods from $design"; exit 1; }
 scan_period=$(python3 scripts/clock_periods.py "$design" --value scan_clk 2>&1) \
   || { echo "$scan_period"; echo "HANDOFF POWER FAIL: no scan_clk period from $design"; exit 1; }
@@ -46,13 +49,13 @@ for input in $netlist $(for mode in $modes; do echo $handoff/${top}_$mode.sdc; d
              $(for corner in $corners; do echo $handoff/${top}_$corner.spef; done); do
   [ -f "$input" ] || { echo "HANDOFF POWER FAIL: no input $input"; exit 1; }
 done
-grep -qw "^module $top" $netlist || { echo "HANDOFF POWER FAIL: no module $top in $netlist"; exit 1; }
+grep -qw "^module $module" $netlist || { echo "HANDOFF POWER FAIL: no module $module in $netlist"; exit 1; }
 mkdir -p $out
 
 # Level
 full_load=3f
 top_define=""
-if [ "$top" = demod8 ]; then
+if [ "$module" = demod8 ]; then
   full_load=ff
   top_define="+define+DEMOD8"
 fi
@@ -142,7 +145,7 @@ measure() {
   local mode=$1 corner=$2
   local libs="$platform/lib/sg13g2_stdcell_${cell_lib[$corner]}.lib"
   for name in $srams; do libs="$libs $kit/${name}_${sram_lib[$corner]}.lib"; done
-  LIBS="$libs" NETLIST=$netlist TOP=$top SDC=$handoff/${top}_$mode.sdc SPEF=$handoff/${top}_$corner.spef \
+  LIBS="$libs" NETLIST=$netlist TOP=$module SDC=$handoff/${top}_$mode.sdc SPEF=$handoff/${top}_$corner.spef \
     VCD=$out/$mode/activity.vcd SCOPE=${bench[$mode]}/dut OUT=$out/$mode/$corner.tsv \
     sta -no_splash -exit flow/handoff_power.tcl > $out/$mode/$corner.log 2>&1
 }
@@ -171,12 +174,12 @@ if [ $report_only -eq 0 ]; then
 fi
 seconds=$(( $(date +%s) - start ))
 
-python3 - "$out" "$top" "$netlist" "$longest" "$scan_period" "$modes" "$corners" "$simulated" "$seconds" <<'SUMMARY'
+python3 - "$out" "$top" "$module" "$netlist" "$longest" "$scan_period" "$modes" "$corners" "$simulated" "$seconds" <<'SUMMARY'
 import json
 import re
 import sys
 
-out, top, netlist, longest, scan_period_ns, modes, corners, simulated, seconds = sys.argv[1:]
+out, top, module, netlist, longest, scan_period_ns, modes, corners, simulated, seconds = sys.argv[1:]
 longest = int(longest)
 scan_period_ns = float(scan_period_ns)
 capture_cycles = 2
@@ -304,7 +307,7 @@ for mode in modes.split():
             problems.append(f"{mode} {corner}: {unannotated} pins without activity")
         record = {
             "generated_by": "scripts/handoff_power.sh",
-            "top": top, "netlist": netlist, "mode": mode, "corner": corner,
+            "top": top, "module": module, "netlist": netlist, "mode": mode, "corner": corner,
             "window_ns": round(window_ns, 6),
             "instances": instances, "srams": len(sram_full),
             "total_mW": total * 1e3,

@@ -17,9 +17,9 @@ SESSION = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow",
 TOLERANCE_NS = 0.010
 
 
-def time_one(views, top, mode, corner, liberty, out):
+def time_one(views, top, module, mode, corner, liberty, out):
     log = os.path.join(out, f"{mode}_{corner}.log")
-    environment = dict(os.environ, NETLIST=os.path.join(views, f"{top}.v"), LIBERTY=liberty,
+    environment = dict(os.environ, NETLIST=os.path.join(views, f"{top}.v"), TOP=module, LIBERTY=liberty,
                        SDC=os.path.join(views, f"{top}_{mode}.sdc"),
                        SPEF=os.path.join(views, f"{top}_{corner}.spef"))
     for name in ("NETLIST", "SDC", "SPEF"):
@@ -63,7 +63,8 @@ def main():
     parser.add_argument("--corner", action="append", required=True, metavar="NAME=LIBERTY FILES")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--top", default="demod8", help="the views' top, which names their files")
+    parser.add_argument("--top", default="demod8", help="the level, which names the views' files")
+    parser.add_argument("--module", help="the netlist's top module (default: the level)")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
@@ -79,7 +80,9 @@ def main():
             for corner, liberty in corners:
                 if not liberty.split():
                     sys.exit(f"ERROR: no Liberty given for corner {corner}")
-                jobs[(mode, corner)] = pool.submit(time_one, arguments.views, arguments.top, mode, corner, liberty, arguments.out)
+                jobs[(mode, corner)] = pool.submit(time_one, arguments.views, arguments.top,
+                                                   arguments.module or arguments.top, mode, corner, liberty,
+                                                   arguments.out)
 
     rows = []
     for (mode, corner), job in jobs.items():

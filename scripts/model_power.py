@@ -61,9 +61,11 @@ def pin_energies(figures, drop, move):
 def activity_note(figures, clock):
     entry = figures["domains"][clock]
     if figures["mode"] == "capture":
+        cycles = figures["shift_cycles"] + figures["capture_cycles"]
         return (f"{clock}: energy of one capture pulse; set the pin's activity to {entry['pulses']} pulses per "
                 f"pattern of {figures['pattern_ns']:g} ns ({figures['shift_cycles']} shift and "
-                f"{figures['capture_cycles']} capture cycles of scan_clk at 40 ns), not its clock frequency")
+                f"{figures['capture_cycles']} capture cycles of scan_clk at {figures['pattern_ns'] / cycles:g} ns), "
+                "not its clock frequency")
     return f"{clock}: energy per rising edge with the pin toggling at {entry['frequency_MHz']:.4g} MHz"
 
 
@@ -71,7 +73,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("model", help="Liberty timing model of the block")
     parser.add_argument("--power", required=True, help="MODE_CORNER.json of scripts/handoff_power.sh")
-    parser.add_argument("--top", required=True, help="the model's cell")
+    parser.add_argument("--top", required=True, help="the level, as the power figures name it")
+    parser.add_argument("--module", help="the model's cell, the netlist's top module (default: the level)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--drop", action="append", default=[], help="bad input: leave out this pin's energy")
     parser.add_argument("--move", help="bad input FROM:TO: FROM's power charged on TO")
@@ -81,11 +84,12 @@ def main():
     figures = json.load(open(arguments.power))
     if figures["top"] != arguments.top:
         sys.exit(f"model_power: {arguments.power} is for {figures['top']}, not {arguments.top}")
+    cell_name = arguments.module or arguments.top
     energy_unit, power_unit = library_units(text)
 
-    cell = re.search(rf"^\s*cell\s*\(\s*\"?{re.escape(arguments.top)}\"?\s*\)\s*\{{", text, re.M)
+    cell = re.search(rf"^\s*cell\s*\(\s*\"?{re.escape(cell_name)}\"?\s*\)\s*\{{", text, re.M)
     if not cell:
-        sys.exit(f"model_power: no cell {arguments.top} in {arguments.model}")
+        sys.exit(f"model_power: no cell {cell_name} in {arguments.model}")
     cell_end = group_end(text, cell.start())
     body = text[cell.start():cell_end]
     if re.search(r"\b(internal_power|cell_leakage_power|leakage_power)\b", body):
@@ -96,7 +100,7 @@ def main():
     for clock, energy in sorted(energies.items()):
         pin = re.search(rf"^(\s*)pin\s*\(\s*\"?{re.escape(clock)}\"?\s*\)\s*\{{[^\n]*\n", body, re.M)
         if not pin:
-            sys.exit(f"model_power: no pin {clock} in cell {arguments.top}")
+            sys.exit(f"model_power: no pin {clock} in cell {cell_name}")
         indent = pin[1] + "  "
         value = energy * 1e-12 / energy_unit
         group = (f"{indent}internal_power () {{\n"

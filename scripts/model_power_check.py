@@ -17,9 +17,9 @@ CONSTANTS = {
 }
 
 
-def session(model, chip, top, clocks, mode, log, quiet=(), pulses=None):
+def session(model, chip, module, clocks, mode, log, quiet=(), pulses=None):
     """The model's internal and leakage power in W from one timer session."""
-    environment = dict(os.environ, MODEL=model, CHIP=chip, TOP=f"{top}_chip",
+    environment = dict(os.environ, MODEL=model, CHIP=chip, TOP=f"{module}_chip",
                        CLOCKS=" ".join(f"{name} {period:.6f}" for name, period in clocks.items()),
                        CONSTANTS=" ".join(f"{port} {value}" for port, value in CONSTANTS[mode].items()),
                        QUIET=" ".join(quiet),
@@ -40,7 +40,7 @@ def compare(expected, measured):
     return (measured - expected) / expected if expected else float("inf")
 
 
-def checks(model, chip, top, figures, logs):
+def checks(model, chip, module, figures, logs):
     """Rows (check, expected mW, model mW, deviation, passed) of one model against its figures."""
     mode = figures["mode"]
     domains = figures["domains"]
@@ -59,7 +59,7 @@ def checks(model, chip, top, figures, logs):
         rows.append((name, expected, measured, deviation, passed))
 
     def run(name, **options):
-        return session(model, chip, top, mode=mode, log=f"{logs}_{name}.log", **options)
+        return session(model, chip, module, mode=mode, log=f"{logs}_{name}.log", **options)
 
     if mode == "capture":
         pattern = figures["pattern_ns"]
@@ -94,8 +94,9 @@ def checks(model, chip, top, figures, logs):
     return rows
 
 
-def make_model(raw, power, top, out, drop=(), move=None):
-    command = [sys.executable, "scripts/model_power.py", raw, "--power", power, "--top", top, "--out", out]
+def make_model(raw, power, top, module, out, drop=(), move=None):
+    command = [sys.executable, "scripts/model_power.py", raw, "--power", power, "--top", top, "--module", module,
+               "--out", out]
     for clock in drop:
         command += ["--drop", clock]
     if move:
@@ -126,7 +127,8 @@ def print_rows(title, rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top", required=True)
+    parser.add_argument("--top", required=True, help="the level, which names the models")
+    parser.add_argument("--module", help="the netlist's top module, the models' cell (default: the level)")
     parser.add_argument("--netlist", required=True, help="the block's netlist, for its ports")
     parser.add_argument("--timing", required=True, help="folder of the timing models TOP_MODE_CORNER.timing.lib")
     parser.add_argument("--power", required=True, help="folder of MODE_CORNER.json from scripts/handoff_power.sh")
@@ -139,8 +141,9 @@ def main():
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     os.makedirs(arguments.out, exist_ok=True)
 
-    chip = f"{arguments.out}/{arguments.top}_chip.v"
-    result = subprocess.run([sys.executable, "scripts/model_top.py", arguments.netlist, "--top", arguments.top,
+    module = arguments.module or arguments.top
+    chip = f"{arguments.out}/{module}_chip.v"
+    result = subprocess.run([sys.executable, "scripts/model_top.py", arguments.netlist, "--top", module,
                              "--out", chip], capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"MODEL POWER CHECK FAIL: no chip top: {result.stdout}{result.stderr}")
@@ -157,9 +160,9 @@ def main():
         mode, kind, what = arguments.bad.split()
         path, figures = figures_of(mode, "typ")
         model = f"{arguments.out}/bad_{mode}_{kind}_{what.replace(':', '_')}.lib"
-        make_model(f"{arguments.timing}/{arguments.top}_{mode}_typ.timing.lib", path, arguments.top, model,
+        make_model(f"{arguments.timing}/{arguments.top}_{mode}_typ.timing.lib", path, arguments.top, module, model,
                    drop=[what] if kind == "drop" else [], move=what if kind == "move" else None)
-        rows = checks(model, chip, arguments.top, figures, model[:-4])
+        rows = checks(model, chip, module, figures, model[:-4])
         print_rows(f"{mode} typ, bad: {kind} {what}", rows)
         failed = [row for row in rows if not row[4]]
         print(f"MODEL POWER CHECK {'FAIL' if failed else 'PASS'}: {arguments.top} {mode} typ with {kind} {what}, "
@@ -173,7 +176,7 @@ def main():
             if not os.path.exists(model):
                 faults.append(f"no model {model}")
                 continue
-            rows = checks(model, chip, arguments.top, figures, f"{arguments.out}/{mode}_{corner}")
+            rows = checks(model, chip, module, figures, f"{arguments.out}/{mode}_{corner}")
             print_rows(f"{mode} {corner}", rows)
             faults += [f"{mode} {corner}: {row[0]}" for row in rows if not row[4]]
 
@@ -181,8 +184,9 @@ def main():
         path, figures = figures_of(mode, "typ")
         for name, drop, move in bad_inputs(figures):
             model = f"{arguments.out}/bad_{mode}_{name.replace(' ', '_')}.lib"
-            make_model(f"{arguments.timing}/{arguments.top}_{mode}_typ.timing.lib", path, arguments.top, model, drop=drop, move=move)
-            rows = checks(model, chip, arguments.top, figures, model[:-4])
+            make_model(f"{arguments.timing}/{arguments.top}_{mode}_typ.timing.lib", path, arguments.top, module, model,
+                       drop=drop, move=move)
+            rows = checks(model, chip, module, figures, model[:-4])
             caught = [row for row in rows if not row[4]]
             print_rows(f"{mode} typ, bad: {name}", caught[:2])
             if caught:

@@ -460,6 +460,7 @@ def limit(pins, defaults, lib_pin, key):
 class Level:
     def __init__(self, arguments):
         self.top = arguments.top
+        self.module = arguments.module or arguments.top
         self.views = arguments.views
         self.work = arguments.work
         self.modes = arguments.mode or MODES
@@ -510,7 +511,7 @@ def step_raw(level, arguments):
     for mode, corner in level.pairs():
         name = f"{level.top}_{mode}_{corner}"
         environment = {"CORNER_LIBS": level.corners[corner], "DEF": arguments.layout_def, "SPEF": level.spef(corner),
-                       "SDC": os.path.join(sdc_folder, f"{mode}.sdc"), "LIBRARY_NAME": name, "CELL": level.top,
+                       "SDC": os.path.join(sdc_folder, f"{mode}.sdc"), "LIBRARY_NAME": name, "CELL": level.module,
                        "LIBERTY": os.path.join(raw, f"{name}.lib"), "THREADS": str(arguments.threads),
                        "FLOW_DIR": FLOW}
         command = shlex.split(arguments.layout) + [os.path.join(FLOW, "handoff_model.tcl")]
@@ -527,7 +528,7 @@ def step_flat(level, arguments):
     os.makedirs(folder, exist_ok=True)
     jobs = []
     for mode, corner in level.pairs():
-        environment = {"LIBERTY": level.corners[corner], "NETLIST": level.netlist, "TOP": level.top,
+        environment = {"LIBERTY": level.corners[corner], "NETLIST": level.netlist, "TOP": level.module,
                        "SDC": level.sdc(mode), "SPEF": level.spef(corner),
                        "OUT": level.flat_results(mode, corner), "SIGNOFF_SDC_DIR": arguments.signoff_sdc,
                        "PORT_CONDITIONS": arguments.conditions or ""}
@@ -542,7 +543,7 @@ def context_sessions(level, arguments, models, pattern, tag, raw_budgets=False, 
     os.makedirs(folder, exist_ok=True)
     chip = os.path.join(level.work, "chip.v")
     done = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "model_top.py"), level.netlist,
-                           "--top", level.top, "--out", chip], capture_output=True, text=True)
+                           "--top", level.module, "--out", chip], capture_output=True, text=True)
     if done.returncode:
         return {}, [f"chip top: {done.stdout}{done.stderr}"]
     common = common_ports(arguments.conditions or os.path.join(arguments.constraints, "common.sdc"))
@@ -567,7 +568,7 @@ def context_sessions(level, arguments, models, pattern, tag, raw_budgets=False, 
         with open(sdc, "w") as channel:
             channel.write(constraints)
         environment = {"LIBERTY": level.corners[corner], "MODEL": model, "NETLIST": chip,
-                       "TOP": f"{level.top}_chip", "SDC": sdc, "OUT": os.path.join(folder, f"{mode}_{corner}.txt"),
+                       "TOP": f"{level.module}_chip", "SDC": sdc, "OUT": os.path.join(folder, f"{mode}_{corner}.txt"),
                        "SHOW_PORT": arguments.show_port or ""}
         jobs.append((f"context {tag} {mode} {corner}", TIMER + [os.path.join(FLOW, "model_context.tcl")],
                      environment, os.path.join(folder, f"{mode}_{corner}.log")))
@@ -671,7 +672,7 @@ def step_correct(level, arguments):
     os.makedirs(pinned, exist_ok=True)
     os.makedirs(arguments.out, exist_ok=True)
     faults = []
-    netlist = netlist_ports(level.netlist, level.top)
+    netlist = netlist_ports(level.netlist, level.module)
     pin_log = {}
 
     # The writer's model with the layout's pins, timed in the chip-like top
@@ -842,7 +843,7 @@ def step_check(level, arguments):
     sessions, session_faults = context_sessions(level, arguments, arguments.models, arguments.pattern, arguments.tag,
                                                 arguments.raw_budgets, arguments.model_mode, arguments.model_corner)
     faults += session_faults
-    netlist = netlist_ports(level.netlist, level.top)
+    netlist = netlist_ports(level.netlist, level.module)
     rows = []
     signoff_rows = []
     slew_rows = []
@@ -974,7 +975,8 @@ def main():
     parser.add_argument("step", choices=["raw", "flat", "correct", "check"],
                         help="raw: the writer's models; flat: flat timing of the hand-off views; correct: the models "
                              "shifted to flat timing; check: every model in the chip-like top against flat timing")
-    parser.add_argument("--top", required=True, help="the level, which names the hand-off files and the model's cell")
+    parser.add_argument("--top", required=True, help="the level, which names the hand-off files and the model's library")
+    parser.add_argument("--module", help="the netlist's top module, which is the model's cell (default: the level)")
     parser.add_argument("--views", required=True, help="hand-off folder: TOP.v, TOP_CORNER.spef, TOP_MODE.sdc")
     parser.add_argument("--work", required=True, help="folder for sessions, logs and raw models")
     parser.add_argument("--corner", action="append", required=True, metavar="NAME=LIBERTY FILES")
