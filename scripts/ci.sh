@@ -98,14 +98,14 @@ step floorplan python3 scripts/check_floorplan.py $place/demod.def --stage place
 step floorplan_bad_input bad_floorplan
 step scan_shift scripts/scan_shift.sh $place/demod.v
 step scan_shift_bad_input bash -c "! scripts/scan_shift.sh $place/demod.v --bad swap"
-step capture env DESIGN=$design scripts/capture_sim.sh $place/demod.v
-step capture_bad_input bash -c "! DESIGN=$design scripts/capture_sim.sh $place/demod.v --bad pulses"
-step capture_bad_one_pulse bash -c "! DESIGN=$design scripts/capture_sim.sh $place/demod.v --bad core_pulses_1"
-step capture_bad_three_pulses bash -c "! DESIGN=$design scripts/capture_sim.sh $place/demod.v --bad fe_pulses_3"
+step capture scripts/capture_sim.sh $place/demod.v --design $design
+step capture_bad_input bash -c "! scripts/capture_sim.sh $place/demod.v --design $design --bad pulses"
+step capture_bad_one_pulse bash -c "! scripts/capture_sim.sh $place/demod.v --design $design --bad core_pulses_1"
+step capture_bad_three_pulses bash -c "! scripts/capture_sim.sh $place/demod.v --design $design --bad fe_pulses_3"
 step gates python3 scripts/check_gates.py $place/demod.v
 step gates_bad_input bash -c "! python3 scripts/check_gates.py $place/demod.v --bad test_mode --out build/ci/gates_bad.v"
-step gated_capture env DESIGN=$design scripts/gate_capture.sh $place/demod.v
-step gated_capture_bad_input bash -c "! DESIGN=$design scripts/gate_capture.sh $place/demod.v --bad test_mode"
+step gated_capture scripts/gate_capture.sh $place/demod.v --design $design
+step gated_capture_bad_input bash -c "! scripts/gate_capture.sh $place/demod.v --design $design --bad test_mode"
 
 # Hand-off checks on their small case, each with its bad inputs
 step handoff_checks scripts/handoff_bad_inputs.sh build/ci/handoff_checks

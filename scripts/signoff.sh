@@ -44,12 +44,13 @@ signoff_status=$?
 
 own four_state env DESIGN=$design scripts/four_state.sh
 own scan_shift scripts/scan_shift.sh $final/demod.v
-own capture_sim env DESIGN=$design scripts/capture_sim.sh $final/demod.v
-own gated_capture env DESIGN=$design scripts/gate_capture.sh $final/demod.v
+own capture_sim scripts/capture_sim.sh $final/demod.v --design $design
+own gated_capture scripts/gate_capture.sh $final/demod.v --design $design
 own gates python3 scripts/check_gates.py $final/demod.v
 own floorplan_final python3 scripts/check_floorplan.py $final/demod.def --stage final --chains
 own clock_tree scripts/clock_tree_report.sh --def $final/demod.def --spef $final/demod.spef
-own idle_power env DESIGN=$design scripts/idle_power.sh --def $final/demod.def --netlist $final/demod.v --spef $final/demod.spef
+own idle_power scripts/idle_power.sh --def $final/demod.def --netlist $final/demod.v --spef $final/demod.spef \
+  --design $design
 own equiv_d2 make --no-print-directory -s equiv_d2
 own release_equiv make --no-print-directory -s release_equiv
 own release_d2 make --no-print-directory -s release RELEASE=d2
