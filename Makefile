@@ -271,8 +271,8 @@ HANDOFF_WORK := build/demod8_150/handoff_work
 # demod.def, demod.gds and demod.v of the final folder, and the run named in
 # the slacks file is the layout's run. Both files can be given on the command
 # line of make handoff, which leaves the other levels' own.
-LAYOUT_SUMS_demod8_150 ?= runs/demod8_150.sha256
-SIGNOFF_SLACKS_demod8_150 ?= runs/slacks-demod8_150.json
+LAYOUT_SUMS_demod8_150 ?= runs/layout-q1.sha256
+SIGNOFF_SLACKS_demod8_150 ?= runs/slacks-q1.json
 LAYOUT_SUMS := $(LAYOUT_SUMS_demod8_150)
 SIGNOFF_SLACKS := $(SIGNOFF_SLACKS_demod8_150)
 LAYOUT_RUN = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["run"])' $(SIGNOFF_SLACKS) 2>/dev/null)
