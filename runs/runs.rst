@@ -27,6 +27,9 @@ r12t  sign-off timing     6b6d129  +0.384 (worst of all)  0       +0.083  none  
 d3    whole sign-off      6b6d129  +0.317 (worst of all)  0       +0.088  none      0        69,237  2,154,481
 c8    sign-off timing     9607199  +0.317 (worst of all)  0       +0.088  none      not run  69,237  n/a
 g1    sign-off timing     9607199  -0.269 (worst of all)  -22.81  +0.088  none      not run  69,237  n/a
+b1    whole sign-off      dc012dc  +0.157 (worst of all)  0       +0.059  1 edge    not run  70,697  n/a
+b2    final layout        50a7b7f  +0.10 / +3.19 / +5.87  0       +0.099  1 edge    0        69,339  2,164,480
+q1    whole sign-off      aaa7bd6  +0.154 (worst of all)  0       +0.075  none      0        69,329  2,164,480
 ====  ==================  =======  =====================  ======  ======  ========  =======  ======  ==========
 
 Synthesis slack is the synthesis tool's own estimate from fan-out wire loads,
@@ -96,6 +99,30 @@ period per clock* and *Speed grade analysis*). Run c8 was made on the tree
 just before commit 9607199, whose only change to the constraints was to derive
 the setup uncertainty; written back by the timer, demod8's constraints are the
 same in both (run w8).
+
+Runs b1, b2 and q1 are the speed grade ``demod8_150`` at 6.667 ns (record
+*Speed grade closure*). Run b1 laid out the unchanged RTL of a381c31 with
+``make DESIGN=design8_150.json BUILD=build/demod8_150 final`` and ran the whole
+sign-off on it, which passed every group it reached and was stopped during
+drc. Run b2 is the same flow on the RTL with the LMS rounding carry, with the
+flow's own final timing (overflow is global routing's, resolved before
+detailed routing). Run q1 is ``make signoff SIGNOFF_ARGS=--record`` on a clean
+checkout of aaa7bd6 in the project's parent folder; its final DEF, GDS and
+netlist equal b2's byte for byte. Run o1 is the gated capture and idle power
+scripts on that layout at the speed grade's periods, with ``--design
+design8_150.json``, since q1 ran them at demod8's.
+
+Run v3 is ``make handoff_level LEVEL=demod8_150``, ``make handoff_timing
+LEVEL=demod8_150`` against q1's report and ``make handoff_probe
+LEVEL=demod8_150`` on the tree of commit cd1cb20, from the checkout's rebuild
+of q1's layout, whose checksums the build compared with q1's before and after
+its sessions. The context check read every port group 6 ps under flat timing
+with 0 faults, and each of its four bad inputs failed (1,302, 99, 835 and
+1,302 faults). The power check passed with 0 faults and caught its bad inputs,
+the views timed alone equal q1's 18 figures within 0.5 ps, and the probe read
+3.3 to 7.2 ps under flat timing with the strong driver and 5.0 to 10.1 ps with
+the weak one, none optimistic, where the writer's slopes give 71 optimistic
+ports.
 
 Run v2 is ``make handoff_level LEVEL=demod`` and ``make handoff_level
 LEVEL=demod8 LAYOUT_FINAL=build/release-d2/build/demod8/final``, each followed

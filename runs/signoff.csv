@@ -55,3 +55,18 @@ demod8,setup_slack_ns,0.317313
 demod8,synth_cells,69237
 demod8,timed_endpoints,50350
 demod8,wire_length_um,3.91713e+06
+demod8_150,bench_channel_msym_per_s,5.9403
+demod8_150,bench_dead_cycles,10
+demod8_150,cell_area_um2,1.20799e+06
+demod8_150,core_area_um2,4.05943e+06
+demod8_150,die_area_um2,4.14988e+06
+demod8_150,excepted_endpoints,6226
+demod8_150,exceptions,30
+demod8_150,hold_slack_ns,0.074661
+demod8_150,max_delays_ns,86.432
+demod8_150,period_ns,6.667
+demod8_150,power_mw,80.03
+demod8_150,setup_slack_ns,0.154429
+demod8_150,synth_cells,69329
+demod8_150,timed_endpoints,50350
+demod8_150,wire_length_um,3.98073e+06
