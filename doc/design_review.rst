@@ -18,8 +18,8 @@ writer before they were built, and cases H1 to H7 came from that review.
 The speed grade ``demod8_150`` was reviewed against the requirements, the
 plan and the speed grade's limits, and against the testbench, the constraints,
 the equivalence scripts and the derivative's run records, before its work
-began. Cases S1 to S7 came from that review. S3 concerns the speed grade's
-RTL work and S7 the plan's figures, so neither has a run yet.
+began. Cases S1 to S7 came from that review. S7 concerns the plan's figures
+and has no run.
 Bench runs are named by their ``+test`` argument.
 
 ======  ========  ===========================================  ===============================================  ==============================
@@ -156,11 +156,14 @@ S1      serious   At 6.667 ns the errors run's flood of 700    Stimuli, waits an
 S2      serious   The reset sweep steps a fixed 7.3 ns, so at  The sweep's step and count follow the core       ``reset_sweep`` at 7.272 and
                   6.667 ns two core cycles of the transfer     period and the transfer's length, and the run    6.667 ns, every cycle of the
                   after an enabling CH_CFG write get no reset  prints the cycles it reached                     transfer reached
-S3      serious   Recoded taps, muxes moved ahead of their     Not used; changes keep every register's value    the equivalence against
-                  registers and one-hot slot selects change    or are proved with a mode that decides, named    a381c31 after each change and
-                  what registers and context words hold, or    per kind of change, and stay inside N_MULT = 16  the six-channel proof against
-                  lengthen a failing path, and cannot pass     where the logic allows                           1.2, in the speed grade's RTL
-                  the register-pairing proof                                                                    work (not yet run)
+S3      serious   Recoded taps, muxes moved ahead of their     Not used; changes keep every register's value    each change against a381c31
+                  registers and one-hot slot selects change    or are proved with a mode that decides, named    and the six-channel proof
+                  what registers and context words hold, or    per kind of change, and stay inside N_MULT = 16  against 1.2 (``make
+                  lengthen a failing path, and cannot pass     where the logic allows                           equiv_d2``, ``make
+                  the register-pairing proof                                                                    release_equiv``); the slot
+                                                                                                                select copies did not decide
+                                                                                                                and were dropped (record
+                                                                                                                *Speed grade closure*)
 S4      serious   The bench allows 12 dead cycles a visit, so  The bench prints the worst dead cycles a visit   goal on ``bench_dead_cycles``
                   a change that costs the context swap two     as a figure, and the speed grade's               in ``signoff/demod8_150.toml``
                   cycles still meets the rate goal             configuration holds it at 10 with a goal of its

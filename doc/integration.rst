@@ -676,9 +676,11 @@ Idle is 12.6% of full load (limit 15%). Static IR drop in run d2 is
 Speed grade demod8_150
 ----------------------
 
-``demod8_150`` is ``demod8`` run at 150 MHz. The RTL, ports, modes, resets,
-port budgets and test procedure are those of ``demod8``, and clk_core runs at
-6.667 ns instead of 7.272 ns. It has a layout of its own, built by ``make
+``demod8_150`` is ``demod8`` run at 150 MHz. The function, registers, ports,
+pins, modes, resets, port budgets and test procedure are those of ``demod8``,
+and clk_core runs at 6.667 ns instead of 7.272 ns. Its RTL differs from
+``demod8`` 1.0's only in how the FFE tap update rounds, and is proved equal to
+it register by register. It has a layout of its own, built by ``make
 DESIGN=design8_150.json BUILD=build/demod8_150 final``, so it shares no view
 with ``demod8``.
 
@@ -717,9 +719,29 @@ clk_core with the speed grade's period:
    create_clock -name clk_core -period 6.667 [get_ports clk_core]
 
 The Liberty models are timed against these SDC files, and the energy per edge
-of their clock pins comes from simulations at the same periods. Until the
-speed grade's layout is signed off, the build stops at it for want of the
-layout's recorded checksums and sign-off slacks.
+of their clock pins comes from simulations at the same periods. The build
+reads the layout's checksums from ``runs/layout-q1.sha256`` and the sign-off
+slacks that the models are held to from ``runs/slacks-q1.json``, both of run
+q1, which signed the layout off. In the chip-like top every port group of
+every mode and corner reads 6 ps under flat timing, and the models' power
+agrees with the flat layout within 0.06% (run v3).
+
+Power at the typical corner, with activity from runs without cell delays:
+
+==========================================  ===============  =======  =======================
+Mode                                        Standard cells   SRAMs    Run
+==========================================  ===============  =======  =======================
+Workload (sign-off's power check)           77.231 mW        2.799    sign-off, run q1
+Full load, eight channels                   85.278 mW        2.750    own idle script, run o1
+Idle, every channel disabled                11.159 mW        0.002    own idle script, run o1
+Scan shift at 25 MHz                        30.625 mW        0.584    own power script, run v3
+Capture, average over a pattern             68.80 uW in all           own power script, run v3
+==========================================  ===============  =======  =======================
+
+Idle is 13.1% of full load (limit 15%), against 12.6% for ``demod8`` at
+137.5 MHz, since the clock trees and the gated banks' clock pins run faster
+while the idle logic stands still. Static IR drop in run q1 is 0.087% on VDD
+and 0.062% on VSS, against 3%.
 
 Known limits
 ------------
