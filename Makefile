@@ -654,7 +654,7 @@ $(HANDOFF_WORK)/check/passed: $(HANDOFF_WORK)/check/inputs.sha256 $(HANDOFF_WORK
 
 # The views timed alone in a fresh timer session per mode and corner, against
 # a whole sign-off run on the same layout:
-#   make handoff_timing SIGNOFF_REPORT=build/signoff/demod8/report.json
+#   make handoff_timing SIGNOFF_REPORT=build/signoff/demod8_150/report.json
 handoff_timing: $(HANDOFF_WORK)/check/passed
 	@test -n "$(SIGNOFF_REPORT)" || { echo "handoff_timing: give SIGNOFF_REPORT=build/signoff/RUN/report.json"; exit 1; }
 	python3 scripts/handoff_timing.py --report $(SIGNOFF_REPORT) --out $(HANDOFF_WORK)/timing --threads $(THREADS) --top $(LEVEL) --module $(MODULE) \
