@@ -124,6 +124,12 @@ the views timed alone equal q1's 18 figures within 0.5 ps, and the probe read
 the weak one, none optimistic, where the writer's slopes give 71 optimistic
 ports.
 
+Run v4 is ``make handoff_level LEVEL=demod8`` and ``make handoff_level
+LEVEL=demod`` on commit ed21245, which read demod8's layout from d2's release
+tree and run the power benches at each level's periods from its design file.
+Both passed every check and bad input, with the layouts' checksums equal to
+d2's and r12's before and after the sessions (19 and 16 minutes).
+
 Run v2 is ``make handoff_level LEVEL=demod`` and ``make handoff_level
 LEVEL=demod8 LAYOUT_FINAL=build/release-d2/build/demod8/final``, each followed
 by ``make handoff_probe`` for its level, on the tree of commit a838687, which
