@@ -514,8 +514,8 @@ macro ``DEMOD8`` defined. It serves eight channels with eight ring SRAMs and
 the same two context SRAMs, and has its own outline, layout and sign-off
 configuration. Port names, clocks, modes, resets, port budgets and the test
 procedure are those of ``demod``, and everything above holds for it except
-what this section gives. ``make`` builds its layout in ``build/demod8`` and
-``make signoff`` signs it off. The figures here come from the flow's own
+what this section gives. Its layout is run d2's, which ``make release
+RELEASE=d2`` rebuilds from commit a381c31 in ``build/release-d2``. The figures here come from the flow's own
 reports on that layout (run record *Floorplan of the eight-channel
 derivative*), which the Metal1 frame round the SRAMs then changed in its
 routing only, and from its sign-off, run d2 (run record *Derivative run d2*).
