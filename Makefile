@@ -243,6 +243,58 @@ gate_paths: $(BUILD)/final/demod.def
 	  $(LAYOUT) scripts/gate_paths.tcl > $(BUILD)/final/gate_paths.txt 2>&1 || { tail -20 $(BUILD)/final/gate_paths.txt; exit 1; }
 	@grep '^gate_paths:' $(BUILD)/final/gate_paths.txt
 
+# Area by unit and cell class of a final layout and of its synthesized
+# netlist, and setup slack by unit at the slow corner in func mode. Any build
+# can be read, for example release 1.2's at its own periods:
+#   make area_report AREA_LAYOUT=build/release-1.2/build/demod-1.2/final AREA_DESIGN=design.json
+# AREA_LAYOUT holds demod.def, demod.odb and demod_slow.spef, AREA_SYNTH
+# defaults to the synth folder beside it, AREA_DESIGN gives the clock periods
+# and AREA_OUT takes the reports.
+AREA_LAYOUT ?= $(BUILD)/final
+AREA_SYNTH ?= $(dir $(patsubst %/,%,$(AREA_LAYOUT)))synth/demod.v
+AREA_OUT ?= $(BUILD)/area
+AREA_DESIGN ?= $(DESIGN)
+AREA_LEFS := $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
+AREA_PERIODS = CLK_CORE_PERIOD_NS=$(call period,clk_core,$(AREA_DESIGN)) CLK_FE_PERIOD_NS=$(call period,clk_fe,$(AREA_DESIGN)) \
+	PCLK_PERIOD_NS=$(call period,pclk,$(AREA_DESIGN)) SCAN_CLK_PERIOD_NS=$(call period,scan_clk,$(AREA_DESIGN))
+
+.PHONY: area_report area_report_bad
+area_report:
+	@for file in $(AREA_LAYOUT)/demod.def $(AREA_LAYOUT)/demod.odb $(AREA_LAYOUT)/demod_slow.spef $(AREA_SYNTH) $(AREA_DESIGN); do \
+	  test -f $$file || { echo "area_report: $$file is missing"; exit 1; }; \
+	done
+	mkdir -p $(AREA_OUT)
+	python3 scripts/area_report.py $(AREA_LAYOUT)/demod.def $(AREA_LEFS) --synth $(AREA_SYNTH) \
+	  --json $(AREA_OUT)/layout.json > $(AREA_OUT)/layout.txt
+	python3 scripts/area_report.py $(AREA_SYNTH) $(AREA_LEFS) --json $(AREA_OUT)/synth.json > $(AREA_OUT)/synth.txt
+	@grep -h '^standard cells' $(AREA_OUT)/layout.txt $(AREA_OUT)/synth.txt
+	$(AREA_PERIODS) DATABASE=$(AREA_LAYOUT)/demod.odb SPEF=$(AREA_LAYOUT)/demod.spef SDC=$(SDC) \
+	  UNITS=scripts/area_units.tsv OUT=$(AREA_OUT)/slack.txt \
+	  $(LAYOUT) scripts/unit_slack.tcl > $(AREA_OUT)/slack.log 2>&1 || { tail -20 $(AREA_OUT)/slack.log; exit 1; }
+	@cat $(AREA_OUT)/slack.txt
+
+# The area report on two copies of the layout's DEF, one with a master that no
+# LEF holds and one with an instance name that fits no cell class, which must
+# both fail
+area_report_bad:
+	@test -f $(AREA_LAYOUT)/demod.def || { echo "area_report_bad: $(AREA_LAYOUT)/demod.def is missing"; exit 1; }
+	mkdir -p $(AREA_OUT)
+	awk '/^COMPONENTS/ { inside = 1 } inside && $$1 == "-" && !done { $$3 = "sg13g2_unknown_1"; done = 1 } { print }' \
+	  $(AREA_LAYOUT)/demod.def > $(AREA_OUT)/bad_master.def
+	awk '/^COMPONENTS/ { inside = 1 } inside && $$1 == "-" && $$2 ~ /^_[0-9]+_$$/ && !done { $$2 = "stray"; done = 1 } { print }' \
+	  $(AREA_LAYOUT)/demod.def > $(AREA_OUT)/bad_name.def
+	@for case in master:'masters missing from the LEF' name:'fit no cell class'; do \
+	  file=$(AREA_OUT)/bad_$${case%%:*}.def; message=$${case#*:}; \
+	  if python3 scripts/area_report.py $$file $(AREA_LEFS) > /dev/null 2> $$file.err; then \
+	    echo "area_report_bad: $$file was not caught"; exit 1; \
+	  elif grep -q "$$message" $$file.err; then \
+	    echo "area_report_bad: $$(cat $$file.err)"; \
+	  else \
+	    cat $$file.err; echo "area_report_bad: $$file failed for another reason"; exit 1; \
+	  fi; \
+	done
+	rm -f $(AREA_OUT)/bad_master.def* $(AREA_OUT)/bad_name.def*
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global $(BUILD)/place $(BUILD)/picture $(BUILD)/equiv \
 		$(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/gds $(BUILD)/final_picture
