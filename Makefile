@@ -569,7 +569,7 @@ MODEL_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(
 HANDOFF_POWER_INPUTS := $(HANDOFF)/$(LEVEL).v $(foreach corner,$(CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).spef \
 	$(CORNER_LIBS_$(corner))) $(foreach mode,$(MODES),$(HANDOFF)/$(LEVEL)_$(mode).sdc) \
 	scripts/handoff_power.sh flow/handoff_power.tcl scripts/scan_trace.py scripts/clock_periods.py $(LEVEL_DESIGN) \
-	tools/simulator.sh tests/power_tb.sv tests/shift_power_tb.sv tests/capture_power_tb.sv \
+	tools/simulator.sh tests/clock_period.sv tests/power_tb.sv tests/shift_power_tb.sv tests/capture_power_tb.sv \
 	$(sort $(wildcard tests/cases/workload/* tests/cases/eight/workload/*))
 $(POWER_WORK)/inputs.sha256: $(HANDOFF_WORK)/layout/sums.txt $(HANDOFF_POWER_INPUTS) FORCE
 	$(call stamp,'$(HANDOFF_TIMER_VERSION)',$(HANDOFF_POWER_INPUTS))

@@ -100,6 +100,7 @@ periods=$(python3 scripts/clock_periods.py "$design" ${top:+--top $top} --plusar
   echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$cells/sg13g2_stdcell.v"
   echo "$cells/sg13g2_udp.v"
+  echo "tests/clock_period.sv"
   echo "tests/capture_tb.sv"
   echo "$periods"
   [ -n "$plusargs" ] && echo "$plusargs"
@@ -112,7 +113,8 @@ if [ $status -eq 0 ] && grep -q "^CAPTURE PASS" $out/sim.log; then
   shift=$(grep -o "^shift [0-9]: [0-9]*" $out/sim.log | sed 's/.*: //' | paste -sd/)
   core=$(grep -m1 "^capture clk_core: clk_core OCC" $out/sim.log | sed 's/.*OCC //; s/ ns//')
   fe=$(grep -m1 "^capture clk_fe: clk_fe OCC" $out/sim.log | sed 's/.*OCC //; s/ ns//')
-  echo "CAPTURE PASS: shift $shift pulses, all at scan_clk on 9 probes; clk_core $core ns, clk_fe $fe ns, none in other domains; $netlist at the periods of $design in ${seconds} s"
+  echo "CAPTURE PASS: shift $shift pulses, all at scan_clk on 9 probes; clk_core $core ns, clk_fe $fe ns, none in other domains;" \
+       "$(sed -n "s/^periods: /clocks at /p" $out/sim.log); $netlist at the periods of $design in ${seconds} s"
   exit 0
 fi
 grep -v "^shift\|^capture.* 2 pulses, spacing" $out/sim.log | grep -v warning | head -12

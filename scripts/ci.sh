@@ -96,8 +96,8 @@ step early signoff_step signoff/demod8_150.toml build/ci/early.txt --early $plac
 step floorplan python3 scripts/check_floorplan.py $place/demod.def --stage place --chains \
   --congestion $place/congestion.rpt
 step floorplan_bad_input bad_floorplan
-step scan_shift scripts/scan_shift.sh $place/demod.v
-step scan_shift_bad_input bash -c "! scripts/scan_shift.sh $place/demod.v --bad swap"
+step scan_shift scripts/scan_shift.sh $place/demod.v --design $design
+step scan_shift_bad_input bash -c "! scripts/scan_shift.sh $place/demod.v --design $design --bad swap"
 step capture scripts/capture_sim.sh $place/demod.v --design $design
 step capture_bad_input bash -c "! scripts/capture_sim.sh $place/demod.v --design $design --bad pulses"
 step capture_bad_one_pulse bash -c "! scripts/capture_sim.sh $place/demod.v --design $design --bad core_pulses_1"

@@ -44,7 +44,7 @@ cells=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 models="$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
   $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
-for file in tests/gates/gated_capture_tb.sv tools/simulator.sh $models; do
+for file in tests/clock_period.sv tests/gates/gated_capture_tb.sv tools/simulator.sh $models; do
   [ -f "$file" ] || fail "no file $file"
 done
 source tools/simulator.sh
@@ -73,6 +73,7 @@ fi
   [ $top = demod8 ] && echo "+define+DEMOD8"
   echo "$netlist"
   for file in $models; do echo "$file"; done
+  echo "tests/clock_period.sv"
   echo "tests/gates/gated_capture_tb.sv"
   echo "$periods"
 } > "$out/files.f"
@@ -80,10 +81,11 @@ timeout $limit $SIMULATE -f "$out/files.f" --top gated_capture_tb --threads 3 > 
 status=$?
 seconds=$(( $(date +%s) - start ))
 [ $status -eq 124 ] && fail "time-out after $limit s; $netlist"
-grep "^clk_core\|^clk_fe\|time-out" "$out/sim.log"
+grep "^clk_core\|^clk_fe\|^periods\|time-out" "$out/sim.log"
 if [ $status -eq 0 ] && grep -q "^GATED CAPTURE PASS" "$out/sim.log"; then
   echo "GATED CAPTURE PASS: $(paste -sd' ' "$out/chosen.txt" | sed 's/\.u_cell//g') each no pulse with" \
-       "the enable low and two with it high; $netlist at the periods of $design in ${seconds} s"
+       "the enable low and two with it high; $(sed -n "s/^periods: /clocks at /p" "$out/sim.log"); $netlist at the periods of" \
+       "$design in ${seconds} s"
   exit 0
 fi
 grep -i "error\|fatal" "$out/sim.log" | grep -v "^clk_" | head -8

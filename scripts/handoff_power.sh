@@ -106,6 +106,7 @@ simulate() {
     echo "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$cell_models/sg13g2_stdcell.v"
     echo "$cell_models/sg13g2_udp.v"
+    echo "tests/clock_period.sv"
     echo "tests/${bench[$mode]}.sv"
     echo "$periods"
     for plusarg in "$@"; do echo "$plusarg"; done
@@ -131,7 +132,7 @@ simulations() {
       echo "HANDOFF POWER FAIL: $mode simulation of $netlist did not finish, see $out/$mode/sim.log"
       exit 1
     fi
-    echo "$mode: $(grep "^${done_line[$mode]}" $out/$mode/sim.log | sed 's/^[A-Z ]*: //')"
+    echo "$mode: $(grep "^${done_line[$mode]}" $out/$mode/sim.log | sed 's/^[A-Z ]*: //'); $(sed -n "s/^periods: /clocks at /p" $out/$mode/sim.log)"
   done
 }
 

@@ -78,6 +78,7 @@ simulate() {
     echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$cells/sg13g2_stdcell.v"
     echo "$cells/sg13g2_udp.v"
+    echo "tests/clock_period.sv"
     echo "tests/power_tb.sv"
     echo "+channels=$channels"
     echo "+start_ns=$window_start"
@@ -98,7 +99,7 @@ for run in idle load; do
     echo "IDLE POWER FAIL: $run simulation on $netlist did not finish, see $out/$run/sim.log"
     exit 1
   fi
-  echo "$run: $(grep '^POWER BENCH DONE' $out/$run/sim.log | sed 's/^POWER BENCH DONE: //')"
+  echo "$run: $(grep '^POWER BENCH DONE' $out/$run/sim.log | sed 's/^POWER BENCH DONE: //'); $(sed -n 's/^periods: /clocks at /p' $out/$run/sim.log)"
 done
 simulated=$(( $(date +%s) - start ))
 

@@ -42,8 +42,8 @@ make --no-print-directory DESIGN=$design BUILD=$build final equiv || exit 1
 signoff run $config "$@"
 signoff_status=$?
 
-own four_state env DESIGN=$design scripts/four_state.sh
-own scan_shift scripts/scan_shift.sh $final/demod.v
+own four_state scripts/four_state.sh --design $design
+own scan_shift scripts/scan_shift.sh $final/demod.v --design $design
 own capture_sim scripts/capture_sim.sh $final/demod.v --design $design
 own gated_capture scripts/gate_capture.sh $final/demod.v --design $design
 own gates python3 scripts/check_gates.py $final/demod.v

@@ -51,6 +51,10 @@ module capture_power_tb;
     forever #(fe_period / 2.0) clk_fe = ~clk_fe;
   end
 
+  clock_period #(.PORT("clk_core")) u_core_period (.clk(clk_core));
+  clock_period #(.PORT("clk_fe")) u_fe_period (.clk(clk_fe));
+  clock_period #(.PORT("scan_clk")) u_scan_period (.clk(scan_clk));
+
 `ifdef DEMOD8
   demod8 dut (
 `else
@@ -120,6 +124,7 @@ module capture_power_tb;
     real window_start;
     real window_end;
     string counts = "";
+    string periods;
     void'($value$plusargs("load=%d", load_cycles));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("vcd=%s", vcd));
@@ -165,8 +170,12 @@ module capture_power_tb;
       counts = {counts, $sformatf(" %s %0d", names[p], pulses[p])};
     $display("window from %0.1f ns for %0.1f ns after %0d shift cycles; pulses%s", window_start,
              window_end - window_start, load_cycles, counts);
+    periods = {u_core_period.report(), ", ", u_fe_period.report(), ", ", u_scan_period.report()};
+    $display("periods: %s", periods);
     if (unknown != 0 || pulses[0] != 2 || pulses[1] != 2 || pulses[2] != CAPTURE_CYCLES)
       $error("CAPTURE POWER BENCH FAIL: pulses%s, %0d unknown", counts, unknown);
+    else if (!(u_core_period.exact() && u_fe_period.exact() && u_scan_period.exact()))
+      $error("CAPTURE POWER BENCH FAIL: clocks ran at %s", periods);
     else
       $display("CAPTURE POWER BENCH DONE: pulses%s", counts);
     #(0.5);

@@ -57,6 +57,10 @@ module capture_tb;
   always #(core_period / 2) clk_core = !clk_core;
   always #(fe_period / 2) clk_fe = !clk_fe;
   always #(pclk_period / 2) pclk = !pclk;
+
+  clock_period #(.PORT("clk_core")) u_core_period (.clk(clk_core));
+  clock_period #(.PORT("clk_fe")) u_fe_period (.clk(clk_fe));
+  clock_period #(.PORT("pclk")) u_pclk_period (.clk(pclk));
   always @(posedge clk_core) core_rise = $realtime;
   always @(posedge clk_fe) fe_rise = $realtime;
   always @(posedge scan_clk) if (counting) scan_rises.push_back($realtime);
@@ -189,6 +193,9 @@ module capture_tb;
     shift(5);
     counting = 0;
     check_shift("shift 3");
+    $display("periods: %s, %s, %s", u_core_period.report(), u_fe_period.report(), u_pclk_period.report());
+    if (!(u_core_period.exact() && u_fe_period.exact() && u_pclk_period.exact()))
+      errors++;
     if (errors == 0)
       $display("CAPTURE PASS");
     else

@@ -1,6 +1,19 @@
 // Four-state reset check: no control output of the engine is unknown after reset
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 module four_state_tb;
+  // Each period comes from +PORT_period_ns. The declarations below take it
+  // before any process runs, so no clock starts with a period of zero.
+  function automatic real period_ns(string port);
+    real value = 0.0;
+    if (!$value$plusargs({port, "_period_ns=%f"}, value) || !(value > 0.0))
+      $fatal(1, "FOUR-STATE FAIL: no +%s_period_ns", port);
+    return value;
+  endfunction
+
+  real core_period = period_ns("clk_core");
+  real fe_period = period_ns("clk_fe");
+  real pclk_period = period_ns("pclk");
+
   logic clk_core = 0;
   logic clk_fe = 0;
   logic pclk = 0;
@@ -21,9 +34,13 @@ module four_state_tb;
   bit skip_reset;
   int errors = 0;
 
-  always #3.636 clk_core = !clk_core;
-  always #4.8825 clk_fe = !clk_fe;
-  always #10 pclk = !pclk;
+  always #(core_period / 2) clk_core = !clk_core;
+  always #(fe_period / 2) clk_fe = !clk_fe;
+  always #(pclk_period / 2) pclk = !pclk;
+
+  clock_period #(.PORT("clk_core")) u_core_period (.clk(clk_core));
+  clock_period #(.PORT("clk_fe")) u_fe_period (.clk(clk_fe));
+  clock_period #(.PORT("pclk")) u_pclk_period (.clk(pclk));
 
 `ifdef DEMOD8
   demod8 dut (
@@ -72,8 +89,11 @@ module four_state_tb;
         check_controls("pclk");
       end
     join
-    if (errors == 0)
+    $display("periods: %s, %s, %s", u_core_period.report(), u_fe_period.report(), u_pclk_period.report());
+    if (errors == 0 && u_core_period.exact() && u_fe_period.exact() && u_pclk_period.exact())
       $display("FOUR-STATE PASS");
+    else if (errors == 0)
+      $error("FOUR-STATE FAIL: clocks off their periods");
     else
       $error("FOUR-STATE FAIL: %0d unknown samples", errors);
     $finish;

@@ -2,7 +2,7 @@
 // workload case, then the channels of +channels=MASK (hex, default all) fed at
 // the nominal rate from their sample files, sym_ready high and APB idle.
 // Activity is dumped from +start_ns for +window_ns into +vcd=FILE.
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module power_tb;
 
@@ -45,6 +45,10 @@ module power_tb;
     #(0.83 * apb_period);
     forever #(apb_period / 2.0) pclk = ~pclk;
   end
+
+  clock_period #(.PORT("clk_core")) u_core_period (.clk(clk_core));
+  clock_period #(.PORT("clk_fe")) u_fe_period (.clk(clk_fe));
+  clock_period #(.PORT("pclk")) u_pclk_period (.clk(pclk));
 
   logic core_rst_n = 1'b0;
   logic fe_rst_n = 1'b0;
@@ -174,6 +178,7 @@ module power_tb;
     string line;
     int count;
     string counts = "";
+    string periods;
     void'($value$plusargs("channels=%h", channels));
     void'($value$plusargs("start_ns=%f", start_ns));
     void'($value$plusargs("window_ns=%f", window_ns));
@@ -214,8 +219,13 @@ module power_tb;
     $dumpflush;
     foreach (sent[k])
       counts = {counts, $sformatf(" %0d", sent[k])};
-    $display("POWER BENCH DONE: channels %b, samples sent%s, symbols %0d, APB errors %0d", channels, counts, symbols,
-             apb_errors);
+    periods = {u_core_period.report(), ", ", u_fe_period.report(), ", ", u_pclk_period.report()};
+    $display("periods: %s", periods);
+    if (!(u_core_period.exact() && u_fe_period.exact() && u_pclk_period.exact()))
+      $error("POWER BENCH FAIL: clocks ran at %s", periods);
+    else
+      $display("POWER BENCH DONE: channels %b, samples sent%s, symbols %0d, APB errors %0d", channels, counts, symbols,
+               apb_errors);
     $finish;
   end
 

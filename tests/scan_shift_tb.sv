@@ -1,9 +1,23 @@
 // Scan shift: each scan_out shows its scan_in delayed by the chain's length
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 module scan_shift_tb;
   localparam int CHAINS = 8;
   localparam int CYCLES = 1400;
   localparam int MIN_OVERLAP = 100;
+
+  // Each period comes from +PORT_period_ns. The declarations below take it
+  // before any process runs, so no clock starts with a period of zero.
+  function automatic real period_ns(string port);
+    real value = 0.0;
+    if (!$value$plusargs({port, "_period_ns=%f"}, value) || !(value > 0.0))
+      $fatal(1, "SCAN SHIFT FAIL: no +%s_period_ns", port);
+    return value;
+  endfunction
+
+  real core_period = period_ns("clk_core");
+  real fe_period = period_ns("clk_fe");
+  real pclk_period = period_ns("pclk");
+  real scan_period = period_ns("scan_clk");
 
   logic clk_core = 0;
   logic clk_fe = 0;
@@ -25,9 +39,14 @@ module scan_shift_tb;
   int expected [CHAINS];
   int errors = 0;
 
-  always #3.636 clk_core = !clk_core;
-  always #4.8825 clk_fe = !clk_fe;
-  always #10 pclk = !pclk;
+  always #(core_period / 2) clk_core = !clk_core;
+  always #(fe_period / 2) clk_fe = !clk_fe;
+  always #(pclk_period / 2) pclk = !pclk;
+
+  clock_period #(.PORT("clk_core")) u_core_period (.clk(clk_core));
+  clock_period #(.PORT("clk_fe")) u_fe_period (.clk(clk_fe));
+  clock_period #(.PORT("pclk")) u_pclk_period (.clk(pclk));
+  clock_period #(.PORT("scan_clk")) u_scan_period (.clk(scan_clk));
 
 `ifdef DEMOD8
   demod8 dut (
@@ -97,16 +116,20 @@ module scan_shift_tb;
         scan_in[k] = state[k][0];
         sent[k][t] = state[k][0];
       end
-      #19;
+      #(scan_period / 2 - 1);
       for (int k = 0; k < CHAINS; k++)
         seen[k][t] = scan_out[k];
       #1 scan_clk = 1;
-      #20 scan_clk = 0;
+      #(scan_period / 2) scan_clk = 0;
     end
     for (int k = 0; k < CHAINS; k++)
       find_length(k);
-    if (errors == 0)
+    $display("periods: %s, %s, %s, %s", u_core_period.report(), u_fe_period.report(), u_pclk_period.report(),
+             u_scan_period.report());
+    if (errors == 0 && u_core_period.exact() && u_fe_period.exact() && u_pclk_period.exact() && u_scan_period.exact())
       $display("SCAN SHIFT PASS");
+    else if (errors == 0)
+      $error("SCAN SHIFT FAIL: clocks off their periods");
     else
       $error("SCAN SHIFT FAIL: %0d chains", errors);
     $finish;

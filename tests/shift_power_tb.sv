@@ -1,7 +1,7 @@
 // Activity of scan shift at 25 MHz for the power of shift mode. Random data
 // goes into every scan_in for +load cycles, which fills the longest chain with
 // random bits, and the next +window cycles are dumped into +vcd=FILE.
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module shift_power_tb;
 
@@ -42,6 +42,10 @@ module shift_power_tb;
     #(0.61 * fe_period);
     forever #(fe_period / 2.0) clk_fe = ~clk_fe;
   end
+
+  clock_period #(.PORT("clk_core")) u_core_period (.clk(clk_core));
+  clock_period #(.PORT("clk_fe")) u_fe_period (.clk(clk_fe));
+  clock_period #(.PORT("scan_clk")) u_scan_period (.clk(scan_clk));
 
 `ifdef DEMOD8
   demod8 dut (
@@ -98,6 +102,7 @@ module shift_power_tb;
 
   initial begin
     real window_start;
+    string periods;
     void'($value$plusargs("load=%d", load_cycles));
     void'($value$plusargs("window=%d", window_cycles));
     void'($value$plusargs("seed=%d", seed));
@@ -132,9 +137,13 @@ module shift_power_tb;
     $dumpflush;
     $display("window from %0.1f ns for %0.1f ns, %0d scan_clk cycles after %0d", window_start,
              $realtime - window_start, window_cycles, load_cycles);
+    periods = {u_core_period.report(), ", ", u_fe_period.report(), ", ", u_scan_period.report()};
+    $display("periods: %s", periods);
     if (unknown_outputs != 0 || output_changes == 0)
       $error("SHIFT POWER BENCH FAIL: scan_out unknown in %0d cycles, changed in %0d", unknown_outputs,
              output_changes);
+    else if (!(u_core_period.exact() && u_fe_period.exact() && u_scan_period.exact()))
+      $error("SHIFT POWER BENCH FAIL: clocks ran at %s", periods);
     else
       $display("SHIFT POWER BENCH DONE: load %0d cycles, window %0d cycles, scan_out changed in %0d", load_cycles,
                window_cycles, output_changes);

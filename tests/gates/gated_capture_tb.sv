@@ -58,6 +58,10 @@ module gated_capture_tb;
   always #(fe_period / 2) clk_fe = !clk_fe;
   always #(pclk_period / 2) pclk = !pclk;
 
+  clock_period #(.PORT("clk_core")) u_core_period (.clk(clk_core));
+  clock_period #(.PORT("clk_fe")) u_fe_period (.clk(clk_fe));
+  clock_period #(.PORT("pclk")) u_pclk_period (.clk(pclk));
+
   // Inputs held at the values that the state search of the gate check takes
 `ifdef DEMOD8
   demod8 dut (
@@ -158,6 +162,7 @@ module gated_capture_tb;
   endtask
 
   initial begin
+    bit periods_exact;
     #200;
     for (int domain = 0; domain < 2; domain++)
       for (int level = 0; level < 2; level++) begin
@@ -168,8 +173,12 @@ module gated_capture_tb;
       $display("%s %s (flop %s): %s", domains[domain], gates[domain], flops[domain],
                errors[domain] == 0 ? "PASS, no pulse with the enable low and two with it high"
                                    : $sformatf("FAIL, %0d errors", errors[domain]));
-    if (errors[0] + errors[1] == 0)
+    periods_exact = u_core_period.exact() && u_fe_period.exact() && u_pclk_period.exact();
+    $display("periods: %s, %s, %s", u_core_period.report(), u_fe_period.report(), u_pclk_period.report());
+    if (errors[0] + errors[1] == 0 && periods_exact)
       $display("GATED CAPTURE PASS");
+    else if (errors[0] + errors[1] == 0)
+      $error("GATED CAPTURE FAIL: clocks off their periods");
     else
       $error("GATED CAPTURE FAIL: %0d errors", errors[0] + errors[1]);
     $finish;
