@@ -49,67 +49,36 @@ module lms #(
   endfunction
 
   // FFE taps: c -= rnd(g * z, MU_F)
-  if (N_MULT == 16) begin : g_ffe_carry
-    // rnd(x, s) = (x >>> s) + x[s - 1] for s > 0, so the rounding bit goes in
-    // as the carry of the subtract from the tap instead of adding half the
-    // step's LSB ahead of the shift. This takes the decode of mu_f and one
-    // adder off the update path, which is too long at 150 MHz.
-    for (genvar g = 0; g < UNITS; g++) begin : g_ffe
-      logic signed [19:0] c_i;
-      logic signed [19:0] c_q;
-      logic signed [11:0] z_i;
-      logic signed [11:0] z_q;
-      logic signed [16:0] sum_i;
-      logic signed [16:0] sum_q;
-      logic signed [16:0] step_i;
-      logic signed [16:0] step_q;
-      logic               round_i;
-      logic               round_q;
+  // rnd(x, s) = (x >>> s) + x[s - 1] for s > 0, so the rounding bit goes in as
+  // the carry of the subtract from the tap. This keeps the decode of mu_f and
+  // one adder off the update path.
+  for (genvar g = 0; g < UNITS; g++) begin : g_ffe
+    logic signed [19:0] c_i;
+    logic signed [19:0] c_q;
+    logic signed [11:0] z_i;
+    logic signed [11:0] z_q;
+    logic signed [16:0] sum_i;
+    logic signed [16:0] sum_q;
+    logic signed [16:0] step_i;
+    logic signed [16:0] step_q;
+    logic               round_i;
+    logic               round_q;
 
-      assign c_i = ffe_taps[g][19:0];
-      assign c_q = ffe_taps[g][39:20];
-      assign z_i = ffe_samples[g][11:0];
-      assign z_q = ffe_samples[g][23:12];
+    assign c_i = ffe_taps[g][19:0];
+    assign c_q = ffe_taps[g][39:20];
+    assign z_i = ffe_samples[g][11:0];
+    assign z_q = ffe_samples[g][23:12];
 
-      assign sum_i = (error_i_positive ? 17'(z_i) : -17'(z_i)) + (error_q_positive ? 17'(z_q) : -17'(z_q));
-      assign sum_q = (error_q_positive ? 17'(z_i) : -17'(z_i)) - (error_i_positive ? 17'(z_q) : -17'(z_q));
-      assign step_i = sum_i >>> mu_f;
-      assign step_q = sum_q >>> mu_f;
-      assign round_i = mu_f != 4'd0 && sum_i[mu_f - 4'd1];
-      assign round_q = mu_f != 4'd0 && sum_q[mu_f - 4'd1];
+    assign sum_i = (error_i_positive ? 17'(z_i) : -17'(z_i)) + (error_q_positive ? 17'(z_q) : -17'(z_q));
+    assign sum_q = (error_q_positive ? 17'(z_i) : -17'(z_i)) - (error_i_positive ? 17'(z_q) : -17'(z_q));
+    assign step_i = sum_i >>> mu_f;
+    assign step_q = sum_q >>> mu_f;
+    assign round_i = mu_f != 4'd0 && sum_i[mu_f - 4'd1];
+    assign round_q = mu_f != 4'd0 && sum_q[mu_f - 4'd1];
 
-      // c - step - round as c + ~step + !round
-      assign ffe_next[g] = {saturate20(22'(c_q) + ~22'(step_q) + 22'(!round_q)),
-                            saturate20(22'(c_i) + ~22'(step_i) + 22'(!round_i))};
-    end
-  end else begin : g_ffe_half
-    logic [15:0] ffe_half;
-
-    assign ffe_half = half(mu_f);
-
-    for (genvar g = 0; g < UNITS; g++) begin : g_ffe
-      logic signed [19:0] c_i;
-      logic signed [19:0] c_q;
-      logic signed [11:0] z_i;
-      logic signed [11:0] z_q;
-      logic signed [16:0] term_i;
-      logic signed [16:0] term_q;
-      logic signed [16:0] step_i;
-      logic signed [16:0] step_q;
-
-      assign c_i = ffe_taps[g][19:0];
-      assign c_q = ffe_taps[g][39:20];
-      assign z_i = ffe_samples[g][11:0];
-      assign z_q = ffe_samples[g][23:12];
-
-      assign term_i = (error_i_positive ? 17'(z_i) : -17'(z_i)) + (error_q_positive ? 17'(z_q) : -17'(z_q))
-                    + 17'($signed({1'b0, ffe_half}));
-      assign term_q = (error_q_positive ? 17'(z_i) : -17'(z_i)) - (error_i_positive ? 17'(z_q) : -17'(z_q))
-                    + 17'($signed({1'b0, ffe_half}));
-      assign step_i = term_i >>> mu_f;
-      assign step_q = term_q >>> mu_f;
-      assign ffe_next[g] = {saturate20(22'(c_q) - 22'(step_q)), saturate20(22'(c_i) - 22'(step_i))};
-    end
+    // c - step - round as c + ~step + !round
+    assign ffe_next[g] = {saturate20(22'(c_q) + ~22'(step_q) + 22'(!round_q)),
+                          saturate20(22'(c_i) + ~22'(step_i) + 22'(!round_i))};
   end
 
   // DFE taps: b += (g * a) << MU_D
