@@ -156,6 +156,7 @@ module core #(
   logic signed [19:0] freq;
   logic signed [19:0] freq_next;
   logic [19:0]        kick;
+  logic               kick_round;
   logic               carrier_update;
   logic signed [11:0] z_i;
   logic signed [11:0] z_q;
@@ -171,6 +172,7 @@ module core #(
     .carrier_update (carrier_update),
     .freq_next      (freq_next),
     .kick           (kick),
+    .kick_round     (kick_round),
     .freq           (freq),
     .z_i            (z_i),
     .z_q            (z_q)
@@ -259,7 +261,8 @@ module core #(
     .freq             (freq),
     .carrier_update   (carrier_update),
     .freq_next        (freq_next),
-    .kick             (kick)
+    .kick             (kick),
+    .kick_round       (kick_round)
   );
 
 endmodule

@@ -14,6 +14,7 @@ module derot (
   input  logic                carrier_update,
   input  logic signed [19:0]  freq_next,
   input  logic [19:0]         kick,
+  input  logic                kick_round,
   output logic signed [19:0]  freq,
   output logic signed [11:0]  z_i,
   output logic signed [11:0]  z_q
@@ -52,7 +53,7 @@ module derot (
     if (derot_swap) begin
       {freq, theta} <= shadow;
     end else begin
-      theta <= theta + (lookup ? freq : 20'd0) + (carrier_update ? kick : 20'd0);
+      theta <= theta + (lookup ? freq : 20'd0) + (carrier_update ? kick : 20'd0) + 20'(carrier_update && kick_round);
       if (carrier_update) begin
         freq <= freq_next;
       end

@@ -28,7 +28,8 @@ module lms #(
   input  logic signed [19:0]        freq,
   output logic                      carrier_update,
   output logic signed [19:0]        freq_next,
-  output logic [19:0]               kick
+  output logic [19:0]               kick,
+  output logic                      kick_round
 );
 
   localparam int UNITS = N_MULT / 4;
@@ -133,19 +134,37 @@ module lms #(
   end
 
   // Loop filter: F = sat(F + rnd(pe, KI_C), 20), kick = rnd(pe, KP_C)
-  logic signed [22:0] integral_sum;
-  logic signed [22:0] integral_step;
-  logic signed [22:0] kick_sum;
-  logic signed [22:0] kick_step;
   logic signed [22:0] freq_sum;
 
-  assign integral_sum = 23'(phase_error) + 23'($signed({1'b0, half(ki_c)}));
-  assign integral_step = integral_sum >>> ki_c;
-  assign kick_sum = 23'(phase_error) + 23'($signed({1'b0, half(kp_c)}));
-  assign kick_step = kick_sum >>> kp_c;
-  assign freq_sum = 23'(freq) + integral_step;
+  if (N_MULT == 12) begin : g_carrier_carry
+    // Both rounding bits go in as carries, the integral's into the F add and
+    // the kick's into the derotator's phase add, which leaves kick unrounded.
+    logic signed [21:0] integral_step;
+    logic               integral_round;
+    logic signed [21:0] kick_step;
+
+    assign integral_step = phase_error >>> ki_c;
+    assign integral_round = ki_c != 4'd0 && phase_error[ki_c - 4'd1];
+    assign kick_step = phase_error >>> kp_c;
+    assign kick_round = kp_c != 4'd0 && phase_error[kp_c - 4'd1];
+    assign freq_sum = 23'(freq) + 23'(integral_step) + 23'(integral_round);
+    assign kick = 20'(kick_step);
+  end else begin : g_carrier_half
+    logic signed [22:0] integral_sum;
+    logic signed [22:0] integral_step;
+    logic signed [22:0] kick_sum;
+    logic signed [22:0] kick_step;
+
+    assign integral_sum = 23'(phase_error) + 23'($signed({1'b0, half(ki_c)}));
+    assign integral_step = integral_sum >>> ki_c;
+    assign kick_sum = 23'(phase_error) + 23'($signed({1'b0, half(kp_c)}));
+    assign kick_step = kick_sum >>> kp_c;
+    assign freq_sum = 23'(freq) + integral_step;
+    assign kick = 20'(kick_step);
+    assign kick_round = 1'b0;
+  end
+
   assign freq_next = freq_sum > 23'sh7FFFF ? 20'sh7FFFF : freq_sum < -23'sh80000 ? -20'sh80000 : 20'(freq_sum);
-  assign kick = 20'(kick_step);
   assign carrier_update = stage[CARRIER_STAGE];
 
 endmodule
