@@ -22,6 +22,7 @@
     "rtl/ring_ptr.sv",
     "rtl/ring_ram.sv",
     "rtl/sched.sv",
+    "rtl/sine_cosine_table.sv",
     "rtl/sine_table.sv",
     "rtl/sync_2ff.sv",
     "rtl/tag_monitor.sv",

@@ -161,7 +161,7 @@ module core #(
   logic signed [11:0] z_i;
   logic signed [11:0] z_q;
 
-  derot u_derot (
+  derot #(.N_MULT(N_MULT)) u_derot (
     .clk            (clk),
     .stage          (stage),
     .derot_swap     (derot_swap),

@@ -3,7 +3,9 @@
 // after every lookup. A carrier update lands as the new F with its kick added
 // to the phase, at the same edge as the step that follows the lookup of
 // y[2n-1], so y[2n] is the first output it turns.
-module derot (
+module derot #(
+  parameter int N_MULT = 12
+) (
   input  logic                clk,
   input  logic [19:0]         stage,
   input  logic                derot_swap,
@@ -33,15 +35,23 @@ module derot (
 
   assign lookup = stage[7] || stage[9];
 
-  sine_table u_sine (
-    .phase (theta[19:10]),
-    .value (sine)
-  );
+  if (N_MULT == 12) begin : g_octant
+    sine_cosine_table u_table (
+      .phase  (theta[19:10]),
+      .sine   (sine),
+      .cosine (cosine)
+    );
+  end else begin : g_quarter
+    sine_table u_sine (
+      .phase (theta[19:10]),
+      .value (sine)
+    );
 
-  sine_table u_cosine (
-    .phase (theta[19:10] + 10'd256),
-    .value (cosine)
-  );
+    sine_table u_cosine (
+      .phase (theta[19:10] + 10'd256),
+      .value (cosine)
+    );
+  end
 
   always_ff @(posedge clk) begin
     sine_reg <= sine;
