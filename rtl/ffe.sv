@@ -133,10 +133,12 @@ module ffe #(
   logic signed [31:0] sum_i;
   logic signed [31:0] sum_q;
 
-  if (N_MULT == 12) begin : g_sum_apart
+  if (N_MULT == 12) begin : g_start_row
+    // The start value or the running sum enters the adder tree as one more
+    // row, so each rail ends in one carry chain.
     always_comb begin
-      sum_i = '0;
-      sum_q = '0;
+      sum_i = stage[FIRST + 1] ? 32'sd1024 : acc_i;
+      sum_q = stage[FIRST + 1] ? 32'sd1024 : acc_q;
       for (int g = 0; g < UNITS; g++) begin
         sum_i = sum_i + 32'(product_ii[g]) - 32'(product_qq[g]);
         sum_q = sum_q + 32'(product_iq[g]) + 32'(product_qi[g]);
@@ -144,12 +146,9 @@ module ffe #(
     end
 
     always_ff @(posedge clk) begin
-      if (stage[FIRST + 1]) begin
-        acc_i <= 32'sd1024 + sum_i;
-        acc_q <= 32'sd1024 + sum_q;
-      end else if (|stage[13:FIRST + 2]) begin
-        acc_i <= acc_i + sum_i;
-        acc_q <= acc_q + sum_q;
+      if (|stage[13:FIRST + 1]) begin
+        acc_i <= sum_i;
+        acc_q <= sum_q;
       end
     end
   end else begin : g_sum_whole
