@@ -156,31 +156,55 @@ module dfe #(
 
   logic signed [23:0] feedback_i;
   logic signed [23:0] feedback_q;
-  logic signed [23:0] first_i;
-  logic signed [23:0] first_q;
-  logic signed [23:0] more_i;
-  logic signed [23:0] more_q;
 
-  always_comb begin
-    first_i = '0;
-    first_q = '0;
-    more_i = feedback_i;
-    more_q = feedback_q;
-    for (int u = 0; u < UNITS; u++) begin
-      first_i = first_i + 24'(product_ii[u]) - 24'(product_qq[u]);
-      first_q = first_q + 24'(product_iq[u]) + 24'(product_qi[u]);
-      more_i = more_i + 24'(product_ii[u]) - 24'(product_qq[u]);
-      more_q = more_q + 24'(product_iq[u]) + 24'(product_qi[u]);
+  if (N_MULT == 12) begin : g_start_row
+    // The running sum, or zero in the first product cycle, enters the adder
+    // tree as one more row, so each rail has one tree.
+    logic signed [23:0] feedback_next_i;
+    logic signed [23:0] feedback_next_q;
+
+    always_comb begin
+      feedback_next_i = stage[FIRST + 1] ? 24'sd0 : feedback_i;
+      feedback_next_q = stage[FIRST + 1] ? 24'sd0 : feedback_q;
+      for (int u = 0; u < UNITS; u++) begin
+        feedback_next_i = feedback_next_i + 24'(product_ii[u]) - 24'(product_qq[u]);
+        feedback_next_q = feedback_next_q + 24'(product_iq[u]) + 24'(product_qi[u]);
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (stage[FIRST + 1]) begin
-      feedback_i <= first_i;
-      feedback_q <= first_q;
-    end else if (|stage[13:FIRST + 2]) begin
-      feedback_i <= more_i;
-      feedback_q <= more_q;
+    always_ff @(posedge clk) begin
+      if (|stage[13:FIRST + 1]) begin
+        feedback_i <= feedback_next_i;
+        feedback_q <= feedback_next_q;
+      end
+    end
+  end else begin : g_sum_apart
+    logic signed [23:0] first_i;
+    logic signed [23:0] first_q;
+    logic signed [23:0] more_i;
+    logic signed [23:0] more_q;
+
+    always_comb begin
+      first_i = '0;
+      first_q = '0;
+      more_i = feedback_i;
+      more_q = feedback_q;
+      for (int u = 0; u < UNITS; u++) begin
+        first_i = first_i + 24'(product_ii[u]) - 24'(product_qq[u]);
+        first_q = first_q + 24'(product_iq[u]) + 24'(product_qi[u]);
+        more_i = more_i + 24'(product_ii[u]) - 24'(product_qq[u]);
+        more_q = more_q + 24'(product_iq[u]) + 24'(product_qi[u]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (stage[FIRST + 1]) begin
+        feedback_i <= first_i;
+        feedback_q <= first_q;
+      end else if (|stage[13:FIRST + 2]) begin
+        feedback_i <= more_i;
+        feedback_q <= more_q;
+      end
     end
   end
 
