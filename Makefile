@@ -11,10 +11,36 @@ THREADS := 4
 include tools/flow.mk
 
 # Level
+# LEVEL picks what the flow lays out: the speed grade demod8_150 (clk_core at
+# 6.667 ns, the default) or the six-channel engine demod (release 1.3 at
+# 7.272 ns). demod8 at 7.272 ns is built from its release commit.
+LEVEL ?= demod8_150
+ifeq ($(LEVEL),demod)
+TOP := demod
+DESIGN := design.json
+DEFINES :=
+BUILD := build/demod
+else
 TOP := demod8
 DESIGN := design8_150.json
 DEFINES := DEMOD8
 BUILD := build/demod8_150
+endif
+
+# Settings of each level by stage
+# The speed grade keeps the flow of its release (run q1). The six-channel
+# engine shares its tie cells at placement: up to 8 reset pins of registers
+# within tiles of 80 um, and neighbouring tied SRAM pins within 12 um (the
+# pins of one bit), as the area record of release 1.3 derives. Its outline is
+# sized for the growth from the scan netlist to the final layout that the
+# provisional layout of its netlist showed (run m6: 920,153 to 992,800 um2).
+ifeq ($(LEVEL),demod)
+export FLOORPLAN_GROWTH := 1.079
+export TIE_LOADS := 8
+export TIE_TILE_UM := 80
+export TIE_SRAM_SPAN_UM := 12
+endif
+PLACE_SETTINGS := $(TIE_LOADS) $(TIE_TILE_UM) $(TIE_SRAM_SPAN_UM)
 
 # Kit
 # The standard cells come from the platform's views, as sign-off reads them.
@@ -107,7 +133,7 @@ $(BUILD)/synth/demod.v: $(BUILD)/synth/inputs.sha256
 FLOORPLAN_INPUTS := $(BUILD)/synth/demod.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl \
 	$(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
 $(BUILD)/floorplan/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
-	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS) '$(PERIODS)',$(FLOORPLAN_INPUTS))
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS) '$(PERIODS)' '$(FLOORPLAN_GROWTH)',$(FLOORPLAN_INPUTS))
 
 $(BUILD)/floorplan/demod.odb: $(BUILD)/floorplan/inputs.sha256
 	NETLIST=$(BUILD)/synth/demod.v SDC=$(SDC) OUT_DIR=$(@D) $(call layout,floorplan)
@@ -123,9 +149,9 @@ $(BUILD)/global/demod.odb: $(BUILD)/global/inputs.sha256
 $(BUILD)/global/demod.def $(BUILD)/global/demod.v: $(BUILD)/global/demod.odb
 
 # Repair and detailed placement
-PLACE_INPUTS := $(BUILD)/global/demod.odb flow/detail_place.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
+PLACE_INPUTS := $(BUILD)/global/demod.odb flow/detail_place.tcl flow/ties.tcl $(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
 $(BUILD)/place/inputs.sha256: $(PLACE_INPUTS) FORCE
-	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS) '$(PERIODS)',$(PLACE_INPUTS))
+	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS) '$(PERIODS)' '$(PLACE_SETTINGS)',$(PLACE_INPUTS))
 
 $(BUILD)/place/demod.odb: $(BUILD)/place/inputs.sha256
 	DATABASE=$(BUILD)/global/demod.odb SDC=$(SDC) OUT_DIR=$(@D) $(call layout,detail_place)
@@ -312,7 +338,6 @@ handoff:
 	$(MAKE) --no-print-directory handoff_level LEVEL=demod8
 	$(MAKE) --no-print-directory handoff_level LEVEL=demod
 
-LEVEL ?= demod8_150
 ifeq ($(LEVEL),demod8_150)
 LEVEL_DESIGN := design8_150.json
 LAYOUT_FINAL ?= build/demod8_150/final

@@ -4,11 +4,17 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(DATABASE)
 source $::env(FLOW_DIR)/constraints.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/ties.tcl
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Shared ties, where the level asks for them
+if {[info exists ::env(TIE_LOADS)]} {
+  share_ties $::env(TIE_LOADS) $::env(TIE_TILE_UM) $::env(TIE_SRAM_SPAN_UM)
+}
 
 estimate_parasitics -placement
 repair_design

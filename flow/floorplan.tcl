@@ -13,7 +13,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Outline
 # The core is sized for the final layout: every flop counted as its scan twin,
 # 12% on top of the cells for the clock tree and repair (the first routed layout
-# grew 12.1% from the scan netlist), and 53% utilization.
+# grew 12.1% from the scan netlist), and 53% utilization. A level whose repair
+# grows the cells by another share gives it as FLOORPLAN_GROWTH.
 set ring_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
 set cell_area 0.0
 set macro_area 0.0
@@ -45,6 +46,9 @@ if {[info exists ::env(FLOORPLAN_CELL_AREA)]} {
   puts [format "floorplan: sized for %.0f um2 of cells with scan, the netlist has %.0f um2" $cell_area $netlist_area]
 }
 set growth 1.12
+if {[info exists ::env(FLOORPLAN_GROWTH)]} {
+  set growth $::env(FLOORPLAN_GROWTH)
+}
 set utilization 0.53
 set aspect 1.6
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]

@@ -10,7 +10,7 @@ import sys
 RING = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 CONTEXT = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 ASPECT = 1.6
-UTILIZATION = {"place": (44.0, 53.0), "final": (51.5, 54.5)}
+UTILIZATION = {"place": (44.0, 53.0), "final": (52.5, 53.5)}
 RINGS = {"demod": 6, "demod8": 8}
 PAIR_CHANNEL_MIN_UM = 60.0
 MOUTH_UM = 60.0
