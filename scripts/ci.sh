@@ -91,7 +91,7 @@ step equiv_d2_bad_input make --no-print-directory equiv_d2_bad
 # proved against the RTL, and the checks of the placed layout. demod8 1.0's
 # layout is built from its commit (make release RELEASE=d2), as release 1.2's
 # is, and not in CI.
-step flow make --no-print-directory DESIGN=$design BUILD=$build global place equiv
+step flow make --no-print-directory LEVEL=demod8_150 global place equiv
 step early signoff_step signoff/demod8_150.toml build/ci/early.txt --early $place/demod.def --out build/ci/signoff_early
 step floorplan python3 scripts/check_floorplan.py $place/demod.def --stage place --chains \
   --congestion $place/congestion.rpt
@@ -106,6 +106,18 @@ step gates python3 scripts/check_gates.py $place/demod.v
 step gates_bad_input bash -c "! python3 scripts/check_gates.py $place/demod.v --bad test_mode --out build/ci/gates_bad.v"
 step gated_capture scripts/gate_capture.sh $place/demod.v --design $design
 step gated_capture_bad_input bash -c "! scripts/gate_capture.sh $place/demod.v --design $design --bad test_mode"
+
+# The six-channel engine (release 1.3) through placement, with the same checks
+# of its placed layout
+place6=build/demod/place
+step flow6 make --no-print-directory LEVEL=demod global place equiv
+step early6 signoff_step signoff/demod.toml build/ci/early6.txt --early $place6/demod.def --out build/ci/signoff_early6
+step floorplan6 python3 scripts/check_floorplan.py $place6/demod.def --stage place --chains \
+  --congestion $place6/congestion.rpt
+step scan_shift6 scripts/scan_shift.sh $place6/demod.v --design design.json
+step capture6 scripts/capture_sim.sh $place6/demod.v --design design.json
+step gates6 python3 scripts/check_gates.py $place6/demod.v
+step gated_capture6 scripts/gate_capture.sh $place6/demod.v --design design.json
 
 # Hand-off checks on their small case, each with its bad inputs
 step handoff_checks scripts/handoff_bad_inputs.sh build/ci/handoff_checks

@@ -1,29 +1,17 @@
 #!/bin/bash
-# Whole sign-off of the speed grade demod8_150: the layout rebuilt from the
-# checkout, the sign-off command with every check, and the project's own
-# scripts on the final layout. Arguments go to the sign-off command (for
-# example --record).
+# Whole sign-off of every level that the flow lays out: the speed grade
+# demod8_150 and the six-channel engine demod (release 1.3). Each layout is
+# rebuilt from the checkout, signed off by the sign-off command with every
+# check, and read by the project's own scripts at its level's periods. The
+# speed grade's synthesized netlist and final layout must equal run q1's, and
+# every release still builds to its checksum. Arguments go to the sign-off
+# command (for example --record).
 set -u
 cd "$(dirname "$0")/.."
-config=signoff/demod8_150.toml
-design=design8_150.json
-build=build/demod8_150
-final=$build/final
-report=build/signoff/demod8_150/report.json
 mkdir -p build/own
 passed=0
 failed=0
-
-# The constraints read one period per clock, from the level's design file
-period() {
-  python3 -c 'import json, sys
-print(*[clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == sys.argv[2]])' $design $1
-}
-export CLK_CORE_PERIOD_NS=$(period clk_core) CLK_FE_PERIOD_NS=$(period clk_fe)
-export PCLK_PERIOD_NS=$(period pclk) SCAN_CLK_PERIOD_NS=$(period scan_clk)
-for value in "$CLK_CORE_PERIOD_NS" "$CLK_FE_PERIOD_NS" "$PCLK_PERIOD_NS" "$SCAN_CLK_PERIOD_NS"; do
-  [[ $value =~ ^[0-9]+(\.[0-9]+)?$ ]] || { echo "signoff: $design gives no single period for every clock"; exit 1; }
-done
+status=0
 
 own() {
   local name=$1
@@ -37,23 +25,67 @@ own() {
   fi
 }
 
-make --no-print-directory DESIGN=$design BUILD=$build final equiv || exit 1
+design_of() {
+  case $1 in
+    demod8_150) echo design8_150.json ;;
+    demod) echo design.json ;;
+  esac
+}
 
-signoff run $config "$@"
-signoff_status=$?
+# Files of a build folder against the lines of a sha256sum list
+same_sums() {
+  local folder=$1 list=$2 name want got
+  while read -r want name; do
+    [[ $want =~ ^[0-9a-f]{64}$ ]] || continue
+    got=$(sha256sum "$folder/$name" | cut -d' ' -f1) || return 1
+    if [ "$got" != "$want" ]; then
+      echo "$folder/$name sha256 $got is not $want ($list)"
+      return 1
+    fi
+    echo "$folder/$name sha256 $got as $list"
+  done < "$list"
+}
 
-own four_state scripts/four_state.sh --design $design
-own scan_shift scripts/scan_shift.sh $final/demod.v --design $design
-own capture_sim scripts/capture_sim.sh $final/demod.v --design $design
-own gated_capture scripts/gate_capture.sh $final/demod.v --design $design
-own gates python3 scripts/check_gates.py $final/demod.v
-own floorplan_final python3 scripts/check_floorplan.py $final/demod.def --stage final --chains
-own clock_tree scripts/clock_tree_report.sh --def $final/demod.def --spef $final/demod.spef
-own idle_power scripts/idle_power.sh --def $final/demod.def --netlist $final/demod.v --spef $final/demod.spef \
-  --design $design
+speed_grade_sums() {
+  same_sums build/demod8_150/synth runs/synth-q1.sha256 && same_sums build/demod8_150/final runs/layout-q1.sha256 &&
+    echo "speed grade: synthesized netlist and final layout equal run q1's"
+}
+
+# Release 1.2's final DEF is the start of the six-channel engine's frozen
+# ports and pin order, so it is built first.
+own release_1.2 make --no-print-directory -s release RELEASE=1.2
+
+for level in demod8_150 demod; do
+  design=$(design_of $level)
+  final=build/$level/final
+  echo "=== $level ($design)"
+  periods=$(python3 scripts/clock_periods.py $design --env) || { echo "$periods"; status=1; continue; }
+  export $periods
+  make --no-print-directory LEVEL=$level final equiv || { status=1; continue; }
+  if [ $level = demod8_150 ]; then
+    own ${level}_q1_sums speed_grade_sums
+  fi
+
+  signoff run signoff/$level.toml "$@" || status=1
+
+  own ${level}_four_state scripts/four_state.sh --design $design
+  own ${level}_scan_shift scripts/scan_shift.sh $final/demod.v --design $design
+  own ${level}_capture_sim scripts/capture_sim.sh $final/demod.v --design $design
+  own ${level}_gated_capture scripts/gate_capture.sh $final/demod.v --design $design
+  own ${level}_gates python3 scripts/check_gates.py $final/demod.v
+  own ${level}_floorplan_final python3 scripts/check_floorplan.py $final/demod.def --stage final --chains
+  own ${level}_clock_tree_cts make --no-print-directory -s LEVEL=$level cts_report
+  own ${level}_clock_tree scripts/clock_tree_report.sh --def $final/demod.def --spef $final/demod.spef \
+    --out build/own/clock_tree_$level
+  own ${level}_idle_power scripts/idle_power.sh --def $final/demod.def --netlist $final/demod.v \
+    --spef $final/demod.spef --design $design
+done
+
 own equiv_d2 make --no-print-directory -s equiv_d2
 own release_equiv make --no-print-directory -s release_equiv
-own release_d2 make --no-print-directory -s release RELEASE=d2
+for release in 1.0 1.1 d2; do
+  own release_$release make --no-print-directory -s release RELEASE=$release
+done
 
 echo "own scripts: $passed passed, $failed failed"
-[ $signoff_status -eq 0 ] && [ $failed -eq 0 ]
+[ $status -eq 0 ] && [ $failed -eq 0 ]

@@ -1,10 +1,10 @@
-# Six-channel level: the current RTL at N_MULT = 12, whose layout is release
-# 1.2's, built from its commit by make release RELEASE=1.2
+# Six-channel level, release 1.3: the current RTL at N_MULT = 12, laid out
+# by make LEVEL=demod
 include = "signoff/demod.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/release-1.2/build/demod-1.2"
+layout = "build/demod"
 
 [files]
 synth = "$layout/synth/demod.v"
@@ -109,3 +109,30 @@ reason = "scan flops are swapped and stitched by the layout flow after the floor
 
 [power]
 workload = "test=workload"
+
+# Area recovery of release 1.3 against release 1.2 (run r12): 5% less cell
+# area, a die at 53% of its own layout, no more power than 2% over r12's and
+# no more cells at synthesis
+[[goal]]
+figure = "cell_area_um2"
+max = 1007600
+
+[[goal]]
+figure = "die_area_um2"
+max = 3430000
+
+[[goal]]
+figure = "power_mw"
+max = 65.90
+
+[[goal]]
+figure = "synth_cells"
+max = 60012
+
+# Ports and their order along each edge are release 1.2's. The outline is
+# 1.3's own, smaller at the same 1.6:1, so the pins keep their edges and order
+# but not their positions along each edge.
+[frozen]
+start = "build/release-1.2/build/demod-1.2/final/demod.def"
+keep = ["ports", "pin_order"]
+reason = "release 1.3 keeps release 1.2's ports and the edge and order of every pin; its outline is sized at 53% of its own layout, so the die and the pin positions along each edge change"
