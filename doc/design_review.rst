@@ -19,7 +19,9 @@ The speed grade ``demod8_150`` was reviewed against the requirements, the
 plan and the speed grade's limits, and against the testbench, the constraints,
 the equivalence scripts and the derivative's run records, before its work
 began. Cases S1 to S7 came from that review. S7 concerns the plan's figures
-and has no run.
+and has no run. The area recovery of release 1.3 was reviewed against the
+requirements and the plan, with its arithmetic recomputed, before its work
+began, and cases A1 to A3 came from that review.
 Bench runs are named by their ``+test`` argument.
 
 ======  ========  ===========================================  ===============================================  ==============================
@@ -181,4 +183,20 @@ S7      minor     The plan quoted the largest insertion and    The plan's table 
                   skew over every clock as clk_core's, and     2.353 / 0.291 ns in d2; 0.12 to 0.26 ns short
                   the range of the failing paths' shortfall    on 1.2's figures)
                   was wrong
+A1      serious   1.3's RTL and flow changes reach the speed   The speed grade keeps q1's netlist and layout;   the speed grade's synthesized
+                  grade through the shared source and flow,    RTL changes that touch N_MULT = 16 logic stay    netlist and final layout
+                  where the same paths miss at 6.667 ns and    inside N_MULT = 12 (the tap update's carry form  rebuilt from the checkout and
+                  its cell area has no margin                  in both leaves N_MULT = 16 unchanged), and the   compared with q1's checksums
+                                                               flow's area settings are per level               (``runs/synth-q1.sha256``,
+                                                                                                                ``runs/layout-q1.sha256``) in
+                                                                                                                ``make signoff``, which signs
+                                                                                                                it off again
+A2      serious   A new netlist of the speed grade cannot      As A1: the speed grade's layout stays q1's       as A1
+                  keep both its outline and LEF and 53%
+                  utilization
+A3      minor     The outline sized from the area target with  A provisional layout of 1.3's netlist with its   run m6 and the run record
+                  an allowance for tree and repair that 1.3    final settings gives the growth from the scan    *Area recovery of the
+                  itself cuts lands off 53%                    netlist to the final layout, the outline is      six-channel engine*; the
+                                                               sized from it and frozen with the RTL            floorplan check at 52.5 to
+                                                                                                                53.5% on the final layout
 ======  ========  ===========================================  ===============================================  ==============================
