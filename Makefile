@@ -33,9 +33,12 @@ endif
 # within tiles of 80 um, and neighbouring tied SRAM pins within 12 um (the
 # pins of one bit), as the area record of release 1.3 derives. Its outline is
 # sized for the growth from the scan netlist to the final layout that the
-# provisional layout of its netlist showed (run m6: 920,153 to 992,800 um2).
+# provisional layout of its netlist showed (run m6: 920,153 to 992,800 um2),
+# and its pins keep release 1.2's edges and order (flow/pins-1.2.txt, written
+# by scripts/pin_table.py from 1.2's final DEF).
 ifeq ($(LEVEL),demod)
 export FLOORPLAN_GROWTH := 1.079
+export PIN_TABLE := flow/pins-1.2.txt
 export TIE_LOADS := 8
 export TIE_TILE_UM := 80
 export TIE_SRAM_SPAN_UM := 12
@@ -130,7 +133,7 @@ $(BUILD)/synth/demod.v: $(BUILD)/synth/inputs.sha256
 	@grep -h "^cells\|^area\|^worst" $(@D)/results.txt
 
 # Floorplan, macros, pins, scan flops and power grid
-FLOORPLAN_INPUTS := $(BUILD)/synth/demod.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl \
+FLOORPLAN_INPUTS := $(BUILD)/synth/demod.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(PIN_TABLE) flow/grid.tcl \
 	$(LAYOUT_LIBRARY) $(SDC_FILES) $(KIT_FILES)
 $(BUILD)/floorplan/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,'$(LAYOUT_VERSION)' $(THREADS) '$(PERIODS)' '$(FLOORPLAN_GROWTH)',$(FLOORPLAN_INPUTS))
@@ -338,20 +341,23 @@ handoff:
 	$(MAKE) --no-print-directory handoff_level LEVEL=demod8
 	$(MAKE) --no-print-directory handoff_level LEVEL=demod
 
-ifeq ($(LEVEL),demod8_150)
-LEVEL_DESIGN := design8_150.json
-LAYOUT_FINAL ?= build/demod8_150/final
-HANDOFF := build/demod8_150/handoff
-HANDOFF_WORK := build/demod8_150/handoff_work
-# The speed grade's checksums and sign-off slacks are kept in files, read
-# when the build needs them. LAYOUT_SUMS holds the lines of sha256sum for
-# demod.def, demod.gds and demod.v of the final folder, and the run named in
-# the slacks file is the layout's run. Both files can be given on the command
-# line of make handoff, which leaves the other levels' own.
+ifneq ($(filter demod8_150 demod,$(LEVEL)),)
+LEVEL_DESIGN := $(if $(filter demod,$(LEVEL)),design.json,design8_150.json)
+LAYOUT_FINAL ?= $(BUILD)/final
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+# The checksums and sign-off slacks of the layouts that the flow builds are
+# kept in files, read when the build needs them. LAYOUT_SUMS holds the lines
+# of sha256sum for demod.def, demod.gds and demod.v of the final folder, and
+# the run named in the slacks file is the layout's run. Both files can be
+# given on the command line of make handoff, which leaves the other levels'
+# own.
 LAYOUT_SUMS_demod8_150 ?= runs/layout-q1.sha256
 SIGNOFF_SLACKS_demod8_150 ?= runs/slacks-q1.json
-LAYOUT_SUMS := $(LAYOUT_SUMS_demod8_150)
-SIGNOFF_SLACKS := $(SIGNOFF_SLACKS_demod8_150)
+LAYOUT_SUMS_demod ?= runs/layout-m8.sha256
+SIGNOFF_SLACKS_demod ?= runs/slacks-m8.json
+LAYOUT_SUMS := $(LAYOUT_SUMS_$(LEVEL))
+SIGNOFF_SLACKS := $(SIGNOFF_SLACKS_$(LEVEL))
 LAYOUT_RUN = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["run"])' $(SIGNOFF_SLACKS) 2>/dev/null)
 recorded_sum = $(or $(shell awk -v name=$(1) '{ file = $$2; sub(/^\*/, "", file); sub(/.*\//, "", file) } \
 	file == name && $$1 ~ /^[0-9a-f]+$$/ && length($$1) == 64 { sum = $$1; count++ } \
@@ -362,8 +368,8 @@ $(LAYOUT_SUMS) $(SIGNOFF_SLACKS):
 	@echo "handoff $(LEVEL): $@ is missing; it must hold the signed-off layout's $(if $(filter $@,$(LAYOUT_SUMS)),checksums,slacks)"
 	@exit 1
 $(HANDOFF_WORK)/layout/sums.txt: $(LAYOUT_SUMS) $(SIGNOFF_SLACKS)
-# The speed grade is never laid out by the hand-off build, except in the flow
-# of its own design file.
+# A level is laid out by the hand-off build only in the flow of its own design
+# file.
 ifeq ($(LAYOUT_FINAL),$(BUILD)/final)
 ifneq ($(DESIGN),$(LEVEL_DESIGN))
 $(error LEVEL=$(LEVEL) reads $(LAYOUT_FINAL), which DESIGN=$(DESIGN) would lay out at other periods)
@@ -386,19 +392,6 @@ LAYOUT_SHA256 = $(RELEASE_SHA256_d2) \
 	ee5afc90e2316d2016117854c4da783ebc5d0d2343c3839698b466a45085869b
 $(LAYOUT_FINAL)/demod.def:
 	$(MAKE) --no-print-directory release RELEASE=d2
-$(LAYOUT_FINAL)/demod.gds $(LAYOUT_FINAL)/demod.v: $(LAYOUT_FINAL)/demod.def
-else ifeq ($(LEVEL),demod)
-LEVEL_DESIGN := design.json
-LAYOUT_FINAL ?= build/release-1.2/build/demod-1.2/final
-HANDOFF := build/handoff-1.2
-HANDOFF_WORK := build/handoff-1.2-work
-LAYOUT_RUN := r12
-SIGNOFF_SLACKS := runs/slacks-r12t.json
-LAYOUT_SHA256 = $(RELEASE_SHA256_1.2) \
-	e6f3a678f82ad23dc4741a5d1a7b586f55335697ecc4e56be4f120a7f8904dbb \
-	3738a79ee4b7a3395789e1d0bfee374bae1bc8b5a01f1637ccf7ddcabc139327
-$(LAYOUT_FINAL)/demod.def:
-	$(MAKE) --no-print-directory release RELEASE=1.2
 $(LAYOUT_FINAL)/demod.gds $(LAYOUT_FINAL)/demod.v: $(LAYOUT_FINAL)/demod.def
 else
 $(error LEVEL is demod8_150, demod8 or demod)

@@ -6,43 +6,88 @@ proc port_names {pattern} {
   lmap port [get_ports $pattern] { get_name $port }
 }
 
-set die_mid [expr {$die_height / 2}]
-set_io_pin_constraint -region left:[expr {$die_mid - 100}]-[expr {$die_mid + 100}] \
-  -pin_names [port_names {fe_valid fe_tag* fe_data*}]
-set_io_pin_constraint -region right:[expr {$die_mid - 100}]-[expr {$die_mid + 100}] \
-  -pin_names [port_names {sym_*}]
-
-# Clock pins
-# Each sits on the south edge where it is nearest its domain: clk_fe under the
-# west band, clk_core at the end of the free edge nearer the core logic, and
-# pclk beside the APB pins. scan_clk sits beside clk_core: in shift mode the
-# core's tree is the deepest and sets the insertion delay, and the branches to
-# the other two muxes need added delay anyway, so their longer wires cost
-# nothing.
-set south_left [expr {$column_left + 20}]
-set south_right [expr {$state_x - 10}]
-set core_centre [expr {($column_right + $core_right) / 2}]
-set beyond_state [expr {$state_x + $context_width + 10}]
-if {abs($beyond_state - $core_centre) < abs($south_right - $core_centre)} {
-  set core_clock_x $beyond_state
+# Pins in a given order
+# Release 1.3 keeps release 1.2's pins on their edges and in their order, each
+# at the same share of its edge's length in the smaller outline and on the
+# nearest track. South pins keep their share of the edge on their side of the
+# state SRAM. The table is written from 1.2's final DEF.
+if {[info exists ::env(PIN_TABLE)]} {
+  set table [open $::env(PIN_TABLE)]
+  set lines [split [read $table] \n]
+  close $table
+  set pin_places [dict create]
+  set placed 0
+  foreach line $lines {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name edge layer width height share
+    if {$edge in {bottom_west bottom_east top}} {
+      switch $edge {
+        bottom_west { set along [expr {$share * $state_x}] }
+        bottom_east { set along [expr {$state_x + $context_width + $share * ($die_width - $state_x - $context_width)}] }
+        top { set along [expr {$share * $die_width}] }
+      }
+      set along [expr {0.48 * round($along / 0.48)}]
+      set location [list $along [expr {$edge eq "top" ? $die_height : 0}]]
+      if {$edge ne "top" && $along > $state_x - $halo && $along < $state_x + $context_width + $halo} {
+        error "floorplan: pin $name falls under the state SRAM"
+      }
+    } else {
+      set along [expr {0.42 * round($share * $die_height / 0.42)}]
+      set location [list [expr {$edge eq "left" ? 0 : $die_width}] $along]
+    }
+    if {[dict exists $pin_places $edge,$along]} {
+      error "floorplan: pins $name and [dict get $pin_places $edge,$along] at one place on the $edge edge"
+    }
+    dict set pin_places $edge,$along $name
+    place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height] -force_to_die_boundary
+    incr placed
+  }
+  set signals [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {SIGNAL CLOCK} ? 1 : [continue]}}]]
+  puts "floorplan: $placed pins placed in the order of $::env(PIN_TABLE)"
+  if {$placed != $signals} {
+    error "floorplan: $placed pins in $::env(PIN_TABLE) for $signals signal ports"
+  }
 } else {
-  set core_clock_x $south_right
-}
-place_pin -pin_name clk_fe -layer Metal2 -location [list [expr {$core_left + $fe_band / 2}] 0] -force_to_die_boundary
-place_pin -pin_name clk_core -layer Metal2 -location [list $core_clock_x 0] -force_to_die_boundary
-place_pin -pin_name pclk -layer Metal2 -location [list [expr {($south_left + $south_right) / 2}] 0] -force_to_die_boundary
-set scan_clock_x [expr {$core_clock_x == $beyond_state ? $core_clock_x + 20 : $core_clock_x - 20}]
-place_pin -pin_name scan_clk -layer Metal2 -location [list $scan_clock_x 0] -force_to_die_boundary
+  set die_mid [expr {$die_height / 2}]
+  set_io_pin_constraint -region left:[expr {$die_mid - 100}]-[expr {$die_mid + 100}] \
+    -pin_names [port_names {fe_valid fe_tag* fe_data*}]
+  set_io_pin_constraint -region right:[expr {$die_mid - 100}]-[expr {$die_mid + 100}] \
+    -pin_names [port_names {sym_*}]
 
-set south [port_names {p* irq core_rst_n fe_rst_n test_mode scan_en occ_* scan_in* scan_out*}]
-set south [lsearch -all -inline -not -exact $south pclk]
-set_io_pin_constraint -region bottom:$south_left-$south_right -pin_names $south
+  # Clock pins
+  # Each sits on the south edge where it is nearest its domain: clk_fe under the
+  # west band, clk_core at the end of the free edge nearer the core logic, and
+  # pclk beside the APB pins. scan_clk sits beside clk_core: in shift mode the
+  # core's tree is the deepest and sets the insertion delay, and the branches to
+  # the other two muxes need added delay anyway, so their longer wires cost
+  # nothing.
+  set south_left [expr {$column_left + 20}]
+  set south_right [expr {$state_x - 10}]
+  set core_centre [expr {($column_right + $core_right) / 2}]
+  set beyond_state [expr {$state_x + $context_width + 10}]
+  if {abs($beyond_state - $core_centre) < abs($south_right - $core_centre)} {
+    set core_clock_x $beyond_state
+  } else {
+    set core_clock_x $south_right
+  }
+  place_pin -pin_name clk_fe -layer Metal2 -location [list [expr {$core_left + $fe_band / 2}] 0] -force_to_die_boundary
+  place_pin -pin_name clk_core -layer Metal2 -location [list $core_clock_x 0] -force_to_die_boundary
+  place_pin -pin_name pclk -layer Metal2 -location [list [expr {($south_left + $south_right) / 2}] 0] -force_to_die_boundary
+  set scan_clock_x [expr {$core_clock_x == $beyond_state ? $core_clock_x + 20 : $core_clock_x - 20}]
+  place_pin -pin_name scan_clk -layer Metal2 -location [list $scan_clock_x 0] -force_to_die_boundary
 
-set groups {}
-for {set chain 0} {$chain < 8} {incr chain} {
-  lappend groups -group_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  set south [port_names {p* irq core_rst_n fe_rst_n test_mode scan_en occ_* scan_in* scan_out*}]
+  set south [lsearch -all -inline -not -exact $south pclk]
+  set_io_pin_constraint -region bottom:$south_left-$south_right -pin_names $south
+
+  set groups {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    lappend groups -group_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  }
+  place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks {*}$groups
 }
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks {*}$groups
 
 # Pins of an earlier release
 # A later release takes every signal pin's layer, shape and place from the
