@@ -354,8 +354,8 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 # own.
 LAYOUT_SUMS_demod8_150 ?= runs/layout-q1.sha256
 SIGNOFF_SLACKS_demod8_150 ?= runs/slacks-q1.json
-LAYOUT_SUMS_demod ?= runs/layout-m8.sha256
-SIGNOFF_SLACKS_demod ?= runs/slacks-m8.json
+LAYOUT_SUMS_demod ?= runs/layout-m9.sha256
+SIGNOFF_SLACKS_demod ?= runs/slacks-m10.json
 LAYOUT_SUMS := $(LAYOUT_SUMS_$(LEVEL))
 SIGNOFF_SLACKS := $(SIGNOFF_SLACKS_$(LEVEL))
 LAYOUT_RUN = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["run"])' $(SIGNOFF_SLACKS) 2>/dev/null)
