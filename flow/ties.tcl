@@ -71,23 +71,33 @@ proc share_ties {loads_per_tie tile_um {sram_span_um 0}} {
   }
   # Tied SRAM pins of one polarity lie a few um apart along the pin edge, so
   # neighbours within the span share the tie in front of their middle pin,
-  # which keeps its place. Repair gives a fixed tie one load again unless its
-  # net is left alone.
+  # which keeps its place. Two pins of one net closer than 1 um were joined
+  # by the router with a notch under the Metal2 spacing (M2.b), so such a pin
+  # keeps its own tie. Repair gives a fixed tie one load again unless its net
+  # is left alone.
   set sram_removed 0
   set span [expr {round($sram_span_um * $dbu)}]
+  set gap [expr {round(1.0 * $dbu)}]
   dict for {key members} $sram_pins {
-    set members [lsort -integer -index 0 $members]
-    while {[llength $members]} {
-      set start [lindex $members 0 0]
-      set count 0
-      foreach member $members {
-        if {[lindex $member 0] - $start > $span || $count == $loads_per_tie} {
-          break
-        }
-        incr count
+    set groups {}
+    set group {}
+    foreach member [lsort -integer -index 0 $members] {
+      set pin_x [lindex $member 0]
+      if {[llength $group] && $pin_x - [lindex $group end 0] < $gap} {
+        continue
       }
-      set group [lrange $members 0 [expr {$count - 1}]]
-      set members [lrange $members $count end]
+      if {[llength $group] && ($pin_x - [lindex $group 0 0] > $span || [llength $group] == $loads_per_tie)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $member
+    }
+    lappend groups $group
+    foreach group $groups {
+      set count [llength $group]
+      if {$count < 2} {
+        continue
+      }
       set middle [lindex $group [expr {$count / 2}]]
       set kept_net [[lindex $middle 2] getNet]
       foreach member $group {
@@ -103,11 +113,9 @@ proc share_ties {loads_per_tie tile_um {sram_span_um 0}} {
         odb::dbNet_destroy $net
         incr sram_removed
       }
-      if {$count > 1} {
-        $kept_net setDoNotTouch 1
-      }
+      $kept_net setDoNotTouch 1
     }
   }
-  puts "ties: $sram_removed ties of SRAM pins merged, neighbours within $sram_span_um um sharing one"
+  puts "ties: $sram_removed ties of SRAM pins merged, neighbours within $sram_span_um um and at least 1 um apart sharing one"
   puts "ties: $before tie cells, $removed merged into shared ones, at most $loads_per_tie loads in tiles of $tile_um um"
 }
