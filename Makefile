@@ -1,11 +1,12 @@
 # Aedicule-DEMOD block flow: synthesis, floorplan, placement, routing, hand-off
-# views and equivalence of the eight-channel speed grade demod8_150 (clk_core
-# at 6.667 ns). Every stage reruns only when the content of its inputs changes
-# (the stamp beside each stage holds their hashes).
+# views and equivalence of the levels that the current flow lays out, the
+# speed grade demod8_150 (clk_core at 6.667 ns, the default) and the
+# six-channel engine demod (make LEVEL=demod). Every stage reruns only when the
+# content of its inputs changes (the stamp beside each stage holds their hashes).
 #
-# The six-channel level demod is released. Its layouts are built from the
-# history by make release RELEASE=1.0, 1.1 or 1.2, and demod8 at 7.272 ns as
-# run d2 signed it off by make release RELEASE=d2.
+# The older releases of demod are built from the history by make release
+# RELEASE=1.0, 1.1 or 1.2, and demod8 at 7.272 ns as run d2 signed it off by
+# make release RELEASE=d2.
 
 THREADS := 4
 include tools/flow.mk
@@ -330,9 +331,9 @@ clean:
 
 # Hand-off views for the chip: GDS, LEF abstract, netlist, SPEF at each
 # corner, the SDC of each mode and the Liberty models. make handoff builds them
-# for every level from its signed-off layout: the speed grade demod8_150 from
-# its own build, demod8 from run d2's and demod from release 1.2's, both
-# rebuilt from their commits. The sessions read the layout from its DEF. The
+# for every level from its signed-off layout: demod8_150 and demod (release
+# 1.3) from their own builds, and demod8 from run d2's, rebuilt from its
+# commit. The sessions read the layout from its DEF. The
 # checksums of the DEF, GDS and netlist are compared with the signed-off
 # layout's before the first session and again after the last one has run.
 .PHONY: handoff handoff_level handoff_timing handoff_bad_layout
@@ -354,8 +355,8 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 # own.
 LAYOUT_SUMS_demod8_150 ?= runs/layout-q1.sha256
 SIGNOFF_SLACKS_demod8_150 ?= runs/slacks-q1.json
-LAYOUT_SUMS_demod ?= runs/layout-m9.sha256
-SIGNOFF_SLACKS_demod ?= runs/slacks-m10.json
+LAYOUT_SUMS_demod ?= runs/layout-m11.sha256
+SIGNOFF_SLACKS_demod ?= runs/slacks-m12.json
 LAYOUT_SUMS := $(LAYOUT_SUMS_$(LEVEL))
 SIGNOFF_SLACKS := $(SIGNOFF_SLACKS_$(LEVEL))
 LAYOUT_RUN = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["run"])' $(SIGNOFF_SLACKS) 2>/dev/null)
@@ -730,8 +731,9 @@ handoff_timing: $(HANDOFF_WORK)/check/passed
 	python3 scripts/handoff_timing.py --report $(SIGNOFF_REPORT) --out $(HANDOFF_WORK)/timing --threads $(THREADS) --top $(LEVEL) --module $(MODULE) \
 	  $(foreach corner,$(CORNERS),--corner $(corner)='$(CORNER_LIBS_$(corner))') $(HANDOFF)
 
-# Whole sign-off of demod8_150: the layout, the sign-off command and the project's
-# own scripts (SIGNOFF_ARGS go to the sign-off command, for example --record)
+# Whole sign-off of both levels that the flow lays out: the layouts, the
+# sign-off command and the project's own scripts, and the release rebuilds
+# (SIGNOFF_ARGS go to the sign-off command, for example --record)
 signoff:
 	scripts/signoff.sh $(SIGNOFF_ARGS)
 

@@ -30,6 +30,16 @@ g1    sign-off timing     9607199  -0.269 (worst of all)  -22.81  +0.088  none  
 b1    whole sign-off      dc012dc  +0.157 (worst of all)  0       +0.059  1 edge    not run  70,697  n/a
 b2    final layout        50a7b7f  +0.10 / +3.19 / +5.87  0       +0.099  1 edge    0        69,339  2,164,480
 q1    whole sign-off      aaa7bd6  +0.154 (worst of all)  0       +0.075  none      0        69,329  2,164,480
+m0    final layout        c8c8aa2  +0.18 / +3.37 / +5.46  0       +0.024  none      0        59,447  1,821,533
+m12   final layout        c8c8aa2  +0.42 / +3.10 / +5.39  0       +0.086  none      0        59,447  1,784,443
+m15   final layout        c8c8aa2  +0.03 / +3.01 / +5.42  0       +0.088  none      0        59,447  1,768,304
+m6    final layout        6b8ab8d  +0.31 / +2.91 / +5.38  0       +0.101  none      0        57,690  1,756,761
+m7    final layout        6b8ab8d  +0.13 / +3.24 / +5.28  0       +0.068  none      0        57,690  1,753,549
+m8    sign-off to lvs     6b8ab8d  see run record         0       n/a     none      not run  57,690  1,753,549
+m9    final layout        7866ab4  +0.43 / +3.00 / +5.69  0       +0.063  none      0        57,690  1,753,536
+m10   whole sign-off      7866ab4  +0.490 (worst of all)  0       +0.062  none      12       57,682  1,753,541
+m11   final layout        2dd1e47  +0.26 / +3.41 / +5.74  0       +0.040  none      0        57,690  1,757,517
+m12   whole sign-off      2dd1e47  +0.330 (worst of all)  0       +0.040  none      0        57,682  1,757,517
 ====  ==================  =======  =====================  ======  ======  ========  =======  ======  ==========
 
 Synthesis slack is the synthesis tool's own estimate from fan-out wire loads,
@@ -123,6 +133,54 @@ the views timed alone equal q1's 18 figures within 0.5 ps, and the probe read
 3.3 to 7.2 ps under flat timing with the strong driver and 5.0 to 10.1 ps with
 the weak one, none optimistic, where the writer's slopes give 71 optimistic
 ports.
+
+Runs m0 to m9 are the six-channel engine laid out by the current flow for
+release 1.3 (record *Area recovery of the six-channel engine*); their slack
+and hold are the flow's own final timing, hold the worst of the three modes.
+m0 is the unchanged RTL in the floorplan's old outline, m12 and m15 the shared
+ties (registers, then SRAM pins too) on m0's netlist with the flow changes of
+6b8ab8d applied by hand, m6 the provisional layout of 1.3's netlist, m7 the
+outline sized from m6, m9 the pins in release 1.2's order and m11 the SRAM
+ties kept apart where pins are closer than 1 um. Run m8 was the whole
+sign-off of m7: it failed the frozen pin order and was stopped in its drc
+check, after every other group had passed. Run m10, the whole sign-off of m9,
+failed drc on 12 M2.b notches at shared ring ties (and the record check, which
+compares with ``runs/signoff.csv`` outside a recorded run); every other group
+passed.
+
+Run m12 is the sign-off command on run m11's layout (``signoff run
+signoff/demod.toml -D layout=build/demod-m11``) in two parts at once, drc
+alone (66 minutes) and every other group (23 minutes): every check passed but
+the record check, which outside a recorded run compares with release 1.2's
+rows of ``runs/signoff.csv``. The own scripts ran on the checkout's rebuild of
+the same layout (equal to m11's byte for byte) and all passed: four-state,
+scan shift through 8 chains, capture and gated capture at 7.272 and 9.765 ns,
+gates, floorplan (53.1%), clock tree at the tree stage (2.11/0.36 ns worst)
+and on the final layout (2.24/0.47 ns, scan_clk at the slow corner), idle
+power 8.667 of 67.768 mW (12.8%).
+
+Run v6 is ``make handoff_level LEVEL=demod`` and ``make handoff_probe
+LEVEL=demod`` on commit 2dd1e47 with run m12's slacks, reading the layout
+from ``build/demod`` (17 and 9 minutes). The context check found no fault and
+failed on its four bad inputs, the power check passed within its bounds, flat
+timing of the views equals m12's worst slacks in every mode and corner, and
+``make handoff_timing`` gave 18 of 18 figures within 0.01 ns of m12's report.
+The probe read every port group 3.3 to 7.2 ps (strong driver) and 4.8 to 9.0
+ps (weak) under flat timing, none optimistic, and the writer's own slopes 63
+ports optimistic, as they must be.
+
+Run v5 is ``make handoff_level LEVEL=demod8`` on commit 1d3ac96 into fresh
+folders (18 minutes), from d2's release tree, to compare ``demod8``'s views
+with run v2's. v2 kept no checksums of its own, but changed only the nine
+Liberty files from v1's recorded ones. Against v1, v5's GDS, LEF, netlist and
+three SDC files are byte-identical. Its three SPEF files differ from the
+morning's build of the same views (run v4's tree) only in the extraction's
+``*DATE`` line, so they carry the same parasitics as v1's unless the
+extraction itself changed, which nothing here shows. The timing parts of its
+nine Liberty files equal that build's byte for byte, and their power differs
+because the power benches now run each period exactly (clk_fe's energy per
+edge at the slow corner in func mode 84.4411 to 84.4893 pJ, +0.06%). v2's own
+Liberty files were not kept, so they were not compared.
 
 Run v4 is ``make handoff_level LEVEL=demod8`` and ``make handoff_level
 LEVEL=demod`` on commit ed21245, which read demod8's layout from d2's release
