@@ -4,17 +4,146 @@ Aedicule-DEMOD integration notes
 The gateway chip places four ``demod`` engines between the channelizer and the
 trellis decoders. Each engine is one hard macro with its own clocks, resets and
 test controls, and nothing is shared between engines inside the macro. This is
-release 1.2. Figures below come from its release run r12 (``make signoff
-RELEASE=1.2`` on a clean checkout of commit 66f0f11, see the run records) unless
-another run is named; release 1.1's are in the run record of r11 and release
-1.0's in that of r1. Each release is built from its release commit: ``make
-release RELEASE=1.2`` (or 1.0, 1.1) extracts the commit into a tree of its own,
-builds it with that tree's ``make`` and checks the result against the release
-run's checksum.
+release 1.3. Its figures come from run m12 (see the run record *Area
+recovery of the six-channel engine*) unless another run is named. The
+sections Pins, Clocks and Power below still give release 1.2's layout (run
+r12), and the section Release 1.3 gives what 1.3 changes. Each release is
+built from its release commit: ``make release RELEASE=1.2`` (or 1.0, 1.1)
+extracts the commit into a tree of its own, builds it with that tree's
+``make`` and checks the result against the release run's checksum.
 
 The chip's next version places four ``demod8`` engines, eight channels each, in
 the same way. The section "Eight-channel derivative" gives what differs for
-them.
+them, and the section "Speed grade demod8_150" what its speed grade changes.
+
+Releases
+--------
+
+==========  =======  =======  ===================================================  ==================
+Level       Release  Commit   Change                                               Signed off by
+==========  =======  =======  ===================================================  ==================
+demod       1.0      d70301b  the block, RTL frozen at a4f8d7a                     run r1 (c1e47d7),
+                                                                                   r2 (d70301b)
+demod       1.1      309b8bf  timing integrator that holds the frequency, made     run r11 (309b8bf)
+                              as a functional ECO on the routed 1.0 layout
+demod       1.2      66f0f11  clock gates on the wide register banks, a new        run r12 (66f0f11)
+                              layout in 1.1's floorplan and pins
+demod8      1.0      a381c31  eight channels from the same source at N_MULT =      run d2 (a381c31)
+                              16, with its own floorplan and outline
+demod       1.2      9ff69d5  hand-off revision of 1.2's layout, unchanged:        run r12 (layout),
+                              Liberty models of func, shift and capture at         run v1 (views)
+                              three corners with power, by the current scripts
+demod8      1.0      9ff69d5  hand-off revision of d2's layout, unchanged, as      run d2 and d3
+                              for demod                                            (layout), run v1
+                                                                                   (views)
+demod       1.2      a838687  hand-off revision of 1.2's layout, unchanged:        run r12 (layout),
+                              Liberty models with derated slopes, never            run v2 (views)
+                              optimistic at the probe's drivers and loads
+demod8      1.0      a838687  hand-off revision of d2's layout, unchanged, as      run d2 and d3
+                              for demod                                            (layout), run v2
+                                                                                   (views)
+demod8_150  1.0      aaa7bd6  speed grade demod8_150 at clk_core 150 MHz: the      run q1 (aaa7bd6),
+                              FFE tap update's rounding as a carry, a layout of    run o1
+                              its own in demod8's floorplan
+demod       1.3      2dd1e47  area recovery: shared tie cells and exact            run m12, not yet
+                              arithmetic rewrites, a layout of its own at 53% in   recorded
+                              a smaller outline, ports and pin order of 1.2
+==========  =======  =======  ===================================================  ==================
+
+Releases are named by their commit; the repository holds no tags. A hand-off
+revision keeps its release's layout, byte for byte, and replaces only views
+that are written from it. The sources of this checkout hold release 1.2's
+function at ``N_MULT = 12``, proved equal to release 1.2's RTL register by
+register (``make release_equiv``), and ``demod8`` 1.0's function at ``N_MULT =
+16``, proved equal to a381c31's RTL in the same way (``make equiv_d2``).
+``make release RELEASE=d2`` builds ``demod8`` from run d2's commit; d2 recorded
+no checksum, so the one held there is that of the rebuild (final DEF
+5d4b5228...), which run d3 tied to d2's figures by the record check.
+
+Release 1.3
+-----------
+
+Release 1.3 takes back standard-cell area at release 1.2's function: every
+register loads the same value in the same cycle, proved register by register
+against 1.2's RTL (``make release_equiv``), so the ports, registers, software
+and test procedure are unchanged. The area comes from tie cells shared between
+the registers without a reset and between neighbouring tied SRAM pins, and
+from exact rewrites of the FFE tap update's rounding, the carrier loop's
+rounding, the derotator's sine tables and two adder trees. It is a new layout
+in an outline of its own, sized for 53% utilization at 1.6:1, with 1.2's
+floorplan: the west band, the ring column of three mirrored pairs, the taps
+SRAM on the north edge and the state SRAM on the south edge. Every port stays
+on its edge and in its order along the edge, as sign-off's frozen check
+confirms against 1.2's final layout, and each pin sits at the same share of
+its edge's length as in 1.2. The chip team needs the new LEF.
+
+=====================  =========================  =========================
+Figure                 Release 1.2 (run r12)      Release 1.3 (run m12)
+=====================  =========================  =========================
+Die                    2400.48 x 1500.66 um       2331.36 x 1455.30 um
+Core                   2380.32 x 1477.98 um       2311.20 x 1432.62 um
+Standard cells         1,060,673 um2              993,560 um2
+Utilization            51.9%                      53.0%
+Workload power         64.628 mW                  63.860 mW
+Setup / hold slack     +0.384 / +0.083 ns         +0.330 / +0.040 ns
+=====================  =========================  =========================
+
+=========================  ================================================================
+View                       Against 1.2
+=========================  ================================================================
+LEF                        new outline and pin positions; the same pins, layers, shapes,
+                           edges and order along each edge
+SDC                        the same constraints; the register named as each port's
+                           ``-reference_pin`` may differ
+Liberty                    new figures from the new layout, in the same form
+Netlist, SPEF, GDS         new
+=========================  ================================================================
+
+Pins of release 1.3, in um from the die's lower left corner (die 2331.36 x
+1455.30 um):
+
+=====  ======  ==================================================  ======================
+Edge   Layer   Pins                                                Position
+=====  ======  ==================================================  ======================
+west   Metal3  ``fe_valid``, ``fe_tag[2:0]``, ``fe_data[23:0]``    y 631 to 722
+east   Metal3  ``sym_valid``, ``sym_ready``, ``sym_tag[2:0]``,     y 631 to 651
+               ``sym_i[9:0]``, ``sym_q[9:0]``
+south  Metal2  ``clk_fe``                                          x 104
+south  Metal2  APB, ``pclk`` (x 658), resets, ``test_mode``,       x 217 to 1,099
+               ``scan_en``, ``occ_core_en``, ``occ_fe_en``,
+               ``scan_in[7:0]``, ``scan_out[7:0]``
+south  Metal2  ``clk_core`` (x 1,903), ``scan_clk`` (x 1,920)      east of the state SRAM
+=====  ======  ==================================================  ======================
+
+Insertion delay and skew in ns on 1.3's final layout (own script on run m11's
+layout, with sign-off's parasitics and the 5% late derate):
+
+========  ===========  ===================  ===================
+Clock     Mode         Slow (1.08 V 125 C)  Fast (1.32 V -40 C)
+========  ===========  ===================  ===================
+clk_core  func         2.15 / 0.39          0.96 / 0.19
+clk_fe    func         1.95 / 0.34          0.85 / 0.16
+pclk      func         1.00 / 0.01          0.43 / 0.03
+scan_clk  shift        2.24 / 0.47          1.02 / 0.24
+========  ===========  ===================  ===================
+
+Power of release 1.3, at the typical corner (1.20 V, 25 C) with the final
+layout's parasitics and activity from simulation without cell delays:
+
+=====================================  ==================  ==============================================
+Mode                                   Power               Run
+=====================================  ==================  ==============================================
+Workload, sign-off's figure            63.860 mW in all,   m12, sign-off's power check on the bench's
+                                       SRAMs included      workload run (1.2: 64.628 mW)
+Full load, six channels                67.768 mW in        own idle script on run m11's layout
+                                       standard cells
+Idle                                   8.667 mW in         same script: every channel disabled; 12.8% of
+                                       standard cells      full load (limit 15%)
+Scan shift at 25 MHz                   27.573 mW in all,   own power script of ``make handoff`` on the
+                                       SRAMs 0.537         hand-off views of run m11's layout (run v6)
+Capture cycles                         28.470 mW in all,   same script: both OCCs give their two pulses
+                                       SRAMs 3.064         and scan_clk two
+=====================================  ==================  ==============================================
 
 Release 1.2
 -----------
