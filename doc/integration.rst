@@ -83,7 +83,7 @@ Figure                 Release 1.2 (run r12)      Release 1.3 (run m12)
 Die                    2400.48 x 1500.66 um       2331.36 x 1455.30 um
 Core                   2380.32 x 1477.98 um       2311.20 x 1432.62 um
 Standard cells         1,060,673 um2              993,560 um2
-Utilization            51.9%                      53.0%
+Utilization            51.9%                      53.1%
 Workload power         64.628 mW                  63.860 mW
 Setup / hold slack     +0.384 / +0.083 ns         +0.330 / +0.040 ns
 =====================  =========================  =========================
@@ -227,11 +227,13 @@ Checksums                      ``<level>.sha256``: every view and the layout fil
 =============================  ======================================================
 
 ``make handoff`` builds the views of every level with one set of scripts:
-those of ``demod8`` into ``build/demod8/handoff`` from run d2's final layout,
-which ``make release RELEASE=d2`` rebuilds from its commit, those of ``demod``
-into ``build/handoff-1.2`` from release 1.2's final layout, rebuilt in the
-same way by ``make release RELEASE=1.2``, and those of the speed grade
-(section Speed grade demod8_150). The ports come from the netlist. Every
+those of ``demod`` 1.3 into ``build/demod/handoff`` from its own layout in
+``build/demod``, held to run m11's checksums (``runs/layout-m11.sha256``)
+and run m12's slacks, those of ``demod8`` into ``build/demod8/handoff`` from
+run d2's final layout, which ``make release RELEASE=d2`` rebuilds from its
+commit, and those of the speed grade (section Speed grade demod8_150).
+Release 1.2's views were built in the same way from its rebuilt layout (runs
+v1, v2) and are not built by this checkout. The ports come from the netlist. Every
 session reads the layout from its final DEF, never from a database. Before the
 first session and again after the last one, the build compares the DEF, the
 GDS and the netlist with the signed-off layout's checksums and stops on any
@@ -241,7 +243,8 @@ it stops before its first session (``make handoff_bad_layout``).
 ==========  ===========================  ===================  ===========================
 Level       Layout                       Final DEF, sha256    Recorded from
 ==========  ===========================  ===================  ===========================
-``demod``   release 1.2, commit 66f0f11  3a4b05ca...          run r12, and every rebuild
+``demod``   release 1.3, commit 2dd1e47  c98f013a...          run m11, and the checkout's
+                                                              rebuild
 ``demod8``  commit a381c31               5d4b5228...          a rebuild of run d2's
                                                               commit (``make release
                                                               RELEASE=d2``), tied to d2
