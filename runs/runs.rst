@@ -159,6 +159,14 @@ gates, floorplan (53.1%), clock tree at the tree stage (2.11/0.36 ns worst)
 and on the final layout (2.24/0.47 ns, scan_clk at the slow corner), idle
 power 8.667 of 67.768 mW (12.8%).
 
+``make signoff`` itself was tried on commit 910816b with a stand-in for the
+sign-off command that only printed its arguments, in the checkout's build
+folder (16 minutes): release 1.2 was built first, the speed grade's netlist
+and layout equalled q1's checksums, both levels' own scripts passed at their
+periods (25 of 25, the speed grade's idle power 11.161 of 85.231 mW at exact
+periods), and the equivalences and release rebuilds passed. It signed nothing
+off and is not in the table.
+
 Run v6 is ``make handoff_level LEVEL=demod`` and ``make handoff_probe
 LEVEL=demod`` on commit 2dd1e47 with run m12's slacks, reading the layout
 from ``build/demod`` (17 and 9 minutes). The context check found no fault and
