@@ -18,11 +18,11 @@ module core #(
   input  logic [3:0]                 cfg_mu_f,
   input  logic [1:0]                 cfg_mu_d,
   input  logic                       fe_in_reset,
+  input  logic [N_MULT/2-1:0]        restart,
   input  logic [N_MULT/2-1:0][8:0]   ring_fill,
   output logic                       ring_rd_en,
   output logic [2:0]                 ring_rd_ch,
   input  logic [N_MULT/2-1:0][23:0]  ring_rd_data,
-  output logic [N_MULT/2-1:0]        ring_flush,
   output logic                       ctx_en,
   output logic                       ctx_we,
   output logic [7:0]                 ctx_addr,
@@ -57,6 +57,7 @@ module core #(
   logic        shadow_from_ram;
   logic [3:0]  shadow_word;
   logic        read_fault;
+  logic        ring_lost;
 
   sched #(.N_MULT(N_MULT)) u_sched (
     .clk                (clk),
@@ -71,6 +72,7 @@ module core #(
     .cfg_mu_f           (cfg_mu_f),
     .cfg_mu_d           (cfg_mu_d),
     .fe_in_reset        (fe_in_reset),
+    .restart            (restart),
     .ring_fill          (ring_fill),
     .ring_rd_en         (ring_rd_en),
     .read_fault         (read_fault),
@@ -87,7 +89,7 @@ module core #(
     .mu_f               (mu_f),
     .mu_d               (mu_d),
     .qam256             (qam256),
-    .ring_flush         (ring_flush),
+    .ring_lost          (ring_lost),
     .ctx_en             (ctx_en),
     .ctx_we             (ctx_we),
     .ctx_addr           (ctx_addr),
@@ -141,7 +143,7 @@ module core #(
     .channel      (front_channel),
     .kp_t         (kp_t),
     .ki_t         (ki_t),
-    .fe_in_reset  (fe_in_reset),
+    .ring_lost    (ring_lost),
     .ring_fill    (ring_fill),
     .ring_rd_data (ring_rd_data),
     .shadow       (shadow_state[192:0]),

@@ -93,6 +93,8 @@ module demod #(
   logic [3:0] cfg_mu_f;
   logic [1:0] cfg_mu_d;
   logic [N_CH-1:0] active_core;
+  logic [N_CH-1:0] core_flush;
+  logic [N_CH-1:0] core_restart;
   logic core_cfg_pending;
   logic core_any_enabled;
 
@@ -126,7 +128,6 @@ module demod #(
   logic ring_rd_en;
   logic [2:0] ring_rd_ch;
   logic [N_CH-1:0][23:0] ring_rd_data;
-  logic [N_CH-1:0] ring_flush;
 
   // context SRAMs
   logic ctx_en;
@@ -176,7 +177,10 @@ module demod #(
   );
 
   // Resets
-  reset_sync u_core_rst_sync (
+  // The core's reset is asserted on a clock edge as well: the output FIFO
+  // samples the core's outputs and is cleared only on the clock, so they must
+  // not change between edges.
+  reset_sync #(.ASYNC_ASSERT(0)) u_core_rst_sync (
     .clk       (clk_core_free),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
@@ -273,6 +277,7 @@ module demod #(
   core_cfg_rx #(.N_CH(N_CH)) u_core_cfg_rx (
     .clk         (clk_core_free),
     .rst_n       (core_rst_sync_n),
+    .tick        (core_gate_enable),
     .update      (core_update),
     .loop_in     (loop),
     .enable_in   (ch_enable),
@@ -289,6 +294,8 @@ module demod #(
     .cfg_mu_f    (cfg_mu_f),
     .cfg_mu_d    (cfg_mu_d),
     .active      (active_core),
+    .flush       (core_flush),
+    .restart     (core_restart),
     .pending     (core_cfg_pending),
     .any_enabled (core_any_enabled)
   );
@@ -296,6 +303,7 @@ module demod #(
   fe_cfg_rx #(.N_CH(N_CH)) u_fe_cfg_rx (
     .clk            (clk_fe_free),
     .rst_n          (fe_rst_sync_n),
+    .tick           (fe_gate_enable),
     .update         (fe_update),
     .dc_shift_in    (dc_shift_held),
     .enable_in      (ch_enable),
@@ -370,7 +378,7 @@ module demod #(
     .core_tick        (core_gate_enable),
     .rd_en            (ring_rd_en),
     .rd_ch            (ring_rd_ch),
-    .rd_flush         (ring_flush),
+    .rd_flush         (core_flush),
     .rd_ren           (ring_ren),
     .rd_addr          (ring_rd_addr),
     .rd_fill          (ring_fill),
@@ -407,11 +415,11 @@ module demod #(
     .cfg_mu_f        (cfg_mu_f),
     .cfg_mu_d        (cfg_mu_d),
     .fe_in_reset     (fe_in_reset),
+    .restart         (core_restart),
     .ring_fill       (ring_fill),
     .ring_rd_en      (ring_rd_en),
     .ring_rd_ch      (ring_rd_ch),
     .ring_rd_data    (ring_rd_data),
-    .ring_flush      (ring_flush),
     .ctx_en          (ctx_en),
     .ctx_we          (ctx_we),
     .ctx_addr        (ctx_addr),

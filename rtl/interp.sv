@@ -15,7 +15,7 @@ module interp #(
   input  logic [2:0]                  channel,
   input  logic [3:0]                  kp_t,
   input  logic [3:0]                  ki_t,
-  input  logic                        fe_in_reset,
+  input  logic                        ring_lost,
   input  logic [N_MULT/2-1:0][8:0]    ring_fill,
   input  logic [N_MULT/2-1:0][23:0]   ring_rd_data,
   input  logic [192:0]                shadow,
@@ -74,8 +74,8 @@ module interp #(
   // Ring reads
   // A read that would pass the write pointer is dropped; readiness rules that
   // out in a visit, and it protects the pointer when the front end resets.
-  // A symbol that lost a read, or read while the rings were being cleared,
-  // is taken out of the pipeline by the scheduler in stage 5. Only the
+  // A symbol that lost a read, or read after its ring was cleared or emptied
+  // under the visit, is taken out of the pipeline by the scheduler in stage 5. Only the
   // symbol's own read cycles count, which at 16 excludes the fourth: it is
   // the next symbol's first read.
   logic [2:0] reads_left;
@@ -108,7 +108,7 @@ module interp #(
         read_wanted <= 1'b0;
         ring_rd_en <= 1'b0;
       end
-      read_faults <= {read_faults[2:0], read_wanted && (!ring_rd_en || fe_in_reset)};
+      read_faults <= {read_faults[2:0], read_wanted && (!ring_rd_en || ring_lost)};
     end
   end
 

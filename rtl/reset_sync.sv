@@ -1,5 +1,8 @@
-// Reset synchronizer: asynchronous assertion, release after two flops
-module reset_sync (
+// Reset synchronizer: release after two flops, assertion at once or, without
+// ASYNC_ASSERT, after the same two flops
+module reset_sync #(
+  parameter bit ASYNC_ASSERT = 1
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
@@ -9,12 +12,19 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
+  if (ASYNC_ASSERT) begin : g_async
+    always_ff @(posedge clk or negedge rst_in_n) begin
+      if (!rst_in_n) begin
+        stage1 <= 1'b0;
+        stage2 <= 1'b0;
+      end else begin
+        stage1 <= 1'b1;
+        stage2 <= stage1;
+      end
+    end
+  end else begin : g_sync
+    always_ff @(posedge clk) begin
+      stage1 <= rst_in_n;
       stage2 <= stage1;
     end
   end

@@ -53,6 +53,7 @@ module ring_ptr #(
   logic [1:0] core_clear_delay;
   logic core_clear;
   logic core_hold;
+  logic hold_seen;
   logic core_zero;
 
   function automatic logic [8:0] to_gray(input logic [8:0] value);
@@ -160,7 +161,7 @@ module ring_ptr #(
     for (int ch = 0; ch < N_CH; ch++) begin
       if (core_clear) begin
         read_ptr[ch] <= 9'd0;
-      end else if (rd_flush[ch] && core_tick) begin
+      end else if (rd_flush[ch]) begin
         read_ptr[ch] <= write_ptr_core[ch];
       end else if (rd_en && rd_ch == 3'(ch) && core_tick) begin
         read_ptr[ch] <= read_ptr[ch] + 9'd1;
@@ -197,6 +198,16 @@ module ring_ptr #(
     end
   end
 
-  assign rd_hold = core_hold;
+  // A hold that begins and ends while the core's gate is closed still reaches
+  // the scheduler: it stays flagged until the core has ticked once after it.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      hold_seen <= 1'b1;
+    end else begin
+      hold_seen <= core_hold || (hold_seen && !core_tick);
+    end
+  end
+
+  assign rd_hold = core_hold || hold_seen;
 
 endmodule

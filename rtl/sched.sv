@@ -21,6 +21,7 @@ module sched #(
   input  logic [3:0]            cfg_mu_f,
   input  logic [1:0]            cfg_mu_d,
   input  logic                  fe_in_reset,
+  input  logic [N_MULT/2-1:0]   restart,
   input  logic [N_MULT/2-1:0][8:0] ring_fill,
   input  logic                  ring_rd_en,
   input  logic                  read_fault,
@@ -37,7 +38,7 @@ module sched #(
   output logic [3:0]            mu_f,
   output logic [1:0]            mu_d,
   output logic                  qam256,
-  output logic [N_MULT/2-1:0]   ring_flush,
+  output logic                  ring_lost,
   output logic                  ctx_en,
   output logic                  ctx_we,
   output logic [7:0]            ctx_addr,
@@ -72,15 +73,17 @@ module sched #(
     n_mult_is_12_or_16 u_stop ();
   end
 
-  // Enables and their edges
+  // Enables and restarts
+  // A restart flag stays up until this clock has ticked with it, so an enable
+  // that the configuration took while the gate was closed is still seen here.
+  // Its ring was emptied on the free clock when the enable was taken.
   logic [N_CH-1:0] enabled;
   logic [N_CH-1:0] active;
-  logic [N_CH-1:0] enabled_before;
   logic [N_CH-1:0] enable_rise;
 
   assign enabled = cfg_valid ? cfg_enable : '0;
   assign active = fe_in_reset ? '0 : enabled;
-  assign enable_rise = enabled & ~enabled_before;
+  assign enable_rise = restart;
 
   // Visit state
   logic       visit_active;
@@ -96,10 +99,11 @@ module sched #(
   logic       visit_cut;
   logic       stop_pending;
   logic       keep_going;
+  logic       current_lost;
 
-  // A disable or front-end reset ends the visit at the next slot boundary,
-  // however short it was.
-  assign keep_going = active[current] && !stop_pending;
+  // A disable, a restart or a front-end reset ends the visit at the next slot
+  // boundary, however short it was.
+  assign keep_going = active[current] && !stop_pending && !enable_rise[current];
   assign symbol_start = visit_active && phase == 2'd0 && keep_going;
   assign visit_cut = visit_active && phase == 2'd0 && !keep_going;
   assign in_service = visit_active || since_start <= 7'(SLOT);
@@ -108,7 +112,6 @@ module sched #(
   // longer needs
   logic [N_CH-1:0][8:0] effective_fill;
   logic [N_CH-1:0]      ready;
-  logic [N_CH-1:0]      flush_pending;
 
   always_comb begin
     for (int ch = 0; ch < N_CH; ch++) begin
@@ -116,7 +119,7 @@ module sched #(
       if (ch == int'(current) && in_service) begin
         effective_fill[ch] = ring_fill[ch] > 9'(need) ? ring_fill[ch] - 9'(need) : 9'd0;
       end
-      ready[ch] = active[ch] && !flush_pending[ch] && effective_fill[ch] >= 9'(READY_SAMPLES);
+      ready[ch] = active[ch] && !enable_rise[ch] && effective_fill[ch] >= 9'(READY_SAMPLES);
     end
   end
 
@@ -308,6 +311,7 @@ module sched #(
     if (!rst_n) begin
       visit_active <= 1'b0;
       stop_pending <= 1'b0;
+      current_lost <= 1'b0;
       phase <= '0;
       symbol_count <= '0;
       since_start <= '1;
@@ -333,8 +337,16 @@ module sched #(
     end else begin
       if (start) begin
         stop_pending <= 1'b0;
-      end else if (visit_active && !active[current]) begin
+      end else if (visit_active && (!active[current] || enable_rise[current])) begin
         stop_pending <= 1'b1;
+      end
+
+      // Once the ring of the channel in service was emptied or cleared under
+      // the visit, every later read of the visit counts as lost.
+      if (start) begin
+        current_lost <= 1'b0;
+      end else if (fe_in_reset || enable_rise[current]) begin
+        current_lost <= 1'b1;
       end
 
       if (start) begin
@@ -408,7 +420,8 @@ module sched #(
         next_valid <= 1'b0;
         choice_due <= 1'b0;
       end else if (next_valid && !active[next]) begin
-        next_valid <= choice_ready_found;
+        // The last scan can be two scans old and still name this channel.
+        next_valid <= choice_ready_found && choice_ready != next && active[choice_ready];
         next <= choice_ready;
       end else if (symbol_start && symbol_count == 6'(HALF_WAY)) begin
         next_valid <= choice_enabled_found;
@@ -417,7 +430,7 @@ module sched #(
         next_valid <= choice_enabled_found;
         next <= choice_enabled;
         choice_due <= 1'b0;
-      end else if (!visit_active && !next_valid && choice_ready_found) begin
+      end else if (!visit_active && !next_valid && choice_ready_found && active[choice_ready]) begin
         next_valid <= 1'b1;
         next <= choice_ready;
       end else if (!visit_active && next_valid && !next_ready && since_start >= 7'(RECHOICE_WAIT)
@@ -430,27 +443,13 @@ module sched #(
     end
   end
 
-  // Enable edges, flushes and context valid flags
+  assign ring_lost = current_lost || fe_in_reset || enable_rise[current];
+
+  // Context valid flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enabled_before <= '0;
-      ring_flush <= '0;
-      flush_pending <= '0;
       context_valid <= '0;
     end else begin
-      // The flush of a channel waits for the reads of its last symbol
-      enabled_before <= enabled;
-      for (int ch = 0; ch < N_CH; ch++) begin
-        if (flush_pending[ch] && !(in_service && ch == int'(current))) begin
-          ring_flush[ch] <= 1'b1;
-          flush_pending[ch] <= 1'b0;
-        end else begin
-          ring_flush[ch] <= 1'b0;
-        end
-        if (enable_rise[ch]) begin
-          flush_pending[ch] <= 1'b1;
-        end
-      end
       if (fe_in_reset) begin
         context_valid <= '0;
       end else begin
@@ -564,7 +563,7 @@ module sched #(
   assign shadow_from_ram = !read_fake[1];
   assign shadow_word = read_word[1];
 
-  assign busy = visit_active || since_start < 7'(DRAIN) || start_pending || flush_pending != '0
+  assign busy = visit_active || since_start < 7'(DRAIN) || start_pending
              || op_active || reads_pending || writeback_pending;
 
 endmodule
