@@ -227,7 +227,59 @@ def check_lef(path, ports, top):
     for layer in BLOCKED_LAYERS:
         if (0.0, 0.0, width, height) not in blocked.get(layer, []):
             faults.append(f"LEF: {layer} not obstructed over the whole die")
-    return len(found)
+    supplies = check_supply_layer(blocked.get(SUPPLY_LAYER, []), pins, width, height)
+    return len(found), supplies
+
+
+def check_supply_layer(obstructions, pins, width, height):
+    """The supply layer's obstructions and supply pin shapes cover the die without overlap."""
+    def nanometres(rect):
+        return tuple(round(v * 1000) for v in rect)
+
+    def microns(cell):
+        return "(" + " ".join(f"{v / 1000:g}" for v in cell) + ")"
+
+    die = (0, 0) + nanometres((width, height))
+    blocks = [nanometres(rect) for rect in obstructions]
+    openings = [(name, nanometres(shape[1:])) for name in ("VDD", "VSS") if name in pins
+                for shape in sorted(pins[name]["shapes"]) if shape[0] == SUPPLY_LAYER]
+    if not blocks:
+        faults.append(f"LEF: {SUPPLY_LAYER} has no obstruction")
+        return f"{SUPPLY_LAYER} not obstructed"
+    for block in blocks:
+        if block[0] < die[0] or block[1] < die[1] or block[2] > die[2] or block[3] > die[3]:
+            faults.append(f"LEF: {SUPPLY_LAYER} obstruction {microns(block)} reaches outside the die")
+
+    # Cells of the grid of every rectangle edge, each tested at its centre
+    shapes = blocks + [shape for _, shape in openings]
+    xs = sorted({v for shape in shapes for v in (shape[0], shape[2]) if die[0] < v < die[2]} | {die[0], die[2]})
+    ys = sorted({v for shape in shapes for v in (shape[1], shape[3]) if die[1] < v < die[3]} | {die[1], die[3]})
+    open_area, open_cell = 0, None
+    covered = {}
+    blocked_area = 0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            cx, cy = x0 + x1, y0 + y1
+            area = (x1 - x0) * (y1 - y0)
+            blocked = any(2 * a < cx < 2 * c and 2 * b < cy < 2 * d for a, b, c, d in blocks)
+            pin = next((name for name, (a, b, c, d) in openings if 2 * a < cx < 2 * c and 2 * b < cy < 2 * d), None)
+            if blocked:
+                blocked_area += area
+                if pin:
+                    total, cell = covered.get(pin, (0, (x0, y0, x1, y1)))
+                    covered[pin] = (total + area, cell)
+            elif not pin:
+                open_area += area
+                open_cell = open_cell or (x0, y0, x1, y1)
+    if open_cell:
+        faults.append(f"LEF: {SUPPLY_LAYER} neither obstructed nor a supply pin over {open_area / 1e6:.3f} um2, "
+                      f"e.g. {microns(open_cell)}")
+    for name, (area, cell) in sorted(covered.items()):
+        faults.append(f"LEF: {SUPPLY_LAYER} obstruction covers {name} over {area / 1e6:.3f} um2, e.g. {microns(cell)}")
+    share = 100 * blocked_area / (die[2] * die[3])
+    rectangles = f"{len(blocks)} rectangle{'s' * (len(blocks) != 1)}"
+    return (f"{SUPPLY_LAYER} obstructed by {rectangles} over {blocked_area / 1e6:,.3f} um2 "
+            f"({share:.2f}% of the die), {len(openings)} supply pin shapes")
 
 
 # Liberty
@@ -409,7 +461,7 @@ def views(arguments):
     ports = rtl_ports(arguments.rtl, top)
     if not ports:
         sys.exit(f"ERROR: no ports read from {arguments.rtl}")
-    pins = check_lef(arguments.lef, ports, top)
+    pins, supplies = check_lef(arguments.lef, ports, top)
     placed = check_pins(arguments.lef, arguments.def_file)
     netlist = netlist_ports(arguments.netlist, top)
     compare("netlist", ports, netlist, top)
@@ -423,10 +475,20 @@ def views(arguments):
                       + ", ".join(f"{c[0]} {o:.3f}" for c, o in zip(CORNERS, outputs)))
     print(f"handoff: {len(ports)} ports of {top}, {pins} signal pins in the LEF, netlist and models alike")
     print(f"handoff: {placed}")
+    print(f"handoff: Metal1 to Metal5 obstructed over the whole die, {supplies}")
     for (corner, voltage, temperature), (output, setup) in zip(CORNERS, figures):
         if output is not None and setup is not None:
             print(f"handoff: {corner} {voltage:.2f} V {temperature:g} C: sym_valid clock-to-output "
                   f"{output:.3f} ns, fe_data[0] setup {setup:.3f} ns (slews {SLEW} ns, load {LOAD} pF)")
+
+
+def lef(arguments):
+    netlist = netlist_ports(arguments.netlist, arguments.top)
+    before = len(faults)
+    pins, supplies = check_lef(arguments.lef, netlist, arguments.top)
+    count = len(faults) - before
+    verdict = f"{count} fault{'s' * (count != 1)}" if count else "no fault"
+    print(f"handoff: {pins} signal pins in the LEF against {len(netlist)} ports of the netlist, {supplies}, {verdict}")
 
 
 def pins(arguments):
@@ -473,6 +535,11 @@ def main():
     every.add_argument("netlist")
     every.add_argument("liberty", nargs=3, metavar="LIB", help="slow, typical and fast")
     every.set_defaults(run=views)
+    abstract = commands.add_parser("lef", help="the LEF's layers, supplies and obstructions against the netlist")
+    abstract.add_argument("--top", default="demod")
+    abstract.add_argument("netlist")
+    abstract.add_argument("lef")
+    abstract.set_defaults(run=lef)
     placed = commands.add_parser("pins", help="LEF pins and their sides against the DEF")
     placed.add_argument("lef")
     placed.add_argument("def_file", metavar="def")
