@@ -30,6 +30,7 @@ expect() {
   fi
 }
 
+lef() { python3 flow/check_handoff.py lef --top handoff_case "$cases/case.v" "$@"; }
 pins() { python3 flow/check_handoff.py pins "$@"; }
 ports() { python3 flow/check_handoff.py ports --top handoff_case "$@"; }
 sdc() {
@@ -37,7 +38,27 @@ sdc() {
     --corner slow="$slow" --corner fast="$fast" "$cases/case.v" "$@"
 }
 
+# The case's own LEF obstructs Metal1 alone, so the LEF check reads a copy
+# with the obstructions that the hand-off writes: Metal1 to Metal5 over the
+# whole die and the given rectangles on TopMetal1.
+obstructed() {
+  local name=$1
+  shift
+  {
+    sed '/^  OBS$/,$d' "$cases/case.lef"
+    echo "  OBS"
+    for layer in Metal1 Metal2 Metal3 Metal4 Metal5; do
+      printf '    LAYER %s ;\n     RECT  0 0 20 20 ;\n' $layer
+    done
+    echo "    LAYER TopMetal1 ;"
+    printf '     RECT  %s ;\n' "$@"
+    printf '  END\nEND handoff_case\n\nEND LIBRARY\n'
+  } > "$work/$name.lef"
+}
+obstructed obstructed "0 0 20 1" "0 1 4.4 19" "7.6 1 12.4 19" "15.6 1 20 19" "0 19 20 20"
+
 # The case as it is
+expect lef 0 "" lef "$work/obstructed.lef"
 expect pins 0 "" pins "$cases/case.lef" "$cases/case.def"
 expect ports 0 "" ports "$cases/case.v" "$cases/case.lib"
 expect sdc 0 "" sdc "$cases/case.sdc"
@@ -46,6 +67,17 @@ expect sdc 0 "" sdc "$cases/case.sdc"
 sed '/^ *- q\[1\] /,/PLACED/s/PLACED ( 19640 12000 )/PLACED ( 12000 19900 )/' "$cases/case.def" > "$work/moved_pin.def"
 expect pins_moved_pin 1 "q[1] on the east edge in the LEF, north in the DEF" \
   pins "$cases/case.lef" "$work/moved_pin.def"
+
+# TopMetal1 obstructed by the supply stripes alone, as the hand-off wrote it
+# before, and over the whole die, which covers the supply pins
+obstructed stripes "4.4 1 7.6 19" "12.4 1 15.6 19"
+expect lef_stripes 1 "TopMetal1 neither obstructed nor a supply pin over 284.800 um2" lef "$work/stripes.lef"
+obstructed whole_die "0 0 20 20"
+expect lef_whole_die 1 "TopMetal1 obstruction covers VDD" lef "$work/whole_die.lef"
+
+# Metal3 left open
+sed '/^  OBS$/,/^  END$/{/LAYER Metal3 ;/,+1d}' "$work/obstructed.lef" > "$work/open_metal3.lef"
+expect lef_open_metal3 1 "Metal3 not obstructed over the whole die" lef "$work/open_metal3.lef"
 
 # d[1] dropped from the Liberty model
 sed '/pin("d\[1\]")/,/^      }/d' "$cases/case.lib" > "$work/dropped_pin.lib"
