@@ -96,9 +96,11 @@ scan_clk    tester                       40 ns     every scan flop in shift mode
 ==========  ===========================  ========  =========================================
 
 The three functional clocks are asynchronous to each other. Each has its own
-active-low reset (``core_rst_n``, ``fe_rst_n``, ``presetn``). A reset is asserted
-asynchronously and released through a two-flop synchronizer on its own clock.
-In both test modes the synchronizers are bypassed so that the tester controls
+active-low reset (``core_rst_n``, ``fe_rst_n``, ``presetn``). ``fe_rst_n`` and
+``presetn`` are asserted asynchronously and released through a two-flop
+synchronizer on their own clock. ``core_rst_n`` passes its two flops both
+ways, so the core's flops change only on clk_core edges, as the output FIFO,
+which samples them and is cleared on the clock, needs. In both test modes the synchronizers are bypassed so that the tester controls
 every reset directly.
 
 Each reset must stay low for at least 200 ns with every clock running. This is
@@ -177,7 +179,15 @@ while the pipeline, output FIFO or a context write-back is busy, and while a
 configuration update or status request is pending. The reset synchronizers, the
 receiving side of every pclk crossing, the ring pointers and the output FIFO sit
 on the ungated branch, so a closed gate never hides a configuration write, a
-status read or a reset release.
+status read or a reset release. An enable that the core takes empties the
+channel's ring on the next ungated edge, gate closed or not, and ``ACTIVE_CORE``
+rises on that edge. The scheduler sees each enable, and each front-end reset,
+through a flag on the ungated branch that stays up until the gated clock has
+ticked with it, so an event that begins and ends while the gate is closed is
+acted on when it opens. The front end acknowledges a configuration one ungated
+edge after its pipeline has ticked five times more, when the last sample that
+it accepted under the old configuration has reached the Gray write pointer, so
+the flush that a following enable starts in the core always finds that sample.
 
 The core's gate also closes while the output FIFO holds six or more symbols.
 This stops the whole pipeline, SRAMs included, with its state, so back-pressure
@@ -439,8 +449,11 @@ A channel's context is invalid after ``core_rst_n``, after ``fe_rst_n``, and whe
 its enable is set. Its next visit then starts from the initial context instead of
 the context SRAMs: every tap zero except ``cI[5] = 2^17``, every delay line,
 window, decision and Gardner sample zero, ``frac``, ``acc``, ``W``, ``theta`` and
-``F`` zero. Setting the enable also empties the channel's ring. The ring read
-pointer is not part of the context. Each channel's only copy is in ``ring_ptr``,
+``F`` zero. Setting the enable also empties the channel's ring. If that channel
+is in service, its visit ends at the next slot boundary, and a symbol that reads
+the ring after it was emptied, or after a front-end reset cleared it, is taken
+out like one that finds the ring short. The ring read pointer is not part of
+the context. Each channel's only copy is in ``ring_ptr``,
 which every ring reset clears.
 
 Scheduling and context swap
