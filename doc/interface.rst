@@ -101,8 +101,9 @@ Soft-symbol output
 
 A symbol transfers on a rising clk_core edge with ``sym_valid`` and ``sym_ready``
 both high. ``sym_tag``, ``sym_i`` and ``sym_q`` hold still while ``sym_valid`` is
-high and ``sym_ready`` low. Each channel's symbols leave in order. The engine
-delivers 64 symbols of a channel per visit, one per symbol slot. With
+high and ``sym_ready`` low, and ``sym_valid`` stays high until the symbol
+transfers, unless ``core_rst_n`` falls. Each channel's symbols leave in order.
+The engine delivers 64 symbols of a channel per visit, one per symbol slot. With
 ``sym_ready`` high and the next channel ready, the first symbol of a visit
 follows the last of the previous visit after at most one slot and 12 dead
 cycles. The peak is therefore one symbol per slot, which at 137.5 MHz gives the
@@ -129,10 +130,13 @@ The slave decodes ``paddr[11:2]``. A transfer ends in the first access cycle
 Transfer                               Outcome
 =====================================  =========================================================
 read of a register                     ``prdata`` holds the value, ``pslverr`` low
-read of ``BAD_TAG_COUNT``              waits for the front end's answer (about 6 pclk cycles) in
-                                       ``demod``, reads 0 at once in ``demod8``
+read of ``BAD_TAG_COUNT``              waits while the front end is in reset and then for its
+                                       answer (about 6 pclk cycles) in ``demod``, reads 0 at once
+                                       in ``demod8``
+read of ``CLEAR``                      reads zero, ``pslverr`` high
 write to a configuration register      waits while the previous update of a domain that the
-                                       register feeds has not been taken, then takes the value
+                                       register feeds has not been taken, and while such a domain
+                                       is in reset, then takes the value
 write to ``CLEAR``                     waits like a configuration write
 write to a read-only register          no effect, ``pslverr`` high
 read or write of an unmapped address   no effect, reads zero, ``pslverr`` high
@@ -141,7 +145,8 @@ transfer in progress at reset release  ends with ``pslverr`` high and has no eff
 
 A configuration register reads back what software wrote, which may not yet be in
 effect. Each domain takes the whole configuration at once, never part of a
-write.
+write. A domain that a write feeds takes it within four cycles of its own clock
+after the write ends, unless the domain is in reset.
 
 Registers
 ---------
@@ -183,9 +188,10 @@ end and ``ENABLE`` to both.
 ``STATUS`` is read from synchronized copies and can lag an event by up to four
 pclk cycles. ``ACTIVE_CORE`` and ``ACTIVE_FE`` show each domain's copy of
 ``ENABLE``, and are clear while that domain is in reset or waits for its
-configuration. ``OVERFLOW`` and ``BAD_TAG`` are sticky until cleared through
-``CLEAR``. An event that meets a clear of its own flag either stays set or is
-cleared (the order is free).
+configuration. ``ACTIVE_FE`` is also clear while the core is in reset.
+``OVERFLOW`` and ``BAD_TAG`` are sticky. They and ``BAD_TAG_COUNT`` are cleared
+through ``CLEAR``, by ``presetn`` and by ``fe_rst_n``. An event that meets a
+clear of its own flag either stays set or is cleared (the order is free).
 
 ``irq`` is high while ``OVERFLOW & {N{IRQ_EN[0]}}`` or ``BAD_TAG & IRQ_EN[1]`` is
 non-zero.
@@ -195,20 +201,24 @@ Channel enable
 
 Setting ``ENABLE`` marks the channel's context invalid, so its next visit starts
 from the initial context, and empties its ring. Samples of the channel that
-arrive before both ``ACTIVE_CORE`` and ``ACTIVE_FE`` read 1 may be kept or
-dropped (the order is free). Every sample that arrives after both read 1 is
-kept, up to overflow. The first visit starts when the ring holds 133 samples.
+arrive after the enable write is set up and before both ``ACTIVE_CORE`` and
+``ACTIVE_FE`` read 1 may be kept or dropped. Those kept follow those dropped,
+and the first one kept meets zero DC accumulators. Every sample that arrives
+after both read 1 is kept, up to overflow. The first visit starts when the ring
+holds 133 samples.
 
 Clearing ``ENABLE`` ends the channel's visit, if one is running, after at most
 one more symbol, and the front end stops writing its ring. Symbols already
-computed are delivered. A later enable starts again from the initial context,
-whatever write-back or prefetch of the old context was in progress.
+computed are delivered. With ``sym_ready`` high, at most six symbols of the
+channel in ``demod``, and eight in ``demod8``, follow the end of the write. A
+later enable starts again from the initial context, whatever write-back or
+prefetch of the old context was in progress.
 
 Changes to ``GAIN`` or ``DC_SHIFT`` of a running channel take effect between two
 samples, and changes to ``QAM256`` or ``LOOP`` at the start of the next visit.
-Which sample or visit is free. This holds for the transfer that follows ``presetn`` too: the
-symbols that a channel still delivers after that transfer disables it may
-already use the reset ``LOOP`` values.
+Which sample or visit is free. This holds for the transfer that follows
+``presetn`` too, so the symbols that a channel still delivers after that
+transfer disables it keep the ``LOOP`` of their visit.
 
 Acquisition
 -----------
@@ -326,16 +336,19 @@ and APB transfers get no answer (``pready`` low) until ``presetn`` has been
 released. A transfer whose setup phase is sampled at the first rising pclk edge
 after ``presetn`` rises counts as in progress at the release and ends with
 ``pslverr`` high. A transfer whose setup phase comes one cycle later is served
-with one wait state.
+with one wait state, a configuration write included unless a domain that it
+feeds is in reset. A read of ``BAD_TAG_COUNT`` in ``demod`` still waits for the
+front end's answer.
 
 ===========  ======================================================================
 Reset        Effect
 ===========  ======================================================================
 core_rst_n   Pipeline, scheduler and output FIFO cleared; every context invalid;
              every ring emptied. ``sym_valid`` falls within three clk_core cycles.
-fe_rst_n     Input conditioner cleared; every ring emptied; every context invalid;
-             the visit in progress ends, and a symbol whose samples were emptied
-             is not delivered.
+fe_rst_n     Input conditioner, ``OVERFLOW``, ``BAD_TAG`` and ``BAD_TAG_COUNT``
+             cleared; every ring emptied; every context invalid; the visit in
+             progress ends, and a symbol whose samples were emptied is not
+             delivered.
 presetn      Registers to their reset values, so every channel is disabled; the
              front end and core then take that configuration. Flags and counts
              in the front end are cleared by the transfer.
