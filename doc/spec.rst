@@ -463,6 +463,8 @@ A visit runs 64 symbols of one channel in consecutive symbol slots. The
 scheduler counts a channel as ready when it is enabled and its ring holds at
 least 133 unread samples. For the channel in service, only the samples beyond
 what its current visit still needs count (129 minus what it has consumed).
+Once its visit has ended, one slot after its last symbol starts, every unread
+sample counts.
 
 Half-way through a visit (when its symbol 32 starts) the scheduler chooses the
 next channel: the enabled channel with the most unread samples, ties going to
@@ -471,10 +473,11 @@ the first channel after the one in service in the order 0 to ``N_CH - 1``
 ready, and its context is prefetched. It starts as soon as the current visit
 has drained and it is ready. The choice is made again, among ready channels,
 when the chosen channel is disabled, or when it is still not ready 64 cycles
-after the current visit ended while another channel is ready. The visit ends
-one slot after its last symbol starts, so the wait counts 68 cycles from that
-start in ``demod`` and 67 in ``demod8``. With the engine idle, the first channel
-to become ready starts.
+after the current visit ended while another channel is ready, which is 68
+cycles after the start of the visit's last symbol in ``demod`` and 67 in
+``demod8``. The channel chosen then is prefetched, and its first symbol starts
+18 cycles later. The channel in service needs no prefetch and starts 2 cycles
+later. With the engine idle, the first channel to become ready starts.
 
 A channel's context is at most 16 64-bit words in each context SRAM (13 in the
 taps SRAM and 9 in the state SRAM), at word address ``16 * channel + k``, so
@@ -486,9 +489,7 @@ bus is 128 bits wide. Every context register has a shadow. During a visit the
 scheduler writes the previous channel's context from the shadows back to the
 SRAMs, then prefetches the next channel's context into the shadows. Each
 pipeline section swaps working and shadow registers in one cycle once the last
-symbol of the old visit has passed it and its loop updates have landed. When the
-next channel is the channel in service, nothing is swapped or prefetched, and
-the pipeline drains all the same.
+symbol of the old visit has passed it and its loop updates have landed.
 
 Dead cycles are the clk_core cycles strictly between the last FFE product of one
 visit and the first of the next, less the cycles in which the chosen channel was
@@ -501,13 +502,15 @@ When the next channel is ready and its context has been prefetched, its first
 symbol starts 12 cycles after the last symbol of the old visit in ``demod`` and
 13 in ``demod8``. The extra cycle lets the carrier update of the old visit's
 last symbol, in its stage 18, land before the derotator swaps in its stage 19.
-The FFE products of a symbol take stages 9 to 12 in ``demod`` and 10 to 12 in
-``demod8``, so such a visit has 8 and 10 dead cycles, the worst that the
-testbench's workload run measures (section Sizing). Three kinds of visit are
-exempt, because their context cannot be prefetched in time: a visit that starts
-from an idle engine, one whose channel was chosen again after the half-way
-choice failed, and one that follows a visit cut short by a disable or a
-front-end reset.
+When the next channel is the channel in service, nothing is swapped or
+prefetched, but the pipeline drains all the same, and if the channel is ready
+its next visit starts after the same 12 or 13 cycles. The FFE products of a
+symbol take stages 9 to 12 in ``demod`` and 10 to 12 in ``demod8``, so such a
+visit has 8 and 10 dead cycles, the worst that the testbench's workload run
+measures (section Sizing). Three kinds of visit are exempt, because their
+context cannot be prefetched in time: a visit that starts from an idle engine,
+one whose channel was chosen again after the half-way choice failed, and one
+that follows a visit cut short by a disable or a front-end reset.
 
 Three-cycle slots
 ~~~~~~~~~~~~~~~~~
