@@ -487,9 +487,14 @@ A pattern runs as follows.
    inputs still.
 4. Capture: set ``scan_en`` low. Once the OCC has synchronized it, it gives
    exactly two pulses at its functional period and then stays low until
-   ``scan_en`` rises again. The pclk domain captures on scan_clk pulses given in
-   this phase, with the APB inputs changed and the APB outputs strobed on the
-   same tester timing as scan_in and scan_out.
+   ``scan_en`` rises again. Change ``scan_en`` only while scan_clk is low, and
+   hold it low for at least two scan_clk periods (80 ns) in capture. It selects
+   scan_clk at each OCC's clock mux straight from the pin, so a rise while
+   scan_clk is high gives the clk_core and clk_fe flops an extra edge. The
+   clk_fe OCC's second pulse can come nearly 60 ns after the fall. The pclk
+   domain captures on scan_clk pulses given in this phase, with the APB inputs
+   changed and the APB outputs strobed on the same tester timing as scan_in and
+   scan_out.
 5. Set ``scan_en`` high and shift the result out while the next pattern shifts
    in.
 
