@@ -132,11 +132,15 @@ Transfer                               Outcome
 read of a register                     ``prdata`` holds the value, ``pslverr`` low
 read of ``BAD_TAG_COUNT``              waits while the front end is in reset and then for its
                                        answer (about 6 pclk cycles) in ``demod``, reads 0 at once
-                                       in ``demod8``
+                                       in ``demod8``; a read already waiting when ``fe_rst_n``
+                                       falls may return the cleared count
 read of ``CLEAR``                      reads zero, ``pslverr`` high
 write to a configuration register      waits while the previous update of a domain that the
                                        register feeds has not been taken, and while such a domain
-                                       is in reset, then takes the value
+                                       is in reset, then takes the value; the register file sees
+                                       a domain's reset two pclk cycles after it falls or after
+                                       ``presetn`` rises, and a write served before then reaches
+                                       the domain with the configuration sent after its reset
 write to ``CLEAR``                     waits like a configuration write
 write to a read-only register          no effect, ``pslverr`` high
 read or write of an unmapped address   no effect, reads zero, ``pslverr`` high
@@ -336,9 +340,8 @@ and APB transfers get no answer (``pready`` low) until ``presetn`` has been
 released. A transfer whose setup phase is sampled at the first rising pclk edge
 after ``presetn`` rises counts as in progress at the release and ends with
 ``pslverr`` high. A transfer whose setup phase comes one cycle later is served
-with one wait state, a configuration write included unless a domain that it
-feeds is in reset. A read of ``BAD_TAG_COUNT`` in ``demod`` still waits for the
-front end's answer.
+with one wait state, a configuration write included. A read of
+``BAD_TAG_COUNT`` in ``demod`` still waits for the front end's answer.
 
 ===========  ======================================================================
 Reset        Effect
