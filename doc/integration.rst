@@ -214,8 +214,8 @@ Views
 View                           Contents
 =============================  ======================================================
 GDS                            the routed block, merged with the kit's cells and SRAMs
-LEF                            outline, pins, obstructions on Metal1 to Metal5 and the
-                               TopMetal1 supply pins
+LEF                            outline, pins, obstructions over the whole die on Metal1
+                               to Metal5 and on TopMetal1 around its supply pins
 Liberty                        timing model of each mode (func, shift, capture) at the
                                slow, typical and fast corners, with leakage and the
                                energy per edge of each clock pin
@@ -259,8 +259,9 @@ every main figure with d2's (section Eight-channel derivative).
 The LEF's pins, their sides and shapes must equal the final DEF's, the Liberty
 pins must equal the netlist's ports, and each mode's SDC must read with the
 netlist at every corner without a warning or a query that matches nothing. The
-LEF blocks Metal1 to Metal5 over the whole block, so the chip routes over it on
-TopMetal2 only and reaches VDD and VSS on the TopMetal1 stripes.
+LEF blocks Metal1 to Metal5 over the whole block, and TopMetal1 everywhere but
+the VDD and VSS stripes, so the chip routes over it on TopMetal2 only and
+reaches VDD and VSS on the TopMetal1 stripes.
 
 The SPEF files are the sign-off extraction itself. The final layout is extracted
 once with the kit's rules and the kit's layer and via resistances, and the
