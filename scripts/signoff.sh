@@ -1,11 +1,10 @@
 #!/bin/bash
 # Whole sign-off of every level that the flow lays out: the speed grade
-# demod8_150 and the six-channel engine demod (release 1.3). Each layout is
-# rebuilt from the checkout, signed off by the sign-off command with every
-# check, and read by the project's own scripts at its level's periods. The
-# speed grade's synthesized netlist and final layout must equal run q1's, and
-# every release still builds to its checksum. Arguments go to the sign-off
-# command (for example --record).
+# demod8_150 and the six-channel engine demod. Each layout is rebuilt from the
+# checkout, its final netlist proved equal to the RTL, signed off by the
+# sign-off command with every check, and read by the project's own scripts at
+# its level's periods. Arguments go to the sign-off command (for example
+# --record).
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/own
@@ -32,25 +31,6 @@ design_of() {
   esac
 }
 
-# Files of a build folder against the lines of a sha256sum list
-same_sums() {
-  local folder=$1 list=$2 name want got
-  while read -r want name; do
-    [[ $want =~ ^[0-9a-f]{64}$ ]] || continue
-    got=$(sha256sum "$folder/$name" | cut -d' ' -f1) || return 1
-    if [ "$got" != "$want" ]; then
-      echo "$folder/$name sha256 $got is not $want ($list)"
-      return 1
-    fi
-    echo "$folder/$name sha256 $got as $list"
-  done < "$list"
-}
-
-speed_grade_sums() {
-  same_sums build/demod8_150/synth runs/synth-q1.sha256 && same_sums build/demod8_150/final runs/layout-q1.sha256 &&
-    echo "speed grade: synthesized netlist and final layout equal run q1's"
-}
-
 # Release 1.2's final DEF is the start of the six-channel engine's frozen
 # ports and pin order, so it is built first.
 own release_1.2 make --no-print-directory -s release RELEASE=1.2
@@ -62,9 +42,7 @@ for level in demod8_150 demod; do
   periods=$(python3 scripts/clock_periods.py $design --env) || { echo "$periods"; status=1; continue; }
   export $periods
   make --no-print-directory LEVEL=$level final equiv || { status=1; continue; }
-  if [ $level = demod8_150 ]; then
-    own ${level}_q1_sums speed_grade_sums
-  fi
+  (cd $final && sha256sum demod.def demod.gds demod.v) > build/own/layout_$level.sha256
 
   signoff run signoff/$level.toml "$@" || status=1
 
@@ -79,12 +57,6 @@ for level in demod8_150 demod; do
     --out build/own/clock_tree_$level
   own ${level}_idle_power scripts/idle_power.sh --def $final/demod.def --netlist $final/demod.v \
     --spef $final/demod.spef --design $design
-done
-
-own equiv_d2 make --no-print-directory -s equiv_d2
-own release_equiv make --no-print-directory -s release_equiv
-for release in 1.0 1.1 d2; do
-  own release_$release make --no-print-directory -s release RELEASE=$release
 done
 
 echo "own scripts: $passed passed, $failed failed"

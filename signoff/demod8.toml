@@ -103,7 +103,7 @@ reason = "configuration held in the register file, taken by the core and front e
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "fe_rst_n", "presetn"]
-to = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2", "u_core_rst_level.stage1", "u_fe_rst_sync.stage1", "u_fe_rst_sync.stage2", "u_ring_ptr.u_fe_rst_core_sync.stage1", "u_ring_ptr.u_fe_rst_sync.stage1", "u_apb_rst_sync.stage1", "u_apb_rst_sync.stage2"]
+to = ["u_core_rst_sync.stage1", "u_core_rst_level.stage1", "u_fe_rst_sync.stage1", "u_fe_rst_sync.stage2", "u_ring_ptr.u_fe_rst_core_sync.stage1", "u_ring_ptr.u_fe_rst_sync.stage1", "u_apb_rst_sync.stage1", "u_apb_rst_sync.stage2"]
 reason = "fe_rst_n and presetn are asserted asynchronously and released through a two-flop synchronizer, and core_rst_n is taken through two flops both ways, in every domain that each clears or that watches it"
 
 # Crossings in capture mode
