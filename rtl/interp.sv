@@ -74,8 +74,9 @@ module interp #(
   // Ring reads
   // A read that would pass the write pointer is dropped; readiness rules that
   // out in a visit, and it protects the pointer when the front end resets.
-  // A symbol that lost a read, or read after its ring was cleared or emptied
-  // under the visit, is taken out of the pipeline by the scheduler in stage 5. Only the
+  // A read after the ring was cleared or emptied under the visit is dropped
+  // too, so that it consumes none of the new samples. A symbol that lost a
+  // read is taken out of the pipeline by the scheduler in stage 5. Only the
   // symbol's own read cycles count, which at 16 excludes the fourth: it is
   // the next symbol's first read.
   logic [2:0] reads_left;
@@ -83,6 +84,7 @@ module interp #(
   logic [8:0] fill;
   logic       read_allowed;
   logic       read_wanted;
+  logic       read_issued;
   logic [3:0] read_faults;
 
   assign reads_total = 3'(adv_even) + 3'(adv_odd);
@@ -93,25 +95,26 @@ module interp #(
     if (!rst_n) begin
       reads_left <= '0;
       read_wanted <= 1'b0;
-      ring_rd_en <= 1'b0;
+      read_issued <= 1'b0;
       read_faults <= '0;
     end else begin
       if (stage[0]) begin
         reads_left <= reads_total == 3'd0 ? 3'd0 : reads_total - 3'd1;
         read_wanted <= reads_total != 3'd0;
-        ring_rd_en <= reads_total != 3'd0 && read_allowed;
+        read_issued <= reads_total != 3'd0 && read_allowed;
       end else if (reads_left != 3'd0) begin
         reads_left <= reads_left - 3'd1;
         read_wanted <= 1'b1;
-        ring_rd_en <= read_allowed;
+        read_issued <= read_allowed;
       end else begin
         read_wanted <= 1'b0;
-        ring_rd_en <= 1'b0;
+        read_issued <= 1'b0;
       end
-      read_faults <= {read_faults[2:0], read_wanted && (!ring_rd_en || ring_lost)};
+      read_faults <= {read_faults[2:0], read_wanted && !ring_rd_en};
     end
   end
 
+  assign ring_rd_en = read_issued && !ring_lost;
   assign read_fault = stage[5] && read_faults[3 -: SLOT] != '0;
 
   // Read data capture
