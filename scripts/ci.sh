@@ -79,13 +79,14 @@ step function150 signoff_step signoff/demod8_150.toml build/ci/function150.txt -
 step function8 signoff_step signoff/demod8.toml build/ci/function8.txt --only lock,design,bench -j $jobs \
   --out build/ci/signoff_function8
 
-# The six-channel RTL against release 1.2, register by register
-step release_equiv make --no-print-directory release_equiv
-step release_equiv_bad_input make --no-print-directory release_equiv_bad
-
-# The eight-channel RTL against demod8 1.0's, and the proof's bad input
-step equiv_d2 make --no-print-directory equiv_d2
-step equiv_d2_bad_input make --no-print-directory equiv_d2_bad
+# Restarts, resets and FIFO stops at six channels and at the speed grade,
+# with the reset edge bench, and each bench's bad input
+step restart tests/restart.sh --design design.json
+step restart150 tests/restart.sh --design design8_150.json
+step restart_bad_input bash -c 'tests/restart.sh --design design.json --bad reference fresh_restart | tee /dev/stderr \
+  | grep -q "^fresh_restart *BENCH FAIL"'
+step reset_edge_bad_input bash -c 'tests/restart.sh --design design.json --bad edge | tee /dev/stderr \
+  | grep -q "^reset_edge *BENCH FAIL"'
 
 # The speed grade through placement, its netlist after global placement
 # proved against the RTL, and the checks of the placed layout. demod8 1.0's

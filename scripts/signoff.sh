@@ -46,6 +46,7 @@ for level in demod8_150 demod; do
 
   signoff run signoff/$level.toml "$@" || status=1
 
+  own ${level}_restart tests/restart.sh --design $design
   own ${level}_four_state scripts/four_state.sh --design $design
   own ${level}_scan_shift scripts/scan_shift.sh $final/demod.v --design $design
   own ${level}_capture_sim scripts/capture_sim.sh $final/demod.v --design $design
