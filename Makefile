@@ -820,9 +820,11 @@ layout_d2:
 
 # Equivalence of the six-channel configuration with release 1.2
 # Release 1.2's RTL is its commit's rtl/ with the patches of eco/ and then
-# power/ applied, as that commit's make applied them to a copy. The current
-# RTL at N_MULT = 12 is proved equal to it register by register, with the
-# clock gates taken as enables and scan_en held low.
+# power/ applied, as that commit's make applied them to a copy. The RTL at
+# N_MULT = 12 of commit 0aa24f0 and earlier is proved equal to it register by
+# register, with the clock gates taken as enables and scan_en held low. The
+# mended restart and reset logic after that commit is not, so the proof fails
+# on this checkout's RTL; run it in a checkout of 0aa24f0.
 RELEASE_EQUIV := build/equiv_release
 RELEASE_SOURCE := $(RELEASE_EQUIV)/release-1.2
 
@@ -857,8 +859,9 @@ release_equiv_bad: $(RELEASE_SOURCE)/applied
 	fi
 
 # Equivalence of the eight-channel RTL with demod8 1.0 (commit a381c31, run d2)
-# The speed grade's RTL keeps every register of a381c31 and changes only the
-# arithmetic between them, so the proof pairs them one to one.
+# The speed grade's RTL up to commit 0aa24f0 keeps every register of a381c31
+# and changes only the arithmetic between them, so the proof pairs them one to
+# one. Like release_equiv it fails on the mended restart and reset logic.
 D2_EQUIV := build/equiv_d2
 D2_SOURCE := $(D2_EQUIV)/d2
 
