@@ -87,6 +87,8 @@ step restart_bad_input bash -c 'tests/restart.sh --design design.json --bad refe
   | grep -q "^fresh_restart *BENCH FAIL"'
 step reset_edge_bad_input bash -c 'tests/restart.sh --design design.json --bad edge | tee /dev/stderr \
   | grep -q "^reset_edge *BENCH FAIL"'
+step core_reset_bad_input bash -c 'tests/restart.sh --design design.json --bad status | tee /dev/stderr \
+  | grep -q "^core_reset *BENCH FAIL"'
 
 # The speed grade through placement, its netlist after global placement
 # proved against the RTL, and the checks of the placed layout. demod8 1.0's

@@ -1,10 +1,11 @@
 #!/bin/bash
 # Restart and reset benches of one level: tests/restart_tb.sv, run by run, and tests/reset_edge_tb.sv.
-# Usage: tests/restart.sh [--design FILE] [--verilator] [--bad reference|edge] [RUN ...]
+# Usage: tests/restart.sh [--design FILE] [--verilator] [--bad reference|edge|status] [RUN ...]
 #   FILE (default design.json) gives the sources, defines and clock periods. --verilator builds the restart bench
 #   as the sign-off builds benches and leaves out the reset edge bench, which reaches inside the engine.
 #   --bad reference corrupts every reference visit, --bad edge makes the reset edge bench time the FIFO inputs
-#   against falling clock edges; either must make every run fail. Output in build/restart/<design file's name>.
+#   against falling clock edges, --bad status makes core_reset read STATUS before each reset instead of during it;
+#   each must make every run fail. Output in build/restart/<design file's name>.
 set -u
 cd "$(dirname "$0")/.."
 design=design.json
@@ -22,11 +23,12 @@ while [ $# -gt 0 ]; do
   esac
 done
 case $bad in
-  ""|reference|edge) ;;
+  ""|reference|edge|status) ;;
   *) echo "RESTART FAIL: no bad input $bad"; exit 1 ;;
 esac
 
-runs=(fresh_restart restart_chosen restart_presetn stall_fe_reset stall_restart stall_enable_other quick_restart)
+runs=(fresh_restart restart_chosen restart_presetn stall_fe_reset stall_restart stall_enable_other quick_restart
+  core_reset)
 for run in "$@"; do
   [[ " ${runs[*]} reset_edge " =~ " $run " ]] || { echo "RESTART FAIL: no run $run"; exit 1; }
 done
@@ -40,6 +42,10 @@ if [ "$bad" = edge ]; then
   [ $verilate -eq 0 ] || { echo "RESTART FAIL: --bad edge needs the simulator"; exit 1; }
   [ $# -eq 0 ] || [ "$*" = reset_edge ] || { echo "RESTART FAIL: --bad edge runs reset_edge alone"; exit 1; }
   set -- reset_edge
+fi
+if [ "$bad" = status ]; then
+  [ $# -eq 0 ] || [ "$*" = core_reset ] || { echo "RESTART FAIL: --bad status runs core_reset alone"; exit 1; }
+  set -- core_reset
 fi
 
 name=$(basename "$design" .json)

@@ -938,6 +938,79 @@ module restart_tb;
     $display("quick restarts: %0d, %0d of them not from an empty ring", quick_restarts, failed);
   endtask
 
+  // Core resets of a channel whose context is stored and valid: between its visits and at symbols of a running
+  // visit, with the reset held 200 to 300 ns. sym_valid falls within three clk_core cycles of core_rst_n falling, so
+  // at most three symbols of the old visit leave after the fall. Both ACTIVE bits must read 0 while the reset is held.
+  localparam int CORE_RESET_LEFTOVER = 3;
+  localparam int CORE_RESET_POINTS = 9;
+  localparam int CORE_RESET_SYMBOLS [CORE_RESET_POINTS] = '{0, 1, 9, 21, 33, 45, 57, 63, 64};
+
+  task automatic core_reset_pulse(int channel, real length_ns, string label);
+    logic [31:0] status;
+
+    // the bad input reads STATUS just before the fall, while the channel is still active
+    if (bad_input == "status")
+      apb_read(STATUS_ADDR, status);
+    fork
+      begin
+        core_rst_n = 1'b0;
+        #(length_ns);
+        core_rst_n = 1'b1;
+      end
+      // late enough for the STATUS copies, which lag by up to four pclk cycles
+      if (bad_input != "status") begin
+        #(120.0);
+        apb_read(STATUS_ADDR, status);
+      end
+    join
+    if (status[channel] !== 1'b0 || status[8 + channel] !== 1'b0)
+      fail($sformatf("%s: STATUS %h during the reset, ACTIVE_CORE %b and ACTIVE_FE %b of channel %0d", label, status,
+                     status[channel], status[8 + channel], channel));
+  endtask
+
+  task automatic run_core_reset();
+    int channel;
+    int first;
+    int mark;
+    int errors_before;
+    channel = 1;
+    bring_up();
+    apb_write(ch_cfg_addr(channel), CHANNEL_ON);
+    wait_active(channel_bit(channel), channel_bit(channel));
+    mark = received(channel);
+    feed_sequence_start(channel, SEQUENCE_FRESH, FRESH_SAMPLES, 0.0);
+    record_reference(channel, VISIT_SYMBOLS, mark);
+    feed_wait(channel);
+    wait_quiet(500.0);
+
+    // symbols delivered of a visit fed with filler, none for a reset between visits
+    for (int point = 0; point < CORE_RESET_POINTS; point++) begin
+      string label;
+      real length_ns;
+      int trigger;
+      errors_before = errors;
+      trigger = CORE_RESET_SYMBOLS[point];
+      length_ns = RESET_NS + 50.0 * (point % 3);
+      if (trigger == 0) begin
+        label = $sformatf("core reset for %0.0f ns between visits of channel %0d", length_ns, channel);
+      end else begin
+        label = $sformatf("core reset for %0.0f ns after symbol %0d of channel %0d", length_ns, trigger, channel);
+        first = received(channel);
+        feed_sequence_start(channel, SEQUENCE_FILLER, 200, 0.0);
+        wait_received(channel, first + trigger, label);
+        feed_stop(channel);
+      end
+      mark = received(channel);
+      core_reset_pulse(channel, length_ns, label);
+      wait_active(channel_bit(channel), channel_bit(channel));
+      feed_sequence_start(channel, SEQUENCE_FRESH, FRESH_SAMPLES, 0.0);
+      check_fresh(channel, mark, CORE_RESET_LEFTOVER, VISIT_SYMBOLS, label);
+      feed_wait(channel);
+      wait_quiet(500.0);
+      note_point(errors_before, trigger == 0 ? "between visits" : $sformatf("symbol %0d", trigger));
+    end
+  endtask
+
   // run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -952,8 +1025,10 @@ module restart_tb;
       fail("no clk_core period: give +period_ns or +clk_core_period_ns");
       finish_run();
     end
-    if (bad_input != "" && bad_input != "reference")
+    if (bad_input != "" && bad_input != "reference" && bad_input != "status")
       fail($sformatf("no bad input %s", bad_input));
+    if (bad_input == "status" && test_name != "core_reset")
+      fail("bad input status exists in test core_reset alone");
     case (test_name)
       "fresh_restart": run_fresh_restart();
       "restart_chosen": run_restart_chosen();
@@ -962,6 +1037,7 @@ module restart_tb;
       "stall_restart": run_stall(STOP_RESTART);
       "stall_enable_other": run_stall(STOP_ENABLE_OTHER);
       "quick_restart": run_quick_restart();
+      "core_reset": run_core_reset();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (failed_points.size() > 0) begin
