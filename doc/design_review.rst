@@ -38,7 +38,10 @@ R2      serious   Once traffic settles the next channel is     The fullest enabl
 R3      serious   Root gates closed on channel enables alone   The gate enable also covers busy pipeline,       ``idle``: status read and
                   hang a status read, lose an enable write     FIFO and write-back and pending crossings; the   enable from idle, last
                   and freeze sym_valid                         synchronizers and crossing receivers sit on      channel disabled with
-                                                               the ungated branch                               sym_ready low
+                                                               the ungated branch, a taken enable empties its   sym_ready low; restart
+                                                               ring there, and restart and front-end reset      bench ``stall_restart``,
+                                                               flags wait for the gated clock                   ``stall_fe_reset``,
+                                                                                                                ``stall_enable_other``
 R4      serious   A reset of one domain clears its pointer     Either reset clears both pointers of every       ``core_reset``, ``fe_reset``:
                   alone; the other side computes a fill of     ring, each side synchronously in its own         in mid-traffic, then
                   320 and reads stale words                    domain, and rings count as empty until both      traffic checked
@@ -66,16 +69,22 @@ R13     none      The cell ceiling of 64,000 read as a         Kept as a ceiling
                                                                size was corrected to that, with the reason in
                                                                its run record
 C1      serious   A chosen channel that never becomes ready    The choice is made again when the chosen         ``starve``, ``starve_disable``
-                  stops all six                                channel is disabled, or stays unready 64         stops, the rest go on
-                                                               cycles after the visit while another is ready
+                  stops all six                                channel is disabled, or stays unready 64         stops, the rest go on;
+                                                               cycles after the visit while another is ready,   restart bench
+                                                               and a channel is not ready in the cycle that     ``restart_chosen``,
+                                                               its restart is seen                              ``restart_presetn``
 C2      serious   Nothing initializes a context after          A context is invalid after each reset and on     ``idle``, ``starve_disable``:
                   power-up, reset or re-enable                 enable, and its next visit starts from the       channel repeats its first
-                                                               initial context                                  symbols
+                                                               initial context                                  symbols; restart bench
+                                                                                                                ``core_reset``,
+                                                                                                                ``quick_restart``
 C3      serious   A context restore brings back a ring read    The read pointer is not in the context; each     ``fe_reset``: front-end reset
                   pointer from before a reset                  ring reset clears its only copy                  while a channel waits
 C4      serious   A one-domain reset changes pointers and      Ring pointers and sym_valid are cleared by       ``core_reset``: sym_valid falls
-                  sym_valid asynchronously under running       resets asserted on the reader's clock            on a clock edge, whole
-                  logic                                                                                         symbols only
+                  sym_valid asynchronously under running       resets asserted on the reader's clock, and the   on a clock edge, whole
+                  logic                                        core's reset, which clears what the FIFO         symbols only; reset edge
+                                                               samples, is asserted on the clock too            bench: FIFO inputs change
+                                                                                                                on clock edges only
 C5      serious   No minimum reset length, so a short core     Each reset lasts at least 200 ns                 ``reset_sweep``: every reset at
                   reset can lose the configuration                                                              200 ns, alone and together
 E1      serious   A KI_T write of the 256-QAM gear shift       Release 1.1: the error is scaled by KI_T before  ``gain`` run, ``gear_wide``:
