@@ -1,18 +1,19 @@
 name,figure,value
 demod,bench_channel_msym_per_s,5.5561
-demod,cell_area_um2,1.0978e+06
-demod,core_area_um2,3.51807e+06
-demod,die_area_um2,3.6023e+06
-demod,excepted_endpoints,5454
+demod,bench_dead_cycles,8
+demod,cell_area_um2,990682
+demod,core_area_um2,3.3097e+06
+demod,die_area_um2,3.39143e+06
+demod,excepted_endpoints,5496
 demod,exceptions,30
-demod,hold_slack_ns,0.059841
+demod,hold_slack_ns,0.071015
 demod,max_delays_ns,87.037
 demod,period_ns,7.272
-demod,power_mw,79.7226
-demod,setup_slack_ns,0.255583
-demod,synth_cells,64130
-demod,timed_endpoints,45815
-demod,wire_length_um,3.71247e+06
+demod,power_mw,63.6776
+demod,setup_slack_ns,0.365035
+demod,synth_cells,57578
+demod,timed_endpoints,45878
+demod,wire_length_um,3.39564e+06
 demod-eco,bench_channel_msym_per_s,5.5561
 demod-eco,cell_area_um2,1.09843e+06
 demod-eco,core_area_um2,3.51807e+06
@@ -57,16 +58,16 @@ demod8,timed_endpoints,50350
 demod8,wire_length_um,3.91713e+06
 demod8_150,bench_channel_msym_per_s,5.9403
 demod8_150,bench_dead_cycles,10
-demod8_150,cell_area_um2,1.20799e+06
-demod8_150,core_area_um2,4.05943e+06
-demod8_150,die_area_um2,4.14988e+06
-demod8_150,excepted_endpoints,6226
+demod8_150,cell_area_um2,1.21236e+06
+demod8_150,core_area_um2,4.06172e+06
+demod8_150,die_area_um2,4.1522e+06
+demod8_150,excepted_endpoints,6276
 demod8_150,exceptions,30
-demod8_150,hold_slack_ns,0.074661
+demod8_150,hold_slack_ns,0.056123
 demod8_150,max_delays_ns,86.432
 demod8_150,period_ns,6.667
-demod8_150,power_mw,80.03
-demod8_150,setup_slack_ns,0.154429
-demod8_150,synth_cells,69329
-demod8_150,timed_endpoints,50350
-demod8_150,wire_length_um,3.98073e+06
+demod8_150,power_mw,79.586
+demod8_150,setup_slack_ns,0.28176
+demod8_150,synth_cells,69595
+demod8_150,timed_endpoints,50329
+demod8_150,wire_length_um,3.98757e+06
