@@ -40,6 +40,10 @@ m9    final layout        7866ab4  +0.43 / +3.00 / +5.69  0       +0.063  none  
 m10   whole sign-off      7866ab4  +0.490 (worst of all)  0       +0.062  none      12       57,682  1,753,541
 m11   final layout        2dd1e47  +0.26 / +3.41 / +5.74  0       +0.040  none      0        57,690  1,757,517
 m12   whole sign-off      2dd1e47  +0.330 (worst of all)  0       +0.040  none      0        57,682  1,757,517
+n1    groups, demod       5acd45b  +0.395 (worst of all)  0       +0.087  none      0        57,628  1,757,410
+n1    groups, 8_150       5acd45b  +0.401 (worst of all)  0       +0.078  none      0        69,488  2,168,466
+n2    sign-off, demod     418aaa9  +0.365 (worst of all)  0       +0.071  none      0        57,578  1,754,643
+n2    sign-off, 8_150     418aaa9  +0.282 (worst of all)  0       +0.056  none      0        69,595  2,168,853
 ====  ==================  =======  =====================  ======  ======  ========  =======  ======  ==========
 
 Synthesis slack is the synthesis tool's own estimate from fan-out wire loads,
@@ -147,6 +151,28 @@ check, after every other group had passed. Run m10, the whole sign-off of m9,
 failed drc on 12 M2.b notches at shared ring ties (and the record check, which
 compares with ``runs/signoff.csv`` outside a recorded run); every other group
 passed.
+
+Runs n1 and n2 are the first layouts of the RTL with the mends of restarts,
+resets and the output FIFO (record *Restarts, resets and the output FIFO*).
+Run n1 is the sign-off command's logic, layout, timing and lvs groups on both
+levels' layouts of the RTL of commit 5acd45b, with drc in runs of its own (both passed,
+42 and 53 minutes). Its crossings check failed on ``demod`` because the
+configuration still named the second stage of the core's reset synchronizer,
+which ``core_rst_n`` no longer reaches; with that entry removed it passed, and
+every other check passed at both levels. n1's layouts predate the last mend,
+which drops the reads of a ring emptied under its visit, so they were laid
+out again. Run n2 is ``make signoff SIGNOFF_ARGS=--record`` in the checkout of
+commit 418aaa9 (85.7 minutes), with the builds of both levels already in
+place and equal to what it would have built: SIGNOFF PASS for ``demod`` (30
+checks) and ``demod8_150`` (29), 21 of 21 own scripts, and its figures in
+``runs/signoff.csv`` (excerpt ``runs/signoff-n2.txt``).
+
+Run v7 is ``make handoff_level``, ``make handoff_timing`` and ``make
+handoff_probe`` for ``demod8_150`` on run n2's layout, and v8 the same for
+``demod``: both build the views with the mended LEF and read the checksums
+and slacks of n2. Run v9 is ``make handoff_level LEVEL=demod8`` from d2's
+release tree with the mended LEF. Their figures are in the record *Restarts,
+resets and the output FIFO*.
 
 Run m12 is the sign-off command on run m11's layout (``signoff run
 signoff/demod.toml -D layout=build/demod-m11``) in two parts at once, drc
