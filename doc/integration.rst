@@ -4,8 +4,9 @@ Aedicule-DEMOD integration notes
 The gateway chip places four ``demod`` engines between the channelizer and the
 trellis decoders. Each engine is one hard macro with its own clocks, resets and
 test controls, and nothing is shared between engines inside the macro. This is
-release 1.3. Its figures come from run m12 (see the run record *Area
-recovery of the six-channel engine*) unless another run is named. The
+release 1.3. Its figures come from run n2, the recorded sign-off of commit
+418aaa9 (run records *Area recovery of the six-channel engine* and
+*Restarts, resets and the output FIFO*), unless another run is named. The
 sections Pins, Clocks and Power below still give release 1.2's layout (run
 r12), and the section Release 1.3 gives what 1.3 changes. Each release is
 built from its release commit: ``make release RELEASE=1.2`` (or 1.0, 1.1)
@@ -45,17 +46,33 @@ demod8      1.0      a838687  hand-off revision of d2's layout, unchanged, as   
 demod8_150  1.0      aaa7bd6  speed grade demod8_150 at clk_core 150 MHz: the      run q1 (aaa7bd6),
                               FFE tap update's rounding as a carry, a layout of    run o1
                               its own in demod8's floorplan
-demod       1.3      2dd1e47  area recovery: shared tie cells and exact            run m12, not yet
-                              arithmetic rewrites, a layout of its own at 53% in   recorded
-                              a smaller outline, ports and pin order of 1.2
+demod       1.3      418aaa9  area recovery: shared tie cells and exact            run n2 (418aaa9)
+                              arithmetic rewrites, a layout of its own at 53% in
+                              a smaller outline, ports and pin order of 1.2; the
+                              mends of restarts, resets and the output FIFO
+demod8_150  1.1      418aaa9  the mends of restarts, resets and the output         run n2 (418aaa9)
+                              FIFO, a new layout in 1.0's floorplan
 ==========  =======  =======  ===================================================  ==================
 
 Releases are named by their commit; the repository holds no tags. A hand-off
 revision keeps its release's layout, byte for byte, and replaces only views
-that are written from it. The sources of this checkout hold release 1.2's
-function at ``N_MULT = 12``, proved equal to release 1.2's RTL register by
-register (``make release_equiv``), and ``demod8`` 1.0's function at ``N_MULT =
-16``, proved equal to a381c31's RTL in the same way (``make equiv_d2``).
+that are written from it.
+
+Releases 1.0 to 1.2 of ``demod``, ``demod8`` 1.0 and ``demod8_150`` 1.0 carry
+four faults of restarts and resets: a restart of the channel chosen for the
+next visit can be lost, an enable, disable or front-end reset during a
+FIFO-full stop can be missed or acted on late, a quick restart of a
+continuously fed channel can keep one sample from before the disable, and at a
+core reset the output FIFO can take a half-cleared symbol. Their hand-off LEFs
+leave TopMetal1 open except over the supply stripes. The run record
+*Restarts, resets and the output FIFO* gives each fault with the test that
+shows it. The RTL of this checkout is proved against no earlier release's: up
+to commit 0aa24f0 it was equal to release 1.2's at ``N_MULT = 12`` and to
+a381c31's at ``N_MULT = 16`` register by register (``make release_equiv`` and
+``make equiv_d2``, which fail on the mended logic). Each level's netlist
+after global placement is proved equal to this RTL (``make equiv``), and the
+sign-off command proves the final netlist equal to the synthesized one and
+compares it with the RTL.
 ``make release RELEASE=d2`` builds ``demod8`` from run d2's commit; d2 recorded
 no checksum, so the one held there is that of the rebuild (final DEF
 5d4b5228...), which run d3 tied to d2's figures by the record check.
@@ -63,11 +80,15 @@ no checksum, so the one held there is that of the rebuild (final DEF
 Release 1.3
 -----------
 
-Release 1.3 takes back standard-cell area at release 1.2's function: every
-register loads the same value in the same cycle, proved register by register
-against 1.2's RTL (``make release_equiv``), so the ports, registers, software
-and test procedure are unchanged. The area comes from tie cells shared between
-the registers without a reset and between neighbouring tied SRAM pins, and
+Release 1.3 takes back standard-cell area at release 1.2's function and mends
+the four faults of restarts and resets listed under Releases. The ports,
+registers, software and test procedure are unchanged, and the engine differs
+from 1.2 only where 1.2 broke the interface's rules on restarts and resets:
+an enable empties the ring and ``ACTIVE_CORE`` rises whether or not the FIFO
+holds the core's clock gate closed, and the front end acknowledges a
+configuration write six clk_fe cycles later than 1.2, so a write to the front
+end that follows it can wait about three pclk cycles more. The area comes
+from tie cells shared between the registers without a reset and between neighbouring tied SRAM pins, and
 from exact rewrites of the FFE tap update's rounding, the carrier loop's
 rounding, the derotator's sine tables and two adder trees. It is a new layout
 in an outline of its own, sized for 53% utilization at 1.6:1, with 1.2's
@@ -78,14 +99,13 @@ confirms against 1.2's final layout, and each pin sits at the same share of
 its edge's length as in 1.2. The chip team needs the new LEF.
 
 =====================  =========================  =========================
-Figure                 Release 1.2 (run r12)      Release 1.3 (run m12)
+Figure                 Release 1.2 (run r12)      Release 1.3 (run n2)
 =====================  =========================  =========================
-Die                    2400.48 x 1500.66 um       2331.36 x 1455.30 um
-Core                   2380.32 x 1477.98 um       2311.20 x 1432.62 um
-Standard cells         1,060,673 um2              993,560 um2
-Utilization            51.9%                      53.1%
-Workload power         64.628 mW                  63.860 mW
-Setup / hold slack     +0.384 / +0.083 ns         +0.330 / +0.040 ns
+Die                    2400.48 x 1500.66 um       2330.40 x 1455.30 um
+Standard cells         1,060,673 um2              990,682 um2
+Utilization            51.9%                      53.0%
+Workload power         64.628 mW                  63.678 mW
+Setup / hold slack     +0.384 / +0.083 ns         +0.365 / +0.071 ns
 =====================  =========================  =========================
 
 =========================  ================================================================
@@ -99,7 +119,7 @@ Liberty                    new figures from the new layout, in the same form
 Netlist, SPEF, GDS         new
 =========================  ================================================================
 
-Pins of release 1.3, in um from the die's lower left corner (die 2331.36 x
+Pins of release 1.3, in um from the die's lower left corner (die 2330.40 x
 1455.30 um):
 
 =====  ======  ==================================================  ======================
@@ -115,16 +135,16 @@ south  Metal2  APB, ``pclk`` (x 658), resets, ``test_mode``,       x 217 to 1,09
 south  Metal2  ``clk_core`` (x 1,903), ``scan_clk`` (x 1,920)      east of the state SRAM
 =====  ======  ==================================================  ======================
 
-Insertion delay and skew in ns on 1.3's final layout (own script on run m11's
-layout, with sign-off's parasitics and the 5% late derate):
+Insertion delay and skew in ns on 1.3's final layout (own script in run n2,
+with sign-off's parasitics and the 5% late derate):
 
 ========  ===========  ===================  ===================
 Clock     Mode         Slow (1.08 V 125 C)  Fast (1.32 V -40 C)
 ========  ===========  ===================  ===================
-clk_core  func         2.15 / 0.39          0.96 / 0.19
-clk_fe    func         1.95 / 0.34          0.85 / 0.16
-pclk      func         1.00 / 0.01          0.43 / 0.03
-scan_clk  shift        2.24 / 0.47          1.02 / 0.24
+clk_core  func         2.33 / 0.37          1.03 / 0.17
+clk_fe    func         1.98 / 0.25          0.88 / 0.10
+pclk      func         1.00 / 0.02          0.42 / 0.02
+scan_clk  shift        2.33 / 0.37          1.04 / 0.18
 ========  ===========  ===================  ===================
 
 Power of release 1.3, at the typical corner (1.20 V, 25 C) with the final
@@ -133,16 +153,16 @@ layout's parasitics and activity from simulation without cell delays:
 =====================================  ==================  ==============================================
 Mode                                   Power               Run
 =====================================  ==================  ==============================================
-Workload, sign-off's figure            63.860 mW in all,   m12, sign-off's power check on the bench's
-                                       SRAMs included      workload run (1.2: 64.628 mW)
-Full load, six channels                67.768 mW in        own idle script on run m11's layout
+Workload, sign-off's figure            63.678 mW in all,   n2, sign-off's power check on the bench's
+                                       SRAMs 2.087         workload run (1.2: 64.628 mW)
+Full load, six channels                67.627 mW in        own idle script in run n2
                                        standard cells
-Idle                                   8.667 mW in         same script: every channel disabled; 12.8% of
+Idle                                   9.095 mW in         same script: every channel disabled; 13.4% of
                                        standard cells      full load (limit 15%)
-Scan shift at 25 MHz                   27.573 mW in all,   own power script of ``make handoff`` on the
-                                       SRAMs 0.537         hand-off views of run m11's layout (run v6)
-Capture cycles                         28.470 mW in all,   same script: both OCCs give their two pulses
-                                       SRAMs 3.064         and scan_clk two
+Scan shift at 25 MHz                   27.488 mW in all,   own power script of ``make handoff`` on the
+                                       SRAMs 0.518         hand-off views of run n2's layout (run v8)
+Capture cycles                         24.737 mW in all,   same script: both OCCs give their two pulses
+                                       SRAMs 2.139         and scan_clk two
 =====================================  ==================  ==============================================
 
 Release 1.2
@@ -228,8 +248,9 @@ Checksums                      ``<level>.sha256``: every view and the layout fil
 
 ``make handoff`` builds the views of every level with one set of scripts:
 those of ``demod`` 1.3 into ``build/demod/handoff`` from its own layout in
-``build/demod``, held to run m11's checksums (``runs/layout-m11.sha256``)
-and run m12's slacks, those of ``demod8`` into ``build/demod8/handoff`` from
+``build/demod``, held to run n2's checksums (``runs/layout-n2-demod.sha256``)
+and slacks (``runs/slacks-n2-demod.json``), those of ``demod8`` into
+``build/demod8/handoff`` from
 run d2's final layout, which ``make release RELEASE=d2`` rebuilds from its
 commit, and those of the speed grade (section Speed grade demod8_150).
 Release 1.2's views were built in the same way from its rebuilt layout (runs
@@ -240,16 +261,16 @@ GDS and the netlist with the signed-off layout's checksums and stops on any
 difference. On a copy whose DEF has one signal wire moved by 10 database units
 it stops before its first session (``make handoff_bad_layout``).
 
-==========  ===========================  ===================  ===========================
-Level       Layout                       Final DEF, sha256    Recorded from
-==========  ===========================  ===================  ===========================
-``demod``   release 1.3, commit 2dd1e47  c98f013a...          run m11, and the checkout's
-                                                              rebuild
-``demod8``  commit a381c31               5d4b5228...          a rebuild of run d2's
-                                                              commit (``make release
-                                                              RELEASE=d2``), tied to d2
-                                                              by run d3
-==========  ===========================  ===================  ===========================
+==============  ===========================  ===================  ===========================
+Level           Layout                       Final DEF, sha256    Recorded from
+==============  ===========================  ===================  ===========================
+``demod``       release 1.3, commit 418aaa9  7ccf20ca...          run n2
+``demod8_150``  release 1.1, commit 418aaa9  99b2e248...          run n2
+``demod8``      commit a381c31               5d4b5228...          a rebuild of run d2's
+                                                                  commit (``make release
+                                                                  RELEASE=d2``), tied to d2
+                                                                  by run d3
+==============  ===========================  ===================  ===========================
 
 Run d2's build folder was not part of its record. Its commit rebuilt in a tree
 of its own gives the DEF above, and so does this checkout. Run d3 is a whole
@@ -817,10 +838,11 @@ Speed grade demod8_150
 ``demod8_150`` is ``demod8`` run at 150 MHz. The function, registers, ports,
 pins, modes, resets, port budgets and test procedure are those of ``demod8``,
 and clk_core runs at 6.667 ns instead of 7.272 ns. Its RTL differs from
-``demod8`` 1.0's only in how the FFE tap update rounds, and is proved equal to
-it register by register. It has a layout of its own, built by ``make
-DESIGN=design8_150.json BUILD=build/demod8_150 final``, so it shares no view
-with ``demod8``.
+``demod8`` 1.0's in how the FFE tap update rounds and in the mends of restarts
+and resets that release 1.1 brings (section Releases). It has a layout of its
+own, built by ``make LEVEL=demod8_150 final``, so it shares no view with
+``demod8``. Release 1.1's die is 2,578.56 x 1,610.28 um (4.152 mm2), 53.4%
+used, with the pins of 1.0 on the same edges and in the same order.
 
 A chip that runs its engines at 150 MHz loads the ``demod8_150`` views, which
 ``make handoff`` builds into ``build/demod8_150/handoff``:
@@ -858,27 +880,28 @@ clk_core with the speed grade's period:
 
 The Liberty models are timed against these SDC files, and the energy per edge
 of their clock pins comes from simulations at the same periods. The build
-reads the layout's checksums from ``runs/layout-q1.sha256`` and the sign-off
-slacks that the models are held to from ``runs/slacks-q1.json``, both of run
-q1, which signed the layout off. In the chip-like top every port group of
-every mode and corner reads 6 ps under flat timing, and the models' power
-agrees with the flat layout within 0.06% (run v3).
+reads the layout's checksums from ``runs/layout-n2-demod8_150.sha256`` and
+the sign-off slacks that the models are held to from
+``runs/slacks-n2-demod8_150.json``, both of run n2, which signed the layout
+off. In the chip-like top every port group of every mode and corner reads 6
+ps under flat timing, and the models' power agrees with the flat layout
+within 0.06% (run v7).
 
 Power at the typical corner, with activity from runs without cell delays:
 
 ==========================================  ===============  =======  =======================
 Mode                                        Standard cells   SRAMs    Run
 ==========================================  ===============  =======  =======================
-Workload (sign-off's power check)           77.231 mW        2.799    sign-off, run q1
-Full load, eight channels                   85.278 mW        2.750    own idle script, run o1
-Idle, every channel disabled                11.159 mW        0.002    own idle script, run o1
-Scan shift at 25 MHz                        30.625 mW        0.584    own power script, run v3
-Capture, average over a pattern             68.80 uW in all           own power script, run v3
+Workload (sign-off's power check)           76.804 mW        2.782    sign-off, run n2
+Full load, eight channels                   85.226 mW        2.640    own idle script, run n2
+Idle, every channel disabled                11.161 mW        0.002    own idle script, run n2
+Scan shift at 25 MHz                        30.648 mW        0.583    own power script, run v7
+Capture cycles                              25.064 mW        2.749    own power script, run v7
 ==========================================  ===============  =======  =======================
 
 Idle is 13.1% of full load (limit 15%), against 12.6% for ``demod8`` at
 137.5 MHz, since the clock trees and the gated banks' clock pins run faster
-while the idle logic stands still. Static IR drop in run q1 is 0.087% on VDD
+while the idle logic stands still. Static IR drop in run n2 is 0.133% on VDD
 and 0.062% on VSS, against 3%.
 
 Known limits
@@ -888,7 +911,7 @@ The specification's section Known limits lists them. In the reference model,
 with the fallback from procedure A to B, 256-QAM locks from a cold start in 31,
 31 and 21 of 32 runs at 250, 500 and 1,000 ppm of timing offset in ``demod``
 and in 31, 26 and 18 in ``demod8``, and the 64-QAM cold start with the reset
-``LOOP`` depends on the data. ``demod`` has 60,012 cells, nearly twice the
+``LOOP`` depends on the data. ``demod`` 1.3 has 57,578 cells, nearly twice the
 first estimate, and ``demod8`` 69,247. The Liberty models hold no path inside
 the block and are exact only for the interface's driver and load, as described
 under Views, and their power comes from simulations without cell delays, so
