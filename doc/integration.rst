@@ -477,14 +477,15 @@ check), which is what the port budgets count from.
 Resets
 ------
 
-``core_rst_n``, ``fe_rst_n`` and ``presetn`` are active low, asserted
-asynchronously and released through a synchronizer on their own clock. Each must
-stay low for at least 200 ns with every clock running. They may be asserted and
-released in any order, alone or together, and the block comes out of each in a
-defined state (*Aedicule-DEMOD interface*, section "Resets"). No port accepts a
-transfer while the logic behind it is in reset. In both test modes the
-synchronizers are bypassed and the tester drives the resets directly; it holds
-them high during shift and capture.
+``core_rst_n``, ``fe_rst_n`` and ``presetn`` are active low. ``fe_rst_n`` and
+``presetn`` are asserted asynchronously, and ``core_rst_n`` on the second
+clk_core edge after it falls. Each is released through a synchronizer on its own
+clock. Each must stay low for at least 200 ns with every clock running. They may
+be asserted and released in any order, alone or together, and the block comes
+out of each in a defined state (*Aedicule-DEMOD interface*, section "Resets").
+No port accepts a transfer while the logic behind it is in reset. In both test
+modes the synchronizers are bypassed and the tester drives the resets directly;
+it holds them high during shift and capture.
 
 Test
 ----

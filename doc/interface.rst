@@ -138,9 +138,10 @@ read of ``CLEAR``                      reads zero, ``pslverr`` high
 write to a configuration register      waits while the previous update of a domain that the
                                        register feeds has not been taken, and while such a domain
                                        is in reset, then takes the value; the register file sees
-                                       a domain's reset two pclk cycles after it falls or after
-                                       ``presetn`` rises, and a write served before then reaches
-                                       the domain with the configuration sent after its reset
+                                       a domain's reset up to five pclk cycles after it falls, or
+                                       two after ``presetn`` rises if that is later, and a write
+                                       that ends before then reaches the domain with the
+                                       configuration sent after its reset
 write to ``CLEAR``                     waits like a configuration write
 write to a read-only register          no effect, ``pslverr`` high
 read or write of an unmapped address   no effect, reads zero, ``pslverr`` high
