@@ -227,6 +227,9 @@ module sched #(
   logic       next_ready;
   logic       next_same;
   logic       next_other_ready;
+  logic       rechoice_wait;
+  logic       rechoice_scan;
+  logic       rechoice_fresh;
 
   assign next_ready = ready[next];
   assign next_same = next == current && work_valid;
@@ -410,19 +413,38 @@ module sched #(
   end
 
   // Next channel choice
+  // A disable of the chosen channel may find a scan result from before it that
+  // still names that channel. The choice is then made from the first scan that
+  // began after the disable, so neither the old fill nor a restarted ring is
+  // read, and it is made while the visit runs so the prefetch is not late.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
       next <= '0;
       choice_due <= 1'b0;
+      rechoice_wait <= 1'b0;
+      rechoice_scan <= 1'b0;
+      rechoice_fresh <= 1'b0;
     end else begin
+      if (rechoice_wait && scan_index == 3'd0) begin
+        rechoice_scan <= 1'b1;
+      end
+      if (rechoice_scan && scan_last) begin
+        rechoice_fresh <= 1'b1;
+      end
+
       if (start) begin
         next_valid <= 1'b0;
         choice_due <= 1'b0;
+        rechoice_wait <= 1'b0;
+        rechoice_scan <= 1'b0;
+        rechoice_fresh <= 1'b0;
       end else if (next_valid && !active[next]) begin
-        // The last scan can be two scans old and still name this channel.
         next_valid <= choice_ready_found && choice_ready != next && active[choice_ready];
         next <= choice_ready;
+        rechoice_wait <= 1'b1;
+        rechoice_scan <= 1'b0;
+        rechoice_fresh <= 1'b0;
       end else if (symbol_start && symbol_count == 6'(HALF_WAY)) begin
         next_valid <= choice_enabled_found;
         next <= choice_enabled;
@@ -435,6 +457,9 @@ module sched #(
         next <= choice_ready;
       end else if (!visit_active && next_valid && !next_ready && since_start >= 7'(RECHOICE_WAIT)
                    && next_other_ready) begin
+        next <= choice_ready;
+      end else if (!next_valid && rechoice_fresh && choice_ready_found && active[choice_ready]) begin
+        next_valid <= 1'b1;
         next <= choice_ready;
       end
       if (visit_cut && !next_valid) begin
