@@ -102,13 +102,15 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # Restarts, front-end and core resets and FIFO stops, each checked against a
-# channel's first visit after a fresh enable (tests/restart.sh runs the same
-# bench with the simulator, beside the reset edge bench)
+# channel's first visit after a fresh enable, and the gap before a ready
+# channel's visit once the chosen channel is disabled (tests/restart.sh runs
+# the same bench with the simulator, beside the reset edge bench)
 [[extra_bench]]
 top = "restart_tb"
 files = ["tests/restart_tb.sv", "tests/clock_period.sv"]
 plusargs = ["+test=fresh_restart", "+test=restart_chosen", "+test=restart_presetn", "+test=stall_fe_reset",
-            "+test=stall_restart", "+test=stall_enable_other", "+test=quick_restart", "+test=core_reset"]
+            "+test=stall_restart", "+test=stall_enable_other", "+test=quick_restart", "+test=core_reset",
+            "+test=disable_chosen"]
 
 [[inserted]]
 hold = { scan_en = 0 }

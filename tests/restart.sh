@@ -28,7 +28,7 @@ case $bad in
 esac
 
 runs=(fresh_restart restart_chosen restart_presetn stall_fe_reset stall_restart stall_enable_other quick_restart
-  core_reset)
+  core_reset disable_chosen)
 for run in "$@"; do
   [[ " ${runs[*]} reset_edge " =~ " $run " ]] || { echo "RESTART FAIL: no run $run"; exit 1; }
 done

@@ -6,9 +6,11 @@ module restart_tb;
 `ifdef DEMOD8
   localparam int CHANNELS = 8;
   localparam int SLOT_CYCLES = 3;
+  localparam int START_GAP = 13;
 `else
   localparam int CHANNELS = 6;
   localparam int SLOT_CYCLES = 4;
+  localparam int START_GAP = 12;
 `endif
   localparam int VISIT_SYMBOLS = 64;
   localparam int READY_FILL = 133;
@@ -293,10 +295,13 @@ module restart_tb;
     repeat (8) @(posedge clk_fe);
   endtask
 
-  // symbols, the latest LOG_SIZE of each channel, by their count since the start
+  // symbols and the clk_core cycle of their transfer, the latest LOG_SIZE of each channel, by their count since the
+  // start
   localparam int LOG_SIZE = 4096;
   logic [19:0] symbol_log [CHANNELS][LOG_SIZE];
+  int symbol_cycle [CHANNELS][LOG_SIZE];
   int symbol_count [CHANNELS];
+  int core_cycles = 0;
   bit ready_hold = 1'b0;
   bit prev_valid = 1'b0;
   bit prev_ready = 1'b0;
@@ -308,6 +313,7 @@ module restart_tb;
 
   always begin
     @(negedge clk_core);
+    core_cycles++;
     sym_ready = !ready_hold;
     #(core_period / 2.0 - 0.01);
     take_symbol();
@@ -324,6 +330,7 @@ module restart_tb;
         fail($sformatf("symbol with tag %b, i %b, q %b", sym_tag, sym_i, sym_q));
       else begin
         symbol_log[tag][symbol_count[tag] % LOG_SIZE] = {sym_q, sym_i};
+        symbol_cycle[tag][symbol_count[tag] % LOG_SIZE] = core_cycles;
         symbol_count[tag]++;
       end
     end
@@ -338,6 +345,10 @@ module restart_tb;
 
   function automatic logic [19:0] symbol_at(int channel, int index);
     return symbol_log[channel][index % LOG_SIZE];
+  endfunction
+
+  function automatic int cycle_at(int channel, int index);
+    return symbol_cycle[channel][index % LOG_SIZE];
   endfunction
 
   function automatic string symbol_text(logic [19:0] symbol);
@@ -1011,6 +1022,93 @@ module restart_tb;
     end
   endtask
 
+  // Disable of the channel chosen at the half-way point, after symbols 36 to 43 of the served channel's visit have
+  // left, while a third channel is ready. The core takes the write some 85 cycles before the served channel's last
+  // symbol starts, so the third channel must be chosen and prefetched in time and its first symbol must follow the
+  // served channel's last one by START_GAP cycles at the port.
+  localparam int DISABLE_FIRST = 36;
+  localparam int DISABLE_LAST = 43;
+  localparam int CHOSEN_FILL = 180;
+  localparam int WAITING_FILL = 150;
+
+  task automatic run_disable_chosen();
+    int served;
+    int chosen;
+    int waiting;
+    int mark;
+    int errors_before;
+    int worst_gap;
+    string gaps;
+    served = 5;
+    chosen = 4;
+    waiting = 3;
+    bring_up();
+
+    // reference of the waiting channel
+    apb_write(ch_cfg_addr(waiting), CHANNEL_ON);
+    wait_active(channel_bit(waiting), channel_bit(waiting));
+    mark = received(waiting);
+    feed_sequence_start(waiting, SEQUENCE_FRESH, FRESH_SAMPLES, 0.0);
+    record_reference(waiting, VISIT_SYMBOLS, mark);
+    wait_quiet(500.0);
+
+    worst_gap = 0;
+    gaps = "";
+    for (int trigger = DISABLE_FIRST; trigger <= DISABLE_LAST; trigger++) begin
+      string label;
+      int served_mark;
+      int chosen_mark;
+      int gap;
+      label = $sformatf("disable of channel %0d after symbol %0d of channel %0d, channel %0d ready", chosen, trigger,
+                        served, waiting);
+      errors_before = errors;
+
+      // empty rings and initial contexts, then both other channels one sample short of ready
+      slow_restart(served, CHANNEL_ON);
+      slow_restart(chosen, CHANNEL_ON);
+      slow_restart(waiting, CHANNEL_ON);
+      mark = received(waiting);
+      chosen_mark = received(chosen);
+      feed_sequence_start(waiting, SEQUENCE_FRESH, READY_FILL - 1, 0.0);
+      feed_sequence_start(chosen, SEQUENCE_FILLER, READY_FILL - 1, 0.0);
+      feed_wait(waiting);
+      feed_wait(chosen);
+
+      // the served channel starts from an idle engine, and the other two are fed past ready before its half-way choice
+      served_mark = received(served);
+      feed_sequence_start(served, SEQUENCE_FILLER, READY_FILL, 0.0);
+      wait_received(served, served_mark + 1, label);
+      feed_limit[waiting] += WAITING_FILL - (READY_FILL - 1);
+      feed_sequence_start(chosen, SEQUENCE_FILLER, CHOSEN_FILL - (READY_FILL - 1), 0.0);
+
+      wait_received(served, served_mark + trigger, label);
+      if (feed_index[waiting] < feed_limit[waiting] || feed_index[chosen] < feed_limit[chosen])
+        fail($sformatf("%s: samples still on the way at the disable", label));
+      apb_write(ch_cfg_addr(chosen), CHANNEL_ON & ~ENABLE_BIT);
+      check_fresh(waiting, mark, 0, VISIT_SYMBOLS, label);
+      wait_quiet(500.0);
+
+      if (received(served) != served_mark + VISIT_SYMBOLS)
+        fail($sformatf("%s: channel %0d delivered %0d symbols in its visit", label, served,
+                       received(served) - served_mark));
+      if (received(chosen) != chosen_mark)
+        fail($sformatf("%s: channel %0d delivered %0d symbols", label, chosen, received(chosen) - chosen_mark));
+      if (received(served) >= served_mark + VISIT_SYMBOLS && received(waiting) > mark) begin
+        gap = cycle_at(waiting, mark) - cycle_at(served, served_mark + VISIT_SYMBOLS - 1);
+        gaps = {gaps, gaps == "" ? "" : " ", $sformatf("%0d", gap)};
+        if (gap > worst_gap)
+          worst_gap = gap;
+        if (gap != START_GAP)
+          fail($sformatf("%s: channel %0d starts %0d cycles after the last symbol of channel %0d (%0d dead), not %0d",
+                         label, waiting, gap, served, gap - SLOT_CYCLES, START_GAP));
+      end
+      note_point(errors_before, $sformatf("symbol %0d", trigger));
+    end
+    $display("gaps after a disable at symbols %0d to %0d: %s cycles, %0d expected", DISABLE_FIRST, DISABLE_LAST, gaps,
+             START_GAP);
+    $display("FIGURE disable_chosen_gap_cycles %0d", worst_gap);
+  endtask
+
   // run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1038,6 +1136,7 @@ module restart_tb;
       "stall_enable_other": run_stall(STOP_ENABLE_OTHER);
       "quick_restart": run_quick_restart();
       "core_reset": run_core_reset();
+      "disable_chosen": run_disable_chosen();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (failed_points.size() > 0) begin
