@@ -353,10 +353,10 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 # the run named in the slacks file is the layout's run. Both files can be
 # given on the command line of make handoff, which leaves the other levels'
 # own.
-LAYOUT_SUMS_demod8_150 ?= runs/layout-n2-demod8_150.sha256
-SIGNOFF_SLACKS_demod8_150 ?= runs/slacks-n2-demod8_150.json
-LAYOUT_SUMS_demod ?= runs/layout-n2-demod.sha256
-SIGNOFF_SLACKS_demod ?= runs/slacks-n2-demod.json
+LAYOUT_SUMS_demod8_150 ?= runs/layout-n3-demod8_150.sha256
+SIGNOFF_SLACKS_demod8_150 ?= runs/slacks-n3-demod8_150.json
+LAYOUT_SUMS_demod ?= runs/layout-n3-demod.sha256
+SIGNOFF_SLACKS_demod ?= runs/slacks-n3-demod.json
 LAYOUT_SUMS := $(LAYOUT_SUMS_$(LEVEL))
 SIGNOFF_SLACKS := $(SIGNOFF_SLACKS_$(LEVEL))
 LAYOUT_RUN = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["run"])' $(SIGNOFF_SLACKS) 2>/dev/null)

@@ -1,19 +1,19 @@
 name,figure,value
 demod,bench_channel_msym_per_s,5.5561
 demod,bench_dead_cycles,8
-demod,cell_area_um2,990682
-demod,core_area_um2,3.3097e+06
-demod,die_area_um2,3.39143e+06
-demod,excepted_endpoints,5496
+demod,cell_area_um2,986419
+demod,core_area_um2,3.30832e+06
+demod,die_area_um2,3.39003e+06
+demod,excepted_endpoints,5508
 demod,exceptions,30
-demod,hold_slack_ns,0.071015
+demod,hold_slack_ns,0.076516
 demod,max_delays_ns,87.037
 demod,period_ns,7.272
-demod,power_mw,63.6776
-demod,setup_slack_ns,0.365035
-demod,synth_cells,57578
-demod,timed_endpoints,45878
-demod,wire_length_um,3.39564e+06
+demod,power_mw,62.3305
+demod,setup_slack_ns,0.177707
+demod,synth_cells,57424
+demod,timed_endpoints,45905
+demod,wire_length_um,3.389e+06
 demod-eco,bench_channel_msym_per_s,5.5561
 demod-eco,cell_area_um2,1.09843e+06
 demod-eco,core_area_um2,3.51807e+06
@@ -58,16 +58,16 @@ demod8,timed_endpoints,50350
 demod8,wire_length_um,3.91713e+06
 demod8_150,bench_channel_msym_per_s,5.9403
 demod8_150,bench_dead_cycles,10
-demod8_150,cell_area_um2,1.21236e+06
-demod8_150,core_area_um2,4.06172e+06
-demod8_150,die_area_um2,4.1522e+06
-demod8_150,excepted_endpoints,6276
+demod8_150,cell_area_um2,1.20889e+06
+demod8_150,core_area_um2,4.07444e+06
+demod8_150,die_area_um2,4.16505e+06
+demod8_150,excepted_endpoints,6288
 demod8_150,exceptions,30
-demod8_150,hold_slack_ns,0.056123
+demod8_150,hold_slack_ns,0.089029
 demod8_150,max_delays_ns,86.432
 demod8_150,period_ns,6.667
-demod8_150,power_mw,79.586
-demod8_150,setup_slack_ns,0.28176
-demod8_150,synth_cells,69595
-demod8_150,timed_endpoints,50329
-demod8_150,wire_length_um,3.98757e+06
+demod8_150,power_mw,78.4203
+demod8_150,setup_slack_ns,0.220527
+demod8_150,synth_cells,69790
+demod8_150,timed_endpoints,50356
+demod8_150,wire_length_um,3.86886e+06
