@@ -72,7 +72,10 @@ C1      serious   A chosen channel that never becomes ready    The choice is mad
                   stops all six                                channel is disabled, or stays unready 64         stops, the rest go on;
                                                                cycles after the visit while another is ready,   restart bench
                                                                and a channel is not ready in the cycle that     ``restart_chosen``,
-                                                               its restart is seen                              ``restart_presetn``
+                                                               its restart is seen; after a disable it is       ``restart_presetn``,
+                                                               made from the first scan that begins after it,   ``disable_chosen``: the
+                                                               while the visit runs                             next visit after 12 or 13
+                                                                                                                cycles
 C2      serious   Nothing initializes a context after          A context is invalid after each reset and on     ``idle``, ``starve_disable``:
                   power-up, reset or re-enable                 enable, and its next visit starts from the       channel repeats its first
                                                                initial context                                  symbols; restart bench

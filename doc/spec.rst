@@ -475,9 +475,13 @@ has drained and it is ready. The choice is made again, among ready channels,
 when the chosen channel is disabled, or when it is still not ready 64 cycles
 after the current visit ended while another channel is ready, which is 68
 cycles after the start of the visit's last symbol in ``demod`` and 67 in
-``demod8``. The channel chosen then is prefetched, and its first symbol starts
-18 cycles later. The channel in service needs no prefetch and starts 2 cycles
-later. With the engine idle, the first channel to become ready starts.
+``demod8``. After a disable, the new choice comes from the first scan of the
+channels (one channel a cycle) that begins after the disable, and it is made
+while the visit in service runs. The channel chosen then is prefetched, and
+its first symbol starts 18 cycles later, or at the usual gap after the old
+visit's last symbol if that is later. The channel in service needs no
+prefetch and starts 2 cycles later. With the engine idle, the first channel to
+become ready starts.
 
 A channel's context is at most 16 64-bit words in each context SRAM (13 in the
 taps SRAM and 9 in the state SRAM), at word address ``16 * channel + k``, so
