@@ -19,10 +19,13 @@ MODES = ["func", "shift", "capture"]
 # A corrected arc leaves the model this much tighter than flat timing at the
 # interface's drivers and loads, so that it stays at or under flat timing at
 # the probe's (tests/handoff_probe) too. With the slopes derated the tables
-# are still off by up to 5.7 ps there, most on scan_in[5] of demod, whose
-# 126 fF port net makes the writer's slew dependence 10% weaker than flat
-# timing's. 1 ps of the guard is for the five decimals of the file.
-GUARD_NS = 0.006
+# are still off by up to 7.3 ps there, most on scan_in[5] of demod, whose
+# long port net makes the writer's slew dependence weaker than flat timing's.
+# On run n3's layout that made its hold 1.3 ps optimistic at sg13g2_buf_8
+# with a guard of 6 ps, and its setup 15.2 ps under flat timing at
+# sg13g2_buf_1 with 8 ps, so hold gets the larger guard. 1 ps of each guard
+# is for the five decimals of the file.
+GUARD_NS = {"setup": 0.006, "hold": 0.008}
 # A model may read this much tighter than flat timing at the block's own port
 # conditions. Held to 10 ps, the same bound as the hand-off views against
 # sign-off.
@@ -31,11 +34,14 @@ TOLERANCE_NS = 0.010
 # which can put a port 11.7 ps under flat timing.
 PROBE_TOLERANCE_NS = 0.015
 # A model's output slew may differ from flat timing's by this much either
-# way. The writer's slew behind a weak port driver can be 9 ps short (a
-# sg13g2_dlygate4sd3_1 that hold repair put on sym_tag[1]), so each output's
-# transition tables are shifted to flat timing's slew at the interface's
-# load. 5 ps at the next stage's input moves a kit cell's delay by at most
+# way. 5 ps at the next stage's input moves a kit cell's delay by at most
 # 3.4 ps (0.67 ps per ps of slew below 0.5 ns, sg13g2_nor2b_1 at slow).
+# The writer's transition tables are exact at their loads, but their first
+# step runs from the port net alone to 23.4 fF, and a weak driver's slew bends
+# inside it: sym_tag[1] of demod8_150, which a hold-repair delay cell drives,
+# read 9 ps short at the interface's 20 fF on run n3's layout. So each
+# output's transition tables get a breakpoint at the interface's load with
+# flat timing's slew there.
 SLEW_TOLERANCE_NS = 0.005
 # The flat session must give sign-off's worst setup and hold within this.
 SIGNOFF_NS = 0.010
@@ -81,10 +87,14 @@ def braced_names(text):
 
 def read_handoff_sdc(path):
     """Clocks, case analysis, port budgets and bounded ports of a hand-off SDC."""
-    found = {"clocks": {}, "uncertainty": [], "constant": {}, "budget": {}, "bound": set(), "derate": {}}
+    found = {"clocks": {}, "uncertainty": [], "constant": {}, "budget": {}, "bound": set(), "derate": {},
+             "load": {}}
     for line in sdc_statements(path):
         words = line.split()
-        if words[0] == "create_clock":
+        if words[0] == "set_load":
+            for port in braced_names(line):
+                found["load"][port] = float(re.search(r"-pin_load ([\d.eE+-]+)", line)[1])
+        elif words[0] == "create_clock":
             name = re.search(r"-name (\S+)", line)[1]
             found["clocks"][name] = {"line": line, "source": braced_names(line)}
         elif words[0] == "set_clock_uncertainty":
@@ -306,10 +316,12 @@ class Liberty:
         if not self.library or not self.pins:
             raise ValueError(f"{path}: no library or no pins read")
         self.templates = {}
+        self.template_index = {}
         for number, line in enumerate(self.lines):
             opened = re.match(r"\s*lu_table_template\s*\(\s*(\w+)\s*\)", line)
             if opened:
                 self.templates[opened[1]] = self.variables(number)
+                self.template_index[opened[1]] = self.first_index(number)
 
     def variables(self, start):
         """The variables of the template that begins at a line, in the order of its indexes."""
@@ -321,6 +333,65 @@ class Liberty:
             if named:
                 found[int(named[1])] = named[2]
         return [found[axis] for axis in sorted(found)]
+
+    def first_index(self, start):
+        """The values of index_1 in the group that begins at a line, if it has one of its own."""
+        depth = 0
+        for line in self.lines[start:]:
+            depth += line.count("{") - line.count("}")
+            found = re.match(r'\s*index_1\s*\(\s*"([^"]*)"', line)
+            if found and depth == 1:
+                return [float(value) for value in found[1].split(",")]
+            if depth <= 0 and "}" in line:
+                break
+        return None
+
+    def set_at_load(self, group, kind, load, value):
+        """Give a table of load alone a breakpoint at a load, with its value there."""
+        tables = [table for table in group["children"] if table["kind"] == kind]
+        for table in tables:
+            if self.templates.get(table["name"]) != ["total_output_net_capacitance"]:
+                raise ValueError(f"{self.path}: line {table['start'] + 1}: {kind} is no table of load alone")
+            loads = self.first_index(table["start"]) or self.template_index.get(table["name"])
+            numbers = [number for number in self.value_lines(group, (kind,)) if table["start"] < number < table["end"]]
+            values = [float(text) for number in numbers for quoted in re.findall(r'"([^"]*)"', self.lines[number])
+                      for text in quoted.split(",")]
+            if not loads or len(loads) != len(values):
+                raise ValueError(f"{self.path}: line {table['start'] + 1}: {kind} has no index of its values' size")
+            points = dict(zip(loads, values))
+            near = [point for point in points if abs(point - load) < 1e-6]
+            points[near[0] if near else load] = value
+            ordered = sorted(points.items())
+            indent = re.match(r"\s*", self.lines[numbers[0]])[0]
+            own_index = [number for number in range(table["start"] + 1, table["end"])
+                         if re.match(r"\s*index_1\s*\(", self.lines[number])]
+            replaced = [f'{indent}index_1("{",".join(f"{point:.7g}" for point, _ in ordered)}");',
+                        f'{indent}values("{",".join(f"{level:.5f}" for _, level in ordered)}");']
+            first = min(own_index + numbers)
+            for number in sorted(own_index + numbers, reverse=True):
+                del self.lines[number]
+            self.lines[first:first] = replaced
+            shift = len(replaced) - len(own_index) - len(numbers)
+            self.renumber(first, shift)
+        return len(tables)
+
+    def renumber(self, after, shift):
+        """Move every located line number beyond a changed line by the change in line count."""
+        if shift == 0:
+            return
+
+        def move(group):
+            for key in ("start", "end"):
+                if group.get(key, -1) > after:
+                    group[key] += shift
+            for name, (text, number) in list(group["attributes"].items()):
+                if number > after:
+                    group["attributes"][name] = (text, number + shift)
+            for child in group["children"]:
+                move(child)
+        roots = {id(pin): pin for pin in self.pins.values()}
+        for pin in roots.values():
+            move(pin)
 
     def direction(self, pin):
         return self.pins[pin]["attributes"].get("direction", ("",))[0]
@@ -746,7 +817,7 @@ def step_correct(level, arguments):
                     faults.append(f"{mode} {corner}: {port} {check} has no clocked check "
                                   f"({'flat' if reference is None else 'model'})")
                     continue
-                change = written - reference + GUARD_NS
+                change = written - reference + GUARD_NS[check]
                 groups = [group for group in liberty.timings(port)
                           if group["attributes"].get("related_pin", ("",))[0] == related]
                 if budget["direction"] == "input":
@@ -772,6 +843,11 @@ def step_correct(level, arguments):
             # Output slews, the late arcs to flat timing's max and the early ones to its min
             if budget["direction"] != "output":
                 continue
+            if port not in handoff["load"]:
+                faults.append(f"{mode} {corner}: {port} has no load in the hand-off SDC")
+                continue
+            pin_capacitance = float(liberty.pins[port]["attributes"].get("capacitance", ("0",))[0])
+            load = handoff["load"][port] + pin_capacitance
             ours = flat["slews"].get(port)
             theirs = model_results["slews"].get(port)
             if not ours or not theirs:
@@ -784,9 +860,11 @@ def step_correct(level, arguments):
                 bound = "min" if "sdf_cond" in group["attributes"] else "max"
                 for edge in ("rise", "fall"):
                     amount = ours[f"{edge} {bound}"] - theirs[f"{edge} {bound}"]
-                    liberty.shift(group, (f"{edge}_transition",), amount)
-                    if any(value < 0 for row in liberty.table_values(group, (f"{edge}_transition",)) for value in row):
-                        faults.append(f"{mode} {corner}: {port} {edge}_transition below 0 after its shift")
+                    try:
+                        liberty.set_at_load(group, f"{edge}_transition", load, ours[f"{edge} {bound}"])
+                    except ValueError as error:
+                        faults.append(f"{mode} {corner}: {port}: {error}")
+                        continue
                     log.append((port, f"{edge} {bound} slew", ours[f"{edge} {bound}"], theirs[f"{edge} {bound}"],
                                 amount))
 
@@ -848,8 +926,8 @@ def model_header(level, mode, corner, layout_sha, flat, handoff, netlist, clock_
         f"Held by case analysis: {constants or 'none'}.",
         "The 5% early and late derates are in the arcs: apply no timing derate to this cell.",
         f"Slew and load dependence of the clocked arcs: {slopes}.",
-        f"Output transition tables shifted by {min(slews, default=0):+.4f} to {max(slews, default=0):+.4f} ns, "
-        "to flat timing's slew at each output.",
+        f"Output transition tables given a breakpoint at the interface's load with flat timing's slew, "
+        f"{min(slews, default=0):+.4f} to {max(slews, default=0):+.4f} ns from the writer's.",
         f"Arcs shifted by {min(shifts, default=0):+.3f} to {max(shifts, default=0):+.3f} ns. Early clock-to-output "
         "stands in the groups with an sdf_cond.",
         "Left out: every path inside the block, and the set_max_delay -ignore_clock_latency bounds on the",
