@@ -44,6 +44,8 @@ n1    groups, demod       5acd45b  +0.395 (worst of all)  0       +0.087  none  
 n1    groups, 8_150       5acd45b  +0.401 (worst of all)  0       +0.078  none      0        69,488  2,168,466
 n2    sign-off, demod     418aaa9  +0.365 (worst of all)  0       +0.071  none      0        57,578  1,754,643
 n2    sign-off, 8_150     418aaa9  +0.282 (worst of all)  0       +0.056  none      0        69,595  2,168,853
+n3    sign-off, demod     e9bd536  +0.178 (worst of all)  0       +0.077  none      0        57,424  1,750,380
+n3    sign-off, 8_150     e9bd536  +0.221 (worst of all)  0       +0.089  none      0        69,790  2,165,390
 ====  ==================  =======  =====================  ======  ======  ========  =======  ======  ==========
 
 Synthesis slack is the synthesis tool's own estimate from fan-out wire loads,
@@ -166,6 +168,16 @@ commit 418aaa9 (85.7 minutes), with the builds of both levels already in
 place and equal to what it would have built: SIGNOFF PASS for ``demod`` (30
 checks) and ``demod8_150`` (29), 21 of 21 own scripts, and its figures in
 ``runs/signoff.csv`` (excerpt ``runs/signoff-n2.txt``).
+
+Run n3 is ``make signoff SIGNOFF_ARGS=--record`` in the checkout of commit
+e9bd536 (90.3 minutes), the first layouts of the RTL with the scheduler's
+re-choice after a disable of the chosen channel (record *Re-choice after a
+disable of the chosen channel*): SIGNOFF PASS for ``demod`` (30 checks) and
+``demod8_150`` (29), 21 of 21 own scripts, its figures in
+``runs/signoff.csv`` (excerpt ``runs/signoff-n3.txt``). Runs v10 and v11 are
+the hand-off builds of ``demod8_150`` and ``demod`` on n3's layouts, whose
+first attempt failed the context check and the probe on output slews and
+led to the models' slew correction and an 8 ps guard (same record).
 
 Run v7 is ``make handoff_level``, ``make handoff_timing`` and ``make
 handoff_probe`` for ``demod8_150`` on run n2's layout, and v8 the same for
