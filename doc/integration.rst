@@ -4,11 +4,12 @@ Aedicule-DEMOD integration notes
 The gateway chip places four ``demod`` engines between the channelizer and the
 trellis decoders. Each engine is one hard macro with its own clocks, resets and
 test controls, and nothing is shared between engines inside the macro. This is
-release 1.3. Its figures come from run n2, the recorded sign-off of commit
-418aaa9 (run records *Area recovery of the six-channel engine* and
-*Restarts, resets and the output FIFO*), unless another run is named. The
-sections Pins, Clocks and Power below still give release 1.2's layout (run
-r12), and the section Release 1.3 gives what 1.3 changes. Each release is
+release 1.4. Its figures come from run n3, the recorded sign-off of commit
+e9bd536 (run records *Area recovery of the six-channel engine*, *Restarts,
+resets and the output FIFO* and *Re-choice after a disable of the chosen
+channel*), unless another run is named. The sections Pins, Clocks and Power
+below still give release 1.2's layout (run r12), the section Release 1.4 gives
+what 1.4 changes, and the section Release 1.3 what 1.3 changed. Each release is
 built from its release commit: ``make release RELEASE=1.2`` (or 1.0, 1.1)
 extracts the commit into a tree of its own, builds it with that tree's
 ``make`` and checks the result against the release run's checksum.
@@ -52,13 +53,23 @@ demod       1.3      418aaa9  area recovery: shared tie cells and exact         
                               mends of restarts, resets and the output FIFO
 demod8_150  1.1      418aaa9  the mends of restarts, resets and the output         run n2 (418aaa9)
                               FIFO, a new layout in 1.0's floorplan
+demod       1.4      e9bd536  the scheduler chooses again while the visit runs     run n3 (e9bd536)
+                              when the chosen channel is disabled; a new layout
+                              in 1.3's floorplan, outline height and pins
+demod8_150  1.2      e9bd536  the same mend, a new layout in 1.1's floorplan       run n3 (e9bd536)
 ==========  =======  =======  ===================================================  ==================
 
 Releases are named by their commit; the repository holds no tags. A hand-off
 revision keeps its release's layout, byte for byte, and replaces only views
 that are written from it.
 
-Releases 1.0 to 1.2 of ``demod``, ``demod8`` 1.0 and ``demod8_150`` 1.0 carry
+Release 1.3 of ``demod`` and 1.1 of ``demod8_150`` carry a fault of the
+scheduler: when the channel chosen for the next visit is disabled, the next
+choice waits for the end of the visit in service, so the next visit starts 19
+cycles after the old visit's last symbol (15 dead cycles in ``demod``, 16 in
+``demod8``, against 12). The run record *Re-choice after a disable of the
+chosen channel* gives the test that shows it. Releases 1.0 to 1.2 of
+``demod``, ``demod8`` 1.0 and ``demod8_150`` 1.0 do not carry it, but carry
 four faults of restarts and resets: a restart of the channel chosen for the
 next visit can be lost, an enable, disable or front-end reset during a
 FIFO-full stop can be missed or acted on late, a quick restart of a
@@ -76,6 +87,90 @@ compares it with the RTL.
 ``make release RELEASE=d2`` builds ``demod8`` from run d2's commit; d2 recorded
 no checksum, so the one held there is that of the rebuild (final DEF
 5d4b5228...), which run d3 tied to d2's figures by the record check.
+
+Release 1.4
+-----------
+
+Release 1.4 mends a fault of release 1.3's scheduler. When the channel chosen
+for the next visit is disabled, the scheduler now makes the new choice while
+the visit in service runs, from the first scan of the channels that begins
+after the disable, so the new channel is prefetched in time and its first
+symbol follows the old visit's last one by the usual 12 cycles. In 1.3 the
+choice waited for the end of the visit and the next visit started 19 cycles
+after the last symbol. The ports, registers, software and test procedure are
+unchanged. It is a new layout in 1.3's floorplan and die height, 0.96 um
+narrower. Every port stays on its edge and in 1.2's order along it, as
+sign-off's frozen check confirms, and the pins below sit where 1.3's did to
+the micron, those of the east edge on the new edge. The chip team needs the
+new LEF.
+
+=====================  =========================  =========================
+Figure                 Release 1.3 (run n2)       Release 1.4 (run n3)
+=====================  =========================  =========================
+Die                    2330.40 x 1455.30 um       2329.44 x 1455.30 um
+Standard cells         990,682 um2                986,419 um2
+Utilization            53.0%                      52.9%
+Workload power         63.678 mW                  62.331 mW
+Setup / hold slack     +0.365 / +0.071 ns         +0.178 / +0.077 ns
+=====================  =========================  =========================
+
+=========================  ================================================================
+View                       Against 1.3
+=========================  ================================================================
+LEF                        the same pins, layers and shapes; the outline and the east
+                           edge's pins 0.96 um further west
+SDC                        the same constraints; the register named as each port's
+                           ``-reference_pin`` may differ
+Liberty                    new figures from the new layout, in the same form; output
+                           transition tables now match flat timing's slew
+Netlist, SPEF, GDS         new
+=========================  ================================================================
+
+Pins of release 1.4, in um from the die's lower left corner (die 2329.44 x
+1455.30 um):
+
+=====  ======  ==================================================  ======================
+Edge   Layer   Pins                                                Position
+=====  ======  ==================================================  ======================
+west   Metal3  ``fe_valid``, ``fe_tag[2:0]``, ``fe_data[23:0]``    y 631 to 722
+east   Metal3  ``sym_valid``, ``sym_ready``, ``sym_tag[2:0]``,     y 631 to 651
+               ``sym_i[9:0]``, ``sym_q[9:0]``
+south  Metal2  ``clk_fe``                                          x 104
+south  Metal2  APB, ``pclk`` (x 658), resets, ``test_mode``,       x 217 to 1,099
+               ``scan_en``, ``occ_core_en``, ``occ_fe_en``,
+               ``scan_in[7:0]``, ``scan_out[7:0]``
+south  Metal2  ``clk_core`` (x 1,903), ``scan_clk`` (x 1,920)      east of the state SRAM
+=====  ======  ==================================================  ======================
+
+Insertion delay and skew in ns on 1.4's final layout (own script in run n3,
+with sign-off's parasitics and the 5% late derate):
+
+========  ===========  ===================  ===================
+Clock     Mode         Slow (1.08 V 125 C)  Fast (1.32 V -40 C)
+========  ===========  ===================  ===================
+clk_core  func         2.17 / 0.36          0.96 / 0.19
+clk_fe    func         1.83 / 0.30          0.80 / 0.14
+pclk      func         1.03 / 0.01          0.43 / 0.02
+scan_clk  shift        2.16 / 0.36          0.97 / 0.19
+========  ===========  ===================  ===================
+
+Power of release 1.4, at the typical corner (1.20 V, 25 C) with the final
+layout's parasitics and activity from simulation without cell delays:
+
+=====================================  ==================  ==============================================
+Mode                                   Power               Run
+=====================================  ==================  ==============================================
+Workload, sign-off's figure            62.331 mW in all,   n3, sign-off's power check on the bench's
+                                       SRAMs 2.087         workload run (1.3: 63.678 mW)
+Full load, six channels                66.200 mW in        own idle script in run n3
+                                       standard cells
+Idle                                   8.856 mW in         same script: every channel disabled; 13.4% of
+                                       standard cells      full load (limit 15%)
+Scan shift at 25 MHz                   27.206 mW in all,   own power script of ``make handoff`` on the
+                                       SRAMs 0.521         hand-off views of run n3's layout (run v11)
+Capture cycles                         23.315 mW in all,   same script: both OCCs give their two pulses
+                                       SRAMs 0.537         and scan_clk two
+=====================================  ==================  ==============================================
 
 Release 1.3
 -----------
@@ -118,52 +213,6 @@ SDC                        the same constraints; the register named as each port
 Liberty                    new figures from the new layout, in the same form
 Netlist, SPEF, GDS         new
 =========================  ================================================================
-
-Pins of release 1.3, in um from the die's lower left corner (die 2330.40 x
-1455.30 um):
-
-=====  ======  ==================================================  ======================
-Edge   Layer   Pins                                                Position
-=====  ======  ==================================================  ======================
-west   Metal3  ``fe_valid``, ``fe_tag[2:0]``, ``fe_data[23:0]``    y 631 to 722
-east   Metal3  ``sym_valid``, ``sym_ready``, ``sym_tag[2:0]``,     y 631 to 651
-               ``sym_i[9:0]``, ``sym_q[9:0]``
-south  Metal2  ``clk_fe``                                          x 104
-south  Metal2  APB, ``pclk`` (x 658), resets, ``test_mode``,       x 217 to 1,099
-               ``scan_en``, ``occ_core_en``, ``occ_fe_en``,
-               ``scan_in[7:0]``, ``scan_out[7:0]``
-south  Metal2  ``clk_core`` (x 1,903), ``scan_clk`` (x 1,920)      east of the state SRAM
-=====  ======  ==================================================  ======================
-
-Insertion delay and skew in ns on 1.3's final layout (own script in run n2,
-with sign-off's parasitics and the 5% late derate):
-
-========  ===========  ===================  ===================
-Clock     Mode         Slow (1.08 V 125 C)  Fast (1.32 V -40 C)
-========  ===========  ===================  ===================
-clk_core  func         2.33 / 0.37          1.03 / 0.17
-clk_fe    func         1.98 / 0.25          0.88 / 0.10
-pclk      func         1.00 / 0.02          0.42 / 0.02
-scan_clk  shift        2.33 / 0.37          1.04 / 0.18
-========  ===========  ===================  ===================
-
-Power of release 1.3, at the typical corner (1.20 V, 25 C) with the final
-layout's parasitics and activity from simulation without cell delays:
-
-=====================================  ==================  ==============================================
-Mode                                   Power               Run
-=====================================  ==================  ==============================================
-Workload, sign-off's figure            63.678 mW in all,   n2, sign-off's power check on the bench's
-                                       SRAMs 2.087         workload run (1.2: 64.628 mW)
-Full load, six channels                67.627 mW in        own idle script in run n2
-                                       standard cells
-Idle                                   9.095 mW in         same script: every channel disabled; 13.4% of
-                                       standard cells      full load (limit 15%)
-Scan shift at 25 MHz                   27.488 mW in all,   own power script of ``make handoff`` on the
-                                       SRAMs 0.518         hand-off views of run n2's layout (run v8)
-Capture cycles                         24.737 mW in all,   same script: both OCCs give their two pulses
-                                       SRAMs 2.139         and scan_clk two
-=====================================  ==================  ==============================================
 
 Release 1.2
 -----------
@@ -247,9 +296,9 @@ Checksums                      ``<level>.sha256``: every view and the layout fil
 =============================  ======================================================
 
 ``make handoff`` builds the views of every level with one set of scripts:
-those of ``demod`` 1.3 into ``build/demod/handoff`` from its own layout in
-``build/demod``, held to run n2's checksums (``runs/layout-n2-demod.sha256``)
-and slacks (``runs/slacks-n2-demod.json``), those of ``demod8`` into
+those of ``demod`` 1.4 into ``build/demod/handoff`` from its own layout in
+``build/demod``, held to run n3's checksums (``runs/layout-n3-demod.sha256``)
+and slacks (``runs/slacks-n3-demod.json``), those of ``demod8`` into
 ``build/demod8/handoff`` from
 run d2's final layout, which ``make release RELEASE=d2`` rebuilds from its
 commit, and those of the speed grade (section Speed grade demod8_150).
@@ -264,8 +313,8 @@ it stops before its first session (``make handoff_bad_layout``).
 ==============  ===========================  ===================  ===========================
 Level           Layout                       Final DEF, sha256    Recorded from
 ==============  ===========================  ===================  ===========================
-``demod``       release 1.3, commit 418aaa9  7ccf20ca...          run n2
-``demod8_150``  release 1.1, commit 418aaa9  99b2e248...          run n2
+``demod``       release 1.4, commit e9bd536  81f58f5c...          run n3
+``demod8_150``  release 1.2, commit e9bd536  ff4bb56f...          run n3
 ``demod8``      commit a381c31               5d4b5228...          a rebuild of run d2's
                                                                   commit (``make release
                                                                   RELEASE=d2``), tied to d2
@@ -329,20 +378,29 @@ port path with the chip's driver and load. So each table's dependence on slew
 and load is first derated the way flat timing derates the paths behind it,
 and the arcs of every clocked port are then shifted until the model gives the
 same setup and hold slack as flat timing of the hand-off netlist, SPEF and
-SDC, 6 ps tighter. The derates are therefore in the arcs, and the chip must
+SDC, 6 ps tighter for setup and 8 ps for hold. The derates are therefore in the arcs, and the chip must
 apply no timing derate to the block's cell, while its own cells keep theirs.
 An output has two clock-to-output groups: the one with an ``sdf_cond`` holds
 the early times, which the timer takes for hold, and the other the late
 times for setup. Pin capacitance is the port net's load as laid out, and an
 output's max_capacitance is what its driver allows beyond the net it already
-has. The output slews are the writer's, because the timer derates no slew.
+has. The timer derates no slew, so the output transition tables are not
+derated. The writer's tables are exact at their loads, but their first step
+runs from the port net alone to 23.4 fF, and a weak driver's slew bends inside
+it (``sym_tag[1]`` of ``demod8_150``, which a hold-repair delay cell drives,
+read 9 ps short at 20 fF). Each output's transition tables therefore get one
+more breakpoint, at the interface's load, with flat timing's slew there.
 
-The 6 ps keep the models at or under flat timing away from the interface's
-driver (``sg13g2_buf_2``) and load (20 fF) too. ``make handoff_probe`` times
+The 6 and 8 ps keep the models at or under flat timing away from the
+interface's driver (``sg13g2_buf_2``) and load (20 fF) too. Hold gets the
+larger margin because the hold of ``scan_in[5]`` of ``demod``, on a long port
+net, read 1.3 ps optimistic at the strong driver with 6 ps on run n3's
+layout. ``make handoff_probe`` times
 them and flat timing with every input driven by ``sg13g2_buf_8`` and every
-output loaded with 5 fF, and with ``sg13g2_buf_1`` and 60 fF. In run v2 every
-port of both levels read 0.3 to 11.3 ps under flat timing there, in every
-mode and corner, and every output slew was within 1.7 ps of flat timing's.
+output loaded with 5 fF, and with ``sg13g2_buf_1`` and 60 fF. In runs v10
+and v11 every port of ``demod8_150`` and ``demod`` read 2.9 to 10.8 ps under
+flat timing there, in every mode and corner, and every output slew was within
+3.9 ps of flat timing's.
 Drivers and loads beyond those two are not checked.
 
 The port budgets of the interface count from the mean clock arrival at the
@@ -839,11 +897,13 @@ Speed grade demod8_150
 ``demod8_150`` is ``demod8`` run at 150 MHz. The function, registers, ports,
 pins, modes, resets, port budgets and test procedure are those of ``demod8``,
 and clk_core runs at 6.667 ns instead of 7.272 ns. Its RTL differs from
-``demod8`` 1.0's in how the FFE tap update rounds and in the mends of restarts
-and resets that release 1.1 brings (section Releases). It has a layout of its
-own, built by ``make LEVEL=demod8_150 final``, so it shares no view with
-``demod8``. Release 1.1's die is 2,578.56 x 1,610.28 um (4.152 mm2), 53.4%
-used, with the pins of 1.0 on the same edges and in the same order.
+``demod8`` 1.0's in how the FFE tap update rounds, in the mends of restarts
+and resets that release 1.1 brought and in the scheduler's choice after a
+disable of the chosen channel that release 1.2 mends (section Releases). It
+has a layout of its own, built by ``make LEVEL=demod8_150 final``, so it
+shares no view with ``demod8``. Release 1.2's die is 2,580.48 x 1,614.06 um
+(4.165 mm2), 53.1% used, with the pins of 1.0 on the same edges and in the
+same order.
 
 A chip that runs its engines at 150 MHz loads the ``demod8_150`` views, which
 ``make handoff`` builds into ``build/demod8_150/handoff``:
@@ -881,29 +941,29 @@ clk_core with the speed grade's period:
 
 The Liberty models are timed against these SDC files, and the energy per edge
 of their clock pins comes from simulations at the same periods. The build
-reads the layout's checksums from ``runs/layout-n2-demod8_150.sha256`` and
+reads the layout's checksums from ``runs/layout-n3-demod8_150.sha256`` and
 the sign-off slacks that the models are held to from
-``runs/slacks-n2-demod8_150.json``, both of run n2, which signed the layout
+``runs/slacks-n3-demod8_150.json``, both of run n3, which signed the layout
 off. In the chip-like top every port group of every mode and corner reads 6
-ps under flat timing, and the models' power agrees with the flat layout
-within 0.06% (run v7).
+to 8 ps under flat timing, and the models' power agrees with the flat layout
+within 0.06% (run v10).
 
 Power at the typical corner, with activity from runs without cell delays:
 
 ==========================================  ===============  =======  =======================
 Mode                                        Standard cells   SRAMs    Run
 ==========================================  ===============  =======  =======================
-Workload (sign-off's power check)           76.804 mW        2.782    sign-off, run n2
-Full load, eight channels                   85.226 mW        2.640    own idle script, run n2
-Idle, every channel disabled                11.161 mW        0.002    own idle script, run n2
-Scan shift at 25 MHz                        30.648 mW        0.583    own power script, run v7
-Capture cycles                              25.064 mW        2.749    own power script, run v7
+Workload (sign-off's power check)           75.638 mW        2.782    sign-off, run n3
+Full load, eight channels                   83.983 mW        2.640    own idle script, run n3
+Idle, every channel disabled                10.696 mW        0.002    own idle script, run n3
+Scan shift at 25 MHz                        30.193 mW        0.580    own power script, run v10
+Capture cycles                              27.944 mW        0.537    own power script, run v10
 ==========================================  ===============  =======  =======================
 
-Idle is 13.1% of full load (limit 15%), against 12.6% for ``demod8`` at
+Idle is 12.7% of full load (limit 15%), against 12.6% for ``demod8`` at
 137.5 MHz, since the clock trees and the gated banks' clock pins run faster
-while the idle logic stands still. Static IR drop in run n2 is 0.133% on VDD
-and 0.062% on VSS, against 3%.
+while the idle logic stands still. Static IR drop in run n3 is 0.088% on VDD
+and 0.058% on VSS, against 3%.
 
 Known limits
 ------------
@@ -912,7 +972,7 @@ The specification's section Known limits lists them. In the reference model,
 with the fallback from procedure A to B, 256-QAM locks from a cold start in 31,
 31 and 21 of 32 runs at 250, 500 and 1,000 ppm of timing offset in ``demod``
 and in 31, 26 and 18 in ``demod8``, and the 64-QAM cold start with the reset
-``LOOP`` depends on the data. ``demod`` 1.3 has 57,578 cells, nearly twice the
+``LOOP`` depends on the data. ``demod`` 1.4 has 57,424 cells, nearly twice the
 first estimate, and ``demod8`` 69,247. The Liberty models hold no path inside
 the block and are exact only for the interface's driver and load, as described
 under Views, and their power comes from simulations without cell delays, so
