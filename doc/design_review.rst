@@ -69,13 +69,16 @@ R13     none      The cell ceiling of 64,000 read as a         Kept as a ceiling
                                                                size was corrected to that, with the reason in
                                                                its run record
 C1      serious   A chosen channel that never becomes ready    The choice is made again when the chosen         ``starve``, ``starve_disable``
-                  stops all six                                channel is disabled, or stays unready 64         stops, the rest go on;
-                                                               cycles after the visit while another is ready,   restart bench
-                                                               and a channel is not ready in the cycle that     ``restart_chosen``,
-                                                               its restart is seen; after a disable it is       ``restart_presetn``,
-                                                               made from the first scan that begins after it,   ``disable_chosen``: the
-                                                               while the visit runs                             next visit after 12 or 13
-                                                                                                                cycles
+                  stops all six                                channel is disabled, or stays unready 64 cycles  stops, the rest go on; restart
+                                                               after the visit while another is ready, and a    bench ``restart_chosen``,
+                                                               channel is not ready in the cycle that its       ``restart_presetn``,
+                                                               restart is seen; after a disable it is the last  ``disable_chosen``: the next
+                                                               scan's ready channel if that is another enabled  visit after 12 or 13 cycles; a
+                                                               one, or else comes from the first scan that      late disable (at most 53 or 54
+                                                               begins after it, without waiting for the         cycles) is not tested
+                                                               visit's end. A late disable leaves no time for
+                                                               the prefetch, and the next visit is exempt from
+                                                               the 12 dead cycles
 C2      serious   Nothing initializes a context after          A context is invalid after each reset and on     ``idle``, ``starve_disable``:
                   power-up, reset or re-enable                 enable, and its next visit starts from the       channel repeats its first
                                                                initial context                                  symbols; restart bench

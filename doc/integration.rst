@@ -53,9 +53,10 @@ demod       1.3      418aaa9  area recovery: shared tie cells and exact         
                               mends of restarts, resets and the output FIFO
 demod8_150  1.1      418aaa9  the mends of restarts, resets and the output         run n2 (418aaa9)
                               FIFO, a new layout in 1.0's floorplan
-demod       1.4      e9bd536  the scheduler chooses again while the visit runs     run n3 (e9bd536)
-                              when the chosen channel is disabled; a new layout
-                              in 1.3's floorplan, outline height and pins
+demod       1.4      e9bd536  the scheduler chooses again without waiting for      run n3 (e9bd536)
+                              the visit's end when the chosen channel is
+                              disabled; a new layout in 1.3's floorplan,
+                              outline height and pins
 demod8_150  1.2      e9bd536  the same mend, a new layout in 1.1's floorplan       run n3 (e9bd536)
 ==========  =======  =======  ===================================================  ==================
 
@@ -92,12 +93,16 @@ Release 1.4
 -----------
 
 Release 1.4 mends a fault of release 1.3's scheduler. When the channel chosen
-for the next visit is disabled, the scheduler now makes the new choice while
-the visit in service runs, from the first scan of the channels that begins
-after the disable, so the new channel is prefetched in time and its first
-symbol follows the old visit's last one by the usual 12 cycles. In 1.3 the
-choice waited for the end of the visit and the next visit started 19 cycles
-after the last symbol. The ports, registers, software and test procedure are
+for the next visit is disabled, the scheduler now makes the new choice without
+waiting for the visit in service to end. It takes the last scan's ready channel
+if that is another enabled channel, and otherwise the result of the first scan
+of the channels that begins after the disable. The new channel is then
+prefetched in time and its first symbol follows the old visit's last one by the
+usual 12 cycles, unless the disable is late (its write ends less than 32
+cycles before the old visit's last symbol leaves), when it follows after at
+most 53 cycles (*Aedicule-DEMOD interface*, section "Soft-symbol output"). In
+1.3 the choice waited for the end of the visit and the next visit started 19
+cycles after the last symbol. The ports, registers, software and test procedure are
 unchanged. It is a new layout in 1.3's floorplan and die height, 0.96 um
 narrower. Every port stays on its edge and in 1.2's order along it, as
 sign-off's frozen check confirms, and the pins below sit where 1.3's did to
@@ -808,9 +813,10 @@ at 137.5 MHz, against one every four cycles (34.4 Msym/s) in ``demod``.
 Averaged over a rotation in which every channel is ready, it delivers about
 43.6 Msym/s, eight times the 5.4461 Msym/s a channel of its testbench workload
 run at 10 dead cycles, and at least 43.1 Msym/s at the bound of 12 dead cycles.
-The gap between two visits is at most 15 clk_core cycles. The decoder must take
-symbols at the average rate, or the output FIFO fills and the core stops as in
-``demod`` (*Aedicule-DEMOD interface*, section "Soft-symbol output").
+The gap between two visits is at most 15 clk_core cycles, and 54 after a late
+disable of the channel chosen for the next visit (*Aedicule-DEMOD interface*,
+section "Soft-symbol output"). The decoder must take symbols at the average
+rate, or the output FIFO fills and the core stops as in ``demod``.
 
 Acquisition
 ~~~~~~~~~~~

@@ -20,7 +20,9 @@ Item                           ``demod``                        ``demod8``
 Channels                       6 (tags 0 to 5)                  8 (tags 0 to 7)
 Symbol slot                    4 clk_core cycles                3 clk_core cycles
 Output peak                    34.4 Msym/s                      45.8 Msym/s
-Gap between visits, at most    16 clk_core cycles               15 clk_core cycles
+Gap between visits, at most    16 clk_core cycles, 53 after a   15 clk_core cycles, 54 after a
+                               late disable of the chosen       late disable of the chosen
+                               channel                          channel
 ``ID``                         0x444D0001                       0x444D0002
 ``CH_CFGn``                    0x010 to 0x024                   0x010 to 0x02C
 0x028 and 0x02C                unmapped                         ``CH_CFG6`` and ``CH_CFG7``
@@ -106,9 +108,15 @@ transfers, unless ``core_rst_n`` falls. Each channel's symbols leave in order.
 The engine delivers 64 symbols of a channel per visit, one per symbol slot. With
 ``sym_ready`` high and the next channel ready, the first symbol of a visit
 follows the last of the previous visit after at most one slot and 12 dead
-cycles. The peak is therefore one symbol per slot, which at 137.5 MHz gives the
-output peaks of the table above. Averaged over a rotation in which every channel
-is ready, the rate is at least 32.8 Msym/s in ``demod`` (six visits in 1,608
+cycles. After a late disable of the channel chosen for the next visit, it
+follows after at most 53 clk_core cycles in ``demod`` and 54 in ``demod8``. A
+disable is late when its ``CH_CFGn`` write ends less than 32 clk_core cycles
+(35 in ``demod8``) before the previous visit's last symbol leaves, or later but
+before the chosen channel's first symbol leaves. *Aedicule-DEMOD
+specification*, section *Scheduling and context swap*, gives how the next
+channel is chosen. The peak is one symbol per slot, which at 137.5 MHz gives
+the output peaks of the table above. Averaged over a rotation in which every
+channel is ready, the rate is at least 32.8 Msym/s in ``demod`` (six visits in 1,608
 cycles) and 43.1 Msym/s in ``demod8`` (eight visits in 1,632 cycles).
 A decoder that takes symbols more slowly than that for long fills the output
 FIFO, and the engine then stops as described next.
@@ -138,8 +146,8 @@ read of ``CLEAR``                      reads zero, ``pslverr`` high
 write to a configuration register      waits while the previous update of a domain that the
                                        register feeds has not been taken, and while such a domain
                                        is in reset, then takes the value; the register file sees
-                                       a domain's reset up to five pclk cycles after it falls, or
-                                       two after ``presetn`` rises if that is later, and a write
+                                       a domain's reset up to five pclk cycles after it falls or
+                                       after ``presetn`` rises, whichever is later, and a write
                                        that ends before then reaches the domain with the
                                        configuration sent after its reset
 write to ``CLEAR``                     waits like a configuration write

@@ -475,12 +475,13 @@ has drained and it is ready. The choice is made again, among ready channels,
 when the chosen channel is disabled, or when it is still not ready 64 cycles
 after the current visit ended while another channel is ready, which is 68
 cycles after the start of the visit's last symbol in ``demod`` and 67 in
-``demod8``. After a disable, the new choice comes from the first scan of the
-channels (one channel a cycle) that begins after the disable, and it is made
-while the visit in service runs. The channel chosen then is prefetched, and
-its first symbol starts 18 cycles later, or at the usual gap after the old
-visit's last symbol if that is later. The channel in service needs no
-prefetch and starts 2 cycles later. With the engine idle, the first channel to
+``demod8``. After a disable, the new choice is the last scan's ready channel if
+that is another enabled channel, and otherwise comes from the first scan of the
+channels (one channel a cycle) that begins after the disable. Either way it
+does not wait for the visit in service to end. The channel chosen then is
+prefetched, and its first symbol starts 18 cycles later, or at the usual gap
+after the old visit's last symbol if that is later. The channel in service
+needs no prefetch and starts 2 cycles later. With the engine idle, the first channel to
 become ready starts.
 
 A channel's context is at most 16 64-bit words in each context SRAM (13 in the
@@ -511,10 +512,16 @@ prefetched, but the pipeline drains all the same, and if the channel is ready
 its next visit starts after the same 12 or 13 cycles. The FFE products of a
 symbol take stages 9 to 12 in ``demod`` and 10 to 12 in ``demod8``, so such a
 visit has 8 and 10 dead cycles, the worst that the testbench's workload run
-measures (section Sizing). Three kinds of visit are exempt, because their
+measures (section Sizing). Four kinds of visit are exempt, because their
 context cannot be prefetched in time: a visit that starts from an idle engine,
-one whose channel was chosen again after the half-way choice failed, and one
-that follows a visit cut short by a disable or a front-end reset.
+one whose channel was chosen again after the half-way choice failed, one that
+follows a visit cut short by a disable or a front-end reset, and one chosen
+again after a late disable of the chosen channel. A disable is late when its
+write ends less than 32 cycles (35 in ``demod8``) before the old visit's last
+symbol leaves the output, or later but before the chosen channel's first
+symbol leaves. The first symbol of the visit chosen then leaves at most 53
+cycles after the old visit's last symbol in ``demod`` and 54 in ``demod8``
+(49 and 51 dead cycles).
 
 Three-cycle slots
 ~~~~~~~~~~~~~~~~~
